@@ -1,0 +1,22 @@
+# Creede-TCM block build
+
+SHELL := /bin/bash
+CONFIG := signoff/creede_tcm.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: all test bench signoff-early lock-check clean-signoff
+
+all: test
+
+# Unit rules by area: bench, model, flow, own checks
+-include $(sort $(wildcard mk/*.mk))
+
+# The README's test command
+test:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
+
+bench:
+	signoff run $(CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+lock-check:
+	signoff lock
