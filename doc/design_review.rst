@@ -1,0 +1,115 @@
+Creede-TCM design review
+========================
+
+The plan was reviewed against the statement of work before design work began.
+Each finding below was shown with a concrete failing case, worked by hand from
+the kit's views and the sign-off tool's documentation, and nothing was run. All
+ten are fixed in Creede-TCM specification and Creede-TCM interface. The last
+column names the check that covers each one. It says what covers the finding,
+not that the check has passed. Later work that changes the architecture is
+reviewed in the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - ``stall`` was formed from the request registers alone, so it read 0
+       while the core domain was in reset. A packet offered in the first cycle
+       after ``rst_core_n`` rose, or a packet stalled when the reset was
+       asserted, was taken and lost with no stall and no load data. The AXI
+       ready outputs came from free buffer space, so they read 1 in reset and
+       accepted beats that were then dropped.
+     - serious
+     - ``stall`` is held high and the AXI ready outputs low while the core
+       domain is in reset and until its bank enables have been reloaded.
+     - bench run ``core_reset``
+   * - DR-2
+     - The enable crossing reset its toggle and last-seen bit to 0 in each
+       domain. After two ring updates the toggle was back at 0, so a core reset
+       saw no change and left all banks on while the ring read back 0xFFD7.
+       After one update the same reset reloaded the enables. A ring reset alone
+       depended on the parity of updates in the same way.
+     - serious
+     - The core reloads the held word once after its reset ends, and the ring
+       reset reaches the core as a synchronized level that returns the core's
+       copy to all on.
+     - bench run ``enable_reset``
+   * - DR-3
+     - Slot 0 loads bank 1 in every packet while a DMA write beat targets banks
+       0 and 1. Lane 8 is granted bank 0 at once and lane 9 keeps losing. With
+       the beat retried as a whole, lane 8 rewrote word 0 up to nine times and
+       overwrote a core store made to that word in between, or the beat never
+       completed.
+     - serious
+     - Lanes 8 and 9 have a done mask of their own. The wait counter counts
+       cycles with a DMA lane refused and clears only when the beat
+       completes.
+     - bench run ``dma_split_grant``
+   * - DR-4
+     - The counter snapshot reached the ring two to three ring cycles after
+       ``ring_capture``, so a capture followed by a shift read the previous
+       snapshot, or zeros on the first read. With ``clk_core`` stopped no
+       snapshot arrived, and the host could not tell.
+     - serious
+     - The core publishes the counters continuously. ``ring_capture`` copies
+       the latest snapshot in its own ring cycle, together with a bit that
+       says whether a new snapshot arrived since the last capture.
+     - bench run ``ring_counters``
+   * - DR-5
+     - The decode kept one row per slot. A word load at 0x003E read its second
+       half from bank 0, row 0 in place of row 1. A word at 0x3FFE, which
+       runs past the top of the memory, had no defined result.
+     - minor
+     - Each lane carries its own row, and addresses wrap at 16 KB to 0x0000.
+     - alignment cases 0x003E and 0x3FFE in bench run ``random``, and the
+       reference model's self-test
+   * - DR-6
+     - A slot 0 store and a slot 1 load of one word are served in two cycles
+       because they share a bank. A DMA write to that word, forced at its
+       eighth lost cycle, is granted between them, so the slot 1 load returns
+       the DMA data and not slot 0's store. The plan stated that slot order
+       always holds.
+     - minor
+     - The exception is stated, and Creede-TCM interface, Ordering gives
+       both outcomes as correct.
+     - bench run ``forced_dma``
+   * - DR-7
+     - The listed clock-gate groups covered about 3,430 of 4,370 flops (78%)
+       against the target of at least 95%. The lane return, load output, DMA
+       lane, control pipeline and AXI state registers had no gate.
+     - serious
+     - Every register group has its own scan-enabled gate, and at most 5% of
+       the flops stay ungated.
+     - ``scripts/gated_flops.py`` after synthesis and on the final netlist
+   * - DR-8
+     - The slot gates opened in every cycle without a stall, so with no
+       requests the 384 request register flops were clocked all the time.
+       The estimate put idle power at about 17% of full load against the
+       limit of 15%.
+     - serious
+     - A slot's gate opens only for an arriving request or for a held packet
+       that must clear.
+     - the idle-power script on the idle window of the ``workload`` run
+   * - DR-9
+     - The budget table left out setup uncertainty, flop setup, clock-to-output
+       and the clock spread of port registers. It took wires as 400 to 900 um,
+       where the floorplan gives up to 1.2 mm, and 2.2 mm for DMA lanes fed
+       from the north band.
+     - minor
+     - Budgets are restated with those terms, and the DMA lane registers
+       moved to the spine.
+     - timing report of the trial placement at 7.52 ns, with its run record
+   * - DR-10
+     - The flop table left out the 320 lane return flops, the control pipeline
+       and the AXI state, about 400 flops. The hold cells at the SRAM pins
+       (about 1,150), tie cells and clock and port buffers were not counted.
+     - minor
+     - The tables are corrected and include the cells that the flow adds.
+       Each tie cell drives several pins, up to the fanout limit.
+     - cell count at the first synthesis and placement, with its run record

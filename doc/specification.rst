@@ -1,0 +1,820 @@
+Creede-TCM specification
+========================
+
+Creede-TCM is the data memory of the VLIW DSP in a 130 nm baseband SoC for
+satellite IoT terminals. The SoC has one DSP, and this block is all of its
+data memory: 16 KB in sixteen banks, each a single-port 256x32 SRAM macro
+(``RM_IHPSG13_1P_256x32_c2_bm_bist``) of IHP SG13G2. In each cycle the core
+sends a packet of up to four load/store slots, and the SoC's DMA moves one
+64-bit beat through an AXI4 slave. When no two requests meet on a bank, all
+four accesses and the DMA beat are served in the same cycle. A register ring
+on a separate 20 MHz clock holds the bank enables and reads back a conflict
+counter for each slot.
+
+The block sits beside the DSP core, which reaches the slot ports from the west.
+The AXI interconnect is farther away, to the north, and the ring and scan
+connections come from the south. What is seen at the ports, cycle by cycle, is
+given in Creede-TCM interface. This specification explains how the block is
+built to meet it.
+
+We implement the block flat, as one level named ``creede_tcm`` with the top
+module ``creede_tcm``. It holds about 30,000 cells and the 16 macros. The
+crossbar reaches all sixteen banks, so a partition boundary would cut its widest
+buses. Because the design is one level, the sign-off tool's timing of the
+layout is already flat timing, and the project needs no separate script for
+timing across a hierarchy.
+
+The base revision closes at 128 MHz (7.8125 ns). A timing ECO on the frozen
+routed database then takes it to 133 MHz (7.52 ns) with no RTL change, so the
+RTL, the floorplan and the clock tree are all designed for 7.52 ns.
+
+The block follows the memory crossbar of an earlier multiprocessor DSP
+("Multimedia Powerhouse", BYTE, June 1994, section "Communications Matters").
+There, many small RAMs were reached through a crossbar, the upper address bits
+chose the RAM, and the loser of a conflict on one RAM was stalled until the next
+cycle. We keep the one-cycle stall of the loser and the 8-, 16- and 32-bit
+accesses. Banks are interleaved by word, so that consecutive words spread over
+all banks without placing data by software. Priority is fixed by slot rather than
+round-robin, because the instruction set relies on slot order when two slots of a
+packet touch one word.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Name
+     - Kind
+     - Value
+   * - ``clk_core``
+     - clock
+     - 7.8125 ns at the base revision, 7.52 ns after the ECO. Setup
+       uncertainty 0.234 ns (3% of the base period, kept at the ECO), hold
+       uncertainty 0.05 ns.
+   * - ``clk_ring``
+     - clock
+     - 50 ns (20 MHz), asynchronous to ``clk_core``. Setup uncertainty 1.5 ns,
+       hold uncertainty 0.05 ns.
+   * - ``rst_core_n``
+     - reset
+     - Active low, asserted asynchronously, released by ``tcm_reset_sync``
+       two core cycles after the pin rises.
+   * - ``rst_ring_n``
+     - reset
+     - As above, on ``clk_ring``.
+   * - ``func``
+     - mode
+     - The main mode. ``scan_en`` and ``scan_mode`` are held at 0 by case
+       analysis.
+   * - ``shift``
+     - mode
+     - ``scan_en`` and ``scan_mode`` are held at 1. Both clocks run at 40 ns
+       (25 MHz) with 1.2 ns of setup uncertainty. ``scan_in`` has an input
+       delay and ``scan_out`` an output delay of 40% of the shift period.
+
+The scan port budgets are set here, since no other target names them. The
+effect of each reset alone on the other domain is given in Creede-TCM
+interface, Resets.
+
+Address map and lanes
+---------------------
+
+The address map is given in Creede-TCM interface, Address map. In short, the
+bank is ``addr[5:2]`` and the row ``addr[13:6]``, so consecutive words lie in
+consecutive banks, and an access that crosses a word boundary becomes two lanes
+in two adjacent banks in the same cycle. Slot s drives lanes 2s and 2s+1, and
+the DMA drives lanes 8 and 9. Each lane carries its own row, because a split
+from bank 15 lands in bank 0 of the next row.
+
+As an example, take one packet of four slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Access
+     - Lane
+     - Word
+     - Bank
+     - Row
+     - Byte lanes
+   * - 0
+     - word load at 0x0104
+     - 0
+     - 0x041
+     - 1
+     - 4
+     - 0 to 3
+   * - 1
+     - half-word store at 0x0147
+     - 2
+     - 0x051
+     - 1
+     - 5
+     - 3
+   * - 
+     - 
+     - 3
+     - 0x052
+     - 2
+     - 5
+     - 0
+   * - 2
+     - signed byte load at 0x3FFC
+     - 4
+     - 0xFFF
+     - 15
+     - 255
+     - 0
+   * - 3
+     - word load at 0x0008
+     - 6
+     - 0x002
+     - 2
+     - 0
+     - 0 to 3
+
+Banks 1 and 2 are each asked for by two lanes. In the first arbitration cycle
+bank 1 grants lane 0 and bank 2 grants lane 3, lanes 2 and 6 are refused, and
+``stall`` is high. In the next cycle both are granted. The packet therefore
+costs one stall cycle, which is the largest number of extra lanes on any one
+bank. If the packet was taken at the end of cycle t, ``load_valid`` of slots 0,
+2 and 3 is high together in cycle t+6. The slot 1 store is written in two cycles, one byte each
+time, and each byte is written once.
+
+A DMA beat at AXI address 0x0208 reads or writes doubleword 0x041. Lane 8
+takes word 0x082 (bank 2, row 8) and lane 9 takes word 0x083 (bank 3, row 8).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 40 18
+
+   * - Unit
+     - Module
+     - Contents
+     - Placed in
+   * - Request registers and bank decode
+     - ``tcm_request``
+     - Per slot: split, bank one-hot and row of both lanes, byte enables,
+       store data rotated to its byte lanes. The two DMA lane registers.
+     - spine
+   * - Crossbar
+     - ``tcm_crossbar``
+     - 16 bank multiplexers of 10 lanes, 16 bank read registers, 10 lane
+       return multiplexers of 16 banks and their lane return registers
+     - spine, read registers in the channels
+   * - Arbiter
+     - ``tcm_arbiter``
+     - Fixed priority per bank, ``stall``, done masks of the core and DMA
+       lanes, DMA wait counter, conflict events and counters
+     - middle of the spine
+   * - Aligners
+     - ``tcm_store_align``, ``tcm_load_align``
+     - Byte rotation, sign and zero extension, byte enables expanded to the
+       32-bit ``A_BM`` mask
+     - spine
+   * - AXI4 slave
+     - ``tcm_axi``
+     - AW and AR decode, burst address generation, write and read buffers of
+       ``DMA_DEPTH`` entries, B response queue
+     - north band
+   * - Register ring
+     - ``tcm_ring``
+     - Ring segment on ``clk_ring``, held bank enables, counter snapshot, both
+       crossings
+     - south band
+   * - Wrappers
+     - ``tcm_sram``, ``tcm_clock_gate``, ``tcm_sync``, ``tcm_reset_sync``
+     - The only places where kit cells and macros appear
+     - beside their users
+
+The macro's ``A_DLY`` is tied to 1, as its datasheet asks, and the BIST inputs
+are tied off by tie cells beside the pins. ``A_REN`` is the inverse of
+``A_WEN``, and ``A_MEN`` is the bank's grant, which also opens the bank's clock
+gate.
+
+Pipeline
+--------
+
+The SRAM's clock-to-output at the slow corner is 5.13 to 5.44 ns across its
+table, and about 5.2 ns at our slews and loads. That leaves too little of a
+7.52 ns cycle to carry read data across the block, so read data is registered
+beside the macro and crosses the block in the next cycle.
+That choice sets the pipeline below. A packet whose inputs are taken at the end
+of cycle t is in C1 during cycle t+1, and its load data leaves in C5, which is
+cycle t+5 when no lane is refused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 47 46
+
+   * - Cycle
+     - Work
+     - Why the register at its end is there
+   * - C0
+     - Slot inputs arrive 45% into the cycle. Split, bank decode, store
+       rotation and byte enables feed the request registers. The head of the
+       AXI write buffer, or the next read beat, loads the DMA lane registers
+       beside them.
+     - After the input budget only 3.39 ns remain, which covers up to 1.2 mm
+       of wire from a channel mouth and the decode, but not arbitration as
+       well. Decoding the bank to one-hot here shortens C1.
+   * - C1
+     - Arbitration from the request registers. Winners drive their bank's
+       pins through the crossbar, and each granted macro samples them at the
+       end of the cycle. ``stall`` and the slot clock-gate enables are
+       decided in this cycle.
+     - The macro is the register. Arbitration, the 10-lane bank multiplexer
+       and up to 1.1 mm of wire must fit in the 6.03 ns left after the
+       SRAM's setup.
+   * - C2
+     - SRAM read. The bank read register in the channel captures ``A_DOUT``.
+     - Only 1.36 ns are left after the clock-to-output, enough to reach a
+       register in the channel but not the spine.
+   * - C3
+     - Lane return multiplexers select each lane's bank and load the lane
+       return registers. A lane that won early holds its data here until the
+       last lane of its packet has read.
+     - A 16-bank multiplexer with up to 1.2 mm of wire from the farthest
+       channel takes most of a cycle.
+   * - C4
+     - The load aligner merges the two lanes of each slot, shifts, extends and
+       fills the load output registers.
+     - The port gets a register, so ``load_data`` holds its value between
+       loads and the 40% output budget is spent on wire alone.
+   * - C5
+     - ``load_valid`` and ``load_data`` leave the block.
+     - 
+
+A stalled packet keeps its request registers, since its slot clock gates stay
+closed. Granted lanes are marked done and are not repeated, so a store is
+written once even when its packet stalls. The whole packet's load data leaves
+together, ``k`` cycles late after ``k`` stall cycles.
+
+Arbitration and DMA
+-------------------
+
+Each bank grants one lane a cycle. Lane 0 has the highest priority and lane 9
+the lowest, so the slots are served in slot order and the DMA comes last. The
+outcomes when requests meet on one word or one bank are listed in Creede-TCM
+interface, Ordering.
+
+``stall`` is the one output formed in the cycle in which it is seen. It is high
+when a core lane of the held packet requests a bank and is refused. Conflict
+detection across ten lanes and sixteen banks must reach both the ``stall`` pin
+and the slot clock-gate enables in C1, and the instruction set allows no extra
+cycle for it. We keep this path short in three ways. The bank is decoded to
+one-hot in C0, the arbiter sits at the middle of the spine, and the DMA wait
+counter is a register, so the forced priority only changes a select.
+
+A DMA lane that is refused does not stall the core. Lanes 8 and 9 have a done
+mask of their own, so a beat whose two banks are granted in different cycles
+writes each word once. The DMA wait counter counts cycles in which a lane of
+the current beat is refused, stops at 8 and clears when the beat completes.
+While it stands at 8, the DMA lanes take first priority, so a beat waits at
+most eight cycles and is granted in the ninth, and the core lane that it beats
+stalls the packet. Such a forced grant can fall between two slots of a stalled
+packet. That is the one exception to slot order, and the interface gives both
+outcomes.
+
+The AXI write buffer takes W beats while it has room, and the read buffer
+accepts a read beat only when it has room for its data. At the planned
+``DMA_DEPTH`` of 16, a whole 16-beat burst is absorbed while the DMA lanes are
+losing arbitration, so ``wready`` stays high through it. The earlier design's
+transfer controller had a burst FIFO, and it suspended a transfer of lower
+priority while a higher one was served and resumed it later ("Multimedia
+Powerhouse", section "The Transfer Controller"). Our buffers play the part of
+that FIFO, and the wait counter bounds how long the DMA can be held off.
+
+Clock gating
+------------
+
+There are no gates at the root of the tree. Each register group has a
+scan-enabled gate of its own (``tcm_clock_gate``, the kit's ``sg13g2_slgcp_1``), placed
+next to its registers, so that gate enables stay short and the tree above the
+gates is common to all groups. A gate opens only when its group has work. With no requests,
+only the tree down to the gates and the few ungated flops toggle. The idle
+target is standard-cell power at or below 15% of full load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 58
+
+   * - Group
+     - Gates
+     - Opens when
+   * - Slot request register (96 flops each)
+     - 4
+     - ``stall`` is low and either ``slot_valid[s]`` is high or the register
+       holds a finished packet that must clear
+   * - DMA lane register
+     - 2
+     - the lane is free or its beat completes, and a beat is waiting
+   * - Done masks and DMA wait counter
+     - 1
+     - a packet or a DMA beat is held
+   * - Bank macro clock (``A_CLK``)
+     - 16
+     - the bank is granted a lane in C1 and its ring enable is set
+   * - Bank read register (32 flops each)
+     - 16
+     - the bank was read in the previous cycle
+   * - Lane return register (32 flops each)
+     - 10
+     - read data for that lane arrives from its bank
+   * - Load output register (32 flops each)
+     - 4
+     - the slot's load data is ready in C4
+   * - Control pipeline C1 to C5, with ``load_valid``
+     - 1
+     - a packet or a DMA read is in flight, and for one cycle after it to
+       clear ``load_valid``
+   * - DMA buffer entry
+     - 2 x ``DMA_DEPTH``
+     - the entry is written
+   * - AXI address, burst and response state
+     - 3
+     - an AW, AR or B handshake, or a burst steps
+   * - Conflict counters and published snapshot
+     - 5
+     - the slot has a refused lane, or a snapshot is published
+   * - Ring segment, held enables, snapshot
+     - 3
+     - ``ring_shift`` or ``ring_capture``, ``ring_update``, or a snapshot
+       arrives
+   * - Core copy of the bank enables
+     - 1
+     - an enable update arrives, after core reset, or during ring reset
+
+The synchronizers, the reset synchronizers and a few state bits of the
+crossings stay ungated, about 40 flops. At most 5% of all flops may be
+ungated, which the gated-flop script ``scripts/gated_flops.py`` counts after
+synthesis and on the final netlist. A slot's gate stays closed while its packet
+is stalled and while no request arrives, so an idle core costs nothing in the
+request registers.
+
+Scan
+----
+
+Full scan uses the kit's scan flop (``sg13g2_sdfrbpq_1``). The flow inserts and
+stitches eight chains. Chains 0 to 6 hold the ``clk_core`` flops, about 600
+each, and chain 7 the ``clk_ring`` flops, about 170, so no chain changes clock
+and none needs a lockup latch. A chain must not end on the first stage of a
+synchronizer.
+
+In ``scan_mode`` the reset synchronizers are bypassed, so the tester drives the
+reset pins of both domains directly. ``scan_en`` forces all clock gates open,
+including the bank macro gates. Because the macro enables follow whatever is
+shifted through the request registers, the memory contents are lost over a scan
+load.
+
+The project's scan shift simulation flushes a pattern through
+each chain on the netlist. A load takes about 600 shift cycles, 24 us at
+25 MHz.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Signal
+     - Direction
+     - Method
+   * - Bank enables (16)
+     - ring to core
+     - Held word, qualified by a toggle that is synchronized by two core
+       flops. The core loads its copy when the synchronized toggle changes.
+   * - Reload after core reset
+     - ring to core
+     - The core loads the held word once after its reset ends, whatever
+       updates came before.
+   * - Ring reset
+     - ring to core
+     - The ring domain's reset as a level, synchronized by two core flops,
+       holds the core's copy at all on.
+   * - Conflict counter snapshot (64 bits)
+     - core to ring
+     - Held snapshot with a request and acknowledge toggle pair, each
+       synchronized by two flops. The core publishes again as soon as the
+       previous snapshot is acknowledged.
+
+The reload after core reset and the ring-reset level make the outcome of
+either reset independent of how many updates came before it. A toggle that is
+reset to 0 in one domain only would otherwise give a different result after an
+odd and an even number of updates. Note that the reload samples the held word
+without a toggle, so a ring update that lands in the same cycle can be taken
+half-changed. The toggle of that update reaches the core two or three cycles
+later and loads the word again, so ``stall`` stays high until that window has
+passed. The bank enable timing, the snapshot's greatest age and the fresh bit
+are given in Creede-TCM interface, Register ring.
+
+Floorplan
+---------
+
+The die is a rectangle of 1.6:1 with its long edges to the west and east. It is
+sized at 48% utilization from the first synthesis and fixed at RTL freeze.
+
+::
+
+                        north: AXI4
+      +----------------------------------------------+
+      |  AXI slave, write and read buffers           |
+      +--------------+----------------+--------------+
+      | bank 0  R0   |                | bank 1  R0   |
+      |   channel    |     spine      |   channel    |
+      | bank 2  MX   |    request     | bank 3  MX   |
+      +--------------+    arbiter     +--------------+
+      | bank 4  R0   |    crossbar    | bank 5  R0   |
+      |   channel    |    aligners    |   channel    |
+      | bank 6  MX   |                | bank 7  MX   |
+      +--------------+                +--------------+
+      |   ... two more pairs in each column ...      |
+      +----------------------------------------------+
+      |  ring, reset synchronizers, scan ends        |
+      +----------------------------------------------+
+                    south: ring and scan
+    west: slot, load and stall pins at the channel mouths
+
+Two columns of eight macros stand against the west and east core edges, with
+the spine of about 450 um between them. The macro pins lie along one long edge
+on Metal2. In each column the macros form four pairs that face each other.
+The upper macro is in R0 with its pins facing down, the lower one is in MX with
+its pins facing up, and they share a channel of 100 to 150 um. Pair p, counted
+from the north, holds banks 4p and 4p+2 in the west column and banks 4p+1 and
+4p+3 in the east. A DMA beat (banks 2k and 2k+1) therefore uses the two
+columns at the same height, and a split access always uses both columns. Pairs
+stand back to back with their pinless edges together, and each macro has a
+10 um placement keep-out.
+
+A channel holds the read registers of its two banks, the bit-mask fan-out, the
+hold delay cells and the tie cells, and carries the bank buses to the spine. A
+channel of two banks carries about 215 bank signals along Metal3 and Metal5
+(0.42 um pitch), and a west channel also carries about 85 port wires. A 100 um
+channel offers about 240 tracks on Metal3 alone, so its height is set by the
+cells it must hold rather than by routing. The spine holds the slot request and
+DMA lane registers, the arbiter, the bank and lane return multiplexers and the
+aligners, with the conflict logic at its middle. Metal1 to Metal4 are blocked
+over the macros, so port wires cross the west column through the channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Edge
+     - Pins
+     - Count
+   * - west
+     - ``clk_core`` and ``rst_core_n`` near the middle, slot, load and stall
+       pins at the mouths of the four west channels
+     - 339
+   * - north
+     - AXI4 write and read channels
+     - 221
+   * - south
+     - ring and scan
+     - 25
+   * - east
+     - none
+     - 0
+
+Signals are routed on Metal2 to Metal5. Metal1 is left to cell pins and rails.
+The power grid uses Metal1 rails, Metal5 straps over the macros that cross
+their Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1
+stripes that are also the block's supply pins. TopMetal2 belongs to the chip.
+The static IR drop limit is the specification's 3% for each rail.
+
+Sizes
+-----
+
+The macros take 16 x 416.64 x 118.78 um, which is 0.792 mm2. The standard cells
+are estimated at 0.48 mm2 before scan. That figure is 4,340 flops at 49.0 um2
+(``sg13g2_dfrbpq_1``), 0.213 mm2, plus about 22,700 other cells at an assumed
+average of 11.7 um2, 0.265 mm2. At 48% utilization the core is
+(0.792 + 0.48) / 0.48 = 2.65 mm2. At 1.6:1 this gives a width of
+sqrt(2.65 / 1.6) = 1.287 mm and a height of 2.059 mm.
+
+The floorplan fits this outline. Two macro columns take 833 um of the 1,287 um
+width, which leaves 454 um for the spine. Four pairs with channels of 100 to
+150 um take 1,350 to 1,550 um of the 2,059 um height, which leaves 510 to
+710 um for the north and south bands. The AXI slave needs about 0.19 mm2 of
+cells, a band about 300 um high at 50% density, and the ring needs far less in
+the south.
+
+Cells added after the core is sized fit in the free area of 1.86 mm2. Scan
+flops add 4,340 x 14.5 um2 = 0.063 mm2, about 100 clock gates add 0.003 mm2,
+and about 1,150 hold delay cells add 0.019 mm2. The standard cells then fill
+about 31% of the area beside the macros, which the wire-bound crossbar needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Unit
+     - Flops
+     - Cells
+   * - Request registers, decode and DMA lane registers
+     - 450
+     - 2,700
+   * - Crossbar, with 512 bank read and 320 lane return flops
+     - 832
+     - 10,000
+   * - Arbiter, done masks, DMA wait counter and conflict counters
+     - 180
+     - 1,600
+   * - Aligners, load output registers and control pipeline
+     - 300
+     - 2,500
+   * - AXI slave with 16-entry buffers (2,176 flops of data and strobes)
+     - 2,330
+     - 9,000
+   * - Ring, crossings and resets
+     - 250
+     - 1,000
+   * - Logic total
+     - 4,342
+     - 26,800
+   * - Added by the flow: hold delay cells (about 1,150), clock and port
+       buffers (about 1,300), tie cells and repair buffers
+     - 
+     - 3,000 to 4,000
+
+These are estimates until the first synthesis and placement. The kit's flops
+all have a reset pin, so a register without a reset needs a tie cell. Tie
+cells drive up to the fanout limit of 8 pins each, to avoid adding thousands
+of cells.
+
+``DMA_DEPTH`` is the one sizing parameter, planned at 16 and accepted from 8 to
+24. One entry of both buffers holds 136 flops (64 data and 8 strobe bits
+written, 64 data bits read) and costs about 300 cells with its share of the
+read multiplexers. Depth 8 therefore saves about 2,400 cells and 0.07 mm2,
+and depth 24 adds as much, which moves the starting utilization in a fixed
+outline between about 45% and 51%. The depth must be settled before the
+outline is fixed at RTL freeze.
+
+Timing budgets
+--------------
+
+Budgets are worked at 7.52 ns at the slow corner (1.08 V, 125 C) with 5% OCV.
+Data cells and wires are timed 5% slow, so the time left for logic and wire is
+a derated figure. For example, 6.03 ns of derated delay is 5.74 ns of plain
+slow-corner delay. Port budgets count from the mean clock arrival at the
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Term
+     - Value
+     - Source
+   * - Period
+     - 7.52 ns
+     - ECO target, 133 MHz
+   * - Setup uncertainty
+     - 0.234 ns
+     - 3% of the base period, kept at the ECO (3% of 7.52 ns would be
+       0.226 ns)
+   * - Scan flop setup
+     - 0.36 ns
+     - ``sg13g2_sdfrbpq_1`` D and SCD ``setup_rising``, 0.15 ns clock slew
+       and 0.2 ns data slew
+   * - Scan flop clock-to-output
+     - 0.47 ns
+     - ``sg13g2_sdfrbpq_1`` CLK to Q, 0.45 ns at 20 fF, derated by 5%
+   * - Port register clock
+     - 0.15 ns
+     - Our aim for the spread of port registers around the mean arrival,
+       tighter than sign-off's limit
+   * - OCV on the clock below the common point
+     - 0.10 ns
+     - 5% early and 5% late on about 1 ns of tree that launch and capture
+       do not have in common
+   * - SRAM clock-to-output
+     - 5.46 ns
+     - 5.20 ns at 0.15 ns clock slew and 10 fF, derated by 5%
+   * - SRAM setup, control pins
+     - 0.69 ns
+     - ``A_MEN`` and ``A_WEN`` at 60 ps or more of clock slew and 0.35 ns or
+       less of data slew
+   * - Clock gate enable setup
+     - 0.22 ns
+     - ``sg13g2_slgcp_1`` GATE ``setup_rising``
+   * - Gate clock ahead of its flops
+     - 0.6 ns
+     - gate delay (0.28 ns) and the leaf tree below it, estimated
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 40 22
+
+   * - Path
+     - Working
+     - Left for logic and wire
+   * - Slot input to request register
+     - 0.55 x 7.52 - 0.234 - 0.36 - 0.15
+     - 3.39 ns
+   * - Request register to ``stall`` pin
+     - 0.60 x 7.52 - 0.234 - 0.47 - 0.15
+     - 3.66 ns
+   * - Load output register to ``load_data``
+     - as for ``stall``, wire only
+     - 3.66 ns
+   * - Request register through arbitration and crossbar to SRAM pins
+     - 7.52 - 0.234 - 0.47 - 0.69 - 0.10
+     - 6.03 ns
+   * - SRAM read to bank read register
+     - 7.52 - 0.234 - 5.46 - 0.36 - 0.10
+     - 1.36 ns
+   * - Register to register inside the core domain
+     - 7.52 - 0.234 - 0.47 - 0.36 - 0.10
+     - 6.36 ns
+   * - Request register through ``stall`` to the slot gates
+     - 7.52 - 0.234 - 0.47 - 0.22 - 0.6 - 0.10
+     - 5.90 ns
+   * - ``slot_valid`` to the slot gates
+     - 0.55 x 7.52 - 0.234 - 0.22 - 0.6 - 0.15
+     - 2.93 ns
+   * - AXI input to register
+     - 0.50 x 7.52 - 0.234 - 0.36 - 0.15
+     - 3.02 ns
+   * - AXI register to output
+     - 0.50 x 7.52 - 0.234 - 0.47 - 0.15
+     - 2.91 ns
+   * - Ring input to register, register to ``ring_out``
+     - 0.60 x 50 - 1.5 - 0.36 (or 0.47) - 0.15
+     - 27.9 ns
+
+The tightest paths are the ``stall`` output and the slot inputs. The stall
+logic also feeds the slot gates, where it has about 2.2 ns more than at the
+pin. The ``slot_valid`` side of the gates keeps about 2 ns to spare after up
+to 1.2 mm of wire. The clock tree targets are the specification's 3.0 ns of
+insertion delay and 0.6 ns of skew.
+
+The SRAM figures come from the kit's Liberty view
+``RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C``. We read these arcs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - Arc
+     - Whole table
+     - At 0.15 ns clock slew, 0.25 ns data slew, 10 fF
+   * - ``A_CLK`` to ``A_DOUT``, ``rising_edge``, cell_rise
+     - 5.13 to 5.44 ns
+     - 5.20 ns
+   * - ``A_CLK`` to ``A_DOUT``, ``rising_edge``, cell_fall
+     - 5.02 to 5.30 ns
+     - 5.09 ns
+   * - ``A_MEN`` ``setup_rising``, fall
+     - -0.08 to 0.97 ns
+     - 0.53 ns
+   * - ``A_WEN`` ``setup_rising``, fall
+     - -0.08 to 0.97 ns
+     - 0.52 ns
+   * - ``A_REN`` ``setup_rising``, fall
+     - -0.41 to 0.65 ns
+     - 0.22 ns
+   * - ``A_ADDR`` ``setup_rising``
+     - -1.27 to -0.07 ns
+     - -0.64 ns
+   * - ``A_DIN`` and ``A_BM`` ``setup_rising``
+     - -0.96 to -0.22 ns
+     - -0.61 ns
+   * - ``A_ADDR`` ``hold_rising``, rise
+     - 0.31 to 1.38 ns
+     - 0.75 ns
+   * - ``A_DIN`` and ``A_BM`` ``hold_rising``, rise
+     - 0.37 to 1.08 ns
+     - 0.73 ns
+   * - ``A_MEN`` and ``A_WEN`` ``hold_rising``
+     - -0.17 to 0.91 ns
+     - 0.28 ns
+   * - ``A_CLK`` ``min_pulse_width``
+     - 0.40 ns
+     - 
+
+The 5.13 ns figure is the smallest entry of the table, at 8 ps of clock slew
+and 0.8 fF, so we budget with the working point instead. The control pins
+``A_MEN`` and ``A_WEN`` set the setup budget, and the address, data and mask
+pins have negative setup but the largest hold. ``A_DOUT`` may drive at most 0.064 pF, so its register must be
+close.
+
+Hold at the macro inputs is the main hold problem. With a fast data edge under
+a 0.2 ns clock slew the address hold reaches about 1.0 ns, so the shortest path
+from a request register to a macro pin needs about 1.1 ns at the slow corner.
+The shortest path, a request register and the bank multiplexer, gives about
+0.7 ns. We expect up to one delay cell (``sg13g2_dlygate4sd3_1``, about
+0.75 ns) on each of the 1,200 address, data, mask and control pins, about
+1,150 in all, placed in the channels. Hold is checked at the slow and fast corners with 0.05 ns of
+uncertainty.
+
+All figures that rest on the SRAM's timing are estimates. The kit gives the
+macro only as NLDM tables at three corners, with no characterization of our
+own. That applies to the C1 and C2 budgets, the hold cell count and the
+macros' share of power. Sign-off times the macros from the same tables.
+
+Base revision and ECO
+---------------------
+
+The base revision is built at 7.8125 ns with timing repair aimed about 0.3 ns
+beyond it (a setup slack margin of 0.3 ns). The two periods differ by
+0.2925 ns, and the setup uncertainty stays at 0.234 ns in both. A register path
+that meets 7.8125 ns with 0.3 ns of slack takes at most 7.8125 - 0.234 - 0.3 =
+7.278 ns, including the setup of its capture flop, so it meets 7.52 ns with
+0.008 ns to spare. Port paths gain only 55% or 60% of the period change
+(0.16 ns or 0.18 ns), so the margin covers them as well.
+
+The ECO runs in rounds on the frozen routed database with no RTL change. The
+rules are these:
+
+* Macros, pins, the power grid and the clock tree with its gates stay as they
+  are.
+* At most 4% of the cells may be resized, added or moved over all rounds,
+  about 1,200 cells for a block of 30,000.
+* Each round is proved equivalent to the frozen RTL and signed off again.
+* The idle-power target and all other targets hold at 133 MHz.
+
+Because the gates are frozen, each clock-gate enable path must already meet
+7.52 ns in the base revision. The ECO has a sign-off configuration of its own
+with the same limits.
+
+Verification
+------------
+
+The reference model (``model/creede_tcm.py``) is written from this
+specification and the interface chapter. It is cycle-level on the slot side and
+transaction-level on the AXI side, and its self-test runs directed cases,
+among them the splits at 0x003E and 0x3FFE and the two DMA cases DR-3 and DR-6
+of Creede-TCM design review.
+
+Two small Murphi models are checked before the RTL, at the smallest size at
+which requests collide. The first covers the arbitration and replay rules,
+with slot priority, both done masks and the DMA wait counter. It checks that
+loads return what a slot-order memory gives, that each store and each DMA word
+is written once, and that each packet and beat completes. The second follows
+the C1 to C4 pipeline cycle by cycle, where it reads the arbitration state and
+writes it later. Both run under ``make model`` outside CI. What each leaves out
+is listed with the models. Each counterexample becomes a testbench case, and
+what the models find is added to this section.
+
+The self-checking top-level testbench is written from the specification, not
+from the RTL, and checks each output in each cycle in which the interface
+defines it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - Four conflict-free accesses and one DMA beat a cycle, measured over a
+       steady window (the specification's goals are at least 4.0 slot
+       accesses and 1.0 DMA beat a cycle), then an idle window that gives the
+       idle power
+   * - ``random``
+     - Random packets with conflicts against a model in the bench, all sizes
+       and offset, the splits at 0x003E and 0x3FFE, the exact load latency and
+       stall count
+   * - ``core_reset``
+     - Core reset alone in mid-traffic, and an access in the first cycle after
+       it ends
+   * - ``enable_reset``
+     - Each reset alone after one and after two enable updates, with the
+       enables read back and checked against traffic
+   * - ``dma_split_grant``
+     - One DMA lane blocked by a repeating slot load, each DMA word written
+       once
+   * - ``ring_counters``
+     - Conflict counters read after a known number of conflicts, the fresh
+       bit, a capture with the core in reset
+   * - ``forced_dma``
+     - A forced DMA grant between a slot 0 store and a slot 1 load of one word
+
+Further runs cover AXI bursts of all types with back-pressure, the bank
+enables, and the ring reset alone in mid-traffic.
+
+The sign-off tool runs the testbench on the RTL and on both netlists, and draws
+mutants from the first landing whose testbench passes. Line and branch
+coverage is held to its bar from RTL freeze. The project's scripts cover the
+rest:
+
+* the gated-flop share (``scripts/gated_flops.py``) after synthesis and on
+  the final netlist,
+* the idle-power check on the workload run's idle window,
+* the scan shift simulation through all eight chains,
+* a short four-state simulation in Icarus, in which no control output is
+  unknown after reset,
+* the CI check of the placed design against the floorplan and scan targets
+  (utilization, keep-outs, pin sides, macro orientation, chains and routing
+  layers).
+
+This specification records no results. They are kept in the run records.
