@@ -1,0 +1,153 @@
+# The project's own checks of the placed and final design, and their self-test
+
+CHECKS_CONFIG ?= flow/config.mk
+CHECKS_VARIANT ?= $(or $(FLOW_VARIANT),base)
+CHECKS_RESULTS ?= build/flow/results/ihp-sg13g2/creede_tcm/$(CHECKS_VARIANT)
+CHECKS_BUILD ?= build/checks
+CHECKS_TIMEOUT ?= 1800
+CHECKS_CASES := tests/cases/checks
+
+.PHONY: check-floorplan gated-flops gated-flops-synth gated-flops-final check-selftest \
+  scan-shift-sim xprop-sim clock-tree-report idle-power own-checks
+
+# Placed design against the plan
+check-floorplan:
+	timeout $(CHECKS_TIMEOUT) scripts/check_floorplan --config $(CHECKS_CONFIG) --results $(CHECKS_RESULTS)
+
+# Clock-gated share, after synthesis and on the final netlist
+gated-flops: gated-flops-synth gated-flops-final
+
+gated-flops-synth:
+	timeout $(CHECKS_TIMEOUT) scripts/gated_flops --config $(CHECKS_CONFIG) \
+	  $(firstword $(wildcard $(CHECKS_RESULTS)/1_2_yosys.v $(CHECKS_RESULTS)/1_synth.v) $(CHECKS_RESULTS)/1_2_yosys.v)
+
+gated-flops-final:
+	timeout $(CHECKS_TIMEOUT) scripts/gated_flops --config $(CHECKS_CONFIG) $(CHECKS_RESULTS)/6_final.odb
+
+# Scripts that sign-off runs on the routed design, beside signoff itself
+own-checks: gated-flops scan-shift-sim xprop-sim clock-tree-report idle-power
+
+scan-shift-sim:
+	timeout $(CHECKS_TIMEOUT) scripts/scan_shift_sim --config $(CHECKS_CONFIG) --results $(CHECKS_RESULTS) \
+	  --work $(CHECKS_BUILD)/scan_shift
+
+xprop-sim:
+	timeout $(CHECKS_TIMEOUT) scripts/xprop_sim --config $(CHECKS_CONFIG) --work $(CHECKS_BUILD)/xprop \
+	  $(CHECKS_RESULTS)/6_final.v
+
+clock-tree-report:
+	timeout $(CHECKS_TIMEOUT) scripts/clock_tree_report --config $(CHECKS_CONFIG) --results $(CHECKS_RESULTS)
+
+idle-power:
+	timeout $(CHECKS_TIMEOUT) scripts/idle_power --config $(CHECKS_CONFIG) --results $(CHECKS_RESULTS) \
+	  --work $(CHECKS_BUILD)/idle_power
+
+# Self-test: each check must fail on a fixture with one planted fault.
+# A fault is CASE:CHECK, where CASE names a function of break_floorplan.py (its comment says
+# what it breaks) and CHECK is the line of check_floorplan that must report FAIL.
+FLOORPLAN_FAULTS := \
+  outline:outline \
+  core_area:core-area \
+  macro_columns:macro-columns \
+  macro_orientation:macro-pairs \
+  macro_channel:macro-pairs \
+  halo_intruder:keep-outs \
+  no_keep_out:keep-outs \
+  pin_side:pin-sides \
+  plain_flop:scan-flops \
+  broken_chain:scan-chains \
+  scan_enable:scan-chains \
+  mixed_clocks:chain-clocks \
+  sync_end:chain-sync \
+  sync_skip:chain-sync \
+  unbalanced:chain-balance \
+  top_metal2_grid:routing-layers \
+  signal_above_metal5:routing-layers
+
+SELFTEST := $(CHECKS_BUILD)/selftest
+FIXTURE := $(SELFTEST)/fixture.odb
+FIXTURE_CHECK := scripts/check_floorplan --config $(CHECKS_CASES)/mini_config.mk --synth $(CHECKS_CASES)/mini_tcm.v
+FAULT_RESULTS := $(foreach fault,$(FLOORPLAN_FAULTS),$(SELFTEST)/$(firstword $(subst :, ,$(fault))).done)
+
+# Runs a check that must fail: $(1) log, $(2) expected line, $(3) command.
+# The line must show a judgement, not a check that could not run.
+define expect_failure
+	$(3) > $(1) 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep '^$(2)' $(1) | grep -qv 'cannot run'; then \
+	  echo "selftest $(notdir $(basename $(1))): failed as it must: $$(grep -m1 '^$(2)' $(1))"; \
+	else \
+	  echo "selftest $(notdir $(basename $(1))): exit $$status without '$(2)', see $(1)"; exit 1; \
+	fi
+endef
+
+check-selftest: $(FAULT_RESULTS) $(SELFTEST)/fixture.done $(SELFTEST)/missing_database.done \
+  $(SELFTEST)/metal6_setting.done $(SELFTEST)/gated_fixture.done $(SELFTEST)/ungated.done \
+  $(SELFTEST)/scan_shift.done $(SELFTEST)/shift_broken.done $(SELFTEST)/unknown_stall.done \
+  $(SELFTEST)/unbuffered_clock.done
+	@echo "check-selftest: $(words $^) cases passed"
+
+$(FIXTURE): $(CHECKS_CASES)/mini_floorplan.tcl $(CHECKS_CASES)/mini_tcm.v
+	mkdir -p $(SELFTEST)
+	FIXTURE_ODB=$@ timeout 600 openroad -no_splash -exit -threads 4 -log $(SELFTEST)/fixture_build.log $< > /dev/null
+
+# The fixture itself must pass every line, so that each fault below is the only cause
+$(SELFTEST)/fixture.done: $(FIXTURE) scripts/check_floorplan scripts/tcm_db.py
+	timeout 600 $(FIXTURE_CHECK) --odb $< > $(SELFTEST)/fixture.log 2>&1 || (cat $(SELFTEST)/fixture.log; exit 1)
+	@echo "selftest fixture: $$(tail -1 $(SELFTEST)/fixture.log)"
+	touch $@
+
+$(SELFTEST)/%.done: $(FIXTURE) $(CHECKS_CASES)/break_floorplan.py scripts/check_floorplan scripts/tcm_db.py | $(SELFTEST)/fixture.done
+	timeout 600 openroad -no_splash -exit -python $(CHECKS_CASES)/break_floorplan.py $* $(FIXTURE) $(SELFTEST)/$*.odb > $(SELFTEST)/$*_break.log 2>&1
+	@$(call expect_failure,$(SELFTEST)/$*.log,FAIL $(lastword $(subst :, ,$(filter $*:%,$(FLOORPLAN_FAULTS)))),timeout 600 $(FIXTURE_CHECK) --odb $(SELFTEST)/$*.odb)
+	touch $@
+
+# No database at all
+$(SELFTEST)/missing_database.done: scripts/check_floorplan scripts/tcm_db.py
+	@mkdir -p $(SELFTEST)
+	@$(call expect_failure,$(SELFTEST)/missing_database.log,FAIL inputs,timeout 600 $(FIXTURE_CHECK) --odb $(SELFTEST)/no_such.odb)
+	touch $@
+
+# Flow setting MAX_ROUTING_LAYER raised to TopMetal1
+$(SELFTEST)/metal6_setting.done: $(FIXTURE) scripts/check_floorplan scripts/tcm_db.py
+	@$(call expect_failure,$(SELFTEST)/metal6_setting.log,FAIL routing-layers,timeout 600 scripts/check_floorplan --config $(CHECKS_CASES)/mini_config_metal6.mk --synth $(CHECKS_CASES)/mini_tcm.v --odb $(FIXTURE))
+	touch $@
+
+# The fixture netlist has 46 of 48 flops gated and must pass
+$(SELFTEST)/gated_fixture.done: $(CHECKS_CASES)/mini_tcm.v scripts/gated_flops scripts/tcm_db.py
+	@mkdir -p $(SELFTEST)
+	timeout 600 scripts/gated_flops --config $(CHECKS_CASES)/mini_config.mk $< > $(SELFTEST)/gated_fixture.log 2>&1 || (cat $(SELFTEST)/gated_fixture.log; exit 1)
+	@echo "selftest gated_fixture: $$(tail -1 $(SELFTEST)/gated_fixture.log)"
+	touch $@
+
+# Five of ten flops free-running or behind an AND gate
+$(SELFTEST)/ungated.done: $(CHECKS_CASES)/ungated.v scripts/gated_flops scripts/tcm_db.py
+	@mkdir -p $(SELFTEST)
+	@$(call expect_failure,$(SELFTEST)/ungated.log,FAIL gated-flops,timeout 600 scripts/gated_flops --config $(CHECKS_CASES)/mini_config.mk $<)
+	touch $@
+
+# The fixture's chains shift clean in simulation
+$(SELFTEST)/scan_shift.done: $(FIXTURE) $(CHECKS_CASES)/mini_tcm.v scripts/scan_shift_sim scripts/tcm_db.py
+	timeout 600 scripts/scan_shift_sim --config $(CHECKS_CASES)/mini_config.mk --odb $(FIXTURE) \
+	  --netlist $(CHECKS_CASES)/mini_tcm.v --work $(SELFTEST)/scan_shift > $(SELFTEST)/scan_shift.log 2>&1 \
+	  || (cat $(SELFTEST)/scan_shift.log; exit 1)
+	@echo "selftest scan_shift: $$(tail -1 $(SELFTEST)/scan_shift.log)"
+	touch $@
+
+# Netlist copy whose head of chain 1 takes its scan enable from slot_valid, held low in shift
+$(SELFTEST)/shift_broken.done: $(FIXTURE) $(CHECKS_CASES)/mini_tcm.v scripts/scan_shift_sim scripts/tcm_db.py
+	sed 's/^\(  sg13g2_sdfrbp_1 \\u_spine.data_reg\[6\] .*\)\.SCE(scan_en)/\1.SCE(slot_valid)/' \
+	  $(CHECKS_CASES)/mini_tcm.v > $(SELFTEST)/shift_broken.v
+	@! cmp -s $(CHECKS_CASES)/mini_tcm.v $(SELFTEST)/shift_broken.v || (echo "shift_broken: the edit changed nothing"; exit 1)
+	@$(call expect_failure,$(SELFTEST)/shift_broken.log,FAIL chain 1,timeout 600 scripts/scan_shift_sim --config $(CHECKS_CASES)/mini_config.mk --odb $(FIXTURE) --netlist $(SELFTEST)/shift_broken.v --work $(SELFTEST)/shift_broken)
+	touch $@
+
+# Stall driven by a flop whose reset pin is tied off
+$(SELFTEST)/unknown_stall.done: $(CHECKS_CASES)/unknown_stall.v scripts/xprop_sim scripts/tcm_db.py
+	@mkdir -p $(SELFTEST)
+	@$(call expect_failure,$(SELFTEST)/unknown_stall.log,FAIL stall,timeout 600 scripts/xprop_sim --config $(CHECKS_CASES)/mini_config.mk --work $(SELFTEST)/unknown_stall $<)
+	touch $@
+
+# The fixture's core clock has no tree: one gate drives 58 pins, about 3.7 ns at the slow corner
+$(SELFTEST)/unbuffered_clock.done: $(FIXTURE) $(CHECKS_CASES)/mini.sdc scripts/clock_tree_report scripts/tcm_db.py
+	@$(call expect_failure,$(SELFTEST)/unbuffered_clock.log,FAIL clk_core insertion delay,timeout 600 scripts/clock_tree_report --config $(CHECKS_CASES)/mini_config.mk --odb $(FIXTURE) --sdc $(CHECKS_CASES)/mini.sdc --estimate)
+	touch $@
