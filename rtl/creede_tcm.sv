@@ -75,6 +75,7 @@ module creede_tcm #(
 );
 
   logic [3:0]        held_valid;
+  logic [3:0][1:0]   held_lane_valid;
   logic [3:0]        held_write;
   logic [3:0][1:0]   held_size;
   logic [3:0]        held_signed;
@@ -89,9 +90,11 @@ module creede_tcm #(
   logic              head_valid;
   logic              head_write;
   logic [10:0]       head_addr;
+  logic [7:0]        head_pair_select;
   logic [63:0]       head_wdata;
   logic [7:0]        head_wstrb;
 
+  logic [3:0][3:0]   slot_bank;
   logic [9:0]        lane_pending;
   logic [9:0][15:0]  lane_bank_select;
   logic [9:0][3:0]   lane_bank;
@@ -180,6 +183,7 @@ module creede_tcm #(
       .slot_addr        (slot_addr[14*slot +: 14]),
       .slot_wdata       (slot_wdata[32*slot +: 32]),
       .held_valid       (held_valid[slot]),
+      .held_lane_valid  (held_lane_valid[slot]),
       .held_write       (held_write[slot]),
       .held_size        (held_size[slot]),
       .held_signed      (held_signed[slot]),
@@ -191,6 +195,8 @@ module creede_tcm #(
       .held_byte_enable (held_byte_enable[slot]),
       .held_wdata       (held_wdata[slot])
     );
+
+    assign slot_bank[slot] = slot_addr[14*slot+2 +: 4];
 
     // Lane 0 takes word w, lane 1 the next word in the next bank
     assign lane_pending[2*slot] = held_valid[slot];
@@ -258,22 +264,23 @@ module creede_tcm #(
 
   // DMA lane registers
   tcm_dma_lane u_dma_lane (
-    .clk           (clk_core),
-    .rst_n         (rst_core_sync_n),
-    .scan_en       (scan_en),
-    .core_ready    (core_ready),
-    .beat_valid    (beat_valid),
-    .beat_ready    (beat_ready),
-    .beat_write    (beat_write),
-    .beat_addr     (beat_addr),
-    .beat_wdata    (beat_wdata),
-    .beat_wstrb    (beat_wstrb),
-    .beat_complete (beat_complete),
-    .head_valid    (head_valid),
-    .head_write    (head_write),
-    .head_addr     (head_addr),
-    .head_wdata    (head_wdata),
-    .head_wstrb    (head_wstrb)
+    .clk              (clk_core),
+    .rst_n            (rst_core_sync_n),
+    .scan_en          (scan_en),
+    .core_ready       (core_ready),
+    .beat_valid       (beat_valid),
+    .beat_ready       (beat_ready),
+    .beat_write       (beat_write),
+    .beat_addr        (beat_addr),
+    .beat_wdata       (beat_wdata),
+    .beat_wstrb       (beat_wstrb),
+    .beat_complete    (beat_complete),
+    .head_valid       (head_valid),
+    .head_write       (head_write),
+    .head_addr        (head_addr),
+    .head_pair_select (head_pair_select),
+    .head_wdata       (head_wdata),
+    .head_wstrb       (head_wstrb)
   );
 
   // Lanes 8 and 9 carry the low and high words of the doubleword
@@ -294,17 +301,22 @@ module creede_tcm #(
 
   // Arbiter
   tcm_arbiter u_arbiter (
-    .clk              (clk_core),
-    .rst_n            (rst_core_sync_n),
-    .scan_en          (scan_en),
-    .lane_pending     (lane_pending),
-    .lane_bank_select (lane_bank_select),
-    .bank_grant       (bank_grant),
-    .bank_request     (bank_request),
-    .lane_granted     (lane_granted),
-    .conflict_stall   (conflict_stall),
-    .beat_complete    (beat_complete),
-    .conflict_count   (conflict_count)
+    .clk                (clk_core),
+    .rst_n              (rst_core_sync_n),
+    .scan_en            (scan_en),
+    .core_ready         (core_ready),
+    .slot_valid         (slot_valid),
+    .slot_bank          (slot_bank),
+    .lane_pending       (lane_pending),
+    .stall_lane_pending (held_lane_valid),
+    .lane_bank_select   (lane_bank_select),
+    .head_pair_select   (head_pair_select),
+    .bank_grant         (bank_grant),
+    .bank_request       (bank_request),
+    .lane_granted       (lane_granted),
+    .conflict_stall     (conflict_stall),
+    .beat_complete      (beat_complete),
+    .conflict_count     (conflict_count)
   );
 
   // The stall stays high until the bank enables are reloaded after a core reset

@@ -17,6 +17,7 @@ module tcm_dma_lane (
   output logic        head_valid,
   output logic        head_write,
   output logic [10:0] head_addr,
+  output logic [7:0]  head_pair_select,
   output logic [63:0] head_wdata,
   output logic [7:0]  head_wstrb
 );
@@ -70,14 +71,17 @@ module tcm_dma_lane (
     if (!rst_n) begin
       head_write <= 1'b0;
       head_addr <= '0;
+      head_pair_select <= 8'd1;
       head_wstrb <= '0;
     end else if (spare_valid) begin
       head_write <= spare_write;
       head_addr <= spare_addr;
+      head_pair_select <= 8'd1 << spare_addr[2:0];
       head_wstrb <= spare_wstrb;
     end else begin
       head_write <= beat_write;
       head_addr <= beat_addr;
+      head_pair_select <= 8'd1 << beat_addr[2:0];
       head_wstrb <= beat_wstrb;
     end
   end

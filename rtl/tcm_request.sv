@@ -15,6 +15,7 @@ module tcm_request (
   input  logic [13:0]     slot_addr,
   input  logic [31:0]     slot_wdata,
   output logic            held_valid,
+  output logic [1:0]      held_lane_valid,
   output logic            held_write,
   output logic [1:0]      held_size,
   output logic            held_signed,
@@ -61,7 +62,6 @@ module tcm_request (
 
   always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_valid <= 1'b0;
       held_write <= 1'b0;
       held_size <= '0;
       held_signed <= 1'b0;
@@ -71,7 +71,6 @@ module tcm_request (
       held_bank_select <= '0;
       held_byte_enable <= '0;
     end else begin
-      held_valid <= slot_valid & core_ready;
       held_write <= slot_write;
       held_size <= slot_size;
       held_signed <= slot_signed;
@@ -80,6 +79,22 @@ module tcm_request (
       held_bank <= bank;
       held_bank_select <= 16'd1 << bank;
       held_byte_enable <= byte_enable;
+    end
+  end
+
+  // Valid bits
+  // held_lane_valid repeats the lane valids for the stall logic alone, so that
+  // the grant logic's fanout stays off the stall path. Keep stops synthesis
+  // from merging lane 0 with held_valid.
+  (* keep *)
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_lane_valid <= '0;
+    end else begin
+      held_valid <= slot_valid & core_ready;
+      held_lane_valid[0] <= slot_valid & core_ready;
+      held_lane_valid[1] <= slot_valid & core_ready & (|byte_enable[7:4]);
     end
   end
 
