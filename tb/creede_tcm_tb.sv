@@ -1,0 +1,2496 @@
+// Creede-TCM self-checking top-level testbench
+`timescale 1ns/1ps
+
+module creede_tcm_tb;
+
+  // Must match the design's default buffer depth
+  localparam int DMA_DEPTH = 16;
+  localparam int MEM_BYTES = 16384;
+  localparam int MAX_ERRORS = 25;
+  localparam real RING_HALF = 25.0;
+  localparam real EARLY = 0.1;
+
+  // Ring edges are offset so that they never meet a core edge at the base period
+  localparam real RING_PHASE = 1.3;
+
+  localparam int FIXED = 0;
+  localparam int INCR = 1;
+  localparam int WRAP = 2;
+
+  localparam int STRB_FULL = 0;
+  localparam int STRB_NARROW = 1;
+  localparam int STRB_RANDOM = 2;
+
+  // A packet as it stands on the slot ports
+  class slot_packet;
+    int unsigned  id = 0;
+    logic [3:0]   valid = '0;
+    logic [3:0]   write = '0;
+    logic [7:0]   size = '0;
+    logic [3:0]   sgn = '0;
+    logic [55:0]  addr = '0;
+    logic [127:0] wdata = '0;
+
+    function void scramble();
+      write = 4'($urandom);
+      size = 8'($urandom);
+      sgn = 4'($urandom);
+      addr = {24'($urandom), $urandom};
+      wdata = {$urandom, $urandom, $urandom, $urandom};
+    endfunction
+
+    function void set_slot(int s, bit wr, int sz, bit sg, int a, logic [31:0] data);
+      valid[s] = 1'b1;
+      write[s] = wr;
+      size[2*s +: 2] = 2'(sz);
+      sgn[s] = sg;
+      addr[14*s +: 14] = 14'(a);
+      wdata[32*s +: 32] = data;
+    endfunction
+  endclass
+
+  typedef struct packed {
+    logic [3:0]  id;
+    logic [13:0] addr;
+    logic [7:0]  len;
+    logic [2:0]  size;
+    logic [1:0]  burst;
+  } burst_t;
+
+  typedef struct packed {
+    logic        shift;
+    logic        capture;
+    logic        update;
+    logic        din;
+    logic        collect;
+    logic        cnt_known;
+    logic [63:0] cnt;
+    logic        fresh_known;
+    logic        fresh;
+  } ring_cmd_t;
+
+  // Ports
+  logic         clk_core = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic [3:0]   slot_valid = '0;
+  logic [3:0]   slot_write = '0;
+  logic [7:0]   slot_size = '0;
+  logic [3:0]   slot_signed = '0;
+  logic [55:0]  slot_addr = '0;
+  logic [127:0] slot_wdata = '0;
+  logic [3:0]   load_valid;
+  logic [127:0] load_data;
+  logic         stall;
+  logic [3:0]   axi_awid = '0;
+  logic [13:0]  axi_awaddr = '0;
+  logic [7:0]   axi_awlen = '0;
+  logic [2:0]   axi_awsize = '0;
+  logic [1:0]   axi_awburst = '0;
+  logic         axi_awvalid = 1'b0;
+  logic         axi_awready;
+  logic [63:0]  axi_wdata = '0;
+  logic [7:0]   axi_wstrb = '0;
+  logic         axi_wvalid = 1'b0;
+  logic         axi_wready;
+  logic [3:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  logic         axi_bready = 1'b0;
+  logic [3:0]   axi_arid = '0;
+  logic [13:0]  axi_araddr = '0;
+  logic [7:0]   axi_arlen = '0;
+  logic [2:0]   axi_arsize = '0;
+  logic [1:0]   axi_arburst = '0;
+  logic         axi_arvalid = 1'b0;
+  logic         axi_arready;
+  logic [3:0]   axi_rid;
+  logic [63:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_rvalid;
+  logic         axi_rready = 1'b0;
+  logic         clk_ring = 1'b0;
+  logic         rst_ring_n = 1'b0;
+  logic         ring_in = 1'b0;
+  logic         ring_shift = 1'b0;
+  logic         ring_capture = 1'b0;
+  logic         ring_update = 1'b0;
+  logic         ring_out;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  creede_tcm dut (.*);
+
+  // Run control
+  string test_name = "";
+  int unsigned seed = 1;
+  real period = 7.8125;
+  real half = 3.90625;
+  bit started = 1'b0;
+  int errors = 0;
+  bit quiet_inputs = 1'b0;
+  bit trace = 1'b0;
+
+  // Core clock and cycle count
+  int cycle = 0;
+  int core_edges = 0;
+  realtime core_edge_time = 0.0;
+  bit core_clock_run = 1'b1;
+
+  // Reset state seen by the bench
+  bit core_in_reset = 1'b1;
+  bit core_recovering = 1'b0;
+  int core_release_edge = 0;
+  int recovery_cycles = 0;
+  int recovery_end_cycle = 0;
+  bit abort = 1'b0;
+  string wait_what = "";
+  realtime wait_since = 0.0;
+  realtime wait_limit = 0.0;
+  bit wait_active = 1'b0;
+  bit ring_in_reset = 1'b1;
+  int ring_edges = 0;
+  int ring_release_edge = 0;
+
+  // Memory model
+  logic [7:0] mem [MEM_BYTES];
+  bit         known [MEM_BYTES];
+  int         pend [MEM_BYTES];
+  bit         race [MEM_BYTES];
+  int         rd_cover [MEM_BYTES/8];
+
+  // Bank enables in force at the core, with changes still crossing
+  logic [15:0] en_model = 16'hFFFF;
+  logic [15:0] en_uncertain = 16'h0000;
+  logic [15:0] chg_new [$];
+  int          chg_ref [$];
+  int          chg_min [$];
+
+  // Core port
+  slot_packet     core_q [$];
+  slot_packet  presented;
+  bit          presented_open = 1'b0;
+  int          pkt_serial = 0;
+  bit          gen_workload = 1'b0;
+
+  bit          held_valid = 1'b0;
+  slot_packet  held_pkt;
+  int          held_k = 0;
+  int          held_kcore = 0;
+  bit          held_exact = 1'b0;
+  logic [15:0] held_en = '0;
+  logic [15:0] held_unc = '0;
+  logic [127:0] held_exp = '0;
+  logic [127:0] held_mask = '0;
+  logic [3:0]  held_loads = '0;
+  int          held_refused [4];
+
+  logic [3:0]   exp_lv [int];
+  logic [127:0] exp_ld [int];
+  logic [127:0] exp_lm [int];
+  int           exp_id [int];
+  logic [127:0] last_load_data = '0;
+
+  int           pkt_taken [int];
+  int           pkt_k [int];
+  logic [127:0] pkt_data [int];
+  bit           stall_log [int];
+
+  // Conflict counters as the core should hold them
+  logic [15:0] cnt_model [4];
+  bit          cnt_exact = 1'b1;
+  realtime     cnt_change_time = 0.0;
+
+  // AXI master
+  int      axi_outstanding = 0;
+  int      aw_rate = 100;
+  int      w_rate = 100;
+  int      ar_rate = 100;
+  int      bready_rate = 100;
+  int      rready_rate = 100;
+  bit      aw_shown = 1'b0;
+  bit      w_shown = 1'b0;
+  bit      ar_shown = 1'b0;
+  bit      b_wait = 1'b0;
+  logic [3:0] b_wait_id = '0;
+  bit      r_wait = 1'b0;
+  logic [69:0] r_wait_word = '0;
+  int      aw_hs_count = 0;
+  int      w_hs_total = 0;
+  int      w_hs_last = 0;
+
+  int          wt_count = 0;
+  burst_t      wt_a [int];
+  int          wt_base [int];
+  int          wt_wcount [int];
+  int          wt_aw_at [int];
+  int          wt_bvis [int];
+  int          wt_bcycle [int];
+  bit          wt_applied [int];
+  bit          wt_follow [int];
+  logic [15:0] wt_en [int];
+  logic [15:0] wt_unc [int];
+  int          wb_count = 0;
+  logic [63:0] wb_data [int];
+  logic [7:0]  wb_strb [int];
+  int          wb_dw [int];
+  int          wb_owner [int];
+  int          wb_at [int];
+  int          wb_hs [int];
+  int          aw_q [$];
+  int          w_q [$];
+  int          wr_out [$];
+
+  int          rt_count = 0;
+  burst_t      rt_a [int];
+  int          rt_at [int];
+  int          rt_rx [int];
+  int          rt_base [int];
+  int          rt_done [int];
+  logic [15:0] rt_en [int];
+  logic [15:0] rt_unc [int];
+  int          rx_count = 0;
+  logic [63:0] rx_data [int];
+  logic [63:0] rx_mask [int];
+  int          rx_dw [int];
+  int          rx_cycle [int];
+  int          ar_q [$];
+  int          rd_out [$];
+
+  // Workload measurement
+  bit      measuring = 1'b0;
+  int      win_cycles = 0;
+  int      win_slots = 0;
+  int      win_dma = 0;
+  int      win_stalls = 0;
+  int      stream_first = 0;
+
+  // Ring master and segment model
+  ring_cmd_t   ring_q [$];
+  bit          ring_active = 1'b0;
+  logic [80:0] seg_model = '0;
+  logic [80:0] seg_known = '1;
+  logic [15:0] held_model = 16'hFFFF;
+  bit          ring_got [$];
+  realtime     last_capture_time = 0.0;
+  bit          ring_req = 1'b0;
+  ring_cmd_t   ring_req_capture = '0;
+  bit          ring_req_write = 1'b0;
+  logic [80:0] ring_req_bits = '0;
+  bit          ring_req_update = 1'b0;
+  logic [80:0] ring_result = '0;
+
+  // Random traffic shaping
+  int hot_word [6];
+  int hot_bank = 0;
+  int special_all [$];
+  int special_low [$];
+
+  // ------------------------------------------------------------------
+  // Reporting
+
+  function automatic void fail(string msg);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("BENCH FAIL at %0.3f ns, cycle %0d: %s", $realtime, cycle, msg);
+  endfunction
+
+  task automatic finish_bench();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", errors);
+    $finish;
+  endtask
+
+  function automatic bit chance(int percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Memory model
+
+  function automatic int size_bytes(logic [1:0] size);
+    return (size == 2'd0) ? 1 : (size == 2'd1) ? 2 : 4;
+  endfunction
+
+  function automatic int bank_of(int addr);
+    return (addr >> 2) & 15;
+  endfunction
+
+  function automatic void read_byte(int addr, output logic [7:0] value, output bit ok);
+    int bank = bank_of(addr);
+    if (en_uncertain[bank]) begin
+      value = 8'h00;
+      ok = 1'b0;
+    end else if (!en_model[bank]) begin
+      value = 8'h00;
+      ok = 1'b1;
+    end else begin
+      value = mem[addr];
+      ok = known[addr] && (pend[addr] == 0);
+    end
+  endfunction
+
+  function automatic void dirty_reads(int addr);
+    foreach (rd_out[q]) begin
+      int h = rd_out[q];
+      for (int n = rt_rx[h]; n <= int'(rt_a[h].len); n++) begin
+        int idx = rt_base[h] + n;
+        if (rx_dw[idx] == (addr >> 3)) begin
+          logic [63:0] m = rx_mask[idx];
+          m[8*(addr & 7) +: 8] = 8'h00;
+          rx_mask[idx] = m;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void write_byte_core(int addr, logic [7:0] value);
+    int bank = bank_of(addr);
+    if (!en_uncertain[bank] && !en_model[bank])
+      return;
+    mem[addr] = value;
+    if (en_uncertain[bank] || pend[addr] != 0) begin
+      known[addr] = 1'b0;
+      if (pend[addr] != 0)
+        race[addr] = 1'b1;
+    end else begin
+      known[addr] = 1'b1;
+    end
+    if (rd_cover[addr >> 3] != 0)
+      dirty_reads(addr);
+  endfunction
+
+  function automatic void set_word(int word, logic [31:0] value);
+    for (int i = 0; i < 4; i++) begin
+      mem[word*4 + i] = value[8*i +: 8];
+      known[word*4 + i] = 1'b1;
+      race[word*4 + i] = 1'b0;
+    end
+  endfunction
+
+  function automatic void model_load(int addr, logic [1:0] size, logic sgn,
+                                     output logic [31:0] value, output logic [31:0] mask);
+    int n = size_bytes(size);
+    logic [7:0] v;
+    bit ok;
+    value = '0;
+    mask = '0;
+    for (int i = 0; i < n; i++) begin
+      read_byte((addr + i) & (MEM_BYTES - 1), v, ok);
+      value[8*i +: 8] = v;
+      mask[8*i +: 8] = ok ? 8'hFF : 8'h00;
+    end
+    for (int i = 8*n; i < 32; i++) begin
+      value[i] = sgn ? value[8*n - 1] : 1'b0;
+      mask[i] = sgn ? mask[8*n - 1] : 1'b1;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Enable changes crossing to the core
+
+  function automatic void en_change_push(logic [15:0] value, int min_cycles);
+    realtime since = $realtime - core_edge_time;
+    realtime ahead = core_edge_time + period - $realtime;
+    int margin = (since < 0.05 || ahead < 0.05) ? 1 : 0;
+    chg_new.push_back(value);
+    chg_ref.push_back(core_edges);
+    chg_min.push_back(min_cycles + margin);
+  endfunction
+
+  // The grant cycle that follows this sample starts at core edge core_edges + 1
+  function automatic void en_changes_update();
+    logic [15:0] base;
+    while (chg_new.size() != 0 && (core_edges + 1 - chg_ref[0]) >= chg_min[0]) begin
+      en_model = chg_new.pop_front();
+      void'(chg_ref.pop_front());
+      void'(chg_min.pop_front());
+    end
+    base = en_model;
+    en_uncertain = '0;
+    foreach (chg_new[i]) begin
+      en_uncertain |= base ^ chg_new[i];
+      base = chg_new[i];
+    end
+  endfunction
+
+  function automatic void en_changes_clear();
+    chg_new.delete();
+    chg_ref.delete();
+    chg_min.delete();
+    en_uncertain = '0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Packets
+
+  function automatic slot_packet idle_packet();
+    slot_packet p = new;
+    if (!quiet_inputs)
+      p.scramble();
+    return p;
+  endfunction
+
+  function automatic slot_packet with_slot(slot_packet p, int s, bit wr, int size, bit sgn, int addr,
+                                        logic [31:0] data);
+    p.set_slot(s, wr, size, sgn, addr, data);
+    return p;
+  endfunction
+
+  function automatic int push(slot_packet p);
+    pkt_serial++;
+    p.id = pkt_serial;
+    core_q.push_back(p);
+    return pkt_serial;
+  endfunction
+
+  function automatic void take_packet(slot_packet p);
+    logic [7:0] used;
+    int lbank [8];
+    int count [16];
+    int pos [8];
+    int kcore;
+    used = '0;
+    kcore = 0;
+    for (int b = 0; b < 16; b++)
+      count[b] = 0;
+    for (int l = 0; l < 8; l++) begin
+      lbank[l] = 0;
+      pos[l] = 0;
+    end
+
+    // Lanes and their place in each bank's queue
+    for (int s = 0; s < 4; s++) begin
+      if (p.valid[s]) begin
+        int a = int'(p.addr[14*s +: 14]);
+        int n = size_bytes(p.size[2*s +: 2]);
+        int w = a >> 2;
+        used[2*s] = 1'b1;
+        lbank[2*s] = w & 15;
+        if ((a & 3) + n > 4) begin
+          used[2*s + 1] = 1'b1;
+          lbank[2*s + 1] = (w + 1) & 15;
+        end
+      end
+    end
+    for (int l = 0; l < 8; l++) begin
+      if (used[l]) begin
+        pos[l] = count[lbank[l]];
+        count[lbank[l]]++;
+        if (pos[l] > kcore)
+          kcore = pos[l];
+      end
+    end
+    for (int s = 0; s < 4; s++)
+      held_refused[s] = (pos[2*s] > pos[2*s + 1]) ? pos[2*s] : pos[2*s + 1];
+
+    // Data in slot order
+    held_exp = '0;
+    held_mask = '0;
+    held_loads = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (p.valid[s]) begin
+        int a = int'(p.addr[14*s +: 14]);
+        logic [1:0] sz = p.size[2*s +: 2];
+        if (p.write[s]) begin
+          for (int i = 0; i < size_bytes(sz); i++)
+            write_byte_core((a + i) & (MEM_BYTES - 1), p.wdata[32*s + 8*i +: 8]);
+        end else begin
+          logic [31:0] v;
+          logic [31:0] m;
+          model_load(a, sz, p.sgn[s], v, m);
+          held_exp[32*s +: 32] = v;
+          held_mask[32*s +: 32] = m;
+          held_loads[s] = 1'b1;
+        end
+      end
+    end
+
+    held_valid = 1'b1;
+    held_pkt = p;
+    held_k = 0;
+    held_kcore = kcore;
+    held_exact = (axi_outstanding == 0);
+    held_en = en_model;
+    held_unc = en_uncertain;
+    if (p.id != 0)
+      pkt_taken[p.id] = cycle;
+  endfunction
+
+  // Banks whose enable moved while the packet was held make its bytes uncertain
+  function automatic void finish_packet();
+    logic [15:0] moved = held_unc | (held_en ^ en_model);
+    if (moved != 0) begin
+      for (int s = 0; s < 4; s++) begin
+        if (held_pkt.valid[s]) begin
+          int a = int'(held_pkt.addr[14*s +: 14]);
+          int n = size_bytes(held_pkt.size[2*s +: 2]);
+          for (int i = 0; i < n; i++) begin
+            int b = (a + i) & (MEM_BYTES - 1);
+            if (moved[bank_of(b)]) begin
+              if (held_pkt.write[s])
+                known[b] = 1'b0;
+              else
+                held_mask[32*s + 8*i +: 8] = 8'h00;
+            end
+          end
+          if (!held_pkt.write[s] && held_pkt.sgn[s] && n < 4)
+            for (int i = 8*n; i < 32; i++)
+              held_mask[32*s + i] = held_mask[32*s + 8*n - 1];
+        end
+      end
+    end
+
+    if (held_loads != 0) begin
+      exp_lv[cycle + 4] = held_loads;
+      exp_ld[cycle + 4] = held_exp;
+      exp_lm[cycle + 4] = held_mask;
+      exp_id[cycle + 4] = int'(held_pkt.id);
+    end
+    if (held_pkt.id != 0)
+      pkt_k[held_pkt.id] = held_k;
+
+    if (held_pkt.valid != 0) begin
+      if (!held_exact)
+        cnt_exact = 1'b0;
+      else
+        for (int s = 0; s < 4; s++)
+          cnt_model[s] += 16'(held_refused[s]);
+      if (held_k != 0 || !held_exact)
+        cnt_change_time = $realtime;
+    end
+    held_valid = 1'b0;
+  endfunction
+
+  function automatic void drop_held();
+    if (!held_valid)
+      return;
+    for (int s = 0; s < 4; s++)
+      if (held_pkt.valid[s] && held_pkt.write[s]) begin
+        int a = int'(held_pkt.addr[14*s +: 14]);
+        for (int i = 0; i < size_bytes(held_pkt.size[2*s +: 2]); i++)
+          known[(a + i) & (MEM_BYTES - 1)] = 1'b0;
+      end
+    held_valid = 1'b0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // AXI bursts
+
+  function automatic int beat_addr(burst_t t, int n);
+    int sz = (t.size > 3) ? 3 : int'(t.size);
+    int nb = 1 << sz;
+    int kind = int'(t.burst);
+    int len = int'(t.len);
+    if (kind == 3)
+      kind = INCR;
+    if (kind == WRAP && !(len == 1 || len == 3 || len == 7 || len == 15))
+      kind = INCR;
+    if (kind == FIXED)
+      return int'(t.addr);
+    if (kind == INCR)
+      return (n == 0) ? int'(t.addr) : (((int'(t.addr) & ~(nb - 1)) + n*nb) & (MEM_BYTES - 1));
+    begin
+      int total = nb * (len + 1);
+      int lower = (int'(t.addr) / total) * total;
+      return lower + ((int'(t.addr) - lower + n*nb) % total);
+    end
+  endfunction
+
+  function automatic logic [7:0] narrow_strobe(burst_t t, int n);
+    int sz = (t.size > 3) ? 3 : int'(t.size);
+    int nb = 1 << sz;
+    int a = beat_addr(t, n);
+    int first = a & 7;
+    int last = ((a & ~(nb - 1)) & 7) + nb - 1;
+    logic [7:0] s = '0;
+    for (int i = first; i <= last; i++)
+      s[i] = 1'b1;
+    return s;
+  endfunction
+
+  function automatic int axi_write(int id, int addr, int len, int size, int burst, int strb_mode,
+                                   int aw_at, int w_at);
+    int h = wt_count;
+    burst_t t;
+    wt_count++;
+    t.id = 4'(id);
+    t.addr = 14'(addr);
+    t.len = 8'(len);
+    t.size = 3'(size);
+    t.burst = 2'(burst);
+    wt_a[h] = t;
+    wt_base[h] = wb_count;
+    wt_wcount[h] = 0;
+    wt_aw_at[h] = aw_at;
+    wt_bvis[h] = -1;
+    wt_bcycle[h] = -1;
+    wt_applied[h] = 1'b0;
+    wt_follow[h] = 1'b0;
+    wt_en[h] = en_model;
+    wt_unc[h] = en_uncertain;
+    for (int n = 0; n <= len; n++) begin
+      int dw = beat_addr(t, n) >> 3;
+      logic [7:0] strb;
+      case (strb_mode)
+        STRB_FULL: strb = 8'hFF;
+        STRB_NARROW: strb = narrow_strobe(t, n);
+        default: strb = 8'($urandom);
+      endcase
+      wb_data[wb_count] = {$urandom, $urandom};
+      wb_strb[wb_count] = strb;
+      wb_dw[wb_count] = dw;
+      wb_owner[wb_count] = h;
+      wb_at[wb_count] = w_at;
+      wb_hs[wb_count] = -1;
+      // Reads already accepted may see these bytes old or new
+      for (int i = 0; i < 8; i++)
+        if (strb[i]) begin
+          pend[dw*8 + i]++;
+          if (rd_cover[dw] != 0)
+            dirty_reads(dw*8 + i);
+        end
+      w_q.push_back(wb_count);
+      wb_count++;
+    end
+    aw_q.push_back(h);
+    axi_outstanding++;
+    return h;
+  endfunction
+
+  function automatic int axi_read(int id, int addr, int len, int size, int burst, int ar_at);
+    int h = rt_count;
+    burst_t t;
+    rt_count++;
+    t.id = 4'(id);
+    t.addr = 14'(addr);
+    t.len = 8'(len);
+    t.size = 3'(size);
+    t.burst = 2'(burst);
+    rt_a[h] = t;
+    rt_at[h] = ar_at;
+    rt_rx[h] = 0;
+    rt_base[h] = rx_count;
+    rt_done[h] = -1;
+    rx_count += len + 1;
+    ar_q.push_back(h);
+    axi_outstanding++;
+    return h;
+  endfunction
+
+  function automatic void accept_read(int h);
+    burst_t t = rt_a[h];
+    rt_en[h] = en_model;
+    rt_unc[h] = en_uncertain;
+    for (int n = 0; n <= int'(t.len); n++) begin
+      int idx = rt_base[h] + n;
+      int dw = beat_addr(t, n) >> 3;
+      logic [63:0] d = '0;
+      logic [63:0] m = '0;
+      for (int i = 0; i < 8; i++) begin
+        logic [7:0] v;
+        bit ok;
+        read_byte(dw*8 + i, v, ok);
+        d[8*i +: 8] = v;
+        m[8*i +: 8] = ok ? 8'hFF : 8'h00;
+      end
+      rx_data[idx] = d;
+      rx_mask[idx] = m;
+      rx_dw[idx] = dw;
+      rx_cycle[idx] = -1;
+      rd_cover[dw]++;
+    end
+    rd_out.push_back(h);
+  endfunction
+
+  function automatic void apply_write(int h);
+    for (int n = 0; n <= int'(wt_a[h].len); n++) begin
+      int bi = wt_base[h] + n;
+      for (int i = 0; i < 8; i++) begin
+        if (wb_strb[bi][i]) begin
+          int a = wb_dw[bi]*8 + i;
+          int b = bank_of(a);
+          pend[a]--;
+          if (wt_unc[h][b] || en_uncertain[b] || wt_en[h][b] != en_model[b]) begin
+            mem[a] = wb_data[bi][8*i +: 8];
+            known[a] = 1'b0;
+          end else if (en_model[b]) begin
+            mem[a] = wb_data[bi][8*i +: 8];
+            known[a] = !race[a];
+          end
+          if (pend[a] == 0)
+            race[a] = 1'b0;
+          if (rd_cover[a >> 3] != 0)
+            dirty_reads(a);
+        end
+      end
+    end
+    wt_applied[h] = 1'b1;
+  endfunction
+
+  // The AXI master is reset with the core, so all bursts in flight are lost
+  function automatic void axi_drop_all();
+    int hs [$];
+    foreach (aw_q[i]) hs.push_back(aw_q[i]);
+    foreach (wr_out[i]) hs.push_back(wr_out[i]);
+    foreach (hs[q]) begin
+      int h = hs[q];
+      if (!wt_applied[h])
+        for (int n = 0; n <= int'(wt_a[h].len); n++) begin
+          int bi = wt_base[h] + n;
+          for (int i = 0; i < 8; i++)
+            if (wb_strb[bi][i]) begin
+              int a = wb_dw[bi]*8 + i;
+              pend[a]--;
+              known[a] = 1'b0;
+              if (pend[a] == 0)
+                race[a] = 1'b0;
+            end
+        end
+    end
+    foreach (rd_out[q]) begin
+      int h = rd_out[q];
+      for (int n = rt_rx[h]; n <= int'(rt_a[h].len); n++)
+        rd_cover[rx_dw[rt_base[h] + n]]--;
+    end
+    aw_q.delete();
+    w_q.delete();
+    wr_out.delete();
+    ar_q.delete();
+    rd_out.delete();
+    axi_outstanding = 0;
+    aw_shown = 1'b0;
+    w_shown = 1'b0;
+    ar_shown = 1'b0;
+    b_wait = 1'b0;
+    r_wait = 1'b0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Workload packets follow the DMA stream half a row away from its banks
+
+  function automatic slot_packet workload_packet();
+    slot_packet p = idle_packet();
+    int beat = w_hs_total - stream_first - 1 + (cycle - 1 - w_hs_last);
+    int pair = (w_hs_total == stream_first) ? 7 : ((beat + 8*64) & 7);
+    int banks [4];
+    banks[0] = 2*((pair + 3) & 7);
+    banks[1] = banks[0] + 1;
+    banks[2] = 2*((pair + 4) & 7);
+    banks[3] = banks[2] + 1;
+    for (int s = 0; s < 4; s++) begin
+      int bank = banks[(s + cycle) & 3];
+      int size = $urandom_range(2);
+      int offset = (size == 0) ? $urandom_range(3) : (size == 1) ? $urandom_range(2) : 0;
+      int addr = ($urandom_range(127) << 6) | (bank << 2) | offset;
+      p = with_slot(p, s, chance(50), size, chance(50), addr, $urandom);
+    end
+    return p;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Core cycle: drive at the falling edge, sample just before the rising edge
+
+  function automatic void core_drive();
+    if (core_in_reset) begin
+      presented = idle_packet();
+      presented_open = 1'b0;
+    end else if (!presented_open || presented.valid == 0) begin
+      if (core_q.size() != 0)
+        presented = core_q.pop_front();
+      else if (gen_workload)
+        presented = workload_packet();
+      else
+        presented = idle_packet();
+      presented_open = 1'b1;
+    end
+    slot_valid = presented.valid;
+    slot_write = presented.write;
+    slot_size = presented.size;
+    slot_signed = presented.sgn;
+    slot_addr = presented.addr;
+    slot_wdata = presented.wdata;
+
+    if (core_in_reset) begin
+      aw_shown = 1'b0;
+      w_shown = 1'b0;
+      ar_shown = 1'b0;
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_arvalid = 1'b0;
+      axi_bready = 1'b0;
+      axi_rready = 1'b0;
+      return;
+    end
+
+    if (!aw_shown && aw_q.size() != 0 && cycle >= wt_aw_at[aw_q[0]] && chance(aw_rate))
+      aw_shown = 1'b1;
+    if (aw_shown) begin
+      burst_t t = wt_a[aw_q[0]];
+      axi_awid = t.id;
+      axi_awaddr = t.addr;
+      axi_awlen = t.len;
+      axi_awsize = t.size;
+      axi_awburst = t.burst;
+    end else if (!quiet_inputs) begin
+      {axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst} = 31'($urandom);
+    end
+    axi_awvalid = aw_shown;
+
+    if (!w_shown && w_q.size() != 0 && cycle >= wb_at[w_q[0]] && chance(w_rate))
+      w_shown = 1'b1;
+    if (w_shown) begin
+      axi_wdata = wb_data[w_q[0]];
+      axi_wstrb = wb_strb[w_q[0]];
+    end else if (!quiet_inputs) begin
+      axi_wdata = {$urandom, $urandom};
+      axi_wstrb = 8'($urandom);
+    end
+    axi_wvalid = w_shown;
+
+    if (!ar_shown && ar_q.size() != 0 && cycle >= rt_at[ar_q[0]] && chance(ar_rate))
+      ar_shown = 1'b1;
+    if (ar_shown) begin
+      burst_t t = rt_a[ar_q[0]];
+      axi_arid = t.id;
+      axi_araddr = t.addr;
+      axi_arlen = t.len;
+      axi_arsize = t.size;
+      axi_arburst = t.burst;
+    end else if (!quiet_inputs) begin
+      {axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst} = 31'($urandom);
+    end
+    axi_arvalid = ar_shown;
+
+    axi_bready = chance(bready_rate);
+    axi_rready = chance(rready_rate);
+  endfunction
+
+  function automatic void check_load_port();
+    logic [3:0] lv_exp = exp_lv.exists(cycle) ? exp_lv[cycle] : 4'h0;
+    if (load_valid != lv_exp)
+      fail($sformatf("load_valid %b, expected %b", load_valid, lv_exp));
+    for (int s = 0; s < 4; s++) begin
+      if (load_valid[s] && lv_exp[s]) begin
+        logic [31:0] got = load_data[32*s +: 32];
+        logic [31:0] want = exp_ld[cycle][32*s +: 32];
+        logic [31:0] mask = exp_lm[cycle][32*s +: 32];
+        if (((got ^ want) & mask) != 0)
+          fail($sformatf("slot %0d load data %08h, expected %08h (mask %08h), packet %0d",
+                         s, got, want, mask, exp_id[cycle]));
+      end else if (!load_valid[s] && load_data[32*s +: 32] != last_load_data[32*s +: 32]) begin
+        fail($sformatf("slot %0d load_data changed to %08h without load_valid", s,
+                       load_data[32*s +: 32]));
+      end
+    end
+    if (exp_lv.exists(cycle)) begin
+      if (exp_id[cycle] != 0)
+        pkt_data[exp_id[cycle]] = load_data;
+      exp_lv.delete(cycle);
+      exp_ld.delete(cycle);
+      exp_lm.delete(cycle);
+      exp_id.delete(cycle);
+    end
+    last_load_data = load_data;
+  endfunction
+
+  function automatic void check_write_response();
+    bit handshake;
+    if (axi_bvalid) begin
+      if (wr_out.size() == 0) begin
+        fail("bvalid with no write burst accepted");
+      end else begin
+        int h = wr_out[0];
+        if (axi_bid != wt_a[h].id)
+          fail($sformatf("bid %0d, expected %0d", axi_bid, wt_a[h].id));
+        if (axi_bresp != 2'b00)
+          fail($sformatf("bresp %0d", axi_bresp));
+        if (wt_wcount[h] != int'(wt_a[h].len) + 1)
+          fail($sformatf("bvalid after %0d of %0d W beats", wt_wcount[h], wt_a[h].len + 1));
+        if (!wt_applied[h]) begin
+          if (trace)
+            $display("%0d: B %0d applied", cycle, h);
+          apply_write(h);
+          wt_bvis[h] = cycle;
+        end
+      end
+    end
+    if (b_wait && !(axi_bvalid && axi_bid == b_wait_id))
+      fail("write response withdrawn or changed before bready");
+    handshake = axi_bvalid && axi_bready && wr_out.size() != 0;
+    b_wait = axi_bvalid && !axi_bready;
+    b_wait_id = axi_bid;
+    if (handshake) begin
+      int h = wr_out.pop_front();
+      wt_bcycle[h] = cycle;
+      axi_outstanding--;
+      if (wt_follow[h]) begin
+        burst_t t = wt_a[h];
+        void'(axi_read(int'(t.id), int'(t.addr), int'(t.len), int'(t.size), int'(t.burst), cycle + 1));
+      end
+    end
+  endfunction
+
+  function automatic void check_read_data(output bit handshake);
+    logic [69:0] word = {axi_rid, axi_rdata, axi_rlast, axi_rresp};
+    handshake = 1'b0;
+    if (axi_rvalid) begin
+      if (rd_out.size() == 0) begin
+        fail("rvalid with no read burst accepted");
+      end else begin
+        int h = rd_out[0];
+        int n = rt_rx[h];
+        int idx = rt_base[h] + n;
+        logic [63:0] mask = rx_mask[idx];
+        for (int i = 0; i < 8; i++) begin
+          int b = bank_of(rx_dw[idx]*8 + i);
+          if (rt_unc[h][b] || en_uncertain[b] || rt_en[h][b] != en_model[b])
+            mask[8*i +: 8] = 8'h00;
+        end
+        if (axi_rid != rt_a[h].id)
+          fail($sformatf("rid %0d, expected %0d", axi_rid, rt_a[h].id));
+        if (axi_rresp != 2'b00)
+          fail($sformatf("rresp %0d", axi_rresp));
+        if (axi_rlast != (n == int'(rt_a[h].len)))
+          fail($sformatf("rlast %0d on beat %0d of %0d", axi_rlast, n, rt_a[h].len + 1));
+        if (((axi_rdata ^ rx_data[idx]) & mask) != 0)
+          fail($sformatf("rdata %016h, expected %016h (mask %016h), burst at %04h beat %0d",
+                         axi_rdata, rx_data[idx], mask, rt_a[h].addr, n));
+      end
+    end
+    if (r_wait && !(axi_rvalid && word == r_wait_word))
+      fail("read beat withdrawn or changed before rready");
+    handshake = axi_rvalid && axi_rready && rd_out.size() != 0;
+    r_wait = axi_rvalid && !axi_rready;
+    r_wait_word = word;
+    if (handshake) begin
+      int h = rd_out[0];
+      int idx = rt_base[h] + rt_rx[h];
+      rd_cover[rx_dw[idx]]--;
+      rx_cycle[idx] = cycle;
+      rt_rx[h]++;
+      if (rt_rx[h] > int'(rt_a[h].len)) begin
+        void'(rd_out.pop_front());
+        rt_done[h] = cycle;
+        axi_outstanding--;
+      end
+    end
+  endfunction
+
+  function automatic void core_sample();
+    bit r_hs;
+    bit w_hs;
+    en_changes_update();
+    if (trace)
+      $display("%0d: rst %0d stall %0d in %h/%h lv %h aw %0d%0d w %0d%0d b %0d%0d ar %0d%0d r %0d%0d held %0d k %0d/%0d",
+               cycle, rst_core_n, stall, slot_valid, slot_write, load_valid, axi_awvalid, axi_awready,
+               axi_wvalid, axi_wready, axi_bvalid, axi_bready, axi_arvalid, axi_arready, axi_rvalid,
+               axi_rready, held_valid, held_k, held_kcore);
+
+    if (core_in_reset) begin
+      if (stall !== 1'b1)
+        fail("stall low during core reset");
+      if (axi_awready || axi_wready || axi_arready)
+        fail("AXI ready high during core reset");
+      if (load_valid != 0 || axi_bvalid || axi_rvalid)
+        fail("valid output high during core reset");
+      if (load_data != 0)
+        fail("load_data not zero during core reset");
+      last_load_data = '0;
+      return;
+    end
+
+    if (core_recovering) begin
+      int index = core_edges - core_release_edge;
+      if (!stall && !scan_mode && index < 2)
+        fail($sformatf("stall low %0d cycles after rst_core_n rose, still in reset", index));
+      if (stall) begin
+        if (axi_awready || axi_wready || axi_arready)
+          fail("AXI ready high before stall fell after core reset");
+        if (load_valid != 0 || axi_bvalid || axi_rvalid)
+          fail("valid output high before stall fell after core reset");
+        if (load_data != 0)
+          fail("load_data not zero after core reset");
+        if (index >= 8)
+          fail($sformatf("stall still high %0d cycles after rst_core_n rose", index));
+        stall_log[cycle] = 1'b1;
+        return;
+      end
+      if (!(axi_awready && axi_wready && axi_arready))
+        fail($sformatf("AXI readies %b%b%b when stall fell after core reset",
+                       axi_awready, axi_wready, axi_arready));
+      recovery_cycles = index;
+      recovery_end_cycle = cycle;
+      core_recovering = 1'b0;
+      en_model = held_model;
+      en_changes_clear();
+    end
+
+    stall_log[cycle] = stall;
+    check_load_port();
+
+    // Held packet and stall
+    if (held_valid) begin
+      if (axi_outstanding != 0)
+        held_exact = 1'b0;
+      held_unc |= en_uncertain;
+      if (stall) begin
+        held_k++;
+        if (held_exact && held_k > held_kcore)
+          fail($sformatf("stall cycle %0d of a packet with %0d conflict cycles", held_k, held_kcore));
+        else if (held_k > held_kcore + 1 + held_k/9)
+          fail($sformatf("stall cycle %0d of a packet with %0d conflict cycles and DMA traffic",
+                         held_k, held_kcore));
+      end else begin
+        if (held_k < held_kcore)
+          fail($sformatf("packet finished after %0d stall cycles, needs %0d", held_k, held_kcore));
+        finish_packet();
+      end
+    end else if (stall) begin
+      fail("stall high with no packet held");
+    end
+
+    // AXI responses, then requests
+    foreach (aw_q[i]) wt_unc[aw_q[i]] |= en_uncertain;
+    foreach (wr_out[i]) wt_unc[wr_out[i]] |= en_uncertain;
+    foreach (rd_out[i]) rt_unc[rd_out[i]] |= en_uncertain;
+    check_write_response();
+    check_read_data(r_hs);
+    if (axi_awvalid && axi_awready) begin
+      int h = aw_q.pop_front();
+      wr_out.push_back(h);
+      if (trace)
+        $display("%0d: AW %0d id %0d addr %04h len %0d size %0d burst %0d", cycle, h, wt_a[h].id,
+                 wt_a[h].addr, wt_a[h].len, wt_a[h].size, wt_a[h].burst);
+      aw_shown = 1'b0;
+      aw_hs_count++;
+    end
+    w_hs = axi_wvalid && axi_wready;
+    if (w_hs) begin
+      int bi = w_q.pop_front();
+      wt_wcount[wb_owner[bi]]++;
+      wb_hs[bi] = cycle;
+      w_shown = 1'b0;
+      w_hs_total++;
+      w_hs_last = cycle;
+    end
+    if (axi_arvalid && axi_arready) begin
+      if (trace)
+        $display("%0d: AR %0d id %0d addr %04h len %0d size %0d burst %0d", cycle, ar_q[0],
+                 rt_a[ar_q[0]].id, rt_a[ar_q[0]].addr, rt_a[ar_q[0]].len, rt_a[ar_q[0]].size,
+                 rt_a[ar_q[0]].burst);
+      accept_read(ar_q.pop_front());
+      ar_shown = 1'b0;
+    end
+
+    if (measuring) begin
+      win_cycles++;
+      win_dma += int'(w_hs) + int'(r_hs);
+      if (stall)
+        win_stalls++;
+      else
+        win_slots += $countones(presented.valid);
+    end
+
+    // The presented packet is taken at the coming edge
+    if (!stall) begin
+      take_packet(presented);
+      presented_open = 1'b0;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Ring cycle: drive at the falling edge, sample just before the rising edge
+
+  function automatic bit ring_sample(ring_cmd_t cmd);
+    logic [15:0] new_held;
+    if (ring_in_reset || !rst_ring_n) begin
+      if (ring_out !== 1'b0)
+        fail("ring_out high during ring reset");
+      seg_model = '0;
+      seg_known = '1;
+      held_model = 16'hFFFF;
+      return 1'b0;
+    end
+    if (seg_known[0] && ring_out != seg_model[0])
+      fail($sformatf("ring_out %0d, expected %0d", ring_out, seg_model[0]));
+    if (cmd.collect)
+      ring_got.push_back(ring_out);
+
+    new_held = held_model;
+    if (cmd.update) begin
+      if (&seg_known[15:0])
+        new_held = seg_model[15:0];
+      else
+        fail("bench error: ring update of unknown enables");
+    end
+    if (cmd.capture) begin
+      seg_model = {cmd.fresh, cmd.cnt, held_model};
+      seg_known = {cmd.fresh_known, {64{cmd.cnt_known}}, 16'hFFFF};
+      last_capture_time = $realtime;
+    end else if (cmd.shift) begin
+      seg_model = {cmd.din, seg_model[80:1]};
+      seg_known = {1'b1, seg_known[80:1]};
+    end
+    held_model = new_held;
+    return cmd.update;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Processes
+
+  initial begin : core_loop
+    wait (started);
+    forever begin
+      clk_core = 1'b0;
+      core_drive();
+      #(half - EARLY);
+      while (!core_clock_run)
+        @(core_clock_run);
+      core_sample();
+      if (wait_active && $realtime - wait_since > wait_limit) begin
+        fail($sformatf("timed out waiting for %s", wait_what));
+        abort = 1'b1;
+      end
+      if (errors > MAX_ERRORS)
+        abort = 1'b1;
+      #(EARLY);
+      cycle++;
+      core_edges++;
+      core_edge_time = $realtime;
+      clk_core = 1'b1;
+      #(half);
+    end
+  end
+
+  initial begin : ring_loop
+    ring_cmd_t cmd;
+    bit update;
+    wait (started);
+    #(RING_PHASE);
+    forever begin
+      clk_ring = 1'b0;
+      cmd = '0;
+      if (!ring_in_reset && ring_edges - ring_release_edge >= 3 && ring_q.size() != 0) begin
+        cmd = ring_q.pop_front();
+        ring_active = 1'b1;
+      end
+      ring_shift = cmd.shift;
+      ring_capture = cmd.capture;
+
+      // The ring stays in reset for two cycles after the pin rises, so this capture must be lost
+      if (!ring_in_reset && !scan_mode && ring_edges - ring_release_edge < 2)
+        ring_capture = 1'b1;
+      ring_update = cmd.update;
+      ring_in = cmd.shift ? cmd.din : (quiet_inputs ? 1'b0 : 1'($urandom));
+      #(RING_HALF - EARLY);
+      update = ring_sample(cmd);
+      #(EARLY);
+      if (update)
+        en_change_push(held_model, 5);
+      ring_edges++;
+      clk_ring = 1'b1;
+      ring_active = 1'b0;
+      #(RING_HALF);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Waiting
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  task automatic wait_ring_cycles(int n);
+    repeat (n) @(posedge clk_ring);
+  endtask
+
+  function automatic bit core_busy();
+    return core_q.size() != 0 || (presented_open && presented.valid != 0) ||
+           (held_valid && held_pkt.valid != 0) || exp_lv.size() != 0;
+  endfunction
+
+  // Waits poll on clock edges; the core loop times them out
+  function automatic void wait_begin(string what, realtime limit_ns);
+    wait_what = what;
+    wait_since = $realtime;
+    wait_limit = limit_ns;
+    wait_active = 1'b1;
+  endfunction
+
+  task automatic wait_core_idle();
+    wait_begin("the slot port to drain", 200000.0);
+    while (core_busy())
+      @(posedge clk_core);
+    wait_active = 1'b0;
+  endtask
+
+  task automatic wait_axi_idle();
+    wait_begin("AXI bursts to complete", 200000.0);
+    while (axi_outstanding != 0)
+      @(posedge clk_core);
+    wait_active = 1'b0;
+  endtask
+
+  task automatic wait_idle();
+    wait_begin("the slot port and AXI bursts", 200000.0);
+    while (core_busy() || axi_outstanding != 0)
+      @(posedge clk_core);
+    wait_active = 1'b0;
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_recovered();
+    wait_begin("the core to leave reset", 3000.0);
+    while (core_in_reset || core_recovering)
+      @(posedge clk_core);
+    wait_active = 1'b0;
+  endtask
+
+  task automatic ring_wait_idle();
+    while (ring_q.size() != 0 || ring_active)
+      @(posedge clk_ring);
+  endtask
+
+  // Snapshots are at most 7 ring cycles and 4 core cycles old
+  task automatic wait_counters_settled();
+    realtime age = 7*2*RING_HALF + 6*period;
+    while ($realtime < cnt_change_time + age || $realtime < last_capture_time + age)
+      @(posedge clk_ring);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  function automatic void core_reset_assert();
+    rst_core_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_recovering = 1'b0;
+    slot_valid = '0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    drop_held();
+    exp_lv.delete();
+    exp_ld.delete();
+    exp_lm.delete();
+    exp_id.delete();
+    core_q.delete();
+    presented_open = 1'b0;
+    gen_workload = 1'b0;
+    axi_drop_all();
+    for (int s = 0; s < 4; s++)
+      cnt_model[s] = '0;
+    cnt_exact = 1'b1;
+    en_changes_clear();
+  endfunction
+
+  function automatic void core_reset_release();
+    rst_core_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_recovering = 1'b1;
+    core_release_edge = core_edges;
+    cnt_change_time = $realtime;
+  endfunction
+
+  function automatic void ring_reset_assert();
+    rst_ring_n = 1'b0;
+    ring_in_reset = 1'b1;
+    ring_q.delete();
+    seg_model = '0;
+    seg_known = '1;
+    if (held_model != 16'hFFFF || en_model != 16'hFFFF || chg_new.size() != 0)
+      en_change_push(16'hFFFF, 3);
+    held_model = 16'hFFFF;
+  endfunction
+
+  function automatic void ring_reset_release();
+    rst_ring_n = 1'b1;
+    ring_in_reset = 1'b0;
+    ring_release_edge = ring_edges;
+  endfunction
+
+  task automatic start_up();
+    wait_ring_cycles(3);
+    #(7.7);
+    ring_reset_release();
+    #(11.3);
+    core_reset_release();
+    wait_recovered();
+    wait_ring_cycles(3);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Ring commands
+
+  function automatic ring_cmd_t ring_cmd(bit shift, bit capture, bit update, bit din, bit collect);
+    ring_cmd_t c = '0;
+    c.shift = shift;
+    c.capture = capture;
+    c.update = update;
+    c.din = din;
+    c.collect = collect;
+    return c;
+  endfunction
+
+  // Capture, then shift the segment out while shifting new_bits in when write is set
+  task automatic ring_access(bit cnt_known, logic [63:0] cnt, bit fresh_known, bit fresh,
+                             bit write, logic [80:0] new_bits, bit update,
+                             output logic [80:0] got);
+    ring_cmd_t c = ring_cmd(0, 1, 0, 0, 0);
+    c.cnt_known = cnt_known;
+    c.cnt = cnt;
+    c.fresh_known = fresh_known;
+    c.fresh = fresh;
+    ring_req_capture = c;
+    ring_req_write = write;
+    ring_req_bits = new_bits;
+    ring_req_update = update;
+    ring_req = 1'b1;
+    wait (!ring_req);
+    got = ring_result;
+  endtask
+
+  function automatic logic [63:0] counters_now();
+    return {cnt_model[3], cnt_model[2], cnt_model[1], cnt_model[0]};
+  endfunction
+
+  // Read the whole segment and check every field the bench can predict
+  task automatic ring_check(logic [15:0] enables, bit cnt_known, logic [63:0] cnt,
+                            bit fresh_known, bit fresh, output logic [80:0] got);
+    ring_access(cnt_known, cnt, fresh_known, fresh, 0, '0, 0, got);
+    if (got[15:0] != enables)
+      fail($sformatf("ring enables %04h, expected %04h", got[15:0], enables));
+    if (cnt_known && got[79:16] != cnt)
+      fail($sformatf("ring counters %016h, expected %016h", got[79:16], cnt));
+    if (fresh_known && got[80] != fresh)
+      fail($sformatf("ring fresh bit %0d, expected %0d", got[80], fresh));
+  endtask
+
+  task automatic ring_set_enables(logic [15:0] enables);
+    logic [80:0] got;
+    ring_access(0, '0, 0, 0, 1, {65'($urandom), enables}, 1, got);
+    wait_ring_cycles(2);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Traffic generation
+
+  function automatic void fill_words(int first, int count);
+    for (int w = first; w < first + count; w += 4) begin
+      slot_packet p = idle_packet();
+      for (int s = 0; s < 4 && w + s < first + count; s++)
+        p = with_slot(p, s, 1, 2, 0, ((w + s) & 4095) * 4, $urandom);
+      void'(push(p));
+    end
+  endfunction
+
+  // One word a bank in the given row: stores, word loads, then sub-word loads
+  function automatic void bank_sweep(int row);
+    for (int q = 0; q < 4; q++) begin
+      slot_packet p = idle_packet();
+      for (int s = 0; s < 4; s++)
+        p = with_slot(p, s, 1, 2, 0, row*64 + (4*q + s)*4, $urandom);
+      void'(push(p));
+    end
+    for (int q = 0; q < 4; q++) begin
+      slot_packet p = idle_packet();
+      for (int s = 0; s < 4; s++)
+        p = with_slot(p, s, 0, 2, 0, row*64 + (4*((q + 1) & 3) + s)*4, $urandom);
+      void'(push(p));
+    end
+    for (int q = 0; q < 4; q++) begin
+      slot_packet p = idle_packet();
+      for (int s = 0; s < 4; s++)
+        p = with_slot(p, s, 0, $urandom_range(1), chance(50),
+                      row*64 + (4*q + s)*4 + $urandom_range(2), $urandom);
+      void'(push(p));
+    end
+  endfunction
+
+  function automatic void choose_hot();
+    int bank = $urandom_range(15);
+    hot_bank = $urandom_range(15);
+    hot_word[0] = ($urandom_range(255) << 4) | bank;
+    hot_word[1] = ($urandom_range(255) << 4) | bank;
+    hot_word[2] = ($urandom_range(255) << 4) | ((bank + 1) & 15);
+    hot_word[3] = hot_word[0];
+    hot_word[4] = ($urandom_range(255) << 4) | 15;
+    hot_word[5] = ($urandom_range(255) << 4) | ((bank + 15) & 15);
+  endfunction
+
+  function automatic int random_addr(bit low_half);
+    int r = $urandom_range(99);
+    int a;
+    if (r < 30)
+      a = $urandom_range(MEM_BYTES - 1);
+    else if (r < 60)
+      a = hot_word[$urandom_range(5)]*4 + $urandom_range(3);
+    else if (r < 75)
+      a = low_half ? special_low[$urandom_range(special_low.size() - 1)]
+                   : special_all[$urandom_range(special_all.size() - 1)];
+    else
+      a = ($urandom_range(255) << 6) | (hot_bank << 2) | $urandom_range(3);
+    if (low_half)
+      a = a & 16'h1FFF;
+    if (low_half && a > 16'h1FF8)
+      a = a - 16;
+    return a;
+  endfunction
+
+  function automatic slot_packet random_packet(bit low_half);
+    slot_packet p = idle_packet();
+    for (int s = 0; s < 4; s++)
+      if (chance(80))
+        p = with_slot(p, s, chance(40), $urandom_range(3), chance(50), random_addr(low_half), $urandom);
+    return p;
+  endfunction
+
+  function automatic void random_dma(int low, int high);
+    int kind = $urandom_range(9);
+    int size = $urandom_range(3);
+    int len;
+    int addr;
+    int burst;
+    if (kind < 6) begin
+      burst = INCR;
+      len = chance(20) ? $urandom_range(63) : $urandom_range(7);
+      addr = low + $urandom_range(high - low - (len + 1)*8 - 8);
+    end else if (kind < 8) begin
+      burst = WRAP;
+      len = (1 << $urandom_range(1, 4)) - 1;
+      addr = (low + $urandom_range(high - low - 256)) & ~((1 << size) - 1);
+    end else begin
+      burst = FIXED;
+      len = $urandom_range(7);
+      addr = low + $urandom_range(high - low - 8);
+    end
+    if (chance(50))
+      void'(axi_write($urandom_range(15), addr, len, size, burst,
+                      chance(50) ? STRB_NARROW : STRB_RANDOM, cycle, cycle + $urandom_range(3)));
+    else
+      void'(axi_read($urandom_range(15), addr, len, size, burst, cycle));
+  endfunction
+
+  // Counters and fresh bit after the last conflict has settled
+  task automatic check_counters(logic [15:0] enables);
+    logic [80:0] got;
+    wait_counters_settled();
+    ring_check(enables, cnt_exact, counters_now(), 1, 1, got);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+
+  task automatic test_workload();
+    real slots;
+    real beats;
+    real busy_start;
+    real busy_end;
+    real idle_start;
+    real idle_end;
+    start_up();
+
+    // Core half of the memory filled ahead of the measurement
+    fill_words(0, 2048);
+    wait_idle();
+
+    // Four 256-beat bursts cover the DMA half, rows 128 to 255
+    stream_first = w_hs_total;
+    for (int b = 0; b < 4; b++)
+      void'(axi_write(b, 16'h2000 + b*16'h0800, 255, 3, INCR, STRB_FULL, cycle, cycle));
+    gen_workload = 1'b1;
+    while (w_hs_total - stream_first < 24)
+      @(posedge clk_core);
+
+    // Steady window: W beats 24 to 919 of the stream, one packet a cycle
+    busy_start = $realtime;
+    measuring = 1'b1;
+    wait_cycles(896);
+    measuring = 1'b0;
+    busy_end = $realtime;
+    wait_axi_idle();
+    gen_workload = 1'b0;
+    wait_idle();
+
+    slots = real'(win_slots) / real'(win_cycles);
+    beats = real'(win_dma) / real'(win_cycles);
+    $display("FIGURE slot_accesses_per_cycle %0.3f", slots);
+    $display("FIGURE dma_beats_per_cycle %0.3f", beats);
+    $display("FIGURE window_cycles %0d", win_cycles);
+    if (win_stalls != 0)
+      fail($sformatf("%0d stall cycles in a conflict-free window", win_stalls));
+    if (win_slots != 4*win_cycles)
+      fail($sformatf("%0d slot accesses in %0d cycles", win_slots, win_cycles));
+    if (win_dma != win_cycles)
+      fail($sformatf("%0d DMA beats in %0d cycles", win_dma, win_cycles));
+
+    // DMA data read back
+    void'(axi_read(5, 16'h2000, 255, 3, INCR, cycle));
+    void'(axi_read(6, 16'h3800, 255, 3, INCR, cycle));
+    wait_idle();
+    check_counters(16'hFFFF);
+
+    // Idle window with both clocks running
+    quiet_inputs = 1'b1;
+    wait_cycles(32);
+    idle_start = $realtime;
+    wait_cycles(512);
+    idle_end = $realtime;
+    quiet_inputs = 1'b0;
+    $display("FIGURE busy_start_ns %0.1f", busy_start);
+    $display("FIGURE busy_end_ns %0.1f", busy_end);
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", idle_end);
+  endtask
+
+  // Every size, offset and sign around the row split at 0x003E and the wrap at 0x3FFF
+  task automatic test_alignment();
+    int addrs [$];
+    int slot = 0;
+    start_up();
+    fill_words(0, 48);
+    fill_words(4048, 48);
+    for (int a = 16'h0036; a <= 16'h004A; a++) addrs.push_back(a);
+    for (int a = 16'h3FF4; a <= 16'h3FFF; a++) addrs.push_back(a);
+    for (int a = 16'h0000; a <= 16'h0006; a++) addrs.push_back(a);
+    for (int a = 16'h007C; a <= 16'h0083; a++) addrs.push_back(a);
+
+    foreach (addrs[i])
+      for (int size = 0; size < 4; size++)
+        for (int sgn = 0; sgn < 2; sgn++) begin
+          void'(push(with_slot(idle_packet(), slot, 0, size, sgn, addrs[i], $urandom)));
+          slot = (slot + 1) & 3;
+        end
+    wait_idle();
+
+    // Store of each size, then loads of the covering words and of the same bytes
+    foreach (addrs[i])
+      for (int size = 0; size < 4; size++) begin
+        int word = (addrs[i] >> 2) * 4;
+        slot_packet p = with_slot(idle_packet(), 0, 1, size, 0, addrs[i], $urandom);
+        p = with_slot(p, 1, 0, 2, 0, word, $urandom);
+        p = with_slot(p, 2, 0, 2, 0, (word + 4) & 16'h3FFF, $urandom);
+        p = with_slot(p, 3, 0, size, chance(50), addrs[i], $urandom);
+        void'(push(p));
+        void'(push(with_slot(idle_packet(), $urandom_range(3), 0, size, 1, addrs[i], $urandom)));
+      end
+    wait_idle();
+
+    // Several slots on one word, served in slot order
+    for (int i = 0; i < 300; i++) begin
+      int base = addrs[$urandom_range(addrs.size() - 1)];
+      slot_packet p = idle_packet();
+      for (int s = 0; s < 4; s++)
+        if (chance(85))
+          p = with_slot(p, s, chance(50), $urandom_range(3), chance(50),
+                        (base + $urandom_range(4) - 2) & 16'h3FFF, $urandom);
+      void'(push(p));
+    end
+    wait_idle();
+    check_counters(16'hFFFF);
+  endtask
+
+  task automatic test_random();
+    start_up();
+    fill_words(0, 4096);
+    wait_idle();
+    for (int i = 0; i < 2400; i++) begin
+      if (i % 200 == 0)
+        choose_hot();
+      if (chance(8))
+        void'(push(idle_packet()));
+      else
+        void'(push(random_packet(0)));
+    end
+    wait_idle();
+    check_counters(16'hFFFF);
+  endtask
+
+  // Core traffic in the low half, DMA bursts in the high half, with backpressure
+  task automatic test_random_dma();
+    start_up();
+    fill_words(0, 2048);
+    for (int b = 0; b < 4; b++)
+      void'(axi_write(b, 16'h2000 + b*16'h0800, 255, 3, INCR, STRB_FULL, cycle, cycle));
+    wait_idle();
+    aw_rate = 70;
+    w_rate = 80;
+    ar_rate = 70;
+    bready_rate = 70;
+    rready_rate = 60;
+    for (int i = 0; i < 1500; i++) begin
+      if (i % 150 == 0)
+        choose_hot();
+      void'(push(chance(5) ? idle_packet() : random_packet(1)));
+    end
+    while (core_busy()) begin
+      if (axi_outstanding < 4)
+        random_dma(16'h2000, 16'h4000);
+      wait_cycles($urandom_range(6));
+    end
+    wait_idle();
+    bready_rate = 100;
+    rready_rate = 100;
+    void'(axi_read(7, 16'h2000, 255, 3, INCR, cycle));
+    wait_idle();
+  endtask
+
+  task automatic test_dma();
+    int h;
+    int hs [$];
+    int start;
+    int accepted;
+    int short_lens [4] = '{0, 1, 4, 15};
+    int wrap_lens [4] = '{1, 3, 7, 15};
+    start_up();
+
+    // Single beats and INCR bursts of every size from unaligned starts
+    for (int size = 0; size < 4; size++)
+      foreach (short_lens[i]) begin
+        int len = short_lens[i];
+        h = axi_write($urandom_range(15), 16'h0100 + $urandom_range(16'h0E00), len, size, INCR,
+                      STRB_NARROW, cycle, cycle);
+        wt_follow[h] = 1'b1;
+        wait_idle();
+      end
+
+    // Bursts longer than the buffer, read straight after their response
+    h = axi_write(3, 16'h1000, 39, 3, INCR, STRB_FULL, cycle, cycle);
+    wt_follow[h] = 1'b1;
+    wait_idle();
+    h = axi_write(4, 16'h1800, 255, 3, INCR, STRB_RANDOM, cycle, cycle);
+    wt_follow[h] = 1'b1;
+    wait_idle();
+
+    // FIXED, WRAP of every legal length, and the cases handled as INCR
+    h = axi_write(5, 16'h0208, 7, 3, FIXED, STRB_RANDOM, cycle, cycle);
+    wt_follow[h] = 1'b1;
+    wait_idle();
+    foreach (wrap_lens[i]) begin
+      int len = wrap_lens[i];
+      for (int size = 2; size < 4; size++) begin
+        int addr = 16'h0400 + 256*i + 8*size + (1 << size) * $urandom_range(len);
+        h = axi_write(6, addr, len, size, WRAP, STRB_NARROW, cycle, cycle);
+        wt_follow[h] = 1'b1;
+        wait_idle();
+      end
+    end
+    h = axi_write(7, 16'h0600, 2, 3, WRAP, STRB_FULL, cycle, cycle);
+    wt_follow[h] = 1'b1;
+    h = axi_write(8, 16'h0700, 5, 3, 3, STRB_FULL, cycle, cycle);
+    wt_follow[h] = 1'b1;
+    h = axi_write(9, 16'h0803, 5, 6, INCR, STRB_RANDOM, cycle, cycle);
+    wt_follow[h] = 1'b1;
+    h = axi_write(10, 16'h3FE8, 7, 3, INCR, STRB_FULL, cycle, cycle);
+    wt_follow[h] = 1'b1;
+    wait_idle();
+
+    // Core loads see a burst as soon as its response is out
+    for (int w = 16'h3FE8/4; w < 4096 + 4; w += 4) begin
+      slot_packet p = idle_packet();
+      for (int s = 0; s < 4; s++)
+        p = with_slot(p, s, 0, 2, 0, ((w + s) & 4095)*4, $urandom);
+      void'(push(p));
+    end
+    wait_idle();
+
+    // W beats ahead of their AW fill the write buffer exactly
+    start = cycle;
+    h = axi_write(11, 16'h0A00, 29, 3, INCR, STRB_FULL, start + 60, start);
+    wt_follow[h] = 1'b1;
+    while (cycle < start + 58)
+      @(posedge clk_core);
+    if (wt_wcount[h] != DMA_DEPTH)
+      fail($sformatf("%0d W beats taken ahead of AW, buffer holds %0d", wt_wcount[h], DMA_DEPTH));
+    if (w_hs_last > start + 40)
+      fail("W beats still taken with the write buffer full");
+    wait_idle();
+
+    // Random backpressure on both response channels, IDs in order
+    bready_rate = 40;
+    rready_rate = 40;
+    aw_rate = 60;
+    w_rate = 70;
+    ar_rate = 60;
+    for (int i = 0; i < 12; i++) begin
+      h = axi_write($urandom_range(15), 16'h1000 + 128*i, $urandom_range(20), 3, INCR,
+                    STRB_RANDOM, cycle, cycle);
+      void'(axi_read($urandom_range(15), 16'h1800 + 64*i, $urandom_range(40), 3, INCR, cycle));
+    end
+    void'(axi_read(12, 16'h1000, 255, 3, INCR, cycle));
+    wait_idle();
+    aw_rate = 100;
+    w_rate = 100;
+    ar_rate = 100;
+
+    // rready held low stops reads without loss, and writes go on
+    rready_rate = 0;
+    bready_rate = 100;
+    h = axi_read(13, 16'h1800, 39, 3, INCR, cycle);
+    wait_cycles(30);
+    h = axi_write(14, 16'h0C00, 15, 3, INCR, STRB_FULL, cycle, cycle);
+    start = cycle;
+    while (wt_bcycle[h] < 0 && cycle < start + 200)
+      @(posedge clk_core);
+    if (wt_bcycle[h] < 0)
+      fail("write burst stuck behind a stopped read channel");
+    rready_rate = 100;
+    wait_idle();
+
+    // bready held low: four responses wait, then AW stops
+    bready_rate = 0;
+    start = aw_hs_count;
+    for (int i = 0; i < 8; i++)
+      void'(axi_write(i, 16'h0E00 + 8*i, 0, 3, INCR, STRB_FULL, cycle, cycle));
+    wait_cycles(60);
+    accepted = aw_hs_count - start;
+    if (accepted < 4 || accepted > 6)
+      fail($sformatf("%0d AW taken with bready low", accepted));
+    if (!axi_bvalid)
+      fail("no write response waiting with bready low");
+    wait_cycles(20);
+    if (aw_hs_count - start != accepted)
+      fail("AW taken while four responses wait");
+    bready_rate = 100;
+    wait_idle();
+
+    // AW with no W data: a bounded number is held
+    start = aw_hs_count;
+    hs.delete();
+    for (int i = 0; i < 4; i++)
+      hs.push_back(axi_write(i, 16'h0F00 + 64*i, 3, 3, INCR, STRB_FULL, cycle, cycle + 40));
+    wait_cycles(30);
+    accepted = aw_hs_count - start;
+    if (accepted < 2 || accepted > 3)
+      fail($sformatf("%0d AW taken with no W data", accepted));
+    wait_idle();
+
+    // Back-to-back bursts sustain a beat a cycle
+    hs.delete();
+    for (int i = 0; i < 4; i++)
+      hs.push_back(axi_write(i, 16'h2000 + 128*i, 15, 3, INCR, STRB_FULL, cycle, cycle));
+    wait_idle();
+    if (wb_hs[wt_base[hs[3]] + 15] - wb_hs[wt_base[hs[0]]] != 63)
+      fail($sformatf("64 W beats took %0d cycles",
+                     wb_hs[wt_base[hs[3]] + 15] - wb_hs[wt_base[hs[0]]] + 1));
+    hs.delete();
+    for (int i = 0; i < 4; i++)
+      hs.push_back(axi_read(i, 16'h2000 + 128*i, 15, 3, INCR, cycle));
+    wait_idle();
+    if (rx_cycle[rt_base[hs[3]] + 15] - rx_cycle[rt_base[hs[0]]] != 63)
+      fail($sformatf("64 R beats took %0d cycles",
+                     rx_cycle[rt_base[hs[3]] + 15] - rx_cycle[rt_base[hs[0]]] + 1));
+
+    // Reads and writes in flight together take the lanes in turn, so neither waits for the other
+    start = cycle;
+    h = axi_write(1, 16'h2400, 31, 3, INCR, STRB_FULL, cycle, cycle);
+    void'(axi_read(2, 16'h2000, 31, 3, INCR, cycle));
+    wait_idle();
+    if (cycle - start > 64 + 24)
+      fail($sformatf("32 write and 32 read beats took %0d cycles", cycle - start));
+    start = cycle;
+    void'(axi_write(3, 16'h2800, 95, 3, INCR, STRB_FULL, cycle, cycle));
+    h = axi_read(4, 16'h2000, 15, 3, INCR, cycle);
+    wait_idle();
+    if (rt_done[h] - start > 2*16 + 20)
+      fail($sformatf("16-beat read beside a long write took %0d cycles", rt_done[h] - start));
+    start = cycle;
+    void'(axi_read(5, 16'h2800, 95, 3, INCR, cycle));
+    h = axi_write(6, 16'h2000, 15, 3, INCR, STRB_FULL, cycle, cycle);
+    wait_idle();
+    if (wt_bcycle[h] - start > 2*16 + 20)
+      fail($sformatf("16-beat write beside a long read took %0d cycles", wt_bcycle[h] - start));
+  endtask
+
+  // A DMA beat with one lane starved by slot 0 loads and a core store to its other word
+  task automatic split_attempt(int row, bit blocked_high, int store_index, int cal_offset,
+                               output int offset);
+    int w_blocked = row*16 + (blocked_high ? 1 : 0);
+    int w_other = row*16 + (blocked_high ? 0 : 1);
+    logic [31:0] x_blocked = $urandom;
+    logic [31:0] x_other = $urandom;
+    logic [31:0] y_other = $urandom;
+    logic [31:0] d_blocked;
+    logic [31:0] d_other;
+    int ids [$];
+    int store_id = -1;
+    int h;
+    int t0;
+    int w_cycle;
+    int forced = -1;
+    int stalls = 0;
+    int store_grant = -1;
+    int check_id;
+    logic [31:0] want;
+
+    void'(push(with_slot(with_slot(idle_packet(), 0, 1, 2, 0, w_blocked*4, x_blocked),
+                         1, 1, 2, 0, w_other*4, x_other)));
+    wait_idle();
+    @(posedge clk_core);
+    t0 = cycle;
+    h = axi_write(2, row*64, 0, 3, INCR, STRB_FULL, t0 + 2, t0 + 6);
+    d_blocked = blocked_high ? wb_data[wt_base[h]][63:32] : wb_data[wt_base[h]][31:0];
+    d_other = blocked_high ? wb_data[wt_base[h]][31:0] : wb_data[wt_base[h]][63:32];
+    for (int i = 0; i < 36; i++) begin
+      slot_packet p = with_slot(idle_packet(), 0, 0, 2, 0, w_blocked*4, $urandom);
+      if (i == store_index)
+        p = with_slot(p, 1, 1, 2, 0, w_other*4, y_other);
+      ids.push_back(push(p));
+      if (i == store_index)
+        store_id = ids[i];
+    end
+    wait_idle();
+
+    w_cycle = wb_hs[wt_base[h]];
+    for (int c = t0; c < t0 + 60; c++)
+      if (stall_log.exists(c) && stall_log[c]) begin
+        stalls++;
+        forced = c;
+      end
+    offset = forced - w_cycle;
+    if (stalls != 1)
+      fail($sformatf("%0d stall cycles while one DMA beat waited, expected 1", stalls));
+    if (cal_offset >= 0 && offset != cal_offset)
+      fail($sformatf("forced DMA grant %0d cycles after its W beat, before %0d", offset, cal_offset));
+    if (wt_bvis[h] <= forced)
+      fail("write response before the starved lane was granted");
+
+    // Loads granted before the forced grant see the old word
+    foreach (ids[i]) begin
+      int g = pkt_taken[ids[i]] + 1 + pkt_k[ids[i]];
+      want = (g > forced) ? d_blocked : x_blocked;
+      if (pkt_data[ids[i]][31:0] != want)
+        fail($sformatf("blocked-word load granted in cycle %0d read %08h, expected %08h (forced %0d)",
+                       g, pkt_data[ids[i]][31:0], want, forced));
+    end
+
+    // The free lane was granted in cycle forced-8, so a later store must survive
+    want = d_other;
+    if (store_id > 0) begin
+      store_grant = pkt_taken[store_id] + 1 + pkt_k[store_id];
+      if (store_grant >= forced - 7)
+        want = y_other;
+    end
+    check_id = push(with_slot(with_slot(idle_packet(), 0, 0, 2, 0, w_other*4, 0),
+                              1, 0, 2, 0, w_blocked*4, 0));
+    wait_idle();
+    if (pkt_data[check_id][31:0] != want)
+      fail($sformatf("word %0d holds %08h, expected %08h (store granted %0d, forced %0d)",
+                     w_other, pkt_data[check_id][31:0], want, store_grant, forced));
+    if (pkt_data[check_id][63:32] != d_blocked)
+      fail($sformatf("word %0d holds %08h, expected DMA data %08h",
+                     w_blocked, pkt_data[check_id][63:32], d_blocked));
+    set_word(w_other, want);
+    set_word(w_blocked, d_blocked);
+  endtask
+
+  task automatic test_dma_split_grant();
+    int cal;
+    int first_cal = 0;
+    int offset;
+    int row = 8;
+    start_up();
+    for (int high = 1; high >= 0; high--) begin
+      split_attempt(row++, high, -1, -1, cal);
+      if (high)
+        first_cal = cal;
+      else if (cal != first_cal)
+        fail($sformatf("forced grant %0d cycles after W with the low lane starved, %0d with the high",
+                       cal, first_cal));
+      if (high)
+        $display("FIGURE dma_forced_grant_cycles_high %0d", cal);
+      else
+        $display("FIGURE dma_forced_grant_cycles_low %0d", cal);
+      // Index of the store packet relative to the forced grant, from 11 cycles before to one after
+      for (int d = -11; d <= 1; d++) begin
+        split_attempt(row++, high, cal + 5 + d, cal, offset);
+      end
+    end
+    check_counters(16'hFFFF);
+  endtask
+
+  // Slot 0 store and slot 1 load of one word, with a forced DMA write falling around them
+  task automatic forced_attempt(int row, int p_index, int cal_offset, output int offset);
+    int wx = row*16 + 2;
+    logic [31:0] x = $urandom;
+    logic [31:0] s0 = $urandom;
+    logic [31:0] d;
+    int ids [$];
+    int p_id = -1;
+    int h;
+    int t0;
+    int forced;
+    int stalls = 0;
+    int last_stall = -1;
+    int tp;
+    int g_s0;
+    int g_s1;
+    logic [31:0] want;
+    logic [31:0] final_word;
+
+    void'(push(with_slot(idle_packet(), 0, 1, 2, 0, wx*4, x)));
+    wait_idle();
+    @(posedge clk_core);
+    t0 = cycle;
+    h = axi_write(3, row*64 + 8, 0, 3, INCR, STRB_FULL, t0 + 2, t0 + 6);
+    d = wb_data[wt_base[h]][31:0];
+    for (int i = 0; i < 36; i++) begin
+      slot_packet p;
+      if (i == p_index)
+        p = with_slot(with_slot(idle_packet(), 0, 1, 2, 0, wx*4, s0), 1, 0, 2, 0, wx*4, 0);
+      else
+        p = with_slot(idle_packet(), 0, 0, 2, 0, wx*4, 0);
+      ids.push_back(push(p));
+      if (i == p_index)
+        p_id = ids[i];
+    end
+    wait_idle();
+
+    for (int c = t0; c < t0 + 60; c++)
+      if (stall_log.exists(c) && stall_log[c])
+        stalls++;
+    offset = -1;
+    if (cal_offset < 0) begin
+      for (int c = t0; c < t0 + 60; c++)
+        if (stall_log.exists(c) && stall_log[c])
+          last_stall = c;
+      forced = last_stall;
+      offset = forced - wb_hs[wt_base[h]];
+      if (stalls != 1)
+        fail($sformatf("%0d stall cycles while one DMA beat waited, expected 1", stalls));
+    end else begin
+      forced = wb_hs[wt_base[h]] + cal_offset;
+      if (p_id > 0 && stalls != 2)
+        fail($sformatf("%0d stall cycles with one same-bank packet and one forced grant", stalls));
+    end
+
+    // Grant order on the word: x, then the slot 0 store and the DMA write in either order
+    g_s0 = -2000000;
+    g_s1 = -2000000;
+    if (p_id > 0) begin
+      tp = pkt_taken[p_id];
+      g_s0 = (forced == tp + 1) ? tp + 2 : tp + 1;
+      g_s1 = tp + 1 + pkt_k[p_id];
+      if (pkt_k[p_id] != ((forced == tp + 1 || forced == tp + 2) ? 2 : 1))
+        fail($sformatf("same-word packet stalled %0d cycles, forced grant in cycle %0d, taken %0d",
+                       pkt_k[p_id], forced, tp));
+      want = word_at(g_s1, x, g_s0, s0, forced, d);
+      if (pkt_data[p_id][63:32] != want)
+        fail($sformatf("slot 1 load read %08h, expected %08h (slot 0 store %0d, DMA %0d, load %0d)",
+                       pkt_data[p_id][63:32], want, g_s0, forced, g_s1));
+    end
+    foreach (ids[i]) begin
+      if (ids[i] != p_id) begin
+        int g = pkt_taken[ids[i]] + 1 + pkt_k[ids[i]];
+        want = word_at(g, x, g_s0, s0, forced, d);
+        if (pkt_data[ids[i]][31:0] != want)
+          fail($sformatf("load granted in cycle %0d read %08h, expected %08h", g,
+                         pkt_data[ids[i]][31:0], want));
+      end
+    end
+    final_word = word_at(1 << 30, x, g_s0, s0, forced, d);
+    begin
+      int check_id = push(with_slot(idle_packet(), 0, 0, 2, 0, wx*4, 0));
+      wait_idle();
+      if (pkt_data[check_id][31:0] != final_word)
+        fail($sformatf("word holds %08h, expected %08h (slot 0 store %0d, DMA %0d)",
+                       pkt_data[check_id][31:0], final_word, g_s0, forced));
+    end
+    set_word(wx, final_word);
+  endtask
+
+  function automatic logic [31:0] word_at(int g, logic [31:0] x, int g_a, logic [31:0] a,
+                                         int g_b, logic [31:0] b);
+    logic [31:0] value = x;
+    int best = -1000000;
+    if (g_a < g && g_a > best) begin
+      value = a;
+      best = g_a;
+    end
+    if (g_b < g && g_b > best)
+      value = b;
+    return value;
+  endfunction
+
+  task automatic test_forced_dma();
+    int cal;
+    int cal2;
+    int offset;
+    int row = 20;
+    start_up();
+    forced_attempt(row++, -1, -1, cal);
+    forced_attempt(row++, -1, -1, cal2);
+    if (cal != cal2)
+      fail($sformatf("forced grant timing not repeatable: %0d and %0d", cal, cal2));
+    // Place the pair so that its first cycle falls from three before to two after the forced grant
+    for (int d = -3; d <= 2; d++)
+      forced_attempt(row++, cal + 5 + d, cal, offset);
+    check_counters(16'hFFFF);
+  endtask
+
+  task automatic test_ring();
+    logic [80:0] got;
+    logic [15:0] e1 = 16'hA5C3;
+    logic [15:0] e2 = 16'h3CF0;
+    logic [15:0] e3 = 16'hF00F;
+    logic [15:0] e4 = 16'hFE7F;
+    start_up();
+    fill_words(0, 70*16);
+    wait_idle();
+    wait_counters_settled();
+    ring_check(16'hFFFF, 1, '0, 1, 1, got);
+
+    // Disable a pattern and check it against traffic, core and DMA
+    ring_access(0, '0, 0, 0, 1, {65'($urandom), e1}, 1, got);
+    if (got[15:0] != 16'hFFFF)
+      fail($sformatf("enables read %04h before the first update", got[15:0]));
+    wait_ring_cycles(2);
+    ring_check(e1, 1, '0, 0, 0, got);
+    bank_sweep(3);
+    bank_sweep(4);
+    wait_idle();
+    void'(axi_write(1, 5*64, 7, 3, INCR, STRB_FULL, cycle, cycle));
+    wait_idle();
+    void'(axi_read(2, 5*64, 7, 3, INCR, cycle));
+    void'(axi_read(3, 3*64, 15, 3, INCR, cycle));
+    wait_idle();
+
+    // Update in the same cycle as a shift takes the bits from before the shift
+    for (int i = 0; i < 81; i++)
+      ring_q.push_back(ring_cmd(1, 0, 0, (i < 16) ? e2[i] : 1'($urandom), 0));
+    ring_q.push_back(ring_cmd(1, 0, 1, 1'($urandom), 0));
+    ring_wait_idle();
+    wait_ring_cycles(2);
+    ring_check(e2, 1, '0, 0, 0, got);
+    bank_sweep(3);
+    bank_sweep(5);
+    wait_idle();
+
+    // Update in the same cycle as a capture: the capture reads the old held enables
+    for (int i = 0; i < 81; i++)
+      ring_q.push_back(ring_cmd(1, 0, 0, (i < 16) ? e3[i] : 1'($urandom), 0));
+    begin
+      ring_cmd_t c = ring_cmd(0, 1, 1, 0, 0);
+      ring_q.push_back(c);
+    end
+    for (int i = 0; i < 81; i++)
+      ring_q.push_back(ring_cmd(1, 0, 0, 1'($urandom), 0));
+    ring_wait_idle();
+    wait_ring_cycles(2);
+    ring_check(e3, 1, '0, 0, 0, got);
+    bank_sweep(4);
+    bank_sweep(6);
+    wait_idle();
+
+    // Stores to bank 7 every cycle while its enable is switched off
+    for (int i = 0; i < 81; i++)
+      ring_q.push_back(ring_cmd(1, 0, 0, (i < 16) ? e4[i] : 1'($urandom), 0));
+    ring_wait_idle();
+    for (int i = 0; i < 60; i++)
+      void'(push(with_slot(with_slot(idle_packet(), 0, 1, 2, 0, (10 + i)*64 + 7*4, $urandom),
+                           1, 1, 2, 0, (10 + i)*64 + 8*4, $urandom)));
+    wait_cycles(12);
+    ring_q.push_back(ring_cmd(0, 0, 1, 0, 0));
+    wait_idle();
+    ring_set_enables(16'hFFFF);
+    for (int i = 0; i < 60; i++)
+      void'(push(with_slot(with_slot(idle_packet(), 2, 0, 2, 0, (10 + i)*64 + 7*4, 0),
+                           3, 0, 2, 0, (10 + i)*64 + 8*4, 0)));
+    bank_sweep(3);
+    bank_sweep(4);
+    bank_sweep(5);
+    bank_sweep(6);
+    void'(axi_read(4, 5*64, 7, 3, INCR, cycle));
+    wait_idle();
+
+    // The read competed with the sweeps for banks, so forced grants may have counted
+    check_counters(16'hFFFF);
+  endtask
+
+  task automatic test_ring_counters();
+    logic [80:0] got;
+    logic [63:0] previous;
+    int h;
+    int stalls;
+    int t0;
+    start_up();
+    wait_counters_settled();
+    ring_check(16'hFFFF, 1, '0, 1, 1, got);
+
+    // Four slots on one bank: slots 1 to 3 lose 1, 2 and 3 cycles a packet
+    for (int i = 0; i < 40; i++) begin
+      slot_packet p = idle_packet();
+      for (int s = 0; s < 4; s++)
+        p = with_slot(p, s, chance(50), 2, 0, ((4*i + s) << 6) | (5 << 2), $urandom);
+      void'(push(p));
+    end
+    choose_hot();
+    for (int i = 0; i < 200; i++)
+      void'(push(random_packet(0)));
+    wait_idle();
+    check_counters(16'hFFFF);
+    previous = counters_now();
+    if (previous[31:16] < 40 || previous[47:32] < 80 || previous[63:48] < 120)
+      fail("bench error: too few conflicts generated");
+    ring_check(16'hFFFF, 1, previous, 0, 0, got);
+
+    // Slot 0 loses only to a forced DMA grant
+    @(posedge clk_core);
+    t0 = cycle;
+    h = axi_write(1, 30*64 + 8, 0, 3, INCR, STRB_FULL, t0 + 2, t0 + 4);
+    for (int i = 0; i < 30; i++)
+      void'(push(with_slot(idle_packet(), 0, 0, 2, 0, 30*64 + 8, 0)));
+    wait_idle();
+    stalls = 0;
+    for (int c = t0; c < t0 + 50; c++)
+      if (stall_log.exists(c) && stall_log[c])
+        stalls++;
+    if (stalls != 1)
+      fail($sformatf("%0d stall cycles from one starved DMA beat", stalls));
+    cnt_model[0] += 16'(stalls);
+    cnt_exact = 1'b1;
+    check_counters(16'hFFFF);
+    previous = counters_now();
+
+    // Core in reset: the ring runs on, keeps the last snapshot and stops reporting fresh
+    #(2.9);
+    core_reset_assert();
+    wait_ring_cycles(9);
+    ring_check(16'hFFFF, 1, previous, 0, 0, got);
+    wait_ring_cycles(3);
+    ring_check(16'hFFFF, 1, previous, 1, 0, got);
+    #(4.1);
+    core_reset_release();
+    wait_recovered();
+    check_counters(16'hFFFF);
+
+    // More conflicts, then the core clock stopped
+    for (int i = 0; i < 30; i++)
+      void'(push(random_packet(0)));
+    wait_idle();
+    check_counters(16'hFFFF);
+    @(posedge clk_core);
+    core_clock_run = 1'b0;
+    wait_ring_cycles(9);
+    ring_check(16'hFFFF, cnt_exact, counters_now(), 0, 0, got);
+    wait_ring_cycles(2);
+    ring_check(16'hFFFF, cnt_exact, counters_now(), 1, 0, got);
+    core_clock_run = 1'b1;
+    wait_cycles(4);
+    for (int i = 0; i < 30; i++)
+      void'(push(random_packet(0)));
+    wait_idle();
+    check_counters(16'hFFFF);
+  endtask
+
+  // A stalled packet and DMA bursts in flight when rst_core_n falls
+  task automatic core_reset_case(realtime low_ns, bit stalled);
+    logic [80:0] got;
+    int first_id;
+    int h;
+    for (int i = 0; i < 400; i++)
+      void'(push(random_packet(1)));
+    void'(axi_write(1, 16'h2200, 63, 3, INCR, STRB_FULL, cycle, cycle));
+    void'(axi_read(2, 16'h2000, 63, 3, INCR, cycle));
+    wait_cycles(90);
+    if (stalled) begin
+      core_q.delete();
+      void'(push(with_slot(with_slot(with_slot(with_slot(idle_packet(),
+              0, 1, 2, 0, 16'h0140, $urandom), 1, 0, 2, 0, 16'h0180, 0),
+              2, 1, 2, 0, 16'h01C0, $urandom), 3, 0, 2, 0, 16'h0240, 0)));
+      for (int n = 0; n < 50 && !stall; n++)
+        @(negedge clk_core);
+      if (!stall)
+        fail("bench error: no stalled packet to reset");
+      #(1.3);
+    end else begin
+      @(negedge clk_core);
+      #(2.1);
+    end
+    core_reset_assert();
+
+    // The ring keeps working meanwhile
+    ring_check(held_model, 0, '0, 0, 0, got);
+    #(low_ns);
+
+    // An access and a burst waiting from the first cycle after the reset ends
+    core_reset_release();
+    first_id = push(with_slot(with_slot(with_slot(idle_packet(), 0, 1, 2, 0, 16'h0300, $urandom),
+                                        1, 0, 2, 0, 16'h0300, 0), 2, 0, 1, 1, 16'h0306, 0));
+    h = axi_write(3, 16'h2100, 3, 3, INCR, STRB_FULL, cycle, cycle);
+    wt_follow[h] = 1'b1;
+    wait_recovered();
+    wait_idle();
+    if (!pkt_taken.exists(first_id))
+      fail("packet held across the reset release was not taken");
+    else if (pkt_taken[first_id] != recovery_end_cycle)
+      fail($sformatf("packet held from the reset release taken in cycle %0d, stall fell in %0d",
+                     pkt_taken[first_id], recovery_end_cycle));
+  endtask
+
+  task automatic test_core_reset();
+    logic [80:0] got;
+    start_up();
+    fill_words(0, 2048);
+    for (int b = 0; b < 2; b++)
+      void'(axi_write(b, 16'h2000 + b*16'h0400, 127, 3, INCR, STRB_FULL, cycle, cycle));
+    wait_idle();
+    choose_hot();
+    aw_rate = 80;
+    bready_rate = 70;
+    rready_rate = 70;
+
+    core_reset_case(600.0, 0);
+    core_reset_case(200.0, 1);
+    $display("FIGURE core_reset_recovery_cycles %0d", recovery_cycles);
+    bready_rate = 100;
+    rready_rate = 100;
+
+    // After the reset only the new conflicts count
+    for (int i = 0; i < 100; i++)
+      void'(push(random_packet(1)));
+    wait_idle();
+    check_counters(16'hFFFF);
+    bank_sweep(2);
+    wait_idle();
+
+    // Scan mode passes both reset pins straight to the registers
+    scan_mode = 1'b1;
+    for (int i = 0; i < 200; i++)
+      void'(push(random_packet(1)));
+    wait_cycles(40);
+    #(2.7);
+    core_reset_assert();
+    wait_cycles(6);
+    #(1.9);
+    core_reset_release();
+    wait_recovered();
+    bank_sweep(2);
+    wait_idle();
+    ring_set_enables(16'h7FFE);
+    ring_access(0, '0, 0, 0, 1, '1, 0, got);
+    wait_ring_cycles(1);
+    #(3.1);
+    ring_reset_assert();
+    wait_ring_cycles(2);
+    #(2.2);
+    ring_reset_release();
+    ring_check(16'hFFFF, 0, '0, 0, 0, got);
+    bank_sweep(3);
+    wait_idle();
+    scan_mode = 1'b0;
+  endtask
+
+  task automatic ring_reset_case(logic [15:0] before_reset, realtime low_ns, bit with_dma);
+    logic [80:0] got;
+    int first_id;
+    if (before_reset != held_model)
+      ring_set_enables(before_reset);
+    for (int i = 0; i < 80; i++)
+      void'(push(random_packet(1)));
+    if (with_dma) begin
+      void'(axi_write(1, 16'h2200, 63, 3, INCR, STRB_FULL, cycle, cycle));
+      void'(axi_read(2, 16'h2000, 63, 3, INCR, cycle));
+    end
+
+    // A capture and shift in progress when the reset falls
+    ring_q.push_back(ring_cmd(0, 1, 0, 0, 0));
+    for (int i = 0; i < 80; i++)
+      ring_q.push_back(ring_cmd(1, 0, 0, 1'($urandom), 0));
+    wait_cycles(70);
+    #(1.7);
+    ring_reset_assert();
+
+    // Every bank is on again while the ring is still in reset
+    wait_cycles(4);
+    bank_sweep(5);
+    #(low_ns);
+    ring_reset_release();
+
+    // A packet to a bank that was off, waiting from the first cycle after the release
+    first_id = push(with_slot(with_slot(idle_packet(), 0, 1, 2, 0, 16'h0000, $urandom),
+                              1, 0, 2, 0, 16'h0000, 0));
+    ring_check(16'hFFFF, 0, '0, 0, 0, got);
+    wait_idle();
+    bank_sweep(6);
+    wait_idle();
+  endtask
+
+  task automatic test_ring_reset();
+    start_up();
+    fill_words(0, 2048);
+    wait_idle();
+    choose_hot();
+    ring_reset_case(16'h7BDE, 130.0, 1);
+    ring_reset_case(16'h0FF0, 260.0, 0);
+    ring_reset_case(16'hFFFF, 90.0, 1);
+    ring_reset_case(16'h5A5A, 60.0, 0);
+    ring_set_enables(16'hEEEE);
+    bank_sweep(7);
+    wait_idle();
+  endtask
+
+  // Each reset alone after one and after two enable updates
+  task automatic enable_phase(bit core_side, logic [15:0] first, bit two, logic [15:0] second);
+    logic [80:0] got;
+    logic [15:0] expected;
+    ring_set_enables(first);
+    if (two)
+      ring_set_enables(second);
+    wait_ring_cycles(2);
+    bank_sweep(9);
+    wait_cycles(6);
+    if (core_side) begin
+      #(1.9);
+      core_reset_assert();
+      wait_ring_cycles(3);
+      #(3.3);
+      core_reset_release();
+      wait_recovered();
+      expected = two ? second : first;
+    end else begin
+      #(2.3);
+      ring_reset_assert();
+      wait_ring_cycles(2);
+      #(5.1);
+      ring_reset_release();
+      expected = 16'hFFFF;
+    end
+    wait_idle();
+    if (en_model != expected)
+      fail($sformatf("bench error: enables model %04h", en_model));
+    bank_sweep(9);
+    bank_sweep(10);
+    wait_idle();
+    ring_check(expected, 0, '0, 0, 0, got);
+  endtask
+
+  task automatic test_enable_reset();
+    logic [80:0] got;
+    start_up();
+    fill_words(0, 1024);
+    wait_idle();
+    enable_phase(1, 16'hBEEF, 0, 16'h0000);
+    enable_phase(1, 16'h1234, 1, 16'hF5A0);
+    enable_phase(0, 16'hCAFE, 0, 16'h0000);
+    enable_phase(0, 16'h00FF, 1, 16'h5AA5);
+    enable_phase(1, 16'hFFFF, 0, 16'h0000);
+
+    // An update while the core is in reset is loaded when it leaves
+    #(2.2);
+    core_reset_assert();
+    ring_set_enables(16'h6DB6);
+    wait_ring_cycles(2);
+    #(1.1);
+    core_reset_release();
+    wait_recovered();
+    bank_sweep(11);
+    wait_idle();
+    ring_check(16'h6DB6, 0, '0, 0, 0, got);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+
+  initial begin : main
+    string period_text;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($value$plusargs("period_ns=%s", period_text))
+      period = period_text.atoreal();
+    half = period / 2.0;
+    void'($urandom(seed));
+    for (int i = 0; i < MEM_BYTES; i++) begin
+      mem[i] = '0;
+      known[i] = 1'b0;
+      pend[i] = 0;
+      race[i] = 1'b0;
+    end
+    for (int i = 0; i < MEM_BYTES/8; i++)
+      rd_cover[i] = 0;
+    for (int s = 0; s < 4; s++) begin
+      cnt_model[s] = '0;
+      held_refused[s] = 0;
+    end
+    for (int a = 16'h003A; a <= 16'h0043; a++) begin
+      special_all.push_back(a);
+      special_low.push_back(a);
+    end
+    for (int a = 16'h3FFB; a <= 16'h3FFF; a++) special_all.push_back(a);
+    for (int a = 16'h0000; a <= 16'h0003; a++) begin
+      special_all.push_back(a);
+      special_low.push_back(a);
+    end
+    special_low.push_back(16'h1FBE);
+    special_low.push_back(16'h1FBF);
+    choose_hot();
+    presented = new;
+    held_pkt = new;
+    $display("creede_tcm_tb: test %s, seed %0d, clk_core %0.4f ns", test_name, seed, period);
+    started = 1'b1;
+
+    case (test_name)
+      "workload": test_workload();
+      "alignment": test_alignment();
+      "random": test_random();
+      "random_dma": test_random_dma();
+      "dma": test_dma();
+      "dma_split_grant": test_dma_split_grant();
+      "forced_dma": test_forced_dma();
+      "ring": test_ring();
+      "ring_counters": test_ring_counters();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "enable_reset": test_enable_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(8);
+    finish_bench();
+  end
+
+  initial begin : ring_service
+    wait (started);
+    forever begin
+      wait (ring_req);
+      ring_got.delete();
+      ring_q.push_back(ring_req_capture);
+      for (int i = 0; i < 80; i++)
+        ring_q.push_back(ring_cmd(1, 0, 0, ring_req_write ? ring_req_bits[i] : 1'($urandom), 1));
+      ring_q.push_back(ring_cmd(ring_req_write, 0, 0, ring_req_bits[80], 1));
+      if (ring_req_update)
+        ring_q.push_back(ring_cmd(0, 0, 1, 0, 0));
+      ring_wait_idle();
+      ring_result = '0;
+      if (ring_got.size() != 81)
+        fail($sformatf("bench error: %0d ring bits collected", ring_got.size()));
+      else
+        for (int i = 0; i < 81; i++)
+          ring_result[i] = ring_got[i];
+      ring_req = 1'b0;
+    end
+  end
+
+  initial begin : finisher
+    wait (abort);
+    finish_bench();
+  end
+
+  initial begin : watchdog
+    wait (started);
+    #(1_500_000.0);
+    fail("watchdog expired");
+    abort = 1'b1;
+  end
+
+endmodule
