@@ -205,8 +205,8 @@ Requests that meet on one word or one bank are settled as below.
    * - AXI write response against a later read
      - ``bvalid`` rises only after the last beat of the burst is written to
        its banks, so a read whose AR handshake follows the B handshake sees the
-       whole burst. A read accepted earlier may see old or new data, word by
-       word: that order is free.
+       whole burst. A read accepted earlier, even before the write's AW, may
+       see old or new data, word by word: that order is free.
    * - AXI reads and writes in flight together
      - Read beats and write beats take the DMA lanes in turn when both are
        ready. Writes complete in AW order and reads return in AR order.
@@ -230,12 +230,14 @@ its bytes.
 
 W beats enter the write buffer of ``DMA_DEPTH`` entries (planned 16) while it
 has room, before or after their AW. ``wready`` is low while it is full, so a
-burst longer than the buffer simply flows through it. Two AW and two AR
-requests are held, so that back-to-back bursts sustain one beat a cycle. A
+burst longer than the buffer simply flows through it. Besides the burst in
+progress, two more AW and two more AR requests are held, so that back-to-back
+bursts of two or more beats sustain one beat a cycle. A
 read beat is sent to the banks only when the read buffer of ``DMA_DEPTH``
 entries has room for it, so ``rready`` held low stops the reads without loss.
-B responses are queued up to four deep in AW order, and ``bready`` held low
-stops new AW requests once four responses wait.
+B responses return in AW order. At most four write bursts are open between
+their AW and B handshakes, so ``bready`` held low stops new AW requests once
+four are open.
 
 Register ring
 -------------
@@ -268,11 +270,13 @@ cleared. Otherwise, with ``ring_shift`` high, the segment shifts one place
 toward bit 0 and ``ring_in`` enters bit 80. ``ring_out`` is bit 0 of the
 segment, a register. With ``ring_update`` high, bits ``[15:0]`` as they stood
 at the start of the cycle become the held bank enables. An update may come in
-the same cycle as a shift or a capture.
+the same cycle as a shift or a capture, and a capture in that cycle reads the
+held enables from before the update.
 
 The held enables reach the core as a held word qualified by a synchronized
-toggle. A bank's new enable is in force from the fifth core cycle after the
-ring edge that took ``ring_update``. A bank whose enable is 0 is not clocked
+toggle. Counting core cycles from the first core edge after the ring edge
+that took ``ring_update``, the old enable holds through the second cycle and
+the new one is in force from the fifth. A bank whose enable is 0 is not clocked
 (see Ordering).
 
 The core publishes the four counters continuously through a request and
@@ -303,7 +307,8 @@ pins reach the registers directly.
        ``axi_arready`` are low, and ``load_valid``, ``axi_bvalid`` and
        ``axi_rvalid`` are low. Held packets, buffered DMA beats and bursts in
        progress are dropped, and the counters clear. The ring runs on: a
-       capture reads the held enables, the last snapshot, and fresh 0.
+       capture reads the held enables and the last snapshot, and fresh
+       reads 0 from the second capture on.
      - ``ring_out`` is 0 and the segment, snapshot and fresh bit clear. The
        held enables return to 0xFFFF, and the core's copy is forced to
        0xFFFF within three core cycles. Core and DMA traffic go on without a
