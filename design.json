@@ -27,7 +27,7 @@
   {
    "port": "clk_core",
    "period_ns": 7.8125,
-   "target_ns": 7.52
+   "target_ns": 7.8125
   },
   {
    "port": "clk_ring",

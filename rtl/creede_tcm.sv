@@ -1,7 +1,7 @@
 // Creede-TCM: sixteen-bank data memory of the DSP, four load/store slots
 // and one AXI4 DMA beat a cycle, with the register ring on its own clock.
 module creede_tcm #(
-  parameter int DMA_DEPTH = 16
+  parameter int DMA_DEPTH = 12
 ) (
   // core clock and reset
   input  logic          clk_core,

@@ -4,7 +4,7 @@
 module creede_tcm_tb;
 
   // Must match the design's default buffer depth
-  localparam int DMA_DEPTH = 16;
+  localparam int DMA_DEPTH = 12;
   localparam int MEM_BYTES = 16384;
   localparam int MAX_ERRORS = 25;
   localparam real RING_HALF = 25.0;

@@ -1,0 +1,85 @@
+# Creede-TCM settings for OpenROAD-flow-scripts
+
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = creede_tcm
+export DESIGN_NICKNAME = creede_tcm
+export PLATFORM = ihp-sg13g2
+
+# The DMA buffer depth sets the cell count (8 to 24 entries)
+DMA_DEPTH ?= 12
+export VERILOG_TOP_PARAMS = DMA_DEPTH $(DMA_DEPTH)
+VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export VERILOG_FILES
+export SYNTH_HDL_FRONTEND = slang
+
+# ORFS unsets SDC_FILE after synthesis, so the clock tree step finds the
+# constraints by FLOW_SDC
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+export SDC_FILE = $(CONSTRAINTS_DIR)/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# SRAM banks. The kit ships no -40 C view of the macro, so its -55 C view
+# stands in at the fast corner beside the cells' -40 C view.
+SRAM_NAME = RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+
+# Timing corners
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+export NUM_CORES = 8
+
+# Synthesis. The default ABC script maps for speed and gives slower logic
+# on this kit than the area script. ABC's buffers are removed at the floorplan.
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7812
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan: the outline comes from the synthesized area (outline.tcl)
+OUTLINE_FILE = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/outline.mk
+-include $(OUTLINE_FILE)
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Pins are placed by script in the floorplan, through the footprint hook, so
+# that ORFS keeps them. That hook would also load the kit's pad views.
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+
+# Tie cells serve up to eight loads each, from after global placement
+# (ties.tcl), in place of one a load
+export SKIP_REPAIR_TIE_FANOUT = 1
+
+# Repair margins: setup aims 0.3 ns beyond the base period, so that the ECO
+# to 7.52 ns needs few changes
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.08
+
+# Placement
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PLACE_DENSITY ?= 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_placed.tcl
+export PLACE_SETUP_MARGIN = 0.3
+
+# Clock tree: the cells' fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supplies.tcl

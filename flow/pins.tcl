@@ -1,0 +1,97 @@
+# Pins by edge: core ports west at the channel mouths, AXI4 north, ring and
+# scan south. West pins are on Metal3, north and south pins on Metal2.
+
+source [file join $::env(FLOW_DIR) geometry.tcl]
+
+set west_layer Metal3
+set edge_layer Metal2
+set west_pitch 0.42
+set edge_pitch 0.48
+
+# Ports of a group in declaration order of their bits
+proc ports_of {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set found {}
+    foreach port [get_ports -quiet $pattern] {
+      lappend found [get_name $port]
+    }
+    if {![llength $found]} {
+      error "pins.tcl: no port matches $pattern"
+    }
+    lappend names {*}[lsort -dictionary $found]
+  }
+  return $names
+}
+
+# Spread names evenly over an edge interval, on the track pitch
+proc spread {names from to pitch} {
+  set count [llength $names]
+  set step [expr {max(2, floor(($to - $from) / $count / $pitch)) * $pitch}]
+  set first [expr {($from + $to - ($count - 1) * $step) / 2.0}]
+  set first [expr {round($first / $pitch) * $pitch}]
+  set placed {}
+  foreach name $names {
+    lappend placed $name $first
+    set first [expr {$first + $step}]
+  }
+  return $placed
+}
+
+# West edge: slot s at the mouth of channel s, counted from the north
+for {set slot 0} {$slot < 4} {incr slot} {
+  set names [ports_of [list "slot_valid\[$slot\]" "slot_write\[$slot\]" "slot_signed\[$slot\]" \
+    "slot_size\[[expr {2 * $slot + 1}]\]" "slot_size\[[expr {2 * $slot}]\]" \
+    "load_valid\[$slot\]"]]
+  for {set bit 13} {$bit >= 0} {incr bit -1} {
+    lappend names "slot_addr\[[expr {14 * $slot + $bit}]\]"
+  }
+  for {set bit 31} {$bit >= 0} {incr bit -1} {
+    lappend names "slot_wdata\[[expr {32 * $slot + $bit}]\]"
+    lappend names "load_data\[[expr {32 * $slot + $bit}]\]"
+  }
+  set margin 8.0
+  foreach {name y} [spread $names [expr {$channel_bottom($slot) + $margin}] \
+                      [expr {$channel_top($slot) - $margin}] $west_pitch] {
+    place_pin -pin_name $name -layer $west_layer -location [list $die_left $y] \
+      -pin_size {1.0 0.2} -force_to_die_boundary
+  }
+}
+
+# Core clock, reset and stall at the middle of the west edge, in the gap
+# between the second and third pairs
+set middle [expr {$pair_bottom(1) - $pair_gap / 2.0}]
+foreach {name y} [spread {stall clk_core rst_core_n} [expr {$middle - 6.0}] [expr {$middle + 6.0}] $west_pitch] {
+  place_pin -pin_name $name -layer $west_layer -location [list $die_left $y] \
+    -pin_size {1.0 0.2} -force_to_die_boundary
+}
+
+# North edge: AXI4 channels over the spine and the inner halves of the columns
+set names [ports_of {axi_aw* axi_w* axi_b* axi_ar* axi_r*}]
+set width [expr {$core_right - $core_left}]
+foreach {name x} [spread $names [expr {$core_left + 0.15 * $width}] \
+                    [expr {$core_right - 0.15 * $width}] $edge_pitch] {
+  place_pin -pin_name $name -layer $edge_layer -location [list $x $die_top] \
+    -pin_size {0.2 1.0} -force_to_die_boundary
+}
+
+# South edge: ring and scan control at the middle, chain ends under the
+# strips that the chains cover (chain 3 has the middle strip)
+set names [ports_of {clk_ring rst_ring_n ring_in ring_shift ring_capture ring_update ring_out \
+                     scan_en scan_mode scan_in[7] scan_out[7] scan_in[3] scan_out[3]}]
+set middle [expr {($core_left + $core_right) / 2.0}]
+foreach {name x} [spread $names [expr {$middle - 30.0}] [expr {$middle + 30.0}] $edge_pitch] {
+  place_pin -pin_name $name -layer $edge_layer -location [list $x $die_bottom] \
+    -pin_size {0.2 1.0} -force_to_die_boundary
+}
+for {set chain 0} {$chain < 7} {incr chain} {
+  if {$chain == 3} {
+    continue
+  }
+  set center [expr {$core_left + ($chain + 0.5) * $width / 7.0}]
+  set names [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+  foreach {name x} [spread $names [expr {$center - 3.0}] [expr {$center + 3.0}] $edge_pitch] {
+    place_pin -pin_name $name -layer $edge_layer -location [list $x $die_bottom] \
+      -pin_size {0.2 1.0} -force_to_die_boundary
+  }
+}

@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+"""Run the ORFS stages up to a target, redoing a stage only when its inputs' content changed.
+
+A stage's key is a hash of the previous stage's key, the tool versions, the
+ORFS settings that the stage reads (by variables.yaml) and the content of
+every file those settings name. Keys live in the build folder beside the
+results, so a fresh checkout with new file dates rebuilds nothing that is
+still valid, and a changed file redoes its stage and every stage after it.
+"""
+
+import argparse
+import hashlib
+import os
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+import yaml
+
+PROJECT = Path(__file__).resolve().parent.parent
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+
+# Stage name, its section in variables.yaml, ORFS targets, and the result that proves it ran
+STAGES = [
+    ("synth", "synth", [["clean_synth"], ["synth"],
+                        ["run", f"RUN_SCRIPT={PROJECT}/flow/outline.tcl", "RUN_LOG_NAME_STEM=1_3_outline"],
+                        ["run", f"RUN_SCRIPT={PROJECT}/flow/scan_replace.tcl", "RUN_LOG_NAME_STEM=1_4_scan_replace"]],
+     "outline.mk"),
+    ("floorplan", "floorplan", [["do-floorplan"]], "2_floorplan.odb"),
+    ("global_place", "place", [["do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp"]],
+     "3_3_place_gp.odb"),
+    ("place", "place", [["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place", "do-3_place.sdc"]],
+     "3_place.odb"),
+    ("cts", "cts", [["do-cts"]], "4_cts.odb"),
+    ("grt", "grt", [["do-5_1_grt"]], "5_1_grt.odb"),
+    ("route", "route", [["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"]], "5_route.odb"),
+    ("finish", "final", [["do-finish"], ["do-gds"]], "6_final.gds"),
+]
+
+# Files that hooks source by themselves, beyond the ones that settings name
+SOURCED_FILES = {
+    "synth": ["constraints/creede_tcm.sdc", "flow/outline.tcl", "flow/scan_replace.tcl"],
+    "floorplan": ["flow/geometry.tcl"],
+    "global_place": ["flow/scan_stitch.tcl", "flow/ties.tcl"],
+}
+
+# Placement settings that only the steps after global placement read
+LATER_PLACE_SETTINGS = {"PRE_RESIZE_TCL", "POST_RESIZE_TCL", "PRE_DETAIL_PLACE_TCL", "POST_DETAIL_PLACE_TCL",
+                        "DETAIL_PLACEMENT_ARGS", "CELL_PAD_IN_SITES_DETAIL_PLACEMENT", "ENABLE_DPO",
+                        "DPO_MAX_DISPLACEMENT", "EARLY_SIZING_CAP_RATIO", "BALANCE_ROWS"}
+
+# Settings that ORFS does not know, by the stage that reads them
+OWN_SETTINGS = {
+    "synth": ["CONSTRAINTS_DIR", "SYNTH_SCRIPT"],
+    "place": ["PLACE_SETUP_MARGIN"],
+    "cts": ["FLOW_SDC"],
+}
+
+
+def orfs_command(args, targets):
+    return ["make", "--no-print-directory", "-C", str(FLOW_HOME),
+            f"DESIGN_CONFIG={PROJECT}/flow/config.mk",
+            f"WORK_HOME={args.work}", f"FLOW_VARIANT={args.variant}",
+            *args.settings, *targets]
+
+
+def orfs_variables(args):
+    """Every exported ORFS variable of this run, as ORFS itself resolves them."""
+    subprocess.run(orfs_command(args, ["vars"]), check=True, stdout=subprocess.DEVNULL)
+    variables = {}
+    objects = Path(args.work) / "objects" / "ihp-sg13g2" / "creede_tcm" / args.variant
+    for line in (objects / "vars.sh").read_text().splitlines():
+        if not line.startswith("export "):
+            continue
+        name, _, value = line[len("export "):].partition("=")
+        words = shlex.split(value) if value else []
+        variables[name] = " ".join(words)
+    return variables
+
+
+def tool_versions():
+    versions = []
+    for command in (["openroad", "-version"], ["yosys", "-V"]):
+        result = subprocess.run(command, capture_output=True, text=True)
+        versions.append(result.stdout.strip())
+    return "\n".join(versions)
+
+
+def stage_key(previous, section, stage, variables, stage_sections, versions, show=False):
+    digest = hashlib.sha256()
+    digest.update(previous.encode())
+    digest.update(versions.encode())
+    names = [name for name, sections in stage_sections.items()
+             if name in variables and (section in sections or "All stages" in sections)]
+    if stage == "global_place":
+        names = [name for name in names if name not in LATER_PLACE_SETTINGS]
+    names += OWN_SETTINGS.get(stage, [])
+    for name in sorted(set(names)):
+        value = variables.get(name, "")
+        digest.update(f"{name}={value}\n".encode())
+        for word in value.split():
+            path = Path(word)
+            if path.is_absolute() and path.is_file():
+                digest.update(path.read_bytes())
+                if show:
+                    print(f"  {stage}: {name} {path}")
+    for sourced in SOURCED_FILES.get(stage, []):
+        digest.update((PROJECT / sourced).read_bytes())
+    return digest.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("target", choices=[stage for stage, *_ in STAGES])
+    parser.add_argument("--variant", default="base")
+    parser.add_argument("--work", default=str(PROJECT / "build" / "flow"))
+    parser.add_argument("--show", action="store_true", help="list the files that each key covers")
+    parser.add_argument("settings", nargs="*", help="NAME=VALUE passed to ORFS")
+    args = parser.parse_args()
+    args.work = str(Path(args.work).resolve())
+
+    catalogue = yaml.safe_load((FLOW_HOME / "scripts" / "variables.yaml").read_text())
+    stage_sections = {name: (entry or {}).get("stages") or ["All stages"] for name, entry in catalogue.items()}
+    results = Path(args.work) / "results" / "ihp-sg13g2" / "creede_tcm" / args.variant
+    keys = Path(args.work) / "keys" / args.variant
+    keys.mkdir(parents=True, exist_ok=True)
+    versions = tool_versions()
+
+    previous = ""
+    redo = False
+    for index, (stage, section, runs, result) in enumerate(STAGES):
+        variables = orfs_variables(args)
+        key = stage_key(previous, section, stage, variables, stage_sections, versions, args.show)
+        key_file = keys / f"{stage}.key"
+        done = key_file.exists() and key_file.read_text() == key and (results / result).exists()
+        if done and not redo:
+            print(f"stages.py: {stage} is up to date")
+        else:
+            redo = True
+            for later, *_ in STAGES[index:]:
+                (keys / f"{later}.key").unlink(missing_ok=True)
+            print(f"stages.py: running {stage}")
+            for targets in runs:
+                subprocess.run(orfs_command(args, targets), check=True)
+            key_file.write_text(key)
+        previous = key
+        if stage == args.target:
+            break
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

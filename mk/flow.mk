@@ -1,0 +1,52 @@
+# Implementation flow: ORFS stages, each redone only when its inputs change
+# (flow/stages.py), and the checks that CI runs on the placed design.
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+FLOW_WORK := $(CURDIR)/build/flow
+# Extra NAME=VALUE settings for ORFS, e.g. FLOW_SETTINGS="DMA_DEPTH=12"
+FLOW_SETTINGS ?=
+FLOW_STAGES = timeout 14400 python3 flow/stages.py --variant $(FLOW_VARIANT) --work $(FLOW_WORK) $(FLOW_SETTINGS)
+FLOW_RUN = timeout 3600 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) $(FLOW_SETTINGS) run
+
+export TMPDIR ?= /tmp
+
+.PHONY: synth floorplan global-place place cts grt route finish ci-place
+
+synth:
+	$(FLOW_STAGES) synth
+
+floorplan:
+	$(FLOW_STAGES) floorplan
+
+global-place:
+	$(FLOW_STAGES) global_place
+
+place:
+	$(FLOW_STAGES) place
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks_func CHECK_ODB=3_place.odb CHECK_MODE=func
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks_shift CHECK_ODB=3_place.odb CHECK_MODE=shift
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=3_report_7.8125 REPORT_ODB=3_place.odb CORE_PERIOD=7.8125
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=3_report_7.52 REPORT_ODB=3_place.odb CORE_PERIOD=7.52
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=3_image IMAGE_ODB=3_place.odb \
+	  IMAGE_FILE=$(FLOW_WORK)/reports/ihp-sg13g2/creede_tcm/$(FLOW_VARIANT)/3_place.png
+
+cts:
+	$(FLOW_STAGES) cts
+
+grt:
+	$(FLOW_STAGES) grt
+
+route:
+	$(FLOW_STAGES) route
+
+finish:
+	$(FLOW_STAGES) finish
+
+# CI: synthesis through global placement, then the constraint, macro and
+# supply checks on the globally placed design
+ci-place:
+	$(FLOW_STAGES) global_place
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks_func CHECK_ODB=3_3_place_gp.odb CHECK_MODE=func
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks_shift CHECK_ODB=3_3_place_gp.odb CHECK_MODE=shift

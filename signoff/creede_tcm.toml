@@ -1,0 +1,67 @@
+include = "signoff/creede_tcm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/creede_tcm/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/creede_tcm/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/creede_tcm/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Modes: the shared constraints with each mode's clocks and case analysis
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan chains are stitched after global placement onto the RTL's scan ports
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow; functional mode holds scan_en and scan_mode low"
+
+# Crossings between clk_core and clk_ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_ring_n"]
+modes = ["func"]
+reason = "the raw ring reset reaches the core as a synchronized level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.enable_toggle", "u_ring.snapshot_request", "u_ring.snapshot_acknowledge"]
+reason = "toggles that qualify the held enable word and the counter snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.enable_held", "u_ring.snapshot_held"]
+reason = "held words, copied only after their toggle has been synchronized"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through two-stage synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in scan mode the reset pins bypass the synchronizers and are held static while shifting"
+
+# Every access is in range, so AXI responses are always OKAY
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "the 14-bit address space is fully populated and every burst type is served, so no response is ever an error"
+
+# Power: the workload's busy window
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
