@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/creede_tcm.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test bench signoff-early lock-check clean-signoff
+.PHONY: all test bench ci-early lock-check
 
 all: test
 
@@ -20,3 +20,7 @@ bench:
 
 lock-check:
 	signoff lock
+
+# Early sign-off on the globally placed database of ci-place
+ci-early:
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early

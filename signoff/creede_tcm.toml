@@ -18,6 +18,25 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Port drivers and loads, and the budgets the specification leaves to the
+# implementation: scan ports in func, every port in shift (40% of 40 ns)
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 # Scan chains are stitched after global placement onto the RTL's scan ports
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
