@@ -1,0 +1,91 @@
+Runs of creede_tcm
+==================
+
+One row for each flow run that decided something. Slack is at the slow corner
+in the functional mode against 7.52 ns, the ECO period, unless a column says
+otherwise; hold is over both corners. Cell area excludes macros (16 macros add
+791,816 um2). The record behind each row is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - GRT overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Record
+   * - DMA 16, first RTL
+     - place
+     - -0.458
+     - -0.46
+     - not run
+     - not run
+     - not run
+     - 31,713
+     - 526,775
+     - place-trial
+   * - DMA 16, stall rework
+     - place
+     - +0.190
+     - 0
+     - not run
+     - not run
+     - not run
+     - 31,655
+     - 527,838
+     - place-trial
+   * - DMA 11
+     - place
+     - +0.206
+     - 0
+     - not run
+     - not run
+     - not run
+     - 29,440
+     - 471,461
+     - place-trial
+   * - DMA 12
+     - place
+     - +0.145
+     - 0
+     - not run
+     - not run
+     - not run
+     - 29,725
+     - 483,363
+     - place-trial
+   * - DMA 13
+     - place
+     - -0.358
+     - -0.36
+     - not run
+     - not run
+     - not run
+     - 30,702
+     - 496,668
+     - place-trial
+   * - DMA 16, stall rework
+     - cts
+     - +0.078
+     - 0
+     - +0.048
+     - not run
+     - not run
+     - 34,568
+     - 625,718
+     - place-trial
+   * - DMA 16, stall rework
+     - grt
+     - not reached
+     - 
+     - 
+     - about 24,900
+     - 
+     - 
+     - 
+     - place-trial
