@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/creede_tcm.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test bench ci-early lock-check
+.PHONY: all test bench ci-early lock-check signoff
 
 all: test
 
@@ -24,3 +24,10 @@ lock-check:
 # Early sign-off on the globally placed database of ci-place
 ci-early:
 	signoff run $(CONFIG) --early build/flow/results/ihp-sg13g2/creede_tcm/$(or $(FLOW_VARIANT),base)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# Whole sign-off: the flow to GDS, the command in every mode and corner, and
+# the project's own scripts. It takes hours and runs outside CI.
+signoff:
+	$(MAKE) finish
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/creede_tcm; \
+	  status=$$?; $(MAKE) own-checks || status=1; exit $$status
