@@ -268,9 +268,17 @@ interface, Ordering.
 when a core lane of the held packet requests a bank and is refused. Conflict
 detection across ten lanes and sixteen banks must reach both the ``stall`` pin
 and the slot clock-gate enables in C1, and the instruction set allows no extra
-cycle for it. We keep this path short in three ways. The bank is decoded to
-one-hot in C0, the arbiter sits at the middle of the spine, and the DMA wait
-counter is a register, so the forced priority only changes a select.
+cycle for it. We keep this path short by deciding most of it a cycle early.
+When a packet is taken, each pair of slots also registers whether their banks
+are equal, one above or one below (three bits for each of the six pairs, from
+``slot_addr[5:2]``). Two lanes conflict exactly when both are still active and
+the matching bit is set, so the core part of ``stall`` is an OR of lane-pair
+terms of registered bits. The DMA head's bank pair is registered one-hot, and
+the DMA wait counter is a register, so the forced priority only adds a short
+term. The grants to the crossbar come from the full request matrix, which has
+about 6 ns. In the first trial placement the matrix form of ``stall`` was 22
+stages deep and missed 7.52 ns by 0.46 ns; the pair form met it with 0.19 ns
+to spare (runs, trial placement record).
 
 A DMA lane that is refused does not stall the core. Lanes 8 and 9 have a done
 mask of their own, so a beat whose two banks are granted in different cycles
@@ -285,7 +293,9 @@ outcomes.
 The AXI write buffer takes W beats while it has room, and the read buffer
 accepts a read beat only when it has room for its data. At the planned
 ``DMA_DEPTH`` of 16, a whole 16-beat burst is absorbed while the DMA lanes are
-losing arbitration, so ``wready`` stays high through it. The earlier design's
+losing arbitration, so ``wready`` stays high through it. The depth chosen
+below is 12, so a burst longer than twelve beats is slowed by ``wready``
+instead, which AXI allows. The earlier design's
 transfer controller had a burst FIFO, and it suspended a transfer of lower
 priority while a higher one was served and resumed it later ("Multimedia
 Powerhouse", section "The Transfer Controller"). Our buffers play the part of
@@ -557,6 +567,11 @@ read multiplexers. Depth 8 therefore saves about 2,400 cells and 0.07 mm2,
 and depth 24 adds as much, which moves the starting utilization in a fixed
 outline between about 45% and 51%. The depth must be settled before the
 outline is fixed at RTL freeze.
+
+The trial placements gave 29,440 placed cells at a depth of 11, 29,725 at
+12, 30,702 at 13 and 31,655 at 16, so we set ``DMA_DEPTH`` to 12, the depth
+nearest 30,000 cells. One entry costs about 300 to 500 placed cells with its
+buffering, a little more than the estimate above.
 
 Timing budgets
 --------------
