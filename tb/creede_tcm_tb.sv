@@ -166,6 +166,7 @@ module creede_tcm_tb;
   logic [15:0] en_uncertain = 16'h0000;
   logic [15:0] chg_new [$];
   int          chg_ref [$];
+  int          chg_old [$];
   int          chg_min [$];
 
   // Core port
@@ -275,6 +276,7 @@ module creede_tcm_tb;
   logic [15:0] held_model = 16'hFFFF;
   bit          ring_got [$];
   realtime     last_capture_time = 0.0;
+  realtime     ring_slip = 0.0;
   bit          ring_req = 1'b0;
   ring_cmd_t   ring_req_capture = '0;
   bit          ring_req_write = 1'b0;
@@ -393,26 +395,37 @@ module creede_tcm_tb;
   // ------------------------------------------------------------------
   // Enable changes crossing to the core
 
-  function automatic void en_change_push(logic [15:0] value, int min_cycles);
+  // Cycles count from the first core edge after the change. The old value
+  // holds through cycle old_cycles and the new one is in force from cycle
+  // min_cycles. A ring edge within 50 ps of a core edge widens both by one.
+  function automatic void en_change_push(logic [15:0] value, int old_cycles, int min_cycles);
     realtime since = $realtime - core_edge_time;
     realtime ahead = core_edge_time + period - $realtime;
     int margin = (since < 0.05 || ahead < 0.05) ? 1 : 0;
     chg_new.push_back(value);
     chg_ref.push_back(core_edges);
+    chg_old.push_back(old_cycles - margin);
     chg_min.push_back(min_cycles + margin);
   endfunction
 
   // The grant cycle that follows this sample starts at core edge core_edges + 1
   function automatic void en_changes_update();
     logic [15:0] base;
+    int last_moving = -1;
     while (chg_new.size() != 0 && (core_edges + 1 - chg_ref[0]) >= chg_min[0]) begin
       en_model = chg_new.pop_front();
       void'(chg_ref.pop_front());
+      void'(chg_old.pop_front());
       void'(chg_min.pop_front());
     end
+
+    // A change past its old window makes every earlier change uncertain too
+    foreach (chg_new[i])
+      if ((core_edges + 1 - chg_ref[i]) > chg_old[i])
+        last_moving = i;
     base = en_model;
     en_uncertain = '0;
-    foreach (chg_new[i]) begin
+    for (int i = 0; i <= last_moving; i++) begin
       en_uncertain |= base ^ chg_new[i];
       base = chg_new[i];
     end
@@ -421,6 +434,7 @@ module creede_tcm_tb;
   function automatic void en_changes_clear();
     chg_new.delete();
     chg_ref.delete();
+    chg_old.delete();
     chg_min.delete();
     en_uncertain = '0;
   endfunction
@@ -1191,11 +1205,15 @@ module creede_tcm_tb;
       update = ring_sample(cmd);
       #(EARLY);
       if (update)
-        en_change_push(held_model, 5);
+        en_change_push(held_model, 2, 5);
       ring_edges++;
       clk_ring = 1'b1;
       ring_active = 1'b0;
       #(RING_HALF);
+      if (ring_slip != 0.0) begin
+        #(ring_slip);
+        ring_slip = 0.0;
+      end
     end
   end
 
@@ -1307,7 +1325,7 @@ module creede_tcm_tb;
     seg_model = '0;
     seg_known = '1;
     if (held_model != 16'hFFFF || en_model != 16'hFFFF || chg_new.size() != 0)
-      en_change_push(16'hFFFF, 3);
+      en_change_push(16'hFFFF, 0, 3);
     held_model = 16'hFFFF;
   endfunction
 
@@ -1551,6 +1569,60 @@ module creede_tcm_tb;
     $display("FIGURE idle_end_ns %0.1f", idle_end);
   endtask
 
+  // Word loads of whole rows, four banks a packet
+  function automatic void read_rows(int first_row, int count);
+    for (int row = first_row; row < first_row + count; row++)
+      for (int q = 0; q < 4; q++) begin
+        slot_packet p = idle_packet();
+        for (int s = 0; s < 4; s++)
+          p = with_slot(p, s, 0, 2, 0, ((row & 255)*64 + (4*q + s)*4), 0);
+        void'(push(p));
+      end
+  endfunction
+
+  // A split access over the given bank and the next one
+  function automatic slot_packet with_split(slot_packet p, int s, bit wr, int row, int bank);
+    int size = chance(25) ? 1 : 2;
+    int offset = (size == 1) ? 3 : $urandom_range(1, 3);
+    return with_slot(p, s, wr, size, chance(50), row*64 + (bank & 15)*4 + offset, $urandom);
+  endfunction
+
+  function automatic slot_packet with_word(slot_packet p, int s, bit wr, int row, int bank);
+    return with_slot(p, s, wr, 2, 0, row*64 + (bank & 15)*4, $urandom);
+  endfunction
+
+  // Three lanes on one bank, the pair's meeting delayed by a higher slot
+  task automatic pair_after_blocker(int blocker, int first, int second, int relation, bit wr);
+    slot_packet p = idle_packet();
+    int bank = 4 + 2*blocker + first;
+    int id;
+    case (relation)
+      // Lane 1s on one bank, after the lane 0s are done
+      0: begin
+        p = with_word(p, blocker, 0, 2, bank + 1);
+        p = with_split(p, first, wr, 3, bank);
+        p = with_split(p, second, !wr, 4, bank);
+      end
+      // Second slot one bank above: first's lane 1 meets second's lane 0
+      1: begin
+        p = with_word(p, blocker, 0, 2, bank + 1);
+        p = with_split(p, first, wr, 3, bank);
+        p = with_split(p, second, !wr, 4, bank + 1);
+      end
+      // Second slot one bank below: first's lane 0 meets second's lane 1
+      default: begin
+        p = with_word(p, blocker, 0, 2, bank);
+        p = with_split(p, first, wr, 3, bank);
+        p = with_split(p, second, !wr, 4, bank - 1);
+      end
+    endcase
+    id = push(p);
+    wait_idle();
+    if (pkt_k[id] != 2)
+      fail($sformatf("slots %0d, %0d and %0d, relation %0d: %0d stall cycles, expected 2",
+                     blocker, first, second, relation, pkt_k[id]));
+  endtask
+
   // Every size, offset and sign around the row split at 0x003E and the wrap at 0x3FFF
   task automatic test_alignment();
     int addrs [$];
@@ -1582,6 +1654,39 @@ module creede_tcm_tb;
         void'(push(p));
         void'(push(with_slot(idle_packet(), $urandom_range(3), 0, size, 1, addrs[i], $urandom)));
       end
+    wait_idle();
+
+    // Split lanes of two slots that meet only after a higher slot has gone
+    fill_words(48, 208);
+    wait_idle();
+    for (int blocker = 0; blocker < 2; blocker++)
+      for (int first = blocker + 1; first < 4; first++)
+        for (int second = blocker + 1; second < 4; second++)
+          if (second != first)
+            for (int relation = 0; relation < 3; relation++)
+              for (int wr = 0; wr < 2; wr++)
+                pair_after_blocker(blocker, first, second, relation, wr);
+    read_rows(2, 3);
+
+    // Every placement of the four slots over four neighbouring banks
+    for (int code = 0; code < 4096; code++) begin
+      int base = $urandom_range(15);
+      slot_packet p = idle_packet();
+      for (int s = 0; s < 4; s++) begin
+        int option = (code >> (3*s)) & 7;
+        int row = $urandom_range(1, 14);
+        if (option >= 5)
+          p = with_split(p, s, chance(40), row, base + option - 5);
+        else if (option != 0) begin
+          int size = $urandom_range(2);
+          int offset = (size == 2) ? 0 : (size == 1) ? 2*$urandom_range(1) : $urandom_range(3);
+          p = with_slot(p, s, chance(40), size, chance(50),
+                        row*64 + ((base + option - 1) & 15)*4 + offset, $urandom);
+        end
+      end
+      void'(push(p));
+    end
+    read_rows(1, 15);
     wait_idle();
 
     // Several slots on one word, served in slot order
@@ -2020,6 +2125,70 @@ module creede_tcm_tb;
     return value;
   endfunction
 
+  // Slot 0 held off bank 2 by a forced DMA write, then meeting another slot there
+  task automatic forced_pair_attempt(int row, int second, int relation, int p_index, int cal_offset);
+    int wx = row*16 + 2;
+    int near = row + 64;
+    int far = row + 128;
+    bit wr = 1'($urandom);
+    slot_packet pair;
+    int p_id = -1;
+    int h;
+    int t0;
+    int forced;
+    int tp;
+    int stalls = 0;
+
+    void'(push(with_slot(idle_packet(), 0, 1, 2, 0, wx*4, $urandom)));
+    void'(push(with_slot(with_slot(with_slot(with_slot(idle_packet(),
+            0, 1, 2, 0, near*64 + 4, $urandom), 1, 1, 2, 0, near*64 + 8, $urandom),
+            2, 1, 2, 0, far*64 + 4, $urandom), 3, 1, 2, 0, far*64 + 8, $urandom)));
+    wait_idle();
+
+    // Same: both split over banks 1 and 2. Below: slot 0's lane 1 on the
+    // other's lane 0 in bank 2. Above: slot 0's lane 0 on the other's lane 1.
+    pair = idle_packet();
+    case (relation)
+      0: begin
+        pair = with_split(pair, 0, wr, near, 1);
+        pair = with_split(pair, second, !wr, far, 1);
+      end
+      1: begin
+        pair = with_split(pair, 0, wr, near, 1);
+        pair = with_word(pair, second, !wr, far, 2);
+      end
+      default: begin
+        pair = with_word(pair, 0, wr, near, 2);
+        pair = with_split(pair, second, !wr, far, 1);
+      end
+    endcase
+
+    @(posedge clk_core);
+    t0 = cycle;
+    h = axi_write(3, row*64 + 8, 0, 3, INCR, STRB_FULL, t0 + 2, t0 + 6);
+    for (int i = 0; i < 36; i++) begin
+      int id = push((i == p_index) ? pair : with_slot(idle_packet(), 0, 0, 2, 0, wx*4, 0));
+      if (i == p_index)
+        p_id = id;
+    end
+    wait_idle();
+
+    // One stall from the forced grant and one from the pair, or two on the pair
+    for (int c = t0; c < t0 + 60; c++)
+      if (stall_log.exists(c) && stall_log[c])
+        stalls++;
+    forced = wb_hs[wt_base[h]] + cal_offset;
+    tp = pkt_taken[p_id];
+    if (stalls != 2)
+      fail($sformatf("%0d stall cycles with a slot pair and one forced grant, expected 2", stalls));
+    if (pkt_k[p_id] != ((forced == tp + 1 || forced == tp + 2) ? 2 : 1))
+      fail($sformatf("slots 0 and %0d, relation %0d: %0d stall cycles, forced grant in cycle %0d, taken %0d",
+                     second, relation, pkt_k[p_id], forced, tp));
+    read_rows(near, 1);
+    read_rows(far, 1);
+    wait_idle();
+  endtask
+
   task automatic test_forced_dma();
     int cal;
     int cal2;
@@ -2033,7 +2202,36 @@ module creede_tcm_tb;
     // Place the pair so that its first cycle falls from three before to two after the forced grant
     for (int d = -3; d <= 2; d++)
       forced_attempt(row++, cal + 5 + d, cal, offset);
+
+    // Every slot against slot 0, whose lane meets it only after the forced grant
+    for (int second = 1; second < 4; second++)
+      for (int relation = 0; relation < 3; relation++)
+        for (int d = -1; d <= 1; d++)
+          forced_pair_attempt(row++, second, relation, cal + 5 + d, cal);
     check_counters(16'hFFFF);
+  endtask
+
+  // Loads and stores to every bank that changes, in each core cycle around one update
+  task automatic enable_step(logic [15:0] enables, int first_row);
+    logic [15:0] changed = held_model ^ enables;
+    int banks [$];
+    for (int b = 0; b < 16; b++)
+      if (changed[b])
+        banks.push_back(b);
+    if (banks.size() == 0)
+      fail("bench error: enable step changes no bank");
+    for (int i = 0; i < 81; i++)
+      ring_q.push_back(ring_cmd(1, 0, 0, (i < 16) ? enables[i] : 1'($urandom), 0));
+    ring_wait_idle();
+    for (int i = 0; i < 48; i++) begin
+      slot_packet p = idle_packet();
+      for (int s = 0; s < 4 && s < banks.size(); s++)
+        p = with_word(p, s, 1'((i + s) & 1), first_row + i, banks[(i + s) % banks.size()]);
+      void'(push(p));
+    end
+    wait_cycles(14);
+    ring_q.push_back(ring_cmd(0, 0, 1, 0, 0));
+    wait_idle();
   endtask
 
   task automatic test_ring();
@@ -2111,6 +2309,14 @@ module creede_tcm_tb;
     void'(axi_read(4, 5*64, 7, 3, INCR, cycle));
     wait_idle();
 
+    // Both directions on four banks at each of four updates, then the stores read back
+    enable_step(held_model ^ 16'h4884, 12);
+    enable_step(held_model ^ 16'h10A4, 12);
+    enable_step(held_model ^ 16'h4A01, 12);
+    enable_step(16'hFFFF, 12);
+    read_rows(12, 48);
+    wait_idle();
+
     // The read competed with the sweeps for banks, so forced grants may have counted
     check_counters(16'hFFFF);
   endtask
@@ -2171,6 +2377,16 @@ module creede_tcm_tb;
     core_reset_release();
     wait_recovered();
     check_counters(16'hFFFF);
+
+    // Fresh counts at every phase of clk_ring against clk_core, one long ring cycle at a time
+    for (int step = 0; step < 10; step++) begin
+      ring_slip = 0.8;
+      wait_ring_cycles(2);
+      for (int i = 0; i < 3; i++)
+        void'(push(with_word(with_word(idle_packet(), 0, 0, 20 + i, 9), 2 + i%2, 1, 30 + i, 9)));
+      wait_idle();
+      check_counters(16'hFFFF);
+    end
 
     // More conflicts, then the core clock stopped
     for (int i = 0; i < 30; i++)
