@@ -66,10 +66,14 @@ export SKIP_REPAIR_TIE_FANOUT = 1
 export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.08
 
-# Placement
+# Placement. The macro columns leave the spine as the only way up and down
+# on Metal2 and Metal4, and at a density of 0.60 the crossbar packed into it
+# needs more vertical tracks there than it has. At 0.45 the logic spreads
+# into the north and south bands and the channels, which lowers the number
+# of nets that cross the busiest macro row by about a tenth.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PLACE_DENSITY ?= 0.60
+export PLACE_DENSITY ?= 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_placed.tcl
 export PLACE_SETUP_MARGIN = 0.3
@@ -83,3 +87,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supplies.tcl
+
+# Plain fillers only. Decap cells dropped in after detailed routing can
+# clash with the routed Metal1 of their neighbours.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -50,6 +50,9 @@ LATER_PLACE_SETTINGS = {"PRE_RESIZE_TCL", "POST_RESIZE_TCL", "PRE_DETAIL_PLACE_T
                         "DETAIL_PLACEMENT_ARGS", "CELL_PAD_IN_SITES_DETAIL_PLACEMENT", "ENABLE_DPO",
                         "DPO_MAX_DISPLACEMENT", "EARLY_SIZING_CAP_RATIO", "BALANCE_ROWS"}
 
+# Settings that change how a stage runs but not what it produces
+RUN_SETTINGS = {"NUM_CORES"}
+
 # Settings that ORFS does not know, by the stage that reads them
 OWN_SETTINGS = {
     "synth": ["CONSTRAINTS_DIR", "SYNTH_SCRIPT"],
@@ -95,6 +98,7 @@ def stage_key(previous, section, stage, variables, stage_sections, versions, sho
              if name in variables and (section in sections or "All stages" in sections)]
     if stage == "global_place":
         names = [name for name in names if name not in LATER_PLACE_SETTINGS]
+    names = [name for name in names if name not in RUN_SETTINGS]
     names += OWN_SETTINGS.get(stage, [])
     for name in sorted(set(names)):
         value = variables.get(name, "")

@@ -6,7 +6,7 @@ FLOW_VARIANT ?= base
 FLOW_WORK := $(CURDIR)/build/flow
 # Extra NAME=VALUE settings for ORFS, e.g. FLOW_SETTINGS="DMA_DEPTH=12"
 FLOW_SETTINGS ?=
-FLOW_STAGES = timeout 14400 python3 flow/stages.py --variant $(FLOW_VARIANT) --work $(FLOW_WORK) $(FLOW_SETTINGS)
+FLOW_STAGES = timeout 14400 python3 flow/stages.py --variant $(FLOW_VARIANT) --work $(FLOW_WORK)
 FLOW_RUN = timeout 3600 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) $(FLOW_SETTINGS) run
 
@@ -15,16 +15,16 @@ export TMPDIR ?= /tmp
 .PHONY: synth floorplan global-place place cts grt route finish ci-place
 
 synth:
-	$(FLOW_STAGES) synth
+	$(FLOW_STAGES) synth $(FLOW_SETTINGS)
 
 floorplan:
-	$(FLOW_STAGES) floorplan
+	$(FLOW_STAGES) floorplan $(FLOW_SETTINGS)
 
 global-place:
-	$(FLOW_STAGES) global_place
+	$(FLOW_STAGES) global_place $(FLOW_SETTINGS)
 
 place:
-	$(FLOW_STAGES) place
+	$(FLOW_STAGES) place $(FLOW_SETTINGS)
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks_func CHECK_ODB=3_place.odb CHECK_MODE=func
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks_shift CHECK_ODB=3_place.odb CHECK_MODE=shift
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=3_report_7.8125 REPORT_ODB=3_place.odb CORE_PERIOD=7.8125
@@ -33,20 +33,20 @@ place:
 	  IMAGE_FILE=$(FLOW_WORK)/reports/ihp-sg13g2/creede_tcm/$(FLOW_VARIANT)/3_place.png
 
 cts:
-	$(FLOW_STAGES) cts
+	$(FLOW_STAGES) cts $(FLOW_SETTINGS)
 
 grt:
-	$(FLOW_STAGES) grt
+	$(FLOW_STAGES) grt $(FLOW_SETTINGS)
 
 route:
-	$(FLOW_STAGES) route
+	$(FLOW_STAGES) route $(FLOW_SETTINGS)
 
 finish:
-	$(FLOW_STAGES) finish
+	$(FLOW_STAGES) finish $(FLOW_SETTINGS)
 
 # CI: synthesis through global placement, then the constraint, macro and
 # supply checks on the globally placed design
 ci-place:
-	$(FLOW_STAGES) global_place
+	$(FLOW_STAGES) global_place $(FLOW_SETTINGS)
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks_func CHECK_ODB=3_3_place_gp.odb CHECK_MODE=func
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks_shift CHECK_ODB=3_3_place_gp.odb CHECK_MODE=shift
