@@ -147,7 +147,7 @@ set_false_path -hold -from $acknowledge_source -to $acknowledge_target
 # Core reset also clears the ring's half of the snapshot handshake. Both of
 # its flops hold 0 at their inputs when core reset ends, so the release is
 # not timed against clk_ring, only bounded.
-set handshake_reset [match get_cells u_core_reset.stage2*]
+set handshake_reset [match get_cells u_core_reset.*stage3*]
 set handshake_flops [match get_cells {u_ring.u_snapshot_request_sync.* u_ring.snapshot_acknowledge$*}]
 set_max_delay -ignore_clock_latency $crossing_delay -from $handshake_reset -to $handshake_flops
 set_false_path -hold -from $handshake_reset -to $handshake_flops

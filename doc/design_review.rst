@@ -113,3 +113,55 @@ reviewed in the same way and added here.
      - The tables are corrected and include the cells that the flow adds.
        Each tie cell drives several pins, up to the fanout limit.
      - cell count at the first synthesis and placement, with its run record
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan and the requirements raised three more cases.
+They were found by reading, and each was then checked against the design as
+it stands. SR-1 held for the design and was fixed in the RTL. SR-2 was
+already answered by the interface. SR-3 was open in the documents and is now
+settled there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - ``rst_core_n`` cleared the request registers and the arbiter
+       asynchronously. Asserted during a store close to a clock edge, it
+       changed a bank's row, data and mask inside the macro's setup and hold
+       window, and the bank clock-gate enable could change at the edge and
+       give a runt clock, so a word that no request addressed could be
+       written. Recovery and removal checks cover only the release.
+     - serious
+     - The core reset synchronizer now synchronizes assertion as well. The
+       bank clock gates close at the second core edge after the pin falls
+       and the registers clear at the third, so no macro input or gate
+       enable changes between edges.
+     - bench assertion on the macro pins and gate enables in every run, and
+       the mid-cycle reset case of run ``core_reset``
+   * - SR-2
+     - An AXI write response sent once the burst was buffered would reach
+       the DSP before slow beats were written, and slot loads, which do not
+       look into the write buffer, would return old data.
+     - serious
+     - Already in the interface: ``bvalid`` rises only after the last beat
+       of the burst is written to its banks, so slot loads and AXI reads
+       after the response see the data.
+     - directed case in a DMA run of the bench
+   * - SR-3
+     - Load data of packets taken before a stalled one leaves during the
+       stall. The plan gave the delay only for the stalled packet, so a core
+       that freezes on ``stall`` could miss that data.
+     - serious
+     - The interface now says that ``stall`` holds back only the slot inputs,
+       that older loads leave on time, and that the core captures
+       ``load_data`` in every cycle with ``load_valid`` high. The DSP's side
+       of this rule is for its owner to agree.
+     - directed stall case of the bench

@@ -27,8 +27,8 @@ Ports
      - core clock, 7.8125 ns at the base revision and 7.52 ns after the ECO
    * - ``rst_core_n``
      - in
-     - core reset, active low, asserted asynchronously, released through a
-       synchronizer
+     - core reset, active low, may change at any time. Both edges are
+       synchronized to ``clk_core`` (see Resets)
    * - ``slot_valid[3:0]``
      - in
      - slot s holds an access in this packet
@@ -137,6 +137,14 @@ cycles, its last lanes are granted in cycle ``t+1+k`` and the next packet is
 taken at the end of that cycle. ``load_valid`` of each load slot is high in
 cycle ``t+5+k`` only, with its data, so all load data of a packet leaves
 together. Without conflicts ``k`` is 0 and one packet is taken every cycle.
+
+``stall`` holds back only the slot inputs. Packets taken before the stalled
+one go on down the pipeline, so their load data leaves on time, in a cycle
+in which ``stall`` may be high. The core must capture ``load_data`` in every
+cycle with ``load_valid`` high, stalled or not. For example, with packets
+P0 to P3 taken in cycles 0 to 3 and P3 holding four loads of one bank,
+``stall`` is high in cycles 4 to 6, P0's loads leave in cycle 5, P1's in 6,
+P2's in 7 and P3's in 11.
 
 A store writes its bytes at the end of its grant cycle. ``load_valid`` is
 never high for a store slot or an empty slot. ``load_data`` of a slot changes
@@ -291,9 +299,24 @@ and the fresh bit reads 0 after one capture.
 Resets
 ------
 
-The two domains are reset separately. Each reset is asserted asynchronously
-and released two cycles of its own clock after its pin rises. In scan mode the
-pins reach the registers directly.
+The two domains are reset separately, and each pin may change at any time.
+The ring reset takes effect at once and ends two ring cycles after its pin
+rises.
+
+The core reset goes through ``clk_core`` both ways, because an SRAM must never
+see its inputs or its clock-gate enable change between clock edges. At the
+second rising edge of ``clk_core`` after ``rst_core_n`` falls, every bank
+clock gate closes. At the third, the core registers clear. Until then the
+core runs normally, so a packet or beat that is taken before the third edge
+is still served, except that a bank access granted in the cycle after the
+second edge is dropped (stores are lost, loads never leave). A core reset
+therefore needs ``clk_core`` running and a pulse of at least three core
+cycles. Release follows the same order: the bank clock gates may open from
+the second edge after the pin rises, and the registers leave reset at the
+third. At most the words addressed by stores in flight are affected by a
+core reset. Every other word keeps its value.
+
+In scan mode the pins reach the registers directly.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +325,7 @@ pins reach the registers directly.
    * - 
      - ``rst_core_n`` alone
      - ``rst_ring_n`` alone
-   * - During the reset
+   * - During the reset (from the third core edge after the pin falls)
      - ``stall`` is high, ``axi_awready``, ``axi_wready`` and
        ``axi_arready`` are low, and ``load_valid``, ``axi_bvalid`` and
        ``axi_rvalid`` are low. Held packets, buffered DMA beats and bursts in

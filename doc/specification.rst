@@ -59,8 +59,10 @@ Clocks, resets and modes
        hold uncertainty 0.05 ns.
    * - ``rst_core_n``
      - reset
-     - Active low, asserted asynchronously, released by ``tcm_reset_sync``
-       two core cycles after the pin rises.
+     - Active low, may change at any time. ``tcm_reset_sync`` synchronizes
+       both edges: the bank clock gates close two and the registers clear
+       three core cycles after the pin falls, and they release in the same
+       order after it rises.
    * - ``rst_ring_n``
      - reset
      - As above, on ``clk_ring``.

@@ -120,6 +120,9 @@ module creede_tcm #(
   logic [3:0]        align_signed;
 
   logic              rst_core_sync_n;
+  logic              rst_core_early_n;
+  logic              rst_ring_early_n;
+  logic [15:0]       bank_clock_enable;
   logic              rst_ring_sync_n;
   logic              core_ready;
   logic              conflict_stall;
@@ -136,19 +139,32 @@ module creede_tcm #(
   logic              read_done;
 
   // Reset synchronizers
-  tcm_reset_sync u_core_reset (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_core_sync_n)
+  // The core reset asserts through the clock too: the SRAM clock gates close
+  // at the second edge after the pin falls and the registers clear at the
+  // third, so a reset never changes a macro input or gate enable mid-cycle.
+  tcm_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_core_reset (
+    .clk         (clk_core),
+    .rst_in_n    (rst_core_n),
+    .scan_mode   (scan_mode),
+    .rst_early_n (rst_core_early_n),
+    .rst_out_n   (rst_core_sync_n)
   );
 
-  tcm_reset_sync u_ring_reset (
-    .clk       (clk_ring),
-    .rst_in_n  (rst_ring_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_ring_sync_n)
+  tcm_reset_sync #(
+    .SYNC_ASSERT (1'b0)
+  ) u_ring_reset (
+    .clk         (clk_ring),
+    .rst_in_n    (rst_ring_n),
+    .scan_mode   (scan_mode),
+    .rst_early_n (rst_ring_early_n),
+    .rst_out_n   (rst_ring_sync_n)
   );
+
+  // Banks are clocked only while the core is out of reset, one cycle ahead
+  // of the registers on the way in
+  assign bank_clock_enable = bank_enable & {16{rst_core_early_n}};
 
   // Register ring
   tcm_ring u_ring (
@@ -328,7 +344,7 @@ module creede_tcm #(
     .scan_en           (scan_en),
     .bank_grant        (bank_grant),
     .bank_request      (bank_request),
-    .bank_enable       (bank_enable),
+    .bank_enable       (bank_clock_enable),
     .lane_row          (lane_row),
     .lane_wdata        (lane_wdata),
     .lane_byte_enable  (lane_byte_enable),

@@ -65,7 +65,7 @@ reason = "held words, copied only after their toggle has been synchronized"
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and release through two-stage synchronizers"
+reason = "the core reset asserts and releases through a two-stage synchronizer (a third stage clears the registers a cycle after the banks close); the ring reset asserts asynchronously and releases through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -139,8 +139,11 @@ module creede_tcm_tb;
   realtime core_edge_time = 0.0;
   bit core_clock_run = 1'b1;
 
-  // Reset state seen by the bench
+  // Reset state seen by the bench. The core keeps running for two edges
+  // after rst_core_n falls and its registers clear at the third.
   bit core_in_reset = 1'b1;
+  bit core_reset_lead = 1'b0;
+  int core_fall_edge = 0;
   bit core_recovering = 1'b0;
   int core_release_edge = 0;
   int recovery_cycles = 0;
@@ -181,6 +184,8 @@ module creede_tcm_tb;
   int          held_k = 0;
   int          held_kcore = 0;
   bit          held_exact = 1'b0;
+  bit          held_doomed = 1'b0;
+  int          held_pos [8];
   logic [15:0] held_en = '0;
   logic [15:0] held_unc = '0;
   logic [127:0] held_exp = '0;
@@ -195,6 +200,7 @@ module creede_tcm_tb;
   logic [127:0] last_load_data = '0;
 
   int           pkt_taken [int];
+  int           pkt_left [int];
   int           pkt_k [int];
   logic [127:0] pkt_data [int];
   bit           stall_log [int];
@@ -229,6 +235,7 @@ module creede_tcm_tb;
   int          wt_aw_at [int];
   int          wt_bvis [int];
   int          wt_bcycle [int];
+  int          wt_read [int];
   bit          wt_applied [int];
   bit          wt_follow [int];
   logic [15:0] wt_en [int];
@@ -462,7 +469,8 @@ module creede_tcm_tb;
     return pkt_serial;
   endfunction
 
-  function automatic void take_packet(slot_packet p);
+  // A doomed packet is arbitrated only after the bank clock gates have closed
+  function automatic void take_packet(slot_packet p, bit doomed);
     logic [7:0] used;
     int lbank [8];
     int count [16];
@@ -501,6 +509,8 @@ module creede_tcm_tb;
     end
     for (int s = 0; s < 4; s++)
       held_refused[s] = (pos[2*s] > pos[2*s + 1]) ? pos[2*s] : pos[2*s + 1];
+    for (int l = 0; l < 8; l++)
+      held_pos[l] = pos[l];
 
     // Data in slot order
     held_exp = '0;
@@ -511,8 +521,9 @@ module creede_tcm_tb;
         int a = int'(p.addr[14*s +: 14]);
         logic [1:0] sz = p.size[2*s +: 2];
         if (p.write[s]) begin
-          for (int i = 0; i < size_bytes(sz); i++)
-            write_byte_core((a + i) & (MEM_BYTES - 1), p.wdata[32*s + 8*i +: 8]);
+          if (!doomed)
+            for (int i = 0; i < size_bytes(sz); i++)
+              write_byte_core((a + i) & (MEM_BYTES - 1), p.wdata[32*s + 8*i +: 8]);
         end else begin
           logic [31:0] v;
           logic [31:0] m;
@@ -525,6 +536,7 @@ module creede_tcm_tb;
     end
 
     held_valid = 1'b1;
+    held_doomed = doomed;
     held_pkt = p;
     held_k = 0;
     held_kcore = kcore;
@@ -580,15 +592,26 @@ module creede_tcm_tb;
     held_valid = 1'b0;
   endfunction
 
-  function automatic void drop_held();
-    if (!held_valid)
+  // Store bytes of the held packet whose lanes are not granted by arbitration
+  // cycle first_lost become unknown. With DMA traffic every lane may be late.
+  function automatic void lose_stores(int first_lost);
+    if (!held_valid || held_doomed)
       return;
     for (int s = 0; s < 4; s++)
       if (held_pkt.valid[s] && held_pkt.write[s]) begin
         int a = int'(held_pkt.addr[14*s +: 14]);
-        for (int i = 0; i < size_bytes(held_pkt.size[2*s +: 2]); i++)
-          known[(a + i) & (MEM_BYTES - 1)] = 1'b0;
+        for (int i = 0; i < size_bytes(held_pkt.size[2*s +: 2]); i++) begin
+          int lane = 2*s + (((a & 3) + i >= 4) ? 1 : 0);
+          if (!held_exact || held_pos[lane] >= first_lost)
+            known[(a + i) & (MEM_BYTES - 1)] = 1'b0;
+        end
       end
+  endfunction
+
+  function automatic void drop_held();
+    if (!held_valid)
+      return;
+    lose_stores(0);
     held_valid = 1'b0;
   endfunction
 
@@ -902,8 +925,10 @@ module creede_tcm_tb;
       end
     end
     if (exp_lv.exists(cycle)) begin
-      if (exp_id[cycle] != 0)
+      if (exp_id[cycle] != 0 && load_valid == lv_exp) begin
         pkt_data[exp_id[cycle]] = load_data;
+        pkt_left[exp_id[cycle]] = cycle;
+      end
       exp_lv.delete(cycle);
       exp_ld.delete(cycle);
       exp_lm.delete(cycle);
@@ -944,7 +969,7 @@ module creede_tcm_tb;
       axi_outstanding--;
       if (wt_follow[h]) begin
         burst_t t = wt_a[h];
-        void'(axi_read(int'(t.id), int'(t.addr), int'(t.len), int'(t.size), int'(t.burst), cycle + 1));
+        wt_read[h] = axi_read(int'(t.id), int'(t.addr), int'(t.len), int'(t.size), int'(t.burst), cycle + 1);
       end
     end
   endfunction
@@ -998,12 +1023,17 @@ module creede_tcm_tb;
   function automatic void core_sample();
     bit r_hs;
     bit w_hs;
+    int lead = core_reset_lead ? core_edges - core_fall_edge : -1;
     en_changes_update();
     if (trace)
       $display("%0d: rst %0d stall %0d in %h/%h lv %h aw %0d%0d w %0d%0d b %0d%0d ar %0d%0d r %0d%0d held %0d k %0d/%0d",
                cycle, rst_core_n, stall, slot_valid, slot_write, load_valid, axi_awvalid, axi_awready,
                axi_wvalid, axi_wready, axi_bvalid, axi_bready, axi_arvalid, axi_arready, axi_rvalid,
                axi_rready, held_valid, held_k, held_kcore);
+
+    // The pin is low from time 0, so the reset acts from the third edge
+    if (core_edges < 3)
+      return;
 
     if (core_in_reset) begin
       if (stall !== 1'b1)
@@ -1020,7 +1050,7 @@ module creede_tcm_tb;
 
     if (core_recovering) begin
       int index = core_edges - core_release_edge;
-      if (!stall && !scan_mode && index < 2)
+      if (!stall && !scan_mode && index < 3)
         fail($sformatf("stall low %0d cycles after rst_core_n rose, still in reset", index));
       if (stall) begin
         if (axi_awready || axi_wready || axi_arready)
@@ -1059,6 +1089,10 @@ module creede_tcm_tb;
         else if (held_k > held_kcore + 1 + held_k/9)
           fail($sformatf("stall cycle %0d of a packet with %0d conflict cycles and DMA traffic",
                          held_k, held_kcore));
+
+        // Lanes refused now come up after the second edge, where they are dropped
+        if (lead == 1)
+          lose_stores(held_k);
       end else begin
         if (held_k < held_kcore)
           fail($sformatf("packet finished after %0d stall cycles, needs %0d", held_k, held_kcore));
@@ -1110,9 +1144,15 @@ module creede_tcm_tb;
         win_slots += $countones(presented.valid);
     end
 
+    // The registers clear at the coming edge
+    if (lead == 2) begin
+      enter_core_reset();
+      return;
+    end
+
     // The presented packet is taken at the coming edge
     if (!stall) begin
-      take_packet(presented);
+      take_packet(presented, lead == 1);
       presented_open = 1'b0;
     end
   endfunction
@@ -1265,7 +1305,7 @@ module creede_tcm_tb;
 
   task automatic wait_recovered();
     wait_begin("the core to leave reset", 3000.0);
-    while (core_in_reset || core_recovering)
+    while (core_reset_lead || core_in_reset || core_recovering)
       @(posedge clk_core);
     wait_active = 1'b0;
   endtask
@@ -1285,17 +1325,12 @@ module creede_tcm_tb;
   // ------------------------------------------------------------------
   // Resets
 
-  function automatic void core_reset_assert();
-    rst_core_n = 1'b0;
+  // Registers clear: the slot port, the AXI master and the counters start over
+  function automatic void enter_core_reset();
+    core_reset_lead = 1'b0;
     core_in_reset = 1'b1;
     core_recovering = 1'b0;
-    slot_valid = '0;
-    axi_awvalid = 1'b0;
-    axi_wvalid = 1'b0;
-    axi_arvalid = 1'b0;
-    axi_bready = 1'b0;
-    axi_rready = 1'b0;
-    drop_held();
+    held_valid = 1'b0;
     exp_lv.delete();
     exp_ld.delete();
     exp_lm.delete();
@@ -1310,7 +1345,29 @@ module creede_tcm_tb;
     en_changes_clear();
   endfunction
 
+  // In scan mode the pin reaches the registers at once, in the middle of a cycle
+  function automatic void core_reset_assert();
+    if (core_reset_lead || core_in_reset || core_recovering)
+      fail("bench error: core reset asserted again before it ended");
+    rst_core_n = 1'b0;
+    if (scan_mode) begin
+      slot_valid = '0;
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_arvalid = 1'b0;
+      axi_bready = 1'b0;
+      axi_rready = 1'b0;
+      drop_held();
+      enter_core_reset();
+    end else begin
+      core_reset_lead = 1'b1;
+      core_fall_edge = core_edges;
+    end
+  endfunction
+
   function automatic void core_reset_release();
+    if (core_reset_lead)
+      fail("bench error: core reset pulse shorter than three cycles");
     rst_core_n = 1'b1;
     core_in_reset = 1'b0;
     core_recovering = 1'b1;
@@ -1623,6 +1680,62 @@ module creede_tcm_tb;
                      blocker, first, second, relation, pkt_k[id]));
   endtask
 
+  // P0 to P3 taken in consecutive cycles, P3 with four loads of one bank. The
+  // loads of P0 to P2 leave while P3 stalls the port.
+  task automatic loads_past_stall(int bank);
+    slot_packet p [4];
+    int ids [4];
+    logic [127:0] want [4];
+    int leave [4] = '{5, 6, 7, 11};
+    int first;
+    wait_idle();
+    p[0] = with_slot(with_slot(idle_packet(), 0, 0, 2, 0, 3*64 + ((bank + 1) & 15)*4, 0),
+                     2, 0, 1, 1, 4*64 + ((bank + 5) & 15)*4 + 2, 0);
+    p[1] = with_slot(idle_packet(), 1, 0, 0, 1, 5*64 + ((bank + 2) & 15)*4 + 3, 0);
+    p[2] = with_slot(with_slot(idle_packet(), 3, 0, 2, 0, 6*64 + ((bank + 3) & 15)*4 + 1, 0),
+                     0, 1, 2, 0, 7*64 + ((bank + 9) & 15)*4, $urandom);
+    p[3] = idle_packet();
+    for (int s = 0; s < 4; s++)
+      p[3] = with_slot(p[3], s, 0, 2, 0, (8 + s)*64 + bank*4, 0);
+
+    // Expected data from the memory model before the packets go out
+    for (int i = 0; i < 4; i++) begin
+      want[i] = '0;
+      for (int s = 0; s < 4; s++)
+        if (p[i].valid[s] && !p[i].write[s]) begin
+          logic [31:0] value;
+          logic [31:0] mask;
+          model_load(int'(p[i].addr[14*s +: 14]), p[i].size[2*s +: 2], p[i].sgn[s], value, mask);
+          if (mask != '1)
+            fail("bench error: stall example loads unknown bytes");
+          want[i][32*s +: 32] = value;
+        end
+      ids[i] = push(p[i]);
+    end
+    wait_idle();
+
+    first = pkt_taken[ids[0]];
+    for (int i = 1; i < 4; i++)
+      if (pkt_taken[ids[i]] != first + i)
+        fail($sformatf("P%0d taken in cycle %0d, P0 in %0d", i, pkt_taken[ids[i]], first));
+    for (int c = first; c <= first + 7; c++)
+      if (stall_log[c] != (c >= first + 4 && c <= first + 6))
+        fail($sformatf("stall %0d in cycle %0d of the stall example", stall_log[c], c - first));
+    for (int i = 0; i < 4; i++) begin
+      if (!pkt_left.exists(ids[i])) begin
+        fail($sformatf("load data of P%0d never left", i));
+        continue;
+      end
+      if (pkt_left[ids[i]] != first + leave[i])
+        fail($sformatf("load data of P%0d left in cycle %0d, expected %0d", i, pkt_left[ids[i]] - first,
+                       leave[i]));
+      for (int s = 0; s < 4; s++)
+        if (p[i].valid[s] && !p[i].write[s] && pkt_data[ids[i]][32*s +: 32] != want[i][32*s +: 32])
+          fail($sformatf("P%0d slot %0d load data %08h, expected %08h", i, s,
+                         pkt_data[ids[i]][32*s +: 32], want[i][32*s +: 32]));
+    end
+  endtask
+
   // Every size, offset and sign around the row split at 0x003E and the wrap at 0x3FFF
   task automatic test_alignment();
     int addrs [$];
@@ -1659,6 +1772,8 @@ module creede_tcm_tb;
     // Split lanes of two slots that meet only after a higher slot has gone
     fill_words(48, 208);
     wait_idle();
+    for (int bank = 0; bank < 16; bank += 5)
+      loads_past_stall(bank);
     for (int blocker = 0; blocker < 2; blocker++)
       for (int first = blocker + 1; first < 4; first++)
         for (int second = blocker + 1; second < 4; second++)
@@ -1748,6 +1863,97 @@ module creede_tcm_tb;
     wait_idle();
   endtask
 
+  // A 16-beat write whose beats on banks 0 to 7 lose to split loads in every
+  // cycle, so they wait for the forced grant, the last beat among them. Loads
+  // granted from the first cycle of bvalid, a load issued in the cycle after
+  // the B handshake and a read whose AR follows it must all see the new data.
+  task automatic response_after_write(int row);
+    int first_dw = row*8 + 1;
+    slot_packet stream [$];
+    int stream_id [$];
+    int h;
+    int bvalid_cycle;
+    int handshake;
+    int last_stall = -1;
+    int checked = 0;
+    int check_id;
+    int read;
+    logic [63:0] last_beat;
+    wait_idle();
+    h = axi_write(9, first_dw*8, 15, 3, INCR, STRB_FULL, cycle + 3, cycle + 3);
+    wt_follow[h] = 1'b1;
+    last_beat = wb_data[wt_base[h] + 15];
+    for (int i = 0; i < 240; i++) begin
+      slot_packet p = idle_packet();
+      for (int s = 0; s < 4; s++)
+        p = with_slot(p, s, 0, 2, 0, (row + i % 3)*64 + 8*s + $urandom_range(1, 3), 0);
+      stream.push_back(p);
+      stream_id.push_back(push(p));
+    end
+
+    // One load of the last beat goes ahead of the rest of the stream
+    wait_begin("the B response of the 16-beat burst", 20000.0);
+    while (wt_bcycle[h] < 0)
+      @(posedge clk_core);
+    wait_active = 1'b0;
+    begin
+      slot_packet p = with_slot(with_slot(idle_packet(), 0, 0, 2, 0, (row + 2)*64, 0),
+                                1, 0, 2, 0, (row + 2)*64 + 4, 0);
+      pkt_serial++;
+      p.id = pkt_serial;
+      check_id = pkt_serial;
+      core_q.push_front(p);
+    end
+    wait_idle();
+    bvalid_cycle = wt_bvis[h];
+    handshake = wt_bcycle[h];
+
+    // The last beat was held off by loads until its forced grant
+    for (int c = bvalid_cycle - 1; c > bvalid_cycle - 40 && last_stall < 0; c--)
+      if (stall_log.exists(c) && stall_log[c])
+        last_stall = c;
+    if (last_stall < 0)
+      fail("no forced DMA grant in the 40 cycles before bvalid");
+
+    // Stream loads granted from the bvalid cycle on, in the burst's doublewords
+    foreach (stream[i]) begin
+      int id = stream_id[i];
+      if (!pkt_taken.exists(id) || pkt_taken[id] + 1 < bvalid_cycle)
+        continue;
+      for (int s = 0; s < 4; s++)
+        for (int n = 0; n < 4; n++) begin
+          int a = int'(stream[i].addr[14*s +: 14]) + n;
+          int beat = (a >> 3) - first_dw;
+          logic [7:0] got = pkt_data[id][32*s + 8*n +: 8];
+          logic [7:0] want;
+          if (beat < 0 || beat > 15)
+            continue;
+          want = wb_data[wt_base[h] + beat][8*(a & 7) +: 8];
+          checked++;
+          if (got != want)
+            fail($sformatf("load taken in cycle %0d, bvalid in %0d, byte %04h: %02h, expected %02h",
+                           pkt_taken[id], bvalid_cycle, a, got, want));
+        end
+    end
+    if (checked == 0)
+      fail("bench error: no stream load granted after bvalid");
+
+    if (!pkt_taken.exists(check_id) || pkt_taken[check_id] != handshake + 1)
+      fail("bench error: last-beat load not issued in the cycle after the B handshake");
+    else if (pkt_data[check_id][63:0] != last_beat)
+      fail($sformatf("load after the B handshake read %016h, expected %016h", pkt_data[check_id][63:0],
+                     last_beat));
+
+    // The read whose AR followed the handshake, checked against the written beats
+    read = wt_read[h];
+    for (int n = 0; n < 16; n++) begin
+      int index = rt_base[read] + n;
+      if (rx_mask[index] != '1 || rx_data[index] != wb_data[wt_base[h] + n])
+        fail($sformatf("bench error: read after B expected %016h under mask %016h for beat %0d",
+                       rx_data[index], rx_mask[index], n));
+    end
+  endtask
+
   task automatic test_dma();
     int h;
     int hs [$];
@@ -1806,6 +2012,8 @@ module creede_tcm_tb;
       void'(push(p));
     end
     wait_idle();
+    response_after_write(200);
+    response_after_write(203);
 
     // W beats ahead of their AW fill the write buffer exactly
     start = cycle;
@@ -2452,8 +2660,55 @@ module creede_tcm_tb;
                      pkt_taken[first_id], recovery_end_cycle));
   endtask
 
+  // Stores stream to a few words while rst_core_n falls at the given time after
+  // a rising edge. Afterwards only the words of stores in flight may have changed.
+  task automatic reset_during_stores(int row, realtime phase);
+    int words [6];
+    int lost = 0;
+    fill_words((row - 1)*16, 96);
+    wait_idle();
+    for (int i = 0; i < 6; i++)
+      words[i] = (row + 1 + i/3)*16 + $urandom_range(15);
+    for (int i = 0; i < 60; i++) begin
+      slot_packet p = idle_packet();
+      for (int s = 0; s < 4; s++)
+        if (chance(80))
+          p = with_slot(p, s, chance(70), $urandom_range(2), chance(50),
+                        words[$urandom_range(5)]*4 + $urandom_range(3), $urandom);
+      void'(push(p));
+    end
+    wait_cycles($urandom_range(12, 30));
+    @(posedge clk_core);
+    #(phase);
+    core_reset_assert();
+    wait_cycles($urandom_range(4, 9));
+    #(period * $urandom_range(5, 95) / 100.0);
+    core_reset_release();
+    wait_recovered();
+
+    // Bytes the bench gave up must belong to the streamed words or their split neighbours
+    for (int a = (row - 1)*64; a < (row + 5)*64; a++)
+      if (!known[a]) begin
+        bit listed = 1'b0;
+        foreach (words[i])
+          if ((a >> 2) == words[i] || (a >> 2) == words[i] + 1)
+            listed = 1'b1;
+        if (!listed)
+          fail($sformatf("bench error: byte %04h lost in a core reset but never stored to", a));
+        lost++;
+      end
+    if (lost > 32)
+      fail($sformatf("bench error: %0d bytes lost in one core reset", lost));
+
+    // Read back through both ports
+    read_rows(row - 1, 6);
+    void'(axi_read(6, (row - 1)*64, 47, 3, INCR, cycle));
+    wait_idle();
+  endtask
+
   task automatic test_core_reset();
     logic [80:0] got;
+    realtime phases [$];
     start_up();
     fill_words(0, 2048);
     for (int b = 0; b < 2; b++)
@@ -2469,6 +2724,12 @@ module creede_tcm_tb;
     $display("FIGURE core_reset_recovery_cycles %0d", recovery_cycles);
     bready_rate = 100;
     rready_rate = 100;
+
+    // Reset falling across the whole cycle, down to a few picoseconds before the edge
+    phases = '{0.004, 0.9, half - 0.3, half + 0.45, period - 1.1, period - 0.15, period - 0.06,
+               period - 0.003, period * $urandom_range(1, 999) / 1000.0};
+    foreach (phases[i])
+      reset_during_stores(40 + 6*i, phases[i]);
 
     // After the reset only the new conflicts count
     for (int i = 0; i < 100; i++)
