@@ -7,6 +7,9 @@ export DESIGN_NAME = creede_tcm
 export DESIGN_NICKNAME = creede_tcm
 export PLATFORM = ihp-sg13g2
 
+# Settings of a variant other than base
+-include $(FLOW_DIR)/variant_$(FLOW_VARIANT).mk
+
 # The DMA buffer depth sets the cell count (8 to 24 entries)
 DMA_DEPTH ?= 12
 export VERILOG_TOP_PARAMS = DMA_DEPTH $(DMA_DEPTH)
@@ -74,6 +77,8 @@ export HOLD_SLACK_MARGIN = 0.08
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY ?= 0.45
+# Width of the cell-free routing corridor down the spine, in um (0: none)
+export SPINE_CORRIDOR ?= 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_placed.tcl
 export PLACE_SETUP_MARGIN = 0.3
@@ -84,9 +89,12 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
-# Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supplies.tcl
+# Routing. The global route stage is our own (grt.tcl). GRT_ADJUSTMENTS
+# reduces Metal2 to Metal5.
+export GRT_ADJUSTMENTS ?= 0.2 0.05 0 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export DETAILED_ROUTE_END_ITERATION ?= 10
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # Plain fillers only. Decap cells dropped in after detailed routing can
 # clash with the routed Metal1 of their neighbours.

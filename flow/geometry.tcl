@@ -38,3 +38,15 @@ set column_top [expr {$channel_top(0) + $sram_height}]
 set north_band [expr {$core_top - $column_top}]
 set spine_left [expr {$core_left + $sram_width}]
 set spine_right [expr {$core_right - $sram_width}]
+
+# Routing corridor down the middle of the spine (SPINE_CORRIDOR um wide, 0
+# for none), from the foot of the columns to their top. No cells stand in
+# it, so its Metal2 tracks are free for the nets that pass the macro rows.
+set corridor_width 0.0
+if {[info exists ::env(SPINE_CORRIDOR)]} {
+  set corridor_width $::env(SPINE_CORRIDOR)
+}
+set corridor_left [expr {round(($spine_left + $spine_right - $corridor_width) / 2.0 / 0.48) * 0.48}]
+set corridor_right [expr {$corridor_left + $corridor_width}]
+set corridor_bottom $pair_bottom(3)
+set corridor_top $column_top

@@ -17,3 +17,10 @@ for {set pair 0} {$pair < 4} {incr pair} {
   create_blockage -soft -region [list [expr {$spine_left - $mouth_depth}] $bottom $spine_left $top]
   create_blockage -soft -region [list $spine_right $bottom [expr {$spine_right + $mouth_depth}] $top]
 }
+
+# Routing corridor in the spine: a hard blockage, so that neither global
+# placement nor the repair steps put cells on its Metal2 tracks
+if {$corridor_width > 0} {
+  create_blockage -region [list $corridor_left $corridor_bottom $corridor_right $corridor_top]
+  puts [format "corridor: x %.2f to %.2f, y %.2f to %.2f um" $corridor_left $corridor_right $corridor_bottom $corridor_top]
+}

@@ -33,7 +33,7 @@ STAGES = [
     ("place", "place", [["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place", "do-3_place.sdc"]],
      "3_place.odb"),
     ("cts", "cts", [["do-cts"]], "4_cts.odb"),
-    ("grt", "grt", [["do-5_1_grt"]], "5_1_grt.odb"),
+    ("grt", "grt", [["run", f"RUN_SCRIPT={PROJECT}/flow/grt.tcl", "RUN_LOG_NAME_STEM=5_1_grt"]], "5_1_grt.odb"),
     ("route", "route", [["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"]], "5_route.odb"),
     ("finish", "final", [["do-finish"], ["do-gds"]], "6_final.gds"),
 ]
@@ -43,6 +43,7 @@ SOURCED_FILES = {
     "synth": ["constraints/creede_tcm.sdc", "flow/outline.tcl", "flow/scan_replace.tcl"],
     "floorplan": ["flow/geometry.tcl"],
     "global_place": ["flow/scan_stitch.tcl", "flow/ties.tcl"],
+    "grt": ["flow/grt.tcl", "flow/global_route.tcl", "flow/geometry.tcl", "flow/supplies.tcl"],
 }
 
 # Placement settings that only the steps after global placement read
@@ -56,8 +57,11 @@ RUN_SETTINGS = {"NUM_CORES"}
 # Settings that ORFS does not know, by the stage that reads them
 OWN_SETTINGS = {
     "synth": ["CONSTRAINTS_DIR", "SYNTH_SCRIPT"],
+    "floorplan": ["SPINE_CORRIDOR"],
     "place": ["PLACE_SETUP_MARGIN"],
     "cts": ["FLOW_SDC"],
+    "grt": ["GRT_ADJUSTMENTS", "SETUP_SLACK_MARGIN", "HOLD_SLACK_MARGIN",
+            "DONT_USE_CELLS", "MAX_REPAIR_ANTENNAS_ITER_GRT"],
 }
 
 
@@ -145,8 +149,11 @@ def main():
             for later, *_ in STAGES[index:]:
                 (keys / f"{later}.key").unlink(missing_ok=True)
             print(f"stages.py: running {stage}")
+            (results / result).unlink(missing_ok=True)
             for targets in runs:
                 subprocess.run(orfs_command(args, targets), check=True)
+            if not (results / result).exists():
+                sys.exit(f"stages.py: {stage} ended without {result}")
             key_file.write_text(key)
         previous = key
         if stage == args.target:

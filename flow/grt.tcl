@@ -1,0 +1,44 @@
+# Global route stage. It follows the stock stage, except that every route,
+# the incremental ones after repair included, goes on with overflow left:
+# the stock stage stops on any overflow in an incremental route (GRT-0116),
+# so a single congested gcell would skip timing repair at this stage.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+source [file join $::env(FLOW_DIR) global_route.tcl]
+
+# First route
+pin_access
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+
+# Repair on the global routes' parasitics, with the same margins as after the
+# tree, since the ECO to 7.52 ns starts from this database
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+global_route -start_incremental -allow_congestion
+repair_design
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns 100 -match_cell_footprint
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+check_placement -verbose
+
+# Antennas on the global routes
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
+
+write_guides $::env(RESULTS_DIR)/route.guide
+source [file join $::env(FLOW_DIR) supplies.tcl]
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
