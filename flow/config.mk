@@ -93,8 +93,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # reduces Metal2 to Metal5.
 export GRT_ADJUSTMENTS ?= 0.2 0.05 0 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+# Detailed routing stops after DETAILED_ROUTE_END_ITERATION passes. Antennas
+# are repaired on the global routes only, since each repair after detailed
+# routing reruns all its passes.
 export DETAILED_ROUTE_END_ITERATION ?= 10
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Plain fillers only. Decap cells dropped in after detailed routing can
 # clash with the routed Metal1 of their neighbours.

@@ -14,15 +14,23 @@ global_route -congestion_iterations 30 -congestion_report_iter_step 5 -allow_con
 
 # Repair on the global routes' parasitics, with the same margins as after the
 # tree, since the ECO to 7.52 ns starts from this database
+# Repair reroutes the nets of each cell it adds. With overflow left, every
+# such update would run all the congestion iterations again, which kept hold
+# repair on one run for over half an hour, so updates get a few only.
+grt::set_congestion_iterations 3
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns 100 -match_cell_footprint
+
+# Legalize the repair cells and route the nets that they changed. Repair
+# itself runs outside the incremental route: inside it, every buffer
+# reroutes its nets through the congestion iterations at once.
+global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt

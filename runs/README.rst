@@ -89,3 +89,43 @@ otherwise; hold is over both corners. Cell area excludes macros (16 macros add
      - 
      - 
      - place-trial
+   * - DMA 12, density 0.45
+     - place
+     - +0.130
+     - 0
+     - not run
+     - not run
+     - not run
+     - 
+     - 
+     - grt-column-overflow
+   * - DMA 12, density 0.45
+     - cts
+     - -0.010 (+0.283 at 7.8125)
+     - 
+     - +0.073
+     - not run
+     - not run
+     - 32,511
+     - 
+     - grt-base-dma12
+   * - DMA 12, density 0.45
+     - grt, no repair
+     - -1.029 at 7.8125
+     - -8.99 at 7.8125
+     - -0.344
+     - 0
+     - not run
+     - 32,511
+     - 
+     - grt-base-dma12
+   * - DMA 12, density 0.45
+     - route, pass 0 only
+     - not reported
+     - 
+     - 
+     - 0
+     - 45,013
+     - 32,511
+     - 
+     - grt-base-dma12

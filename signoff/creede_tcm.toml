@@ -1,10 +1,14 @@
 include = "signoff/creede_tcm.limits.toml"
 design = "design.json"
 
+# The flow variant under sign-off (signoff run ... -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/creede_tcm/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/creede_tcm/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/creede_tcm/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/creede_tcm/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/creede_tcm/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/creede_tcm/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
