@@ -144,8 +144,9 @@ settled there.
        bank clock gates close at the second core edge after the pin falls
        and the registers clear at the third, so no macro input or gate
        enable changes between edges.
-     - bench assertion on the macro pins and gate enables in every run, and
-       the mid-cycle reset case of run ``core_reset``
+     - simulation assertion in ``tcm_sram`` on the macro pins and the gate
+       enable, active in every bench run, and the case
+       ``reset_during_stores`` of run ``core_reset``
    * - SR-2
      - An AXI write response sent once the burst was buffered would reach
        the DSP before slow beats were written, and slot loads, which do not

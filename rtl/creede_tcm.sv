@@ -342,6 +342,7 @@ module creede_tcm #(
   tcm_crossbar u_crossbar (
     .clk               (clk_core),
     .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
     .bank_grant        (bank_grant),
     .bank_request      (bank_request),
     .bank_enable       (bank_clock_enable),

@@ -6,6 +6,7 @@
 module tcm_bank (
   input  logic             clk,
   input  logic             scan_en,
+  input  logic             scan_mode,
   input  logic [9:0]       grant,
   input  logic             request,
   input  logic             bank_on,
@@ -47,6 +48,7 @@ module tcm_bank (
   tcm_sram u_sram (
     .clk      (clk),
     .scan_en  (scan_en),
+    .scan_mode (scan_mode),
     .access   (access),
     .write    (write),
     .row      (row),

@@ -5,6 +5,7 @@
 module tcm_crossbar (
   input  logic              clk,
   input  logic              scan_en,
+  input  logic              scan_mode,
   input  logic [15:0][9:0]  bank_grant,
   input  logic [15:0]       bank_request,
   input  logic [15:0]       bank_enable,
@@ -27,6 +28,7 @@ module tcm_crossbar (
     tcm_bank u_bank (
       .clk              (clk),
       .scan_en          (scan_en),
+      .scan_mode        (scan_mode),
       .grant            (bank_grant[bank]),
       .request          (bank_request[bank]),
       .bank_on          (bank_enable[bank]),
