@@ -11,9 +11,9 @@ all: test
 # Unit rules by area: bench, model, flow, own checks
 -include $(sort $(wildcard mk/*.mk))
 
-# The README's test command
+# The README's test command. Coverage runs from RTL freeze on.
 test:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
 
 bench:
 	signoff run $(CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench

@@ -14,9 +14,10 @@ global_route -congestion_iterations 30 -congestion_report_iter_step 5 -allow_con
 
 # Repair on the global routes' parasitics, with the same margins as after the
 # tree, since the ECO to 7.52 ns starts from this database
-# Repair reroutes the nets of each cell it adds. With overflow left, every
-# such update would run all the congestion iterations again, which kept hold
-# repair on one run for over half an hour, so updates get a few only.
+# Repair reroutes the nets of each cell it adds, and with overflow left each
+# such update scans the whole routing grid. Hold repair here took over half
+# an hour without ending, so only setup is repaired on the global routes.
+# Hold is repaired after the tree, and again on the routed database.
 grt::set_congestion_iterations 3
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -24,8 +25,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_design
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -repair_tns 100 -match_cell_footprint
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint
 
 # Legalize the repair cells and route the nets that they changed. Repair
 # itself runs outside the incremental route: inside it, every buffer

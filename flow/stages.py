@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Run the ORFS stages up to a target, redoing a stage only when its inputs' content changed.
 
-A stage's key is a hash of the previous stage's key, the tool versions, the
-ORFS settings that the stage reads (by variables.yaml) and the content of
-every file those settings name. Keys live in the build folder beside the
-results, so a fresh checkout with new file dates rebuilds nothing that is
-still valid, and a changed file redoes its stage and every stage after it.
+A stage's key is a hash of the previous stage's key (for synthesis, of its
+results' content), the tool versions, the ORFS settings that the stage reads
+(by variables.yaml) and the content of every file those settings name. Keys
+live in the build folder beside the results, so a fresh checkout with new
+file dates rebuilds nothing that is still valid, and a changed file redoes
+its stage and every stage after it.
 """
 
 import argparse
@@ -50,6 +51,13 @@ SOURCED_FILES = {
 LATER_PLACE_SETTINGS = {"PRE_RESIZE_TCL", "POST_RESIZE_TCL", "PRE_DETAIL_PLACE_TCL", "POST_DETAIL_PLACE_TCL",
                         "DETAIL_PLACEMENT_ARGS", "CELL_PAD_IN_SITES_DETAIL_PLACEMENT", "ENABLE_DPO",
                         "DPO_MAX_DISPLACEMENT", "EARLY_SIZING_CAP_RATIO", "BALANCE_ROWS"}
+
+# Results whose content, rather than the stage's key, the next stage's key
+# follows. A change to the RTL that leaves the synthesized database as it was
+# (a comment, a simulation-only assertion) then redoes synthesis alone.
+CONTENT_RESULTS = {
+    "synth": ["1_synth.odb", "1_synth.sdc", "outline.mk"],
+}
 
 # Settings that change how a stage runs but not what it produces
 RUN_SETTINGS = {"NUM_CORES"}
@@ -145,8 +153,8 @@ def main():
         if done and not redo:
             print(f"stages.py: {stage} is up to date")
         else:
-            redo = True
-            for later, *_ in STAGES[index:]:
+            redo = redo or stage not in CONTENT_RESULTS
+            for later, *_ in STAGES[index:] if redo else STAGES[index:index + 1]:
                 (keys / f"{later}.key").unlink(missing_ok=True)
             print(f"stages.py: running {stage}")
             (results / result).unlink(missing_ok=True)
@@ -156,6 +164,12 @@ def main():
                 sys.exit(f"stages.py: {stage} ended without {result}")
             key_file.write_text(key)
         previous = key
+        if stage in CONTENT_RESULTS:
+            digest = hashlib.sha256()
+            for name in CONTENT_RESULTS[stage]:
+                digest.update(name.encode())
+                digest.update((results / name).read_bytes())
+            previous = digest.hexdigest()
         if stage == args.target:
             break
     return 0

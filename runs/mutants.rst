@@ -28,6 +28,12 @@ cases. The bars are 26 of 30 over all modules and 14 of 20 in control logic.
 The default and seed 2 draws ran on the bench just before its last change,
 which only added checks.
 
+After the synchronized core reset and the second review's cases, the default
+draw (``--only mutants``, 450 s at 4 jobs) caught 29 of 30 over all modules
+and 19 of 20 in control logic. The survivors are #29 and #107 below. This
+time the tool's proof that #29 changes nothing ran out of its time limit, so
+it counts as a survivor where the earlier draw set it aside.
+
 Before the directed cases, the default draw left a pair term of the stall
 logic stuck at 0 (lane 1 of one slot against lane 1 of another) and an
 inverted enable-toggle synchronizer output in the ring. Both are now caught:
