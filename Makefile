@@ -30,4 +30,4 @@ ci-early:
 signoff:
 	$(MAKE) finish
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/creede_tcm; \
-	  status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	  status=$$?; $(MAKE) -k own-checks || status=1; exit $$status

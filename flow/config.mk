@@ -92,12 +92,17 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Routing. The global route stage is our own (grt.tcl). GRT_ADJUSTMENTS
 # reduces Metal2 to Metal5.
 export GRT_ADJUSTMENTS ?= 0.2 0.05 0 0
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
-# Detailed routing stops after DETAILED_ROUTE_END_ITERATION passes. Antennas
-# are repaired on the global routes only, since each repair after detailed
-# routing reruns all its passes.
-export DETAILED_ROUTE_END_ITERATION ?= 10
+# Antenna repair is off for now. On the global routes its first round
+# inserted 322 diodes and then spent over forty minutes rerouting their nets
+# through the overflow, and after detailed routing each round reruns all
+# its passes. While global routing still overflows, detailed routing stops
+# after its first two passes (0 and 1), about twenty minutes each.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 0
+export DETAILED_ROUTE_END_ITERATION ?= 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Final netlist: no net may share an instance's name
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/net_names.tcl
 
 # Plain fillers only. Decap cells dropped in after detailed routing can
 # clash with the routed Metal1 of their neighbours.

@@ -36,9 +36,12 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 check_placement -verbose
 
-# Antennas on the global routes
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-check_placement -verbose
+# Antennas on the global routes. Each round reroutes the nets of its diodes
+# through the congestion, which took over twenty minutes a round here.
+if {$::env(MAX_REPAIR_ANTENNAS_ITER_GRT) > 0} {
+  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+  check_placement -verbose
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

@@ -7,12 +7,17 @@ CHECKS_BUILD ?= build/checks
 CHECKS_TIMEOUT ?= 1800
 CHECKS_CASES := tests/cases/checks
 
-.PHONY: check-floorplan gated-flops gated-flops-synth gated-flops-final check-selftest \
+.PHONY: check-floorplan check-floorplan-final gated-flops gated-flops-synth gated-flops-final check-selftest \
   scan-shift-sim xprop-sim clock-tree-report idle-power own-checks
 
 # Placed design against the plan
 check-floorplan:
 	timeout $(CHECKS_TIMEOUT) scripts/check_floorplan --config $(CHECKS_CONFIG) --results $(CHECKS_RESULTS)
+
+# Final database against the plan: outline, utilization, layers, chains
+check-floorplan-final:
+	timeout $(CHECKS_TIMEOUT) scripts/check_floorplan --config $(CHECKS_CONFIG) --results $(CHECKS_RESULTS) \
+	  --odb $(CHECKS_RESULTS)/6_final.odb
 
 # Clock-gated share, after synthesis and on the final netlist
 gated-flops: gated-flops-synth gated-flops-final
@@ -25,7 +30,7 @@ gated-flops-final:
 	timeout $(CHECKS_TIMEOUT) scripts/gated_flops --config $(CHECKS_CONFIG) $(CHECKS_RESULTS)/6_final.odb
 
 # Scripts that sign-off runs on the routed design, beside signoff itself
-own-checks: gated-flops scan-shift-sim xprop-sim clock-tree-report idle-power
+own-checks: check-floorplan-final gated-flops scan-shift-sim xprop-sim clock-tree-report idle-power
 
 scan-shift-sim:
 	timeout $(CHECKS_TIMEOUT) scripts/scan_shift_sim --config $(CHECKS_CONFIG) --results $(CHECKS_RESULTS) \

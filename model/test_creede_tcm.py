@@ -72,6 +72,20 @@ class Split(unittest.TestCase):
 
 
 class Packets(unittest.TestCase):
+    def test_older_loads_leave_during_stall(self):
+        # Second review, case SR-3: stall holds back only the slot inputs
+        model = CreedeTcm()
+        for word in range(64):
+            model.memory[word] = 0x5000 + word
+        shared_bank = [load(0x3C + 0x40 * row) for row in range(4)]
+        trace = model.run([packet(load(0x00)), packet(load(0x14)), packet(load(0x28)), packet(*shared_bank)])
+        self.assertEqual(stall_cycles(trace), [4, 5, 6])
+        self.assertEqual(valid_cycles(trace, 0), [5, 6, 7, 11])
+        for slot in (1, 2, 3):
+            self.assertEqual(valid_cycles(trace, slot), [11])
+        self.assertEqual([trace[cycle].load_data[0] for cycle in (5, 6, 7)], [0x5000, 0x5005, 0x500A])
+        self.assertEqual(trace[11].load_data, [0x500F, 0x501F, 0x502F, 0x503F])
+
     def test_no_conflict_one_packet_a_cycle(self):
         model = CreedeTcm()
         packets = [packet(*(load(4 * (4 * n + slot)) for slot in range(4))) for n in range(8)]
