@@ -455,7 +455,8 @@ sized at 48% utilization from the first synthesis and fixed at RTL freeze.
     west: slot, load and stall pins at the channel mouths
 
 Two columns of eight macros stand against the west and east core edges, with
-the spine of about 450 um between them. The macro pins lie along one long edge
+the spine between them (planned at about 450 um, 394 um on the frozen
+outline). The macro pins lie along one long edge
 on Metal2. In each column the macros form four pairs that face each other.
 The upper macro is in R0 with its pins facing down, the lower one is in MX with
 its pins facing up, and they share a channel of 100 to 150 um. Pair p, counted
@@ -762,6 +763,39 @@ rules are these:
 Because the gates are frozen, each clock-gate enable path must already meet
 7.52 ns in the base revision. The ECO has a sign-off configuration of its own
 with the same limits.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. The first
+synthesis of the frozen RTL (DMA_DEPTH 12) has 22,485 cells of 364,914 um2,
+without the buffers that the floorplan removes, beside 791,816 um2 of macros.
+At 48% utilization and 1.6:1 this gives the outline that the locked limits
+will hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 1247.52
+     - 1988.28
+     - 2,480,419
+   * - Core
+     - 1227.36
+     - 1965.60
+     - 2,412,500
+
+The core sits 10.08 um inside the die at the sides and 11.34 um at the top and
+bottom, on the site and row grid. After freeze an RTL change needs a reason
+from a report, a review or a failing test.
+
+Creede-TCM is one level with no hardened partition, so the flat timing across
+the design is the sign-off command's own timing, and no separate flat timing
+run is needed.
 
 Verification
 ------------

@@ -3,7 +3,9 @@ Runs of creede_tcm
 
 One row for each flow run that decided something. Slack is at the slow corner
 in the functional mode against 7.52 ns, the ECO period, unless a column says
-otherwise; hold is over both corners. Cell area excludes macros (16 macros add
+otherwise; hold is over both corners. Rows from "frozen RTL" on are from the
+RTL with the synchronized core reset; the rows before them are from the
+earlier RTL. Cell area excludes macros (16 macros add
 791,816 um2). The record behind each row is named in the last column.
 
 .. list-table::
@@ -129,3 +131,53 @@ otherwise; hold is over both corners. Cell area excludes macros (16 macros add
      - 32,511
      - 
      - grt-base-dma12
+   * - frozen RTL, corridor
+     - grt, first route
+     - -6.313 at 7.8125, before repair
+     - 
+     - -1.510
+     - 28,398
+     - not run
+     - 
+     - 
+     - grt-corridor
+   * - frozen RTL
+     - place
+     - +0.071 (+0.289 at 7.8125)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 29,588
+     - 482,117
+     - route-base
+   * - frozen RTL
+     - cts
+     - -0.091 (+0.201 at 7.8125)
+     - -0.09
+     - +0.057
+     - not run
+     - not run
+     - 32,284
+     - 575,852
+     - route-base
+   * - frozen RTL
+     - grt, setup repair
+     - -0.372 at 7.8125
+     - 
+     - -0.800 (no hold repair)
+     - 410
+     - not run
+     - 
+     - 
+     - route-base
+   * - frozen RTL
+     - route, passes 0 and 1
+     - -2.52 at 7.8125 (sign-off)
+     - 
+     - -0.334 (sign-off)
+     - 410
+     - 40,641 (router)
+     - 
+     - 
+     - route-base

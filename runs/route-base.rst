@@ -37,9 +37,13 @@ Placement and tree
 
 After the tree, ``clk_core`` has 3.211 ns of insertion delay at the slow
 corner (mean 2.874 ns) and a spread of 0.520 ns, and 1.642 ns at the fast
-corner. ``clk_ring`` has 1.215 ns with a spread of 0.086 ns. The insertion
-delay is over the specification's 3.0 ns. The worst path after the tree is
-the SRAM read of bank 10 into its read register.
+corner. ``clk_ring`` has 1.215 ns with a spread of 0.086 ns. These rest on
+placement estimates of the clock wires. On the routed database, extracted at
+the slow corner with the SRAM clock pins included (``make
+clock-tree-report``), ``clk_core`` has 2.632 ns of insertion delay and 0.476 ns
+of skew, and ``clk_ring`` 1.156 ns and 0.093 ns, within the specification's
+3.0 ns and 0.6 ns. The worst path after the tree is the SRAM read of bank 10
+into its read register.
 
 Global route
 ------------
@@ -103,6 +107,39 @@ in sign-off: "Failed to detect width for identifier").
    :width: 45%
 
 The picture is the final GDS (flow/gds_image.py).
+
+Sign-off
+--------
+
+``signoff run signoff/creede_tcm.toml --record`` ran whole on this GDS, in
+``func`` and ``shift`` at the slow, typical and fast corners (10 jobs).
+Twenty checks passed, among them bench, gatesim, equiv, rtl, structure,
+grid, ir and power. These failed, each with a row in signoff/pending::
+
+   FAIL  antenna      0 of 1 items passed
+   FAIL  crossings    6 of 7 items passed
+   FAIL  electrical   7 of 19 items passed
+   FAIL  slack        31 of 39 items passed
+   FAIL  lvs          8 of 10 items passed
+   FAIL  routing      4 of 19 items passed
+   FAIL  clocks       11 of 16 items passed
+
+Setup at the slow corner is -2.52 ns (193 of 9,498 endpoints, from the DMA
+head's address register to bank 7's ``A_DIN``), output setup on ``stall``
+-0.467 ns, and hold -0.334 ns at the fast corner (396 endpoints, slot inputs
+into the request registers). LVS finds 701 shorts. The crossings failure was
+one unlisted crossing, from ``u_core_reset.stage3`` to the ring's half of the
+snapshot handshake, which the synchronized reset created. It now has a
+``[[crossing]]`` entry with its reason, and ``--only crossings`` passes.
+The DRC deck had not finished when this record was committed.
+
+The own checks on the final database (``make -k own-checks``): floorplan and
+scan 13 of 13, gated flops 99.34%, scan shift through all 8 chains, no
+control output unknown after reset, and clock trees within 3.0 ns and 0.6 ns
+by the own script (``clk_core`` 2.632 ns, skew 0.476 ns). Idle power failed,
+17.3% of busy against 15%. The own clock script and the sign-off run's
+clock check disagree: signoff puts the ``clk_core`` port registers at a mean
+of 3.294 ns and up to 4.367 ns at the slow corner. That is not explained yet.
 
 What it decided
 ---------------

@@ -72,6 +72,12 @@ modes = ["func"]
 reason = "the core reset asserts and releases through a two-stage synchronizer (a third stage clears the registers a cycle after the banks close); the ring reset asserts asynchronously and releases through a two-stage synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage3"]
+modes = ["func"]
+reason = "the synchronized core reset also clears the ring's half of the snapshot handshake; both of those flops hold 0 at their inputs when it ends, so its release is only bounded"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["shift"]
