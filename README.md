@@ -8,11 +8,12 @@ the per-slot conflict counters. The base revision closes at 128 MHz
 (7.8125 ns); a timing ECO with no RTL change then takes it to 133 MHz
 (7.52 ns).
 
-<img src="runs/place-trial-small.png" width="200" alt="Trial placement of creede_tcm">
+<img src="runs/route-base.png" width="240" alt="Routed creede_tcm, Metal2 to Metal5">
 
-*Trial placement (DMA_DEPTH 16, run record runs/place-trial.rst): macros grey
-in two columns of R0/MX pairs, flops blue, logic orange, AXI buffers in the
-north band.*
+*The GDS of commit b9d0900 on Metal2 to Metal5 (run record
+runs/route-base.rst): the two macro columns with their Metal5 straps, the
+channels between the pairs, and the spine's vertical trunks between the
+columns, where routing overflows.*
 
 **Status: not signed off.** The RTL is frozen. The full-size design is
 placed, clock trees are built and it is routed, but global routing leaves
