@@ -113,8 +113,8 @@ Sign-off
 
 ``signoff run signoff/creede_tcm.toml --record`` ran whole on this GDS, in
 ``func`` and ``shift`` at the slow, typical and fast corners (10 jobs).
-Twenty checks passed, among them bench, gatesim, equiv, rtl, structure,
-grid, ir and power. These failed, each with a row in signoff/pending::
+Twenty-one checks passed, among them bench, gatesim, equiv, rtl, structure,
+grid, ir and power, and the figures are recorded in runs/signoff.csv. These failed, each with a row in signoff/pending::
 
    FAIL  antenna      0 of 1 items passed
    FAIL  crossings    6 of 7 items passed
@@ -123,6 +123,7 @@ grid, ir and power. These failed, each with a row in signoff/pending::
    FAIL  lvs          8 of 10 items passed
    FAIL  routing      4 of 19 items passed
    FAIL  clocks       11 of 16 items passed
+   FAIL  drc          3 of 15 items passed
 
 Setup at the slow corner is -2.52 ns (193 of 9,498 endpoints, from the DMA
 head's address register to bank 7's ``A_DIN``), output setup on ``stall``
@@ -131,7 +132,9 @@ into the request registers). LVS finds 701 shorts. The crossings failure was
 one unlisted crossing, from ``u_core_reset.stage3`` to the ring's half of the
 snapshot handshake, which the synchronized reset created. It now has a
 ``[[crossing]]`` entry with its reason, and ``--only crossings`` passes.
-The DRC deck had not finished when this record was committed.
+The DRC deck (93 minutes) found 6,171 errors in 12 rules, 5,520 of them
+Metal2 spacing (M2.b), all from the unfinished route. Density was not
+checked.
 
 The own checks on the final database (``make -k own-checks``): floorplan and
 scan 13 of 13, gated flops 99.34%, scan shift through all 8 chains, no

@@ -44,11 +44,11 @@ corner in `func`.
 | Outline 1.6:1 from 48% starting utilization | die 1247.52 x 1988.28 um (1.594), core +0.12% of the 48% area, 13 of 13 floorplan and scan lines on the final database | `make check-floorplan-final` |
 | Global route without overflow | **410** (missed) | runs/route-base.rst |
 | Detailed route without violations | **40,641** after two passes (missed) | runs/route-base.rst |
-| Whole `signoff run`, both modes, slow, typical and fast corners | SIGNOFF FAIL: 20 checks pass (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power, ir); routing, lvs, antenna, slack, electrical and clocks fail, each with a row in signoff/pending; crossings failed on one unlisted reset crossing and passes with the entry added after the run (`--only crossings`) | `make signoff`, build/signoff/creede_tcm |
+| Whole `signoff run`, both modes, slow, typical and fast corners | SIGNOFF FAIL: 21 checks pass (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power, ir, goals); routing, drc, lvs, antenna, slack, electrical and clocks fail, each with a row in signoff/pending; crossings failed on one unlisted reset crossing and passes with the entry added after the run (`--only crossings`) | `make signoff`, figures recorded in runs/signoff.csv |
 | Setup and hold, extracted, 5% OCV | setup -2.52 ns and output setup -0.467 ns (`stall`) at the slow corner, hold -0.334 ns at the fast corner (missed) | `signoff run`, slack |
 | Clock port-register skew at most 0.5 ns | 1.07 ns at the slow corner (missed) | `signoff run`, clocks |
 | Static IR drop at most 3% per rail | passes (ideal supplies on the TopMetal1 pins) | `signoff run`, ir |
-| DRC and LVS | LVS: 701 shorts (missed); DRC: the deck had not finished when this commit was made | `signoff run`, drc and lvs |
+| DRC and LVS | LVS: 701 shorts; DRC: 6,171 errors in 12 rules, 5,520 of them Metal2 spacing, from the unfinished route; density not checked (missed) | `signoff run`, drc and lvs |
 | Idle standard-cell power at most 15% of full load | **17.3%** on the routed netlist with its clock tree, typical corner (missed) | `make idle-power` |
 
 ## What is closed and what is open
