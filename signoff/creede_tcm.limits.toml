@@ -69,3 +69,11 @@ min = 4.0
 [[goal]]
 figure = "bench_dma_beats_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: 1247.52 x 1988.28 um, from 48% starting
+# utilization of the frozen RTL's first synthesis
+
+[[goal]]
+figure = "die_area_um2"
+min = 2480000
+max = 2481000
