@@ -224,7 +224,7 @@ cycle t+5 when no lane is refused.
        AXI write buffer, or the next read beat, loads the DMA lane registers
        beside them.
      - After the input budget only 3.39 ns remain, which covers up to 1.2 mm
-       of wire from a channel mouth and the decode, but not arbitration as
+       of wire from a west window and the decode, but not arbitration as
        well. Decoding the bank to one-hot here shortens C1.
    * - C1
      - Arbitration from the request registers. Winners drive their bank's
@@ -235,15 +235,16 @@ cycle t+5 when no lane is refused.
        and up to 1.1 mm of wire must fit in the 6.03 ns left after the
        SRAM's setup.
    * - C2
-     - SRAM read. The bank read register in the channel captures ``A_DOUT``.
+     - SRAM read. The bank read register next to the macro's pin edge
+       captures ``A_DOUT``.
      - Only 1.36 ns are left after the clock-to-output, enough to reach a
-       register in the channel but not the spine.
+       register beside the macro but not the middle of a strip.
    * - C3
      - Lane return multiplexers select each lane's bank and load the lane
        return registers. A lane that won early holds its data here until the
        last lane of its packet has read.
      - A 16-bank multiplexer with up to 1.2 mm of wire from the farthest
-       channel takes most of a cycle.
+       bank takes most of a cycle.
    * - C4
      - The load aligner merges the two lanes of each slot, shifts, extends and
        fills the load output registers.
@@ -435,46 +436,54 @@ sized at 48% utilization from the first synthesis and fixed at RTL freeze.
 
 ::
 
-                        north: AXI4
-      +----------------------------------------------+
-      |  AXI slave, write and read buffers           |
-      +--------------+----------------+--------------+
-      | bank 0  R0   |                | bank 1  R0   |
-      |   channel    |     spine      |   channel    |
-      | bank 2  MX   |    request     | bank 3  MX   |
-      +--------------+    arbiter     +--------------+
-      | bank 4  R0   |    crossbar    | bank 5  R0   |
-      |   channel    |    aligners    |   channel    |
-      | bank 6  MX   |                | bank 7  MX   |
-      +--------------+                +--------------+
-      |   ... two more pairs in each column ...      |
-      +----------------------------------------------+
-      |  ring, reset synchronizers, scan ends        |
-      +----------------------------------------------+
-                    south: ring and scan
-    west: slot, load and stall pins at the channel mouths
+                          north: AXI4
+      +------+-----------------+-----+-----+-----------------+------+
+      |                   north band, 94.5 um                       |
+      +------+                 +-----+-----+                 +------+
+      | b0 > |                 | < b2| b3 >|                 | < b1 |
+      | R90  |                 | R270| R90 |                 | R270 |
+      +------+    strip 1      +-----+-----+    strip 2      +------+
+      |      gap, 50.5 um: Metal3 and Metal5 cross the columns      |
+      +------+  request and    +-----+-----+  request and    +------+
+      | b4 > |  DMA lane       | < b6| b7 >|  return         | < b5 |
+      |      |  registers,     |     |     |  multiplexers,  |      |
+      +------+  arbiter,       +-----+-----+  bank read      +------+
+      | b8 > |  bank read      | <b10|b11 >|  registers       | < b9 |
+      +------+  registers      +-----+-----+                 +------+
+      | b12> |                 | <b14|b15 >|                 | <b13 |
+      +------+                 +-----+-----+                 +------+
+      |              south band: ring, reset synchronizers           |
+      +------+-----------------+-----+-----+-----------------+------+
+                        south: ring and scan
+    west: slot, load and stall pins in the north band and the three gaps
 
-Two columns of eight macros stand against the west and east core edges, with
-the spine between them (planned at about 450 um, 394 um on the frozen
-outline). The macro pins lie along one long edge
-on Metal2. In each column the macros form four pairs that face each other.
-The upper macro is in R0 with its pins facing down, the lower one is in MX with
-its pins facing up, and they share a channel of 100 to 150 um. Pair p, counted
-from the north, holds banks 4p and 4p+2 in the west column and banks 4p+1 and
-4p+3 in the east. A DMA beat (banks 2k and 2k+1) therefore uses the two
-columns at the same height, and a split access always uses both columns. Pairs
-stand back to back with their pinless edges together, and each macro has a
-10 um placement keep-out.
+The sixteen macros stand upright in four columns of four, so that each
+column is as wide as a macro is high (118.78 um) and the pin edge of every
+macro runs north and south. In R90 the pins face east and in R270 west. The
+outer columns stand against the west and east core edges with their pins
+facing inwards, and the two middle columns stand back to back 9.6 um apart
+with their pins facing outwards. This leaves two logic strips of 371 um, each
+faced by the pin edges of eight banks. The even banks are in the western
+half and the odd banks in the eastern half, bank 4r+2c in row r of the
+columns from the north, so a DMA beat (banks 2k and 2k+1) always uses one bank
+in each half at the same height. Each macro has a 10 um placement keep-out.
 
-A channel holds the read registers of its two banks, the bit-mask fan-out, the
-hold delay cells and the tie cells, and carries the bank buses to the spine. A
-channel of two banks carries about 215 bank signals along Metal3 and Metal5
-(0.42 um pitch), and a west channel also carries about 85 port wires. A 100 um
-channel offers about 240 tracks on Metal3 alone, so its height is set by the
-cells it must hold rather than by routing. The spine holds the slot request and
-DMA lane registers, the arbiter, the bank and lane return multiplexers and the
-aligners, with the conflict logic at its middle. Metal1 to Metal4 are blocked
-over the macros, so port wires cross the west column through the channels.
+The crossbar is wire-bound, and this arrangement follows its data flow. Every
+lane reaches every bank, so the lane buses run the length of both strips,
+and the read data of each bank returns to the lane return multiplexers. In
+the earlier plan, two landscape columns against the edges left one spine of
+394 um as the only way north and south on Metal2 and Metal4, and about 1,400
+nets had to cross the busiest macro row there on about 1,640 tracks.
+Global routing then overflowed and detailed routing did not converge. Here a
+strip's vertical traffic serves only its own eight banks, the two strips
+offer twice the vertical tracks, and the lane buses and return data cross
+between the strips over the middle columns on Metal5, which the macros leave
+free, and on Metal3 and Metal5 in the gaps between bank rows.
+
+A strip holds the bank multiplexers and read registers next to the pin edges
+of its banks, and the request, arbiter, return and aligner logic between
+them. The AXI slave takes the northern part of the strips, and the ring the
+south band.
 
 .. list-table::
    :header-rows: 1
@@ -484,23 +493,31 @@ over the macros, so port wires cross the west column through the channels.
      - Pins
      - Count
    * - west
-     - ``clk_core`` and ``rst_core_n`` near the middle, slot, load and stall
-       pins at the mouths of the four west channels
+     - slot 0 in the north band, slots 1 to 3 in the three gaps between bank
+       rows, with ``stall``, ``clk_core`` and ``rst_core_n`` beside slot 2.
+       Neighbouring pins alternate between Metal3 and Metal5.
      - 339
    * - north
-     - AXI4 write and read channels
+     - AXI4 write and read channels, Metal2
      - 221
    * - south
-     - ring and scan
+     - ring and scan, Metal2
      - 25
    * - east
      - none
      - 0
 
+The west column stands on the west edge, so the port wires reach strip 1
+through the gaps between its banks, on Metal3 and Metal5. A gap of 50.5 um
+has 120 tracks on each of the two layers, against at most 87 pins in a
+window.
+
 Signals are routed on Metal2 to Metal5. Metal1 is left to cell pins and rails.
-The power grid uses Metal1 rails, Metal5 straps over the macros that cross
-their Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1
-stripes that are also the block's supply pins. TopMetal2 belongs to the chip.
+The power grid uses Metal1 rails and TopMetal1 stripes, which are also the
+block's supply pins. The macros' Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) run east and west in the upright banks, and the
+TopMetal1 stripes cross them and connect to them through via stacks. The grid
+thus touches Metal5 only in those stacks, and TopMetal2 belongs to the chip.
 The static IR drop limit is the specification's 3% for each rail.
 
 Sizes
@@ -513,12 +530,16 @@ average of 11.7 um2, 0.265 mm2. At 48% utilization the core is
 (0.792 + 0.48) / 0.48 = 2.65 mm2. At 1.6:1 this gives a width of
 sqrt(2.65 / 1.6) = 1.287 mm and a height of 2.059 mm.
 
-The floorplan fits this outline. Two macro columns take 833 um of the 1,287 um
-width, which leaves 454 um for the spine. Four pairs with channels of 100 to
-150 um take 1,350 to 1,550 um of the 2,059 um height, which leaves 510 to
-710 um for the north and south bands. The AXI slave needs about 0.19 mm2 of
-cells, a band about 300 um high at 50% density, and the ring needs far less in
-the south.
+The frozen outline has a core of 1,227.36 x 1,965.60 um. Four upright
+columns take 4 x 118.78 = 475.12 um of the width and the gap between the
+middle columns 9.6 um, which leaves two strips of (1,227.36 - 475.12 - 9.6) /
+2 = 371.32 um. Four banks take 4 x 416.64 = 1,666.56 um of the height. Of the
+299.04 um left, the north band takes 94.5 um, the south band 52.92 um and the
+three gaps between bank rows 50.54 um each. A strip has 773 tracks on each of
+Metal2 and Metal4 (0.48 um pitch), 3,092 vertical tracks in both strips
+against 1,640 in the earlier spine. The AXI slave needs about 0.19 mm2 of
+cells, which takes the northern 250 um or so of both strips at 50% density,
+and the ring needs far less in the south.
 
 Cells added after the core is sized fit in the free area of 1.86 mm2. Scan
 flops add 4,340 x 14.5 um2 = 0.063 mm2, about 100 clock gates add 0.003 mm2,

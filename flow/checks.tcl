@@ -43,7 +43,8 @@ foreach line [split $text "\n"] {
   }
 }
 
-# Macros: fixed, inside the core, on the manufacturing grid, R0 or MX, and
+# Macros: fixed, inside the core, on the manufacturing grid, upright (R90 or
+# R270), and
 # clear of each other
 set grid [expr {[[ord::get_db_tech] getManufacturingGrid]}]
 set core [$block getCoreArea]
@@ -66,7 +67,7 @@ foreach inst [$block getInsts] {
   if {$x % $grid || $y % $grid} {
     lappend failures "macro $name is off the manufacturing grid"
   }
-  if {[$inst getOrient] ni {R0 MX}} {
+  if {[$inst getOrient] ni {R90 R270}} {
     lappend failures "macro $name is in [$inst getOrient]"
   }
 }

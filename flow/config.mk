@@ -52,6 +52,7 @@ export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 10 10
+export FLOORPLAN_ARRANGEMENT ?= two_strips
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
@@ -77,11 +78,13 @@ export HOLD_SLACK_MARGIN = 0.08
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY ?= 0.45
-# Width of the cell-free routing corridor down the spine, in um (0: none)
-export SPINE_CORRIDOR ?= 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_placed.tcl
 export PLACE_SETUP_MARGIN = 0.3
+# improve_placement stops with "bad optional access" in its vertical swaps
+# on this floorplan (OpenROAD issue 10677), so detailed placement is not
+# optimized further
+export ENABLE_DPO = 0
 
 # Clock tree: the cells' fanout limit of 8 binds the tree too
 export CTS_CLUSTER_SIZE = 8

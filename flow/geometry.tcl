@@ -1,5 +1,6 @@
-# Bank columns and channels, from the core outline and the SRAM's size.
-# Sourced by the pin, macro and row scripts, so that all three agree.
+# Bank columns, logic strips and pin windows, from the core outline and the
+# SRAM's size. Sourced by the pin, macro, row and grid scripts, so that all
+# of them agree.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,39 +15,80 @@ set die_bottom [expr {[$die yMin] / double($dbu)}]
 set die_right [expr {[$die xMax] / double($dbu)}]
 set die_top [expr {[$die yMax] / double($dbu)}]
 
+# The banks stand upright (R90 or R270), so a column is as wide as the
+# macro is high and the pin edge runs north and south
 set sram [[ord::get_db] findMaster RM_IHPSG13_1P_256x32_c2_bm_bist]
-set sram_width [expr {[$sram getWidth] / double($dbu)}]
-set sram_height [expr {[$sram getHeight] / double($dbu)}]
-
-# Each column holds four pairs. In a pair the lower macro (MX) faces up and
-# the upper one (R0) faces down, across the channel that holds the bank
-# registers. Pairs stand back to back across a narrow gap.
+set column_width [expr {[$sram getHeight] / double($dbu)}]
+set bank_height [expr {[$sram getWidth] / double($dbu)}]
 set row_height 3.78
-set channel_height 128.52
-set pair_gap 18.9
-set south_band 94.5
-set pair_pitch [expr {2 * $sram_height + $channel_height + $pair_gap}]
+set site_width 0.48
 
-# Pair 0 is the northern one. Its lower macro sits at pair_bottom(0).
-for {set pair 0} {$pair < 4} {incr pair} {
-  set bottom [expr {$core_bottom + $south_band + (3 - $pair) * $pair_pitch}]
-  set pair_bottom($pair) [expr {$core_bottom + round(($bottom - $core_bottom) / $row_height) * $row_height}]
-  set channel_bottom($pair) [expr {$pair_bottom($pair) + $sram_height}]
-  set channel_top($pair) [expr {$channel_bottom($pair) + $channel_height}]
+proc on_grid {value origin step} {
+  return [expr {$origin + round(($value - $origin) / $step) * $step}]
 }
-set column_top [expr {$channel_top(0) + $sram_height}]
-set north_band [expr {$core_top - $column_top}]
-set spine_left [expr {$core_left + $sram_width}]
-set spine_right [expr {$core_right - $sram_width}]
 
-# Routing corridor down the middle of the spine (SPINE_CORRIDOR um wide, 0
-# for none), from the foot of the columns to their top. No cells stand in
-# it, so its Metal2 tracks are free for the nets that pass the macro rows.
-set corridor_width 0.0
-if {[info exists ::env(SPINE_CORRIDOR)]} {
-  set corridor_width $::env(SPINE_CORRIDOR)
+# Rows of banks, counted from the north, with a gap between rows that
+# carries Metal3 and Metal5 across the columns
+set north_band 94.5
+set south_band 52.92
+set bank_gap [expr {($core_top - $core_bottom - $north_band - $south_band - 4 * $bank_height) / 3.0}]
+for {set row 0} {$row < 4} {incr row} {
+  set bank_top($row) [on_grid [expr {$core_top - $north_band - $row * ($bank_height + $bank_gap)}] $core_bottom $row_height]
+  set bank_bottom($row) [expr {$bank_top($row) - $bank_height}]
 }
-set corridor_left [expr {round(($spine_left + $spine_right - $corridor_width) / 2.0 / 0.48) * 0.48}]
-set corridor_right [expr {$corridor_left + $corridor_width}]
-set corridor_bottom $pair_bottom(3)
-set corridor_top $column_top
+
+# Arrangement of the columns, west to east. Each column lists its banks
+# from the north and the side that its pins face. two_strips: the pin edges
+# of the outer and the middle columns face two logic strips. three_strips:
+# back-to-back column pairs, with strips at the west and east edges and in
+# the middle.
+set arrangement two_strips
+if {[info exists ::env(FLOORPLAN_ARRANGEMENT)] && $::env(FLOORPLAN_ARRANGEMENT) ne ""} {
+  set arrangement $::env(FLOORPLAN_ARRANGEMENT)
+}
+set pair_gap 9.6
+set free_width [expr {$core_right - $core_left - 4 * $column_width}]
+switch $arrangement {
+  two_strips {
+    set strip_width [expr {($free_width - $pair_gap) / 2.0}]
+    set column_left(0) $core_left
+    set column_left(1) [on_grid [expr {$core_left + $column_width + $strip_width}] $core_left $site_width]
+    set column_left(2) [expr {$column_left(1) + $column_width + $pair_gap}]
+    set column_left(3) [expr {$core_right - $column_width}]
+    set column_pins {east west east west}
+    set strips [list [list [expr {$column_left(0) + $column_width}] $column_left(1)] \
+                     [list [expr {$column_left(2) + $column_width}] $column_left(3)]]
+  }
+  three_strips {
+    set side_width [expr {($free_width - 2 * $pair_gap) / 4.0}]
+    set column_left(0) [on_grid [expr {$core_left + $side_width}] $core_left $site_width]
+    set column_left(1) [expr {$column_left(0) + $column_width + $pair_gap}]
+    set column_left(3) [on_grid [expr {$core_right - $side_width - $column_width}] $core_left $site_width]
+    set column_left(2) [expr {$column_left(3) - $pair_gap - $column_width}]
+    set column_pins {west east west east}
+    set strips [list [list $core_left $column_left(0)] \
+                     [list [expr {$column_left(1) + $column_width}] $column_left(2)] \
+                     [list [expr {$column_left(3) + $column_width}] $core_right]]
+  }
+  default {
+    error "geometry.tcl: unknown FLOORPLAN_ARRANGEMENT $arrangement"
+  }
+}
+
+# Banks 2k and 2k+1, which a DMA beat uses together, stand at the same
+# height in the western and eastern halves
+set column_banks {{0 4 8 12} {2 6 10 14} {3 7 11 15} {1 5 9 13}}
+for {set column 0} {$column < 4} {incr column} {
+  foreach bank [lindex $column_banks $column] row {0 1 2 3} {
+    set bank_column($bank) $column
+    set bank_row($bank) $row
+  }
+}
+
+# West port windows, from the north: the north band, then the three gaps
+# between bank rows. In two_strips the ports cross the west column there.
+set west_window(0) [list [expr {$bank_top(0) + 6.0}] [expr {$core_top - 6.0}]]
+for {set gap 1} {$gap < 4} {incr gap} {
+  set west_window($gap) [list [expr {$bank_bottom([expr {$gap - 1}]) - $bank_gap + 4.0}] \
+                              [expr {$bank_bottom([expr {$gap - 1}]) - 4.0}]]
+}

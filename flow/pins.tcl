@@ -1,11 +1,8 @@
-# Pins by edge: core ports west at the channel mouths, AXI4 north, ring and
-# scan south. West pins are on Metal3, north and south pins on Metal2.
+# Pins by edge: core ports west, AXI4 north, ring and scan south
 
 source [file join $::env(FLOW_DIR) geometry.tcl]
 
-set west_layer Metal3
 set edge_layer Metal2
-set west_pitch 0.42
 set edge_pitch 0.48
 
 # Ports of a group in declaration order of their bits
@@ -27,7 +24,10 @@ proc ports_of {patterns} {
 # Spread names evenly over an edge interval, on the track pitch
 proc spread {names from to pitch} {
   set count [llength $names]
-  set step [expr {max(2, floor(($to - $from) / $count / $pitch)) * $pitch}]
+  set step [expr {floor(($to - $from) / $count / $pitch) * $pitch}]
+  if {$step < $pitch} {
+    error "pins.tcl: [llength $names] pins do not fit between $from and $to at $pitch um"
+  }
   set first [expr {($from + $to - ($count - 1) * $step) / 2.0}]
   set first [expr {round($first / $pitch) * $pitch}]
   set placed {}
@@ -38,11 +38,19 @@ proc spread {names from to pitch} {
   return $placed
 }
 
-# West edge: slot s at the mouth of channel s, counted from the north
+# West edge. Slot s enters in west window s, counted from the north (the
+# north band, then the gaps between bank rows), and the core clock, reset
+# and stall in the middle window. Neighbouring pins alternate between Metal3
+# and Metal5, so each layer gets every other track. In two_strips the west
+# column stands on the edge, and the port wires cross it in these windows.
+set west_pitch 0.42
 for {set slot 0} {$slot < 4} {incr slot} {
   set names [ports_of [list "slot_valid\[$slot\]" "slot_write\[$slot\]" "slot_signed\[$slot\]" \
     "slot_size\[[expr {2 * $slot + 1}]\]" "slot_size\[[expr {2 * $slot}]\]" \
     "load_valid\[$slot\]"]]
+  if {$slot == 2} {
+    lappend names stall clk_core rst_core_n
+  }
   for {set bit 13} {$bit >= 0} {incr bit -1} {
     lappend names "slot_addr\[[expr {14 * $slot + $bit}]\]"
   }
@@ -50,23 +58,16 @@ for {set slot 0} {$slot < 4} {incr slot} {
     lappend names "slot_wdata\[[expr {32 * $slot + $bit}]\]"
     lappend names "load_data\[[expr {32 * $slot + $bit}]\]"
   }
-  set margin 8.0
-  foreach {name y} [spread $names [expr {$channel_bottom($slot) + $margin}] \
-                      [expr {$channel_top($slot) - $margin}] $west_pitch] {
-    place_pin -pin_name $name -layer $west_layer -location [list $die_left $y] \
+  set index 0
+  foreach {name y} [spread $names {*}$west_window($slot) $west_pitch] {
+    set layer [lindex {Metal3 Metal5} [expr {$index % 2}]]
+    place_pin -pin_name $name -layer $layer -location [list $die_left $y] \
       -pin_size {1.0 0.2} -force_to_die_boundary
+    incr index
   }
 }
 
-# Core clock, reset and stall at the middle of the west edge, in the gap
-# between the second and third pairs
-set middle [expr {$pair_bottom(1) - $pair_gap / 2.0}]
-foreach {name y} [spread {stall clk_core rst_core_n} [expr {$middle - 6.0}] [expr {$middle + 6.0}] $west_pitch] {
-  place_pin -pin_name $name -layer $west_layer -location [list $die_left $y] \
-    -pin_size {1.0 0.2} -force_to_die_boundary
-}
-
-# North edge: AXI4 channels over the spine and the inner halves of the columns
+# North edge: AXI4 channels over the middle of the die
 set names [ports_of {axi_aw* axi_w* axi_b* axi_ar* axi_r*}]
 set width [expr {$core_right - $core_left}]
 foreach {name x} [spread $names [expr {$core_left + 0.15 * $width}] \
@@ -75,8 +76,8 @@ foreach {name x} [spread $names [expr {$core_left + 0.15 * $width}] \
     -pin_size {0.2 1.0} -force_to_die_boundary
 }
 
-# South edge: ring and scan control at the middle, chain ends under the
-# strips that the chains cover (chain 3 has the middle strip)
+# South edge: ring and scan control at the middle, chain ends spread along
+# the edge (chain 3 has the middle)
 set names [ports_of {clk_ring rst_ring_n ring_in ring_shift ring_capture ring_update ring_out \
                      scan_en scan_mode scan_in[7] scan_out[7] scan_in[3] scan_out[3]}]
 set middle [expr {($core_left + $core_right) / 2.0}]

@@ -59,13 +59,16 @@ CONTENT_RESULTS = {
     "synth": ["1_synth.odb", "1_synth.sdc", "outline.mk"],
 }
 
+# Settings that variables.yaml gives no stage, by the stage that reads them
+SETTING_STAGES = {"ENABLE_DPO": "place", "DPO_MAX_DISPLACEMENT": "place"}
+
 # Settings that change how a stage runs but not what it produces
 RUN_SETTINGS = {"NUM_CORES"}
 
 # Settings that ORFS does not know, by the stage that reads them
 OWN_SETTINGS = {
     "synth": ["CONSTRAINTS_DIR", "SYNTH_SCRIPT"],
-    "floorplan": ["SPINE_CORRIDOR"],
+    "floorplan": ["FLOORPLAN_ARRANGEMENT"],
     "place": ["PLACE_SETUP_MARGIN"],
     "cts": ["FLOW_SDC"],
     "grt": ["GRT_ADJUSTMENTS", "SETUP_SLACK_MARGIN", "HOLD_SLACK_MARGIN",
@@ -138,6 +141,8 @@ def main():
 
     catalogue = yaml.safe_load((FLOW_HOME / "scripts" / "variables.yaml").read_text())
     stage_sections = {name: (entry or {}).get("stages") or ["All stages"] for name, entry in catalogue.items()}
+    for name, section in SETTING_STAGES.items():
+        stage_sections[name] = [section]
     results = Path(args.work) / "results" / "ihp-sg13g2" / "creede_tcm" / args.variant
     keys = Path(args.work) / "keys" / args.variant
     keys.mkdir(parents=True, exist_ok=True)

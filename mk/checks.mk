@@ -53,12 +53,19 @@ idle-power:
 FLOORPLAN_FAULTS := \
   outline:outline \
   core_area:core-area \
-  macro_columns:macro-columns \
-  macro_orientation:macro-pairs \
-  macro_channel:macro-pairs \
+  bank_landscape:macro-orientation \
+  pins_away:macro-orientation \
+  bank_mirrored:macro-orientation \
+  wrong_column:macro-columns \
+  column_off_edge:macro-columns \
+  pair_apart:macro-columns \
+  row_offset:macro-columns \
+  strips_unequal:logic-strips \
   halo_intruder:keep-outs \
   no_keep_out:keep-outs \
   pin_side:pin-sides \
+  west_pin_in_row:west-windows \
+  west_pin_layer:west-windows \
   plain_flop:scan-flops \
   broken_chain:scan-chains \
   scan_enable:scan-chains \

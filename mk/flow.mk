@@ -12,7 +12,7 @@ FLOW_RUN = timeout 3600 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONF
 
 export TMPDIR ?= /tmp
 
-.PHONY: synth floorplan global-place place cts grt route finish ci-place
+.PHONY: synth floorplan global-place place cts grt route finish ci-place grt-trial
 
 synth:
 	$(FLOW_STAGES) synth $(FLOW_SETTINGS)
@@ -34,6 +34,16 @@ place:
 
 cts:
 	$(FLOW_STAGES) cts $(FLOW_SETTINGS)
+
+# Floorplan comparison on the placed database (after make place): a global
+# route before the tree, and nets against tracks at the busiest cross-sections
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/creede_tcm/$(FLOW_VARIANT)
+grt-trial:
+	$(FLOW_STAGES) place $(FLOW_SETTINGS)
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/grt_trial.tcl RUN_LOG_NAME_STEM=5_0_grt_trial
+	timeout 1800 openroad -no_splash -exit -python flow/cross_sections.py $(FLOW_RESULTS)/3_place.odb
+	timeout 1800 openroad -no_splash -exit -python flow/cross_sections.py $(FLOW_RESULTS)/3_place.odb \
+	  --guides $(FLOW_RESULTS)/trial_route.guide
 
 grt:
 	$(FLOW_STAGES) grt $(FLOW_SETTINGS)

@@ -36,38 +36,96 @@ def bank(number):
     return macro
 
 
+def move(macro, east=0.0, north=0.0):
+    x, y = macro.getLocation()
+    macro.setLocation(x + micron(east), y + micron(north))
+
+
+def turn(macro, orientation):
+    x, y = macro.getLocation()
+    macro.setOrient(orientation)
+    macro.setLocation(x, y)
+
+
+def replace_pin(port, layer, x_min, y_min, x_max, y_max):
+    bterm = block.findBTerm(port)
+    for bpin in list(bterm.getBPins()):
+        odb.dbBPin.destroy(bpin)
+    bpin = odb.dbBPin.create(bterm)
+    odb.dbBox.create(bpin, tech.findLayer(layer), x_min, y_min, x_max, y_max)
+    bpin.setPlacementStatus('PLACED')
+
+
 # Outline made square, so height/width is 1.0
 def outline():
     block.setDieArea(odb.Rect(0, 0, micron(1680), micron(1680)))
 
 
-# Core lowered by 150 um at the top, so it is 9% short of the area target
+# Core lowered by 150 um at the top, so it is 8% short of the area target
 def core_area():
     core = block.getCoreArea()
     block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), core.xMax(), core.yMax() - micron(150)))
 
 
-# Banks 0 and 1 swap places, so an even bank sits in the east column
-def macro_columns():
-    first, second = bank(0), bank(1)
+# Bank 4 turned to R0 where it stands, so it lies across column 0 and strip 1
+def bank_landscape():
+    turn(bank(4), 'R0')
+
+
+# Bank 6 turned from R270 to R90, so its pins face bank 7 across the pair gap
+def pins_away():
+    turn(bank(6), 'R90')
+
+
+# Bank 10 turned from R270 to MXR90, so its pins still face west but in mirrored order
+def bank_mirrored():
+    turn(bank(10), 'MXR90')
+
+
+# Banks 0 and 3 swap places, so columns 0 and 2 hold each other's north bank
+def wrong_column():
+    first, second = bank(0), bank(3)
     first_location, second_location = first.getLocation(), second.getLocation()
-    first.setLocation(second_location[0], second_location[1])
-    second.setLocation(first_location[0], first_location[1])
+    first.setLocation(*second_location)
+    second.setLocation(*first_location)
 
 
-# Lower bank of the first west pair turned to R0, so its pins face away from the channel
-def macro_orientation():
-    lower = bank(2)
-    x, y = lower.getLocation()
-    lower.setOrient('R0')
-    lower.setLocation(x, y)
+# Column 3 moved 20 um west, off the east core edge
+def column_off_edge():
+    for number in (1, 5, 9, 13):
+        move(bank(number), east=-20)
 
 
-# Lower bank of the first west pair moved up 30 um, so the channel is 90 um
-def macro_channel():
-    lower = bank(2)
-    x, y = lower.getLocation()
-    lower.setLocation(x, y + micron(30))
+# Column 2 moved 15 um east, so columns 1 and 2 are 24.6 um apart
+def pair_apart():
+    for number in (3, 7, 11, 15):
+        move(bank(number), east=15)
+
+
+# Bank 10 lowered 10 um, out of line with the rest of its bank row
+def row_offset():
+    move(bank(10), north=-10)
+
+
+# Columns 1 and 2 moved 24 um east, so strip 1 is 48 um wider than strip 2
+def strips_unequal():
+    for number in (2, 6, 10, 14, 3, 7, 11, 15):
+        move(bank(number), east=24)
+
+
+# Port slot_addr[0] moved on the west edge to the middle of bank 0's y range
+def west_pin_in_row():
+    box = bank(0).getBBox()
+    middle = (box.yMin() + box.yMax()) // 2
+    die = block.getDieArea()
+    replace_pin('slot_addr[0]', 'Metal3', die.xMin(), middle - micron(0.1), die.xMin() + micron(1), middle + micron(0.1))
+
+
+# Port load_valid moved from its window layer to Metal2, at the same place
+def west_pin_layer():
+    bterm = block.findBTerm('load_valid')
+    box = next(iter(next(iter(bterm.getBPins())).getBoxes()))
+    replace_pin('load_valid', 'Metal2', box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
 
 # One flop moved right beside bank 1, inside its halo, on a row height so that it still looks legal
@@ -96,13 +154,8 @@ def no_keep_out():
 
 # Port slot_valid moved to the north edge
 def pin_side():
-    bterm = block.findBTerm('slot_valid')
-    for bpin in list(bterm.getBPins()):
-        odb.dbBPin.destroy(bpin)
-    bpin = odb.dbBPin.create(bterm)
     die = block.getDieArea()
-    odb.dbBox.create(bpin, tech.findLayer('Metal2'), micron(300), die.yMax() - micron(0.5), micron(300.3), die.yMax())
-    bpin.setPlacementStatus('PLACED')
+    replace_pin('slot_valid', 'Metal2', micron(300), die.yMax() - micron(0.5), micron(300.3), die.yMax())
 
 
 # A plain flop without scan added beside the spine
@@ -173,7 +226,8 @@ def signal_above_metal5():
 
 
 CASES = {function.__name__: function for function in (
-    outline, core_area, macro_columns, macro_orientation, macro_channel, halo_intruder, no_keep_out, pin_side,
+    outline, core_area, bank_landscape, pins_away, bank_mirrored, wrong_column, column_off_edge, pair_apart,
+    row_offset, strips_unequal, halo_intruder, no_keep_out, pin_side, west_pin_in_row, west_pin_layer,
     plain_flop, broken_chain, scan_enable, mixed_clocks, sync_end, sync_skip, unbalanced, top_metal2_grid,
     signal_above_metal5)}
 

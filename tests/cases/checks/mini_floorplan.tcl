@@ -12,39 +12,45 @@ read_liberty $sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 read_verilog $here/mini_tcm.v
 link_design mini_tcm
 
-# Outline 1050 x 1680 um, so 1.6:1 with the long edges west and east
-initialize_floorplan -die_area {0 0 1050 1680} -core_area {17.76 18.9 1032.48 1659.42} -site CoreSite
+# Outline 1132.8 x 1812.48 um, so 1.6:1 with the long edges west and east
+initialize_floorplan -die_area {0 0 1132.8 1812.48} -core_area {10.08 11.34 1122.72 1799.28} -site CoreSite
 source $platform/make_tracks.tcl
 
-# Banks: even west, odd east, four pairs a column facing 120 um channels
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-set macro_width 416.64
-set macro_height 118.78
-set channel 120.0
-set pair_gap 24.0
-set north_band 100.0
-for {set bank 0} {$bank < 16} {incr bank} {
-  set column_slot [expr {$bank / 2}]
-  set pair [expr {$column_slot / 2}]
-  set x [expr {$bank % 2 == 0 ? $core_left : $core_right - $macro_width}]
-  set pair_top [expr {$core_top - $north_band - $pair * (2 * $macro_height + $channel + $pair_gap)}]
-  if {$column_slot % 2 == 0} {
-    set y [expr {$pair_top - $macro_height}]
-    set orientation R0
-  } else {
-    set y [expr {$pair_top - 2 * $macro_height - $channel}]
-    set orientation MX
+
+# Four upright columns: west edge pins east, strip 1, pins west, 9.6 um,
+# pins east, strip 2, east edge pins west
+set column_width 118.78
+set bank_height 416.64
+set pair_gap 9.6
+set strip [expr {($core_right - $core_left - 4 * $column_width - $pair_gap) / 2}]
+set column_left(0) $core_left
+set column_left(1) [expr {$core_left + round(($column_width + $strip) / 0.48) * 0.48}]
+set column_left(2) [expr {$column_left(1) + $column_width + $pair_gap}]
+set column_left(3) [expr {$core_right - $column_width}]
+set column_orientation {R90 R270 R90 R270}
+set column_banks {{0 4 8 12} {2 6 10 14} {3 7 11 15} {1 5 9 13}}
+
+# Bank rows from the north, 30 um bands at the north and south edges
+set north_band 30.0
+set south_band 30.0
+set bank_gap [expr {($core_top - $core_bottom - $north_band - $south_band - 4 * $bank_height) / 3}]
+for {set row 0} {$row < 4} {incr row} {
+  set bank_bottom($row) [expr {$core_top - $north_band - $row * ($bank_height + $bank_gap) - $bank_height}]
+}
+for {set column 0} {$column < 4} {incr column} {
+  foreach bank [lindex $column_banks $column] row {0 1 2 3} {
+    set inst [$block findInst [format {gen_bank\[%d\].u_sram.u_macro} $bank]]
+    $inst setOrient [lindex $column_orientation $column]
+    $inst setLocation [expr {round($column_left($column) * $dbu)}] [expr {round($bank_bottom($row) * $dbu)}]
+    $inst setPlacementStatus FIRM
   }
-  set y [expr {round($y / 0.42) * 0.42}]
-  set inst [$block findInst [format {gen_bank\[%d\].u_sram.u_macro} $bank]]
-  $inst setOrient $orientation
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus FIRM
 }
 
 # Halos of 10 um around every bank
@@ -56,14 +62,42 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x 10 -halo_width_y 10
 
-# Pins by edge
-set west {clk_core rst_core_n slot_valid slot_addr* load_valid load_data* stall}
-set north {axi_*}
-set south {clk_ring rst_ring_n ring_* scan_*}
-set_io_pin_constraint -pin_names [get_ports $west] -region left:*
-set_io_pin_constraint -pin_names [get_ports $north] -region top:*
-set_io_pin_constraint -pin_names [get_ports $south] -region bottom:*
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 5
+# West pins in the north band and the first two gaps between bank rows,
+# alternating Metal3 and Metal5
+set die_top 1812.48
+set die_right 1132.8
+set windows [list \
+  [expr {($core_top + $bank_bottom(0) + $bank_height) / 2}] {slot_valid slot_addr[1] slot_addr[0]} \
+  [expr {$bank_bottom(0) - $bank_gap / 2}] {load_valid load_data[1] load_data[0]} \
+  [expr {$bank_bottom(1) - $bank_gap / 2}] {stall clk_core rst_core_n}]
+set index 0
+foreach {center names} $windows {
+  set y [expr {$center - 2.52}]
+  foreach pin $names {
+    place_pin -pin_name $pin -layer [lindex {Metal3 Metal5} [expr {$index % 2}]] -location [list 0 $y] \
+      -pin_size {1.0 0.2} -force_to_die_boundary
+    set y [expr {$y + 2.52}]
+    incr index
+  }
+}
+
+# North and south pins on Metal2
+set x 500.0
+foreach pin {axi_awvalid axi_awready axi_rdata[1] axi_rdata[0]} {
+  place_pin -pin_name $pin -layer Metal2 -location [list $x $die_top] -pin_size {0.2 1.0} -force_to_die_boundary
+  set x [expr {$x + 4.8}]
+}
+set x 500.0
+foreach pin {clk_ring rst_ring_n ring_in ring_shift ring_out scan_en scan_mode} {
+  place_pin -pin_name $pin -layer Metal2 -location [list $x 0] -pin_size {0.2 1.0} -force_to_die_boundary
+  set x [expr {$x + 4.8}]
+}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set x [expr {$core_left + ($chain + 0.5) * ($core_right - $core_left) / 8}]
+  place_pin -pin_name "scan_in\[$chain\]" -layer Metal2 -location [list $x 0] -pin_size {0.2 1.0} -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer Metal2 -location [list [expr {$x + 4.8}] 0] \
+    -pin_size {0.2 1.0} -force_to_die_boundary
+}
 
 # Grid on Metal1 and TopMetal1
 add_global_connection -net VDD -pin_pattern {^VDD!?$} -power
@@ -77,7 +111,7 @@ add_pdn_stripe -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -layers {Metal1 TopMetal1}
 pdngen
 
-# Cells in the spine
+# Cells in the strips
 global_placement -skip_io -density 0.3
 detailed_placement
 check_placement

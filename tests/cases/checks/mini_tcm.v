@@ -1,4 +1,4 @@
-// Placed-check fixture: sixteen banks, seven core chains and one ring chain with a synchronizer
+// Placed-check fixture: sixteen banks, seven core chains, one ring chain with a synchronizer, and logic area
 module mini_tcm (
   input  clk_core,
   input  rst_core_n,
@@ -118,4 +118,59 @@ module mini_tcm (
   RM_IHPSG13_1P_256x32_c2_bm_bist \gen_bank[14].u_sram.u_macro  (.A_CLK(gclk_core));
   RM_IHPSG13_1P_256x32_c2_bm_bist \gen_bank[15].u_sram.u_macro  (.A_CLK(gclk_core));
 
+  // unconnected logic area that brings the core to the planned utilization
+  mini_fill_256 u_fill0 ();
+  mini_fill_256 u_fill1 ();
+  mini_fill_256 u_fill2 ();
+  mini_fill_256 u_fill3 ();
+  mini_fill_256 u_fill4 ();
+  mini_fill_256 u_fill5 ();
+  mini_fill_256 u_fill6 ();
+  mini_fill_256 u_fill7 ();
+  mini_fill_256 u_fill8 ();
+  mini_fill_256 u_fill9 ();
+  mini_fill_256 u_fill10 ();
+  mini_fill_256 u_fill11 ();
+  mini_fill_256 u_fill12 ();
+  mini_fill_256 u_fill13 ();
+  mini_fill_256 u_fill14 ();
+  mini_fill_256 u_fill15 ();
+endmodule
+
+module mini_fill_256;
+  mini_fill_16 u_group0 ();
+  mini_fill_16 u_group1 ();
+  mini_fill_16 u_group2 ();
+  mini_fill_16 u_group3 ();
+  mini_fill_16 u_group4 ();
+  mini_fill_16 u_group5 ();
+  mini_fill_16 u_group6 ();
+  mini_fill_16 u_group7 ();
+  mini_fill_16 u_group8 ();
+  mini_fill_16 u_group9 ();
+  mini_fill_16 u_group10 ();
+  mini_fill_16 u_group11 ();
+  mini_fill_16 u_group12 ();
+  mini_fill_16 u_group13 ();
+  mini_fill_16 u_group14 ();
+  mini_fill_16 u_group15 ();
+endmodule
+
+module mini_fill_16;
+  sg13g2_mux4_1 u_mux0 ();
+  sg13g2_mux4_1 u_mux1 ();
+  sg13g2_mux4_1 u_mux2 ();
+  sg13g2_mux4_1 u_mux3 ();
+  sg13g2_mux4_1 u_mux4 ();
+  sg13g2_mux4_1 u_mux5 ();
+  sg13g2_mux4_1 u_mux6 ();
+  sg13g2_mux4_1 u_mux7 ();
+  sg13g2_mux4_1 u_mux8 ();
+  sg13g2_mux4_1 u_mux9 ();
+  sg13g2_mux4_1 u_mux10 ();
+  sg13g2_mux4_1 u_mux11 ();
+  sg13g2_mux4_1 u_mux12 ();
+  sg13g2_mux4_1 u_mux13 ();
+  sg13g2_mux4_1 u_mux14 ();
+  sg13g2_mux4_1 u_mux15 ();
 endmodule
