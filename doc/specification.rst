@@ -382,9 +382,15 @@ synchronizer.
 
 In ``scan_mode`` the reset synchronizers are bypassed, so the tester drives the
 reset pins of both domains directly. ``scan_en`` forces all clock gates open,
-including the bank macro gates. Because the macro enables follow whatever is
-shifted through the request registers, the memory contents are lost over a scan
-load.
+including the bank macro gates, so every bank's ``A_CLK`` runs in each shift
+cycle. ``A_MEN`` and ``A_WEN`` of a bank come from the grant logic that the
+request registers feed, and those registers hold shifting scan data, so any
+bank can be selected and written with arbitrary data in any shift cycle. The
+contents of all sixteen banks are therefore undefined after a scan load, and
+also after the capture cycle that follows it. A test that needs memory
+contents writes them through the slot or AXI ports after the last scan load
+and before it reads them. In functional mode ``scan_en`` is held low, so this
+never happens in operation.
 
 The project's scan shift simulation flushes a pattern through
 each chain on the netlist. A load takes about 600 shift cycles, 24 us at
@@ -867,7 +873,9 @@ defines it.
        once
    * - ``ring_counters``
      - Conflict counters read after a known number of conflicts, the fresh
-       bit, a capture with the core in reset
+       bit, a capture with the core in reset, then slot 3's counter taken
+       through its wrap from 65535 to 0 (about 90,000 packets) and read
+       before and after it
    * - ``forced_dma``
      - A forced DMA grant between a slot 0 store and a slot 1 load of one word
 

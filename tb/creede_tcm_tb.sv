@@ -2615,6 +2615,64 @@ module creede_tcm_tb;
     check_counters(16'hFFFF);
   endtask
 
+  // Packets with all four slots on one bank, in which slots 1 to 3 lose 1, 2
+  // and 3 cycles. The queue is topped up as it drains to keep the port busy.
+  task automatic four_way_packets(int count);
+    int pushed = 0;
+    while (pushed < count) begin
+      while (core_q.size() >= 32)
+        @(posedge clk_core);
+      for (int n = 0; n < 32 && pushed < count; n++) begin
+        slot_packet p = idle_packet();
+        for (int s = 0; s < 4; s++)
+          p = with_slot(p, s, chance(50), 2, 0, ((4*pushed + s) << 6) | ((pushed & 15) << 2), $urandom);
+        void'(push(p));
+        pushed++;
+      end
+    end
+    wait_idle();
+  endtask
+
+  // Slot 3's counter through its wrap, from whatever counts the run has
+  // reached. Packets in which only slot 3 loses a cycle first bring its
+  // distance to 65535 to a multiple of three.
+  task automatic counter_wrap();
+    logic [63:0] before_wrap;
+    int packets;
+    while ((16'hFFFF - cnt_model[3]) % 3 != 0) begin
+      void'(push(with_slot(with_slot(idle_packet(), 0, 0, 2, 0, 16'h0404, 0), 3, 0, 2, 0, 16'h0444, 0)));
+      wait_idle();
+    end
+    packets = (16'hFFFF - cnt_model[3]) / 3;
+    four_way_packets(packets);
+    if (!cnt_exact || cnt_model[3] != 16'hFFFF)
+      fail($sformatf("bench error: slot 3 count %0d after %0d packets", cnt_model[3], packets));
+    check_counters(16'hFFFF);
+    before_wrap = counters_now();
+
+    // Slot 3 loses one cycle to slot 0, and slots 1 and 2 use banks of their own
+    void'(push(with_slot(with_slot(with_slot(with_slot(idle_packet(),
+            0, 0, 2, 0, 16'h0404, 0), 1, 1, 2, 0, 16'h0408, $urandom),
+            2, 0, 2, 0, 16'h040C, 0), 3, 1, 2, 0, 16'h0444, $urandom)));
+    wait_idle();
+    if (counters_now() != {16'h0000, before_wrap[47:0]})
+      fail($sformatf("bench error: counters %016h after the wrap packet", counters_now()));
+    check_counters(16'hFFFF);
+
+    // Counting goes on from zero
+    four_way_packets(5);
+    check_counters(16'hFFFF);
+    $display("counter_wrap: %0d core cycles", cycle);
+  endtask
+
+  task automatic test_counter_wrap();
+    logic [80:0] got;
+    start_up();
+    wait_counters_settled();
+    ring_check(16'hFFFF, 1, '0, 1, 1, got);
+    counter_wrap();
+  endtask
+
   // A stalled packet and DMA bursts in flight when rst_core_n falls
   task automatic core_reset_case(realtime low_ns, bit stalled);
     logic [80:0] got;
@@ -2926,7 +2984,11 @@ module creede_tcm_tb;
       "dma_split_grant": test_dma_split_grant();
       "forced_dma": test_forced_dma();
       "ring": test_ring();
-      "ring_counters": test_ring_counters();
+      "ring_counters": begin
+        test_ring_counters();
+        counter_wrap();
+      end
+      "counter_wrap": test_counter_wrap();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "enable_reset": test_enable_reset();
