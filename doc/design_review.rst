@@ -86,7 +86,7 @@ reviewed in the same way and added here.
      - serious
      - Every register group has its own scan-enabled gate, and at most 5% of
        the flops stay ungated.
-     - ``scripts/gated_flops.py`` after synthesis and on the final netlist
+     - ``scripts/gated_flops`` after synthesis and on the final netlist
    * - DR-8
      - The slot gates opened in every cycle without a stall, so with no
        requests the 384 request register flops were clocked all the time.
@@ -166,3 +166,36 @@ settled there.
        ``load_data`` in every cycle with ``load_valid`` high. The DSP's side
        of this rule is for its owner to agree.
      - directed stall case of the bench
+
+Changes after RTL freeze
+------------------------
+
+The idle-power script on the routed netlist raised the case below. Its fix
+changes the clock structure after RTL freeze, so it is entered here in the
+same form as the findings above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-1
+     - With both clocks running and no requests, standard-cell power on the
+       routed netlist with its clock tree was 17.3% of full load against the
+       limit of 15%. Every register group had its own gate beside its
+       registers and none sat at the root, so the whole ``clk_core`` trunk
+       down to about 120 gates kept toggling while the block was idle.
+     - serious
+     - One gate at the root for the core datapath and one for the AXI slave,
+       opened by their unit's registered activity and, for the AXI slave,
+       the channel valids. The request registers and the slot pair register
+       stay on ``clk_core``. The gates add one stage of insertion delay, and
+       their enables are timed paths with no exception.
+     - simulation assertion in ``creede_tcm`` that no gate below a shut unit
+       gate is enabled and no flop below it would change, in every bench
+       run, and the idle-power script on the idle window of the ``workload``
+       run
