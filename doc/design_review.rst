@@ -167,6 +167,135 @@ settled there.
        of this rule is for its owner to agree.
      - directed stall case of the bench
 
+Findings from the first layout
+------------------------------
+
+The first GDS of the frozen RTL and its sign-off run raised the cases below.
+Each was found in a report or by reading what the runs left, and the last
+column names the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LF-1
+     - Two landscape macro columns against the core edges left the 394 um
+       spine as the only way north and south on Metal2 and Metal4. About
+       1,400 nets crossed the busiest macro row on about 1,640 tracks, global
+       routing left 410 units of overflow and detailed routing stopped at
+       40,641 violations.
+     - serious
+     - The banks stand upright in four columns whose pin edges face two logic
+       strips of 371 um, and the lane buses cross between the strips over
+       the middle columns on Metal5 and in the gaps between bank rows.
+     - global route of both arrangements compared (runs/floorplan-strips.rst),
+       the floorplan check (``make check-floorplan``, with its self-test)
+   * - LF-2
+     - The own clock-tree script gave ``clk_core`` at most 2.632 ns on the
+       routed database, while the sign-off clocks check put the port
+       registers at a mean of 3.294 ns and up to 4.367 ns, and the port
+       skew at 1.07 ns against 0.5 ns.
+     - serious
+     - The own script now reads the functional mode's constraints (drivers
+       and 5% derates) on extracted wires scaled to their maximum, and the
+       two figures are compared on the new routed database.
+     - ``make clock-tree-report`` beside the sign-off run's clocks figures
+       (runs/route-base.rst)
+   * - LF-3
+     - Hold and antenna repair could not run on global routes with overflow,
+       and hold repair on the global routes reroutes the whole grid for each
+       buffer, so hold stood at -0.800 ns on the first GDS.
+     - serious
+     - Hold is repaired after the tree and again on the routed database, on
+       extracted wires, in a stage of the flow (``eco_route.tcl``) that
+       reroutes only the changed nets. Antennas are repaired after detailed
+       routing.
+     - sign-off slack and antenna checks on the final database
+   * - LF-4
+     - The 16-bit conflict counters' wrap was not simulated, and the plan
+       did not say what scan shift does to the SRAM contents.
+     - minor
+     - Bench run ``ring_counters`` takes slot 3's counter through its wrap.
+       The Scan chapter says the contents are undefined after a scan load.
+     - bench run ``ring_counters``, which fails on a copy whose counter
+       saturates
+
+Review of the upright-bank floorplan
+------------------------------------
+
+The new Floorplan chapter was reviewed by reading it against the
+requirements, with the kit's views for figures, before the long runs. Nothing
+was run for the review. The failing cases below are the reviewer's, and the
+last column says how each is answered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FP-1
+     - The plan's wire budgets (1.2 mm in C0, 1.1 mm in C1) cannot both hold
+       for slot 0: from its window in the north band to bank 13's pins is
+       2.72 mm, and the farthest ``A_MEN`` is 1.33 mm from the best point in
+       strip 1.
+     - serious
+     - No change to the windows. The budgets in mm were estimates, and the
+       timed paths decide. At placement at 7.52 ns, slot 0's worst input path
+       has +0.338 ns and the worst slot path +0.275 ns, and the request to
+       macro paths are not among the ten worst.
+     - placed timing at 7.52 ns (runs/floorplan-strips.rst) and sign-off
+       slack on the final database
+   * - FP-2
+     - With each read register beside its ``A_DOUT`` pin, the farthest is
+       1.38 mm from the return multiplexers, against 1.2 mm planned for C3.
+     - minor
+     - Left to the placer, which weighs the C2 and C3 paths by their slack.
+     - sign-off slack
+   * - FP-3
+     - Launch and capture clocks part near the entry, so up to 2 ns of tree
+       is not shared and 5% derate costs 0.14 to 0.20 ns, more than the
+       0.10 ns allowed in the budget.
+     - minor
+     - Sign-off times the derate on the real tree, and the setup margin of
+       0.3 ns covers it.
+     - sign-off slack with 5% derates
+   * - FP-4
+     - The grid's stripe pitch was not stated. At 75.6 um a ``VDD`` stripe
+       can miss the short ``VDD!`` straps of a bank, and the via stacks'
+       landing pads block about 60% of the Metal5 tracks over a column.
+     - minor
+     - The chapter now gives the stripes and counts what they reach. Four
+       banks take ``VDD!`` through their four full-length straps only (about
+       3 mV), and the Metal5 figures count the pads.
+     - sign-off grid and IR checks
+   * - FP-5
+     - 0.19 mm2 of AXI cells at 50% density need 0.38 mm2, more than the
+       northern 250 um of the strips.
+     - minor
+     - The figure is corrected to about 460 um of both strips.
+     - placement picture of the run record
+   * - FP-6
+     - The bank's grant also opens its ``A_CLK`` gate, whose setup and early
+       clock leave 5.90 ns of C1 rather than 6.03 ns.
+     - minor
+     - The gate enable is a timed path without exception, so sign-off
+       checks it.
+     - sign-off slack, gating checks
+   * - FP-7
+     - The Units table still placed units in the spine and channels.
+     - minor
+     - The table now places them in the strips.
+     - this specification
+
 Changes after RTL freeze
 ------------------------
 

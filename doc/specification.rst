@@ -164,27 +164,28 @@ Units
      - ``tcm_request``
      - Per slot: split, bank one-hot and row of both lanes, byte enables,
        store data rotated to its byte lanes. The two DMA lane registers.
-     - spine
+     - strip 1, near the west windows
    * - Crossbar
      - ``tcm_crossbar``
      - 16 bank multiplexers of 10 lanes, 16 bank read registers, 10 lane
        return multiplexers of 16 banks and their lane return registers
-     - spine, read registers in the channels
+     - both strips, bank multiplexers and read registers along each bank's
+       pin edge
    * - Arbiter
      - ``tcm_arbiter``
      - Fixed priority per bank, ``stall``, done masks of the core and DMA
        lanes, DMA wait counter, conflict events and counters
-     - middle of the spine
+     - both strips, between the second and third bank rows
    * - Aligners
      - ``tcm_store_align``, ``tcm_load_align``
      - Byte rotation, sign and zero extension, byte enables expanded to the
        32-bit ``A_BM`` mask
-     - spine
+     - both strips
    * - AXI4 slave
      - ``tcm_axi``
      - AW and AR decode, burst address generation, write and read buffers of
        ``DMA_DEPTH`` entries, B response queue
-     - north band
+     - north band and the northern third of both strips
    * - Register ring
      - ``tcm_ring``
      - Ring segment on ``clk_ring``, held bank enables, counter snapshot, both
@@ -554,8 +555,9 @@ outer columns stand against the west and east core edges with their pins
 facing inwards, and the two middle columns stand back to back 9.6 um apart
 with their pins facing outwards. This leaves two logic strips of 371 um, each
 faced by the pin edges of eight banks. The even banks are in the western
-half and the odd banks in the eastern half, bank 4r+2c in row r of the
-columns from the north, so a DMA beat (banks 2k and 2k+1) always uses one bank
+half and the odd banks in the eastern half, with banks 0, 4, 8 and 12
+in the west column from the north, 2, 6, 10 and 14 and 3, 7, 11 and 15 in
+the middle columns, and 1, 5, 9 and 13 in the east column, so a DMA beat (banks 2k and 2k+1) always uses one bank
 in each half at the same height. Each macro has a 10 um placement keep-out.
 
 The crossbar is wire-bound, and this arrangement follows its data flow. Every
@@ -566,9 +568,10 @@ the earlier plan, two landscape columns against the edges left one spine of
 nets had to cross the busiest macro row there on about 1,640 tracks.
 Global routing then overflowed and detailed routing did not converge. Here a
 strip's vertical traffic serves only its own eight banks, the two strips
-offer twice the vertical tracks, and the lane buses and return data cross
+offer almost twice the vertical tracks, and the lane buses and return data cross
 between the strips over the middle columns on Metal5, which the macros leave
-free, and on Metal3 and Metal5 in the gaps between bank rows.
+to signals apart from the grid's via stacks, and on Metal3 and Metal5 in the
+gaps between bank rows.
 
 A strip holds the bank multiplexers and read registers next to the pin edges
 of its banks, and the request, arbiter, return and aligner logic between
@@ -604,11 +607,21 @@ window.
 
 Signals are routed on Metal2 to Metal5. Metal1 is left to cell pins and rails.
 The power grid uses Metal1 rails and TopMetal1 stripes, which are also the
-block's supply pins. The macros' Metal4 supply pins (``VDD!``,
-``VDDARRAY!``, ``VSS!``) run east and west in the upright banks, and the
-TopMetal1 stripes cross them and connect to them through via stacks. The grid
-thus touches Metal5 only in those stacks, and TopMetal2 belongs to the chip.
-The static IR drop limit is the specification's 3% for each rail.
+block's supply pins. The TopMetal1 stripes are 2.2 um wide, with a
+VDD and VSS pair every 75.6 um from 13.6 um inside the core. The macros'
+Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run east and west in
+the upright banks, and the stripes cross them and connect to them through
+via stacks. Each column is crossed by at least one stripe of each net, which
+reaches every ``VSS!`` and ``VDDARRAY!`` strap of every bank. The short
+``VDD!`` straps of the bit slices lie within 38.8 um of the pin edge, and in
+four banks no ``VDD`` stripe passes over them, so those banks take ``VDD!``
+through their four full-length straps only. At the macro's 3.7 mA (30 pJ an
+access at 133 MHz) that costs about 3 mV of the 32 mV allowed. The via
+stacks' Metal5 landing pads block about 60% of the Metal5 tracks that cross
+a column (about 1,600 of 3,968 remain over the middle columns), which still
+carries the 750 to 1,050 nets that cross between the strips. The grid
+touches Metal5 only in those stacks, and TopMetal2 belongs to the chip. The
+static IR drop limit is the specification's 3% for each rail.
 
 Sizes
 -----
@@ -628,8 +641,9 @@ middle columns 9.6 um, which leaves two strips of (1,227.36 - 475.12 - 9.6) /
 three gaps between bank rows 50.54 um each. A strip has 773 tracks on each of
 Metal2 and Metal4 (0.48 um pitch), 3,092 vertical tracks in both strips
 against 1,640 in the earlier spine. The AXI slave needs about 0.19 mm2 of
-cells, which takes the northern 250 um or so of both strips at 50% density,
-and the ring needs far less in the south.
+cells, which at 50% density takes the north band and the northern 460 um or
+so of both strips, beside the first bank row, and the ring needs far less
+in the south.
 
 Cells added after the core is sized fit in the free area of 1.86 mm2. Scan
 flops add 4,340 x 14.5 um2 = 0.063 mm2, about 100 clock gates add 0.003 mm2,
