@@ -300,8 +300,8 @@ Changes after RTL freeze
 ------------------------
 
 The idle-power script on the routed netlist raised the case below. Its fix
-changes the clock structure after RTL freeze, so it is entered here in the
-same form as the findings above.
+would change the clock structure after RTL freeze, so it is entered here in
+the same form as the findings above.
 
 .. list-table::
    :header-rows: 1
@@ -315,16 +315,14 @@ same form as the findings above.
    * - RF-1
      - With both clocks running and no requests, standard-cell power on the
        routed netlist with its clock tree was 17.3% of full load against the
-       limit of 15%. Every register group had its own gate beside its
-       registers and none sat at the root, so the whole ``clk_core`` trunk
-       down to about 120 gates kept toggling while the block was idle.
+       limit of 15%. On the tree of the upright-bank floorplan the split by
+       class put 10.7 of 12.2% (placement estimate) in the trunk above the
+       register groups' gates, which keeps toggling while the block is idle.
      - serious
-     - One gate at the root for the core datapath and one for the AXI slave,
-       opened by their unit's registered activity and, for the AXI slave,
-       the channel valids. The request registers and the slot pair register
-       stay on ``clk_core``. The gates add one stage of insertion delay, and
-       their enables are timed paths with no exception.
-     - simulation assertion in ``creede_tcm`` that no gate below a shut unit
-       gate is enabled and no flop below it would change, in every bench
-       run, and the idle-power script on the idle window of the ``workload``
-       run
+     - Tried and withdrawn: one gate at the root for the core datapath and
+       one for the AXI slave passed the bench, coverage, mutants and a
+       simulation assertion on every gate below, but the tree builder then
+       gave 4.27 ns of insertion and 1.13 ns of skew against 3.0 ns and
+       0.6 ns (runs/idle-unit-gates.rst). The RTL stays as frozen, and the
+       idle figure stays open while it is over 15%.
+     - the idle-power script on the final database, split by class

@@ -308,153 +308,69 @@ that FIFO, and the wait counter bounds how long the DMA can be held off.
 Clock gating
 ------------
 
-``clk_core`` is gated on two levels. Every register group has a scan-enabled
-gate of its own (``tcm_clock_gate``, the kit's ``sg13g2_slgcp_1``), placed
-next to its registers, which opens only when the group has work. Above them,
-at the root of the tree, one unit gate for the core datapath and one for the
-AXI slave stop the whole trunk below them while their unit is idle. With no
-requests and nothing in flight both unit gates are shut, and only the clock
-pin's tree down to the unit gates and to the few groups that stay on
-``clk_core`` toggles. The idle target is standard-cell power at or below 15%
-of full load.
+There are no gates at the root of the tree. Each register group has a
+scan-enabled gate of its own (``tcm_clock_gate``, the kit's ``sg13g2_slgcp_1``), placed
+next to its registers, so that gate enables stay short and the tree above the
+gates is common to all groups. A gate opens only when its group has work. With no requests,
+only the tree down to the gates and the few ungated flops toggle. The idle
+target is standard-cell power at or below 15% of full load.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 40 44
-
-   * - Unit gate
-     - Clocks
-     - Opens when
-   * - ``u_core_gate``
-     - DMA lane registers, arbiter state and conflict counters, crossbar
-       with the bank macro, bank read and lane return registers, control
-       pipeline, load aligner
-     - ``core_ready`` or ``beat_ready`` is low, a request register holds a
-       packet (``held_valid``), the DMA head holds a beat, an AXI burst is
-       active, or ``in_flight`` is high
-   * - ``u_axi_gate``
-     - The AXI slave: address queues, burst generators, write and read
-       buffers, response queue, and its ready and beat offer flops
-     - ``core_ready`` is low, ``axi_awvalid``, ``axi_wvalid`` or
-       ``axi_arvalid`` is high, an AW or AR request is held, a burst is
-       active, a read buffer entry is reserved, ``axi_rvalid`` or
-       ``axi_bvalid`` is high, or the DMA head holds a beat
-
-The core enable comes from flops alone. ``in_flight`` is high for four cycles
-after the last cycle in which a request register or the DMA head held
-anything. Whatever is in C2 to C4 entered from such a cycle, and
-``load_valid`` clears in the fourth, so the core gate stays open until the
-pipeline has drained. The four flops behind ``in_flight`` are clocked straight
-from the core gate.
-The request registers and the slot pair register load in the cycle a packet
-arrives, so they stay on ``clk_core`` with their own gates, and ``slot_valid``
-never has to reach a root gate (see Timing budgets). The core gate opens in
-the next cycle, from ``held_valid``.
-
-``core_ready`` is low through core reset and for three cycles after it. That
-opens both unit gates for the clocked resets and for the first values of the
-AXI ready flops. The synchronized reset would do the same, but it fans out to
-every register, and its buffer tree would sit on both enable paths.
-``beat_ready`` takes its first value one cycle after ``core_ready`` rises, and
-it is low while the spare DMA entry is full. The DMA head term of the AXI gate
-covers ``write_done``, which the response queue counts, and the cycle after a
-beat transfer, in which the beat offer flops settle. W beats that arrive ahead
-of their AW wait in the write buffer with its clock stopped until their burst
-starts.
-
-Every lower gate's enable must imply its unit gate's enable in every cycle,
-and a flop clocked straight from a unit gate may change only while that gate
-is open. Otherwise a register loses an edge. A simulation-only assertion in
-``creede_tcm`` checks both at every ``clk_core`` edge of every testbench run,
-outside core reset and scan shift.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 10 14 46
+   :widths: 32 10 58
 
    * - Group
      - Gates
-     - Clock
      - Opens when
    * - Slot request register (96 flops each)
      - 4
-     - ``clk_core``
      - ``stall`` is low and either ``slot_valid[s]`` is high or the register
        holds a finished packet that must clear
-   * - Slot pair bank match
-     - 1
-     - ``clk_core``
-     - a packet is taken
-   * - Core start-up, core copy of the bank enables, published snapshot
-     - 3
-     - ``clk_core``
-     - after core reset, when an enable update arrives or during ring
-       reset, and when a snapshot is published
    * - DMA lane register
      - 2
-     - core gate
      - the lane is free or its beat completes, and a beat is waiting
    * - Done masks and DMA wait counter
-     - 2
-     - core gate
+     - 1
      - a packet or a DMA beat is held
-   * - Conflict counters
-     - 4
-     - core gate
-     - the slot has a refused lane
    * - Bank macro clock (``A_CLK``)
      - 16
-     - core gate
      - the bank is granted a lane in C1 and its ring enable is set
    * - Bank read register (32 flops each)
      - 16
-     - core gate
      - the bank was read in the previous cycle
    * - Lane return register (32 flops each)
      - 10
-     - core gate
      - read data for that lane arrives from its bank
-   * - Control pipeline C2 to C4
+   * - Load output register (32 flops each)
+     - 4
+     - the slot's load data is ready in C4
+   * - Control pipeline C1 to C5, with ``load_valid``
+     - 1
+     - a packet or a DMA read is in flight, and for one cycle after it to
+       clear ``load_valid``
+   * - DMA buffer entry
+     - 2 x ``DMA_DEPTH``
+     - the entry is written
+   * - AXI address, burst and response state
      - 3
-     - core gate
-     - a packet or a DMA read is in that stage or the one before
-   * - ``load_valid`` and load output registers (32 flops each)
-     - 1 + 4
-     - core gate
-     - load data is ready in C4, and for one cycle after it to clear
-       ``load_valid``
-   * - AXI address queues, burst generators, response queue
-     - 14
-     - AXI gate
-     - an AW, AR or B handshake, a burst steps, or a write completes
-   * - DMA buffer entries and their pointers
-     - 3 x ``DMA_DEPTH`` + 3
-     - AXI gate
-     - the entry is written, or a beat is pushed, popped or drained
+     - an AW, AR or B handshake, or a burst steps
+   * - Conflict counters and published snapshot
+     - 5
+     - the slot has a refused lane, or a snapshot is published
    * - Ring segment, held enables, snapshot
      - 3
-     - ``clk_ring``
      - ``ring_shift`` or ``ring_capture``, ``ring_update``, or a snapshot
        arrives
+   * - Core copy of the bank enables
+     - 1
+     - an enable update arrives, after core reset, or during ring reset
 
-``clk_ring`` has no unit gate. Its tree is small and runs the ring alone.
-
-Only the synchronizers, the reset synchronizers and the handshake flops of
-the crossings stay ungated on ``clk_core`` and ``clk_ring``, 16 flops in all.
-A flop clocked straight from a unit gate counts as gated. At most 5% of all
-flops may be ungated, which the gated-flop script ``scripts/gated_flops``
-counts after synthesis and on the final netlist.
-
-The unit gates add one gate stage, about 0.28 ns at the slow corner, to the
-insertion delay of every register and macro below them. The tree builder
-balances the groups that stay on ``clk_core`` against them, and the tree must
-still meet 3.0 ns. Both unit gate enables are timed paths with no exception.
-A unit gate takes its clock close to the root, a whole tree earlier than the
-registers that launch its enable, so its setup is checked against an early
-edge. The budgets are in Timing budgets. The AXI gate must be placed in the
-north band, beside the AXI pins and its registers, because its valids arrive
-half-way through the cycle and the tree below the gate is lost from their
-budget. The core gate has no port term and can sit at the root.
+The synchronizers, the reset synchronizers and a few state bits of the
+crossings stay ungated, about 40 flops. At most 5% of all flops may be
+ungated, which the gated-flop script ``scripts/gated_flops`` counts after
+synthesis and on the final netlist. A slot's gate stays closed while its packet
+is stalled and while no request arrives, so an idle core costs nothing in the
+request registers.
 
 Scan
 ----
@@ -752,17 +668,6 @@ registers.
    * - Gate clock ahead of its flops
      - 0.6 ns
      - gate delay (0.28 ns) and the leaf tree below it, estimated
-   * - Core unit gate clock ahead of the registers
-     - 2.7 ns
-     - the 3.0 ns insertion limit less the trunk above the gate, estimated
-   * - AXI unit gate clock ahead of its registers
-     - 1.5 ns
-     - gate delay and the north band's own tree, estimated, with the gate
-       placed in the band
-   * - OCV on the clock below a root gate
-     - 0.15 ns
-     - 5% early and 5% late on about 2.7 ns of tree that the register and
-       the gate do not have in common
 
 .. list-table::
    :header-rows: 1
@@ -795,18 +700,6 @@ registers.
    * - ``slot_valid`` to the slot gates
      - 0.55 x 7.52 - 0.234 - 0.22 - 0.6 - 0.15
      - 2.93 ns
-   * - Register to the core unit gate
-     - 7.52 - 0.234 - 0.47 - 0.22 - 2.7 - 0.15
-     - 3.75 ns
-   * - Register to the AXI unit gate
-     - 7.52 - 0.234 - 0.47 - 0.22 - 1.5 - 0.15
-     - 4.95 ns
-   * - AXI valid to the AXI unit gate
-     - 0.50 x 7.52 - 0.234 - 0.22 - 1.5 - 0.15
-     - 1.66 ns
-   * - ``slot_valid`` to a root gate, not used
-     - 0.55 x 7.52 - 0.234 - 0.22 - 2.7 - 0.15
-     - 0.83 ns
    * - AXI input to register
      - 0.50 x 7.52 - 0.234 - 0.36 - 0.15
      - 3.02 ns
@@ -820,12 +713,8 @@ registers.
 The tightest paths are the ``stall`` output and the slot inputs. The stall
 logic also feeds the slot gates, where it has about 2.2 ns more than at the
 pin. The ``slot_valid`` side of the gates keeps about 2 ns to spare after up
-to 1.2 mm of wire. At a root gate ``slot_valid`` would keep only 0.83 ns,
-less than the wire from the farthest slot window needs, so the request
-registers stay on ``clk_core``. The AXI valids reach the AXI unit gate through
-about two levels of logic and must find it close to the north edge. The clock
-tree targets are the specification's 3.0 ns of insertion delay and 0.6 ns of
-skew.
+to 1.2 mm of wire. The clock tree targets are the specification's 3.0 ns of
+insertion delay and 0.6 ns of skew.
 
 The SRAM figures come from the kit's Liberty view
 ``RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C``. We read these arcs:

@@ -138,14 +138,6 @@ module creede_tcm #(
   logic              write_done;
   logic              read_done;
 
-  logic              core_enable;
-  logic              core_clk;
-  logic              axi_enable;
-  logic              axi_clk;
-  logic              axi_busy;
-  logic              axi_in_burst;
-  logic              in_flight;
-
   // Reset synchronizers
   // The core reset asserts through the clock too: the SRAM clock gates close
   // at the second edge after the pin falls and the registers clear at the
@@ -190,46 +182,6 @@ module creede_tcm #(
     .conflict_count (conflict_count),
     .bank_enable    (bank_enable),
     .core_ready     (core_ready)
-  );
-
-  // Unit clock gates
-  // The core datapath and the AXI slave each hang below one gate at the root
-  // of the tree, so that the trunk stops while the unit is idle. An enable must
-  // cover every gate and flop below it in every cycle, and is timed against a
-  // clock about one tree earlier than at the registers. The request registers
-  // and the slot pair register stay on clk_core, so that slot_valid never has
-  // to reach a root gate.
-  //
-  // core_ready stands in for the synchronized reset, which fans out to every
-  // register. It is low through core reset and for three cycles after it, when
-  // the ready flops take their first values. beat_ready follows a cycle later.
-  assign core_enable = ~core_ready
-                     | ~beat_ready
-                     | (|held_valid)
-                     | head_valid
-                     | axi_in_burst
-                     | in_flight;
-
-  tcm_clock_gate u_core_gate (
-    .clk         (clk_core),
-    .enable      (core_enable),
-    .test_enable (scan_en),
-    .gated_clk   (core_clk)
-  );
-
-  // head_valid covers write_done, which the response queue counts
-  assign axi_enable = ~core_ready
-                    | axi_awvalid
-                    | axi_wvalid
-                    | axi_arvalid
-                    | axi_busy
-                    | head_valid;
-
-  tcm_clock_gate u_axi_gate (
-    .clk         (clk_core),
-    .enable      (axi_enable),
-    .test_enable (scan_en),
-    .gated_clk   (axi_clk)
   );
 
   // Slot request registers
@@ -283,7 +235,7 @@ module creede_tcm #(
   tcm_axi #(
     .DMA_DEPTH (DMA_DEPTH)
   ) u_axi (
-    .clk         (axi_clk),
+    .clk         (clk_core),
     .rst_n       (rst_core_sync_n),
     .scan_en     (scan_en),
     .core_ready  (core_ready),
@@ -323,14 +275,12 @@ module creede_tcm #(
     .beat_wstrb  (beat_wstrb),
     .write_done  (write_done),
     .read_done   (read_done),
-    .read_data   ({lane_data[9], lane_data[8]}),
-    .busy        (axi_busy),
-    .in_burst    (axi_in_burst)
+    .read_data   ({lane_data[9], lane_data[8]})
   );
 
   // DMA lane registers
   tcm_dma_lane u_dma_lane (
-    .clk              (core_clk),
+    .clk              (clk_core),
     .rst_n            (rst_core_sync_n),
     .scan_en          (scan_en),
     .core_ready       (core_ready),
@@ -367,8 +317,7 @@ module creede_tcm #(
 
   // Arbiter
   tcm_arbiter u_arbiter (
-    .clk                (core_clk),
-    .clk_root           (clk_core),
+    .clk                (clk_core),
     .rst_n              (rst_core_sync_n),
     .scan_en            (scan_en),
     .core_ready         (core_ready),
@@ -391,8 +340,7 @@ module creede_tcm #(
 
   // Crossbar
   tcm_crossbar u_crossbar (
-    .clk               (core_clk),
-    .clk_root          (clk_core),
+    .clk               (clk_core),
     .scan_en           (scan_en),
     .scan_mode         (scan_mode),
     .bank_grant        (bank_grant),
@@ -412,7 +360,7 @@ module creede_tcm #(
 
   // Control pipeline
   tcm_control u_control (
-    .clk               (core_clk),
+    .clk               (clk_core),
     .rst_n             (rst_core_sync_n),
     .scan_en           (scan_en),
     .active            ((|held_valid) | head_valid),
@@ -435,13 +383,12 @@ module creede_tcm #(
     .align_offset      (align_offset),
     .align_size        (align_size),
     .align_signed      (align_signed),
-    .read_done         (read_done),
-    .in_flight         (in_flight)
+    .read_done         (read_done)
   );
 
   // Load aligner
   tcm_load_align u_load_align (
-    .clk          (core_clk),
+    .clk          (clk_core),
     .rst_n        (rst_core_sync_n),
     .scan_en      (scan_en),
     .align_load   (align_load),
@@ -455,121 +402,5 @@ module creede_tcm #(
 
   // Scan chains are stitched during placement
   assign scan_out = '0;
-
-`ifndef SYNTHESIS
-  // Unit gate check
-  // A gate below a unit gate that is enabled while the unit gate is shut, or a
-  // flop clocked straight from a unit gate whose next value differs from its
-  // own while the unit gate is shut, would lose an edge. Both are checked
-  // against the unit enables at every clk_core edge. Scan shift opens every
-  // gate and is exempt. So is core reset, which holds every flop below, and
-  // anything before the first reset, when the state is not yet a real one.
-  logic [3:0]  counter_gate_on;
-  logic [3:0]  load_data_gate_on;
-  logic [15:0] macro_gate_on;
-  logic [15:0] bank_read_gate_on;
-  logic [9:0]  lane_return_gate_on;
-  logic        core_gate_on;
-  logic        core_flop_moves;
-
-  for (genvar slot = 0; slot < 4; slot++) begin : g_slot_check
-    assign counter_gate_on[slot] = u_arbiter.g_counter[slot].u_gate.enable;
-    assign load_data_gate_on[slot] = u_load_align.g_slot[slot].u_data_gate.enable;
-  end
-
-  for (genvar bank = 0; bank < 16; bank++) begin : g_bank_check
-    assign macro_gate_on[bank] = u_crossbar.g_bank[bank].u_bank.u_sram.u_clock_gate.enable;
-    assign bank_read_gate_on[bank] = u_crossbar.g_bank[bank].u_bank.u_read_gate.enable;
-  end
-
-  for (genvar lane = 0; lane < 10; lane++) begin : g_lane_check
-    assign lane_return_gate_on[lane] = u_crossbar.g_lane[lane].u_gate.enable;
-  end
-
-  assign core_gate_on = (|counter_gate_on)
-                      | (|load_data_gate_on)
-                      | (|macro_gate_on)
-                      | (|bank_read_gate_on)
-                      | (|lane_return_gate_on)
-                      | u_arbiter.u_core_done_gate.enable
-                      | u_arbiter.u_dma_state_gate.enable
-                      | u_control.u_c2_gate.enable
-                      | u_control.u_c3_gate.enable
-                      | u_control.u_c4_gate.enable
-                      | u_load_align.u_valid_gate.enable
-                      | u_dma_lane.u_head_gate.enable
-                      | u_dma_lane.u_spare_gate.enable;
-
-  assign core_flop_moves = (u_dma_lane.head_valid_next != head_valid)
-                         | (u_dma_lane.spare_valid_next != u_dma_lane.spare_valid)
-                         | ((core_ready & ~u_dma_lane.spare_valid_next) != beat_ready)
-                         | ({u_control.active_history[2:0], u_control.active} != u_control.active_history);
-
-  logic [DMA_DEPTH-1:0] write_entry_gate_on;
-  logic [DMA_DEPTH-1:0] read_tag_gate_on;
-  logic [DMA_DEPTH-1:0] read_data_gate_on;
-  logic [3:0]           response_entry_gate_on;
-  logic [1:0]           aw_slot_gate_on;
-  logic [1:0]           ar_slot_gate_on;
-  logic                 axi_gate_on;
-  logic                 axi_flop_moves;
-
-  for (genvar entry = 0; entry < DMA_DEPTH; entry++) begin : g_buffer_check
-    assign write_entry_gate_on[entry] = u_axi.u_write_buffer.g_entry[entry].u_entry_gate.enable;
-    assign read_tag_gate_on[entry] = u_axi.u_read_buffer.g_entry[entry].u_tag_gate.enable;
-    assign read_data_gate_on[entry] = u_axi.u_read_buffer.g_entry[entry].u_data_gate.enable;
-  end
-
-  for (genvar entry = 0; entry < 4; entry++) begin : g_response_check
-    assign response_entry_gate_on[entry] = u_axi.u_response_queue.g_entry[entry].u_entry_gate.enable;
-  end
-
-  for (genvar entry = 0; entry < 2; entry++) begin : g_hold_check
-    assign aw_slot_gate_on[entry] = u_axi.u_aw_hold.g_slot[entry].u_slot_gate.enable;
-    assign ar_slot_gate_on[entry] = u_axi.u_ar_hold.g_slot[entry].u_slot_gate.enable;
-  end
-
-  assign axi_gate_on = (|write_entry_gate_on)
-                     | (|read_tag_gate_on)
-                     | (|read_data_gate_on)
-                     | (|response_entry_gate_on)
-                     | (|aw_slot_gate_on)
-                     | (|ar_slot_gate_on)
-                     | u_axi.u_aw_hold.u_control_gate.enable
-                     | u_axi.u_ar_hold.u_control_gate.enable
-                     | u_axi.u_write_burst.u_state_gate.enable
-                     | u_axi.u_read_burst.u_state_gate.enable
-                     | u_axi.u_write_buffer.u_control_gate.enable
-                     | u_axi.u_read_buffer.u_control_gate.enable
-                     | u_axi.u_read_buffer.u_output_gate.enable
-                     | u_axi.u_response_queue.u_control_gate.enable
-                     | u_axi.u_response_queue.u_response_gate.enable;
-
-  assign axi_flop_moves = ((u_axi.aw_room_next & u_axi.response_room_next) != u_axi.awready)
-                        | (u_axi.ar_room_next != u_axi.arready)
-                        | ((beat_valid & ~beat_ready) != u_axi.offer_held)
-                        | (u_axi.offer_write != u_axi.offer_held_write)
-                        | (u_axi.transfer & (u_axi.offer_write == u_axi.prefer_write))
-                        | ((u_axi.u_read_buffer.drain | (axi_rvalid & ~axi_rready)) != axi_rvalid)
-                        | (u_axi.u_response_queue.bvalid_next != axi_bvalid)
-                        | ((32'(u_axi.u_write_buffer.count_next) != DMA_DEPTH) != u_axi.u_write_buffer.ready);
-
-  logic unit_check_on = 1'b0;
-
-  always @(posedge clk_core) begin
-    if (!rst_core_sync_n)
-      unit_check_on <= 1'b1;
-    if (unit_check_on && rst_core_sync_n && !scan_en) begin
-      if (!core_enable && core_gate_on)
-        $error("a core gate is enabled below the shut core unit gate");
-      if (!core_enable && core_flop_moves)
-        $error("a flop below the shut core unit gate needs an edge");
-      if (!axi_enable && axi_gate_on)
-        $error("an AXI gate is enabled below the shut AXI unit gate");
-      if (!axi_enable && axi_flop_moves)
-        $error("a flop below the shut AXI unit gate needs an edge");
-    end
-  end
-`endif
 
 endmodule

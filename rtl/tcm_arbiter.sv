@@ -3,11 +3,9 @@
 // DMA wait counter stands at 8, when the DMA lanes go first. The stall comes
 // from bank comparisons of every slot pair, made in C0 and registered beside
 // the request registers, and from the DMA head's registered bank pair, so only
-// a few gates sit between the registers and the stall output. Like the
-// request registers, the pair register runs on clk_root, the ungated core clock.
+// a few gates sit between the registers and the stall output.
 module tcm_arbiter (
   input  logic              clk,
-  input  logic              clk_root,
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              core_ready,
@@ -96,7 +94,7 @@ module tcm_arbiter (
   logic pair_clk;
 
   tcm_clock_gate u_pair_gate (
-    .clk         (clk_root),
+    .clk         (clk),
     .enable      (core_ready & ~conflict_stall & (|slot_valid)),
     .test_enable (scan_en),
     .gated_clk   (pair_clk)

@@ -3,9 +3,7 @@
 // that are handed to the DMA lanes, alternating between reads and writes when
 // both have a beat ready. W beats queue in the write buffer, read data returns
 // through the read buffer, and write responses wait in a four-entry queue
-// until the last beat of their burst is written. busy is high while any of
-// this state has work left, and with the channel valids it opens the AXI
-// clock gate.
+// until the last beat of their burst is written.
 module tcm_axi #(
   parameter int DMA_DEPTH = 16
 ) (
@@ -63,11 +61,7 @@ module tcm_axi #(
   // completions in transfer order
   input  logic        write_done,
   input  logic        read_done,
-  input  logic [63:0] read_data,
-
-  // activity for the unit clock gates
-  output logic        busy,
-  output logic        in_burst
+  input  logic [63:0] read_data
 );
 
   logic        aw_push;
@@ -105,7 +99,6 @@ module tcm_axi #(
   logic [10:0] read_addr;
   logic [3:0]  read_id;
   logic        read_room;
-  logic        read_pending;
 
   logic        write_available;
   logic        read_available;
@@ -266,7 +259,6 @@ module tcm_axi #(
     .reserve_id   (read_id),
     .reserve_last (read_last),
     .room         (read_room),
-    .pending      (read_pending),
     .fill         (read_done),
     .fill_data    (read_data),
     .rvalid       (axi_rvalid),
@@ -290,18 +282,5 @@ module tcm_axi #(
     .bid          (axi_bid),
     .bready       (axi_bready)
   );
-
-  // activity
-  // The write buffer may hold W beats ahead of their AW, but they stay put
-  // until a burst is active, so its occupancy is left out. The offer flops
-  // change only while a burst is active or in the cycle after a transfer,
-  // when the beat sits in the DMA head, which the AXI gate also reads.
-  assign in_burst = write_active | read_active;
-  assign busy = aw_held
-              | ar_held
-              | in_burst
-              | read_pending
-              | axi_rvalid
-              | axi_bvalid;
 
 endmodule

@@ -12,7 +12,6 @@ module tcm_axi_read_buffer #(
   input  logic [3:0]  reserve_id,
   input  logic        reserve_last,
   output logic        room,
-  output logic        pending,
   input  logic        fill,
   input  logic [63:0] fill_data,
   output logic        rvalid,
@@ -39,7 +38,6 @@ module tcm_axi_read_buffer #(
   logic                     output_clk;
 
   assign room = reserved != FULL;
-  assign pending = reserved != '0;
   assign drain = (filled != '0) && (!rvalid || rready);
 
   // pointers and counts

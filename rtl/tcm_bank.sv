@@ -5,7 +5,6 @@
 // last real read.
 module tcm_bank (
   input  logic             clk,
-  input  logic             clk_root,
   input  logic             scan_en,
   input  logic             scan_mode,
   input  logic [9:0]       grant,
@@ -48,7 +47,6 @@ module tcm_bank (
 
   tcm_sram u_sram (
     .clk      (clk),
-    .clk_root (clk_root),
     .scan_en  (scan_en),
     .scan_mode (scan_mode),
     .access   (access),

@@ -2,9 +2,7 @@
 // capture flags (C2) and lane capture flags with their bank index (C3), and a
 // finished packet carries its load slots' offsets, sizes and signed bits to
 // the aligner (C4). A DMA read beat that completes raises read_done when its
-// two lane return registers hold the data. in_flight stays high for four
-// cycles after the last active one, so that the core clock gate above the
-// pipeline stays open until load_valid has cleared.
+// two lane return registers hold the data.
 module tcm_control (
   input  logic             clk,
   input  logic             rst_n,
@@ -29,8 +27,7 @@ module tcm_control (
   output logic [3:0][1:0]  align_offset,
   output logic [3:0][1:0]  align_size,
   output logic [3:0]       align_signed,
-  output logic             read_done,
-  output logic             in_flight
+  output logic             read_done
 );
 
   logic [9:0]       lane_read_c2;
@@ -48,7 +45,6 @@ module tcm_control (
   logic             busy_c2;
   logic             busy_c3;
   logic             busy_c4;
-  logic [3:0]       active_history;
 
   assign busy_c2 = (|lane_read_c2) | (|load_c2) | dma_last_c2;
   assign busy_c3 = (|lane_capture) | (|load_c3) | dma_last_c3;
@@ -147,19 +143,5 @@ module tcm_control (
       read_done <= dma_last_c3;
     end
   end
-
-  // Activity of the last four cycles
-  // Anything in C2 to C4 or in load_valid entered from an active cycle at most
-  // four cycles earlier. These flops are clocked straight from the core clock
-  // gate, and in_flight holds that gate open until they have shifted out.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      active_history <= '0;
-    end else begin
-      active_history <= {active_history[2:0], active};
-    end
-  end
-
-  assign in_flight = |active_history;
 
 endmodule

@@ -4,7 +4,6 @@
 // packet's last lane has read.
 module tcm_crossbar (
   input  logic              clk,
-  input  logic              clk_root,
   input  logic              scan_en,
   input  logic              scan_mode,
   input  logic [15:0][9:0]  bank_grant,
@@ -28,7 +27,6 @@ module tcm_crossbar (
   for (genvar bank = 0; bank < 16; bank++) begin : g_bank
     tcm_bank u_bank (
       .clk              (clk),
-      .clk_root         (clk_root),
       .scan_en          (scan_en),
       .scan_mode        (scan_mode),
       .grant            (bank_grant[bank]),

@@ -1,7 +1,6 @@
 // One bank: a 256x32 single-port macro behind its own clock gate
 module tcm_sram (
   input  logic        clk,
-  input  logic        clk_root,
   input  logic        scan_en,
   input  logic        scan_mode,
   input  logic        access,
@@ -45,18 +44,16 @@ module tcm_sram (
 `ifndef SYNTHESIS
   // Macro pin timing check
   // In zero-delay simulation the macro pins must move only in the time step
-  // of a clk_root rising edge. A pin can move just before or just after the
-  // edge in that step, so a move is held and reported only when the next edge
-  // comes at another time. clk_root is the ungated core clock and is used
-  // only here: the request registers move the pins at edges where clk stays
-  // shut. Scan shift is exempt, and so are the first three edges while the
-  // reset synchronizer is still unknown.
+  // of a clk rising edge. A pin can move just before or just after clk in
+  // that step, so a move is held and reported only when the next edge comes
+  // at another time. Scan shift is exempt, and so are the first three edges
+  // while the reset synchronizer is still unknown.
   realtime edge_time = 0.0;
   realtime move_time;
   logic    moved = 1'b0;
   int      edges = 0;
 
-  always @(posedge clk_root) begin
+  always @(posedge clk) begin
     if (moved && move_time != $realtime)
       $error("macro pins moved at %0.3f ns, away from a clk edge", move_time);
     moved = 1'b0;

@@ -98,13 +98,6 @@ After freeze an RTL change needs a reason from a report, a review or a
 failing test. Creede-TCM is one level, so flat timing is the sign-off
 command's own timing.
 
-One change has been made since: unit clock gates at the root of the
-`clk_core` tree for the core datapath and the AXI slave (review row RF-1),
-because the idle-power script found the trunk above the register groups'
-gates toggling while idle (17.3% of full load on the first GDS; on the
-clock tree of the upright-bank floorplan, 10.7 of its 12.2% came from that
-trunk). The outline stays as frozen.
-
 ## Using it
 
 The test command is `make test`: it runs `signoff run signoff/creede_tcm.toml
