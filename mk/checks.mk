@@ -159,7 +159,7 @@ $(SELFTEST)/unknown_stall.done: $(CHECKS_CASES)/unknown_stall.v scripts/xprop_si
 	@$(call expect_failure,$(SELFTEST)/unknown_stall.log,FAIL stall,timeout 600 scripts/xprop_sim --config $(CHECKS_CASES)/mini_config.mk --work $(SELFTEST)/unknown_stall $<)
 	touch $@
 
-# The fixture's core clock has no tree: one gate drives 58 pins, about 3.7 ns at the slow corner
+# The fixture's core clock has no tree: one gate drives 58 pins, about 5.4 ns at the slow corner
 $(SELFTEST)/unbuffered_clock.done: $(FIXTURE) $(CHECKS_CASES)/mini.sdc scripts/clock_tree_report scripts/tcm_db.py
 	@$(call expect_failure,$(SELFTEST)/unbuffered_clock.log,FAIL clk_core insertion delay,timeout 600 scripts/clock_tree_report --config $(CHECKS_CASES)/mini_config.mk --odb $(FIXTURE) --sdc $(CHECKS_CASES)/mini.sdc --estimate)
 	touch $@
