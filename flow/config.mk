@@ -78,6 +78,12 @@ export HOLD_SLACK_MARGIN = 0.08
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY ?= 0.45
+# Detailed routing of the first upright-bank placement stopped converging
+# with 24,604 Metal2 shorts after its first pass, with global routing clean.
+# Padding leaves each cell a free site on either side for its pin access on
+# Metal2.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_placed.tcl
 export PLACE_SETUP_MARGIN = 0.3
@@ -93,16 +99,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # Routing. The global route stage is our own (grt.tcl). GRT_ADJUSTMENTS
-# reduces Metal2 to Metal5.
-export GRT_ADJUSTMENTS ?= 0.2 0.05 0 0
-# Antenna repair is off for now. On the global routes its first round
-# inserted 322 diodes and then spent over forty minutes rerouting their nets
-# through the overflow, and after detailed routing each round reruns all
-# its passes. While global routing still overflows, detailed routing stops
-# after its first two passes (0 and 1), about twenty minutes each.
+# reduces Metal2 to Metal5. Half of Metal2 is kept from the global router
+# for the cells' pin access. Metal5 keeps its whole capacity, since over the
+# macro columns the grid's via stacks already block much of it.
+export GRT_ADJUSTMENTS ?= 0.5 0.3 0.1 0
+# Antenna repair after detailed routing only. On the global routes its first
+# round inserted 360 diodes, and the incremental route of their nets then
+# stopped on congestion (GRT-0232). After detailed routing each round reruns
+# the router's passes, so there is one round.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 0
-export DETAILED_ROUTE_END_ITERATION ?= 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # Final netlist: no net may share an instance's name
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/net_names.tcl

@@ -1,7 +1,7 @@
 # Global route stage. It follows the stock stage, except that every route,
-# the incremental ones after repair included, goes on with overflow left:
-# the stock stage stops on any overflow in an incremental route (GRT-0116),
-# so a single congested gcell would skip timing repair at this stage.
+# the incremental ones after repair included, goes on with overflow left,
+# so that a congested gcell shows in the reports rather than stopping the
+# stage (GRT-0116).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
@@ -12,12 +12,10 @@ pin_access
 global_route -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 
-# Repair on the global routes' parasitics, with the same margins as after the
-# tree, since the ECO to 7.52 ns starts from this database
-# Repair reroutes the nets of each cell it adds, and with overflow left each
-# such update scans the whole routing grid. Hold repair here took over half
-# an hour without ending, so only setup is repaired on the global routes.
-# Hold is repaired after the tree, and again on the routed database.
+# Setup repair on the global routes' parasitics, with the same margin as
+# after the tree, since the ECO to 7.52 ns starts from this database. Hold is
+# repaired only after the tree. Here each hold buffer reroutes the whole grid
+# (updateDirtyRoutes), and 890 endpoints had not moved after twenty minutes.
 grt::set_congestion_iterations 3
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -36,10 +34,10 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 check_placement -verbose
 
-# Antennas on the global routes. Each round reroutes the nets of its diodes
-# through the congestion, which took over twenty minutes a round here.
+# Antennas on the global routes, with a margin on the ratio because the
+# detailed routes come out longer than the global ones
 if {$::env(MAX_REPAIR_ANTENNAS_ITER_GRT) > 0} {
-  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 20
   check_placement -verbose
 }
 

@@ -181,3 +181,123 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 
      - 
      - route-base
+   * - frozen RTL, two strips
+     - place
+     - +0.275 (+0.436 at 7.8125)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 29,629
+     - 482,875
+     - floorplan-strips
+   * - frozen RTL, three strips
+     - place
+     - +0.064 (+0.255 at 7.8125)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 29,629
+     - 
+     - floorplan-strips
+   * - frozen RTL, two strips
+     - grt before the tree
+     - -0.520 at 7.8125, no repair
+     - 
+     - not run
+     - 0
+     - not run
+     - 
+     - 
+     - floorplan-strips
+   * - frozen RTL, three strips
+     - grt before the tree
+     - -1.302 at 7.8125, no repair
+     - 
+     - not run
+     - 0
+     - not run
+     - 
+     - 
+     - floorplan-strips
+   * - frozen RTL, two strips
+     - cts
+     - +0.284 at 7.8125
+     - 0
+     - +0.080
+     - not run
+     - not run
+     - 
+     - 
+     - route-strips
+   * - frozen RTL, two strips
+     - grt, setup repair
+     - +0.052 at 7.8125
+     - 0
+     - -0.676 (no hold repair)
+     - 0
+     - not run
+     - 
+     - 
+     - route-strips
+   * - frozen RTL, two strips
+     - route, first pass
+     - not reported
+     - 
+     - 
+     - 0
+     - 46,413 (router), stopped in the second pass
+     - 
+     - 
+     - route-strips
+   * - frozen RTL, two strips, padding
+     - place
+     - +0.003
+     - 0
+     - not run
+     - not run
+     - not run
+     - 30,202
+     - 488,326
+     - route-strips
+   * - frozen RTL, two strips, padding
+     - cts
+     - -0.138 (-0.019 at 7.8125)
+     - -0.25
+     - +0.048
+     - not run
+     - not run
+     - 32,797
+     - 582,188
+     - route-strips
+   * - frozen RTL, two strips, padding
+     - grt, setup repair
+     - -0.054 at 7.8125
+     - -0.05
+     - -0.425 (no hold repair)
+     - 140
+     - not run
+     - 
+     - 
+     - route-strips
+   * - frozen RTL, two strips, padding
+     - route, first pass
+     - not reported
+     - 
+     - 
+     - 140
+     - 19,933 (router)
+     - 
+     - 
+     - route-strips
+   * - frozen RTL, two strips, padding
+     - route, eight passes and one antenna round
+     - not reported
+     - 
+     - 
+     - 140
+     - 0 (router), 14 antenna nets
+     - 
+     - 
+     - route-strips

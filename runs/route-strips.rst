@@ -1,0 +1,197 @@
+Routing the upright-bank floorplan
+==================================
+
+These runs take the frozen RTL through the flow on the ``two_strips``
+floorplan (runs/floorplan-strips.rst), at 8 threads. Figures before sign-off
+are the flow's own, at the slow corner in ``func``: flow/report.tcl at
+7.52 ns on placement estimates, and the global route stage's report at
+7.8125 ns on global-route estimates. Clock figures come from
+``scripts/clock_tree_report --estimate`` on the tree's database (slow corner,
+functional constraints, placement estimates).
+
+First run: no cell padding, light layer adjustments
+---------------------------------------------------
+
+Density 0.45 and global-route adjustments of 0.2, 0.05, 0 and 0 on Metal2 to
+Metal5, as on the first GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Cell area
+     - Setup
+     - Hold
+     - Clock
+   * - place
+     - 29,629
+     - 482,875 um2
+     - +0.275 ns at 7.52
+     - 
+     - 
+   * - tree
+     - 32,248
+     - 571,358 um2
+     - +0.011 ns at 7.52, +0.284 ns at 7.8125 after repair
+     - +0.079 ns
+     - ``clk_core`` 2.923 ns at most, skew 0.346 ns
+   * - global route
+     - 
+     - 
+     - -0.516 ns before repair, +0.052 ns after (7.8125)
+     - -0.676 ns
+     - 
+
+The first global route after the tree ended without overflow after 19 of its
+30 extra iterations, at 25.7% usage (Metal2 50.9%, Metal3 29.7%, Metal4
+26.5%, Metal5 5.9%). Two repairs could not run at this stage:
+
+- Hold repair. Each hold buffer reroutes its nets, and the incremental
+  router then updates the whole grid's congestion history
+  (``GlobalRouter::updateDirtyRoutes`` in the process's stack). With 890
+  endpoints at -0.676 ns, it had not moved past its first iteration after
+  twenty minutes and was stopped. Hold is repaired after the tree only.
+- Antenna repair. Its first round inserted 360 diodes, and the incremental
+  route of their nets then stopped the stage::
+
+     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Detailed routing from this global route did not converge. The first pass
+ended with 46,413 violations, and the second had removed only 4,100 of them
+at 40% when it was stopped::
+
+   [INFO DRT-0199]   Number of violations = 46413.
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing        0      0   7296      0    283      0    251      0    127
+   Recheck             61      0   4076      0   2094      0   1238      0    316
+   Short                0     60  24604     95   4601     16    831      7    448
+
+Two thirds are Metal2 shorts, as on the first GDS, although global routing
+was clean this time. The global router had filled Metal2 to 51% of its
+derated capacity, and the placement picture (runs/floorplan-two-strips.png)
+shows the crossbar packed into the middle of each strip. We read this as
+Metal2 pin access in dense cell areas.
+
+Layer adjustments
+-----------------
+
+On the same tree, global routes with half of Metal2 withheld:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustments, Metal2 to Metal5
+     - Overflow after 30 iterations
+     - Usage, Metal2 to Metal5
+   * - 0.2, 0.05, 0, 0
+     - 0 (19 iterations)
+     - 50.9%, 29.7%, 26.5%, 5.9%
+   * - 0.5, 0.3, 0.1, 0
+     - 38 (Metal5 35)
+     - 59.8%, 43.8%, 48.0%, 13.6%
+   * - 0.5, 0.1, 0.1, 0
+     - 124 (Metal5 117)
+     - 59.9%, 36.8%, 43.3%, 9.6%
+
+The Metal5 overflow lies over the middle columns. Its gcells have no
+Metal5 capacity at all in the columns where a TopMetal1 stripe crosses a
+bank (x 662 to 670, 698 to 706 and 734 to 742 um over the east middle
+column)::
+
+   comment: capacity:0 usage:1 overflow:1
+   bbox = (698.4000, 1101.6000) - (705.6000, 1108.8000) on Layer -
+
+The grid connects each stripe to every Metal4 supply strap of its net that
+it crosses, and every such via stack puts a pad on Metal5. At a stripe pitch
+of 75.6 um the west middle column is crossed by three stripes and the east
+one by four, so over the two middle columns hardly a Metal5 track runs
+clear, and the nets between the strips crowd into the gaps between bank
+rows. The Floorplan chapter counted about 1,600 free tracks there, which
+assumed one stripe of each net a column. A macro grid with its own
+TopMetal1 stripes, one of each net over each bank, was tried on the
+floorplan database: the core stripes were then cut over the banks and the
+macro grid's stripes were left unconnected to them (``PSM-0069``, every
+bank's ``VDD!`` unconnected), so it was not used.
+
+Second run: cell padding
+------------------------
+
+Cell padding of two sites in global placement and one in detailed placement
+spreads the cells over the whole strips (runs/place-padded.png), with
+adjustments of 0.5, 0.3, 0.1 and 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Cell area
+     - Setup
+     - Hold
+     - Clock
+   * - place
+     - 30,202
+     - 488,326 um2
+     - +0.003 ns at 7.52
+     - 
+     - 
+   * - tree
+     - 32,797
+     - 582,188 um2
+     - -0.138 ns at 7.52, -0.019 ns at 7.8125 after repair
+     - +0.048 ns
+     - ``clk_core`` 3.188 ns at most (over 3.0 ns), skew 0.433 ns
+   * - global route
+     - 
+     - 
+     - -5.484 ns before repair, -0.054 ns after (7.8125)
+     - -0.425 ns
+     - 
+
+The spread cells cost 0.27 ns of placed slack and 0.27 ns of clock insertion,
+and global routing ended with 140 units of overflow (Metal5 95, Metal4 31,
+Metal3 14) at Metal2 70.6% of its halved capacity. Slew and capacitance
+repair added 1,147 buffers on 396 long nets before setup repair.
+
+.. image:: place-padded.png
+   :width: 45%
+
+Detailed routing of the padded run converged far better. Its first pass took
+7 minutes (23 before) and left 19,933 violations, with Metal2 shorts down
+from 24,604 to 4,779, and the second pass stood at 16,068 at 30%::
+
+   [INFO DRT-0199]   Number of violations = 19933.
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing        0      0   3098      0    130      0    193      0    166
+   Recheck             40      0   3339      0   2168      0   2519      0    728
+   Short                0     39   4779     39   1409      2    690      5    582
+
+That run had been capped at three passes, and it was stopped and started
+again without the cap and with one round of antenna repair. The same
+global route (the stage ran again and gave the same figures) then routed
+clean in eight passes, in 34 minutes for the whole stage::
+
+   [INFO DRT-0199]   Number of violations = 19933.
+   [INFO DRT-0199]   Number of violations = 4478.
+   [INFO DRT-0199]   Number of violations = 3905.
+   [INFO DRT-0199]   Number of violations = 140.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Antenna repair found 598 violations and inserted 840 diodes, and the
+router's second run routed clean again. Fourteen nets remain over the ratio
+after that one round::
+
+   [INFO GRT-0012] Found 598 antenna violations.
+   [INFO GRT-0015] Inserted 840 diodes.
+   [INFO ANT-0002] Found 14 net violations.
+
+The routed wire length is 4.261 m.
+
+What was not done: hold repair on the routed database (a stage that
+extracts the routed wires, repairs hold, and routes only the changed nets
+again) was not run, since no routed database converged, and is not in the
+flow. The grid change above was not carried into the flow.
