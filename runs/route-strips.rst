@@ -195,3 +195,55 @@ What was not done: hold repair on the routed database (a stage that
 extracts the routed wires, repairs hold, and routes only the changed nets
 again) was not run, since no routed database converged, and is not in the
 flow. The grid change above was not carried into the flow.
+
+Sign-off and own checks on the GDS
+----------------------------------
+
+``make finish`` wrote the GDS; the flow's final report gives -0.44 ns of
+setup at 7.8125 ns and 118 hold misses on its single extraction. The whole
+``signoff run --record`` on this GDS (``func`` and ``shift``, slow, typical
+and fast corners) was still in its DRC check when this record was written.
+Its other checks::
+
+   PASS  equiv, crossings, placement, parasitics, corners, bench, grid,
+         coverage, macros, power, rtl, gatesim, ir, constrained, exceptions,
+         sdc, mutants, lock, design, size, structure
+   FAIL  routing      6 of 7 items passed
+         fail pending/*: nothing fails under the pending row creede_tcm:routing: remove the row
+   FAIL  lvs          10 of 11 items passed
+         fail pending/*: nothing fails under the pending row creede_tcm:lvs: remove the row
+   OPEN  antenna      0 of 1 items passed
+         fail nets: 14 nets break an antenna rule ... (ratio 253.51, at most 200.00)
+   OPEN  electrical   6 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 107 pins over; worst u_crossbar.g_bank[10].u_bank.u_sram.u_macro/A_CLK 1.928 ns (at most 0.5952)
+   OPEN  slack        31 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.73104 ns, u_dma_lane.head_addr[2]$_DFF_PN0_/Q to u_arbiter.g_counter[2].u_gate.u_gate/GATE; 41 of 9498 endpoints miss
+         fail output_setup/func/slow_1p08V_125C: -0.064445 ns, u_arbiter.stall_core_done[1]$_DFF_PN0_/Q to stall
+         fail hold/func/slow_1p08V_125C: -1.0029 ns, g_slot[0].u_request.held_bank_select[10]$_DFF_PN0_/Q to u_crossbar.g_bank[10].u_bank.u_sram.u_macro/A_ADDR[2]; 69 of 9410 endpoints miss
+         fail hold/func/fast_1p32V_m40C: -0.38239 ns, ... to u_crossbar.g_bank[10].u_bank.u_sram.u_macro/A_ADDR[2]; 87 of 9410 endpoints miss
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 570.69 ps (at most 150), u_control.bank_capture[1]$_DFF_PN0_/CLK; 21 of 4088 pins over
+
+Routing and LVS are clean: they fail only because their pending rows from
+the first GDS were still listed, and the rows were removed. The port-register
+spread, which failed at 1.07 ns on the first GDS, passes.
+
+The own checks (``make -k own-checks``) pass apart from one line::
+
+   PASS idle-power: idle standard-cell power is 14.9% of busy (limit 15%)
+     tree above gates     4.670 mW   13.6%
+   clk_core: 3936 clock pins (16 on SRAMs), arrival 1.540 to 2.544 ns, mean 2.310 ns, SRAMs 1.540 to 2.324 ns
+   PASS clk_core insertion delay: 2.544 ns (limit 3.0 ns)
+   FAIL clk_core skew: 1.004 ns (limit 0.6 ns)
+
+Floorplan and scan 15 of 15, gated flops 99.34%, scan shift through all 8
+chains and no control output unknown after reset also pass.
+
+The worst misses share one cause. Each bank's macro clock gate drives the
+bank's ``A_CLK`` alone, and the tree builder skips a net with one sink
+(``CTS-0041 ... macro_clk has 1 sinks. Skipping...``). Bank 10's gate stands
+far from its macro, so its ``A_CLK`` has 1.93 ns of slew, the hold check at
+its address pins grows to 1.0 ns, and banks 10, 14 and 15 are clocked up to
+1 ns before the registers, which is the own skew figure. The fix is to keep
+each macro gate next to its macro's clock pin, or buffer the net, before the
+tree is built; it was found after the run and is not in the flow.

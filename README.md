@@ -8,85 +8,94 @@ the per-slot conflict counters. The base revision closes at 128 MHz
 (7.8125 ns); a timing ECO with no RTL change then takes it to 133 MHz
 (7.52 ns).
 
-<img src="runs/route-base.png" width="240" alt="Routed creede_tcm, Metal2 to Metal5">
+<img src="runs/route-strips.png" width="240" alt="Routed creede_tcm on the upright-bank floorplan, Metal2 to Metal5">
 
-*The GDS of commit b9d0900 on Metal2 to Metal5 (run record
-runs/route-base.rst): the two macro columns with their Metal5 straps, the
-channels between the pairs, and the spine's vertical trunks between the
-columns, where routing overflows.*
+*The GDS of commit aed4ceb on Metal2 to Metal5 (run record
+runs/route-strips.rst): four upright bank columns (Metal4 inside the
+macros), whose pin edges face two logic strips, and the routes crossing
+between the strips in the gaps between bank rows.*
 
-**Status: not signed off.** The RTL is frozen. The full-size design is
-placed, clock trees are built and it is routed, but global routing leaves
-overflow and detailed routing does not converge, so the GDS is not clean.
+**Status: not signed off.** The RTL is frozen. The floorplan was rebuilt
+with upright banks, and the layout now routes clean: the router ends with
+no violation, and sign-off's routing and LVS checks pass. Setup, hold,
+slew, 14 antenna nets, clock-pin slew and the own clock-skew figure are
+still open, and the 133 MHz ECO has not started.
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from the flow run of commit
-b9d0900 (the frozen RTL, the flow as committed there, record
-runs/route-base.rst) and from the whole sign-off run and the own checks on
-its GDS. Timing figures before sign-off are the flow's own, at the slow
-corner in `func`.
+Figures name their run. "Strips" is the flow of commit aed4ceb on the
+upright-bank floorplan (runs/route-strips.rst) with the whole sign-off run
+and the own checks on its GDS; flow figures are the flow's own at the slow
+corner in `func`. "First GDS" is the flow of commit b9d0900 on the earlier
+landscape floorplan (runs/route-base.rst).
 
 | Target (specification) | Result | Run |
 |---|---|---|
 | Slot accesses per cycle, at least 4.0 | 4.000 | bench `workload` (`make test`) |
 | DMA beats per cycle, at least 1.0 | 1.000 | bench `workload` (`make test`) |
-| Line and branch coverage, at least 90% | 99.3% and 98.6% | `signoff --only coverage`, in CI from RTL freeze on |
+| Line and branch coverage, at least 90% | 99.3% and 98.6% | `signoff --only coverage`, in CI |
 | Mutants caught, at least 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | `make test`, runs/mutants.rst |
-| About 30,000 placed cells, DMA_DEPTH 8 to 24 | 29,588 at DMA_DEPTH 12 | runs/route-base.rst |
-| Placed timing at 7.52 ns within 5% (WNS no worse than -0.38 ns) | +0.071 ns | runs/route-base.rst |
-| Placed timing at 7.8125 ns | +0.289 ns | runs/route-base.rst |
-| Clock insertion delay at most 3.0 ns | `clk_core` 2.632 ns, `clk_ring` 1.156 ns by the own script on the routed database, extracted, slow corner, SRAM clock pins included; the sign-off run's clock check puts the port registers of `clk_core` at a mean of 3.294 ns (up to 4.367 ns) at the slow corner, so the two disagree (open) | `make clock-tree-report` |
-| Clock skew at most 0.6 ns | 0.476 ns and 0.093 ns, same run | `make clock-tree-report` |
-| Flops behind clock gates, at least 95% | 99.34% on the final netlist (27 ungated) | `make gated-flops` |
-| Scan shift through every chain of the final netlist | 8 of 8 chains (559 to 562 flops, ring chain 168) | `make scan-shift-sim` |
-| No control output unknown after reset (four-state, Icarus) | all 8 control outputs known | `make xprop-sim` |
-| Outline 1.6:1 from 48% starting utilization | die 1247.52 x 1988.28 um (1.594), core +0.12% of the 48% area, 13 of 13 floorplan and scan lines on the final database | `make check-floorplan-final` |
-| Global route without overflow | **410** (missed) | runs/route-base.rst |
-| Detailed route without violations | **40,641** after two passes (missed) | runs/route-base.rst |
-| Whole `signoff run`, both modes, slow, typical and fast corners | SIGNOFF FAIL: 21 checks pass (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power, ir, goals); routing, drc, lvs, antenna, slack, electrical and clocks fail, each with a row in signoff/pending; crossings failed on one unlisted reset crossing and passes with the entry added after the run (`--only crossings`) | `make signoff`, figures recorded in runs/signoff.csv |
-| Setup and hold, extracted, 5% OCV | setup -2.52 ns and output setup -0.467 ns (`stall`) at the slow corner, hold -0.334 ns at the fast corner (missed) | `signoff run`, slack |
-| Clock port-register skew at most 0.5 ns | 1.07 ns at the slow corner (missed) | `signoff run`, clocks |
-| Static IR drop at most 3% per rail | passes (ideal supplies on the TopMetal1 pins) | `signoff run`, ir |
-| DRC and LVS | LVS: 701 shorts; DRC: 6,171 errors in 12 rules, 5,520 of them Metal2 spacing, from the unfinished route; density not checked (missed) | `signoff run`, drc and lvs |
-| Idle standard-cell power at most 15% of full load | **17.3%** on the routed netlist with its clock tree, typical corner (missed) | `make idle-power` |
+| About 30,000 placed cells, DMA_DEPTH 8 to 24 | 30,202 at DMA_DEPTH 12 | strips, runs/route-strips.rst |
+| Placed timing at 7.52 ns within 5% (WNS no worse than -0.38 ns) | +0.003 ns (+0.275 ns without cell padding) | strips |
+| Global route without overflow | 0 without padding, **140** with padding (Metal5 95, over the middle columns) | strips, runs/route-strips.rst |
+| Detailed route without violations | 0 after eight passes (46,413 after the first pass without padding); 14 antenna nets after one repair round | strips |
+| Clock insertion delay at most 3.0 ns | `clk_core` 2.544 ns, `clk_ring` 1.058 ns; routed, extracted, slow corner, functional constraints, SRAM clock pins included (3.188 ns on the tree's placement estimates) | strips, `make clock-tree-report` |
+| Clock skew at most 0.6 ns | **1.004 ns** for `clk_core` (banks 10, 14 and 15 clocked from 1.54 ns, registers up to 2.54 ns), 0.121 ns for `clk_ring` (missed) | strips, `make clock-tree-report` |
+| Clock port-register spread (sign-off) | passes; clock-pin slew over 150 ps on 21 pins at the typical corner (missed) | strips, `signoff run`, clocks |
+| Setup and hold, extracted, 5% OCV | setup -0.731 ns, output setup -0.064 ns (`stall`), hold -1.003 ns at the slow and -0.382 ns at the fast corner, at bank 10 `A_ADDR` (missed) | strips, `signoff run`, slack |
+| Slew and capacitance | 107 slew and 131 capacitance misses at the slow corner, worst bank 10 `A_CLK` at 1.93 ns (missed) | strips, `signoff run`, electrical |
+| Scan shift through every chain of the final netlist | 8 of 8 chains | strips, `make scan-shift-sim` |
+| No control output unknown after reset (four-state, Icarus) | all 8 control outputs known | strips, `make xprop-sim` |
+| Flops behind clock gates, at least 95% | 99.34% on the final netlist (27 ungated) | strips, `make gated-flops` |
+| Outline 1.6:1 from 48% starting utilization | die 1247.52 x 1988.28 um (1.594), core +0.12% of the 48% area; 15 of 15 floorplan and scan lines on the final database | strips, `make check-floorplan-final` |
+| Idle standard-cell power at most 15% of full load | 14.9% on the routed netlist, typical corner, of which 13.6% is the clock trunk above the gates (17.3% on the first GDS) | strips, `make idle-power` |
+| Static IR drop at most 3% per rail, grid | passes | strips, `signoff run`, ir and grid |
+| Whole `signoff run`, both modes, three corners | Strips: the whole run was still in its DRC check when this table was written. Of the other checks, 21 pass (lock, design, size, structure, equiv, crossings, placement, parasitics, corners, bench, grid, coverage, macros, power, rtl, gatesim, ir, constrained, exceptions, sdc, mutants); routing and lvs find nothing and fail only on their rows in signoff/pending, which were then removed; antenna, slack, electrical and clocks are open. First GDS: SIGNOFF FAIL, 21 checks passed | `make signoff`, runs/signoff.csv |
 
 ## What is closed and what is open
 
-Closed: the specification, interface chapter and review table (DR-1 to DR-10
-and the second review's SR-1 to SR-3); the reference model and the two
-Murphi models (`make model`); the RTL, frozen (see below); the testbench
-with twelve runs, coverage and mutants in CI; constraints by mode; the flow
-from synthesis to a GDS, with scan chains, clock trees and the floorplan
-check.
+Closed: the specification, interface chapter and review table (DR-1 to
+DR-10, SR-1 to SR-3, the first layout's LF-1 to LF-4 and the floorplan
+review's FP-1 to FP-7); the reference model and the two Murphi models
+(`make model`); the RTL, frozen (see below); the testbench with twelve runs,
+coverage and mutants in CI, including the counters' wrap; constraints by
+mode; the upright-bank floorplan, compared with a second arrangement at
+global route (runs/floorplan-strips.rst), with its check and self-test; the
+flow from synthesis to a GDS.
 
 Open, in order:
 
-- Routing. Global routing leaves 410 units of overflow, mostly vertical on
-  Metal4 where the nets cross the macro rows near the middle of the die, and
-  detailed routing stops after two passes with 40,641 violations, two thirds
-  of them Metal2 shorts. The GDS is therefore not clean, and DRC, LVS,
-  routing and antenna checks fail. A cell-free corridor down the spine made
-  it far worse (runs/grt-corridor.rst). The vertical demand at the macro rows
-  has to come down.
-- The own clock-tree script and the sign-off run disagree on `clk_core`
-  arrivals at the slow corner (2.632 ns at most against a mean of 3.294 ns
-  and 4.367 ns at most for the port registers). Until the difference is
-  explained, the own insertion figure is not trusted.
-- Idle standard-cell power is 17.3% of full load on the routed netlist (limit
-  15%). The clock trunk above the gates toggles while idle; the earlier 3.6%
-  had no clock tree.
-- Hold and antenna repair on the global routes cannot run while they
-  overflow (each added cell rescans the routing grid). Hold has only the
-  repair after the tree and reads -0.800 ns on the global routes' estimate.
-  Both repairs belong in a scripted ECO stage on the routed database.
-- The 133 MHz ECO.
-- Weaknesses found so far: the stall path is sensitive to placement (one
-  sizing run at DMA_DEPTH 13 missed 7.52 ns by 0.358 ns); the stall rework is
-  proved equal to the old logic from any common state, but from reset only
-  for 16 cycles; the 16-bit conflict counters' wrap is not simulated; the
-  macros are clocked during scan shift, so their contents do not survive a
-  scan load.
+- Bank clocks. Each bank's macro clock gate drives its `A_CLK` alone, and
+  the tree builder skips single-sink nets. Bank 10's gate stands far from
+  its macro, so `A_CLK` has 1.93 ns of slew there, the hold at its address
+  pins misses by 1.0 ns, and banks 10, 14 and 15 are clocked up to 1 ns
+  before the registers (the own skew figure). The gates belong next to their
+  macros, or the nets need a buffer.
+- Setup: a DMA-head path into a counter gate's enable (-0.731 ns) and
+  `stall` (-0.064 ns); slew and capacitance on long nets.
+- Metal5 over the middle columns. The grid's via stacks from TopMetal1 to
+  the banks' Metal4 straps leave hardly a Metal5 track clear over the two
+  middle columns, so nets between the strips crowd into the gaps between
+  bank rows, and global routing with cell padding ends with 140 units of
+  overflow there. One stripe of each net per bank would leave about 40% of
+  the tracks; a first macro grid for it broke the grid's connectivity
+  (runs/route-strips.rst).
+- Hold. Hold is repaired after the tree only; repair on the global routes
+  reroutes the whole grid for each buffer. A routed-database repair stage
+  is not yet in the flow.
+- Antennas. Repair on the global routes stops on congestion; one round after
+  detailed routing leaves 14 nets.
+- Idle power passes by 0.1 point. The trunk above the register groups'
+  gates is nearly all of it. Root-level unit gates were built, verified in
+  simulation and withdrawn, because the tree builder then gave 4.27 ns of
+  insertion and 1.13 ns of skew (runs/idle-unit-gates.rst, review row RF-1).
+- The 133 MHz ECO, the hand-off views, the integration notes and release
+  1.0.
+- Weaknesses found so far: the stall path is sensitive to placement; the
+  stall rework is proved equal to the old logic from reset only for 16
+  cycles; only slot 3's counter is taken through its wrap; the placer's
+  `improve_placement` is off (it crashes on this floorplan); four banks take
+  `VDD!` through their four full-length straps only.
 
 ## RTL freeze
 
@@ -111,6 +120,7 @@ its self-test (`make check-selftest`).
 | `make test` | lock, design, bench, coverage and mutants |
 | `make model`, `make model-test` | Murphi models (needs the rumur package) and the reference model's tests |
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | flow stages to the GDS, redone when their inputs' content changes |
+| `make grt-trial` | a global route of the placed database and nets against tracks at the busiest cross-sections (floorplan comparison) |
 | `make signoff` | the flow to the GDS, the whole `signoff run` and the own checks (`make -k own-checks`) |
 | `make check-floorplan`, `make gated-flops` | the project's own floorplan, scan and gating checks |
 | `make own-checks` | the own scripts on the final database: outline and layers, gated flops, scan shift, four-state simulation, clock trees, idle power |
