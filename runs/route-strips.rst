@@ -244,6 +244,9 @@ bank's ``A_CLK`` alone, and the tree builder skips a net with one sink
 (``CTS-0041 ... macro_clk has 1 sinks. Skipping...``). Bank 10's gate stands
 far from its macro, so its ``A_CLK`` has 1.93 ns of slew, the hold check at
 its address pins grows to 1.0 ns, and banks 10, 14 and 15 are clocked up to
-1 ns before the registers, which is the own skew figure. The fix is to keep
-each macro gate next to its macro's clock pin, or buffer the net, before the
-tree is built; it was found after the run and is not in the flow.
+1 ns before the registers, which is the own skew figure. On the final database every
+macro gate stands 175 to 390 um from its bank's ``A_CLK`` pin, pulled
+towards the arbitration logic that drives its enable (bank 10's gate sits
+383 um away, in the gap below its bank row). The fix is to place each macro
+gate next to its macro's clock pin, and hold it there, before the tree is
+built; it was found after the run and is not in the flow.
