@@ -44,6 +44,7 @@ SOURCED_FILES = {
     "synth": ["constraints/creede_tcm.sdc", "flow/outline.tcl", "flow/scan_replace.tcl"],
     "floorplan": ["flow/geometry.tcl"],
     "global_place": ["flow/scan_stitch.tcl", "flow/ties.tcl"],
+    "place": ["flow/macro_gates.tcl"],
     "grt": ["flow/grt.tcl", "flow/global_route.tcl", "flow/geometry.tcl", "flow/supplies.tcl"],
 }
 
