@@ -205,7 +205,9 @@ column names the run or test that covers it.
        and 5% derates) on extracted wires scaled to their maximum, and the
        two figures are compared on the new routed database.
      - ``make clock-tree-report`` beside the sign-off run's clocks figures
-       (runs/route-base.rst)
+       (runs/route-strips.rst): on the new GDS the port-register spread
+       passes (0.202 ns), but the own latency (2.544 ns) is still 0.37 ns
+       under sign-off's (2.912 ns), so this row stays open
    * - LF-3
      - Hold and antenna repair could not run on global routes with overflow,
        and hold repair on the global routes reroutes the whole grid for each

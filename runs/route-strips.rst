@@ -202,7 +202,13 @@ Sign-off and own checks on the GDS
 ``make finish`` wrote the GDS; the flow's final report gives -0.44 ns of
 setup at 7.8125 ns and 118 hold misses on its single extraction. The whole
 ``signoff run --record`` on this GDS (``func`` and ``shift``, slow, typical
-and fast corners) was still in its DRC check when this record was written.
+and fast corners, 68 minutes) ended in SIGNOFF FAIL with 22 checks passed,
+and the kit's DRC deck found nothing (density not checked)::
+
+   FAIL  drc          3 of 4 items passed
+         fail pending/*: nothing fails under the pending row creede_tcm:drc: remove the row
+   SIGNOFF FAIL creede_tcm (not signed off): 22 passed; failed: routing, drc, lvs; open: antenna, slack, clocks, electrical
+
 Its other checks::
 
    PASS  equiv, crossings, placement, parasitics, corners, bench, grid,
@@ -224,9 +230,13 @@ Its other checks::
    OPEN  clocks       14 of 16 items passed
          fail slew/func/typ_1p20V_25C: 570.69 ps (at most 150), u_control.bank_capture[1]$_DFF_PN0_/CLK; 21 of 4088 pins over
 
-Routing and LVS are clean: they fail only because their pending rows from
-the first GDS were still listed, and the rows were removed. The port-register
-spread, which failed at 1.07 ns on the first GDS, passes.
+Routing, DRC and LVS are clean: they fail only because their pending rows
+from the first GDS were still listed, and the rows were removed. The
+port-register spread, which failed at 1.07 ns on the first GDS, passes at
+0.202 ns. The run's clock figures are a latency of 2.912 ns and a skew of
+0.528 ns, where the own script gives 2.544 ns and 1.004 ns (SRAM clock pins
+included). The two still differ by 0.37 ns on the latency, which is not
+explained yet (review row LF-2).
 
 The own checks (``make -k own-checks``) pass apart from one line::
 

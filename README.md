@@ -16,8 +16,8 @@ macros), whose pin edges face two logic strips, and the routes crossing
 between the strips in the gaps between bank rows.*
 
 **Status: not signed off.** The RTL is frozen. The floorplan was rebuilt
-with upright banks, and the layout now routes clean: the router ends with
-no violation, and sign-off's routing and LVS checks pass. Setup, hold,
+with upright banks, and the layout is now clean: the router ends with no
+violation, and sign-off's routing, DRC and LVS checks find nothing. Setup, hold,
 slew, 14 antenna nets, clock-pin slew and the own clock-skew figure are
 still open, and the 133 MHz ECO has not started.
 
@@ -41,7 +41,7 @@ landscape floorplan (runs/route-base.rst).
 | Detailed route without violations | 0 after eight passes (46,413 after the first pass without padding); 14 antenna nets after one repair round | strips |
 | Clock insertion delay at most 3.0 ns | `clk_core` 2.544 ns, `clk_ring` 1.058 ns; routed, extracted, slow corner, functional constraints, SRAM clock pins included (3.188 ns on the tree's placement estimates) | strips, `make clock-tree-report` |
 | Clock skew at most 0.6 ns | **1.004 ns** for `clk_core` (banks 10, 14 and 15 clocked from 1.54 ns, registers up to 2.54 ns), 0.121 ns for `clk_ring` (missed) | strips, `make clock-tree-report` |
-| Clock port-register spread (sign-off) | passes; clock-pin slew over 150 ps on 21 pins at the typical corner (missed) | strips, `signoff run`, clocks |
+| Clock port-register spread (sign-off) | 0.202 ns, passes; sign-off's clock figures: latency 2.912 ns, skew 0.528 ns; clock-pin slew over 150 ps on 21 pins at the typical corner (missed) | strips, `signoff run`, clocks |
 | Setup and hold, extracted, 5% OCV | setup -0.731 ns, output setup -0.064 ns (`stall`), hold -1.003 ns at the slow and -0.382 ns at the fast corner, at bank 10 `A_ADDR` (missed) | strips, `signoff run`, slack |
 | Slew and capacitance | 107 slew and 131 capacitance misses at the slow corner, worst bank 10 `A_CLK` at 1.93 ns (missed) | strips, `signoff run`, electrical |
 | Scan shift through every chain of the final netlist | 8 of 8 chains | strips, `make scan-shift-sim` |
@@ -50,7 +50,8 @@ landscape floorplan (runs/route-base.rst).
 | Outline 1.6:1 from 48% starting utilization | die 1247.52 x 1988.28 um (1.594), core +0.12% of the 48% area; 15 of 15 floorplan and scan lines on the final database | strips, `make check-floorplan-final` |
 | Idle standard-cell power at most 15% of full load | 14.9% on the routed netlist, typical corner, of which 13.6% is the clock trunk above the gates (17.3% on the first GDS) | strips, `make idle-power` |
 | Static IR drop at most 3% per rail, grid | passes | strips, `signoff run`, ir and grid |
-| Whole `signoff run`, both modes, three corners | Strips: the whole run was still in its DRC check when this table was written. Of the other checks, 21 pass (lock, design, size, structure, equiv, crossings, placement, parasitics, corners, bench, grid, coverage, macros, power, rtl, gatesim, ir, constrained, exceptions, sdc, mutants); routing and lvs find nothing and fail only on their rows in signoff/pending, which were then removed; antenna, slack, electrical and clocks are open. First GDS: SIGNOFF FAIL, 21 checks passed | `make signoff`, runs/signoff.csv |
+| Whole `signoff run`, both modes, three corners | Strips: SIGNOFF FAIL, 22 checks pass (lock, design, size, structure, equiv, crossings, placement, parasitics, corners, bench, grid, coverage, macros, power, rtl, gatesim, ir, constrained, exceptions, sdc, mutants, goals); routing, drc and lvs find nothing and failed only on their rows in signoff/pending from the first GDS, which were then removed; antenna, slack, electrical and clocks are open. First GDS: SIGNOFF FAIL, 21 checks passed |
+| DRC and LVS | clean (kit decks, no waiver; density not checked) | strips, `signoff run`, drc and lvs | `make signoff`, runs/signoff.csv |
 
 ## What is closed and what is open
 
