@@ -260,3 +260,52 @@ towards the arbitration logic that drives its enable (bank 10's gate sits
 383 um away, in the gap below its bank row). The fix is to place each macro
 gate next to its macro's clock pin, and hold it there, before the tree is
 built; it was found after the run and is not in the flow.
+
+Third run: macro clock gates at their banks
+-------------------------------------------
+
+The flow of commit 224b2a5 adds flow/macro_gates.tcl after detailed
+placement, so that each macro gate stands within about 24 um of its bank's
+``A_CLK``. It ran as the variant ``gatefix`` (same settings, separate
+build folder) through to the GDS: global routing left 119 units of overflow
+(140 before), and the router again reached 0 violations, with 14 antenna
+nets after one round. Only the timing, electrical, clocks and antenna checks
+of sign-off were run on it (``signoff run ... -D variant=gatefix --only
+slack,electrical,clocks,antenna``), so it is no sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Second run (aed4ceb)
+     - Third run (224b2a5)
+   * - Setup, slow corner
+     - -0.731 ns
+     - -0.980 ns (DMA head address to bank 1 ``A_ADDR``), 33 endpoints
+   * - Output setup (``stall``)
+     - -0.064 ns
+     - passes
+   * - Hold, slow / fast corner
+     - -1.003 / -0.382 ns, 69 / 87 endpoints
+     - -0.088 / -0.157 ns, 2 / 50 endpoints
+   * - Slew and capacitance misses, slow corner
+     - 107 and 131
+     - 63 and 125
+   * - Clock-pin slew over 150 ps, typical corner
+     - 21 pins
+     - 38 pins
+   * - Antenna nets
+     - 14
+     - 14
+   * - Own clock script, ``clk_core``
+     - 2.544 ns, skew 1.004 ns
+     - 2.445 ns, skew 0.793 ns
+   * - Flow's final report at 7.8125 ns
+     - WNS -0.44 ns, 118 hold misses
+     - WNS -0.31 ns, 41 hold misses
+
+The bank clocks are fixed: ``A_CLK`` is no longer among the slew misses, the
+hold at the banks' address pins fell from 1.0 ns to under 0.16 ns, and the
+SRAM clock pins now arrive from 1.834 ns. The own skew figure still fails,
+now on the AXI address-hold counters, which are clocked at 1.652 ns. Setup
+is 0.25 ns worse, on the DMA head's address into bank 1.

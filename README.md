@@ -27,7 +27,10 @@ Figures name their run. "Strips" is the flow of commit aed4ceb on the
 upright-bank floorplan (runs/route-strips.rst) with the whole sign-off run
 and the own checks on its GDS; flow figures are the flow's own at the slow
 corner in `func`. "First GDS" is the flow of commit b9d0900 on the earlier
-landscape floorplan (runs/route-base.rst).
+landscape floorplan (runs/route-base.rst). The flow as committed now (commit
+224b2a5) also places the macro clock gates at their banks; its run was
+checked only for timing, slew, clocks and antennas (hold -0.157 ns, setup
+-0.980 ns, own skew 0.793 ns; runs/route-strips.rst, third run).
 
 | Target (specification) | Result | Run |
 |---|---|---|
@@ -66,14 +69,13 @@ flow from synthesis to a GDS.
 
 Open, in order:
 
-- Bank clocks. Each bank's macro clock gate drives its `A_CLK` alone, and
-  the tree builder skips single-sink nets. Bank 10's gate stands far from
-  its macro, so `A_CLK` has 1.93 ns of slew there, the hold at its address
-  pins misses by 1.0 ns, and banks 10, 14 and 15 are clocked up to 1 ns
-  before the registers (the own skew figure). The gates belong next to their
-  macros, or the nets need a buffer.
-- Setup: a DMA-head path into a counter gate's enable (-0.731 ns) and
-  `stall` (-0.064 ns); slew and capacitance on long nets.
+- Bank clocks. Each bank's macro clock gate drove its `A_CLK` alone from up
+  to 390 um away, which gave bank 10 1.93 ns of clock slew and 1.0 ns of
+  hold miss. The committed flow now places the gates at their banks; in its
+  run hold is -0.157 ns and the own skew 0.793 ns (the AXI address-hold
+  counters clock earliest), and that run has not had a whole sign-off run.
+- Setup: the DMA head's address into the banks (-0.980 ns in the latest
+  run, -0.731 ns before) and `stall`; slew and capacitance on long nets.
 - Metal5 over the middle columns. The grid's via stacks from TopMetal1 to
   the banks' Metal4 straps leave hardly a Metal5 track clear over the two
   middle columns, so nets between the strips crowd into the gaps between
