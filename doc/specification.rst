@@ -489,8 +489,10 @@ between the strips over the middle columns on Metal5, which the macros leave
 to signals apart from the grid's via stacks, and on Metal3 and Metal5 in the
 gaps between bank rows.
 
-A strip holds the bank multiplexers and read registers next to the pin edges
-of its banks, and the request, arbiter, return and aligner logic between
+Each bank's macro clock gate is placed next to the bank's ``A_CLK`` pin,
+since it drives that pin alone and the tree builder leaves a net with one
+sink unbuffered. A strip holds the bank multiplexers and read registers next
+to the pin edges of its banks, and the request, arbiter, return and aligner logic between
 them. The AXI slave takes the northern part of the strips, and the ring the
 south band.
 
