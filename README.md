@@ -53,8 +53,8 @@ checked only for timing, slew, clocks and antennas (hold -0.157 ns, setup
 | Outline 1.6:1 from 48% starting utilization | die 1247.52 x 1988.28 um (1.594), core +0.12% of the 48% area; 15 of 15 floorplan and scan lines on the final database | strips, `make check-floorplan-final` |
 | Idle standard-cell power at most 15% of full load | 14.9% on the routed netlist, typical corner, of which 13.6% is the clock trunk above the gates (17.3% on the first GDS) | strips, `make idle-power` |
 | Static IR drop at most 3% per rail, grid | passes | strips, `signoff run`, ir and grid |
-| Whole `signoff run`, both modes, three corners | Strips: SIGNOFF FAIL, 22 checks pass (lock, design, size, structure, equiv, crossings, placement, parasitics, corners, bench, grid, coverage, macros, power, rtl, gatesim, ir, constrained, exceptions, sdc, mutants, goals); routing, drc and lvs find nothing and failed only on their rows in signoff/pending from the first GDS, which were then removed; antenna, slack, electrical and clocks are open. First GDS: SIGNOFF FAIL, 21 checks passed |
-| DRC and LVS | clean (kit decks, no waiver; density not checked) | strips, `signoff run`, drc and lvs | `make signoff`, runs/signoff.csv |
+| Whole `signoff run`, both modes, three corners | Strips: SIGNOFF FAIL, 22 checks pass (lock, design, size, structure, equiv, crossings, placement, parasitics, corners, bench, grid, coverage, macros, power, rtl, gatesim, ir, constrained, exceptions, sdc, mutants, goals); routing, drc and lvs find nothing and failed only on their rows in signoff/pending from the first GDS, which were then removed; antenna, slack, electrical and clocks are open. First GDS: SIGNOFF FAIL, 21 checks passed | `make signoff`, runs/signoff.csv |
+| DRC and LVS | clean (kit decks, no waiver; density not checked) | strips, `signoff run`, drc and lvs |
 
 ## What is closed and what is open
 
@@ -105,10 +105,13 @@ Open, in order:
 The RTL is frozen from the commit that adds this section. The 48% rule on
 its first synthesis (22,485 cells, 364,914 um2, beside 791,816 um2 of macros)
 gives a die of 1247.52 x 1988.28 um (2,480,419 um2) and a core of
-1227.36 x 1965.60 um (2,412,499 um2), which are to join the locked limits.
+1227.36 x 1965.60 um (2,412,499 um2), which now stand in the locked limits
+as a die-area goal.
 After freeze an RTL change needs a reason from a report, a review or a
 failing test. Creede-TCM is one level, so flat timing is the sign-off
-command's own timing.
+command's own timing. One such change, unit clock gates at the root of the
+tree for idle power, was made and withdrawn again (review row RF-1,
+runs/idle-unit-gates.rst), so the RTL is the frozen one.
 
 ## Using it
 
