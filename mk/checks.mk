@@ -95,7 +95,7 @@ endef
 check-selftest: $(FAULT_RESULTS) $(SELFTEST)/fixture.done $(SELFTEST)/missing_database.done \
   $(SELFTEST)/metal6_setting.done $(SELFTEST)/gated_fixture.done $(SELFTEST)/ungated.done \
   $(SELFTEST)/scan_shift.done $(SELFTEST)/shift_broken.done $(SELFTEST)/unknown_stall.done \
-  $(SELFTEST)/unbuffered_clock.done
+  $(SELFTEST)/unbuffered_clock.done $(SELFTEST)/no_wires.done
 	@echo "check-selftest: $(words $^) cases passed"
 
 $(FIXTURE): $(CHECKS_CASES)/mini_floorplan.tcl $(CHECKS_CASES)/mini_tcm.v
@@ -162,4 +162,10 @@ $(SELFTEST)/unknown_stall.done: $(CHECKS_CASES)/unknown_stall.v scripts/xprop_si
 # The fixture's core clock has no tree: one gate drives 58 pins, about 5.4 ns at the slow corner
 $(SELFTEST)/unbuffered_clock.done: $(FIXTURE) $(CHECKS_CASES)/mini.sdc scripts/clock_tree_report scripts/tcm_db.py
 	@$(call expect_failure,$(SELFTEST)/unbuffered_clock.log,FAIL clk_core insertion delay,timeout 600 scripts/clock_tree_report --config $(CHECKS_CASES)/mini_config.mk --odb $(FIXTURE) --sdc $(CHECKS_CASES)/mini.sdc --estimate)
+	touch $@
+
+# Parasitics that give the clock nets no wire (extract_parasitics alone left
+# the timer so, and the insertion delay read 1 ns short): the report refuses them
+$(SELFTEST)/no_wires.done: $(FIXTURE) $(CHECKS_CASES)/mini.sdc $(CHECKS_CASES)/no_wires.spef scripts/clock_tree_report scripts/tcm_db.py
+	@$(call expect_failure,$(SELFTEST)/no_wires.log,FAIL inputs: the timer sees no wire,timeout 600 scripts/clock_tree_report --config $(CHECKS_CASES)/mini_config.mk --odb $(FIXTURE) --sdc $(CHECKS_CASES)/mini.sdc --spef $(CHECKS_CASES)/no_wires.spef)
 	touch $@

@@ -601,3 +601,46 @@ def simulation_netlist(path, work):
     with open(copy, 'w') as handle:
         handle.writelines(lines)
     return copy
+
+
+def extract_wires(design, block, rules, factor=None):
+    """Extracts the routed wires and annotates them on the timer.
+
+    extract_parasitics alone fills the extraction database but leaves the
+    timer without wires, so the parasitics go out as SPEF and are read back.
+    Fails when, after that, the design's clock nets still carry no wire.
+    """
+    import tempfile
+    if not any(net.getWire() is not None for net in block.getNets()):
+        raise CheckError('the database is not routed (use --estimate for a placed database)')
+    if not os.path.isfile(rules):
+        raise CheckError(f'extraction rules {rules} not found')
+    design.evalTclString('define_process_corner -ext_model_index 0 X')
+    design.evalTclString(f'extract_parasitics -ext_model_file {{{rules}}}')
+    if factor is not None:
+        design.evalTclString(f'adjust_rc -res_factor {factor} -cc_factor {factor} -gndc_factor {factor}')
+    with tempfile.TemporaryDirectory() as folder:
+        spef = os.path.join(folder, 'extracted.spef')
+        design.evalTclString(f'write_spef {{{spef}}}')
+        if not os.path.isfile(spef) or os.path.getsize(spef) == 0:
+            raise CheckError('extraction wrote no parasitics')
+        design.evalTclString(f'read_spef {{{spef}}}')
+    require_wires(design, block)
+
+
+def require_wires(design, block, ports=('clk_core', 'clk_ring')):
+    """Fails unless the timer sees wire capacitance on the clock ports' nets and the clock nets."""
+    nets = [bterm.getNet() for bterm in block.getBTerms() if bterm.getName() in ports and bterm.getNet()]
+    nets += [net for net in block.getNets()
+             if net.getSigType() == 'CLOCK' and len(net.getITerms()) > 1][:20]
+    if not nets:
+        raise CheckError('no clock net to read wires on')
+    import openroad
+    timing = openroad.Timing(design)
+    corner = timing.getCorners()[0]
+    wire = 0.0
+    for net in nets:
+        pins = sum(timing.getPortCap(iterm, corner, timing.Max) for iterm in net.getITerms() if iterm.isInputSignal())
+        wire += timing.getNetCap(net, corner, timing.Max) - pins
+    if wire <= 1e-18:
+        raise CheckError(f'the timer sees no wire on {len(nets)} clock nets: parasitics not annotated')
