@@ -201,20 +201,23 @@ column names the run or test that covers it.
        registers at a mean of 3.294 ns and up to 4.367 ns, and the port
        skew at 1.07 ns against 0.5 ns.
      - serious
-     - The own script now reads the functional mode's constraints (drivers
-       and 5% derates) on extracted wires scaled to their maximum, and the
-       two figures are compared on the new routed database.
-     - ``make clock-tree-report`` beside the sign-off run's clocks figures
-       (runs/route-strips.rst): on the new GDS the port-register spread
-       passes (0.202 ns), but the own latency (2.544 ns) is still 0.37 ns
-       under sign-off's (2.912 ns), so this row stays open
+     - The own script reads the functional mode's constraints (drivers and
+       5% derates) on extracted wires scaled to their maximum. The rest of
+       the difference was the script itself: ``extract_parasitics`` alone
+       leaves the timer without wires, so the script timed pins only. It now
+       writes the extraction as SPEF and reads it back, and refuses a design
+       whose clock nets carry no wire.
+     - ``make clock-tree-report`` beside sign-off's parasitics of the same
+       database (runs/clock-tree.rst): mean 2.935 ns against sign-off's
+       latency of 2.912 ns, latest pin 3.452 ns against 3.416 ns; self-test
+       case ``no_wires``
    * - LF-3
      - Hold and antenna repair could not run on global routes with overflow,
        and hold repair on the global routes reroutes the whole grid for each
        buffer, so hold stood at -0.800 ns on the first GDS.
      - serious
      - Hold is repaired after the tree and again on the routed database, on
-       extracted wires, in a stage of the flow (``eco_route.tcl``) that
+       extracted wires, in a stage of the flow (``route_eco.tcl``) that
        reroutes only the changed nets. Antennas are repaired after detailed
        routing.
      - sign-off slack and antenna checks on the final database

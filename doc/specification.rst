@@ -372,6 +372,29 @@ synthesis and on the final netlist. A slot's gate stays closed while its packet
 is stalled and while no request arrives, so an idle core costs nothing in the
 request registers.
 
+The clock tree
+~~~~~~~~~~~~~~
+
+The flow's tree builder builds the tree below ``clk_core`` and ``clk_ring``
+with clusters of at most eight sinks (the cells' fanout limit) and a
+repeater every 200 um. Three corrections follow on the routed database,
+where the wires are known:
+
+* A buffer at the ``clk_core`` port drives the 600 um wire to the tree's
+  root, which the port's assumed driver (``sg13g2_buf_4``) drove with
+  0.33 ns of slew.
+* A leaf net whose registers stand far apart, as the control unit's
+  per-bank registers behind one gate do, gets a buffer for each 200 um
+  square of its far registers once its slew exceeds 0.2 ns at the slow
+  corner. The typical corner allows 150 ps at a clock pin.
+* A register group whose clock arrives more than 0.45 ns before the
+  latest ``clk_core`` pin gets buffers ahead of its gate, so that the skew
+  stays under 0.6 ns after these nets are routed.
+
+The insertion delay and skew targets are measured on the extracted wires by
+``scripts/clock_tree_report``, from the port to every register and SRAM
+clock pin.
+
 Scan
 ----
 

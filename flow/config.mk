@@ -92,9 +92,12 @@ export PLACE_SETUP_MARGIN = 0.3
 # optimized further
 export ENABLE_DPO = 0
 
-# Clock tree: the cells' fanout limit of 8 binds the tree too
+# Clock tree: the cells' fanout limit of 8 binds the tree too. Repeaters
+# every 200 um rather than 100 took the slowest clock pin from 3.015 to
+# 2.477 ns on the tree's placement estimates, with the same spread of
+# 0.466 ns; at 300 um the spread grew to 0.601 ns (runs/clock-tree.rst).
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
@@ -109,6 +112,21 @@ export GRT_ADJUSTMENTS ?= 0.5 0.3 0.1 0
 # the router's passes, so there is one round.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
+# Repair on the routed database (route_eco.tcl): extracted wires scaled to
+# the corners' extremes, margins on slew and capacitance for the nets that
+# it routes again, and antenna rounds after its detailed route
+export ECO_RC_FACTOR = 1.11
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+export ECO_ANTENNA_ROUNDS = 3
+export ECO_REPAIR_PASSES = 4
+# Spread that the balance step aims at for clk_core (the target is 0.6 ns;
+# the rest is left for the nets that it routes again)
+export ECO_CLOCK_SPREAD = 0.45
+# Slow-corner slew above which a leaf net's far registers get a buffer of
+# their own (the typical corner allows 150 ps at a clock pin)
+export ECO_CLOCK_SLEW = 0.2
 
 # Final netlist: no net may share an instance's name
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/net_names.tcl

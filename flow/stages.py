@@ -13,6 +13,7 @@ import argparse
 import hashlib
 import os
 import shlex
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -36,6 +37,8 @@ STAGES = [
     ("cts", "cts", [["do-cts"]], "4_cts.odb"),
     ("grt", "grt", [["run", f"RUN_SCRIPT={PROJECT}/flow/grt.tcl", "RUN_LOG_NAME_STEM=5_1_grt"]], "5_1_grt.odb"),
     ("route", "route", [["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"]], "5_route.odb"),
+    ("route_eco", "route", [["run", f"RUN_SCRIPT={PROJECT}/flow/route_eco.tcl", "RUN_LOG_NAME_STEM=5_4_eco"]],
+     "5_4_eco.odb"),
     ("finish", "final", [["do-finish"], ["do-gds"]], "6_final.gds"),
 ]
 
@@ -45,6 +48,7 @@ SOURCED_FILES = {
     "floorplan": ["flow/geometry.tcl"],
     "global_place": ["flow/scan_stitch.tcl", "flow/ties.tcl"],
     "place": ["flow/macro_gates.tcl"],
+    "route_eco": ["flow/route_eco.tcl", "flow/eco_route.tcl", "flow/clock_balance.tcl"],
     "grt": ["flow/grt.tcl", "flow/global_route.tcl", "flow/geometry.tcl", "flow/supplies.tcl"],
 }
 
@@ -58,6 +62,12 @@ LATER_PLACE_SETTINGS = {"PRE_RESIZE_TCL", "POST_RESIZE_TCL", "PRE_DETAIL_PLACE_T
 # (a comment, a simulation-only assertion) then redoes synthesis alone.
 CONTENT_RESULTS = {
     "synth": ["1_synth.odb", "1_synth.sdc", "outline.mk"],
+}
+
+# Results that a stage puts in place of an earlier stage's, for the ORFS
+# stages after it: the routed-database repair stands in for the router's copy
+REPLACES = {
+    "route_eco": [("5_4_eco.odb", "5_route.odb"), ("5_4_eco.sdc", "5_route.sdc")],
 }
 
 # Settings that variables.yaml gives no stage, by the stage that reads them
@@ -74,6 +84,8 @@ OWN_SETTINGS = {
     "cts": ["FLOW_SDC"],
     "grt": ["GRT_ADJUSTMENTS", "SETUP_SLACK_MARGIN", "HOLD_SLACK_MARGIN",
             "DONT_USE_CELLS", "MAX_REPAIR_ANTENNAS_ITER_GRT"],
+    "route_eco": ["ECO_RC_FACTOR", "ECO_SLEW_MARGIN", "ECO_CAP_MARGIN", "ECO_ANTENNA_ROUNDS", "ECO_CLOCK_SPREAD", "ECO_CLOCK_SLEW", "ECO_REPAIR_PASSES",
+                  "SETUP_SLACK_MARGIN", "HOLD_SLACK_MARGIN", "DONT_USE_CELLS"],
 }
 
 
@@ -168,6 +180,8 @@ def main():
                 subprocess.run(orfs_command(args, targets), check=True)
             if not (results / result).exists():
                 sys.exit(f"stages.py: {stage} ended without {result}")
+            for source, target in REPLACES.get(stage, []):
+                shutil.copyfile(results / source, results / target)
             key_file.write_text(key)
         previous = key
         if stage in CONTENT_RESULTS:

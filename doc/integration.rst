@@ -1,0 +1,482 @@
+Creede-TCM integration
+======================
+
+Creede-TCM is the whole data memory of the DSP: 16 KB in sixteen SRAM banks,
+about 30,000 cells, hardened flat as one block named ``creede_tcm``. On the
+chip it has three neighbours. The DSP core sends it one packet of up to four
+load/store slots a cycle and takes back load data and ``stall``. The AXI
+interconnect carries the SoC DMA into the same memory through a 64-bit AXI4
+slave. The ring controller and the scan tester reach the register ring and
+the scan chains. What each port does cycle by cycle is specified in
+Creede-TCM interface, and how the block is built in Creede-TCM
+specification.
+
+Placement
+---------
+
+The block is a rectangle of 1247.52 x 1988.28 um with its long edges to the
+west and east. Its core sits 10.08 um inside the outline at the sides and
+11.34 um at the top and bottom. It is placed unrotated (R0), as the LEF
+abstract draws it, so that each pin edge faces the neighbour it serves:
+
+* the west long edge faces the DSP core (slot requests, load data,
+  ``stall``, ``clk_core`` and ``rst_core_n``),
+* the north edge faces the AXI interconnect,
+* the south edge faces the ring controller and the scan connections,
+* the east edge has no pins.
+
+The DSP core has to sit right against the west edge. The slot inputs may
+spend 45% of the ``clk_core`` period outside the block, and load data and
+``stall`` 40%. ``stall`` is decided in the cycle in which the core sees it,
+and the instruction set leaves no cycle to register it on either side. The
+interconnect gets half of the period each way, so it can be farther off, and
+the ring has 40% of its 50 ns period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 22 30
+
+   * - Ports
+     - Edge
+     - Clock
+     - Time allowed outside the block
+   * - ``slot_*``
+     - west
+     - ``clk_core``
+     - 45% of the period (input)
+   * - ``load_valid``, ``load_data``, ``stall``
+     - west
+     - ``clk_core``
+     - 40% of the period (output)
+   * - ``axi_*``
+     - north
+     - ``clk_core``
+     - 50% of the period, inputs and outputs
+   * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``,
+       ``ring_out``
+     - south
+     - ``clk_ring``
+     - 40% of the period, inputs and outputs
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - south
+     - ``clk_core``
+     - 40% of the period
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - south
+     - ``clk_ring``
+     - 40% of the period
+
+The budgets count from the mean clock arrival at the block's registers, as
+in Creede-TCM specification, Timing budgets. In the shift mode every port
+gets 40% of the 40 ns shift period.
+
+Inside, the sixteen banks stand upright in four columns, and the west column
+stands on the west edge. The slot wires therefore enter through four windows
+down that edge: slot 0 in the band north of the first bank row, and slots 1
+to 3 in the three gaps between bank rows. ``stall``, ``clk_core`` and
+``rst_core_n`` share slot 2's window. The DSP core's port order should
+follow the same north-to-south order, so that no slot bus has to run along
+the edge (Creede-TCM specification, Floorplan).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 16 8 30
+
+   * - Edge
+     - Pins
+     - Layer
+     - Count
+     - Position
+   * - west
+     - ``slot_valid``, ``slot_write``, ``slot_size``, ``slot_signed``,
+       ``slot_addr``, ``slot_wdata``, ``load_valid``, ``load_data``,
+       ``stall``, ``clk_core``, ``rst_core_n``
+     - Metal3 and Metal5, alternating
+     - 339
+     - one window a slot, spread evenly, with ``stall``, ``clk_core`` and
+       ``rst_core_n`` in slot 2's window
+   * - north
+     - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - Metal2
+     - 221
+     - spread over the middle 70% of the core width
+   * - south
+     - ``clk_ring``, ``rst_ring_n``, ``ring_*``, ``scan_en``,
+       ``scan_mode``, ``scan_in``, ``scan_out``
+     - Metal2
+     - 25
+     - ring, scan control and chains 3 and 7 within 30 um of the middle,
+       each other chain's pair near the middle of its seventh of the width
+   * - east
+     - none
+     - 
+     - 0
+     - 
+   * - supply
+     - ``VDD``, ``VSS``
+     - TopMetal1
+     - 
+     - stripes running north and south over the core
+
+Signals inside the block are routed on Metal2 to Metal5, with Metal1 left to
+cell pins and rails. The power grid takes TopMetal1, and its via stacks down
+to the banks' Metal4 straps pass through Metal5. The chip routes over the
+block on TopMetal2 only.
+
+Supply
+------
+
+The block has one supply pair. The SRAM macros' ``VDD!`` and ``VDDARRAY!``
+join ``VDD`` inside the block, and ``VSS!`` joins ``VSS``. The supply pins are
+the grid's TopMetal1 stripes, 2.2 um wide, with a ``VDD`` and ``VSS`` pair
+every 75.6 um from 13.6 um inside the core. TopMetal2 is left to the chip,
+whose straps cross the stripes and connect to them with vias.
+
+The block uses the specification's static IR-drop limit of 3% for each rail,
+counted from its TopMetal1 pins down to the cells and macros. The drops of
+the two levels add, so the chip's grid from the pads down to these pins must
+keep its own drop to what is left of the chip's budget after that 3%.
+Sign-off feeds each rail at all of its TopMetal1 pins, so the block's figure
+holds only when the chip's straps reach every stripe.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``clk_core``
+     - 7.8125 ns (128 MHz) in the base revision, 7.52 ns (133 MHz) after the
+       ECO
+     - Setup uncertainty 0.234375 ns in both revisions (3% of the base
+       period), hold uncertainty 0.05 ns
+   * - ``clk_ring``
+     - 50 ns (20 MHz)
+     - Asynchronous to ``clk_core``. Setup uncertainty 1.5 ns, hold
+       uncertainty 0.05 ns
+   * - both, shift mode
+     - 40 ns (25 MHz)
+     - Setup uncertainty 1.2 ns
+
+The two clocks have no phase or frequency relation, and the chip's timing
+should treat them as asynchronous. Every crossing between them is inside the
+block. The bank enables reach the core as a held word qualified by a
+synchronized toggle, and the conflict counters reach the ring as a snapshot
+with a request and acknowledge handshake (Creede-TCM specification,
+Clock-domain crossings).
+
+Both clock trees are built inside the block, against the specification's
+limits of 3.0 ns insertion delay and 0.6 ns skew. The timing models are
+written with the trees propagated, so their arcs run from the ``clk_core``
+and ``clk_ring`` pins and already hold the block's latency. The chip's clock
+tree is balanced against the DSP core and the interconnect with these arcs.
+
+Resets
+------
+
+Each domain is reset on its own, and each reset pin may change at any time.
+A reset of one domain leaves the other running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - 
+     - ``rst_core_n``
+     - ``rst_ring_n``
+   * - Assertion
+     - Synchronized to ``clk_core``, which must run. The bank clock gates
+       close at the second rising edge after the pin falls and the registers
+       clear at the third, so the pulse must last at least three core
+       cycles.
+     - Takes effect at once, without a clock.
+   * - During the reset
+     - ``stall`` is high, the AXI ready outputs are low, and ``load_valid``,
+       ``axi_bvalid`` and ``axi_rvalid`` are low. Held packets, buffered DMA
+       beats and bursts in progress are dropped, and the conflict counters
+       clear. Only the words addressed by stores in flight can change.
+     - ``ring_out`` is 0. The bank enables return to 0xFFFF, and the core's
+       copy follows within three core cycles. Core and DMA traffic go on
+       without a stall.
+   * - Release
+     - The bank clock gates may open from the second edge after the pin
+       rises, and the registers leave reset at the third.
+     - Ends two ring cycles after the pin rises.
+   * - First access
+     - ``stall`` falls at most eight core cycles after the pin rises. A
+       packet held on the slot inputs from the first cycle is taken in the
+       first cycle with ``stall`` low, and the AXI ready outputs rise in
+       that same cycle.
+     - The ring takes commands from the third ring cycle after the pin
+       rises. The core keeps all banks enabled until the next
+       ``ring_update``.
+
+The AXI master on this port must be reset with the core, as AXI4 requires of
+both ends. In scan mode the reset pins reach the registers directly. The
+full rules are in Creede-TCM interface, Resets.
+
+Core side: stall and load data
+------------------------------
+
+The block takes the slot inputs at the rising edge that ends a cycle in which
+``stall`` is low. While ``stall`` is high, the core must hold the same packet
+on the slot inputs. ``stall`` is high in each cycle in which a lane of the
+held packet asks for a bank and is refused. Slot s uses bits
+``[14s+13:14s]`` of ``slot_addr``, ``[2s+1:2s]`` of ``slot_size`` and
+``[32s+31:32s]`` of ``slot_wdata`` and ``load_data``.
+
+A packet taken at the end of cycle t that stalls for k cycles returns its
+loads in cycle t+5+k, with ``load_valid`` of every load slot high in that one
+cycle. Packets taken earlier go on down the pipeline while a later one
+stalls, so load data can leave in a cycle in which ``stall`` is high. The
+core must capture ``load_data`` in every cycle with ``load_valid`` high,
+whatever ``stall`` is. For example, with packets P0 to P3 taken in cycles 0
+to 3 and P3 holding four loads of one bank, ``stall`` is high in cycles 4 to
+6, and the loads of P0 leave in cycle 5, P1 in 6, P2 in 7 and P3 in 11.
+Between loads ``load_data`` keeps its value (zero after core reset).
+
+AXI4 port
+---------
+
+The DMA port is a 64-bit AXI4 slave with 4-bit IDs and 14-bit byte
+addresses. The interconnect decodes the block's window and passes the low 14
+bits. ``wlast`` is not a port, since beats are counted from the burst length,
+and neither are lock, cache, prot, QoS, region and user. Bursts of 1 to 256
+beats of any size up to 8 bytes are taken, and INCR, FIXED and WRAP (2, 4, 8
+or 16 beats) are served. Addresses step modulo 16 KB.
+
+Every address is in range, so ``bresp`` and ``rresp`` are always OKAY.
+``bvalid`` rises only after the last beat of the burst is written to its
+banks. A read whose AR handshake follows the B handshake therefore sees the
+whole burst. A read accepted earlier may see old or new data, word by word,
+and that order is free. Writes complete and return their B responses in AW
+order, and reads return in AR order.
+
+The write and read buffers each hold ``DMA_DEPTH`` beats, 12 as built. W
+beats enter while there is room, and ``wready`` is low while the buffer is
+full. Besides the burst in progress, two more AW and two more AR requests are
+held, and at most four write bursts are open between AW and B, so
+``bready`` held low stops new AW requests once four are open. A read beat
+goes to the banks only when the read buffer has room for its data, so
+``rready`` held low stops the reads without loss.
+
+The DMA lanes have the lowest priority at the banks, but a refused DMA lane
+never stalls the core. After eight cycles of refusals a beat takes first
+priority and is granted in the ninth. Without conflicts the port moves one
+beat a cycle. The ordering cases are listed in Creede-TCM interface,
+Ordering.
+
+Register ring
+-------------
+
+The block's ring segment is an 81-bit shift register on ``clk_ring``, shifted
+toward bit 0. ``ring_in`` enters bit 80 and ``ring_out`` is bit 0, a
+register. Bits ``[15:0]`` hold the bank enables (reset value 0xFFFF), the
+next four 16-bit fields hold the slot 0 to 3 conflict counters, and bit 80 is
+the fresh bit (Creede-TCM interface, Register ring). In a daisy chain the
+controller counts 81 bits for this segment.
+
+A read and a write of the enables go together in one pass:
+
+#. After a ring reset, wait until the third ring cycle after ``rst_ring_n``
+   rises.
+#. Raise ``ring_capture`` for one cycle. The segment loads the held enables,
+   the latest counter snapshot and the fresh bit, and the fresh bit then
+   clears. Bit 0 is on ``ring_out`` after that edge.
+#. Raise ``ring_shift`` for 81 cycles. The captured bits come out on
+   ``ring_out``, bit 0 first, while the new contents go in on ``ring_in``.
+   The first bit shifted in ends in bit 0, so the enables go in bank 0
+   first. The bits after the sixteenth are not used by this segment.
+#. Raise ``ring_update`` for one cycle after the last shift. Bits ``[15:0]``
+   as they stood at the start of that cycle become the held bank enables.
+   An update in the same cycle as the last shift would take the bits from
+   before that shift.
+
+For example, to switch off banks 12 to 15, we shift in twelve ones, four
+zeros and 65 bits of any value, then raise ``ring_update``. Counting core
+cycles from the first core edge after the ring edge that took the update,
+the old enables hold through the second cycle and the new ones are in force
+from the fifth. A disabled bank is not clocked, so a store to it is dropped
+and a load from it reads zero. Software must not use a bank while it is
+disabled.
+
+A captured snapshot is at most 7 ring cycles and 4 core cycles old, so a
+capture taken that long after the last conflict reads the exact counts. The
+counters wrap at 65536 and clear on core reset.
+
+Scan
+----
+
+The flow stitches eight chains, each from ``scan_in[n]`` to ``scan_out[n]``.
+Chains 0 to 6 hold the ``clk_core`` flops, about 600 each, and chain 7 holds
+the ``clk_ring`` flops, about 170. No chain changes clock, so the block
+needs no lockup latch. In the shift mode ``scan_en`` and ``scan_mode`` are
+high and both clocks run at 40 ns. A load takes about 600 shift cycles, 24 us
+at 25 MHz. With ``scan_mode`` high the reset synchronizers are bypassed, and
+the tester drives both reset pins directly. In functional operation the chip
+holds ``scan_en`` and ``scan_mode`` at 0.
+
+``scan_en`` opens every clock gate, the banks' gates included, while the
+request registers hold shifting scan data. Any bank can then be selected and
+written with arbitrary data in any shift cycle, so the contents of all
+sixteen banks are undefined after a scan load and after the capture cycle
+that follows it. A test that needs memory contents writes them through the
+slot or AXI ports after the last scan load and before it reads them
+(Creede-TCM specification, Scan).
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of one revision from its final
+routed database into ``build/views/`` under the revision's flow variant
+(``VIEWS_VARIANT``, ``base`` by default).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - View
+     - Files
+     - Contents and conditions
+   * - GDS
+     - ``creede_tcm.gds``
+     - The final layout, with the SRAM macros' layout merged in
+   * - LEF abstract
+     - ``creede_tcm.lef``
+     - The outline, the signal pins on their layers as in the pin table,
+       ``VDD`` and ``VSS`` on TopMetal1, and each layer that the block uses
+       blocked whole, which leaves TopMetal2 free for the chip
+   * - Liberty
+     - ``creede_tcm_slow.lib``, ``creede_tcm_typ.lib``,
+       ``creede_tcm_fast.lib``
+     - One timing model for each corner in the functional mode, each written
+       in an OpenROAD session of its own with only that corner's cell and
+       SRAM Liberty loaded, so that no model takes tables of another corner.
+       The clock trees are built and propagated, the wires are that corner's
+       SPEF read back, and the inputs are taken at ideal drive. The
+       constraints give the driving cell ``sg13g2_buf_4`` on every input,
+       and the models leave it out, since the chip times its own drivers.
+   * - Netlist
+     - ``creede_tcm.v``
+     - The final Verilog netlist, with the scan chains, the clock trees and
+       the repair cells
+   * - SPEF
+     - ``creede_tcm_slow.spef``, ``creede_tcm_typ.spef``,
+       ``creede_tcm_fast.spef``
+     - One for each corner, from the flow's extraction rules at their
+       nominal values, scaled by 1.11 (slow), 1.0 (typical) and 0.89 (fast)
+       for the sign-off corners' largest and smallest RC
+   * - SDC
+     - ``creede_tcm_func.sdc``, ``creede_tcm_shift.sdc``
+     - One for each mode, the block's constraints read on the final database
+       with the clock trees marked as built, so that the port delays refer
+       to the propagated clocks as in sign-off
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 34 26 10
+
+   * - Corner
+     - Supply and temperature
+     - Cell Liberty
+     - SRAM Liberty
+     - RC scale
+   * - slow
+     - 1.08 V, 125 C
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - 1.11
+   * - typical
+     - 1.20 V, 25 C
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - 1.0
+   * - fast
+     - 1.32 V, -40 C
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - 0.89
+
+The kit ships no -40 C view of the SRAM, so its -55 C view stands in at the
+fast corner.
+
+Two revisions are handed off, and each gets its own set of views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Revision
+     - ``clk_core``
+     - What differs
+   * - base
+     - 7.8125 ns
+     - The frozen RTL through the whole flow
+   * - timing ECO
+     - 7.52 ns
+     - Cells resized, added or moved on the base's routed database, at most
+       4% of them, with no RTL change. The SDC are the same constraints
+       with ``clk_core`` at 7.52 ns and the setup uncertainty kept at
+       0.234375 ns.
+
+The ECO leaves the macros, pins, power grid and clock tree as they are. The
+outline, the pins and the supply stripes are therefore the same in both
+revisions, so the chip floorplan does not change between them. The Liberty,
+SPEF, netlist and SDC do change, and the chip's timing is run again with the
+ECO's set.
+
+Open items
+----------
+
+The block is not signed off yet. The project README lists these items as
+open, in this order:
+
+* The macro clock gates, which drove bank 10's ``A_CLK`` from up to 390 um
+  away with 1.93 ns of slew and a 1.0 ns hold miss, now stand at their banks,
+  and that flow's run gives -0.157 ns of hold and 0.793 ns of ``clk_core``
+  skew against the 0.6 ns limit, without a whole sign-off run yet (run
+  record Routing the upright-bank floorplan, Third run).
+* Setup misses on the DMA head's address into the banks by 0.980 ns in the
+  latest run (0.731 ns before) and on ``stall`` by 0.064 ns, and long nets
+  carry 107 slew and 131 capacitance misses (run record Routing the
+  upright-bank floorplan, Sign-off and own checks on the GDS and Third run).
+* The grid's via stacks leave hardly a Metal5 track clear over the two
+  middle bank columns, so global routing with cell padding ends with 140
+  units of overflow where the nets between the strips crowd into the gaps
+  between bank rows (run record Routing the upright-bank floorplan, Layer
+  adjustments and Second run).
+* Hold is repaired only after the clock tree, because repair on the global
+  routes reroutes the whole grid for each buffer, and a repair stage on the
+  routed database is not in the flow yet (-0.157 ns in the latest run, run
+  record Routing the upright-bank floorplan, Third run).
+* One round of antenna repair after detailed routing leaves 14 nets over the
+  ratio, since repair on the global routes stops on congestion (run record
+  Routing the upright-bank floorplan, Second run).
+* Idle standard-cell power passes by 0.1 point at 14.9% of full load, of
+  which 13.6 points are the clock trunk above the register groups' gates,
+  and root-level unit gates that would cut it were withdrawn after they gave
+  4.27 ns of insertion delay and 1.13 ns of skew (run records Routing the
+  upright-bank floorplan, Sign-off and own checks on the GDS, and Unit clock
+  gates for idle power, with Creede-TCM design review, row RF-1).
+* The 133 MHz timing ECO, the hand-off views and release 1.0 have not been
+  produced yet.
+* The ``stall`` path is sensitive to placement, with +0.19 ns at the trial
+  placement and -0.064 ns on the routed layout (run records Trial placement
+  at 7.52 ns, Stall path, and Routing the upright-bank floorplan).
+* The reworked stall logic is proved equal to the old logic from reset for
+  16 cycles only (run record Trial placement at 7.52 ns, What was not
+  checked).
+* Only slot 3's conflict counter is taken through its wrap in the testbench
+  (Creede-TCM design review, Findings from the first layout).
+* The placer's ``improve_placement`` step is off, because it crashes on this
+  floorplan (flow settings, placement).
+* Four banks take ``VDD!`` through their four full-length straps only, which
+  costs about 3 mV of the 32 mV allowed (Creede-TCM specification,
+  Floorplan).

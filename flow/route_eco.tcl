@@ -1,0 +1,176 @@
+# Repair on the routed database, as a stage of its own after detailed routing.
+#
+# Global routing repairs slew, capacitance and setup on its own estimates;
+# the detailed routes come out longer where the router detours, so on the
+# routed database a few drivers carry several times the load that repair
+# saw (an inv_1 with 352 fF, a nand2_1 with 179 fF). This stage works on
+# the extracted wires in three passes, each legalized and routed before the
+# next one times the design: the clock port's buffer and the long leaf nets,
+# then the balance of the register groups' gates, then slew, capacitance,
+# setup and hold. Writes 5_4_eco.odb and .sdc.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set ::block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Extracted wires, scaled to each corner's extreme (the kit's rules are
+# nominal; the sign-off corners lie about 11% either side), and read back
+# into the timer: extract_parasitics alone leaves the timer without wires.
+proc read_extracted_wires {label} {
+  set factor $::env(ECO_RC_FACTOR)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  set slow $::env(RESULTS_DIR)/5_4_eco_${label}_slow.spef
+  write_spef $slow
+  set low [expr {(2.0 - $factor) / $factor}]
+  adjust_rc -res_factor $low -cc_factor $low -gndc_factor $low
+  set fast $::env(RESULTS_DIR)/5_4_eco_${label}_fast.spef
+  write_spef $fast
+  # Repair estimates the nets it changes from their placement. Without an
+  # estimate to start from, the resizer gives them no wire at all
+  # (EST-0027), and a second repair pass found 132 slew misses, called all
+  # of them mended with 13 buffers, and left 86 after routing.
+  estimate_parasitics -placement
+  read_spef -corner slow $slow
+  read_spef -corner fast $fast
+  file delete $slow $fast
+}
+
+proc report_state {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# One pass: the edits run inside the incremental router, then only the
+# cells they added or resized are legalized (the others LOCKED), only their
+# nets lose their wires and are routed again, and the wires are extracted.
+set ::route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var ::route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var ::route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+set ::changed_total 0
+
+proc eco_pass {label edits} {
+  global_route -start_incremental -allow_congestion
+  set before [dict create]
+  foreach inst [$::block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  uplevel 1 $edits
+
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  set removed 0
+  dict for {name master} $before {
+    if {[$::block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  incr ::changed_total [llength $changed]
+  puts "eco: $label: [llength $changed] cells added or resized, $removed removed"
+
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: $label: [dict size $nets] nets routed again"
+  global_route -end_incremental -allow_congestion
+  eco_detailed_route $::route_args
+
+  read_extracted_wires $label
+  report_state "after $label (extracted)"
+}
+
+read_extracted_wires start
+report_state "routed database (extracted)"
+remove_fillers
+
+eco_pass clock {
+  buffer_clock_port clk_core
+  split_long_clock_nets clk_core $::env(ECO_CLOCK_SLEW) sg13g2_buf_8
+}
+
+eco_pass balance {
+  balance_clock_gates clk_core $::env(ECO_CLOCK_SPREAD) sg13g2_buf_4
+}
+
+# Slew and capacitance first, with a margin for the nets routed again,
+# then setup to the flow's margin, then hold. Repair times the nets it
+# changes on estimates, and the routes of the buffers it adds come out
+# longer (a first pass left 2.0 ns of setup and 3.15 ns of slew at an SRAM
+# pin), so the pass repeats on the new extraction until nothing fails.
+proc timing_clean {} {
+  return [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0
+                && [sta::max_slew_violation_count] == 0
+                && [sta::max_capacitance_violation_count] == 0
+                && [sta::max_fanout_violation_count] == 0}]
+}
+for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES) && ![timing_clean]} {incr pass} {
+  eco_pass repair$pass {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  }
+}
+puts "eco: $::changed_total cells added or resized in all passes"
+
+# Antennas: nets routed again can break the rule again
+set rounds 0
+while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+  repair_antennas
+  eco_detailed_route $::route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+read_extracted_wires final
+report_state "final (extracted)"
+report_design_area
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

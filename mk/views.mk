@@ -1,0 +1,94 @@
+# Hand-off views of one revision's final database
+
+VIEWS_VARIANT ?= base
+VIEWS_RESULTS := build/flow/results/ihp-sg13g2/creede_tcm/$(VIEWS_VARIANT)
+VIEWS_OUT ?= build/views/$(VIEWS_VARIANT)
+VIEWS_LOGS = $(VIEWS_OUT)/logs
+VIEWS_TIMEOUT ?= 3600
+VIEWS_THREADS ?= 4
+VIEWS_OPENROAD = timeout $(VIEWS_TIMEOUT) openroad -no_splash -exit -threads $(VIEWS_THREADS)
+VIEWS_ODB := $(VIEWS_RESULTS)/6_final.odb
+
+VIEWS_CORNERS := slow typ fast
+VIEWS_MODES := func shift
+VIEWS := $(addprefix $(VIEWS_OUT)/creede_tcm,.gds .v .lef $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_CORNERS:%=_%.spef) \
+  $(VIEWS_MODES:%=_%.sdc))
+
+# Liberty by corner. The kit has no -40 C view of the SRAM, so its -55 C
+# view stands in at the fast corner.
+VIEWS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
+VIEWS_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
+VIEWS_LIBERTY_slow := $(VIEWS_CELLS)_slow_1p08V_125C.lib $(VIEWS_SRAM)_slow_1p08V_125C.lib
+VIEWS_LIBERTY_typ := $(VIEWS_CELLS)_typ_1p20V_25C.lib $(VIEWS_SRAM)_typ_1p20V_25C.lib
+VIEWS_LIBERTY_fast := $(VIEWS_CELLS)_fast_1p32V_m40C.lib $(VIEWS_SRAM)_fast_1p32V_m55C.lib
+
+# The flow's extraction rules are nominal. Slow takes the maximum RC and fast
+# the minimum.
+VIEWS_RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+VIEWS_RC_slow := 1.11
+VIEWS_RC_typ := 1.0
+VIEWS_RC_fast := 0.89
+
+# A session writes NAME.part, and only a complete, non-empty file replaces
+# the view, so a failed session leaves the last good view in place.
+define views_take
+for file in $(1); do \
+  test -s $$file.part || { echo "views: $$file.part is missing or empty"; rm -f $(1:%=%.part); exit 1; }; \
+done; \
+for file in $(1); do mv -f $$file.part $$file; done
+endef
+
+.PHONY: views
+
+# One openroad session at a time
+.NOTPARALLEL: views
+
+views: $(VIEWS)
+	@status=0; \
+	for file in $^; do \
+	  test -s $$file || { echo "views: $$file is missing or empty"; status=1; }; \
+	done; \
+	ls -l $^; \
+	exit $$status
+
+$(VIEWS_OUT)/creede_tcm.gds: $(VIEWS_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@.part
+	@$(call views_take,$@)
+
+$(VIEWS_OUT)/creede_tcm.v: $(VIEWS_RESULTS)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@.part
+	@$(call views_take,$@)
+
+$(VIEWS_OUT)/creede_tcm.lef: $(VIEWS_ODB) flow/views_abstract.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	rm -f $@.part
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$@.part \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/abstract.log flow/views_abstract.tcl || { rm -f $@.part; exit 1; }
+	@$(call views_take,$@)
+
+# Parasitics and timing model of a corner, in a session of its own. With the
+# slow and fast corners loaded together, the fast model of stall came out
+# with the slow clock-to-output delay (7.02 ns in place of 2.75 ns).
+$(VIEWS_OUT)/creede_tcm_%.lib $(VIEWS_OUT)/creede_tcm_%.spef: $(VIEWS_ODB) flow/views_corner.tcl \
+  constraints/func.sdc constraints/creede_tcm.sdc $(VIEWS_RCX_RULES) \
+  $(VIEWS_LIBERTY_slow) $(VIEWS_LIBERTY_typ) $(VIEWS_LIBERTY_fast)
+	@mkdir -p $(VIEWS_LOGS)
+	rm -f $(VIEWS_OUT)/creede_tcm_$*.lib.part $(VIEWS_OUT)/creede_tcm_$*.spef.part
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LIBERTY="$(VIEWS_LIBERTY_$*)" VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) \
+	  VIEWS_RC_FACTOR=$(VIEWS_RC_$*) VIEWS_SDC=constraints/func.sdc VIEWS_LIBRARY=creede_tcm_$* \
+	  VIEWS_SPEF=$(VIEWS_OUT)/creede_tcm_$*.spef.part VIEWS_LIB=$(VIEWS_OUT)/creede_tcm_$*.lib.part \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/corner_$*.log flow/views_corner.tcl \
+	  || { rm -f $(VIEWS_OUT)/creede_tcm_$*.lib.part $(VIEWS_OUT)/creede_tcm_$*.spef.part; exit 1; }
+	@$(call views_take,$(VIEWS_OUT)/creede_tcm_$*.lib $(VIEWS_OUT)/creede_tcm_$*.spef)
+
+$(VIEWS_OUT)/creede_tcm_%.sdc: constraints/%.sdc constraints/creede_tcm.sdc $(VIEWS_ODB) flow/views_sdc.tcl \
+  $(VIEWS_OUT)/creede_tcm_slow.spef $(VIEWS_OUT)/creede_tcm_fast.spef
+	@mkdir -p $(VIEWS_LOGS)
+	rm -f $@.part
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_SLOW_LIBERTY="$(VIEWS_LIBERTY_slow)" VIEWS_FAST_LIBERTY="$(VIEWS_LIBERTY_fast)" \
+	  VIEWS_SLOW_SPEF=$(VIEWS_OUT)/creede_tcm_slow.spef VIEWS_FAST_SPEF=$(VIEWS_OUT)/creede_tcm_fast.spef \
+	  VIEWS_MODE_SDC=$< VIEWS_SDC=$@.part \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/sdc_$*.log flow/views_sdc.tcl || { rm -f $@.part; exit 1; }
+	@$(call views_take,$@)

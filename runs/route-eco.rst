@@ -1,0 +1,83 @@
+Repair on the routed database
+=============================
+
+The routed database of the committed flow (macro clock gates at their
+banks) failed sign-off on setup (-0.980 ns), hold (-0.157 ns), 63 slew and
+125 capacitance limits, with 14 antenna nets. The paths showed the cause:
+on the detailed routes, drivers that global-route repair had sized for its
+estimates carried several times the load (``_21757_``, an ``inv_1``, at
+352 fF and 2.47 ns; ``_22957_``, a ``nand2_1``, at 179 fF and 1.37 ns). The
+flow now has a stage after detailed routing, ``route_eco``
+(flow/route_eco.tcl), which extracts the routed wires, repairs on them and
+routes only what it changed. All figures here are the stage's own at the
+slow corner in ``func`` at 7.8125 ns, on wires extracted with the kit's
+rules and scaled by 1.11 (slow) and 0.89 (fast), as sign-off does.
+
+The router cannot read its own routes back
+------------------------------------------
+
+A detailed route in a new session on the routed database stops with
+DRT-1010 ("Unsupported non-orthogonal wire") on wires that are orthogonal
+in the database. The decoded wires of the named nets all have a path that
+starts with a wire extension, at a pin stub on an SRAM's edge (x = 747.19,
+1118.79 um) or the die's edge (x = 0.5 um); the router's reader joins that
+point to the next path. Each worker that meets one stops the run, so every
+attempt named another 70 to 80 nets (79, 75, 72, 70 in four attempts on the
+earlier database). Dropping the wires of all 2,257 nets with an extension
+left 704,635 violations after the router's first pass and 691,816 after its
+second, and that run was stopped. The stage now routes every signal net
+again from its guides in its first route (11 minutes, clean after 17
+passes); later routes in the same session keep the router's own copy of the
+design and route only the nets that changed.
+
+First run: one repair pass
+--------------------------
+
+Flow of this change on the base revision, with a clock pass (a buffer at the
+``clk_core`` port, buffers on the far registers of long leaf nets), a
+balance pass (delay ahead of early register groups' gates) and one repair
+pass (``repair_design`` with 10% slew and capacitance margins,
+``repair_timing`` for setup to 0.3 ns and hold to 0.08 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Slew / cap / fanout misses
+     - Cells changed
+   * - routed database
+     - -1.496 ns
+     - -27.0 ns
+     - -0.387 ns
+     - 99 / 113 / 34
+     - 
+   * - clock pass (full route again)
+     - -2.837 ns
+     - -347.3 ns
+     - -0.208 ns
+     - 379 / 289 / 33
+     - 22
+   * - balance pass
+     - -2.754 ns
+     - -302.6 ns
+     - -0.003 ns
+     - 379 / 290 / 33
+     - 143
+   * - repair pass
+     - -2.018 ns
+     - -78.3 ns
+     - +0.070 ns
+     - 96 / 170 / 3
+     - 740
+
+The route from the guides came out with about four times the slew misses of
+the first route (99 to 379) at the same wire length (4.227 m against
+4.228 m). One repair pass does not converge, because repair times the nets
+that it changes on estimates: its buffers' routes come out longer, and an
+SRAM data pin (bank 5 ``A_DIN[9]``) was left with 3.15 ns of slew. The
+antenna round after it took the antenna nets from 86 to 4. The run was
+stopped there, and the repair pass now repeats on each new extraction, up to
+four times, until setup, hold, slew, capacitance and fanout all pass.
