@@ -25,9 +25,23 @@ lock-check:
 ci-early:
 	signoff run $(CONFIG) --early build/flow/results/ihp-sg13g2/creede_tcm/$(or $(FLOW_VARIANT),base)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# Whole sign-off: the flow to GDS, the command in every mode and corner, and
-# the project's own scripts. It takes hours and runs outside CI.
+# Whole sign-off of both revisions: the base flow to GDS and the timing ECO
+# on its routed database, the command in every mode and corner on each, and
+# the project's own scripts on each database. It takes hours and runs outside
+# CI.
+ECO_CONFIG := signoff/creede_tcm_eco.toml
+
+.PHONY: signoff-base signoff-eco
+
 signoff:
+	status=0; $(MAKE) signoff-base || status=1; $(MAKE) signoff-eco || status=1; exit $$status
+
+signoff-base:
 	$(MAKE) finish
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/creede_tcm; \
 	  status=$$?; $(MAKE) -k own-checks || status=1; exit $$status
+
+signoff-eco:
+	$(MAKE) eco
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/creede_tcm_eco; \
+	  status=$$?; CORE_PERIOD=7.52 $(MAKE) -k own-checks CHECKS_VARIANT=eco CHECKS_BUILD=build/checks/eco || status=1; exit $$status

@@ -27,10 +27,14 @@ proc read_extracted_wires {label} {
   adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
   set slow $::env(RESULTS_DIR)/5_4_eco_${label}_slow.spef
   write_spef $slow
-  set low [expr {(2.0 - $factor) / $factor}]
+  # adjust_rc scales the extracted values, not the last scaled ones, and
+  # the session's next extraction comes out divided by the last factor, so
+  # the factor goes back to 1 after use
+  set low [expr {2.0 - $factor}]
   adjust_rc -res_factor $low -cc_factor $low -gndc_factor $low
   set fast $::env(RESULTS_DIR)/5_4_eco_${label}_fast.spef
   write_spef $fast
+  adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
   # Repair estimates the nets it changes from their placement. Without an
   # estimate to start from, the resizer gives them no wire at all
   # (EST-0027), and a second repair pass found 132 slew misses, called all
@@ -49,16 +53,15 @@ proc report_state {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# One pass: the edits run inside the incremental router, then only the
-# cells they added or resized are legalized (the others LOCKED), only their
-# nets lose their wires and are routed again, and the wires are extracted.
+# One pass: the edits, then only the cells they added or resized are
+# legalized (the others LOCKED), only their nets lose their wires and are
+# routed again, and the wires are extracted.
 set ::route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 append_env_var ::route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var ::route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 set ::changed_total 0
 
 proc eco_pass {label edits} {
-  global_route -start_incremental -allow_congestion
   set before [dict create]
   foreach inst [$::block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -81,6 +84,16 @@ proc eco_pass {label edits} {
   }
   incr ::changed_total [llength $changed]
   puts "eco: $label: [llength $changed] cells added or resized, $removed removed"
+
+  # The incremental router starts after the edits: inside it, repair on
+  # placement estimates stopped with GRT-0703 on a net whose pin had moved.
+  # A changed cell is nudged by one unit, which marks its nets for the
+  # router, and legalization puts it back on a site.
+  global_route -start_incremental -allow_congestion
+  foreach inst $changed {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 1}] $y
+  }
 
   set held {}
   foreach inst [$::block getInsts] {

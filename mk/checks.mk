@@ -45,7 +45,7 @@ clock-tree-report:
 
 idle-power:
 	timeout $(CHECKS_TIMEOUT) scripts/idle_power --config $(CHECKS_CONFIG) --results $(CHECKS_RESULTS) \
-	  --work $(CHECKS_BUILD)/idle_power
+	  --work $(CHECKS_BUILD)/idle_power $(if $(CORE_PERIOD),--period $(CORE_PERIOD))
 
 # Self-test: each check must fail on a fixture with one planted fault.
 # A fault is CASE:CHECK, where CASE names a function of break_floorplan.py (its comment says

@@ -79,5 +79,55 @@ the first route (99 to 379) at the same wire length (4.227 m against
 that it changes on estimates: its buffers' routes come out longer, and an
 SRAM data pin (bank 5 ``A_DIN[9]``) was left with 3.15 ns of slew. The
 antenna round after it took the antenna nets from 86 to 4. The run was
-stopped there, and the repair pass now repeats on each new extraction, up to
-four times, until setup, hold, slew, capacitance and fanout all pass.
+stopped there.
+
+Second run: repair repeated
+---------------------------
+
+The repair pass repeats on each new extraction, up to four times, until
+setup, hold, slew, capacitance and fanout all pass. The clock and balance
+passes came out as in the first run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Slew / cap / fanout misses
+     - Cells changed
+   * - first repair pass
+     - -2.018 ns
+     - -78.3 ns
+     - +0.070 ns
+     - 96 / 170 / 3
+     - 740
+   * - second repair pass
+     - -1.005 ns
+     - -2.6 ns
+     - +0.081 ns
+     - 86 / 166 / 3
+     - 
+
+The second pass converged on setup but hardly on slew and capacitance. Its
+``repair_design`` found 132 slew and 281 capacitance misses, inserted 13
+buffers, and reported every net mended. The resizer had no estimate for the
+nets it changes (EST-0027, "no estimated parasitics. Using wire load
+models"), so a net read as mended as soon as it was touched, and the SRAM
+address pins of bank 15 still had up to 1.96 ns of slew after routing. The
+run was stopped in its third pass.
+
+Third run: placement estimates for changed nets
+-----------------------------------------------
+
+With ``estimate_parasitics -placement`` ahead of each ``read_spef``, the
+resizer estimates the nets it changes from their placement and keeps the
+extracted wires of the rest. Inside the incremental router that stopped the
+first repair pass's setup repair, at its 73rd step with -0.895 ns left::
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The incremental router now starts after each pass's edits. Each changed cell
+is moved by one database unit, so that the router routes its nets, and
+legalization puts it back on a site.
