@@ -435,38 +435,28 @@ ECO's set.
 Open items
 ----------
 
-The block is not signed off yet. The project README lists these items as
-open, in this order:
+The block is not signed off yet. These items are open:
 
-* The macro clock gates, which drove bank 10's ``A_CLK`` from up to 390 um
-  away with 1.93 ns of slew and a 1.0 ns hold miss, now stand at their banks,
-  and that flow's run gives -0.157 ns of hold and 0.793 ns of ``clk_core``
-  skew against the 0.6 ns limit, without a whole sign-off run yet (run
-  record Routing the upright-bank floorplan, Third run).
-* Setup misses on the DMA head's address into the banks by 0.980 ns in the
-  latest run (0.731 ns before) and on ``stall`` by 0.064 ns, and long nets
-  carry 107 slew and 131 capacitance misses (run record Routing the
-  upright-bank floorplan, Sign-off and own checks on the GDS and Third run).
+* The flow's repair stage on the routed database met setup (+0.042 ns) and
+  hold (+0.058 ns) at 7.8125 ns on its extracted wires and cleared every
+  antenna net, then stopped on nets that it had left unrouted. The fix is
+  in, and no finished database of it has been through sign-off yet. Left in
+  that run were 17 SRAM input pins over their 0.6 ns slew limit, 62
+  capacitance misses and three gated clock-tree roots with a fanout of 16
+  against 8 (run record Repair on the routed database, Sixth run).
+* Clock insertion and skew read with their wires on the last finished
+  database are 3.452 ns and 0.700 ns against 3.0 ns and 0.6 ns. The repair
+  stage's port buffer and gate balance gave 2.730 ns and 0.448 ns on its
+  estimates (run records Clock tree and Repair on the routed database).
+  The last sign-off run found clock-pin slew over 150 ps at the typical
+  corner on 38 pins, on leaf nets that span the die.
 * The grid's via stacks leave hardly a Metal5 track clear over the two
-  middle bank columns, so global routing with cell padding ends with 140
-  units of overflow where the nets between the strips crowd into the gaps
-  between bank rows (run record Routing the upright-bank floorplan, Layer
-  adjustments and Second run).
-* Hold is repaired only after the clock tree, because repair on the global
-  routes reroutes the whole grid for each buffer, and a repair stage on the
-  routed database is not in the flow yet (-0.157 ns in the latest run, run
-  record Routing the upright-bank floorplan, Third run).
-* One round of antenna repair after detailed routing leaves 14 nets over the
-  ratio, since repair on the global routes stops on congestion (run record
-  Routing the upright-bank floorplan, Second run).
-* Idle standard-cell power passes by 0.1 point at 14.9% of full load, of
-  which 13.6 points are the clock trunk above the register groups' gates,
-  and root-level unit gates that would cut it were withdrawn after they gave
-  4.27 ns of insertion delay and 1.13 ns of skew (run records Routing the
-  upright-bank floorplan, Sign-off and own checks on the GDS, and Unit clock
-  gates for idle power, with Creede-TCM design review, row RF-1).
-* The 133 MHz timing ECO, the hand-off views and release 1.0 have not been
-  produced yet.
+  middle bank columns, and global routing ends with 65 units of overflow
+  there.
+* The 133 MHz ECO rounds are written and were tried on an earlier database
+  only (-0.737 ns at 7.52 ns after two rounds, 814 cells changed). The
+  views of this document were written from that earlier database. Release
+  1.0 is not declared.
 * The ``stall`` path is sensitive to placement, with +0.19 ns at the trial
   placement and -0.064 ns on the routed layout (run records Trial placement
   at 7.52 ns, Stall path, and Routing the upright-bank floorplan).

@@ -61,10 +61,22 @@ append_env_var ::route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var ::route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 set ::changed_total 0
 
+# A cell counts as changed when its master or any of its connections
+# changed: repair also swaps like pins and clones gates, which leaves the
+# master as it was, and the old wires then miss a pin (DRT-0206).
+proc cell_state {inst} {
+  set state [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend state [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $state
+}
+
 proc eco_pass {label edits} {
   set before [dict create]
   foreach inst [$::block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [cell_state $inst]
   }
 
   uplevel 1 $edits
@@ -72,7 +84,7 @@ proc eco_pass {label edits} {
   set changed {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
       lappend changed $inst
     }
   }
@@ -83,16 +95,18 @@ proc eco_pass {label edits} {
     }
   }
   incr ::changed_total [llength $changed]
-  puts "eco: $label: [llength $changed] cells added or resized, $removed removed"
+  puts "eco: $label: [llength $changed] cells added, resized or reconnected, $removed removed"
 
   # The incremental router starts after the edits: inside it, repair on
   # placement estimates stopped with GRT-0703 on a net whose pin had moved.
   # A changed cell is nudged by one unit, which marks its nets for the
-  # router, and legalization puts it back on a site.
+  # router, and legalization puts it back on a site. Macros stay.
   global_route -start_incremental -allow_congestion
   foreach inst $changed {
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + 1}] $y
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + 1}] $y
+    }
   }
 
   set held {}
@@ -108,8 +122,14 @@ proc eco_pass {label edits} {
   }
   check_placement -verbose
 
+  # Only placed cells' nets lose their wires. The router keeps its own copy
+  # of the design in the session and learns of a net only through its
+  # guides, so a macro's nets dropped without a moved cell stayed unrouted.
   set nets [dict create]
   foreach inst $changed {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -163,7 +183,7 @@ for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES) && ![timing_clean]} {incr p
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   }
 }
-puts "eco: $::changed_total cells added or resized in all passes"
+puts "eco: $::changed_total cells added, resized or reconnected in all passes"
 
 # Antennas: nets routed again can break the rule again
 set rounds 0
@@ -173,7 +193,8 @@ while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {![design_is_routed]} {
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unfilled.odb
+if {![design_is_routed -verbose]} {
   error "eco: the design has unrouted nets"
 }
 

@@ -1,5 +1,5 @@
 Clock tree: what the own report measured, and the repeater distance
-==================================================================
+===================================================================
 
 Runs on the routed database of commit 224b2a5 (macro clock gates at their
 banks; the flow as committed before this record) and on clock trees built

@@ -73,9 +73,10 @@ pass (``repair_design`` with 10% slew and capacitance margins,
      - 96 / 170 / 3
      - 740
 
-The route from the guides came out with about four times the slew misses of
-the first route (99 to 379) at the same wire length (4.227 m against
-4.228 m). One repair pass does not converge, because repair times the nets
+The route from the guides seemed to come out with about four times the slew
+misses of the first route (99 to 379) at the same wire length (4.227 m
+against 4.228 m); the fourth run below shows that this was the extraction's
+scaling, not the route. One repair pass does not converge, because repair times the nets
 that it changes on estimates: its buffers' routes come out longer, and an
 SRAM data pin (bank 5 ``A_DIN[9]``) was left with 3.15 ns of slew. The
 antenna round after it took the antenna nets from 86 to 4. The run was
@@ -131,3 +132,135 @@ first repair pass's setup repair, at its 73rd step with -0.895 ns left::
 The incremental router now starts after each pass's edits. Each changed cell
 is moved by one database unit, so that the router routes its nets, and
 legalization puts it back on a site.
+
+Fourth run: the extraction's scaling
+------------------------------------
+
+``adjust_rc`` scales the extracted values, not the last scaled ones, and the
+next extraction in the same session comes out divided by the last factor.
+The stage wrote the fast corner at 0.80 of nominal instead of 0.89, and
+every extraction after the first read 1.25 times high, so the figures after
+the first pass in the runs above are pessimistic at the slow corner. The
+factor now goes back to 1 after each use. With it, the clock pass's full
+route changes little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Slew / cap / fanout misses
+     - Cells changed
+   * - routed database
+     - -1.496 ns
+     - -27.0 ns
+     - -0.387 ns
+     - 99 / 113 / 34
+     - 
+   * - clock pass (full route again)
+     - -1.370 ns
+     - -22.2 ns
+     - -0.216 ns
+     - 84 / 113 / 33
+     - 22
+   * - balance pass
+     - -1.419 ns
+     - -11.9 ns
+     - -0.048 ns
+     - 84 / 112 / 33
+     - 144
+
+The balance pass found ``clk_core`` pins from 1.977 to 2.730 ns after the
+clock pass (0.753 ns of spread) and put 144 buffers ahead of gates, for
+2.281 to 2.730 ns on its estimates. The first repair pass then changed 385
+cells, and its route stopped with DRT-0206 on five nets whose pins were not
+all reached (``_04005_ 1 pin not visited``). Repair also swaps like pins and
+clones gates, which changes a cell's connections but not its master, so
+those cells were not counted as changed and their nets kept their old
+wires. A cell now counts as changed when its master or any connection
+changed.
+
+The fifth run counted reconnected cells. Its first repair pass changed 977
+cells (added, resized or reconnected) and then stopped on moving a macro::
+
+   [ERROR ODB-0359] Attempt to change the origin of FIRM instance u_crossbar.g_bank\[10\].u_bank.u_sram.u_macro
+
+An SRAM whose input got a new buffer counts as reconnected, and the step
+that marks a changed cell's nets for the incremental router moved it. Only
+placed cells are moved now; a macro's nets lose their wires and are routed
+again from their guides.
+
+Sixth run: timing met on the extracted wires, stopped on unrouted nets
+----------------------------------------------------------------------
+
+Flow of this record's last change before its fix below (log kept outside
+the repository). Every pass completed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Slew / cap / fanout misses
+     - Cells changed
+   * - routed database
+     - -1.496 ns
+     - -27.0 ns
+     - -0.387 ns
+     - 99 / 113 / 34
+     - 
+   * - clock pass
+     - -1.370 ns
+     - -22.2 ns
+     - -0.216 ns
+     - 84 / 113 / 33
+     - 71
+   * - balance pass
+     - -1.417 ns
+     - -11.8 ns
+     - -0.048 ns
+     - 84 / 114 / 33
+     - 225
+   * - first repair pass
+     - +0.004 ns
+     - 0
+     - +0.045 ns
+     - 18 / 62 / 3
+     - 977
+   * - second repair pass
+     - +0.022 ns
+     - 0
+     - +0.058 ns
+     - 17 / 62 / 3
+     - 63
+   * - third and fourth passes
+     - +0.042 ns
+     - 0
+     - +0.058 ns
+     - 17 / 62 / 3
+     - 18
+
+With the extraction scaled correctly and the changed nets estimated, setup
+and hold pass on the extracted wires after the first repair pass. What is
+left does not move in later passes: 17 SRAM input pins over their 0.6 ns
+slew limit (worst bank 15 ``A_ADDR[5]`` at 0.84 ns), 62 capacitance misses
+(read-data register outputs at 0.36 pF against 0.30 pF, bank 14 ``A_DOUT[7]``
+at 0.11 pF against 0.06 pF) and three gated-tree root buffers with a fanout
+of 16 against 8 (``clkbuf_0_g_slot[3].u_request.request_clk``, and the read
+buffer's output and the ring snapshot trees). The antenna rounds took the
+antenna nets from 77 to 2, 1 and 0, with the router clean after each.
+
+The stage then stopped at its routed-design check ("the design has unrouted
+nets") and wrote nothing. The first repair pass had changed an SRAM's
+connections, and the pass dropped the wires of all that macro's nets. The
+router keeps its own copy of the design within a session and learns of a
+net only through its guides, so the macro's other nets, whose cells had not
+moved, stayed without wires. Only placed cells' nets lose their wires now
+(the nets at a macro pin that repair changed also reach a new or moved
+cell), and the stage writes its database before the check, which lists the
+unrouted nets.
+

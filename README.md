@@ -15,11 +15,18 @@ runs/route-strips.rst): four upright bank columns (Metal4 inside the
 macros), whose pin edges face two logic strips, and the routes crossing
 between the strips in the gaps between bank rows.*
 
-**Status: not signed off.** The RTL is frozen. The floorplan was rebuilt
-with upright banks, and the layout is now clean: the router ends with no
-violation, and sign-off's routing, DRC and LVS checks find nothing. Setup, hold,
-slew, 14 antenna nets, clock-pin slew and the own clock-skew figure are
-still open, and the 133 MHz ECO has not started.
+**Status: not signed off.** The RTL is frozen and the upright-bank layout
+routes clean (sign-off's routing, DRC and LVS find nothing on the GDS of
+commit aed4ceb). The flow now ends with a repair stage on the routed
+database (`make route-eco`, runs/route-eco.rst). In its last complete pass
+sequence setup and hold passed on the extracted wires (+0.042 ns and
++0.058 ns at 7.8125 ns), antenna nets went to 0 and the latest clock pin to
+2.730 ns, but the stage stopped on nets it had left unrouted; that is fixed,
+and the stage has not yet written a database that sign-off has judged. The
+own clock and idle-power scripts read no wires until commit 6b8a26b: their
+earlier figures were for pins only (runs/clock-tree.rst). The 133 MHz ECO
+rounds, the hand-off views and the integration notes are written and were
+tried on an earlier database only; release 1.0 is not declared.
 
 ## Targets and results
 
@@ -42,8 +49,8 @@ checked only for timing, slew, clocks and antennas (hold -0.157 ns, setup
 | Placed timing at 7.52 ns within 5% (WNS no worse than -0.38 ns) | +0.003 ns (+0.275 ns without cell padding) | strips |
 | Global route without overflow | 0 without padding, **140** with padding (Metal5 95, over the middle columns) | strips, runs/route-strips.rst |
 | Detailed route without violations | 0 after eight passes (46,413 after the first pass without padding); 14 antenna nets after one repair round | strips |
-| Clock insertion delay at most 3.0 ns | `clk_core` 2.544 ns, `clk_ring` 1.058 ns; routed, extracted, slow corner, functional constraints, SRAM clock pins included (3.188 ns on the tree's placement estimates) | strips, `make clock-tree-report` |
-| Clock skew at most 0.6 ns | **1.004 ns** for `clk_core` (banks 10, 14 and 15 clocked from 1.54 ns, registers up to 2.54 ns), 0.121 ns for `clk_ring` (missed) | strips, `make clock-tree-report` |
+| Clock insertion delay at most 3.0 ns | **3.452 ns** for `clk_core` with its wires read (missed; the script's earlier 2.544 ns had no wires), 1.2 ns for `clk_ring`; 2.730 ns in the repair stage after its port buffer, on its estimates | flow of commit 224b2a5, `make clock-tree-report` at commit 6b8a26b (runs/clock-tree.rst); runs/route-eco.rst |
+| Clock skew at most 0.6 ns | **0.700 ns** for `clk_core` with its wires read (missed), 0.092 ns for `clk_ring`; 0.448 ns in the repair stage after its gate balance, on its estimates | as above |
 | Clock port-register spread (sign-off) | 0.202 ns, passes; sign-off's clock figures: latency 2.912 ns, skew 0.528 ns; clock-pin slew over 150 ps on 21 pins at the typical corner (missed) | strips, `signoff run`, clocks |
 | Setup and hold, extracted, 5% OCV | setup -0.731 ns, output setup -0.064 ns (`stall`), hold -1.003 ns at the slow and -0.382 ns at the fast corner, at bank 10 `A_ADDR` (missed) | strips, `signoff run`, slack |
 | Slew and capacitance | 107 slew and 131 capacitance misses at the slow corner, worst bank 10 `A_CLK` at 1.93 ns (missed) | strips, `signoff run`, electrical |
@@ -51,7 +58,7 @@ checked only for timing, slew, clocks and antennas (hold -0.157 ns, setup
 | No control output unknown after reset (four-state, Icarus) | all 8 control outputs known | strips, `make xprop-sim` |
 | Flops behind clock gates, at least 95% | 99.34% on the final netlist (27 ungated) | strips, `make gated-flops` |
 | Outline 1.6:1 from 48% starting utilization | die 1247.52 x 1988.28 um (1.594), core +0.12% of the 48% area; 15 of 15 floorplan and scan lines on the final database | strips, `make check-floorplan-final` |
-| Idle standard-cell power at most 15% of full load | 14.9% on the routed netlist, typical corner, of which 13.6% is the clock trunk above the gates (17.3% on the first GDS) | strips, `make idle-power` |
+| Idle standard-cell power at most 15% of full load | 12.9% with the routed wires read, typical corner, of which 12.1% is the clock trunk above the gates (14.9% without wires, 17.3% on the first GDS) | flow of commit 224b2a5, `make idle-power` at commit 6b8a26b |
 | Static IR drop at most 3% per rail, grid | passes | strips, `signoff run`, ir and grid |
 | Whole `signoff run`, both modes, three corners | Strips: SIGNOFF FAIL, 22 checks pass (lock, design, size, structure, equiv, crossings, placement, parasitics, corners, bench, grid, coverage, macros, power, rtl, gatesim, ir, constrained, exceptions, sdc, mutants, goals); routing, drc and lvs find nothing and failed only on their rows in signoff/pending from the first GDS, which were then removed; antenna, slack, electrical and clocks are open. First GDS: SIGNOFF FAIL, 21 checks passed | `make signoff`, runs/signoff.csv |
 | DRC and LVS | clean (kit decks, no waiver; density not checked) | strips, `signoff run`, drc and lvs |
@@ -69,36 +76,34 @@ flow from synthesis to a GDS.
 
 Open, in order:
 
-- Bank clocks. Each bank's macro clock gate drove its `A_CLK` alone from up
-  to 390 um away, which gave bank 10 1.93 ns of clock slew and 1.0 ns of
-  hold miss. The committed flow now places the gates at their banks; in its
-  run hold is -0.157 ns and the own skew 0.793 ns (the AXI address-hold
-  counters clock earliest), and that run has not had a whole sign-off run.
-- Setup: the DMA head's address into the banks (-0.980 ns in the latest
-  run, -0.731 ns before) and `stall`; slew and capacitance on long nets.
-- Metal5 over the middle columns. The grid's via stacks from TopMetal1 to
-  the banks' Metal4 straps leave hardly a Metal5 track clear over the two
-  middle columns, so nets between the strips crowd into the gaps between
-  bank rows, and global routing with cell padding ends with 140 units of
-  overflow there. One stripe of each net per bank would leave about 40% of
-  the tracks; a first macro grid for it broke the grid's connectivity
-  (runs/route-strips.rst).
-- Hold. Hold is repaired after the tree only; repair on the global routes
-  reroutes the whole grid for each buffer. A routed-database repair stage
-  is not yet in the flow.
-- Antennas. Repair on the global routes stops on congestion; one round after
-  detailed routing leaves 14 nets.
-- Idle power passes by 0.1 point. The trunk above the register groups'
-  gates is nearly all of it. Root-level unit gates were built, verified in
-  simulation and withdrawn, because the tree builder then gave 4.27 ns of
-  insertion and 1.13 ns of skew (runs/idle-unit-gates.rst, review row RF-1).
-- The 133 MHz ECO, the hand-off views, the integration notes and release
-  1.0.
+- A finished database from the repair stage, and a whole sign-off run on
+  it. The stage's last run met setup and hold on its extracted wires and
+  cleared the antenna nets, then stopped on nets that it had left unrouted
+  (fixed since, not yet run to the end). Left in that run: 17 SRAM input
+  pins over their 0.6 ns slew limit, 62 capacitance misses and three gated
+  tree roots with a fanout of 16 (runs/route-eco.rst).
+- Clock skew and insertion by the own script with wires: 0.700 ns and
+  3.452 ns on the last finished database; the tree's repeaters at 200 um,
+  the port buffer and the gate balance aim at both, measured so far only on
+  the repair stage's estimates (runs/clock-tree.rst). Clock-pin slew at the
+  typical corner (38 pins on the last sign-off run) from leaf nets that span
+  the die.
+- The router misreads its own wires on reading a routed database (DRT-1010),
+  so the repair stage and each ECO round route every signal net again from
+  its guides in their first route, clock nets included.
+- Metal5 over the middle columns: the grid's via stacks leave hardly a track
+  clear, and global routing ends with 65 units of overflow there.
+- The 133 MHz ECO: rounds, make target and sign-off configuration are
+  written; two rounds on an earlier database reached -0.737 ns at 7.52 ns
+  with 814 cells changed (2.4%), not yet run on the repaired base, and
+  `make signoff` as wired for both revisions has not been run end to end. Views
+  (`make views`) were written from that earlier database only. Release 1.0.
 - Weaknesses found so far: the stall path is sensitive to placement; the
   stall rework is proved equal to the old logic from reset only for 16
   cycles; only slot 3's counter is taken through its wrap; the placer's
   `improve_placement` is off (it crashes on this floorplan); four banks take
-  `VDD!` through their four full-length straps only.
+  `VDD!` through their four full-length straps only; the repair stage's
+  legalization block is repeated in the ECO round script.
 
 ## RTL freeze
 
@@ -125,9 +130,11 @@ its self-test (`make check-selftest`).
 |---|---|
 | `make test` | lock, design, bench, coverage and mutants |
 | `make model`, `make model-test` | Murphi models (needs the rumur package) and the reference model's tests |
-| `make place`, `make cts`, `make grt`, `make route`, `make finish` | flow stages to the GDS, redone when their inputs' content changes |
+| `make place`, `make cts`, `make grt`, `make route`, `make route-eco`, `make finish` | flow stages to the GDS, redone when their inputs' content changes; `route-eco` is the repair on the routed database |
+| `make eco` | the 133 MHz ECO rounds (eco/) on a copy of the base's routed database |
+| `make views` | GDS, LEF, Liberty and SPEF per corner and SDC per mode of one revision (`VIEWS_VARIANT`), into build/views/ |
 | `make grt-trial` | a global route of the placed database and nets against tracks at the busiest cross-sections (floorplan comparison) |
-| `make signoff` | the flow to the GDS, the whole `signoff run` and the own checks (`make -k own-checks`) |
+| `make signoff` | both revisions: the flow to the GDS and the ECO rounds, the whole `signoff run` on each configuration and the own checks on each database |
 | `make check-floorplan`, `make gated-flops` | the project's own floorplan, scan and gating checks |
 | `make own-checks` | the own scripts on the final database: outline and layers, gated flops, scan shift, four-state simulation, clock trees, idle power |
 
