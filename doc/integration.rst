@@ -439,8 +439,8 @@ The block is not signed off yet. These items are open:
 
 * The flow's repair stage on the routed database met setup (+0.042 ns) and
   hold (+0.058 ns) at 7.8125 ns on its extracted wires and cleared every
-  antenna net, then stopped on nets that it had left unrouted. The fix is
-  in, and no finished database of it has been through sign-off yet. Left in
+  antenna net, then stopped on 178 nets that it had left unrouted, and no
+  finished database of it has been through sign-off yet. Left in
   that run were 17 SRAM input pins over their 0.6 ns slew limit, 62
   capacitance misses and three gated clock-tree roots with a fanout of 16
   against 8 (run record Repair on the routed database, Sixth run).

@@ -264,3 +264,22 @@ moved, stayed without wires. Only placed cells' nets lose their wires now
 cell), and the stage writes its database before the check, which lists the
 unrouted nets.
 
+Seventh run: the same, and unrouted nets from earlier passes
+------------------------------------------------------------
+
+Flow of commit 1bf06e9. The passes came out as in the sixth run: setup
++0.012 ns and hold +0.042 ns after the first repair pass, +0.094 ns and
++0.062 ns after the fourth, 1,347 cells added, resized or reconnected in all
+passes, and 19 slew, 60 capacitance and 3 fanout misses left; the antenna
+rounds took 77 antenna nets to 2, 1 and 0. The stage then stopped again at
+its routed-design check, which now lists the nets (``ODB-0232 Net ... is
+not routed``): 178 of them, 158 repair nets (``netNNNNN``), 17 of the
+balance pass's nets ahead of gates and 3 of the clock pass's leaf splits.
+None belongs to a macro, so the router within the session left some nets of
+moved cells without wires although it ended each pass with no violation.
+The timing above counts those nets with their pins only, so it is not a
+figure of a routed design. The database before fill is kept in the build
+folder (``5_4_eco_unfilled.odb``); no finished database came out of this
+stage, and sign-off has not run on it. Not yet tried: routing the listed
+nets again before the check, or a fresh session for the stage's last route.
+

@@ -18,11 +18,13 @@ between the strips in the gaps between bank rows.*
 **Status: not signed off.** The RTL is frozen and the upright-bank layout
 routes clean (sign-off's routing, DRC and LVS find nothing on the GDS of
 commit aed4ceb). The flow now ends with a repair stage on the routed
-database (`make route-eco`, runs/route-eco.rst). In its last complete pass
-sequence setup and hold passed on the extracted wires (+0.042 ns and
-+0.058 ns at 7.8125 ns), antenna nets went to 0 and the latest clock pin to
-2.730 ns, but the stage stopped on nets it had left unrouted; that is fixed,
-and the stage has not yet written a database that sign-off has judged. The
+database (`make route-eco`, runs/route-eco.rst). In its last two runs every pass
+completed and setup and hold passed on the extracted wires (+0.094 ns and
++0.062 ns at 7.8125 ns), antenna nets went to 0 and the latest clock pin to
+2.730 ns, but both stopped at the routed check: the last one with 178 nets
+of moved cells that the router had left without wires, so those figures are
+not those of a routed design, and the stage has not yet written a database
+that sign-off has judged. The
 own clock and idle-power scripts read no wires until commit 6b8a26b: their
 earlier figures were for pins only (runs/clock-tree.rst). The 133 MHz ECO
 rounds, the hand-off views and the integration notes are written and were
@@ -77,9 +79,9 @@ flow from synthesis to a GDS.
 Open, in order:
 
 - A finished database from the repair stage, and a whole sign-off run on
-  it. The stage's last run met setup and hold on its extracted wires and
-  cleared the antenna nets, then stopped on nets that it had left unrouted
-  (fixed since, not yet run to the end). Left in that run: 17 SRAM input
+  it. The stage's last run (commit 1bf06e9) met setup and hold on its
+  extracted wires and cleared the antenna nets, then stopped on 178 nets of
+  moved cells that the router had left without wires. Left in that run: 17 SRAM input
   pins over their 0.6 ns slew limit, 62 capacitance misses and three gated
   tree roots with a fanout of 16 (runs/route-eco.rst).
 - Clock skew and insertion by the own script with wires: 0.700 ns and
