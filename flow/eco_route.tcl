@@ -22,9 +22,56 @@ proc drop_signal_wires {} {
   puts "eco: $dropped nets routed again from their guides"
 }
 
+# Signal nets with two pins or more, and no wires or no route guides
+proc signal_nets_without {what} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {($what eq "guides" && [llength [$net getGuides]] == 0)
+        || ($what eq "wires" && [$net getWire] eq "NULL")} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc net_names {nets {most 10}} {
+  set names [lmap net [lrange $nets 0 [expr {$most - 1}]] {$net getName}]
+  if {[llength $nets] > $most} {
+    lappend names "..."
+  }
+  return [join $names " "]
+}
+
+# The incremental global router gives guides only to some of the nets that
+# were made before it started: after one pass, 178 nets of new repair and
+# clock buffers had neither guides nor wires, and the detailed router,
+# which routes from guides, ended clean without them (seventh run of the
+# repair stage). A plain global route routes the nets that have no guides
+# and keeps the others' (1,235 nets in 76 s in a trial on that database).
+proc route_unguided {} {
+  set unguided [signal_nets_without guides]
+  if {[llength $unguided] == 0} {
+    return
+  }
+  puts "eco: [llength $unguided] nets without route guides, routed globally: [net_names $unguided]"
+  global_route -allow_congestion
+  set unguided [signal_nets_without guides]
+  if {[llength $unguided] > 0} {
+    error "eco: [llength $unguided] nets still have no route guides: [net_names $unguided]"
+  }
+}
+
 # Should a net still be misread, the router names it and stops; it loses
-# its wires too and the route starts again.
+# its wires too and the route starts again. Every net must come out with
+# wires: the router's clean end does not show it.
 proc eco_detailed_route {route_args} {
+  route_unguided
   if {![info exists ::eco_design_read]} {
     drop_signal_wires
     set ::eco_design_read 1
@@ -34,6 +81,10 @@ proc eco_detailed_route {route_args} {
     set failed [catch {detailed_route {*}$route_args} message]
     set output [utl::teeStringEnd]
     if {!$failed} {
+      set unrouted [signal_nets_without wires]
+      if {[llength $unrouted] > 0} {
+        error "eco: [llength $unrouted] nets have no wires after detailed routing: [net_names $unrouted]"
+      }
       return
     }
     set unread [dict create]

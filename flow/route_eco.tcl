@@ -13,6 +13,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
+# The global router's layers and capacity, as in the global route stage
+source $::env(FLOW_DIR)/global_route.tcl
 set ::block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -155,6 +157,12 @@ proc eco_pass {label edits} {
 read_extracted_wires start
 report_state "routed database (extracted)"
 remove_fillers
+
+# The global router takes the database's guides only in a plain global
+# route, which routes the nets that have none and no others; before one, an
+# incremental route in a new session changed nothing (trial on the seventh
+# run's database).
+global_route -allow_congestion
 
 eco_pass clock {
   buffer_clock_port clk_core

@@ -48,7 +48,7 @@ SOURCED_FILES = {
     "floorplan": ["flow/geometry.tcl"],
     "global_place": ["flow/scan_stitch.tcl", "flow/ties.tcl"],
     "place": ["flow/macro_gates.tcl"],
-    "route_eco": ["flow/route_eco.tcl", "flow/eco_route.tcl", "flow/clock_balance.tcl"],
+    "route_eco": ["flow/route_eco.tcl", "flow/eco_route.tcl", "flow/clock_balance.tcl", "flow/global_route.tcl"],
     "grt": ["flow/grt.tcl", "flow/global_route.tcl", "flow/geometry.tcl", "flow/supplies.tcl"],
 }
 
@@ -84,7 +84,7 @@ OWN_SETTINGS = {
     "cts": ["FLOW_SDC"],
     "grt": ["GRT_ADJUSTMENTS", "SETUP_SLACK_MARGIN", "HOLD_SLACK_MARGIN",
             "DONT_USE_CELLS", "MAX_REPAIR_ANTENNAS_ITER_GRT"],
-    "route_eco": ["ECO_RC_FACTOR", "ECO_SLEW_MARGIN", "ECO_CAP_MARGIN", "ECO_ANTENNA_ROUNDS", "ECO_CLOCK_SPREAD", "ECO_CLOCK_SLEW", "ECO_REPAIR_PASSES",
+    "route_eco": ["GRT_ADJUSTMENTS", "ECO_RC_FACTOR", "ECO_SLEW_MARGIN", "ECO_CAP_MARGIN", "ECO_ANTENNA_ROUNDS", "ECO_CLOCK_SPREAD", "ECO_CLOCK_SLEW", "ECO_REPAIR_PASSES",
                   "SETUP_SLACK_MARGIN", "HOLD_SLACK_MARGIN", "DONT_USE_CELLS"],
 }
 
