@@ -125,8 +125,9 @@ export ECO_REPAIR_PASSES = 4
 # the rest is left for the nets that it routes again)
 export ECO_CLOCK_SPREAD = 0.45
 # Slow-corner slew above which a leaf net's far registers get a buffer of
-# their own (the typical corner allows 150 ps at a clock pin)
-export ECO_CLOCK_SLEW = 0.2
+# their own (the typical corner allows 150 ps at a clock pin; with 0.2 the
+# seventh run's worst clock pin read 0.195 ns at the slow corner)
+export ECO_CLOCK_SLEW = 0.18
 
 # Final netlist: no net may share an instance's name
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/net_names.tcl

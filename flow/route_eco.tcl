@@ -4,14 +4,17 @@
 # the detailed routes come out longer where the router detours, so on the
 # routed database a few drivers carry several times the load that repair
 # saw (an inv_1 with 352 fF, a nand2_1 with 179 fF). This stage works on
-# the extracted wires in three passes, each legalized and routed before the
-# next one times the design: the clock port's buffer and the long leaf nets,
-# then the balance of the register groups' gates, then slew, capacitance,
-# setup and hold. Writes 5_4_eco.odb and .sdc.
+# the extracted wires in passes, each legalized and routed before the next
+# one times the design: the clock port's buffer, the long leaf nets and the
+# tree's roots over the fanout limit, then the balance of the register
+# groups' gates, then slew, capacitance, fanout, setup and hold, repeated
+# until clean; then antennas, and once more the repair if the diodes broke
+# a limit. Writes 5_4_eco.odb and .sdc.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/electrical.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 # The global router's layers and capacity, as in the global route stage
 source $::env(FLOW_DIR)/global_route.tcl
@@ -167,6 +170,7 @@ global_route -allow_congestion
 eco_pass clock {
   buffer_clock_port clk_core
   split_long_clock_nets clk_core $::env(ECO_CLOCK_SLEW) sg13g2_buf_8
+  split_clock_fanout
 }
 
 eco_pass balance {
@@ -178,28 +182,45 @@ eco_pass balance {
 # changes on estimates, and the routes of the buffers it adds come out
 # longer (a first pass left 2.0 ns of setup and 3.15 ns of slew at an SRAM
 # pin), so the pass repeats on the new extraction until nothing fails.
+# What repair_design leaves is mended net by net (electrical.tcl).
 proc timing_clean {} {
   return [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0
                 && [sta::max_slew_violation_count] == 0
                 && [sta::max_capacitance_violation_count] == 0
                 && [sta::max_fanout_violation_count] == 0}]
 }
-for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES) && ![timing_clean]} {incr pass} {
-  eco_pass repair$pass {
+proc repair_pass {label} {
+  eco_pass $label {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+    mend_electrical sg13g2_buf_4
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   }
 }
-puts "eco: $::changed_total cells added, resized or reconnected in all passes"
+for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES) && ![timing_clean]} {incr pass} {
+  repair_pass repair$pass
+}
 
 # Antennas: nets routed again can break the rule again
-set rounds 0
-while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
-  repair_antennas
-  eco_detailed_route $::route_args
-  incr rounds
+proc antenna_rounds {} {
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+    repair_antennas
+    eco_detailed_route $::route_args
+    incr rounds
+  }
 }
+antenna_rounds
+
+# The diodes count as loads: on the seventh run seven nets reached a fanout
+# of 9 or 10 against the limit of 8. One more repair pass, and antennas.
+read_extracted_wires antennas
+report_state "after antennas (extracted)"
+if {![timing_clean]} {
+  repair_pass after_antennas
+  antenna_rounds
+}
+puts "eco: $::changed_total cells added, resized or reconnected in all passes"
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unfilled.odb
 if {![design_is_routed -verbose]} {

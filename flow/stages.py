@@ -48,7 +48,8 @@ SOURCED_FILES = {
     "floorplan": ["flow/geometry.tcl"],
     "global_place": ["flow/scan_stitch.tcl", "flow/ties.tcl"],
     "place": ["flow/macro_gates.tcl"],
-    "route_eco": ["flow/route_eco.tcl", "flow/eco_route.tcl", "flow/clock_balance.tcl", "flow/global_route.tcl"],
+    "route_eco": ["flow/route_eco.tcl", "flow/eco_route.tcl", "flow/clock_balance.tcl", "flow/global_route.tcl",
+                  "flow/electrical.tcl"],
     "grt": ["flow/grt.tcl", "flow/global_route.tcl", "flow/geometry.tcl", "flow/supplies.tcl"],
 }
 
