@@ -210,7 +210,9 @@ column names the run or test that covers it.
      - ``make clock-tree-report`` beside sign-off's parasitics of the same
        database (runs/clock-tree.rst): mean 2.935 ns against sign-off's
        latency of 2.912 ns, latest pin 3.452 ns against 3.416 ns; self-test
-       case ``no_wires``
+       case ``no_wires``. After the repair stage's port buffer, leaf splits
+       and gate balance (runs/route-eco.rst, ninth run): 2.687 ns and
+       0.466 ns by the own script, port spread 0.261 ns by sign-off
    * - LF-3
      - Hold and antenna repair could not run on global routes with overflow,
        and hold repair on the global routes reroutes the whole grid for each
@@ -220,7 +222,9 @@ column names the run or test that covers it.
        extracted wires, in a stage of the flow (``route_eco.tcl``) that
        reroutes only the changed nets. Antennas are repaired after detailed
        routing.
-     - sign-off slack and antenna checks on the final database
+     - sign-off slack and antenna checks on the final database: both pass
+       on the ninth repair-stage run's GDS (hold +0.031 ns, no antenna net;
+       runs/route-eco.rst)
    * - LF-4
      - The 16-bit conflict counters' wrap was not simulated, and the plan
        did not say what scan shift does to the SRAM contents.

@@ -437,19 +437,15 @@ Open items
 
 The block is not signed off yet. These items are open:
 
-* The flow's repair stage on the routed database met setup (+0.042 ns) and
-  hold (+0.058 ns) at 7.8125 ns on its extracted wires and cleared every
-  antenna net, then stopped on 178 nets that it had left unrouted, and no
-  finished database of it has been through sign-off yet. Left in
-  that run were 17 SRAM input pins over their 0.6 ns slew limit, 62
-  capacitance misses and three gated clock-tree roots with a fanout of 16
-  against 8 (run record Repair on the routed database, Sixth run).
-* Clock insertion and skew read with their wires on the last finished
-  database are 3.452 ns and 0.700 ns against 3.0 ns and 0.6 ns. The repair
-  stage's port buffer and gate balance gave 2.730 ns and 0.448 ns on its
-  estimates (run records Clock tree and Repair on the routed database).
-  The last sign-off run found clock-pin slew over 150 ps at the typical
-  corner on 38 pins, on leaf nets that span the die.
+* On the GDS of the flow's ninth repair-stage run (run record Repair on the
+  routed database, Ninth run), sign-off's routing and DRC checks find the
+  router's minimum-area patches missing (M2.d 31,078, M3.d 4,071, M4.d
+  1,073), which the stage's own extractions had dropped, and 4 Metal2
+  spacing errors; 9 slew and 10 capacitance misses stay at the slow corner
+  (worst 446 fF against 300 fF on a buffer that the stage added). Setup
+  (+0.029 ns), hold (+0.031 ns), antennas, clocks and LVS pass there, and
+  the project's own clock script reads 2.687 ns of insertion and 0.466 ns
+  of skew for ``clk_core``.
 * The grid's via stacks leave hardly a Metal5 track clear over the two
   middle bank columns, and global routing ends with 65 units of overflow
   there.

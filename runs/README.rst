@@ -301,3 +301,13 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 
      - 
      - route-strips
+   * - frozen RTL, two strips, repair stage (ninth run)
+     - finish, whole sign-off
+     - +0.029 (at 7.8125)
+     - 0
+     - +0.031
+     - 
+     - 36,222 minimum-area and 4 Metal2 spacing (patches dropped by extraction)
+     - 
+     - 583,437
+     - route-eco

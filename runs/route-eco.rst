@@ -283,3 +283,187 @@ folder (``5_4_eco_unfilled.odb``); no finished database came out of this
 stage, and sign-off has not run on it. Not yet tried: routing the listed
 nets again before the check, or a fresh session for the stage's last route.
 
+
+Why the seventh run's nets had no wires
+---------------------------------------
+
+Read on the seventh run's database before fill, in scratch sessions: each
+of the 178 nets without wires also had no route guides, while all 33,694
+nets with wires had them. The detailed router routes from guides, so it
+never saw those nets and ended clean. The guides were missing because the
+incremental global router does not route every net that was made before
+it started. In a new session on that database, an incremental route around
+reconnected pins of the 178 nets changed nothing; a plain ``global_route``
+routed exactly those 178 nets (the others keep their guides) in 20 s. After
+that, a trial ``repair_design`` added 235 buffers, the incremental route
+around their legalization gave guides to 113 of the 235 new nets, and a
+second plain global route routed the rest (1,235 nets in 76 s).
+
+The stage therefore starts with a plain global route, routes any net still
+without guides before each detailed route, and stops as soon as a detailed
+route leaves any net of two pins or more without wires, naming the nets
+(``flow/eco_route.tcl``; the timing ECO rounds share it). The session's
+global router also takes the flow's layers and capacities now
+(``flow/global_route.tcl``); before, it had its defaults.
+
+Eighth run: the guides in place, a stop inside the global router
+----------------------------------------------------------------
+
+Flow of commit e334df7. The stage's global routes gave guides to the nets
+that had none before every detailed route: 7 clock-pass leaf splits, 14
+balance nets and 140 nets of the first repair pass. The passes came out
+close to the seventh run's (setup -0.300 ns and hold -0.003 ns after the
+first repair pass, 23 slew, 76 capacitance and 3 fanout misses). In the
+second repair pass the global route for 9 nets without guides stopped inside
+the router (``vector::_M_range_check: __n (which is 0) >= this->size()
+(which is 0)``), after three such routes had passed in the same session, and
+the stage ended without a database. The cause inside the router was not
+found. A fallback that gave such nets one guide a layer over their pins'
+bounding box was tried in a scratch session on the seventh run's database:
+the detailed router took the 178 nets, but one of its workers grew past
+16 GB in the first pass, and the trial was stopped. It is not in the flow;
+the stage stops, naming the error, if the global route stops again.
+
+Ninth run: misses mended per net, a finished database
+-----------------------------------------------------
+
+Flow of commit 963e90b, run from a second checkout of that commit with the
+same base results up to detailed routing, and taken into the build folder
+with the stage key that commit gives (the files the key covers are the
+same). The clock pass also split the three gated-tree roots with a fanout
+of 16 into two copies each and buffered 22 far registers on 9 leaf nets
+over 0.18 ns; the repair passes mended what ``repair_design`` left, net by
+net (``flow/electrical.tcl``: 77, 32 and 1 nets in the three passes). Nets
+without guides before a detailed route: 11, 12, 133, 10, 1 and 9 (all
+routed by the stage's global route).
+
+Extracted figures at the slow corner's extreme (RC x 1.11; hold at x 0.89),
+7.8125 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - setup WNS
+     - hold WNS
+     - slew / capacitance / fanout misses
+     - cells changed in the pass
+   * - routed database
+     - -1.496 ns
+     - -0.387 ns
+     - 99 / 113 / 34 (listed pins)
+     -
+   * - clock pass
+     - -1.344 ns
+     - -0.216 ns
+     - 85 / 113 / 30
+     - 132
+   * - balance pass
+     - -1.425 ns
+     - -0.039 ns
+     - 76 / 111 / 30
+     - 195
+   * - first repair pass
+     - -0.817 ns
+     - +0.002 ns
+     - 29 / 30 / 0
+     - 1,003
+   * - second repair pass
+     - +0.160 ns
+     - +0.032 ns
+     - 0 / 1 / 0
+     - 152 (2 removed)
+   * - third repair pass
+     - +0.305 ns
+     - +0.032 ns
+     - 0 / 0 / 0
+     - 17
+   * - antenna rounds (131, 4, 1 nets)
+     - +0.304 ns
+     - +0.030 ns
+     - 1 / 0 / 16
+     - diodes
+   * - repair after antennas, antennas (10 nets), fill
+     - +0.068 ns
+     - +0.035 ns
+     - 9 / 6 / 4
+     - 164
+
+The balance pass took the clock pins from 1.944 to 2.680 ns (spread
+0.737 ns) to 2.231 to 2.680 ns (0.450 ns) on its estimates. The stage's
+routed check passed and it wrote 5_4_eco.odb with 1,663 cells added,
+resized or reconnected in all passes; antenna check 0 nets.
+
+What is left comes from the repair after the antenna rounds: ``repair_design``
+fixed the 16 fanout misses that the diodes made with ``sg13g2_buf_1``
+buffers, whose routes then came out long (``fanout18667`` drives 0.44 pF
+against 0.30 pF, with 2.86 ns of slew at its loads against 2.51 ns), and
+nothing repairs after that pass. The next run bars ``sg13g2_buf_1`` in the
+stage and repeats repair and antennas up to twice.
+
+Sign-off of the ninth run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make finish`` on the stage's database, then ``signoff run
+signoff/creede_tcm.toml -j 7 --record`` (85 minutes) and ``make -k
+own-checks`` on its final database, at commit 963e90b's flow. Excerpts::
+
+  PASS  equiv        6 of 6 items passed
+  FAIL  antenna      1 of 2 items passed
+          fail pending/*: nothing fails under the pending row creede_tcm:antenna: remove the row
+  PASS  lvs          10 of 10 items passed
+  FAIL  slack        39 of 40 items passed
+          fail pending/*: nothing fails under the pending row creede_tcm:slack: remove the row
+  FAIL  clocks       16 of 17 items passed
+          fail pending/*: nothing fails under the pending row creede_tcm:clocks: remove the row
+  FAIL  routing      5 of 9 items passed
+          fail rules/Metal_Spacing/Metal2: 9 ...
+          fail rules/Min_Area/Metal2: 8053 ...
+          fail rules/Min_Area/Metal3: 1036 ...
+          fail rules/Min_Area/Metal4: 267 ...
+          note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+  OPEN  electrical   10 of 19 items passed
+          fail slew/func/slow_1p08V_125C: 9 pins over; worst _37944_/B 2.867 ns (at most 2.507)
+          fail capacitance/func/slow_1p08V_125C: 10 pins over; worst fanout18667/X 446.5 fF (at most 300)
+          fail capacitance/func/typ_1p20V_25C: 3 pins over
+          fail capacitance/func/fast_1p32V_m40C: 1 pins over
+  FAIL  drc          3 of 7 items passed
+          fail rule/M2.b: 4 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.'
+          fail rule/M2.d: 31078 of 'Min. Metal2 area (µm²) = 0.144'
+          fail rule/M3.d: 4071 of 'Min. Metal3 area (µm²) = 0.144'
+          fail rule/M4.d: 1073 of 'Min. Metal4 area (µm²) = 0.144'
+  PASS  ir           2 of 2 items passed
+  PASS  goals        4 of 4 items passed
+  SIGNOFF FAIL creede_tcm (not signed off): 23 passed; failed: routing, antenna, drc, slack, clocks; open: electrical
+
+Worst slack by the command's timing (``timing/MODE/CORNER/sta.tsv``):
+setup +0.029 ns in ``func`` at the slow corner (lane 9 ``return_data[31]``
+from ``u_control.lane_select[38]``), hold +0.031 ns at the fast corner
+(``g_slot[1].u_request.held_row[6]`` from ``slot_addr[26]``); ``shift``
+passes with at least +0.031 ns of hold. Antenna, slack and clocks pass and
+failed only on their pending rows, which are removed.
+
+The own scripts on the same database::
+
+  15 passed, 0 failed                      (check-floorplan-final)
+  PASS gated-flops: 99.34% of flops gated (limit 95%), 27 ungated
+  PASS chain 0 ... chain 7                 (scan-shift-sim, 8 of 8 chains)
+  PASS axi_arready ... stall               (xprop-sim, 8 of 8 outputs)
+  clk_core: 3936 clock pins (16 on SRAMs), arrival 2.221 to 2.687 ns, mean 2.327 ns
+  PASS clk_core insertion delay: 2.687 ns (limit 3.0 ns)
+  PASS clk_core skew: 0.466 ns (limit 0.6 ns)
+  PASS clk_ring insertion delay: 1.210 ns (limit 3.0 ns)
+  PASS clk_ring skew: 0.133 ns (limit 0.6 ns)
+  PASS idle-power: idle standard-cell power is 12.3% of busy (limit 15%)
+
+(The clock script scaled the extracted wires by 1.11 in this run.)
+
+The routing and DRC misses are the router's minimum-area patches: the stage
+extracted its wires seven times in the session that then wrote its
+database, and extraction drops the patches from the database it works on,
+as the routing check's note says. The 4 Metal2 spacing errors lie at the
+same places as 4 of the routing check's 9 and were not looked at further.
+The next run extracts in a session of its own, from a copy of the database
+(``flow/extract_spef.tcl``), and scales the wires by 1.12 and 0.88, as
+sign-off does: at 1.11 the stage saw no capacitance miss at three SRAM
+data outputs that sign-off put at 65.4 to 65.6 fF against 64 fF.

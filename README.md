@@ -8,38 +8,37 @@ the per-slot conflict counters. The base revision closes at 128 MHz
 (7.8125 ns); a timing ECO with no RTL change then takes it to 133 MHz
 (7.52 ns).
 
-<img src="runs/route-strips.png" width="240" alt="Routed creede_tcm on the upright-bank floorplan, Metal2 to Metal5">
+<img src="runs/route-eco.png" width="240" alt="Routed creede_tcm after the repair stage, Metal2 to Metal5">
 
-*The GDS of commit aed4ceb on Metal2 to Metal5 (run record
-runs/route-strips.rst): four upright bank columns (Metal4 inside the
-macros), whose pin edges face two logic strips, and the routes crossing
-between the strips in the gaps between bank rows.*
+*The GDS of the flow of commit 963e90b on Metal2 to Metal5, after the
+repair stage on the routed database (run record runs/route-eco.rst, ninth
+run): four upright bank columns (Metal4 inside the macros), whose pin edges
+face two logic strips, and the routes crossing between the strips in the
+gaps between bank rows.*
 
-**Status: not signed off.** The RTL is frozen and the upright-bank layout
-routes clean (sign-off's routing, DRC and LVS find nothing on the GDS of
-commit aed4ceb). The flow now ends with a repair stage on the routed
-database (`make route-eco`, runs/route-eco.rst). In its last two runs every pass
-completed and setup and hold passed on the extracted wires (+0.094 ns and
-+0.062 ns at 7.8125 ns), antenna nets went to 0 and the latest clock pin to
-2.730 ns, but both stopped at the routed check: the last one with 178 nets
-of moved cells that the router had left without wires, so those figures are
-not those of a routed design, and the stage has not yet written a database
-that sign-off has judged. The
-own clock and idle-power scripts read no wires until commit 6b8a26b: their
-earlier figures were for pins only (runs/clock-tree.rst). The 133 MHz ECO
-rounds, the hand-off views and the integration notes are written and were
-tried on an earlier database only; release 1.0 is not declared.
+**Status: not signed off.** The RTL is frozen. The flow of commit 963e90b,
+which ends with a repair stage on the routed database (`make route-eco`,
+runs/route-eco.rst, ninth run), gave a finished GDS on which the whole
+sign-off run passes setup and hold in both modes at all three corners
+(+0.029 ns and +0.031 ns), antennas, clocks, LVS, IR and 17 other checks,
+and the own scripts all pass: clock insertion 2.687 ns and skew 0.466 ns
+with the routed wires read, idle power 12.3%. It fails routing and DRC on
+the router's minimum-area patches, which the stage's own extractions had
+dropped from the database (36,222 errors on Metal2 to Metal4), and 4 Metal2
+spacing errors; 9 slew and 10 capacitance misses at the slow corner stay
+open. The stage now extracts in a session of its own; its run on that change
+had not ended at this commit. The 133 MHz ECO rounds, the hand-off views and
+the integration notes are written and were tried on an earlier database
+only; release 1.0 is not declared.
 
 ## Targets and results
 
-Figures name their run. "Strips" is the flow of commit aed4ceb on the
-upright-bank floorplan (runs/route-strips.rst) with the whole sign-off run
-and the own checks on its GDS; flow figures are the flow's own at the slow
-corner in `func`. "First GDS" is the flow of commit b9d0900 on the earlier
-landscape floorplan (runs/route-base.rst). The flow as committed now (commit
-224b2a5) also places the macro clock gates at their banks; its run was
-checked only for timing, slew, clocks and antennas (hold -0.157 ns, setup
--0.980 ns, own skew 0.793 ns; runs/route-strips.rst, third run).
+Figures name their run. "Repair" is the flow of commit 963e90b, whose last
+stage repairs the routed database (runs/route-eco.rst, ninth run), with the
+whole sign-off run and the own checks on its GDS at that commit; flow
+figures are the flow's own at the slow corner in `func`. "Strips" is the
+flow of commit aed4ceb on the upright-bank floorplan without the repair
+stage (runs/route-strips.rst).
 
 | Target (specification) | Result | Run |
 |---|---|---|
@@ -49,21 +48,21 @@ checked only for timing, slew, clocks and antennas (hold -0.157 ns, setup
 | Mutants caught, at least 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | `make test`, runs/mutants.rst |
 | About 30,000 placed cells, DMA_DEPTH 8 to 24 | 30,202 at DMA_DEPTH 12 | strips, runs/route-strips.rst |
 | Placed timing at 7.52 ns within 5% (WNS no worse than -0.38 ns) | +0.003 ns (+0.275 ns without cell padding) | strips |
-| Global route without overflow | 0 without padding, **140** with padding (Metal5 95, over the middle columns) | strips, runs/route-strips.rst |
-| Detailed route without violations | 0 after eight passes (46,413 after the first pass without padding); 14 antenna nets after one repair round | strips |
-| Clock insertion delay at most 3.0 ns | **3.452 ns** for `clk_core` with its wires read (missed; the script's earlier 2.544 ns had no wires), 1.2 ns for `clk_ring`; 2.730 ns in the repair stage after its port buffer, on its estimates | flow of commit 224b2a5, `make clock-tree-report` at commit 6b8a26b (runs/clock-tree.rst); runs/route-eco.rst |
-| Clock skew at most 0.6 ns | **0.700 ns** for `clk_core` with its wires read (missed), 0.092 ns for `clk_ring`; 0.448 ns in the repair stage after its gate balance, on its estimates | as above |
-| Clock port-register spread (sign-off) | 0.202 ns, passes; sign-off's clock figures: latency 2.912 ns, skew 0.528 ns; clock-pin slew over 150 ps on 21 pins at the typical corner (missed) | strips, `signoff run`, clocks |
-| Setup and hold, extracted, 5% OCV | setup -0.731 ns, output setup -0.064 ns (`stall`), hold -1.003 ns at the slow and -0.382 ns at the fast corner, at bank 10 `A_ADDR` (missed) | strips, `signoff run`, slack |
-| Slew and capacitance | 107 slew and 131 capacitance misses at the slow corner, worst bank 10 `A_CLK` at 1.93 ns (missed) | strips, `signoff run`, electrical |
-| Scan shift through every chain of the final netlist | 8 of 8 chains | strips, `make scan-shift-sim` |
-| No control output unknown after reset (four-state, Icarus) | all 8 control outputs known | strips, `make xprop-sim` |
-| Flops behind clock gates, at least 95% | 99.34% on the final netlist (27 ungated) | strips, `make gated-flops` |
-| Outline 1.6:1 from 48% starting utilization | die 1247.52 x 1988.28 um (1.594), core +0.12% of the 48% area; 15 of 15 floorplan and scan lines on the final database | strips, `make check-floorplan-final` |
-| Idle standard-cell power at most 15% of full load | 12.9% with the routed wires read, typical corner, of which 12.1% is the clock trunk above the gates (14.9% without wires, 17.3% on the first GDS) | flow of commit 224b2a5, `make idle-power` at commit 6b8a26b |
-| Static IR drop at most 3% per rail, grid | passes | strips, `signoff run`, ir and grid |
-| Whole `signoff run`, both modes, three corners | Strips: SIGNOFF FAIL, 22 checks pass (lock, design, size, structure, equiv, crossings, placement, parasitics, corners, bench, grid, coverage, macros, power, rtl, gatesim, ir, constrained, exceptions, sdc, mutants, goals); routing, drc and lvs find nothing and failed only on their rows in signoff/pending from the first GDS, which were then removed; antenna, slack, electrical and clocks are open. First GDS: SIGNOFF FAIL, 21 checks passed | `make signoff`, runs/signoff.csv |
-| DRC and LVS | clean (kit decks, no waiver; density not checked) | strips, `signoff run`, drc and lvs |
+| Global route without overflow | 0 without padding, **140** with padding (Metal5 95, over the middle columns); 65 in the flow as committed | strips, runs/route-strips.rst |
+| Detailed route without violations | router clean after every pass; antenna nets 131 to 0 in the repair stage; sign-off routing: **8,053 / 1,036 / 267** minimum-area errors on Metal2 / Metal3 / Metal4 and 9 Metal2 spacing (patches dropped by the stage's extractions, missed) | repair, runs/route-eco.rst |
+| Clock insertion delay at most 3.0 ns | 2.687 ns for `clk_core` with its routed wires read (x1.11), 1.210 ns for `clk_ring` | repair, `make own-checks` (clock-tree-report) |
+| Clock skew at most 0.6 ns | 0.466 ns for `clk_core`, 0.133 ns for `clk_ring` | as above |
+| Clock port-register spread (sign-off) | 0.261 ns (at most 0.5), passes; sign-off's clock figures: latency 2.196 ns, skew 0.432 ns; clock-pin slew at most 96.7 ps at the typical corner (0 of 4,088 pins over 150 ps) | repair, `signoff run`, clocks |
+| Setup and hold, extracted, 5% OCV | setup +0.029 ns (`func`, slow corner, lane 9 `return_data`), hold +0.031 ns (fast corner); `shift` passes | repair, `signoff run`, slack |
+| Slew and capacitance | **9 slew and 10 capacitance misses** at the slow corner, 3 and 1 capacitance misses at the typical and fast corners (worst `fanout18667` 446 fF against 300 fF), missed | repair, `signoff run`, electrical |
+| Scan shift through every chain of the final netlist | 8 of 8 chains | repair, `make scan-shift-sim` |
+| No control output unknown after reset (four-state, Icarus) | all 8 control outputs known | repair, `make xprop-sim` |
+| Flops behind clock gates, at least 95% | 99.34% on the final netlist (27 ungated) | repair, `make gated-flops` |
+| Outline 1.6:1 from 48% starting utilization | die 1247.52 x 1988.28 um (1.594), core +0.12% of the 48% area; 15 of 15 floorplan and scan lines on the final database | repair, `make check-floorplan-final` |
+| Idle standard-cell power at most 15% of full load | 12.3% with the routed wires read, typical corner, of which 11.5% is the clock trunk above the gates | repair, `make idle-power` |
+| Static IR drop at most 3% per rail, grid | passes | repair, `signoff run`, ir and grid |
+| Whole `signoff run`, both modes, three corners | Repair: SIGNOFF FAIL, 23 checks pass (lock, design, size, structure, equiv, placement, bench, crossings, lvs, grid, parasitics, corners, coverage, constrained, exceptions, sdc, rtl, power, macros, ir, gatesim, mutants, goals); antenna, slack and clocks pass and failed only on their pending rows, which were then removed; routing and drc fail on the dropped patches; electrical open. Strips: SIGNOFF FAIL, 22 checks passed | `signoff run`, runs/signoff.csv |
+| DRC and LVS | LVS clean; DRC **M2.d 31,078, M3.d 4,071, M4.d 1,073** minimum-area and 4 M2.b spacing errors (the dropped patches; kit decks, no waiver; density not checked) | repair, `signoff run`, drc and lvs |
 
 ## What is closed and what is open
 
@@ -74,25 +73,27 @@ review's FP-1 to FP-7); the reference model and the two Murphi models
 coverage and mutants in CI, including the counters' wrap; constraints by
 mode; the upright-bank floorplan, compared with a second arrangement at
 global route (runs/floorplan-strips.rst), with its check and self-test; the
-flow from synthesis to a GDS.
+flow from synthesis to a GDS. On the GDS of the ninth repair-stage run
+(flow of commit 963e90b): sign-off's slack, antenna, clocks and LVS checks,
+and every own script (floorplan and scan lines, gated flops, scan shift,
+four-state outputs, clock insertion and skew, idle power).
 
 Open, in order:
 
-- A finished database from the repair stage, and a whole sign-off run on
-  it. The stage's last run (commit 1bf06e9) met setup and hold on its
-  extracted wires and cleared the antenna nets, then stopped on 178 nets of
-  moved cells that the router had left without wires. Left in that run: 17 SRAM input
-  pins over their 0.6 ns slew limit, 62 capacitance misses and three gated
-  tree roots with a fanout of 16 (runs/route-eco.rst).
-- Clock skew and insertion by the own script with wires: 0.700 ns and
-  3.452 ns on the last finished database; the tree's repeaters at 200 um,
-  the port buffer and the gate balance aim at both, measured so far only on
-  the repair stage's estimates (runs/clock-tree.rst). Clock-pin slew at the
-  typical corner (38 pins on the last sign-off run) from leaf nets that span
-  the die.
+- Routing and DRC: the repair stage's extractions dropped the router's
+  minimum-area patches from its database (36,222 errors on Metal2 to Metal4
+  in sign-off's DRC), with 4 Metal2 spacing errors besides. The stage now
+  extracts in a session of its own and scales the wires as sign-off does
+  (1.12 and 0.88); that run had not ended at this commit.
+- Electrical: 9 slew and 10 capacitance misses at the slow corner on
+  buffers that the repair after the antenna rounds added and that routed
+  long, and SRAM data outputs at up to 65.6 fF against 64 fF. The same
+  run bars `sg13g2_buf_1` in the stage and repeats repair and antennas.
 - The router misreads its own wires on reading a routed database (DRT-1010),
   so the repair stage and each ECO round route every signal net again from
-  its guides in their first route, clock nets included.
+  its guides in their first route. The incremental global router leaves
+  some new nets without guides, and the stage's plain global route for them
+  once stopped inside the router (eighth run).
 - Metal5 over the middle columns: the grid's via stacks leave hardly a track
   clear, and global routing ends with 65 units of overflow there.
 - The 133 MHz ECO: rounds, make target and sign-off configuration are
