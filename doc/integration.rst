@@ -371,8 +371,8 @@ routed database into ``build/views/`` under the revision's flow variant
      - ``creede_tcm_slow.spef``, ``creede_tcm_typ.spef``,
        ``creede_tcm_fast.spef``
      - One for each corner, from the flow's extraction rules at their
-       nominal values, scaled by 1.11 (slow), 1.0 (typical) and 0.89 (fast)
-       for the sign-off corners' largest and smallest RC
+       nominal values, scaled by 1.12 (slow), 1.0 (typical) and 0.88 (fast),
+       as sign-off takes the corners' largest and smallest RC
    * - SDC
      - ``creede_tcm_func.sdc``, ``creede_tcm_shift.sdc``
      - One for each mode, the block's constraints read on the final database
@@ -392,7 +392,7 @@ routed database into ``build/views/`` under the revision's flow variant
      - 1.08 V, 125 C
      - ``sg13g2_stdcell_slow_1p08V_125C``
      - ``slow_1p08V_125C``
-     - 1.11
+     - 1.12
    * - typical
      - 1.20 V, 25 C
      - ``sg13g2_stdcell_typ_1p20V_25C``
@@ -402,7 +402,7 @@ routed database into ``build/views/`` under the revision's flow variant
      - 1.32 V, -40 C
      - ``sg13g2_stdcell_fast_1p32V_m40C``
      - ``fast_1p32V_m55C``
-     - 0.89
+     - 0.88
 
 The kit ships no -40 C view of the SRAM, so its -55 C view stands in at the
 fast corner.

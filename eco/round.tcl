@@ -18,26 +18,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::block [ord::get_db_block]
 puts "eco: clk_core period [get_property [get_clocks clk_core] period] ns"
 
-# Extracted wires at each corner's extreme, read back into the timer.
-# Placement estimates can't stand in for the nets that repair changes
-# (EST-0104 once a SPEF is read), so those are timed without wires until
-# the wires are extracted again.
-#
-# adjust_rc scales the extracted values by its factor, not by the product
-# of the factors so far, and the next extraction in the session comes out
-# divided by the last factor (25% high after a factor of 0.80). The factor
-# is therefore set back to 1 after each use.
-define_process_corner -ext_model_index 0 X
+# Extracted wires at each corner's extreme, read back into the timer. The
+# extraction runs in a session of its own on a copy of the database
+# (extract_in_own_session): extract_parasitics drops the router's
+# minimum-area patches from the database it works on. Placement estimates
+# can't stand in for the nets that repair changes (EST-0104 once a SPEF is
+# read), so those are timed without wires until the wires are extracted
+# again.
 proc read_extracted_wires {label} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/eco_${::eco_round}_${label}
-  set factor $::env(ECO_RC_FACTOR)
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-  write_spef ${spef}_slow.spef
-  set factor [expr {2.0 - $factor}]
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-  write_spef ${spef}_fast.spef
-  adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
+  extract_in_own_session ${spef}.odb ${spef}_slow.spef ${spef}_fast.spef
   read_spef -corner slow ${spef}_slow.spef
   read_spef -corner fast ${spef}_fast.spef
   file delete ${spef}_slow.spef ${spef}_fast.spef

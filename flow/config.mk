@@ -115,8 +115,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # Repair on the routed database (route_eco.tcl): extracted wires scaled to
 # the corners' extremes, margins on slew and capacitance for the nets that
-# it routes again, and antenna rounds after its detailed route
-export ECO_RC_FACTOR = 1.11
+# it routes again, and antenna rounds after its detailed route. Sign-off
+# takes the kit's nominal rules times 1.12 and 0.88; at 1.11 the ninth
+# run's stage saw no capacitance miss at three SRAM data outputs that
+# sign-off put at 65.4 to 65.6 fF against 64 fF.
+export ECO_RC_FACTOR = 1.12
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_ANTENNA_ROUNDS = 3

@@ -108,3 +108,16 @@ proc eco_detailed_route {route_args} {
   }
   error "eco: detailed routing still fails after [expr {$attempt - 1}] attempts"
 }
+
+# Extraction at both corners' extremes into two SPEF files, in a session of
+# its own on a copy of the database (extract_spef.tcl): extract_parasitics
+# drops the router's minimum-area patches from the database it works on.
+proc extract_in_own_session {copy slow fast} {
+  write_db $copy
+  set ::env(EXTRACT_DB) $copy
+  set ::env(EXTRACT_SLOW) $slow
+  set ::env(EXTRACT_FAST) $fast
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(FLOW_DIR)/extract_spef.tcl >@ stdout 2>@ stderr
+  file delete $copy
+}

@@ -124,6 +124,19 @@ proc mend_net {kind pin_name buffer} {
   return "buffer after [sta_pin_name $driver] for [llength $loads] loads"
 }
 
+# The mean position, in um, of loads listed as tuples whose elements at
+# index_x and index_y are their positions in database units
+proc load_centre {loads index_x index_y} {
+  set sx 0
+  set sy 0
+  foreach load $loads {
+    set sx [expr {$sx + [lindex $load $index_x]}]
+    set sy [expr {$sy + [lindex $load $index_y]}]
+  }
+  set n [llength $loads]
+  return [list [expr {$sx / $n / 1000.0}] [expr {$sy / $n / 1000.0}]]
+}
+
 # A signal net over the fanout limit (antenna diodes count as loads): a
 # buffer at their centre takes the loads furthest from the driver, half of
 # them, rounded up
@@ -140,15 +153,8 @@ proc split_signal_fanout {pin_name buffer} {
   }
   set loads [lsort -integer -decreasing -index 0 $loads]
   set far [lrange $loads 0 [expr {([llength $loads] + 1) / 2 - 1}]]
-  set sx 0
-  set sy 0
-  foreach load $far {
-    set sx [expr {$sx + [lindex $load 1]}]
-    set sy [expr {$sy + [lindex $load 2]}]
-  }
   set n [llength $far]
-  insert_buffer -net [$net getName] -buffer_cell $buffer \
-    -location [list [expr {$sx / $n / 1000.0}] [expr {$sy / $n / 1000.0}]] \
+  insert_buffer -net [$net getName] -buffer_cell $buffer -location [load_centre $far 1 2] \
     -buffer_name electrical_buffer -net_name electrical_net \
     -load_pins [lmap load $far {get_pins [sta_pin_name [lindex $load 3]]}]
   return "buffer for the $n loads furthest from [sta_pin_name $driver]"
@@ -215,15 +221,9 @@ proc split_clock_fanout {} {
     set master [[[$driver getInst] getMaster] getName]
     for {set first 0} {$first < [llength $loads]} {incr first $size} {
       set group [lrange $loads $first [expr {$first + $size - 1}]]
-      set sx 0
-      set sy 0
-      foreach load $group {
-        set sx [expr {$sx + [lindex $load 0]}]
-        set sy [expr {$sy + [lindex $load 1]}]
-      }
-      set n [llength $group]
+      lassign [load_centre $group 0 1] cx cy
       lassign [iterm_location $driver] dx dy
-      set location [list [expr {($dx + $sx / $n / 1000.0) / 2}] [expr {($dy + $sy / $n / 1000.0) / 2}]]
+      set location [list [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]]
       insert_buffer -net [$net getName] -buffer_cell $master -location $location \
         -buffer_name [[$driver getInst] getName]_split -net_name [$net getName]_split \
         -load_pins [lmap load $group {get_pins [sta_pin_name [lindex $load 2]]}]

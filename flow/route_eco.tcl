@@ -21,25 +21,17 @@ source $::env(FLOW_DIR)/global_route.tcl
 set ::block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+# The routed wires come out longer than repair's estimates: in the ninth
+# run the weakest buffer, whose limit is 0.30 pF, drove up to 0.44 pF with
+# 2.86 ns of slew once its fanout buffers were routed
+set_dont_use sg13g2_buf_1
 
-# Extracted wires, scaled to each corner's extreme (the kit's rules are
-# nominal; the sign-off corners lie about 11% either side), and read back
-# into the timer: extract_parasitics alone leaves the timer without wires.
+# Extracted wires, scaled to each corner's extreme, and read back into the
+# timer (the extraction runs in a session of its own, eco_route.tcl)
 proc read_extracted_wires {label} {
-  set factor $::env(ECO_RC_FACTOR)
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
   set slow $::env(RESULTS_DIR)/5_4_eco_${label}_slow.spef
-  write_spef $slow
-  # adjust_rc scales the extracted values, not the last scaled ones, and
-  # the session's next extraction comes out divided by the last factor, so
-  # the factor goes back to 1 after use
-  set low [expr {2.0 - $factor}]
-  adjust_rc -res_factor $low -cc_factor $low -gndc_factor $low
   set fast $::env(RESULTS_DIR)/5_4_eco_${label}_fast.spef
-  write_spef $fast
-  adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
+  extract_in_own_session $::env(RESULTS_DIR)/5_4_eco_${label}.odb $slow $fast
   # Repair estimates the nets it changes from their placement. Without an
   # estimate to start from, the resizer gives them no wire at all
   # (EST-0027), and a second repair pass found 132 slew misses, called all
@@ -189,11 +181,15 @@ proc timing_clean {} {
                 && [sta::max_capacitance_violation_count] == 0
                 && [sta::max_fanout_violation_count] == 0}]
 }
+# Setup repair removes no buffer: the eleventh run stopped with a segmentation
+# fault in the detailed router's pin access (FlexPA::genInstRowPattern) in
+# the first pass that had removed a cell, and the router keeps its own copy
+# of the design within the session.
 proc repair_pass {label} {
   eco_pass $label {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
     mend_electrical sg13g2_buf_4
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   }
 }
@@ -213,11 +209,16 @@ proc antenna_rounds {} {
 antenna_rounds
 
 # The diodes count as loads: on the seventh run seven nets reached a fanout
-# of 9 or 10 against the limit of 8. One more repair pass, and antennas.
-read_extracted_wires antennas
-report_state "after antennas (extracted)"
-if {![timing_clean]} {
-  repair_pass after_antennas
+# of 9 or 10 against the limit of 8. Repair and antennas again, twice at
+# most: in the ninth run one such pass left 9 slew and 7 capacitance misses
+# on the buffers it had added.
+for {set round 1} {$round <= 2} {incr round} {
+  read_extracted_wires antennas$round
+  report_state "after antennas, round $round (extracted)"
+  if {[timing_clean]} {
+    break
+  }
+  repair_pass after_antennas$round
   antenna_rounds
 }
 puts "eco: $::changed_total cells added, resized or reconnected in all passes"

@@ -49,7 +49,7 @@ SOURCED_FILES = {
     "global_place": ["flow/scan_stitch.tcl", "flow/ties.tcl"],
     "place": ["flow/macro_gates.tcl"],
     "route_eco": ["flow/route_eco.tcl", "flow/eco_route.tcl", "flow/clock_balance.tcl", "flow/global_route.tcl",
-                  "flow/electrical.tcl"],
+                  "flow/electrical.tcl", "flow/extract_spef.tcl"],
     "grt": ["flow/grt.tcl", "flow/global_route.tcl", "flow/geometry.tcl", "flow/supplies.tcl"],
 }
 

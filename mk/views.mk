@@ -23,11 +23,11 @@ VIEWS_LIBERTY_typ := $(VIEWS_CELLS)_typ_1p20V_25C.lib $(VIEWS_SRAM)_typ_1p20V_25
 VIEWS_LIBERTY_fast := $(VIEWS_CELLS)_fast_1p32V_m40C.lib $(VIEWS_SRAM)_fast_1p32V_m55C.lib
 
 # The flow's extraction rules are nominal. Slow takes the maximum RC and fast
-# the minimum.
+# the minimum, as sign-off takes them (1.12 and 0.88).
 VIEWS_RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-VIEWS_RC_slow := 1.11
+VIEWS_RC_slow := 1.12
 VIEWS_RC_typ := 1.0
-VIEWS_RC_fast := 0.89
+VIEWS_RC_fast := 0.88
 
 # A session writes NAME.part, and only a complete, non-empty file replaces
 # the view, so a failed session leaves the last good view in place.

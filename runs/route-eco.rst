@@ -467,3 +467,34 @@ The next run extracts in a session of its own, from a copy of the database
 (``flow/extract_spef.tcl``), and scales the wires by 1.12 and 0.88, as
 sign-off does: at 1.11 the stage saw no capacitance miss at three SRAM
 data outputs that sign-off put at 65.4 to 65.6 fF against 64 fF.
+
+Tenth and eleventh runs: extraction in its own session
+------------------------------------------------------
+
+The tenth run (the ninth's flow with ``sg13g2_buf_1`` barred in the stage
+and repair and antennas repeated up to twice after the antenna rounds) was
+stopped in its second repair pass once the ninth run's sign-off showed the
+dropped patches, since its database would have lost them too.
+
+The eleventh run added the extraction in a session of its own: the stage
+writes a copy of its database, a second OpenROAD session extracts it at
+1.12 and 0.88 of the kit's nominal rules (``flow/extract_spef.tcl``, 26 s on
+the final database) and the stage reads the two SPEF files back. The timing
+ECO rounds extract the same way now. Its figures up to the balance pass
+followed the ninth run's (setup -1.483 ns, hold -0.039 ns after balance, at
+the larger RC). In the first repair pass, whose setup repair had removed a
+cell (1,020 cells added, resized or reconnected, 1 removed), the detailed
+router stopped with a segmentation fault in its pin access::
+
+  eco: repair1: 2189 nets routed again
+  Signal 11 received
+   3# drt::FlexGCWorker::Impl::initDesign(drt::frDesign const*, bool)
+   4# drt::FlexGCWorker::Impl::initPA0(drt::frDesign const*)
+   ...
+   8# drt::FlexPA::genInstRowPattern(std::vector<drt::frInst*, ...>&)
+
+The ninth run's second pass had removed two cells without a fault, so the
+removal is a suspect, not a proven cause: the router keeps its own copy of
+the design within the session. The twelfth run's setup repair removes no
+buffer (``-skip_buffer_removal``); it was running at the commit that adds
+this record.

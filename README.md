@@ -26,8 +26,11 @@ with the routed wires read, idle power 12.3%. It fails routing and DRC on
 the router's minimum-area patches, which the stage's own extractions had
 dropped from the database (36,222 errors on Metal2 to Metal4), and 4 Metal2
 spacing errors; 9 slew and 10 capacitance misses at the slow corner stay
-open. The stage now extracts in a session of its own; its run on that change
-had not ended at this commit. The 133 MHz ECO rounds, the hand-off views and
+open. The stage now extracts in a session of its own and scales the wires as
+sign-off does; the first run of that change (the eleventh) stopped with a
+segmentation fault in the detailed router, and the twelfth, whose setup
+repair removes no buffer, was running at this commit, so the flow as
+committed has not yet written a database. The 133 MHz ECO rounds, the hand-off views and
 the integration notes are written and were tried on an earlier database
 only; release 1.0 is not declared.
 
@@ -84,7 +87,9 @@ Open, in order:
   minimum-area patches from its database (36,222 errors on Metal2 to Metal4
   in sign-off's DRC), with 4 Metal2 spacing errors besides. The stage now
   extracts in a session of its own and scales the wires as sign-off does
-  (1.12 and 0.88); that run had not ended at this commit.
+  (1.12 and 0.88); its first run stopped on a segmentation fault in the
+  detailed router's pin access after a pass that had removed a cell, and the
+  next run was going at this commit (runs/route-eco.rst, eleventh run).
 - Electrical: 9 slew and 10 capacitance misses at the slow corner on
   buffers that the repair after the antenna rounds added and that routed
   long, and SRAM data outputs at up to 65.6 fF against 64 fF. The same
