@@ -498,3 +498,69 @@ removal is a suspect, not a proven cause: the router keeps its own copy of
 the design within the session. The twelfth run's setup repair removes no
 buffer (``-skip_buffer_removal``); it was running at the commit that adds
 this record.
+
+Twelfth run: the flow as committed at f886a93
+---------------------------------------------
+
+Flow of commit f886a93 (extraction in its own session at 1.12 and 0.88,
+``sg13g2_buf_1`` barred, no buffer removal, repair after antennas up to
+twice), run from a second checkout of that commit with the same base
+results and taken into the build folder with that commit's stage key. No
+segmentation fault this time. Extracted figures, 7.8125 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - setup WNS
+     - hold WNS
+     - slew / capacitance / fanout misses
+     - cells changed in the pass
+   * - routed database
+     - -1.551 ns
+     - -0.390 ns
+     - 104 / 120 / 34
+     -
+   * - clock and balance passes
+     - -1.483 ns
+     - -0.039 ns
+     - 82 / 116 / 30
+     - 132 and 201
+   * - repair passes 1 to 4
+     - -0.380, -0.175, -0.080, -0.075 ns
+     - +0.006 to +0.033 ns
+     - 20 / 25 / 0, then 0 / 0 / 0
+     - 1,019, 156, 37, 41
+   * - antennas, round 1, and repair
+     - -0.062, then +0.084 ns
+     - +0.029, +0.032 ns
+     - 0 / 1 / 13, then 0 / 1 / 1
+     - 142
+   * - antennas, round 2, and repair
+     - +0.082, then -0.106 ns
+     - +0.031, +0.029 ns
+     - 0 / 1 / 6, then 0 / 1 / 1
+     - 69
+   * - final, after fill
+     - -0.106 ns (one endpoint)
+     - +0.029 ns
+     - 0 / 1 / 2
+     - 1,797 in all passes
+
+At sign-off's RC scaling, setup repair no longer reached the flow's
+0.3 ns margin: the fourth pass ended at -0.075 ns, and the last repair after
+the antennas lost 0.19 ns again, with nothing after it to recover. Left:
+one capacitance miss (0.31 pF against 0.30 pF) and two fanout misses, one a
+clock leaf buffer (``clkbuf_4_1_0_u_control.c2_clk``, 13 against 8). The
+antenna check found no net. The stage wrote its database; what sign-off
+made of it is below, or was not run.
+
+On the twelfth run's GDS (``make finish``), ``signoff run --only routing``
+(no sign-off; its own output folder)::
+
+  FAIL  routing      6 of 7 items passed, 347 s
+          fail pending/*: nothing fails under the pending row creede_tcm:routing: remove the row
+
+The minimum-area and Metal2 spacing errors of the ninth run are gone, and
+the routing row is removed. ``--only drc`` was started beside it; the whole
+sign-off run was not run on this GDS.

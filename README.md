@@ -26,11 +26,12 @@ with the routed wires read, idle power 12.3%. It fails routing and DRC on
 the router's minimum-area patches, which the stage's own extractions had
 dropped from the database (36,222 errors on Metal2 to Metal4), and 4 Metal2
 spacing errors; 9 slew and 10 capacitance misses at the slow corner stay
-open. The stage now extracts in a session of its own and scales the wires as
-sign-off does; the first run of that change (the eleventh) stopped with a
-segmentation fault in the detailed router, and the twelfth, whose setup
-repair removes no buffer, was running at this commit, so the flow as
-committed has not yet written a database. The 133 MHz ECO rounds, the hand-off views and
+open. The flow as committed (commit f886a93) extracts in a session of its
+own and scales the wires as sign-off does. Its run (the twelfth) wrote a
+database whose GDS passes sign-off's routing check (`--only routing`); by
+the stage's own extraction it misses setup by 0.106 ns at one endpoint,
+with hold +0.029 ns, 1 capacitance and 2 fanout misses. The whole sign-off
+run has not judged it, and the figures below are the ninth run's. The 133 MHz ECO rounds, the hand-off views and
 the integration notes are written and were tried on an earlier database
 only; release 1.0 is not declared.
 
@@ -83,17 +84,18 @@ four-state outputs, clock insertion and skew, idle power).
 
 Open, in order:
 
-- Routing and DRC: the repair stage's extractions dropped the router's
-  minimum-area patches from its database (36,222 errors on Metal2 to Metal4
-  in sign-off's DRC), with 4 Metal2 spacing errors besides. The stage now
-  extracts in a session of its own and scales the wires as sign-off does
-  (1.12 and 0.88); its first run stopped on a segmentation fault in the
-  detailed router's pin access after a pass that had removed a cell, and the
-  next run was going at this commit (runs/route-eco.rst, eleventh run).
-- Electrical: 9 slew and 10 capacitance misses at the slow corner on
-  buffers that the repair after the antenna rounds added and that routed
-  long, and SRAM data outputs at up to 65.6 fF against 64 fF. The same
-  run bars `sg13g2_buf_1` in the stage and repeats repair and antennas.
+- A whole sign-off run on the twelfth run's GDS (flow as committed). Its
+  routing check passes, so the patches that the ninth run lost (36,222
+  minimum-area errors in DRC) are back; its DRC was not finished at this
+  commit. By the stage's own extraction at sign-off's scaling, setup misses
+  by 0.106 ns at one endpoint: at 1.12 the repair passes ended at -0.075 ns,
+  and the last repair after the antennas lost 0.19 ns with nothing after it
+  (runs/route-eco.rst, twelfth run). The eleventh run had stopped on a
+  segmentation fault in the router's pin access after a pass that removed a
+  cell.
+- Electrical: 9 slew and 10 capacitance misses at the slow corner on the
+  ninth run's GDS; the twelfth run's own extraction leaves 1 capacitance and
+  2 fanout misses (one a clock leaf buffer with 13 loads).
 - The router misreads its own wires on reading a routed database (DRT-1010),
   so the repair stage and each ECO round route every signal net again from
   its guides in their first route. The incremental global router leaves
