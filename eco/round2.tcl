@@ -1,5 +1,5 @@
-# Timing ECO, round 2: the same repair on the routed result of round 1.
-# Round 1 times the nets that it changes without wires until they are
-# routed, so some of its fixes fall short once extracted.
+# Timing ECO, round 2: the same passes on the routed result of round 1, in
+# a session of its own with a fresh extraction. A round whose input is
+# already clean, with no antenna violation, changes and routes nothing.
 set ::eco_round round2
 source [file join [file dirname [file normalize [info script]]] round.tcl]

@@ -132,6 +132,18 @@ export ECO_CLOCK_SPREAD = 0.45
 # seventh run's worst clock pin read 0.195 ns at the slow corner)
 export ECO_CLOCK_SLEW = 0.18
 
+# Timing stage on the repaired database (route_timing.tcl): setup margin of
+# its repair, and passes at most. The margin is smaller than the flow's
+# 0.3 ns so that few endpoints are touched: at sign-off's scaling, three
+# endpoints of the twelfth repair-stage run stood under 0.15 ns.
+export ECO_TIMING_MARGIN = 0.15
+export ECO_TIMING_PASSES = 3
+
+# Rounds of the 133 MHz timing ECO (eco/round.tcl): setup margin of their
+# repair, and passes at most in a round
+export ECO_ROUND_MARGIN = 0.1
+export ECO_ROUND_PASSES = 4
+
 # Final netlist: no net may share an instance's name
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/net_names.tcl
 

@@ -39,6 +39,8 @@ STAGES = [
     ("route", "route", [["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"]], "5_route.odb"),
     ("route_eco", "route", [["run", f"RUN_SCRIPT={PROJECT}/flow/route_eco.tcl", "RUN_LOG_NAME_STEM=5_4_eco"]],
      "5_4_eco.odb"),
+    ("route_timing", "route", [["run", f"RUN_SCRIPT={PROJECT}/flow/route_timing.tcl",
+                                "RUN_LOG_NAME_STEM=5_5_timing"]], "5_5_timing.odb"),
     ("finish", "final", [["do-finish"], ["do-gds"]], "6_final.gds"),
 ]
 
@@ -50,6 +52,8 @@ SOURCED_FILES = {
     "place": ["flow/macro_gates.tcl"],
     "route_eco": ["flow/route_eco.tcl", "flow/eco_route.tcl", "flow/clock_balance.tcl", "flow/global_route.tcl",
                   "flow/electrical.tcl", "flow/extract_spef.tcl"],
+    "route_timing": ["flow/route_timing.tcl", "flow/eco_pass.tcl", "flow/eco_route.tcl", "flow/global_route.tcl",
+                     "flow/electrical.tcl", "flow/extract_spef.tcl"],
     "grt": ["flow/grt.tcl", "flow/global_route.tcl", "flow/geometry.tcl", "flow/supplies.tcl"],
 }
 
@@ -66,9 +70,11 @@ CONTENT_RESULTS = {
 }
 
 # Results that a stage puts in place of an earlier stage's, for the ORFS
-# stages after it: the routed-database repair stands in for the router's copy
+# stages after it: the routed-database repair, and then its timing repair,
+# stand in for the router's copy
 REPLACES = {
     "route_eco": [("5_4_eco.odb", "5_route.odb"), ("5_4_eco.sdc", "5_route.sdc")],
+    "route_timing": [("5_5_timing.odb", "5_route.odb"), ("5_5_timing.sdc", "5_route.sdc")],
 }
 
 # Settings that variables.yaml gives no stage, by the stage that reads them
@@ -87,6 +93,8 @@ OWN_SETTINGS = {
             "DONT_USE_CELLS", "MAX_REPAIR_ANTENNAS_ITER_GRT"],
     "route_eco": ["GRT_ADJUSTMENTS", "ECO_RC_FACTOR", "ECO_SLEW_MARGIN", "ECO_CAP_MARGIN", "ECO_ANTENNA_ROUNDS", "ECO_CLOCK_SPREAD", "ECO_CLOCK_SLEW", "ECO_REPAIR_PASSES",
                   "SETUP_SLACK_MARGIN", "HOLD_SLACK_MARGIN", "DONT_USE_CELLS"],
+    "route_timing": ["GRT_ADJUSTMENTS", "ECO_RC_FACTOR", "ECO_ANTENNA_ROUNDS", "ECO_TIMING_MARGIN", "ECO_TIMING_PASSES",
+                     "HOLD_SLACK_MARGIN", "DONT_USE_CELLS"],
 }
 
 

@@ -12,7 +12,7 @@ FLOW_RUN = timeout 3600 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONF
 
 export TMPDIR ?= /tmp
 
-.PHONY: synth floorplan global-place place cts grt route route-eco finish ci-place grt-trial
+.PHONY: synth floorplan global-place place cts grt route route-eco route-timing finish ci-place grt-trial
 
 synth:
 	$(FLOW_STAGES) synth $(FLOW_SETTINGS)
@@ -54,6 +54,10 @@ route:
 # Repair on the routed database (flow/route_eco.tcl)
 route-eco:
 	$(FLOW_STAGES) route_eco $(FLOW_SETTINGS)
+
+# Timing repair on the repaired database (flow/route_timing.tcl)
+route-timing:
+	$(FLOW_STAGES) route_timing $(FLOW_SETTINGS)
 
 finish:
 	$(FLOW_STAGES) finish $(FLOW_SETTINGS)

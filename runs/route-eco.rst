@@ -562,5 +562,31 @@ On the twelfth run's GDS (``make finish``), ``signoff run --only routing``
           fail pending/*: nothing fails under the pending row creede_tcm:routing: remove the row
 
 The minimum-area and Metal2 spacing errors of the ninth run are gone, and
-the routing row is removed. ``--only drc`` was started beside it; the whole
-sign-off run was not run on this GDS.
+the routing row is removed.
+
+Later runs of the command on the same GDS, each with its own output folder
+(no sign-off): ``--only drc`` (2,763 s at 6 cores) passed every rule of the
+kit's decks and failed only on the pending row, which nothing failed under::
+
+  FAIL  drc          3 of 4 items passed, 2763 s
+          fail pending/*: nothing fails under the pending row creede_tcm:drc: remove the row
+          note: density was not checked
+
+``--only slack,electrical,clocks``: clocks passed (port spread 0.261 ns,
+clock-pin slew at most 96.7 ps), hold passed (+0.034 ns, fast corner), and
+setup missed at one endpoint by 0.095 ns (the stage's own extraction had
+said 0.106 ns)::
+
+  fail setup/func/slow_1p08V_125C: -0.095271 ns (at least 0), u_control.lane_select[38]$_DFF_PN0_/Q
+       to u_crossbar.g_lane[9].return_data[22]$_DFF_P_/D; 1 of 9499 endpoints miss
+  fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _26143_/X 310.5 fF (at most 300)
+  fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[6]
+  note: antenna diodes count as capacitance, and not as fanout
+
+The failing path is one net: ``_26143_``, an ``and2_1``, drives 310 fF over
+about 1 mm to the ``a22oi_1`` ahead of the register (1.25 ns, then 1.64 ns
+at the far gate). ``scan_in[6]`` reaches its scan flop's ``SCD`` with only an
+antenna diode beside it; the ninth run's GDS failed the same item. The clock
+leaf buffer's fanout of 13 counts six antenna diodes, which sign-off does
+not count as fanout. These three misses are what the timing stage after
+this one repairs (runs/route-timing.rst).

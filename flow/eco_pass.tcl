@@ -1,0 +1,252 @@
+# Passes of repair on a routed database, for the timing stage
+# (route_timing.tcl). The repair stage (route_eco.tcl) holds the same
+# procedures in its own text: its run of record predates this file, and a
+# change to it would rerun that stage.
+#
+# It also holds the timing stage's mends of ports and nets, which need
+# electrical.tcl.
+#
+# Callers set ::block, ::eco_stem (the name that the stage's scratch files
+# start with) and ::route_args (detailed_route's arguments), and source
+# eco_route.tcl first.
+
+# Extracted wires, scaled to each corner's extreme, read back into the
+# timer; the extraction runs in a session of its own (eco_route.tcl).
+# Repair estimates the nets that it changes from their placement: without
+# an estimate to start from, the resizer gives them no wire at all
+# (EST-0027).
+proc read_extracted_wires {label} {
+  set base $::env(RESULTS_DIR)/${::eco_stem}_${label}
+  extract_in_own_session ${base}.odb ${base}_slow.spef ${base}_fast.spef
+  estimate_parasitics -placement
+  read_spef -corner slow ${base}_slow.spef
+  read_spef -corner fast ${base}_fast.spef
+  file delete ${base}_slow.spef ${base}_fast.spef
+}
+
+proc report_state {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  puts "eco: setup violations [sta::endpoint_violation_count max], hold violations [sta::endpoint_violation_count min]"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# A cell counts as changed when its master or any of its connections
+# changed: repair also swaps like pins and clones gates, which leaves the
+# master as it was, and the old wires then miss a pin (DRT-0206).
+proc cell_state {inst} {
+  set state [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend state [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $state
+}
+
+# One pass: the edits, then only the cells they added or changed are
+# legalized (the others LOCKED), only their nets lose their wires and are
+# routed again, and the wires are extracted. Returns the count of changed
+# cells; a pass that changes nothing routes nothing.
+proc eco_pass {label edits} {
+  set before [dict create]
+  foreach inst [$::block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+  }
+
+  uplevel 1 $edits
+
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
+      lappend changed $inst
+    }
+  }
+  set removed 0
+  dict for {name master} $before {
+    if {[$::block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  incr ::changed_total [expr {[llength $changed] + $removed}]
+  puts "eco: $label: [llength $changed] cells added, resized or reconnected, $removed removed"
+  if {[llength $changed] == 0 && $removed == 0} {
+    return 0
+  }
+
+  # The incremental router starts after the edits: inside it, repair on
+  # placement estimates stopped with GRT-0703 on a net whose pin had moved.
+  # A changed cell is nudged by one unit, which marks its nets for the
+  # router, and legalization puts it back on a site. Macros stay.
+  global_route -start_incremental -allow_congestion
+  foreach inst $changed {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + 1}] $y
+    }
+  }
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Only placed cells' nets lose their wires: the router learns of a net
+  # only through its guides.
+  set nets [dict create]
+  foreach inst $changed {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: $label: [dict size $nets] nets routed again"
+  global_route -end_incremental -allow_congestion
+  eco_detailed_route $::route_args
+
+  read_extracted_wires $label
+  report_state "after $label (extracted)"
+  return [expr {[llength $changed] + $removed}]
+}
+
+# Antennas: nets routed again can break the rule again. Returns the rounds
+# of repair that ran.
+proc antenna_rounds {} {
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+    repair_antennas
+    eco_detailed_route $::route_args
+    incr rounds
+  }
+  return $rounds
+}
+
+proc is_antenna_cell {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
+
+# Loads of a net other than antenna diodes, which sign-off counts as
+# capacitance but not as fanout; OpenSTA counts them as both
+proc logic_loads {net driver} {
+  set loads {}
+  foreach load [$net getITerms] {
+    if {$load ne $driver && [$load isInputSignal] && ![is_antenna_cell [$load getInst]]} {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+
+# Fanout misses that remain once the diodes are left out
+proc logic_fanout_misses {} {
+  set misses {}
+  foreach violator [dict get [electrical_violators] fanout] {
+    lassign $violator pin limit value
+    set driver [db_iterm $pin]
+    if {[llength [logic_loads [$driver getNet] $driver]] > $limit} {
+      lappend misses $violator
+    }
+  }
+  return $misses
+}
+
+proc stage_clean {} {
+  return [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0
+                && [sta::max_slew_violation_count] == 0
+                && [sta::max_capacitance_violation_count] == 0
+                && [llength [logic_fanout_misses]] == 0}]
+}
+
+# Inputs whose net reaches a cell other than a buffer or a diode get a
+# buffer beside the port, which takes every load but the diodes (with
+# apply 0, they are only listed). Clock ports have their own buffer from
+# the repair stage.
+proc buffer_bare_inputs {buffer {apply 1}} {
+  set buffered 0
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set loads [logic_loads $net NULL]
+    set bare 0
+    foreach load $loads {
+      set master [[$load getInst] getMaster]
+      if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    if {!$apply} {
+      puts "eco: input [$bterm getName] has no buffer before [llength $loads] loads"
+      incr buffered
+      continue
+    }
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    insert_buffer -net [$net getName] -buffer_cell $buffer -location $location \
+      -buffer_name port_buffer -net_name port_net \
+      -load_pins [lmap load $loads {get_pins [sta_pin_name $load]}]
+    puts "eco: input [$bterm getName] had no buffer before [llength $loads] loads: $buffer at the port"
+    incr buffered
+  }
+  return $buffered
+}
+
+# Slew and capacitance misses net by net (electrical.tcl), and fanout
+# misses of signal nets whose logic loads pass the limit
+proc mend_misses {buffer} {
+  set found [electrical_violators]
+  set done [dict create]
+  set mended 0
+  foreach violator [logic_fanout_misses] {
+    lassign $violator pin limit value
+    set net [[db_iterm $pin] getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "eco: clock net [$net getName] has [llength [logic_loads $net [db_iterm $pin]]] loads over $limit; left to sign-off"
+      continue
+    }
+    dict set done [$net getName] 1
+    puts "electrical: fanout $value over $limit at $pin: [split_signal_fanout $pin $buffer]"
+    incr mended
+  }
+  foreach kind {capacitance slew} {
+    foreach violator [dict get $found $kind] {
+      lassign $violator pin limit value
+      set net [[db_iterm $pin] getNet]
+      if {$net eq "NULL" || [dict exists $done [$net getName]]} {
+        continue
+      }
+      dict set done [$net getName] 1
+      puts "electrical: $kind $value over $limit at $pin: [mend_net $kind $pin $buffer]"
+      incr mended
+    }
+  }
+  return $mended
+}

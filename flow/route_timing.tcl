@@ -1,0 +1,85 @@
+# Timing repair on the repaired, routed database, as a stage of its own
+# after the repair stage (route_eco.tcl). Writes 5_5_timing.odb and .sdc.
+#
+# The repair stage ends with antenna rounds and one more repair, whose
+# changes nothing after it checks again: in its twelfth run that last pass
+# lost 0.19 ns, and sign-off found one endpoint 0.095 ns short at the slow
+# corner (an and2_1 driving 310 fF over 1 mm to the return data of lane 9),
+# one capacitance miss on the same net, and a scan input that meets its
+# flop with no buffer between. This stage repairs only what the extracted
+# wires show: ports without a buffer, the slew, capacitance and fanout
+# misses net by net (no repair_design, whose margins in that pass buffered
+# 73 nets that broke no limit), setup to a small margin by sizing first,
+# and hold; then antennas; and again, a few passes at most, until clean.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
+source $::env(FLOW_DIR)/electrical.tcl
+source $::env(FLOW_DIR)/eco_pass.tcl
+load_design 5_4_eco.odb 5_4_eco.sdc
+# The global router's layers and capacity, as in the global route stage
+source $::env(FLOW_DIR)/global_route.tcl
+set ::block [ord::get_db_block]
+set ::eco_stem 5_5_timing
+set ::changed_total 0
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use sg13g2_buf_1
+
+set ::route_args [list -output_drc $::env(REPORTS_DIR)/5_5_timing_drc.rpt -verbose 1]
+append_env_var ::route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var ::route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+
+# Setup to a small margin, sizing and pin swaps before buffering, with no
+# buffer removed (a pass that removed a cell once ended in a segmentation
+# fault in the router's pin access, route_eco.tcl); then hold
+proc timing_pass {label} {
+  return [eco_pass $label {
+    buffer_bare_inputs sg13g2_buf_4
+    mend_misses sg13g2_buf_4
+    repair_timing -setup -setup_margin $::env(ECO_TIMING_MARGIN) -repair_tns 100 \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin $::env(ECO_TIMING_MARGIN) -repair_tns 100 \
+      -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  }]
+}
+
+# The guides of the database, taken by a plain global route (route_eco.tcl),
+# ahead of the extraction: a port buffer inserted after the global route,
+# on wires read before it, stopped with EST-0104 (inconsistent parasitics
+# state) in this stage's first run
+remove_fillers
+global_route -allow_congestion
+read_extracted_wires start
+report_state "repaired database (extracted)"
+
+for {set pass 1} {$pass <= $::env(ECO_TIMING_PASSES)} {incr pass} {
+  if {[stage_clean] && ![check_antennas]} {
+    break
+  }
+  if {![stage_clean]} {
+    timing_pass timing$pass
+  }
+  if {[antenna_rounds] > 0} {
+    read_extracted_wires antennas$pass
+    report_state "after antennas, pass $pass (extracted)"
+  }
+}
+puts "eco: $::changed_total cells added, resized, reconnected or removed in this stage"
+puts "eco: clean by the stage's own extraction: [expr {[stage_clean] ? "yes" : "no"}]"
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_timing_antennas.log
+if {![design_is_routed -verbose]} {
+  error "eco: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+read_extracted_wires final
+report_state "final (extracted)"
+report_design_area
+
+orfs_write_db $::env(RESULTS_DIR)/5_5_timing.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_5_timing.sdc
