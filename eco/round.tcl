@@ -24,6 +24,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use sg13g2_buf_1
 set ::block [ord::get_db_block]
+set_macro_output_margin [concat $::env(ADDITIONAL_SLOW_LIBS) $::env(ADDITIONAL_FAST_LIBS)] $::env(ECO_MACRO_CAP_MARGIN)
 set ::eco_stem eco_${::eco_round}
 set ::changed_total 0
 puts "eco: clk_core period [get_property [get_clocks clk_core] period] ns"
@@ -131,37 +132,13 @@ global_route -allow_congestion
 read_extracted_wires before
 report_state "$::eco_round before repair (extracted)"
 
-# Slew and capacitance misses on the held clock nets and cells, which the
-# mends below can't change
-proc held_misses {} {
-  set held {}
-  dict for {kind violators} [electrical_violators] {
-    if {$kind eq "fanout"} {
-      continue
-    }
-    foreach violator $violators {
-      set iterm [db_iterm [lindex $violator 0]]
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ([$net isDoNotTouch] || [[$iterm getInst] isDoNotTouch])} {
-        lappend held [lindex $violator 0]
-      }
-    }
-  }
-  return $held
-}
-
-# The electrical misses net by net (eco_pass.tcl), unless one lies on the
-# held clock tree; then setup, sizing within the footprint first, then
-# buffering and cloning for what is left; base buffers stay, since a
+# The electrical misses net by net (eco_pass.tcl; those on the held clock
+# tree are left and named); then setup, sizing within the footprint first,
+# then buffering and cloning for what is left; base buffers stay, since a
 # removal reroutes nets that nothing else touched; then hold
 proc round_pass {label} {
   return [eco_pass $label {
-    set held [held_misses]
-    if {[llength $held] > 0} {
-      puts "eco: slew or capacitance misses on the held clock tree, no mends in this pass: $held"
-    } else {
-      mend_misses sg13g2_buf_4
-    }
+    mend_misses sg13g2_buf_4
     repair_timing -setup -setup_margin $::env(ECO_ROUND_MARGIN) -repair_tns 100 -match_cell_footprint \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
     repair_timing -setup -setup_margin $::env(ECO_ROUND_MARGIN) -repair_tns 100 -match_cell_footprint \

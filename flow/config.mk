@@ -138,10 +138,13 @@ export ECO_CLOCK_SLEW = 0.18
 # endpoints of the twelfth repair-stage run stood under 0.15 ns.
 export ECO_TIMING_MARGIN = 0.15
 export ECO_TIMING_PASSES = 3
+# Capacitance margin in percent at the macros' outputs, which OpenSTA fails
+# only from about 1 fF over their 64 fF limit (route_timing.tcl)
+export ECO_MACRO_CAP_MARGIN = 3
 
 # Rounds of the 133 MHz timing ECO (eco/round.tcl): setup margin of their
 # repair, and passes at most in a round
-export ECO_ROUND_MARGIN = 0.1
+export ECO_ROUND_MARGIN = 0.3
 export ECO_ROUND_PASSES = 4
 
 # Final netlist: no net may share an instance's name

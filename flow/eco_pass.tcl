@@ -55,6 +55,13 @@ proc eco_pass {label edits} {
     dict set before [$inst getName] [cell_state $inst]
   }
 
+  # The incremental router starts ahead of the edits and so follows every
+  # net that they make. Started after them (as the repair stage does), it
+  # left some new nets without guides, and the plain global route that then
+  # gave them guides stopped once with "vector::_M_range_check" (the timing
+  # stage's third run, as in the repair stage's eighth); in a scratch session
+  # on the repair stage's database, started ahead, it left none.
+  global_route -start_incremental -allow_congestion
   uplevel 1 $edits
 
   set changed {}
@@ -73,14 +80,12 @@ proc eco_pass {label edits} {
   incr ::changed_total [expr {[llength $changed] + $removed}]
   puts "eco: $label: [llength $changed] cells added, resized or reconnected, $removed removed"
   if {[llength $changed] == 0 && $removed == 0} {
+    global_route -end_incremental -allow_congestion
     return 0
   }
 
-  # The incremental router starts after the edits: inside it, repair on
-  # placement estimates stopped with GRT-0703 on a net whose pin had moved.
   # A changed cell is nudged by one unit, which marks its nets for the
   # router, and legalization puts it back on a site. Macros stay.
-  global_route -start_incremental -allow_congestion
   foreach inst $changed {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       lassign [$inst getLocation] x y
@@ -175,7 +180,8 @@ proc stage_clean {} {
   return [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0
                 && [sta::max_slew_violation_count] == 0
                 && [sta::max_capacitance_violation_count] == 0
-                && [llength [logic_fanout_misses]] == 0}]
+                && [llength [logic_fanout_misses]] == 0
+                && [llength [macro_output_misses]] == 0}]
 }
 
 # Inputs whose net reaches a cell other than a buffer or a diode get a
@@ -228,6 +234,10 @@ proc mend_misses {buffer} {
   foreach violator [logic_fanout_misses] {
     lassign $violator pin limit value
     set net [[db_iterm $pin] getNet]
+    if {[$net isDoNotTouch]} {
+      puts "eco: fanout $value over $limit at $pin, on a held net: left"
+      continue
+    }
     if {[$net getSigType] eq "CLOCK"} {
       puts "eco: clock net [$net getName] has [llength [logic_loads $net [db_iterm $pin]]] loads over $limit; left to sign-off"
       continue
@@ -244,9 +254,80 @@ proc mend_misses {buffer} {
         continue
       }
       dict set done [$net getName] 1
+      if {[$net isDoNotTouch] || [[[db_iterm $pin] getInst] isDoNotTouch]} {
+        puts "eco: $kind $value over $limit at $pin, on a held net or cell: left"
+        continue
+      }
       puts "electrical: $kind $value over $limit at $pin: [mend_net $kind $pin $buffer]"
       incr mended
     }
   }
+  foreach violator [macro_output_misses] {
+    lassign $violator pin limit value
+    set net [[db_iterm $pin] getNet]
+    if {[dict exists $done [$net getName]]} {
+      continue
+    }
+    dict set done [$net getName] 1
+    puts "electrical: capacitance $value over the margin's $limit at $pin: [mend_net capacitance $pin $buffer]"
+    incr mended
+  }
   return $mended
+}
+
+# Capacitance misses at the macros' outputs, counted against a limit
+# margin percent under the tightest in the macros' Liberty views. OpenSTA
+# counts no miss smaller than about 1 fF: on the timing stage's first
+# database an SRAM data output at 64.8 fF against 64 fF stood as the worst
+# pin of report_check_types, but not among its violators, and a pin limit
+# set by set_max_capacitance did not change that; sign-off failed it at
+# 64.76 fF. set_macro_output_margin reads the limit and lists the pins;
+# macro_output_misses gives {pin limit value} for each one over, from each
+# net's total capacitance at the slow corner.
+proc set_macro_output_margin {libraries margin} {
+  set limit ""
+  foreach library $libraries {
+    set stream [open $library]
+    set text [read $stream]
+    close $stream
+    foreach {line value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} $text] {
+      if {$limit eq "" || $value < $limit} {
+        set limit $value
+      }
+    }
+  }
+  if {$limit eq ""} {
+    error "eco: no max_capacitance in $libraries"
+  }
+  set ::macro_output_limit [expr {$limit * (1.0 - $margin / 100.0)}]
+  set ::macro_outputs {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend ::macro_outputs [sta_pin_name $iterm]
+      }
+    }
+  }
+  puts "eco: [llength $::macro_outputs] macro outputs checked against $::macro_output_limit pF ($margin% under $limit pF)"
+}
+
+proc macro_output_misses {} {
+  set misses {}
+  foreach pin $::macro_outputs {
+    set net [[db_iterm $pin] getNet]
+    sta::redirect_string_begin
+    report_net -corner slow -digits 5 [$net getName]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+      error "eco: no total capacitance in the report of [$net getName]: $text"
+    }
+    set value [expr {$high eq "" ? $low : max($low, $high)}]
+    if {$value > $::macro_output_limit} {
+      lappend misses [list $pin $::macro_output_limit $value]
+    }
+  }
+  return $misses
 }

@@ -7,7 +7,8 @@
 # corner (an and2_1 driving 310 fF over 1 mm to the return data of lane 9),
 # one capacitance miss on the same net, and a scan input that meets its
 # flop with no buffer between. This stage repairs only what the extracted
-# wires show: ports without a buffer, the slew, capacitance and fanout
+# wires show: ports without a buffer, the slew, capacitance (with a margin
+# at the macros' outputs) and fanout
 # misses net by net (no repair_design, whose margins in that pass buffered
 # 73 nets that broke no limit), setup to a small margin by sizing first,
 # and hold; then antennas; and again, a few passes at most, until clean.
@@ -25,6 +26,7 @@ set ::changed_total 0
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use sg13g2_buf_1
+set_macro_output_margin [concat $::env(ADDITIONAL_SLOW_LIBS) $::env(ADDITIONAL_FAST_LIBS)] $::env(ECO_MACRO_CAP_MARGIN)
 
 set ::route_args [list -output_drc $::env(REPORTS_DIR)/5_5_timing_drc.rpt -verbose 1]
 append_env_var ::route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1

@@ -42,7 +42,7 @@ global route, so the stage now routes globally first and extracts after.
 Second run: clean by its own extraction
 ---------------------------------------
 
-Flow of the commit that adds this record, 8 threads, 90 minutes (the first
+Flow of commit 2b8875e, 8 threads, 48 minutes (11:24 to 12:12; the first
 detailed route of the session routes every signal net again, DRT-1010 in
 runs/route-eco.rst).
 
@@ -89,4 +89,82 @@ misses on nets whose extra loads are antenna diodes (``wire17993`` with 20
 pins), which the stage leaves, as sign-off does not count them. The antenna
 check ends with no net.
 
-What sign-off made of this database is below, or was not run.
+Sign-off of the second run
+--------------------------
+
+The whole ``signoff run`` on its GDS (``make finish``; 7 cores, beside
+other runs): 26 checks passed, among them slack (setup and hold in both
+modes at all three corners; it failed only on its pending row), routing,
+antenna, clocks, LVS, IR, gatesim and mutants; DRC passed every rule and
+failed only on its pending row (4,750 s). Electrical stayed open on one pin::
+
+  OPEN  electrical   17 of 19 items passed
+          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+               u_crossbar.g_bank[4].u_bank.u_sram.u_macro/A_DOUT[20] 64.76 fF (at most 64)
+
+The stage's own check had not seen it. In a scratch session on that GDS's
+database with sign-off's parasitics read, ``report_check_types`` put the pin
+first as the worst capacitance (64.8 fF, slack -0.0008 pF, "VIOLATED") but
+listed no violator, and ``sta::max_capacitance_violation_count`` read 0;
+OpenSTA counts no miss under about 1 fF. A pin limit set with
+``set_max_capacitance`` did not change that. The stage therefore checks the
+macros' outputs itself, each net's total capacitance at the slow corner
+against a limit 3% under the Liberty's 64 fF (``ECO_MACRO_CAP_MARGIN``); on
+sign-off's parasitics of that GDS six SRAM outputs stood over 62.08 fF (62.2
+to 64.8 fF). The own scripts on that database all passed (idle power 12.4%).
+
+Third run: stopped in the global router
+---------------------------------------
+
+With the macro margin, the third run (48 minutes to its third pass) went as
+the second to the end of its second pass (setup +0.033 ns, hold +0.075 ns;
+the SRAM output buffers sit on the read paths). The third pass mended two
+capacitance misses and then stopped in the plain global route that gives
+guides to the nets which the incremental router had left without
+(``electrical_net18741``, ``electrical_net18742``, ``net18744``)::
+
+  Error: route_timing.tcl, 70 vector::_M_range_check: __n (which is 0) >= this->size() (which is 0)
+
+as the repair stage's eighth run had stopped. The passes now start the
+incremental router ahead of their edits: in a scratch session on the repair
+stage's database, a port buffer, ten mends and setup and hold repair made
+inside it left no net without guides, and no insertion met EST-0104.
+
+Fourth run: clean by its own extraction
+---------------------------------------
+
+Flow of the commit that adds this section, 8 threads, 63 minutes (13:57 to
+15:00), alone on the machine but for short scratch sessions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup WNS
+     - Hold WNS
+     - Cells changed
+   * - repair stage's database
+     - -0.106 ns (1 endpoint)
+     - +0.029 ns
+     -
+   * - pass 1 (port buffer, 1 mend at 310 fF, 8 SRAM outputs over the
+       margin buffered, 1 resized, 1 pin swap, 1 hold buffer; every net
+       routed again), antennas (81, 2 and 1 diodes)
+     - +0.023, then +0.026 ns
+     - +0.032, then +0.028 ns
+     - 25
+   * - pass 2 (3 SRAM inputs over the slew limit and 16 SRAM outputs over
+       the limit or the margin buffered on the rerouted nets, 3 flops'
+       loads buffered, 1 resized, 2 pin swaps, 8 hold buffers), antennas
+       (1 diode)
+     - -0.018 ns
+     - +0.081 ns
+     - 65
+   * - pass 3 (1 resized, 1 pin swap), fill
+     - +0.154 ns
+     - +0.081 ns
+     - 92 in all, and 85 diodes
+
+The antenna check ends with no net, and the stage's own check of the
+macros' outputs with none over the margin. What sign-off made of this
+database is below, or was not run.

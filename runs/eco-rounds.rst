@@ -1,0 +1,78 @@
+Timing ECO to 133 MHz: rounds
+=============================
+
+The ECO takes the base revision's routed database to ``clk_core`` at
+7.52 ns with no RTL change (specification, Late change): ``make eco`` copies
+the base's final database and runs the rounds of eco/ on the copy
+(eco/rounds.py), each in a session of its own. A round holds the clock nets
+and the tree's cells (``dont_touch``) and the registers' sizes, and works in
+passes (flow/eco_pass.tcl): the slew and capacitance misses mended net by
+net, with a 3% margin at the SRAM outputs; setup, sizing within the
+footprint before buffering, no buffer removed; hold; then legalization of
+the changed cells only, routing of their nets, extraction in a session of
+its own at sign-off's RC scaling (1.12 and 0.88), and antennas. A round
+stops when its own extraction is clean or after ``ECO_ROUND_PASSES``
+passes. Cells changed count against the base's cells (fillers left out)
+with the 4% limit of the specification; antenna diodes count as added.
+
+Figures are each round's own, at the slow corner in ``func`` at 7.52 ns.
+
+Earlier database: two rounds, one pass each
+-------------------------------------------
+
+On a base database of an earlier flow (before the repair stage's per-net
+mends), two rounds of one repair each reached -0.737 ns at 7.52 ns with
+814 cells changed (2.4%). That base is gone; the figures are the ones the
+README of that time quotes, and the log is not kept.
+
+Trial on a base that sign-off did not pass
+------------------------------------------
+
+Round 1 of commit 2b8875e's round script, with the setup margin at 0.1 ns,
+on the base database of the timing stage's second run (runs/route-timing.rst),
+which sign-off then failed on one SRAM output's capacitance (64.76 fF
+against 64 fF). It ran beside other runs and was stopped in its finish
+steps, once the base had to be made again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Base cells changed
+   * - base database
+     - -0.164 ns (3 endpoints)
+     - -0.196 ns
+     - +0.079 ns
+     -
+   * - pass 1 (13 resized, 6 pin swaps, 1 hold buffer; every net routed
+       again), antennas (50 diodes)
+     - -0.053 ns
+     - -0.053 ns
+     - +0.077 ns
+     - 14, then 64 with the diodes
+   * - pass 2 (6 SRAM outputs and 1 SRAM input buffered, 5 resized,
+       7 pin swaps, 3 hold buffers), antennas (5 diodes)
+     - -0.099 ns
+     - -0.180 ns
+     - +0.078 ns
+     - 79
+   * - pass 3
+     - -0.061 ns
+     - -0.091 ns
+     - +0.080 ns
+     - 88
+   * - pass 4, fill
+     - -0.082 ns
+     - -0.082 ns
+     - +0.080 ns
+     - 91 (0.26%)
+
+Each pass's repair ended at its 0.1 ns margin on its own estimates
+(``repair_timing`` reported +0.100 ns), and each routed result came back
+0.15 to 0.2 ns worse at the same few endpoints (lane 9's return data and the
+``stall`` output): the changed nets are timed on placement estimates until
+they are routed. The round script's margin is 0.3 ns from this trial on
+(``ECO_ROUND_MARGIN``), the flow's own setup margin.

@@ -140,7 +140,7 @@ its self-test (`make check-selftest`).
 |---|---|
 | `make test` | lock, design, bench, coverage and mutants |
 | `make model`, `make model-test` | Murphi models (needs the rumur package) and the reference model's tests |
-| `make place`, `make cts`, `make grt`, `make route`, `make route-eco`, `make finish` | flow stages to the GDS, redone when their inputs' content changes; `route-eco` is the repair on the routed database |
+| `make place`, `make cts`, `make grt`, `make route`, `make route-eco`, `make route-timing`, `make finish` | flow stages to the GDS, redone when their inputs' content changes; `route-eco` is the repair on the routed database, `route-timing` the timing repair after it |
 | `make eco` | the 133 MHz ECO rounds (eco/) on a copy of the base's routed database |
 | `make views` | GDS, LEF, Liberty and SPEF per corner and SDC per mode of one revision (`VIEWS_VARIANT`), into build/views/ |
 | `make grt-trial` | a global route of the placed database and nets against tracks at the busiest cross-sections (floorplan comparison) |
