@@ -371,8 +371,9 @@ routed database into ``build/views/`` under the revision's flow variant
      - ``creede_tcm_slow.spef``, ``creede_tcm_typ.spef``,
        ``creede_tcm_fast.spef``
      - One for each corner, from the flow's extraction rules at their
-       nominal values, scaled by 1.12 (slow), 1.0 (typical) and 0.88 (fast),
-       as sign-off takes the corners' largest and smallest RC
+       nominal values, with capacitance scaled by 1.12 (slow), 1.0
+       (typical) and 0.88 (fast) and resistance nominal, as sign-off scales
+       the corners
    * - SDC
      - ``creede_tcm_func.sdc``, ``creede_tcm_shift.sdc``
      - One for each mode, the block's constraints read on the final database
@@ -387,7 +388,7 @@ routed database into ``build/views/`` under the revision's flow variant
      - Supply and temperature
      - Cell Liberty
      - SRAM Liberty
-     - RC scale
+     - Capacitance scale
    * - slow
      - 1.08 V, 125 C
      - ``sg13g2_stdcell_slow_1p08V_125C``

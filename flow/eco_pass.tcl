@@ -10,14 +10,27 @@
 # start with) and ::route_args (detailed_route's arguments), and source
 # eco_route.tcl first.
 
+# Extraction at both corners' extremes, by capacitance as sign-off scales
+# it, in a session of its own on a written copy of the database
+# (extract_corners.tcl): extract_parasitics drops the router's minimum-area
+# patches from the database it works on (extract_spef.tcl).
+proc extract_corners_in_own_session {copy slow fast} {
+  write_db $copy
+  set ::env(EXTRACT_DB) $copy
+  set ::env(EXTRACT_SLOW) $slow
+  set ::env(EXTRACT_FAST) $fast
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(FLOW_DIR)/extract_corners.tcl >@ stdout 2>@ stderr
+  file delete $copy
+}
+
 # Extracted wires, scaled to each corner's extreme, read back into the
-# timer; the extraction runs in a session of its own (eco_route.tcl).
-# Repair estimates the nets that it changes from their placement: without
-# an estimate to start from, the resizer gives them no wire at all
+# timer. Repair estimates the nets that it changes from their placement:
+# without an estimate to start from, the resizer gives them no wire at all
 # (EST-0027).
 proc read_extracted_wires {label} {
   set base $::env(RESULTS_DIR)/${::eco_stem}_${label}
-  extract_in_own_session ${base}.odb ${base}_slow.spef ${base}_fast.spef
+  extract_corners_in_own_session ${base}.odb ${base}_slow.spef ${base}_fast.spef
   estimate_parasitics -placement
   read_spef -corner slow ${base}_slow.spef
   read_spef -corner fast ${base}_fast.spef

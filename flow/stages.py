@@ -53,7 +53,7 @@ SOURCED_FILES = {
     "route_eco": ["flow/route_eco.tcl", "flow/eco_route.tcl", "flow/clock_balance.tcl", "flow/global_route.tcl",
                   "flow/electrical.tcl", "flow/extract_spef.tcl"],
     "route_timing": ["flow/route_timing.tcl", "flow/eco_pass.tcl", "flow/eco_route.tcl", "flow/global_route.tcl",
-                     "flow/electrical.tcl", "flow/extract_spef.tcl"],
+                     "flow/electrical.tcl", "flow/extract_corners.tcl"],
     "grt": ["flow/grt.tcl", "flow/global_route.tcl", "flow/geometry.tcl", "flow/supplies.tcl"],
 }
 

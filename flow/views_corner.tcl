@@ -5,11 +5,12 @@ foreach library $::env(VIEWS_LIBERTY) {
   read_liberty $library
 }
 
-# Extracted wires, scaled to the corner
+# Extracted wires, their capacitance scaled to the corner, as sign-off
+# scales it (resistance stays nominal)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(VIEWS_RCX_RULES)
 set factor $::env(VIEWS_RC_FACTOR)
-adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
 write_spef $::env(VIEWS_SPEF)
 
 # The extraction alone leaves the timer without wires, so the model is

@@ -22,8 +22,9 @@ VIEWS_LIBERTY_slow := $(VIEWS_CELLS)_slow_1p08V_125C.lib $(VIEWS_SRAM)_slow_1p08
 VIEWS_LIBERTY_typ := $(VIEWS_CELLS)_typ_1p20V_25C.lib $(VIEWS_SRAM)_typ_1p20V_25C.lib
 VIEWS_LIBERTY_fast := $(VIEWS_CELLS)_fast_1p32V_m40C.lib $(VIEWS_SRAM)_fast_1p32V_m55C.lib
 
-# The flow's extraction rules are nominal. Slow takes the maximum RC and fast
-# the minimum, as sign-off takes them (1.12 and 0.88).
+# The flow's extraction rules are nominal. Slow takes the maximum capacitance
+# and fast the minimum, as sign-off takes them (1.12 and 0.88, resistance
+# nominal).
 VIEWS_RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 VIEWS_RC_slow := 1.12
 VIEWS_RC_typ := 1.0

@@ -166,5 +166,40 @@ Flow of the commit that adds this section, 8 threads, 63 minutes (13:57 to
      - 92 in all, and 85 diodes
 
 The antenna check ends with no net, and the stage's own check of the
-macros' outputs with none over the margin. What sign-off made of this
-database is below, or was not run.
+macros' outputs with none over the margin.
+
+Sign-off of the fourth run
+--------------------------
+
+The whole ``signoff run`` on its GDS was stopped after 28 minutes, once its
+timing checks had ended, so that the stage could run again; DRC, LVS and
+mutants were not finished. Of the checks that ended, all passed but two:
+slack (setup and hold in both modes at all three corners) failed only on
+its pending row, and electrical failed on one pin at the fast corner::
+
+  OPEN  electrical   17 of 19 items passed
+          fail slew/func/fast_1p32V_m40C: 1 pins over; worst
+               u_crossbar.g_bank[5].u_bank.u_sram.u_macro/A_DIN[8] 0.3817 ns (at most 0.38)
+
+Routing, antenna, clocks, power, IR, grid, placement, gatesim, bench,
+coverage, equiv, crossings and the constraint checks passed. The own
+scripts all passed on that database: clock insertion 2.691 ns and skew
+0.471 ns for ``clk_core`` (1.198 ns and 0.124 ns for ``clk_ring``), idle
+power 12.4%, 99.34% of flops gated, 8 of 8 chains, 8 of 8 outputs known,
+15 of 15 floorplan lines.
+
+The cause is the stage's extraction, not the timer: sign-off's three SPEF
+files hold the same values and differ only in ``*C_UNIT`` (1.12, 1.0 and
+0.88 PF) with ``*R_UNIT 1 OHM``, so sign-off scales capacitance alone, while
+the stage scaled resistance by the same factors. In a scratch session on
+the same database, extraction with capacitance alone scaled gave that pin
+0.3817 ns at the fast corner, as sign-off did (the path's arrival 3.1828 ns
+to the digit), and setup +0.154 ns. The timing stage and the ECO rounds now
+extract so (flow/extract_corners.tcl); the repair stage keeps its own
+extraction (flow/extract_spef.tcl), as its run of record used it.
+
+Fifth run
+---------
+
+Flow of the commit that adds this section. What it gave, and what sign-off
+made of it, is below, or was not run.

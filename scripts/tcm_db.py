@@ -618,7 +618,9 @@ def extract_wires(design, block, rules, factor=None):
     design.evalTclString('define_process_corner -ext_model_index 0 X')
     design.evalTclString(f'extract_parasitics -ext_model_file {{{rules}}}')
     if factor is not None:
-        design.evalTclString(f'adjust_rc -res_factor {factor} -cc_factor {factor} -gndc_factor {factor}')
+        # Capacitance alone, as sign-off scales the kit's nominal extraction
+        # (its SPEF carry C_UNIT 1.12 or 0.88 PF and R_UNIT 1 OHM)
+        design.evalTclString(f'adjust_rc -res_factor 1.0 -cc_factor {factor} -gndc_factor {factor}')
     with tempfile.TemporaryDirectory() as folder:
         spef = os.path.join(folder, 'extracted.spef')
         design.evalTclString(f'write_spef {{{spef}}}')
