@@ -219,12 +219,14 @@ column names the run or test that covers it.
        buffer, so hold stood at -0.800 ns on the first GDS.
      - serious
      - Hold is repaired after the tree and again on the routed database, on
-       extracted wires, in a stage of the flow (``route_eco.tcl``) that
-       reroutes only the changed nets. Antennas are repaired after detailed
-       routing.
+       extracted wires, in two stages of the flow (``route_eco.tcl`` and
+       ``route_timing.tcl``) that reroute only the changed nets. Antennas are
+       repaired after detailed routing.
      - sign-off slack and antenna checks on the final database: both pass
        on the ninth repair-stage run's GDS (hold +0.031 ns, no antenna net;
-       runs/route-eco.rst)
+       runs/route-eco.rst), and on the GDS of the timing stage after it
+       (hold +0.070 ns, second run; +0.075 ns, fourth run;
+       runs/route-timing.rst)
    * - LF-4
      - The 16-bit conflict counters' wrap was not simulated, and the plan
        did not say what scan shift does to the SRAM contents.

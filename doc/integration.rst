@@ -438,22 +438,24 @@ Open items
 
 The block is not signed off yet. These items are open:
 
-* On the GDS of the flow's ninth repair-stage run (run record Repair on the
-  routed database, Ninth run), sign-off's routing and DRC checks find the
-  router's minimum-area patches missing (M2.d 31,078, M3.d 4,071, M4.d
-  1,073), which the stage's own extractions had dropped, and 4 Metal2
-  spacing errors; 9 slew and 10 capacitance misses stay at the slow corner
-  (worst 446 fF against 300 fF on a buffer that the stage added). Setup
-  (+0.029 ns), hold (+0.031 ns), antennas, clocks and LVS pass there, and
-  the project's own clock script reads 2.687 ns of insertion and 0.466 ns
-  of skew for ``clk_core``.
+* On the GDS of the flow's timing stage (run record Timing repair on the
+  repaired database), sign-off's routing, DRC (every rule of the kit's
+  decks, no waiver), LVS, slack, antenna, clocks and IR checks pass (second
+  run: setup +0.132 ns, hold +0.070 ns, port spread 0.262 ns). One
+  electrical miss stays at an SRAM pin on each database so far: an SRAM
+  data output at 64.76 fF against 64 fF (second run), and an SRAM data
+  input's slew at the fast corner, 0.3817 ns against 0.38 ns (fourth run).
+  The flow as committed extracts as sign-off does and has not been judged
+  yet. The project's own clock script reads 2.691 ns of insertion and
+  0.471 ns of skew for ``clk_core`` (fourth run).
+* The 133 MHz ECO has not been judged by sign-off. A trial round on the
+  fourth run's base reached setup +0.077 ns and hold +0.055 ns at 7.52 ns
+  by its own extraction with 96 cells resized (run record Timing ECO to
+  133 MHz: rounds). The views of this document have not been written from
+  either revision's final database. Release 1.0 is not declared.
 * The grid's via stacks leave hardly a Metal5 track clear over the two
   middle bank columns, and global routing ends with 65 units of overflow
   there.
-* The 133 MHz ECO rounds are written and were tried on an earlier database
-  only (-0.737 ns at 7.52 ns after two rounds, 814 cells changed). The
-  views of this document were written from that earlier database. Release
-  1.0 is not declared.
 * The ``stall`` path is sensitive to placement, with +0.19 ns at the trial
   placement and -0.064 ns on the routed layout (run records Trial placement
   at 7.52 ns, Stall path, and Routing the upright-bank floorplan).

@@ -76,3 +76,46 @@ Each pass's repair ended at its 0.1 ns margin on its own estimates
 ``stall`` output): the changed nets are timed on placement estimates until
 they are routed. The round script's margin is 0.3 ns from this trial on
 (``ECO_ROUND_MARGIN``), the flow's own setup margin.
+
+Trial at the 0.3 ns margin
+--------------------------
+
+Round 1 of commit 54f5c7f's round script on the timing stage's fourth base
+database (runs/route-timing.rst), which sign-off then failed on one SRAM
+input's slew at the fast corner. It ran beside the timing stage's fifth run
+and was stopped in its second pass, once the base had to be made again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Base cells changed
+   * - base database
+     - -0.139 ns
+     - -0.314 ns
+     - +0.082 ns
+     -
+   * - pass 1 (105 and 1 resized, 32 pin swaps; every net routed again)
+     - +0.077 ns
+     - 0
+     - +0.055 ns
+     - 96 (0.28%)
+   * - antennas (52 and 1 diodes)
+     - +0.084 ns
+     - 0
+     - +0.061 ns
+     - 
+   * - pass 2 (7 SRAM outputs over the limit or the margin on rerouted
+       nets buffered, 10 resized, 15 pin swaps, 46 hold buffers to the
+       0.08 ns margin): stopped in its detailed route
+     - not reached
+     -
+     -
+     -
+
+At the 0.3 ns margin, sizing alone met 7.52 ns on the routed wires in one
+pass, with 0.28% of the cells changed.
+

@@ -8,65 +8,77 @@ the per-slot conflict counters. The base revision closes at 128 MHz
 (7.8125 ns); a timing ECO with no RTL change then takes it to 133 MHz
 (7.52 ns).
 
-<img src="runs/route-eco.png" width="240" alt="Routed creede_tcm after the repair stage, Metal2 to Metal5">
+<img src="runs/route-timing.png" width="240" alt="Routed creede_tcm after the timing stage, Metal2 to Metal5">
 
-*The GDS of the flow of commit 963e90b on Metal2 to Metal5, after the
-repair stage on the routed database (run record runs/route-eco.rst, ninth
-run): four upright bank columns (Metal4 inside the macros), whose pin edges
-face two logic strips, and the routes crossing between the strips in the
-gaps between bank rows.*
+*The GDS of the flow of commit 54f5c7f on Metal2 to Metal5, after the
+repair stage and the timing stage on the routed database (run record
+runs/route-timing.rst, fourth run): four upright bank columns (Metal4
+inside the macros), whose pin edges face two logic strips, and the routes
+crossing between the strips in the gaps between bank rows.*
 
-**Status: not signed off.** The RTL is frozen. The flow of commit 963e90b,
-which ends with a repair stage on the routed database (`make route-eco`,
-runs/route-eco.rst, ninth run), gave a finished GDS on which the whole
-sign-off run passes setup and hold in both modes at all three corners
-(+0.029 ns and +0.031 ns), antennas, clocks, LVS, IR and 17 other checks,
-and the own scripts all pass: clock insertion 2.687 ns and skew 0.466 ns
-with the routed wires read, idle power 12.3%. It fails routing and DRC on
-the router's minimum-area patches, which the stage's own extractions had
-dropped from the database (36,222 errors on Metal2 to Metal4), and 4 Metal2
-spacing errors; 9 slew and 10 capacitance misses at the slow corner stay
-open. The flow as committed (commit f886a93) extracts in a session of its
-own and scales the wires as sign-off does. Its run (the twelfth) wrote a
-database whose GDS passes sign-off's routing check (`--only routing`); by
-the stage's own extraction it misses setup by 0.106 ns at one endpoint,
-with hold +0.029 ns, 1 capacitance and 2 fanout misses. The whole sign-off
-run has not judged it, and the figures below are the ninth run's. The 133 MHz ECO rounds, the hand-off views and
-the integration notes are written and were tried on an earlier database
-only; release 1.0 is not declared.
+**Status: not signed off.** The RTL is frozen. Neither revision has a
+SIGNOFF PASS yet, and release 1.0 is not declared.
+
+- Base revision (7.8125 ns): the flow ends with two stages on the routed
+  database, the repair stage (`make route-eco`, runs/route-eco.rst,
+  twelfth run) and the timing stage after it (`make route-timing`,
+  runs/route-timing.rst). On the GDS of the timing stage's second run
+  (flow of commit 2b8875e) the whole sign-off run passed 26 checks, DRC
+  (every rule of the kit's decks, no waiver) and LVS among them, setup
+  +0.132 ns and hold +0.070 ns; it failed electrical on one SRAM output
+  (64.76 fF against 64 fF), which the stage had not counted. On the GDS of
+  the fourth run (flow of commit 54f5c7f), which checks the SRAM outputs
+  itself, the sign-off run was stopped after its timing checks: slack
+  passes (setup +0.154 ns, hold +0.075 ns), and electrical fails on one
+  SRAM input's slew at the fast corner (0.3817 ns against 0.38 ns), which
+  the stage read lower because it scaled the wires' resistance with their
+  capacitance and sign-off scales capacitance alone. The flow as committed
+  extracts as sign-off does; its run (the fifth) was not finished at this
+  commit. The own scripts all pass on the fourth run's database.
+- Timing ECO (7.52 ns): the rounds, the `make eco` target and the sign-off
+  configuration are written. A trial round on the fourth run's base
+  reached setup +0.077 ns and hold +0.055 ns at 7.52 ns after its first
+  pass with 96 cells resized (0.28% against 4%), by its own extraction
+  (runs/eco-rounds.rst). No ECO database has been judged by sign-off.
+- Release 1.0: a clean `make signoff` rebuilds both revisions in about ten
+  hours at 8 threads (the repair stage alone took 4.5 hours), longer than a
+  working session here; it has not been run.
 
 ## Targets and results
 
-Figures name their run. "Repair" is the flow of commit 963e90b, whose last
-stage repairs the routed database (runs/route-eco.rst, ninth run), with the
-whole sign-off run and the own checks on its GDS at that commit; flow
-figures are the flow's own at the slow corner in `func`. "Strips" is the
-flow of commit aed4ceb on the upright-bank floorplan without the repair
-stage (runs/route-strips.rst).
+Figures name their run. "Timing 2" is the flow of commit 2b8875e through
+the timing stage's second run, with the whole sign-off run on its GDS;
+"Timing 4" is the flow of commit 54f5c7f through the fourth run, with the
+sign-off run stopped after its timing checks and `make own-checks` on its
+database (all in runs/route-timing.rst). "Strips" is the flow of commit
+aed4ceb on the upright-bank floorplan without the stages on the routed
+database (runs/route-strips.rst). The ECO column is the trial round of
+runs/eco-rounds.rst, by its own extraction.
 
-| Target (specification) | Result | Run |
-|---|---|---|
-| Slot accesses per cycle, at least 4.0 | 4.000 | bench `workload` (`make test`) |
-| DMA beats per cycle, at least 1.0 | 1.000 | bench `workload` (`make test`) |
-| Line and branch coverage, at least 90% | 99.3% and 98.6% | `signoff --only coverage`, in CI |
-| Mutants caught, at least 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | `make test`, runs/mutants.rst |
-| About 30,000 placed cells, DMA_DEPTH 8 to 24 | 30,202 at DMA_DEPTH 12 | strips, runs/route-strips.rst |
-| Placed timing at 7.52 ns within 5% (WNS no worse than -0.38 ns) | +0.003 ns (+0.275 ns without cell padding) | strips |
-| Global route without overflow | 0 without padding, **140** with padding (Metal5 95, over the middle columns); 65 in the flow as committed | strips, runs/route-strips.rst |
-| Detailed route without violations | router clean after every pass; antenna nets 131 to 0 in the repair stage; sign-off routing: **8,053 / 1,036 / 267** minimum-area errors on Metal2 / Metal3 / Metal4 and 9 Metal2 spacing (patches dropped by the stage's extractions, missed) | repair, runs/route-eco.rst |
-| Clock insertion delay at most 3.0 ns | 2.687 ns for `clk_core` with its routed wires read (x1.11), 1.210 ns for `clk_ring` | repair, `make own-checks` (clock-tree-report) |
-| Clock skew at most 0.6 ns | 0.466 ns for `clk_core`, 0.133 ns for `clk_ring` | as above |
-| Clock port-register spread (sign-off) | 0.261 ns (at most 0.5), passes; sign-off's clock figures: latency 2.196 ns, skew 0.432 ns; clock-pin slew at most 96.7 ps at the typical corner (0 of 4,088 pins over 150 ps) | repair, `signoff run`, clocks |
-| Setup and hold, extracted, 5% OCV | setup +0.029 ns (`func`, slow corner, lane 9 `return_data`), hold +0.031 ns (fast corner); `shift` passes | repair, `signoff run`, slack |
-| Slew and capacitance | **9 slew and 10 capacitance misses** at the slow corner, 3 and 1 capacitance misses at the typical and fast corners (worst `fanout18667` 446 fF against 300 fF), missed | repair, `signoff run`, electrical |
-| Scan shift through every chain of the final netlist | 8 of 8 chains | repair, `make scan-shift-sim` |
-| No control output unknown after reset (four-state, Icarus) | all 8 control outputs known | repair, `make xprop-sim` |
-| Flops behind clock gates, at least 95% | 99.34% on the final netlist (27 ungated) | repair, `make gated-flops` |
-| Outline 1.6:1 from 48% starting utilization | die 1247.52 x 1988.28 um (1.594), core +0.12% of the 48% area; 15 of 15 floorplan and scan lines on the final database | repair, `make check-floorplan-final` |
-| Idle standard-cell power at most 15% of full load | 12.3% with the routed wires read, typical corner, of which 11.5% is the clock trunk above the gates | repair, `make idle-power` |
-| Static IR drop at most 3% per rail, grid | passes | repair, `signoff run`, ir and grid |
-| Whole `signoff run`, both modes, three corners | Repair: SIGNOFF FAIL, 23 checks pass (lock, design, size, structure, equiv, placement, bench, crossings, lvs, grid, parasitics, corners, coverage, constrained, exceptions, sdc, rtl, power, macros, ir, gatesim, mutants, goals); antenna, slack and clocks pass and failed only on their pending rows, which were then removed; routing and drc fail on the dropped patches; electrical open. Strips: SIGNOFF FAIL, 22 checks passed | `signoff run`, runs/signoff.csv |
-| DRC and LVS | LVS clean; DRC **M2.d 31,078, M3.d 4,071, M4.d 1,073** minimum-area and 4 M2.b spacing errors (the dropped patches; kit decks, no waiver; density not checked) | repair, `signoff run`, drc and lvs |
+| Target (specification) | Base revision, 7.8125 ns | ECO revision, 7.52 ns | Run |
+|---|---|---|---|
+| Slot accesses per cycle, at least 4.0 | 4.000 | same RTL | bench `workload` (`make test`) |
+| DMA beats per cycle, at least 1.0 | 1.000 | same RTL | bench `workload` (`make test`) |
+| Line and branch coverage, at least 90% | 99.3% and 98.6% | same RTL | `signoff --only coverage`, in CI |
+| Mutants caught, at least 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | same RTL | `make test`, runs/mutants.rst |
+| About 30,000 placed cells, DMA_DEPTH 8 to 24 | 30,202 at DMA_DEPTH 12 (strips); 34,435 in the final database with the tree, repair cells and diodes (timing 2) | 96 resized | strips; timing 2, `signoff run`, size |
+| Placed timing at 7.52 ns within 5% (WNS no worse than -0.38 ns) | +0.003 ns (+0.275 ns without cell padding) | | strips |
+| Global route without overflow | 0 without padding, **140** with padding (Metal5 95, over the middle columns); 65 in the flow as committed | | strips, runs/route-strips.rst |
+| Detailed route without violations | router clean after every pass; sign-off's routing check passes | not judged | timing 2, `signoff run`, routing |
+| Setup and hold, extracted, 5% OCV | setup +0.132 ns, hold +0.070 ns (fast corner), both modes, three corners (timing 2); setup +0.154 ns, hold +0.075 ns (timing 4) | +0.077 ns and +0.055 ns by the round's own extraction | `signoff run`, slack |
+| Slew and capacitance | **1 capacitance miss** at an SRAM output, 64.76 fF against 64 fF (timing 2); **1 slew miss** at an SRAM input at the fast corner, 0.3817 ns against 0.38 ns (timing 4); fanout passes | not judged | `signoff run`, electrical |
+| Clock insertion delay at most 3.0 ns | 2.691 ns for `clk_core` with its routed wires read, 1.198 ns for `clk_ring` | not run | timing 4, `make own-checks` (clock-tree-report) |
+| Clock skew at most 0.6 ns | 0.471 ns for `clk_core`, 0.124 ns for `clk_ring` | not run | as above |
+| Clock port-register spread (sign-off) | 0.262 ns (at most 0.5); latency 2.199 ns, skew 0.446 ns | not judged | timing 2, `signoff run`, clocks |
+| Scan shift through every chain of the final netlist | 8 of 8 chains | not run | timing 4, `make scan-shift-sim` |
+| No control output unknown after reset (four-state, Icarus) | all 8 control outputs known | not run | timing 4, `make xprop-sim` |
+| Flops behind clock gates, at least 95% | 99.34% on the final netlist (27 ungated) | not run | timing 4, `make gated-flops` |
+| Outline 1.6:1 from 48% starting utilization | die 1247.52 x 1988.28 um (1.594), core +0.12% of the 48% area; 15 of 15 floorplan and scan lines on the final database | kept ([frozen]) | timing 4, `make check-floorplan-final` |
+| Idle standard-cell power at most 15% of full load | 12.4% with the routed wires read, typical corner, of which 11.5% is the clock trunk above the gates | not run | timing 4, `make idle-power` |
+| Static IR drop at most 3% per rail, grid | 0.19% (2.3 mV), passes | not judged | timing 2, `signoff run`, ir and grid |
+| DRC and LVS | DRC clean on every rule of the kit's decks (no waiver; density not checked), LVS clean | not judged | timing 2, `signoff run`, drc and lvs |
+| Whole `signoff run`, both modes, three corners | Timing 2: SIGNOFF FAIL, 26 checks pass; electrical open on the one pin; drc and slack fail only on their pending rows | not run | `signoff run`, runs/signoff.csv |
+| ECO: cells changed at most 4% of the base's | | 96 of 34,456 (0.28%) after the first pass | runs/eco-rounds.rst |
 
 ## What is closed and what is open
 
@@ -77,43 +89,38 @@ review's FP-1 to FP-7); the reference model and the two Murphi models
 coverage and mutants in CI, including the counters' wrap; constraints by
 mode; the upright-bank floorplan, compared with a second arrangement at
 global route (runs/floorplan-strips.rst), with its check and self-test; the
-flow from synthesis to a GDS. On the GDS of the ninth repair-stage run
-(flow of commit 963e90b): sign-off's slack, antenna, clocks and LVS checks,
-and every own script (floorplan and scan lines, gated flops, scan shift,
-four-state outputs, clock insertion and skew, idle power).
+flow from synthesis to a GDS with its two stages on the routed database. On
+the timing stage's GDS: sign-off's routing, DRC, LVS, slack, antenna,
+clocks and IR checks (timing 2), and every own script (timing 4).
 
 Open, in order:
 
-- A whole sign-off run on the twelfth run's GDS (flow as committed). Its
-  routing check passes, so the patches that the ninth run lost (36,222
-  minimum-area errors in DRC) are back; its DRC was not finished at this
-  commit. By the stage's own extraction at sign-off's scaling, setup misses
-  by 0.106 ns at one endpoint: at 1.12 the repair passes ended at -0.075 ns,
-  and the last repair after the antennas lost 0.19 ns with nothing after it
-  (runs/route-eco.rst, twelfth run). The eleventh run had stopped on a
-  segmentation fault in the router's pin access after a pass that removed a
-  cell.
-- Electrical: 9 slew and 10 capacitance misses at the slow corner on the
-  ninth run's GDS; the twelfth run's own extraction leaves 1 capacitance and
-  2 fanout misses (one a clock leaf buffer with 13 loads).
-- The router misreads its own wires on reading a routed database (DRT-1010),
-  so the repair stage and each ECO round route every signal net again from
-  its guides in their first route. The incremental global router leaves
-  some new nets without guides, and the stage's plain global route for them
-  once stopped inside the router (eighth run).
-- Metal5 over the middle columns: the grid's via stacks leave hardly a track
-  clear, and global routing ends with 65 units of overflow there.
-- The 133 MHz ECO: rounds, make target and sign-off configuration are
-  written; two rounds on an earlier database reached -0.737 ns at 7.52 ns
-  with 814 cells changed (2.4%), not yet run on the repaired base, and
-  `make signoff` as wired for both revisions has not been run end to end. Views
-  (`make views`) were written from that earlier database only. Release 1.0.
+- Electrical at the SRAM pins: the timing stage's fifth run (flow as
+  committed, extraction scaled as sign-off scales it) and a whole sign-off
+  run on its GDS.
+- The 133 MHz ECO on that base: `make eco`, its whole sign-off run
+  (signoff/creede_tcm_eco.toml) and the own scripts on its database; the
+  views of both revisions (`make views`); release 1.0 from a clean
+  `make signoff`, which at ten hours needs the repair stage made shorter.
+- The router misreads its own wires on reading a routed database
+  (DRT-1010), so each stage on the routed database and each ECO round
+  routes every signal net again from its guides in its first detailed
+  route (25 to 40 minutes).
+- Metal5 over the middle columns: the grid's via stacks leave hardly a
+  track clear, and global routing ends with 65 units of overflow there.
 - Weaknesses found so far: the stall path is sensitive to placement; the
   stall rework is proved equal to the old logic from reset only for 16
   cycles; only slot 3's counter is taken through its wrap; the placer's
-  `improve_placement` is off (it crashes on this floorplan); four banks take
-  `VDD!` through their four full-length straps only; the repair stage's
-  legalization block is repeated in the ECO round script.
+  `improve_placement` is off (it crashes on this floorplan); four banks
+  take `VDD!` through their four full-length straps only; OpenSTA counts no
+  capacitance miss under about 1 fF, so the stages check the SRAM outputs
+  themselves with a 3% margin; the repair stage keeps its own copies of
+  the pass procedures (flow/route_eco.tcl against flow/eco_pass.tcl) and of
+  the extraction (flow/extract_spef.tcl, which also scales resistance), as
+  its run of record used them; the global router stopped twice on nets
+  without guides ("vector::_M_range_check", the repair stage's eighth run
+  and the timing stage's third), which the passes now avoid by starting
+  the incremental router ahead of their edits.
 
 ## RTL freeze
 
