@@ -311,3 +311,53 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 
      - 583,437
      - route-eco
+   * - frozen RTL, two strips, repair stage (twelfth run)
+     - finish, sign-off checks drc, routing, slack, electrical, clocks
+     - -0.095 (at 7.8125)
+     - -0.10
+     - +0.034
+     - 
+     - 0
+     - 
+     - 
+     - route-eco
+   * - frozen RTL, two strips, timing stage (second run)
+     - finish, whole sign-off
+     - +0.132 (at 7.8125)
+     - 0
+     - +0.070
+     - 
+     - 0
+     - 34,435
+     - 585,227
+     - route-timing
+   * - frozen RTL, two strips, timing stage (fourth run)
+     - finish, sign-off stopped after its timing checks
+     - +0.154 (at 7.8125)
+     - 0
+     - +0.075
+     - 
+     - not finished
+     - 
+     - 
+     - route-timing
+   * - ECO trial at 7.52 on the fourth run's base, 0.3 ns margin
+     - round 1, first pass (own extraction)
+     - +0.077
+     - 0
+     - +0.055
+     - 
+     - not run
+     - 
+     - 
+     - eco-rounds
+   * - frozen RTL, two strips, timing stage (fifth run)
+     - timing stage (own extraction)
+     - +0.159 (at 7.8125)
+     - 0
+     - +0.076
+     - 
+     - not run
+     - 
+     - 
+     - route-timing

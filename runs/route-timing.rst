@@ -198,8 +198,38 @@ to the digit), and setup +0.154 ns. The timing stage and the ECO rounds now
 extract so (flow/extract_corners.tcl); the repair stage keeps its own
 extraction (flow/extract_spef.tcl), as its run of record used it.
 
-Fifth run
----------
+Fifth run: the extraction scaled as sign-off scales it
+------------------------------------------------------
 
-Flow of the commit that adds this section. What it gave, and what sign-off
-made of it, is below, or was not run.
+Flow of commit f0cbe37, 8 threads, 68 minutes (15:39 to 16:47), beside a
+trial ECO round and a CI run. On the repair stage's database its first
+extraction read setup -0.096 ns, where sign-off had read -0.095 ns (the
+fourth run, with resistance scaled too, had read -0.106 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup WNS
+     - Hold WNS
+     - Cells changed
+   * - repair stage's database
+     - -0.096 ns (1 endpoint)
+     - +0.037 ns
+     -
+   * - pass 1 (port buffer, 1 mend at 310 fF, 8 SRAM outputs over the
+       margin buffered, 1 resized, 1 pin swap, 9 hold buffers; every net
+       routed again), antennas (82 and 3 diodes)
+     - +0.182, then +0.158 ns
+     - +0.044, then +0.039 ns
+     - 41
+   * - pass 2 (4 SRAM inputs over the slew limit, one of them at the fast
+       corner at 0.3830 ns against 0.38 ns, 13 SRAM outputs over the limit
+       or the margin and 5 cells over 300 fF buffered, 12 hold buffers),
+       antennas (1 diode), fill
+     - +0.159 ns
+     - +0.076 ns
+     - 113 in all, and 86 diodes
+
+The stage ended clean by its own extraction after two passes. What
+sign-off made of this database is below, or was not run.

@@ -10,9 +10,9 @@ the per-slot conflict counters. The base revision closes at 128 MHz
 
 <img src="runs/route-timing.png" width="240" alt="Routed creede_tcm after the timing stage, Metal2 to Metal5">
 
-*The GDS of the flow of commit 54f5c7f on Metal2 to Metal5, after the
+*The GDS of the flow of commit f0cbe37 on Metal2 to Metal5, after the
 repair stage and the timing stage on the routed database (run record
-runs/route-timing.rst, fourth run): four upright bank columns (Metal4
+runs/route-timing.rst, fifth run): four upright bank columns (Metal4
 inside the macros), whose pin edges face two logic strips, and the routes
 crossing between the strips in the gaps between bank rows.*
 
@@ -33,7 +33,9 @@ SIGNOFF PASS yet, and release 1.0 is not declared.
   SRAM input's slew at the fast corner (0.3817 ns against 0.38 ns), which
   the stage read lower because it scaled the wires' resistance with their
   capacitance and sign-off scales capacitance alone. The flow as committed
-  extracts as sign-off does; its run (the fifth) was not finished at this
+  extracts as sign-off does; its run (the fifth, commit f0cbe37) ended
+  clean by its own extraction (setup +0.159 ns, hold +0.076 ns, 113 cells
+  changed), and the whole sign-off run on its GDS had not ended at this
   commit. The own scripts all pass on the fourth run's database.
 - Timing ECO (7.52 ns): the rounds, the `make eco` target and the sign-off
   configuration are written. A trial round on the fourth run's base
@@ -95,9 +97,9 @@ clocks and IR checks (timing 2), and every own script (timing 4).
 
 Open, in order:
 
-- Electrical at the SRAM pins: the timing stage's fifth run (flow as
-  committed, extraction scaled as sign-off scales it) and a whole sign-off
-  run on its GDS.
+- Electrical at the SRAM pins: the whole sign-off run on the GDS of the
+  timing stage's fifth run (flow as committed, extraction scaled as
+  sign-off scales it), and the own scripts on its database.
 - The 133 MHz ECO on that base: `make eco`, its whole sign-off run
   (signoff/creede_tcm_eco.toml) and the own scripts on its database; the
   views of both revisions (`make views`); release 1.0 from a clean
