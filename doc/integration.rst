@@ -438,21 +438,20 @@ Open items
 
 The block is not signed off yet. These items are open:
 
-* On the GDS of the flow's timing stage (run record Timing repair on the
-  repaired database), sign-off's routing, DRC (every rule of the kit's
-  decks, no waiver), LVS, slack, antenna, clocks and IR checks pass (second
-  run: setup +0.132 ns, hold +0.070 ns, port spread 0.262 ns). One
-  electrical miss stays at an SRAM pin on each database so far: an SRAM
-  data output at 64.76 fF against 64 fF (second run), and an SRAM data
-  input's slew at the fast corner, 0.3817 ns against 0.38 ns (fourth run).
-  The flow as committed extracts as sign-off does and has not been judged
-  yet. The project's own clock script reads 2.691 ns of insertion and
-  0.471 ns of skew for ``clk_core`` (fourth run).
-* The 133 MHz ECO has not been judged by sign-off. A trial round on the
-  fourth run's base reached setup +0.077 ns and hold +0.055 ns at 7.52 ns
-  by its own extraction with 96 cells resized (run record Timing ECO to
-  133 MHz: rounds). The views of this document have not been written from
-  either revision's final database. Release 1.0 is not declared.
+* On the GDS of the flow's timing stage, fifth run (run record Timing
+  repair on the repaired database), every check of the whole sign-off run
+  passes: routing, DRC (every rule of the kit's decks, no waiver), LVS,
+  slack (setup +0.157 ns, hold +0.080 ns), electrical, antenna, clocks and
+  IR. The run's verdict line still reads SIGNOFF FAIL, on a pending row
+  that no longer had a miss under it and has since been removed; a run
+  with no pending row has not been made. The project's own clock script
+  reads 2.684 ns of insertion and 0.480 ns of skew for ``clk_core``.
+* The 133 MHz ECO has not been judged by sign-off. A trial round on an
+  earlier base met 7.52 ns by its own extraction with 96 cells resized;
+  on the fifth run's base the round stopped in its buffering repair
+  (run record Timing ECO to 133 MHz: rounds). The base revision's views
+  were written from the fifth run's database; the ECO revision has none.
+  Release 1.0 is not declared.
 * The grid's via stacks leave hardly a Metal5 track clear over the two
   middle bank columns, and global routing ends with 65 units of overflow
   there.

@@ -361,3 +361,23 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 
      - 
      - route-timing
+   * - frozen RTL, two strips, timing stage (fifth run)
+     - finish, whole sign-off (every check passes; stale pending row)
+     - +0.157 (at 7.8125)
+     - 0
+     - +0.080
+     - 
+     - 0
+     - 
+     - 
+     - route-timing
+   * - ECO round 1 at 7.52 on the fifth run's base
+     - stopped in repair (RSZ-0074)
+     - -0.136 before repair
+     - -0.23
+     - +0.080
+     - 
+     - not run
+     - 
+     - 
+     - eco-rounds

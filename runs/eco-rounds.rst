@@ -119,3 +119,26 @@ and was stopped in its second pass, once the base had to be made again.
 At the 0.3 ns margin, sizing alone met 7.52 ns on the routed wires in one
 pass, with 0.28% of the cells changed.
 
+Round 1 on the fifth run's base: stopped in repair
+--------------------------------------------------
+
+``make eco`` at commit 0ac04bb on the GDS of the timing stage's fifth run
+(runs/route-timing.rst), beside that base's sign-off run. The round's first
+extraction read setup -0.136 ns (TNS -0.231 ns, 2 endpoints) and hold
++0.080 ns at 7.52 ns. Sizing to the 0.3 ns margin resized 92 cells and
+swapped pins on 29 (+0.205 ns on its estimates, 6 endpoints still under the
+margin); the buffering repair that follows then stopped the session::
+
+  [WARNING RSZ-0075] makeBufferedNet failed for driver input201/X
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin '_39731_/Y' and
+          net '_16045_' at grid (205200, 1018800): found route to 1 pins, expected 2
+
+This is the first round since the passes start the incremental router ahead
+of their edits (commit 54f5c7f's timing stage and the fourth run's trial
+started it after them, and the trial needed no buffering). Inside the
+incremental router, buffering builds its trees from the global routes, and
+that net's guides reach only one of its pins. Not yet tried: rounds that
+size only (the trial met 7.52 ns by sizing alone), or that give such nets
+their guides again before buffering. No ECO database was written; no
+round has been judged by sign-off.
+

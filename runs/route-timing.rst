@@ -231,5 +231,30 @@ fourth run, with resistance scaled too, had read -0.106 ns).
      - +0.076 ns
      - 113 in all, and 86 diodes
 
-The stage ended clean by its own extraction after two passes. What
-sign-off made of this database is below, or was not run.
+The stage ended clean by its own extraction after two passes.
+
+Sign-off of the fifth run
+-------------------------
+
+The whole ``signoff run`` on its GDS (``make finish``; 7 cores, beside an
+ECO round, the own scripts and the views): every check passed but
+electrical, whose only failing item was its pending row, under which
+nothing failed any more::
+
+  FAIL  electrical   19 of 20 items passed
+          fail pending/*: nothing fails under the pending row creede_tcm:electrical: remove the row
+  PASS  slack        39 of 39 items passed
+  PASS  drc          3 of 3 items passed, 4085 s
+  SIGNOFF FAIL creede_tcm (not signed off): 28 passed; failed: electrical; not applicable: frozen,
+          rebuilt, levels, faults, record
+
+Setup +0.157 ns (``func``, slow corner) and hold +0.080 ns (fast corner);
+routing, antenna, clocks, LVS, IR, grid, gatesim, mutants and the
+constraint checks passed; DRC passed every rule of the kit's decks (no waiver; density not checked). The verdict line of that run is
+therefore SIGNOFF FAIL on the stale row alone. The row is removed with
+this record, which leaves signoff/pending empty; a run with the empty
+file has not been made. The own scripts all passed on the same database:
+``clk_core`` insertion 2.684 ns and skew 0.480 ns (``clk_ring`` 1.192 ns
+and 0.119 ns), idle power 12.4%, 99.34% of flops gated, 8 of 8 chains,
+8 of 8 outputs known, 15 of 15 floorplan lines. ``make views`` wrote the
+base revision's views from it.

@@ -17,42 +17,37 @@ inside the macros), whose pin edges face two logic strips, and the routes
 crossing between the strips in the gaps between bank rows.*
 
 **Status: not signed off.** The RTL is frozen. Neither revision has a
-SIGNOFF PASS yet, and release 1.0 is not declared.
+SIGNOFF PASS line yet, and release 1.0 is not declared.
 
 - Base revision (7.8125 ns): the flow ends with two stages on the routed
   database, the repair stage (`make route-eco`, runs/route-eco.rst,
   twelfth run) and the timing stage after it (`make route-timing`,
-  runs/route-timing.rst). On the GDS of the timing stage's second run
-  (flow of commit 2b8875e) the whole sign-off run passed 26 checks, DRC
-  (every rule of the kit's decks, no waiver) and LVS among them, setup
-  +0.132 ns and hold +0.070 ns; it failed electrical on one SRAM output
-  (64.76 fF against 64 fF), which the stage had not counted. On the GDS of
-  the fourth run (flow of commit 54f5c7f), which checks the SRAM outputs
-  itself, the sign-off run was stopped after its timing checks: slack
-  passes (setup +0.154 ns, hold +0.075 ns), and electrical fails on one
-  SRAM input's slew at the fast corner (0.3817 ns against 0.38 ns), which
-  the stage read lower because it scaled the wires' resistance with their
-  capacitance and sign-off scales capacitance alone. The flow as committed
-  extracts as sign-off does; its run (the fifth, commit f0cbe37) ended
-  clean by its own extraction (setup +0.159 ns, hold +0.076 ns, 113 cells
-  changed), and the whole sign-off run on its GDS had not ended at this
-  commit. The own scripts all pass on the fourth run's database.
+  runs/route-timing.rst). On the GDS of the timing stage's fifth run (flow
+  of commit f0cbe37) the whole sign-off run passed every check, DRC
+  (every rule of the kit's decks, no waiver) and LVS, slack (setup +0.157 ns, hold +0.080 ns, both modes, three corners),
+  electrical, clocks and IR among them, but for one item: the electrical
+  check's pending row, under which nothing failed any more. Its verdict
+  line is therefore SIGNOFF FAIL; the row is removed and signoff/pending is
+  empty, and a sign-off run with the empty file has not been made. The own
+  scripts all pass on that database, and `make views` wrote its views.
 - Timing ECO (7.52 ns): the rounds, the `make eco` target and the sign-off
-  configuration are written. A trial round on the fourth run's base
-  reached setup +0.077 ns and hold +0.055 ns at 7.52 ns after its first
-  pass with 96 cells resized (0.28% against 4%), by its own extraction
-  (runs/eco-rounds.rst). No ECO database has been judged by sign-off.
+  configuration are written. A trial round on the fourth run's base met
+  7.52 ns by its own extraction after one pass with 96 cells resized
+  (0.28% against 4%). On the fifth run's base, round 1 stopped in its
+  buffering repair (RSZ-0074, a net whose guides reach one of its two
+  pins) after sizing 92 cells, and wrote no database (runs/eco-rounds.rst).
+  No ECO database has been judged by sign-off.
 - Release 1.0: a clean `make signoff` rebuilds both revisions in about ten
   hours at 8 threads (the repair stage alone took 4.5 hours), longer than a
   working session here; it has not been run.
 
 ## Targets and results
 
-Figures name their run. "Timing 2" is the flow of commit 2b8875e through
-the timing stage's second run, with the whole sign-off run on its GDS;
-"Timing 4" is the flow of commit 54f5c7f through the fourth run, with the
-sign-off run stopped after its timing checks and `make own-checks` on its
-database (all in runs/route-timing.rst). "Strips" is the flow of commit
+Figures name their run. "Timing 5" is the flow of commit f0cbe37 through
+the timing stage's fifth run, with the whole sign-off run and
+`make own-checks` on its GDS and database; "Timing 2" is the flow of commit
+2b8875e through the second run, with the whole sign-off run on its GDS
+(both in runs/route-timing.rst). "Strips" is the flow of commit
 aed4ceb on the upright-bank floorplan without the stages on the routed
 database (runs/route-strips.rst). The ECO column is the trial round of
 runs/eco-rounds.rst, by its own extraction.
@@ -66,20 +61,20 @@ runs/eco-rounds.rst, by its own extraction.
 | About 30,000 placed cells, DMA_DEPTH 8 to 24 | 30,202 at DMA_DEPTH 12 (strips); 34,435 in the final database with the tree, repair cells and diodes (timing 2) | 96 resized | strips; timing 2, `signoff run`, size |
 | Placed timing at 7.52 ns within 5% (WNS no worse than -0.38 ns) | +0.003 ns (+0.275 ns without cell padding) | | strips |
 | Global route without overflow | 0 without padding, **140** with padding (Metal5 95, over the middle columns); 65 in the flow as committed | | strips, runs/route-strips.rst |
-| Detailed route without violations | router clean after every pass; sign-off's routing check passes | not judged | timing 2, `signoff run`, routing |
-| Setup and hold, extracted, 5% OCV | setup +0.132 ns, hold +0.070 ns (fast corner), both modes, three corners (timing 2); setup +0.154 ns, hold +0.075 ns (timing 4) | +0.077 ns and +0.055 ns by the round's own extraction | `signoff run`, slack |
-| Slew and capacitance | **1 capacitance miss** at an SRAM output, 64.76 fF against 64 fF (timing 2); **1 slew miss** at an SRAM input at the fast corner, 0.3817 ns against 0.38 ns (timing 4); fanout passes | not judged | `signoff run`, electrical |
-| Clock insertion delay at most 3.0 ns | 2.691 ns for `clk_core` with its routed wires read, 1.198 ns for `clk_ring` | not run | timing 4, `make own-checks` (clock-tree-report) |
-| Clock skew at most 0.6 ns | 0.471 ns for `clk_core`, 0.124 ns for `clk_ring` | not run | as above |
-| Clock port-register spread (sign-off) | 0.262 ns (at most 0.5); latency 2.199 ns, skew 0.446 ns | not judged | timing 2, `signoff run`, clocks |
-| Scan shift through every chain of the final netlist | 8 of 8 chains | not run | timing 4, `make scan-shift-sim` |
-| No control output unknown after reset (four-state, Icarus) | all 8 control outputs known | not run | timing 4, `make xprop-sim` |
-| Flops behind clock gates, at least 95% | 99.34% on the final netlist (27 ungated) | not run | timing 4, `make gated-flops` |
-| Outline 1.6:1 from 48% starting utilization | die 1247.52 x 1988.28 um (1.594), core +0.12% of the 48% area; 15 of 15 floorplan and scan lines on the final database | kept ([frozen]) | timing 4, `make check-floorplan-final` |
-| Idle standard-cell power at most 15% of full load | 12.4% with the routed wires read, typical corner, of which 11.5% is the clock trunk above the gates | not run | timing 4, `make idle-power` |
-| Static IR drop at most 3% per rail, grid | 0.19% (2.3 mV), passes | not judged | timing 2, `signoff run`, ir and grid |
-| DRC and LVS | DRC clean on every rule of the kit's decks (no waiver; density not checked), LVS clean | not judged | timing 2, `signoff run`, drc and lvs |
-| Whole `signoff run`, both modes, three corners | Timing 2: SIGNOFF FAIL, 26 checks pass; electrical open on the one pin; drc and slack fail only on their pending rows | not run | `signoff run`, runs/signoff.csv |
+| Detailed route without violations | router clean after every pass; sign-off's routing check passes | not judged | timing 5, `signoff run`, routing |
+| Setup and hold, extracted, 5% OCV | setup +0.157 ns (`func`, slow corner), hold +0.080 ns (fast corner), both modes, three corners | +0.077 ns and +0.055 ns by the trial round's own extraction | timing 5, `signoff run`, slack |
+| Slew and capacitance | passes (slew, capacitance and fanout, three corners); the SRAM pins that the second and fourth runs missed by 0.76 fF and 1.7 ps are mended | not judged | timing 5, `signoff run`, electrical |
+| Clock insertion delay at most 3.0 ns | 2.684 ns for `clk_core` with its routed wires read, 1.192 ns for `clk_ring` | not run | timing 5, `make own-checks` (clock-tree-report) |
+| Clock skew at most 0.6 ns | 0.480 ns for `clk_core`, 0.119 ns for `clk_ring` | not run | as above |
+| Clock port-register spread (sign-off) | passes (at most 0.5 ns); timing 2: 0.262 ns, latency 2.199 ns, skew 0.446 ns | not judged | timing 5 and timing 2, `signoff run`, clocks |
+| Scan shift through every chain of the final netlist | 8 of 8 chains | not run | timing 5, `make scan-shift-sim` |
+| No control output unknown after reset (four-state, Icarus) | all 8 control outputs known | not run | timing 5, `make xprop-sim` |
+| Flops behind clock gates, at least 95% | 99.34% on the final netlist (27 ungated) | not run | timing 5, `make gated-flops` |
+| Outline 1.6:1 from 48% starting utilization | die 1247.52 x 1988.28 um (1.594), core +0.12% of the 48% area; 15 of 15 floorplan and scan lines on the final database | kept ([frozen]) | timing 5, `make check-floorplan-final` |
+| Idle standard-cell power at most 15% of full load | 12.4% with the routed wires read, typical corner, of which 11.5% is the clock trunk above the gates | not run | timing 5, `make idle-power` |
+| Static IR drop at most 3% per rail, grid | passes; timing 2: 0.19% (2.3 mV) | not judged | timing 5 and timing 2, `signoff run`, ir and grid |
+| DRC and LVS | DRC clean on every rule of the kit's decks (no waiver; density not checked), LVS clean | not judged | timing 5, `signoff run`, drc and lvs |
+| Whole `signoff run`, both modes, three corners | Timing 5: every check passes; the verdict line reads SIGNOFF FAIL on the electrical check's stale pending row alone, since removed | not run | `signoff run`, runs/signoff.csv |
 | ECO: cells changed at most 4% of the base's | | 96 of 34,456 (0.28%) after the first pass | runs/eco-rounds.rst |
 
 ## What is closed and what is open
@@ -92,15 +87,16 @@ coverage and mutants in CI, including the counters' wrap; constraints by
 mode; the upright-bank floorplan, compared with a second arrangement at
 global route (runs/floorplan-strips.rst), with its check and self-test; the
 flow from synthesis to a GDS with its two stages on the routed database. On
-the timing stage's GDS: sign-off's routing, DRC, LVS, slack, antenna,
-clocks and IR checks (timing 2), and every own script (timing 4).
+the timing stage's fifth GDS: every check of the whole sign-off run (see
+the status above for its verdict line), every own script, and the base
+revision's views.
 
 Open, in order:
 
-- Electrical at the SRAM pins: the whole sign-off run on the GDS of the
-  timing stage's fifth run (flow as committed, extraction scaled as
-  sign-off scales it), and the own scripts on its database.
-- The 133 MHz ECO on that base: `make eco`, its whole sign-off run
+- A sign-off run of the base revision with signoff/pending empty, for its
+  SIGNOFF PASS line.
+- The 133 MHz ECO on that base: round 1 stopped on RSZ-0074 in its
+  buffering repair; then `make eco` to the end, its whole sign-off run
   (signoff/creede_tcm_eco.toml) and the own scripts on its database; the
   views of both revisions (`make views`); release 1.0 from a clean
   `make signoff`, which at ten hours needs the repair stage made shorter.
