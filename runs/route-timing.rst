@@ -252,8 +252,13 @@ Setup +0.157 ns (``func``, slow corner) and hold +0.080 ns (fast corner);
 routing, antenna, clocks, LVS, IR, grid, gatesim, mutants and the
 constraint checks passed; DRC passed every rule of the kit's decks (no waiver; density not checked). The verdict line of that run is
 therefore SIGNOFF FAIL on the stale row alone. The row is removed with
-this record, which leaves signoff/pending empty; a run with the empty
-file has not been made. The own scripts all passed on the same database:
+this record, which leaves signoff/pending empty. With the empty file,
+``signoff run --only electrical`` on the same GDS (its own output folder;
+no sign-off) passed::
+
+  PASS  electrical   19 of 19 items passed, 125 s
+
+A whole run with the empty file has not been made. The own scripts all passed on the same database:
 ``clk_core`` insertion 2.684 ns and skew 0.480 ns (``clk_ring`` 1.192 ns
 and 0.119 ns), idle power 12.4%, 99.34% of flops gated, 8 of 8 chains,
 8 of 8 outputs known, 15 of 15 floorplan lines. ``make views`` wrote the

@@ -28,7 +28,9 @@ SIGNOFF PASS line yet, and release 1.0 is not declared.
   electrical, clocks and IR among them, but for one item: the electrical
   check's pending row, under which nothing failed any more. Its verdict
   line is therefore SIGNOFF FAIL; the row is removed and signoff/pending is
-  empty, and a sign-off run with the empty file has not been made. The own
+  empty, and with it `signoff run --only electrical` on the same GDS passes
+  19 of 19 items. A whole sign-off run with the empty file has not been
+  made. The own
   scripts all pass on that database, and `make views` wrote its views.
 - Timing ECO (7.52 ns): the rounds, the `make eco` target and the sign-off
   configuration are written. A trial round on the fourth run's base met
