@@ -381,3 +381,13 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 
      - 
      - eco-rounds
+   * - frozen RTL, two strips, timing stage (fifth run)
+     - whole sign-off with signoff/pending empty: SIGNOFF PASS
+     - +0.157 (at 7.8125)
+     - 0
+     - +0.080
+     - 
+     - 0
+     - 
+     - 585,560
+     - route-timing

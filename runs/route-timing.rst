@@ -258,8 +258,31 @@ no sign-off) passed::
 
   PASS  electrical   19 of 19 items passed, 125 s
 
-A whole run with the empty file has not been made. The own scripts all passed on the same database:
+The own scripts all passed on the same database:
 ``clk_core`` insertion 2.684 ns and skew 0.480 ns (``clk_ring`` 1.192 ns
 and 0.119 ns), idle power 12.4%, 99.34% of flops gated, 8 of 8 chains,
 8 of 8 outputs known, 15 of 15 floorplan lines. ``make views`` wrote the
 base revision's views from it.
+
+Sign-off with the empty pending file
+------------------------------------
+
+The whole ``signoff run signoff/creede_tcm.toml -j 8 --record`` again on the
+same GDS and database (no stage redone: every stage's key matched the
+committed flow of commit b520b60), with signoff/pending empty, 8 jobs beside
+an ECO round, 75 minutes::
+
+  PASS  electrical   19 of 19 items passed, 1571 s
+  PASS  slack        39 of 39 items passed, 1573 s
+  PASS  clocks       16 of 16 items passed, 1813 s
+  PASS  drc          3 of 3 items passed, 4511 s
+          note: density was not checked
+  PASS  goals        4 of 4 items passed, 0 s
+  SIGNOFF PASS creede_tcm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures (runs/signoff.csv, unchanged by this run since they are equal
+to the earlier run's): setup +0.157 ns, hold +0.080 ns, 25,774 synthesized
+cells, 585,560 um2 of cell area, 65.7 mW at full load. This database was
+built stage by stage over several sessions, each stage redone when its
+inputs' content changed; a clean ``make signoff`` from an empty build/ has
+not been run.

@@ -16,22 +16,22 @@ runs/route-timing.rst, fifth run): four upright bank columns (Metal4
 inside the macros), whose pin edges face two logic strips, and the routes
 crossing between the strips in the gaps between bank rows.*
 
-**Status: not signed off.** The RTL is frozen. Neither revision has a
-SIGNOFF PASS line yet, and release 1.0 is not declared.
+**Status: the base revision is signed off; the ECO revision is not yet.**
+The RTL is frozen. Release 1.0 is not declared.
 
-- Base revision (7.8125 ns): the flow ends with two stages on the routed
-  database, the repair stage (`make route-eco`, runs/route-eco.rst,
-  twelfth run) and the timing stage after it (`make route-timing`,
-  runs/route-timing.rst). On the GDS of the timing stage's fifth run (flow
-  of commit f0cbe37) the whole sign-off run passed every check, DRC
-  (every rule of the kit's decks, no waiver) and LVS, slack (setup +0.157 ns, hold +0.080 ns, both modes, three corners),
-  electrical, clocks and IR among them, but for one item: the electrical
-  check's pending row, under which nothing failed any more. Its verdict
-  line is therefore SIGNOFF FAIL; the row is removed and signoff/pending is
-  empty, and with it `signoff run --only electrical` on the same GDS passes
-  19 of 19 items. A whole sign-off run with the empty file has not been
-  made. The own
-  scripts all pass on that database, and `make views` wrote its views.
+- Base revision (7.8125 ns): SIGNOFF PASS. The flow ends with two stages
+  on the routed database, the repair stage (`make route-eco`,
+  runs/route-eco.rst, twelfth run) and the timing stage after it
+  (`make route-timing`, runs/route-timing.rst). On the GDS of the timing
+  stage's fifth run (flow of commit f0cbe37; every stage's key matches the
+  flow of commit b520b60), the whole sign-off run with signoff/pending
+  empty ends `SIGNOFF PASS creede_tcm: 29 passed`: DRC (every rule of the
+  kit's decks, no waiver; density not checked) and LVS clean, slack
+  (setup +0.157 ns, hold +0.080 ns, both modes, three corners),
+  electrical, clocks, IR and the rest. The own scripts all pass on that
+  database, and `make views` wrote its views. This database was built
+  stage by stage over several sessions; a clean `make signoff` from an
+  empty build/ has not been run.
 - Timing ECO (7.52 ns): the rounds, the `make eco` target and the sign-off
   configuration are written. A trial round on the fourth run's base met
   7.52 ns by its own extraction after one pass with 96 cells resized
@@ -76,7 +76,7 @@ runs/eco-rounds.rst, by its own extraction.
 | Idle standard-cell power at most 15% of full load | 12.4% with the routed wires read, typical corner, of which 11.5% is the clock trunk above the gates | not run | timing 5, `make idle-power` |
 | Static IR drop at most 3% per rail, grid | passes; timing 2: 0.19% (2.3 mV) | not judged | timing 5 and timing 2, `signoff run`, ir and grid |
 | DRC and LVS | DRC clean on every rule of the kit's decks (no waiver; density not checked), LVS clean | not judged | timing 5, `signoff run`, drc and lvs |
-| Whole `signoff run`, both modes, three corners | Timing 5: every check passes; the verdict line reads SIGNOFF FAIL on the electrical check's stale pending row alone, since removed | not run | `signoff run`, runs/signoff.csv |
+| Whole `signoff run`, both modes, three corners | Timing 5: SIGNOFF PASS, 29 checks passed, signoff/pending empty | not run | `signoff run`, runs/signoff.csv |
 | ECO: cells changed at most 4% of the base's | | 96 of 34,456 (0.28%) after the first pass | runs/eco-rounds.rst |
 
 ## What is closed and what is open
@@ -95,8 +95,6 @@ revision's views.
 
 Open, in order:
 
-- A sign-off run of the base revision with signoff/pending empty, for its
-  SIGNOFF PASS line.
 - The 133 MHz ECO on that base: round 1 stopped on RSZ-0074 in its
   buffering repair; then `make eco` to the end, its whole sign-off run
   (signoff/creede_tcm_eco.toml) and the own scripts on its database; the
