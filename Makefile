@@ -28,13 +28,16 @@ ci-early:
 # Whole sign-off of both revisions: the base flow to GDS and the timing ECO
 # on its routed database, the command in every mode and corner on each, and
 # the project's own scripts on each database. It takes hours and runs outside
-# CI.
+# CI. Once the base's GDS is made, its sign-off run and the ECO rounds, which
+# read only the base's results, run side by side (6 sign-off jobs beside
+# the rounds' 8 threads).
 ECO_CONFIG := signoff/creede_tcm_eco.toml
 
 .PHONY: signoff-base signoff-eco
 
 signoff:
-	status=0; $(MAKE) signoff-base || status=1; $(MAKE) signoff-eco || status=1; exit $$status
+	$(MAKE) finish
+	$(MAKE) -j2 -k SIGNOFF_JOBS=6 signoff-base signoff-eco
 
 signoff-base:
 	$(MAKE) finish

@@ -133,16 +133,30 @@ read_extracted_wires before
 report_state "$::eco_round before repair (extracted)"
 
 # The electrical misses net by net (eco_pass.tcl; those on the held clock
-# tree are left and named); then setup, sizing within the footprint first,
-# then buffering and cloning for what is left; base buffers stay, since a
-# removal reroutes nets that nothing else touched; then hold
+# tree are left and named); then setup, sizing within the footprint first;
+# base buffers stay, since a removal reroutes nets that nothing else
+# touched; then hold.
+#
+# Buffering and cloning run only where sizing leaves the worst setup slack
+# under the timing stage's margin (ECO_TIMING_MARGIN), which the timing
+# stage's fifth run showed to hold at sign-off (own +0.159 ns, sign-off
+# +0.157 ns). The rest of the round's margin is not chased by buffering:
+# in round 1 on that run's database, sizing left +0.205 ns against the
+# 0.3 ns margin, and the buffering call that followed stopped the round
+# with RSZ-0074 (a net whose global route reached one of its two pins).
 proc round_pass {label} {
   return [eco_pass $label {
     mend_misses sg13g2_buf_4
     repair_timing -setup -setup_margin $::env(ECO_ROUND_MARGIN) -repair_tns 100 -match_cell_footprint \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-    repair_timing -setup -setup_margin $::env(ECO_ROUND_MARGIN) -repair_tns 100 -match_cell_footprint \
-      -skip_buffer_removal -verbose
+    set sized_slack [worst_slack -max]
+    if {$sized_slack < $::env(ECO_TIMING_MARGIN)} {
+      puts "eco: worst setup slack $sized_slack ns after sizing, under $::env(ECO_TIMING_MARGIN) ns: buffering"
+      repair_timing -setup -setup_margin $::env(ECO_ROUND_MARGIN) -repair_tns 100 -match_cell_footprint \
+        -skip_buffer_removal -verbose
+    } else {
+      puts "eco: worst setup slack $sized_slack ns after sizing, at least $::env(ECO_TIMING_MARGIN) ns: no buffering"
+    }
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
   }]
 }

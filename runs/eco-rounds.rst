@@ -142,3 +142,65 @@ size only (the trial met 7.52 ns by sizing alone), or that give such nets
 their guides again before buffering. No ECO database was written; no
 round has been judged by sign-off.
 
+
+Rounds 1 and 2 on the fifth run's base: buffering only under 0.15 ns
+--------------------------------------------------------------------
+
+The round script now buffers only where sizing leaves the worst setup slack
+under the timing stage's margin (``ECO_TIMING_MARGIN``, 0.15 ns), which
+the timing stage's fifth run showed to hold at sign-off (own +0.159 ns,
+sign-off +0.157 ns). ``make eco`` with this script (8 threads, beside the
+base's sign-off run), on the same base database as the stopped round
+above, 19:01 to 20:10 for both rounds and their finish steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Base cells changed
+   * - base database
+     - -0.136 ns (2 endpoints)
+     - -0.231 ns
+     - +0.080 ns
+     -
+   * - pass 1 (92 resized and 29 pin swaps to +0.205 ns on its estimates,
+       no buffering; every net routed again, clean after the router's
+       23rd pass)
+     - +0.084 ns
+     - 0
+     - +0.067 ns
+     - 85 (0.25%)
+   * - antennas (36 diodes)
+     - -0.164 ns (lane 7's ``return_data[0]``)
+     - -0.164 ns
+     - +0.067 ns
+     -
+   * - pass 2 (4 SRAM outputs over the 3% margin buffered, 19 resized,
+       21 pin swaps to +0.164 ns, no buffering; 29 hold buffers on
+       write-buffer scan inputs to the 0.08 ns margin), antennas (1 diode)
+     - -0.021 ns
+     - -0.021 ns
+     - +0.080 ns
+     - 172
+   * - pass 3 (3 resized, 14 pin swaps to +0.163 ns)
+     - +0.036 ns
+     - 0
+     - +0.081 ns
+     - 176
+   * - round 1, fill; round 2 (clean on its first extraction, nothing
+       changed)
+     - +0.036 ns
+     - 0
+     - +0.081 ns
+     - 176 of 34,468 (0.51%): 106 resized, 70 added (37 diodes, 29 hold
+       buffers, 4 SRAM output buffers)
+
+Round 1 ended clean by its own extraction after three passes; round 2
+found nothing to repair and wrote the same routing. Two effects cost margin
+on the way: a diode with its jumper on a critical net (pass 1's antennas,
+-0.25 ns at one endpoint), and the gap between a pass's estimates for the
+nets it changed and the same nets routed (0.12 to 0.18 ns). The 0.036 ns
+left is thinner than the base's 0.157 ns; the ECO's sign-off run judges it.
