@@ -95,8 +95,11 @@ names = ["axi_bresp", "axi_rresp"]
 reason = "the 14-bit address space is fully populated and every burst type is served, so no response is ever an error"
 
 # Power: the workload's busy window
+# The workload runs clk_core at the ECO's period: the bench takes the first
+# period_ns that it is given, and sign-off adds the design's 7.8125 ns after
+# these plusargs
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=7.52"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
