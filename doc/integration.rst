@@ -436,22 +436,22 @@ ECO's set.
 Open items
 ----------
 
-The block is not signed off yet. These items are open:
+Both revisions pass the whole sign-off run with no pending row, and the
+project's own scripts pass on both databases; release 1.0 is not declared.
+What stays open for the chip team:
 
-* On the GDS of the flow's timing stage, fifth run (run record Timing
-  repair on the repaired database), every check of the whole sign-off run
-  passes: routing, DRC (every rule of the kit's decks, no waiver), LVS,
-  slack (setup +0.157 ns, hold +0.080 ns), electrical, antenna, clocks and
-  IR. The run's verdict line still reads SIGNOFF FAIL, on a pending row
-  that no longer had a miss under it and has since been removed; a run
-  with no pending row has not been made. The project's own clock script
-  reads 2.684 ns of insertion and 0.480 ns of skew for ``clk_core``.
-* The 133 MHz ECO has not been judged by sign-off. A trial round on an
-  earlier base met 7.52 ns by its own extraction with 96 cells resized;
-  on the fifth run's base the round stopped in its buffering repair
-  (run record Timing ECO to 133 MHz: rounds). The base revision's views
-  were written from the fifth run's database; the ECO revision has none.
-  Release 1.0 is not declared.
+* Base revision: setup +0.157 ns and hold +0.080 ns over both modes and
+  three corners; ``clk_core`` insertion 2.684 ns and skew 0.480 ns by the
+  project's own clock script (run record Timing repair on the repaired
+  database, sign-off with the empty pending file).
+* ECO revision: setup +0.036 ns at 7.52 ns and hold +0.081 ns; 0.467% of
+  the base's cells changed by the frozen check; ``clk_core`` insertion
+  2.667 ns and skew 0.471 ns (run record Timing ECO to 133 MHz: rounds,
+  sign-off of the ECO revision). Its setup margin is thin, so the chip's
+  own timing of the ECO views should be read with that in mind.
+* Both revisions' views come from databases built stage by stage; the
+  clean ``make signoff`` from an empty build that release 1.0 needs has not
+  finished.
 * The grid's via stacks leave hardly a Metal5 track clear over the two
   middle bank columns, and global routing ends with 65 units of overflow
   there.

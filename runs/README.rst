@@ -391,3 +391,23 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 
      - 585,560
      - route-timing
+   * - ECO rounds 1 and 2 at 7.52 on the fifth run's base
+     - round 1 (three passes), round 2 clean (own extraction)
+     - +0.036
+     - 0
+     - +0.081
+     - 
+     - not run
+     - 
+     - 
+     - eco-rounds
+   * - ECO rounds 1 and 2 at 7.52 on the fifth run's base
+     - whole ECO sign-off: SIGNOFF PASS
+     - +0.036 (at 7.52)
+     - 0
+     - +0.081
+     - 
+     - 0
+     - 
+     - 586,950
+     - eco-rounds

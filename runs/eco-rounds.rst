@@ -203,4 +203,51 @@ found nothing to repair and wrote the same routing. Two effects cost margin
 on the way: a diode with its jumper on a critical net (pass 1's antennas,
 -0.25 ns at one endpoint), and the gap between a pass's estimates for the
 nets it changed and the same nets routed (0.12 to 0.18 ns). The 0.036 ns
-left is thinner than the base's 0.157 ns; the ECO's sign-off run judges it.
+left is thinner than the base's 0.157 ns; the ECO's sign-off run below
+read 0.036 ns too.
+
+Sign-off of the ECO revision
+----------------------------
+
+The first whole run of ``signoff run signoff/creede_tcm_eco.toml`` on the
+rounds' GDS was stopped after 25 minutes, once its power check had failed
+and its IR check could not run::
+
+  FAIL  power        3 of 4 items passed, 1469 s
+          fail period/clk_core: the workload test=workload runs clk_core at 7.812 ns, and the
+          mode func signs it off at 7.52 ns; pass the bench that period in power.workload
+  ERROR ir           0 of 1 items passed, 1469 s
+
+The ECO configuration now gives the workload ``+period_ns=7.52`` ahead of
+the plusargs that sign-off adds (commit 7396cb6); ``--only power,ir`` on the
+same GDS then passed both (68.2 mW over the busy window at 7.52 ns). The
+whole run again (8 jobs, beside the release build's first stages and a CI
+run, 75 minutes)::
+
+  PASS  frozen       8 of 8 items passed, 542 s
+  PASS  electrical   19 of 19 items passed, 1528 s
+  PASS  slack        39 of 39 items passed, 1532 s
+  PASS  lvs          10 of 10 items passed, 2083 s
+  PASS  drc          3 of 3 items passed, 4483 s
+          note: density was not checked
+  PASS  goals        6 of 6 items passed, 0 s
+  SIGNOFF PASS creede_tcm-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures (runs/signoff.csv, rows ``creede_tcm-eco``): ``clk_core`` at
+7.52 ns, setup +0.036 ns, hold +0.081 ns, 0.467% of the base's cells
+changed by the frozen check's count (the goal allows 4%), 586,950 um2 of
+cell area (base 585,560), 68.2 mW at full load (base 65.7 mW at
+7.8125 ns). The macros, pins, outline, clock tree and the TopMetal1 grid are
+held by the frozen check. Every signal net was routed again from its guides
+in round 1's first detailed route, the clock nets too (the router misreads
+the routed database, runs/route-eco.rst), so the clock wires are new wires
+on the same guides.
+
+The own scripts on the ECO's database (``CORE_PERIOD=7.52 make -k
+own-checks CHECKS_VARIANT=eco``) all passed: ``clk_core`` insertion
+2.667 ns and skew 0.471 ns, ``clk_ring`` 1.197 ns and 0.123 ns; idle power
+12.4% of full load at 7.52 ns; 99.34% of flops gated (27 ungated); 8 of 8
+chains shifted; 8 of 8 control outputs known after reset; 15 of 15
+floorplan and scan lines. ``make views VIEWS_VARIANT=eco`` wrote the ECO
+revision's views. The picture runs/eco.png is the ECO's GDS on Metal2 to
+Metal5 (flow/gds_image.py).

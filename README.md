@@ -16,43 +16,47 @@ runs/route-timing.rst, fifth run): four upright bank columns (Metal4
 inside the macros), whose pin edges face two logic strips, and the routes
 crossing between the strips in the gaps between bank rows.*
 
-**Status: the base revision is signed off; the ECO revision is not yet.**
-The RTL is frozen. Release 1.0 is not declared.
+**Status: both revisions are signed off; release 1.0 is not declared.**
+The RTL is frozen. Each revision's whole sign-off run ends in SIGNOFF PASS
+with signoff/pending empty, and the own scripts pass on each database; but
+both databases were built stage by stage over several sessions, and the
+clean `make signoff` that a release needs has not finished yet.
 
-- Base revision (7.8125 ns): SIGNOFF PASS. The flow ends with two stages
-  on the routed database, the repair stage (`make route-eco`,
-  runs/route-eco.rst, twelfth run) and the timing stage after it
-  (`make route-timing`, runs/route-timing.rst). On the GDS of the timing
-  stage's fifth run (flow of commit f0cbe37; every stage's key matches the
-  flow of commit b520b60), the whole sign-off run with signoff/pending
-  empty ends `SIGNOFF PASS creede_tcm: 29 passed`: DRC (every rule of the
-  kit's decks, no waiver; density not checked) and LVS clean, slack
-  (setup +0.157 ns, hold +0.080 ns, both modes, three corners),
-  electrical, clocks, IR and the rest. The own scripts all pass on that
-  database, and `make views` wrote its views. This database was built
-  stage by stage over several sessions; a clean `make signoff` from an
-  empty build/ has not been run.
-- Timing ECO (7.52 ns): the rounds, the `make eco` target and the sign-off
-  configuration are written. A trial round on the fourth run's base met
-  7.52 ns by its own extraction after one pass with 96 cells resized
-  (0.28% against 4%). On the fifth run's base, round 1 stopped in its
-  buffering repair (RSZ-0074, a net whose guides reach one of its two
-  pins) after sizing 92 cells, and wrote no database (runs/eco-rounds.rst).
-  No ECO database has been judged by sign-off.
-- Release 1.0: a clean `make signoff` rebuilds both revisions in about ten
-  hours at 8 threads (the repair stage alone took 4.5 hours), longer than a
-  working session here; it has not been run.
+- Base revision (7.8125 ns): `SIGNOFF PASS creede_tcm: 29 passed`. The
+  flow ends with two stages on the routed database, the repair stage
+  (`make route-eco`, runs/route-eco.rst, twelfth run) and the timing stage
+  after it (`make route-timing`, runs/route-timing.rst). The GDS is that of
+  the timing stage's fifth run (flow of commit f0cbe37; every stage's key
+  matches the committed flow): DRC (every rule of the kit's decks, no
+  waiver; density not checked) and LVS clean, setup +0.157 ns and hold
+  +0.080 ns (both modes, three corners), electrical, clocks, IR and the
+  rest. `make views` wrote its views.
+- Timing ECO (7.52 ns): `SIGNOFF PASS creede_tcm-eco: 30 passed`.
+  `make eco` (commit 84a8df8) ran round 1 in three passes on a copy of the
+  base's routed database and round 2 found nothing left: 176 cells changed
+  by the rounds' own count, 0.467% by sign-off's frozen check (limit 4%),
+  with macros, pins, outline, clock tree and grid held. Setup +0.036 ns at
+  7.52 ns and hold +0.081 ns, DRC and LVS clean (runs/eco-rounds.rst).
+  `make views VIEWS_VARIANT=eco` wrote its views.
+- Release 1.0: `make signoff` from a clean clone with an empty build/ was
+  started at commit 8c1d810. Its stages up to the repair stage took an
+  hour; the repair stage alone takes about 4.5 hours, and the whole command
+  about eight and a half, longer than a working session here. It has not
+  finished, so its figures are not yet compared with this README's.
 
 ## Targets and results
 
 Figures name their run. "Timing 5" is the flow of commit f0cbe37 through
-the timing stage's fifth run, with the whole sign-off run and
-`make own-checks` on its GDS and database; "Timing 2" is the flow of commit
-2b8875e through the second run, with the whole sign-off run on its GDS
-(both in runs/route-timing.rst). "Strips" is the flow of commit
-aed4ceb on the upright-bank floorplan without the stages on the routed
-database (runs/route-strips.rst). The ECO column is the trial round of
-runs/eco-rounds.rst, by its own extraction.
+the timing stage's fifth run, with the whole sign-off run (commit 6eda21d's
+record, signoff/pending empty) and `make own-checks` on its GDS and
+database; "Timing 2" is the flow of commit 2b8875e through the second run,
+with the whole sign-off run on its GDS (both in runs/route-timing.rst).
+"Strips" is the flow of commit aed4ceb on the upright-bank floorplan
+without the stages on the routed database (runs/route-strips.rst). "ECO" is
+`make eco` at commit 84a8df8 on the Timing 5 database, with the whole ECO
+sign-off run (configuration of commit 7396cb6), `make own-checks` and
+`make views` on its results (runs/eco-rounds.rst). runs/signoff.csv holds
+both sign-off runs' figures.
 
 | Target (specification) | Base revision, 7.8125 ns | ECO revision, 7.52 ns | Run |
 |---|---|---|---|
@@ -60,24 +64,25 @@ runs/eco-rounds.rst, by its own extraction.
 | DMA beats per cycle, at least 1.0 | 1.000 | same RTL | bench `workload` (`make test`) |
 | Line and branch coverage, at least 90% | 99.3% and 98.6% | same RTL | `signoff --only coverage`, in CI |
 | Mutants caught, at least 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | same RTL | `make test`, runs/mutants.rst |
-| About 30,000 placed cells, DMA_DEPTH 8 to 24 | 30,202 at DMA_DEPTH 12 (strips); 34,435 in the final database with the tree, repair cells and diodes (timing 2) | 96 resized | strips; timing 2, `signoff run`, size |
+| About 30,000 placed cells, DMA_DEPTH 8 to 24 | 30,202 at DMA_DEPTH 12 (strips); 34,452 in the final database with the tree, repair cells and diodes (timing 5) | 34,522 | strips; timing 5 and ECO, `signoff run`, placement |
 | Placed timing at 7.52 ns within 5% (WNS no worse than -0.38 ns) | +0.003 ns (+0.275 ns without cell padding) | | strips |
 | Global route without overflow | 0 without padding, **140** with padding (Metal5 95, over the middle columns); 65 in the flow as committed | | strips, runs/route-strips.rst |
-| Detailed route without violations | router clean after every pass; sign-off's routing check passes | not judged | timing 5, `signoff run`, routing |
-| Setup and hold, extracted, 5% OCV | setup +0.157 ns (`func`, slow corner), hold +0.080 ns (fast corner), both modes, three corners | +0.077 ns and +0.055 ns by the trial round's own extraction | timing 5, `signoff run`, slack |
-| Slew and capacitance | passes (slew, capacitance and fanout, three corners); the SRAM pins that the second and fourth runs missed by 0.76 fF and 1.7 ps are mended | not judged | timing 5, `signoff run`, electrical |
-| Clock insertion delay at most 3.0 ns | 2.684 ns for `clk_core` with its routed wires read, 1.192 ns for `clk_ring` | not run | timing 5, `make own-checks` (clock-tree-report) |
-| Clock skew at most 0.6 ns | 0.480 ns for `clk_core`, 0.119 ns for `clk_ring` | not run | as above |
-| Clock port-register spread (sign-off) | passes (at most 0.5 ns); timing 2: 0.262 ns, latency 2.199 ns, skew 0.446 ns | not judged | timing 5 and timing 2, `signoff run`, clocks |
-| Scan shift through every chain of the final netlist | 8 of 8 chains | not run | timing 5, `make scan-shift-sim` |
-| No control output unknown after reset (four-state, Icarus) | all 8 control outputs known | not run | timing 5, `make xprop-sim` |
-| Flops behind clock gates, at least 95% | 99.34% on the final netlist (27 ungated) | not run | timing 5, `make gated-flops` |
-| Outline 1.6:1 from 48% starting utilization | die 1247.52 x 1988.28 um (1.594), core +0.12% of the 48% area; 15 of 15 floorplan and scan lines on the final database | kept ([frozen]) | timing 5, `make check-floorplan-final` |
-| Idle standard-cell power at most 15% of full load | 12.4% with the routed wires read, typical corner, of which 11.5% is the clock trunk above the gates | not run | timing 5, `make idle-power` |
-| Static IR drop at most 3% per rail, grid | passes; timing 2: 0.19% (2.3 mV) | not judged | timing 5 and timing 2, `signoff run`, ir and grid |
-| DRC and LVS | DRC clean on every rule of the kit's decks (no waiver; density not checked), LVS clean | not judged | timing 5, `signoff run`, drc and lvs |
-| Whole `signoff run`, both modes, three corners | Timing 5: SIGNOFF PASS, 29 checks passed, signoff/pending empty | not run | `signoff run`, runs/signoff.csv |
-| ECO: cells changed at most 4% of the base's | | 96 of 34,456 (0.28%) after the first pass | runs/eco-rounds.rst |
+| Detailed route without violations | 0 router violations; sign-off's routing check passes | 0; passes | timing 5 and ECO, `signoff run`, routing |
+| Setup and hold, extracted, 5% OCV | setup +0.157 ns (`func`, slow corner), hold +0.080 ns (fast corner), both modes, three corners | setup +0.036 ns, hold +0.081 ns | timing 5 and ECO, `signoff run`, slack |
+| Slew and capacitance | passes (slew, capacitance and fanout, three corners) | passes | timing 5 and ECO, `signoff run`, electrical |
+| Clock insertion delay at most 3.0 ns | 2.684 ns for `clk_core` with its routed wires read, 1.192 ns for `clk_ring` | 2.667 ns and 1.197 ns | timing 5 and ECO, `make own-checks` (clock-tree-report) |
+| Clock skew at most 0.6 ns | 0.480 ns for `clk_core`, 0.119 ns for `clk_ring` | 0.471 ns and 0.123 ns | as above |
+| Clock port-register spread (sign-off) | passes (at most 0.5 ns): 0.244 ns, latency 2.208 ns, skew 0.458 ns | passes: 0.256 ns, latency 2.210 ns, skew 0.448 ns | timing 5 and ECO, `signoff run`, clocks |
+| Scan shift through every chain of the final netlist | 8 of 8 chains | 8 of 8 chains | timing 5 and ECO, `make scan-shift-sim` |
+| No control output unknown after reset (four-state, Icarus) | all 8 control outputs known | all 8 | timing 5 and ECO, `make xprop-sim` |
+| Flops behind clock gates, at least 95% | 99.34% on the final netlist (27 ungated) | 99.34% | timing 5 and ECO, `make gated-flops` |
+| Outline 1.6:1 from 48% starting utilization | die 1247.52 x 1988.28 um (1.594), core +0.12% of the 48% area; 15 of 15 floorplan and scan lines on the final database | the same, 15 of 15; held by the frozen check | timing 5 and ECO, `make check-floorplan-final` |
+| Idle standard-cell power at most 15% of full load | 12.4% with the routed wires read, typical corner, of which 11.5% is the clock trunk above the gates | 12.4% at 7.52 ns | timing 5 and ECO, `make idle-power` |
+| Full-load power (sign-off, typical corner) | 65.7 mW | 68.2 mW | timing 5 and ECO, `signoff run`, power |
+| Static IR drop at most 3% per rail, grid | passes: 0.19% (2.3 mV) | passes: 0.19% (2.3 mV) | timing 5 and ECO, `signoff run`, ir and grid |
+| DRC and LVS | DRC clean on every rule of the kit's decks (no waiver; density not checked), LVS clean | the same | timing 5 and ECO, `signoff run`, drc and lvs |
+| Whole `signoff run`, both modes, three corners | SIGNOFF PASS, 29 checks passed, signoff/pending empty | SIGNOFF PASS, 30 checks passed | timing 5 and ECO, `signoff run` |
+| ECO: cells changed at most 4% of the base's | | 0.467% by the frozen check (33 added, 106 resized, 22 moved); 176 by the rounds' own count (70 added with 37 diodes, 106 resized) | ECO, `signoff run`, frozen and goals |
 
 ## What is closed and what is open
 
@@ -88,27 +93,40 @@ review's FP-1 to FP-7); the reference model and the two Murphi models
 coverage and mutants in CI, including the counters' wrap; constraints by
 mode; the upright-bank floorplan, compared with a second arrangement at
 global route (runs/floorplan-strips.rst), with its check and self-test; the
-flow from synthesis to a GDS with its two stages on the routed database. On
-the timing stage's fifth GDS: every check of the whole sign-off run (see
-the status above for its verdict line), every own script, and the base
-revision's views.
+flow from synthesis to a GDS with its two stages on the routed database;
+the base revision's sign-off (SIGNOFF PASS on the timing stage's fifth
+GDS) with every own script; the 133 MHz ECO (`make eco`, SIGNOFF PASS on
+its GDS) with every own script; the views of both revisions
+(`make views`).
 
 Open, in order:
 
-- The 133 MHz ECO on that base: round 1 stopped on RSZ-0074 in its
-  buffering repair; then `make eco` to the end, its whole sign-off run
-  (signoff/creede_tcm_eco.toml) and the own scripts on its database; the
-  views of both revisions (`make views`); release 1.0 from a clean
-  `make signoff`, which at ten hours needs the repair stage made shorter.
+- Release 1.0: a clean `make signoff` from an empty build/, started at
+  commit 8c1d810, has not finished (about eight and a half hours at 8
+  threads, the repair stage 4.5 of them); its figures are still to be
+  compared with the ones above, which come from databases built stage by
+  stage. The repair stage needs to be made shorter for the command to fit
+  in a working session.
+- The ECO's setup slack is thin: +0.036 ns at 7.52 ns. In round 1, one
+  antenna diode with its jumper on a critical net cost 0.25 ns at one
+  endpoint, and routed nets came back 0.12 to 0.18 ns worse than the
+  pass's estimates for them (runs/eco-rounds.rst).
+- The frozen check counts 22 moved cells in the ECO where the rounds' own
+  comparison of names, places and orientations against the base finds
+  none; the cause is not known. The share stays far under 4% either way.
 - The router misreads its own wires on reading a routed database
   (DRT-1010), so each stage on the routed database and each ECO round
   routes every signal net again from its guides in its first detailed
-  route (25 to 40 minutes).
+  route (20 to 40 minutes). In the ECO this gave the clock nets new wires
+  on their old guides.
 - Metal5 over the middle columns: the grid's via stacks leave hardly a
   track clear, and global routing ends with 65 units of overflow there.
 - Weaknesses found so far: the stall path is sensitive to placement; the
   stall rework is proved equal to the old logic from reset only for 16
-  cycles; only slot 3's counter is taken through its wrap; the placer's
+  cycles; only slot 3's counter is taken through its wrap (with the bench's four-way packets slot 1's would take three times the
+  cycles of slot 3's, and by the specification's fixed priority slot 0
+  loses a bank only to a forced DMA grant, so its wrap needs 65,536 of
+  them); the placer's
   `improve_placement` is off (it crashes on this floorplan); four banks
   take `VDD!` through their four full-length straps only; OpenSTA counts no
   capacitance miss under about 1 fF, so the stages check the SRAM outputs
