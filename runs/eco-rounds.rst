@@ -235,7 +235,10 @@ run, 75 minutes)::
 
 Its figures (runs/signoff.csv, rows ``creede_tcm-eco``): ``clk_core`` at
 7.52 ns, setup +0.036 ns, hold +0.081 ns, 0.467% of the base's cells
-changed by the frozen check's count (the goal allows 4%), 586,950 um2 of
+changed by the frozen check's count (the goal allows 4%; 33 added, 106
+resized and 22 moved, the moved ones being resized cells that legalization
+shifted, as the check's own start and final listings show, and no diode
+counted), 586,950 um2 of
 cell area (base 585,560), 68.2 mW at full load (base 65.7 mW at
 7.8125 ns). The macros, pins, outline, clock tree and the TopMetal1 grid are
 held by the frozen check. Every signal net was routed again from its guides

@@ -82,7 +82,7 @@ both sign-off runs' figures.
 | Static IR drop at most 3% per rail, grid | passes: 0.19% (2.3 mV) | passes: 0.19% (2.3 mV) | timing 5 and ECO, `signoff run`, ir and grid |
 | DRC and LVS | DRC clean on every rule of the kit's decks (no waiver; density not checked), LVS clean | the same | timing 5 and ECO, `signoff run`, drc and lvs |
 | Whole `signoff run`, both modes, three corners | SIGNOFF PASS, 29 checks passed, signoff/pending empty | SIGNOFF PASS, 30 checks passed | timing 5 and ECO, `signoff run` |
-| ECO: cells changed at most 4% of the base's | | 0.467% by the frozen check (33 added, 106 resized, 22 moved); 176 by the rounds' own count (70 added with 37 diodes, 106 resized) | ECO, `signoff run`, frozen and goals |
+| ECO: cells changed at most 4% of the base's | | 0.467% by the frozen check (33 added, 106 resized, 22 moved, where the moved ones are resized cells that legalization shifted, so they count twice; diodes not counted); 176 by the rounds' own count (70 added with 37 diodes, 106 resized) | ECO, `signoff run`, frozen and goals |
 
 ## What is closed and what is open
 
@@ -111,9 +111,6 @@ Open, in order:
   antenna diode with its jumper on a critical net cost 0.25 ns at one
   endpoint, and routed nets came back 0.12 to 0.18 ns worse than the
   pass's estimates for them (runs/eco-rounds.rst).
-- The frozen check counts 22 moved cells in the ECO where the rounds' own
-  comparison of names, places and orientations against the base finds
-  none; the cause is not known. The share stays far under 4% either way.
 - The router misreads its own wires on reading a routed database
   (DRT-1010), so each stage on the routed database and each ECO round
   routes every signal net again from its guides in its first detailed
