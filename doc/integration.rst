@@ -458,9 +458,6 @@ What stays open for the chip team:
 * The ``stall`` path is sensitive to placement, with +0.19 ns at the trial
   placement and -0.064 ns on the routed layout (run records Trial placement
   at 7.52 ns, Stall path, and Routing the upright-bank floorplan).
-* The reworked stall logic is proved equal to the old logic from reset for
-  16 cycles only (run record Trial placement at 7.52 ns, What was not
-  checked).
 * Only slot 3's conflict counter is taken through its wrap in the testbench
   (Creede-TCM design review, Findings from the first layout).
 * The placer's ``improve_placement`` step is off, because it crashes on this

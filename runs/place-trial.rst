@@ -143,5 +143,7 @@ What was not checked
 These runs used placement parasitics only. Global routing of the same
 database did not converge (about 24,900 gcells of overflow, mostly vertical
 demand over the macro columns), and that is the next work. The sequential
-equivalence of the stall rework was proved for 16 cycles from reset only.
+equivalence of the stall rework was proved for 16 cycles from reset only
+(since proved unbounded, run record Stall proof across the pairwise bank
+match).
 The DMA_DEPTH 12 placement has no clock tree yet.

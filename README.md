@@ -93,6 +93,8 @@ review's FP-1 to FP-7); the reference model and the two Murphi models
 coverage and mutants in CI, including the counters' wrap; constraints by
 mode; the upright-bank floorplan, compared with a second arrangement at
 global route (runs/floorplan-strips.rst), with its check and self-test; the
+stall rework, proved equal to the logic before it by k-induction
+(runs/stall-proof.rst); the
 flow from synthesis to a GDS with its two stages on the routed database;
 the base revision's sign-off (SIGNOFF PASS on the timing stage's fifth
 GDS) with every own script; the 133 MHz ECO (`make eco`, SIGNOFF PASS on
@@ -118,9 +120,9 @@ Open, in order:
   on their old guides.
 - Metal5 over the middle columns: the grid's via stacks leave hardly a
   track clear, and global routing ends with 65 units of overflow there.
-- Weaknesses found so far: the stall path is sensitive to placement; the
-  stall rework is proved equal to the old logic from reset only for 16
-  cycles; only slot 3's counter is taken through its wrap (with the bench's four-way packets slot 1's would take three times the
+- Weaknesses found so far: the stall path is sensitive to placement; only
+  slot 3's counter is taken through its wrap (with the bench's four-way
+  packets slot 1's would take three times the
   cycles of slot 3's, and by the specification's fixed priority slot 0
   loses a bank only to a forced DMA grant, so its wrap needs 65,536 of
   them); the placer's
@@ -154,7 +156,8 @@ The test command is `make test`: it runs `signoff run signoff/creede_tcm.toml
 --only lock,design,bench,coverage,mutants`. `.ci/run` runs it, then the flow through
 global placement (`make ci-place`), early sign-off on that database
 (`make ci-early`), the floorplan and scan check (`make check-floorplan`) and
-its self-test (`make check-selftest`).
+its self-test (`make check-selftest`), and the stall proof with its
+self-test (`make stall-proof`, `make stall-proof-selftest`).
 
 | Target | What it does |
 |---|---|
@@ -165,11 +168,13 @@ its self-test (`make check-selftest`).
 | `make views` | GDS, LEF, Liberty and SPEF per corner and SDC per mode of one revision (`VIEWS_VARIANT`), into build/views/ |
 | `make grt-trial` | a global route of the placed database and nets against tracks at the busiest cross-sections (floorplan comparison) |
 | `make signoff` | both revisions: the flow to the GDS and the ECO rounds, the whole `signoff run` on each configuration and the own checks on each database |
+| `make stall-proof`, `make stall-proof-selftest` | k-induction proof that the stall and grants of the frozen RTL equal those of the logic before the pairwise bank match (runs/stall-proof.rst), and its failure on a planted fault |
 | `make check-floorplan`, `make gated-flops` | the project's own floorplan, scan and gating checks |
 | `make own-checks` | the own scripts on the final database: outline and layers, gated flops, scan shift, four-state simulation, clock trees, idle power |
 
 Tools: the `signoff` command (sign-off), OpenROAD-flow-scripts with the
-ihp-sg13g2 platform, Yosys, Verilator, Icarus Verilog, KLayout and rumur,
+ihp-sg13g2 platform, Yosys, SymbiYosys with Yices, Verilator, Icarus
+Verilog, KLayout and rumur,
 as installed on this machine.
 
 ## Layout of the repository
