@@ -451,7 +451,7 @@ What stays open for the chip team:
   own timing of the ECO views should be read with that in mind.
 * Both revisions' views come from databases built stage by stage; the
   clean ``make signoff`` from an empty build that release 1.0 needs has not
-  finished.
+  finished (run record Release build from an empty build folder).
 * The grid's via stacks leave hardly a Metal5 track clear over the two
   middle bank columns, and global routing ends with 65 units of overflow
   there.

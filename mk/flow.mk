@@ -6,9 +6,9 @@ FLOW_VARIANT ?= base
 FLOW_WORK := $(CURDIR)/build/flow
 # Extra NAME=VALUE settings for ORFS, e.g. FLOW_SETTINGS="DMA_DEPTH=12"
 FLOW_SETTINGS ?=
-# From an empty build/ the stages to the GDS take about seven hours at 8
-# threads (the repair stage on the routed database alone 4.5), so the limit
-# that stops a hung run is ten hours
+# From an empty build/ the stages to the GDS take about four hours at 8
+# threads, and the repair stage took 4.5 alone beside other long runs, so
+# the limit that stops a hung run is ten hours
 FLOW_STAGES = timeout 36000 python3 flow/stages.py --variant $(FLOW_VARIANT) --work $(FLOW_WORK)
 FLOW_RUN = timeout 3600 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) $(FLOW_SETTINGS) run

@@ -38,11 +38,12 @@ clean `make signoff` that a release needs has not finished yet.
   with macros, pins, outline, clock tree and grid held. Setup +0.036 ns at
   7.52 ns and hold +0.081 ns, DRC and LVS clean (runs/eco-rounds.rst).
   `make views VIEWS_VARIANT=eco` wrote its views.
-- Release 1.0: `make signoff` from a clean clone with an empty build/ was
-  started at commit 8c1d810. Its stages up to the repair stage took an
-  hour; the repair stage alone takes about 4.5 hours, and the whole command
-  about eight and a half, longer than a working session here. It has not
-  finished, so its figures are not yet compared with this README's.
+- Release 1.0: `make signoff` from a clean clone of commit 8c1d810 with an
+  empty build/ is running (runs/release-run.rst). Synthesis to detailed
+  routing took 63 minutes and the repair stage 108, and the repair stage's
+  database is byte for byte the one of its run of record. The timing
+  stage, both sign-off runs and the ECO rounds remain, about four hours,
+  so its figures are not yet compared with this README's.
 
 ## Targets and results
 
@@ -103,12 +104,11 @@ its GDS) with every own script; the views of both revisions
 
 Open, in order:
 
-- Release 1.0: a clean `make signoff` from an empty build/, started at
-  commit 8c1d810, has not finished (about eight and a half hours at 8
-  threads, the repair stage 4.5 of them); its figures are still to be
-  compared with the ones above, which come from databases built stage by
-  stage. The repair stage needs to be made shorter for the command to fit
-  in a working session.
+- Release 1.0: the clean `make signoff` from an empty build/, started at
+  commit 8c1d810, has not finished (runs/release-run.rst); its figures are
+  still to be compared with the ones above, which come from databases
+  built stage by stage. The whole command takes about seven hours at 8
+  threads, close to a working session here.
 - The ECO's setup slack is thin: +0.036 ns at 7.52 ns. In round 1, one
   antenna diode with its jumper on a critical net cost 0.25 ns at one
   endpoint, and routed nets came back 0.12 to 0.18 ns worse than the
