@@ -50,9 +50,7 @@ clean `make signoff` that a release needs has not finished yet.
 Figures name their run. "Timing 5" is the flow of commit f0cbe37 through
 the timing stage's fifth run, with the whole sign-off run (commit 6eda21d's
 record, signoff/pending empty) and `make own-checks` on its GDS and
-database; "Timing 2" is the flow of commit 2b8875e through the second run,
-with the whole sign-off run on its GDS (both in runs/route-timing.rst).
-"Strips" is the flow of commit aed4ceb on the upright-bank floorplan
+database (runs/route-timing.rst). "Strips" is the flow of commit aed4ceb on the upright-bank floorplan
 without the stages on the routed database (runs/route-strips.rst). "ECO" is
 `make eco` at commit 84a8df8 on the Timing 5 database, with the whole ECO
 sign-off run (configuration of commit 7396cb6), `make own-checks` and
