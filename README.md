@@ -40,10 +40,11 @@ clean `make signoff` that a release needs has not finished yet.
   `make views VIEWS_VARIANT=eco` wrote its views.
 - Release 1.0: `make signoff` from a clean clone of commit 8c1d810 with an
   empty build/ is running (runs/release-run.rst). Synthesis to detailed
-  routing took 63 minutes and the repair stage 108, and the repair stage's
-  database is byte for byte the one of its run of record. The timing
-  stage, both sign-off runs and the ECO rounds remain, about four hours,
-  so its figures are not yet compared with this README's.
+  routing took 63 minutes, the repair stage 108 and the timing stage 51,
+  and the timing stage's database is byte for byte the one that the base's
+  sign-off run of record judged. The finish steps, both sign-off runs and
+  the ECO rounds remain, about three hours, so its figures are not yet
+  compared with this README's.
 
 ## Targets and results
 
