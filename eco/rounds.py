@@ -64,11 +64,13 @@ def run_round(args, name, script, start, results, snapshot):
 
     # ORFS's finish steps: the final database, netlist, parasitics and GDS.
     # The round's own SDC stands for 6_final.sdc, which ORFS would copy from
-    # the router's stage.
+    # the router's stage. The GDS merge reads the report's DEF, so the two
+    # run one after the other: under make -j they would run side by side.
     for result in ROUND_FILES:
         if result.startswith("6_final"):
             (results / result).unlink(missing_ok=True)
-    orfs(args, "do-6_report", "do-gds")
+    orfs(args, "do-6_report")
+    orfs(args, "do-gds")
     shutil.copyfile(results / "6_1_fill.sdc", results / "6_final.sdc")
     for result in ROUND_FILES:
         if not (results / result).exists():
