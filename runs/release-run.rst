@@ -28,8 +28,12 @@ sign-off run and two CI runs for part of the time.
      - 51 minutes
    * - finish steps
      - 00:34
-     - running
-     -
+     - 00:38
+     - 4 minutes
+   * - base sign-off and own scripts, beside the ECO rounds
+     - 01:01
+     - 02:29
+     - 88 minutes
 
 The repair stage's database, ``5_4_eco.odb``, is byte for byte the one
 that the stage's twelfth run of record wrote (``cmp`` of the two files),
@@ -41,10 +45,40 @@ are byte for byte those of the timing stage's fifth run too, the database
 that both sign-off runs of record judged. The 4.5 hours quoted for that stage earlier came from runs made
 beside other long runs; alone it took less than two.
 
-Still to run: the finish steps, the base's sign-off and own scripts beside
-the ECO rounds, then the ECO's sign-off and own scripts, about three hours
-in all. The stop at the end of this working session ends
-the build. Its stages are keyed by the content of their inputs, so the
-build resumes from the last finished stage in the same clone path, and
-none of the flow's inputs has changed since commit 8c1d810. Its figures
-have not yet been compared with the README's.
+The stop at the end of the first working session ended the build at
+00:38, once the finish steps had written the base's GDS. In the next
+session we brought the clone to commit e1fd314, whose flow inputs equal
+those of commit 8c1d810 (the commits between them add the stall proof,
+records and documents), and ran ``make signoff`` again at 01:01. Every
+stage of the base was up to date by its key and none ran again.
+
+The base's sign-off run ended::
+
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS creede_tcm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The one check more than in the run of record is ``record``, which compared
+the run's 25 main figures with runs/signoff.csv: every figure equals the
+recorded one (setup +0.15661 ns, hold +0.080407 ns, 65.659 mW, cell area
+585,560 um2, 21,510 timed endpoints). The own scripts then passed on the
+base's database (15 of 15 floorplan and scan lines, 8 of 8 chains shifted,
+8 of 8 control outputs known, clk_core 2.684 ns and skew 0.480 ns, clk_ring
+1.192 ns and 0.119 ns, idle power 12.4%, 99.34% of flops gated).
+
+The ECO's first round repeated the round of record pass for pass (85 cells
+changed after the first pass, 176 after the third, clean by its own
+extraction), and then stopped in its finish steps::
+
+  ERROR: RuntimeError: Unable to open file: .../results/ihp-sg13g2/creede_tcm/eco//6_final.def (errno=2) in Layout.read
+  make[4]: *** [Makefile:681: do-gds-merged] Error 1
+
+The round script called ORFS's final report and GDS merge in one make
+command. ``make signoff`` runs the base's sign-off and the ECO side by side
+under ``-j2``, and the ORFS make inherited that job server, so it ran the
+merge beside the report that writes the DEF the merge reads. The runs of
+record called ``make eco`` alone, where the two ran in order. The round
+script now makes two calls, one after the other (commit e46071b). That
+script is not part of a round's key, so the fix changes no round, but
+round 1 had written no key and ran again.
+
+``make signoff`` at commit e46071b started at 02:30 in the same clone.
