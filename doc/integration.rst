@@ -437,8 +437,10 @@ Open items
 ----------
 
 Both revisions pass the whole sign-off run with no pending row, and the
-project's own scripts pass on both databases; release 1.0 is not declared.
-What stays open for the chip team:
+project's own scripts pass on both databases. Release 1.0 comes from one
+``make signoff`` in a clean clone with an empty build, which gave the same
+databases and figures as the runs quoted here (run record Release build from
+an empty build folder). What stays open for the chip team:
 
 * Base revision: setup +0.157 ns and hold +0.080 ns over both modes and
   three corners; ``clk_core`` insertion 2.684 ns and skew 0.480 ns by the
@@ -449,9 +451,6 @@ What stays open for the chip team:
   2.667 ns and skew 0.471 ns (run record Timing ECO to 133 MHz: rounds,
   sign-off of the ECO revision). Its setup margin is thin, so the chip's
   own timing of the ECO views should be read with that in mind.
-* Both revisions' views come from databases built stage by stage; the
-  clean ``make signoff`` from an empty build that release 1.0 needs has not
-  finished (run record Release build from an empty build folder).
 * The grid's via stacks leave hardly a Metal5 track clear over the two
   middle bank columns, and global routing ends with 65 units of overflow
   there.

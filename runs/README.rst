@@ -411,3 +411,23 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 
      - 586,950
      - eco-rounds
+   * - Release run from an empty build/, commits 8c1d810 to e46071b
+     - base: whole sign-off, SIGNOFF PASS
+     - +0.157 (at 7.8125)
+     - 0
+     - +0.080
+     - 
+     - 0
+     - 34,452
+     - 585,560
+     - release-run
+   * - Release run from an empty build/, commits 8c1d810 to e46071b
+     - ECO rounds 1 and 2, whole ECO sign-off: SIGNOFF PASS
+     - +0.036 (at 7.52)
+     - 0
+     - +0.081
+     - 
+     - 0
+     - 34,522
+     - 586,950
+     - release-run

@@ -81,4 +81,112 @@ script now makes two calls, one after the other (commit e46071b). That
 script is not part of a round's key, so the fix changes no round, but
 round 1 had written no key and ran again.
 
+Release run at commit e46071b
+-----------------------------
+
 ``make signoff`` at commit e46071b started at 02:30 in the same clone.
+Every stage of the base was again up to date by its key. The base's
+sign-off ran beside the ECO rounds, and the ECO's sign-off after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - End
+     - Time
+   * - ECO rounds 1 and 2 with their finish steps
+     - 02:30
+     - 03:40
+     - 70 minutes
+   * - base sign-off, then its own scripts
+     - 02:31
+     - 03:42
+     - 71 minutes
+   * - ECO sign-off
+     - 03:40
+     - 04:58
+     - 78 minutes
+   * - own scripts on the ECO's database
+     - 04:58
+     - 05:12
+     - 14 minutes
+
+``make signoff`` exited with status 0 at 05:12. Leaving out the stop
+between sessions, the build ran for 7 hours 56 minutes from the empty
+build/, of which 1 hour 28 minutes (the first attempt's ECO round and base
+sign-off, 01:01 to 02:29) were done again by the second attempt.
+
+Round 1 changed the same 176 cells in the same three passes as the round of
+record (85 resized after the first pass, then 70 added and 21 more resized),
+was clean by its own extraction, and round 2 found nothing to repair::
+
+  eco: round1 after pass 3: 176 of 34468 base cells changed since the base (70 added, 106 resized, 0 moved, 0 removed), limit 1378
+  eco: round2: clean by its own extraction: yes
+
+Both sign-off runs passed, and each run's ``record`` check found every main
+figure equal to the one in runs/signoff.csv::
+
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS creede_tcm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       26 of 26 items passed, 0 s
+  SIGNOFF PASS creede_tcm-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, runs of record
+     - Base, release run
+     - ECO, runs of record
+     - ECO, release run
+   * - setup slack (``func``, slow corner)
+     - +0.15661 ns
+     - +0.15661 ns
+     - +0.036177 ns
+     - +0.036177 ns
+   * - hold slack (fast corner)
+     - +0.080407 ns
+     - +0.080407 ns
+     - +0.081003 ns
+     - +0.081003 ns
+   * - cell area
+     - 585,560 um2
+     - 585,560 um2
+     - 586,950 um2
+     - 586,950 um2
+   * - power (typical corner, workload)
+     - 65.659 mW
+     - 65.659 mW
+     - 68.175 mW
+     - 68.175 mW
+   * - cells changed by the frozen check
+     -
+     -
+     - 0.46682%
+     - 0.46682%
+
+Each revision's final database (``6_final.odb``), DEF and netlist are byte
+for byte those of the runs of record (``cmp``). The GDS files differ in
+1,576 bytes at the same length, all in the first 772 KB, which we take to
+be the write dates in the cells' headers (not read byte by byte).
+KLayout's layout comparison (``LayoutDiff``, cells, layers and shapes) of
+each release GDS against the GDS of record found them identical. The
+frozen check on the ECO found no change of ports, logic, clock tree, pins,
+pin order, outline or the grid's TopVia1 and TopMetal1.
+
+The own scripts passed on both databases. On the ECO's: 15 of 15
+floorplan and scan lines, 8 of 8 chains shifted, 8 of 8 control outputs
+known, clk_core 2.667 ns with skew 0.471 ns and clk_ring 1.197 ns with skew
+0.123 ns, idle power 12.4% of busy, 99.34% of flops gated::
+
+  PASS clk_core insertion delay: 2.667 ns (limit 3.0 ns)
+  PASS clk_core skew: 0.471 ns (limit 0.6 ns)
+  PASS idle-power: idle standard-cell power is 12.4% of busy (limit 15%)
+
+The base's own scripts in this run passed with the figures of the first
+release run above. Not done in this run: ``make views`` (the views of
+record came from these same databases), and ``signoff run --release``,
+which sets the tool's release bars; the two configurations were run as
+``make signoff`` runs them, which includes the kit's extra DRC rules that a
+release run of this size leaves out.

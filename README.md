@@ -16,35 +16,36 @@ runs/route-timing.rst, fifth run): four upright bank columns (Metal4
 inside the macros), whose pin edges face two logic strips, and the routes
 crossing between the strips in the gaps between bank rows.*
 
-**Status: both revisions are signed off; release 1.0 is not declared.**
-The RTL is frozen. Each revision's whole sign-off run ends in SIGNOFF PASS
-with signoff/pending empty, and the own scripts pass on each database; but
-both databases were built stage by stage over several sessions, and the
-clean `make signoff` that a release needs has not finished yet.
+**Status: release 1.0, both revisions signed off.** The RTL is frozen.
+One `make signoff` from an empty build/ in a clean clone built both
+revisions, ECO rounds included, and ended with `SIGNOFF PASS` for each
+configuration with signoff/pending empty, and every own script passed on
+both databases (runs/release-run.rst). Release 1.0 is the design, the
+constraints, the flow and the ECO of commit e46071b, the commit that
+this run finished at.
 
-- Base revision (7.8125 ns): `SIGNOFF PASS creede_tcm: 29 passed`. The
+- Base revision (7.8125 ns): `SIGNOFF PASS creede_tcm: 30 passed`. The
   flow ends with two stages on the routed database, the repair stage
-  (`make route-eco`, runs/route-eco.rst, twelfth run) and the timing stage
-  after it (`make route-timing`, runs/route-timing.rst). The GDS is that of
-  the timing stage's fifth run (flow of commit f0cbe37; every stage's key
-  matches the committed flow): DRC (every rule of the kit's decks, no
-  waiver; density not checked) and LVS clean, setup +0.157 ns and hold
-  +0.080 ns (both modes, three corners), electrical, clocks, IR and the
-  rest. `make views` wrote its views.
-- Timing ECO (7.52 ns): `SIGNOFF PASS creede_tcm-eco: 30 passed`.
-  `make eco` (commit 84a8df8) ran round 1 in three passes on a copy of the
-  base's routed database and round 2 found nothing left: 176 cells changed
-  by the rounds' own count, 0.467% by sign-off's frozen check (limit 4%),
-  with macros, pins, outline, clock tree and grid held. Setup +0.036 ns at
+  (`make route-eco`, runs/route-eco.rst) and the timing stage after it
+  (`make route-timing`, runs/route-timing.rst). DRC (every rule of the
+  kit's decks, no waiver; density not checked) and LVS clean, setup
+  +0.157 ns and hold +0.080 ns (both modes, three corners), electrical,
+  clocks, IR and the rest.
+- Timing ECO (7.52 ns): `SIGNOFF PASS creede_tcm-eco: 31 passed`.
+  `make eco` runs round 1 in three passes on a copy of the base's routed
+  database, and round 2 finds nothing left: 176 cells changed by the
+  rounds' own count, 0.467% by sign-off's frozen check (limit 4%), with
+  macros, pins, outline, clock tree and grid held. Setup +0.036 ns at
   7.52 ns and hold +0.081 ns, DRC and LVS clean (runs/eco-rounds.rst).
-  `make views VIEWS_VARIANT=eco` wrote its views.
-- Release 1.0: `make signoff` from a clean clone of commit 8c1d810 with an
-  empty build/ is running (runs/release-run.rst). Synthesis to detailed
-  routing took 63 minutes, the repair stage 108 and the timing stage 51,
-  and the timing stage's database is byte for byte the one that the base's
-  sign-off run of record judged. The finish steps, both sign-off runs and
-  the ECO rounds remain, about three hours, so its figures are not yet
-  compared with this README's.
+- The release run: the build started empty at commit 8c1d810, went on
+  across a stop at commit e1fd314 and finished at commit e46071b, whose
+  flow inputs are those of 8c1d810 but for the ECO script's fix to its
+  finish steps (they had run side by side under `make signoff`'s `-j2`).
+  Each stage was redone or kept by the content of its inputs. Both final
+  databases are byte for byte the ones of the runs of record, both GDS
+  files equal them by KLayout's layout comparison, and each sign-off
+  run's record check found all its main figures equal to runs/signoff.csv.
+  `make views` wrote the views of both revisions from those databases.
 
 ## Targets and results
 
@@ -56,7 +57,10 @@ without the stages on the routed database (runs/route-strips.rst). "ECO" is
 `make eco` at commit 84a8df8 on the Timing 5 database, with the whole ECO
 sign-off run (configuration of commit 7396cb6), `make own-checks` and
 `make views` on its results (runs/eco-rounds.rst). runs/signoff.csv holds
-both sign-off runs' figures.
+both sign-off runs' figures. The release run at commit e46071b
+(runs/release-run.rst) gave every Timing 5 and ECO figure below again:
+the same databases, the same sign-off figures and the same own scripts'
+results.
 
 | Target (specification) | Base revision, 7.8125 ns | ECO revision, 7.52 ns | Run |
 |---|---|---|---|
@@ -81,7 +85,7 @@ both sign-off runs' figures.
 | Full-load power (sign-off, typical corner) | 65.7 mW | 68.2 mW | timing 5 and ECO, `signoff run`, power |
 | Static IR drop at most 3% per rail, grid | passes: 0.19% (2.3 mV) | passes: 0.19% (2.3 mV) | timing 5 and ECO, `signoff run`, ir and grid |
 | DRC and LVS | DRC clean on every rule of the kit's decks (no waiver; density not checked), LVS clean | the same | timing 5 and ECO, `signoff run`, drc and lvs |
-| Whole `signoff run`, both modes, three corners | SIGNOFF PASS, 29 checks passed, signoff/pending empty | SIGNOFF PASS, 30 checks passed | timing 5 and ECO, `signoff run` |
+| Whole `signoff run`, both modes, three corners | SIGNOFF PASS, signoff/pending empty: 29 checks passed in timing 5, 30 in the release run, whose record check compared the figures with runs/signoff.csv | SIGNOFF PASS: 30 and 31 checks passed | timing 5, ECO and the release run, `signoff run` |
 | ECO: cells changed at most 4% of the base's | | 0.467% by the frozen check (33 added, 106 resized, 22 moved, where the moved ones are resized cells that legalization shifted, so they count twice; diodes not counted); 176 by the rounds' own count (70 added with 37 diodes, 106 resized) | ECO, `signoff run`, frozen and goals |
 
 ## What is closed and what is open
@@ -99,15 +103,11 @@ flow from synthesis to a GDS with its two stages on the routed database;
 the base revision's sign-off (SIGNOFF PASS on the timing stage's fifth
 GDS) with every own script; the 133 MHz ECO (`make eco`, SIGNOFF PASS on
 its GDS) with every own script; the views of both revisions
-(`make views`).
+(`make views`); release 1.0, from one `make signoff` in a clean clone
+(runs/release-run.rst).
 
 Open, in order:
 
-- Release 1.0: the clean `make signoff` from an empty build/, started at
-  commit 8c1d810, has not finished (runs/release-run.rst); its figures are
-  still to be compared with the ones above, which come from databases
-  built stage by stage. The whole command takes about seven hours at 8
-  threads, close to a working session here.
 - The ECO's setup slack is thin: +0.036 ns at 7.52 ns. In round 1, one
   antenna diode with its jumper on a critical net cost 0.25 ns at one
   endpoint, and routed nets came back 0.12 to 0.18 ns worse than the
