@@ -912,9 +912,10 @@ defines it.
        once
    * - ``ring_counters``
      - Conflict counters read after a known number of conflicts, the fresh
-       bit, a capture with the core in reset, then slot 3's counter taken
-       through its wrap from 65535 to 0 (about 90,000 packets) and read
-       before and after it
+       bit, a capture with the core in reset, then the counters of slots 3,
+       2 and 1 taken in turn through their wrap from 65535 to 0 (about
+       180,000 cycles), each read at 65535 and after one conflict that
+       changes it alone
    * - ``forced_dma``
      - A forced DMA grant between a slot 0 store and a slot 1 load of one word
 

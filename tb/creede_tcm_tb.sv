@@ -21,6 +21,11 @@ module creede_tcm_tb;
   localparam int STRB_NARROW = 1;
   localparam int STRB_RANDOM = 2;
 
+  // Conflict packets
+  localparam int ALONE = 0;
+  localparam int FOUR_WAY = 1;
+  localparam int JOINT = 2;
+
   // A packet as it stands on the slot ports
   class slot_packet;
     int unsigned  id = 0;
@@ -132,6 +137,7 @@ module creede_tcm_tb;
   int errors = 0;
   bit quiet_inputs = 1'b0;
   bit trace = 1'b0;
+  realtime watchdog_ns = 1_500_000.0;
 
   // Core clock and cycle count
   int cycle = 0;
@@ -2615,54 +2621,92 @@ module creede_tcm_tb;
     check_counters(16'hFFFF);
   endtask
 
-  // Packets with all four slots on one bank, in which slots 1 to 3 lose 1, 2
-  // and 3 cycles. The queue is topped up as it drains to keep the port busy.
-  task automatic four_way_packets(int count);
+  // ALONE puts one slot on slot 0's bank and the others on banks of their
+  // own, so only that slot loses a cycle. In FOUR_WAY all slots share a bank
+  // and slots 1 to 3 lose 1, 2 and 3 cycles in four. JOINT splits slot 0 over
+  // banks b and b+1 with slot 1 on b and slot 2 on b+1, so slots 1 and 2 each
+  // lose one cycle in two.
+  function automatic slot_packet conflict_packet(int kind, int slot, int serial);
+    slot_packet p = idle_packet();
+    int bank = serial & 15;
+    int row = 4*serial;
+    case (kind)
+      ALONE:
+        for (int s = 0; s < 4; s++)
+          p = with_word(p, s, chance(50), row + s, (s == 0 || s == slot) ? bank : bank + 4*s);
+      FOUR_WAY:
+        for (int s = 0; s < 4; s++)
+          p = with_word(p, s, chance(50), row + s, bank);
+      default: begin
+        p = with_split(p, 0, chance(50), row, bank);
+        p = with_word(p, 1, chance(50), row + 1, bank);
+        p = with_word(p, 2, chance(50), row + 2, bank + 1);
+        p = with_word(p, 3, chance(50), row + 3, bank + 8);
+      end
+    endcase
+    return p;
+  endfunction
+
+  // The queue is topped up as it drains to keep the port busy
+  task automatic conflict_packets(int kind, int slot, int count);
     int pushed = 0;
     while (pushed < count) begin
       while (core_q.size() >= 32)
         @(posedge clk_core);
       for (int n = 0; n < 32 && pushed < count; n++) begin
-        slot_packet p = idle_packet();
-        for (int s = 0; s < 4; s++)
-          p = with_slot(p, s, chance(50), 2, 0, ((4*pushed + s) << 6) | ((pushed & 15) << 2), $urandom);
-        void'(push(p));
+        core_q.push_back(conflict_packet(kind, slot, pushed));
         pushed++;
       end
     end
     wait_idle();
   endtask
 
-  // Slot 3's counter through its wrap, from whatever counts the run has
-  // reached. Packets in which only slot 3 loses a cycle first bring its
-  // distance to 65535 to a multiple of three.
+  // The counter of slot 1, 2 or 3 at 65535, read through the ring, then one
+  // conflict that changes only that counter
+  task automatic slot_wrap(int slot);
+    logic [63:0] after_wrap;
+    if (!cnt_exact || cnt_model[slot] != 16'hFFFF)
+      fail($sformatf("bench error: slot %0d count %0d before its wrap", slot, cnt_model[slot]));
+    check_counters(16'hFFFF);
+    after_wrap = counters_now();
+    after_wrap[16*slot +: 16] = 16'h0000;
+    conflict_packets(ALONE, slot, 1);
+    if (counters_now() != after_wrap)
+      fail($sformatf("bench error: counters %016h after slot %0d's wrap", counters_now(), slot));
+    check_counters(16'hFFFF);
+    $display("counter_wrap: slot %0d wrapped at core cycle %0d", slot, cycle);
+  endtask
+
+  // Slots 3, 2 and 1 through their wraps, from whatever counts the run has
+  // reached. Slot 1 loses at most one cycle in a packet of two, so the JOINT
+  // packets that bring it to 65535 set the pace and take slot 2 along.
   task automatic counter_wrap();
-    logic [63:0] before_wrap;
-    int packets;
-    while ((16'hFFFF - cnt_model[3]) % 3 != 0) begin
-      void'(push(with_slot(with_slot(idle_packet(), 0, 0, 2, 0, 16'h0404, 0), 3, 0, 2, 0, 16'h0444, 0)));
-      wait_idle();
-    end
-    packets = (16'hFFFF - cnt_model[3]) / 3;
-    four_way_packets(packets);
-    if (!cnt_exact || cnt_model[3] != 16'hFFFF)
-      fail($sformatf("bench error: slot 3 count %0d after %0d packets", cnt_model[3], packets));
-    check_counters(16'hFFFF);
-    before_wrap = counters_now();
+    int start = cycle;
+    int joint;
 
-    // Slot 3 loses one cycle to slot 0, and slots 1 and 2 use banks of their own
-    void'(push(with_slot(with_slot(with_slot(with_slot(idle_packet(),
-            0, 0, 2, 0, 16'h0404, 0), 1, 1, 2, 0, 16'h0408, $urandom),
-            2, 0, 2, 0, 16'h040C, 0), 3, 1, 2, 0, 16'h0444, $urandom)));
-    wait_idle();
-    if (counters_now() != {16'h0000, before_wrap[47:0]})
-      fail($sformatf("bench error: counters %016h after the wrap packet", counters_now()));
-    check_counters(16'hFFFF);
+    // Slot 3, its distance to 65535 first made a multiple of three
+    while ((16'hFFFF - cnt_model[3]) % 3 != 0)
+      conflict_packets(ALONE, 3, 1);
+    conflict_packets(FOUR_WAY, 0, (16'hFFFF - cnt_model[3]) / 3);
+    slot_wrap(3);
+    conflict_packets(FOUR_WAY, 0, 5);
 
-    // Counting goes on from zero
-    four_way_packets(5);
+    // Slot 2, with slot 1 held short of 65535
+    joint = 16'hFFFF - int'(cnt_model[1]) - 1;
+    if (joint > 16'hFFFF - int'(cnt_model[2]))
+      joint = 16'hFFFF - int'(cnt_model[2]);
+    conflict_packets(JOINT, 0, joint);
+    conflict_packets(ALONE, 2, 16'hFFFF - int'(cnt_model[2]));
+    slot_wrap(2);
+
+    // Slot 1, while slot 2 counts on from 0
+    conflict_packets(JOINT, 0, 16'hFFFF - int'(cnt_model[1]));
+    slot_wrap(1);
+
+    // Counting goes on
+    conflict_packets(FOUR_WAY, 0, 5);
     check_counters(16'hFFFF);
-    $display("counter_wrap: %0d core cycles", cycle);
+    $display("counter_wrap: %0d core cycles from the first conflict packet, %0d in all", cycle - start, cycle);
   endtask
 
   task automatic test_counter_wrap();
@@ -2973,6 +3017,10 @@ module creede_tcm_tb;
     presented = new;
     held_pkt = new;
     $display("creede_tcm_tb: test %s, seed %0d, clk_core %0.4f ns", test_name, seed, period);
+    case (test_name)
+      "ring_counters", "counter_wrap": watchdog_ns = 3_000_000.0;
+      default: ;
+    endcase
     started = 1'b1;
 
     case (test_name)
@@ -3027,7 +3075,7 @@ module creede_tcm_tb;
 
   initial begin : watchdog
     wait (started);
-    #(1_500_000.0);
+    #(watchdog_ns);
     fail("watchdog expired");
     abort = 1'b1;
   end
