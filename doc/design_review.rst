@@ -231,10 +231,12 @@ column names the run or test that covers it.
      - The 16-bit conflict counters' wrap was not simulated, and the plan
        did not say what scan shift does to the SRAM contents.
      - minor
-     - Bench run ``ring_counters`` takes slot 3's counter through its wrap.
-       The Scan chapter says the contents are undefined after a scan load.
+     - Bench run ``ring_counters`` takes the counters of slots 3, 2 and 1
+       through their wrap, and bench run ``counter_wrap_slot0`` that of
+       slot 0. The Scan chapter says the contents are undefined after a scan
+       load.
      - bench run ``ring_counters``, which fails on a copy whose counter
-       saturates
+       saturates; ``make counter-wrap-slot0`` and its self-test
 
 Review of the upright-bank floorplan
 ------------------------------------

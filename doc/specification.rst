@@ -916,11 +916,22 @@ defines it.
        2 and 1 taken in turn through their wrap from 65535 to 0 (about
        180,000 cycles), each read at 65535 and after one conflict that
        changes it alone
+   * - ``counter_wrap_slot0``
+     - Slot 0's counter through its wrap. Slot 0 loses a bank only to a
+       forced DMA grant, so DMA writes to one doubleword meet slot 0 on its
+       bank in every cycle and each beat stalls slot 0 once (65,536 beats of
+       at least nine cycles)
    * - ``forced_dma``
      - A forced DMA grant between a slot 0 store and a slot 1 load of one word
 
 Further runs cover AXI bursts of all types with back-pressure, the bank
 enables, and the ring reset alone in mid-traffic.
+
+The run ``counter_wrap_slot0`` takes about 590,000 cycles, too long for the
+time that the sign-off tool allows the bench, so it is not one of the
+sign-off runs. ``make counter-wrap-slot0`` runs it, and
+``make counter-wrap-selftest`` runs it on a copy of the RTL whose slot 0
+counter stops at 65535, where it must fail.
 
 The sign-off tool runs the testbench on the RTL and on both netlists, and draws
 mutants from the first landing whose testbench passes. Line and branch

@@ -15,3 +15,60 @@ bench-quick:
 # One run of the last bench-quick build; TRACE=1 prints every core cycle
 bench-one:
 	$(BENCH_BIN) +test=$(TEST) +seed=$(SEED) $(if $(TRACE),+trace) +period_ns=$(PERIOD)
+
+# Slot 0's counter through its wrap by 65,536 forced DMA grants, about
+# 590,000 cycles, too long for the sign-off runs. It uses the bench-quick
+# build, which is redone when a source is newer than the binary.
+WRAP_OUT := build/tb/wrap
+WRAP_COPY := $(WRAP_OUT)/saturating
+WRAP_TIMEOUT ?= 900
+WRAP_JOBS ?= 4
+BENCH_SOURCES := design.json tb/creede_tcm_tb.sv $(wildcard rtl/*.sv)
+
+.PHONY: counter-wrap-slot0 counter-wrap-selftest
+
+$(BENCH_BIN): $(BENCH_SOURCES)
+	$(MAKE) bench-quick
+
+# Runs the slot 0 wrap on binary $(1) into log $(2). The verdict is PASS only
+# for exit status 0, a last line of BENCH PASS and no BENCH FAIL. Lines from
+# Verilator ("- ") and from the sign-off probe ("SIGNOFF ") are not the bench's.
+define wrap_run
+	@mkdir -p $(dir $(2))
+	@test -x $(1) || { echo "no bench binary at $(1)"; exit 1; }
+	timeout $(WRAP_TIMEOUT) $(1) +verilator+seed+1 +test=counter_wrap_slot0 +seed=$(SEED) +period_ns=$(PERIOD) \
+	  > $(2) 2>&1; echo $$? > $(2).exit
+	@last="$$(grep -v -e '^- ' -e '^SIGNOFF ' -e '^ *$$' $(2) | tail -n 1)"; \
+	  if [ "$$(cat $(2).exit)" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(2); then \
+	    echo PASS; else echo "FAIL (exit $$(cat $(2).exit), last line: $$last)"; fi > $(2).verdict
+	@grep -h -e '^counter_wrap' -e 'walltime' $(2) || true
+endef
+
+counter-wrap-slot0: $(BENCH_BIN)
+	$(call wrap_run,$(BENCH_BIN),$(WRAP_OUT)/slot0.log)
+	@if [ "$$(cat $(WRAP_OUT)/slot0.log.verdict)" != PASS ]; then \
+	  echo "counter-wrap-slot0: $$(cat $(WRAP_OUT)/slot0.log.verdict), see $(WRAP_OUT)/slot0.log"; exit 1; \
+	fi
+	@echo "counter-wrap-slot0: PASS"
+
+# Self-test: the run on a copy of the RTL whose slot 0 counter stops at 65535
+# must fail on the counters read through the ring. The copy is built by the
+# sign-off bench's own build commands with its RTL paths moved to the copy.
+counter-wrap-selftest: $(BENCH_BIN)
+	rm -rf $(WRAP_COPY)
+	mkdir -p $(WRAP_COPY)
+	cp -r rtl $(WRAP_COPY)/rtl
+	sed -i -f tests/cases/counter_wrap/saturating_slot0.sed $(WRAP_COPY)/rtl/tcm_arbiter.sv
+	@! cmp -s rtl/tcm_arbiter.sv $(WRAP_COPY)/rtl/tcm_arbiter.sv || { echo "counter-wrap-selftest: the fault changed nothing"; exit 1; }
+	sed -e 's#$(CURDIR)/rtl#$(CURDIR)/$(WRAP_COPY)/rtl#g' -e 's#--Mdir [^ ]*#--Mdir $(CURDIR)/$(WRAP_COPY)/obj#' \
+	  $(BENCH_OUT)/bench/build.log.cmd > $(WRAP_COPY)/build.cmd
+	sed -e 's#^cd [^ ]*#cd $(CURDIR)/$(WRAP_COPY)#' -e 's#-j [0-9]*#-j $(WRAP_JOBS)#' \
+	  $(BENCH_OUT)/bench/compile.log.cmd > $(WRAP_COPY)/compile.cmd
+	@grep -q '$(WRAP_COPY)/rtl/tcm_arbiter.sv' $(WRAP_COPY)/build.cmd || { echo "counter-wrap-selftest: the build does not read the copy"; exit 1; }
+	bash $(WRAP_COPY)/build.cmd > $(WRAP_COPY)/build.log 2>&1
+	bash $(WRAP_COPY)/compile.cmd > $(WRAP_COPY)/compile.log 2>&1
+	$(call wrap_run,$(WRAP_COPY)/obj/bench,$(WRAP_COPY)/slot0.log)
+	@if [ "$$(cat $(WRAP_COPY)/slot0.log.verdict)" = PASS ] || ! grep -q 'BENCH FAIL.*ring counters' $(WRAP_COPY)/slot0.log; then \
+	  echo "counter-wrap-selftest: the saturating copy did not fail on its counters, see $(WRAP_COPY)/slot0.log"; exit 1; \
+	fi
+	@echo "counter-wrap-selftest: the saturating copy fails as it must: $$(grep -m1 'BENCH FAIL.*ring counters' $(WRAP_COPY)/slot0.log)"

@@ -2661,8 +2661,56 @@ module creede_tcm_tb;
     wait_idle();
   endtask
 
-  // The counter of slot 1, 2 or 3 at 65535, read through the ring, then one
-  // conflict that changes only that counter
+  // Write beats at one doubleword of banks 6 and 7 while slot 0 asks for bank
+  // 6 in every cycle. Each beat is refused for eight cycles, wins by force in
+  // the ninth and stalls slot 0 once, which is the only way slot 0 can lose.
+  task automatic forced_grants(int beats);
+    int issued = 0;
+    int serial = 0;
+    int first = cycle;
+    int last_stall = -1;
+    int stalls = 0;
+    int early = 0;
+    while (issued < beats || axi_outstanding != 0) begin
+      if (issued < beats && axi_outstanding < 4) begin
+        int len = (beats - issued < 16) ? beats - issued : 16;
+        void'(axi_write(7, 40*64 + 6*4, len - 1, 3, FIXED, STRB_FULL, cycle, cycle));
+        issued += len;
+      end
+      while (core_q.size() < 8) begin
+        slot_packet p = idle_packet();
+        p = with_word(p, 0, chance(50), 48 + serial % 16, 6);
+        p = with_word(p, 1, chance(50), $urandom_range(255), 9);
+        p = with_word(p, 2, chance(50), $urandom_range(255), 12);
+        p = with_word(p, 3, chance(50), $urandom_range(255), 15);
+        core_q.push_back(p);
+        serial++;
+      end
+      @(posedge clk_core);
+    end
+    wait_idle();
+
+    // Stall cycles are slot 0's refusals
+    for (int c = first; c < cycle; c++)
+      if (stall_log.exists(c)) begin
+        if (stall_log[c]) begin
+          if (last_stall >= 0 && c - last_stall < 9)
+            early++;
+          last_stall = c;
+          stalls++;
+        end
+        stall_log.delete(c);
+      end
+    if (stalls != beats)
+      fail($sformatf("%0d stall cycles from %0d DMA beats held off by slot 0", stalls, beats));
+    if (early != 0)
+      fail($sformatf("%0d forced grants less than nine cycles after the one before", early));
+    cnt_model[0] += 16'(stalls);
+    cnt_exact = 1'b1;
+  endtask
+
+  // One slot's counter at 65535, read through the ring, then one conflict
+  // that changes only that counter
   task automatic slot_wrap(int slot);
     logic [63:0] after_wrap;
     if (!cnt_exact || cnt_model[slot] != 16'hFFFF)
@@ -2670,7 +2718,10 @@ module creede_tcm_tb;
     check_counters(16'hFFFF);
     after_wrap = counters_now();
     after_wrap[16*slot +: 16] = 16'h0000;
-    conflict_packets(ALONE, slot, 1);
+    if (slot == 0)
+      forced_grants(1);
+    else
+      conflict_packets(ALONE, slot, 1);
     if (counters_now() != after_wrap)
       fail($sformatf("bench error: counters %016h after slot %0d's wrap", counters_now(), slot));
     check_counters(16'hFFFF);
@@ -2715,6 +2766,29 @@ module creede_tcm_tb;
     wait_counters_settled();
     ring_check(16'hFFFF, 1, '0, 1, 1, got);
     counter_wrap();
+  endtask
+
+  // Slot 0 through its wrap in about 590,000 cycles, too long for the sign-off runs
+  task automatic test_counter_wrap_slot0();
+    logic [80:0] got;
+    int start;
+    start_up();
+    wait_counters_settled();
+    ring_check(16'hFFFF, 1, '0, 1, 1, got);
+
+    // Counts on slots 1 to 3 that slot 0's wrap must leave alone
+    conflict_packets(FOUR_WAY, 0, 40);
+    start = cycle;
+    forced_grants(16'hFFFF - int'(cnt_model[0]));
+    slot_wrap(0);
+    $display("counter_wrap_slot0: %0d core cycles for 65,536 forced grants", cycle - start);
+
+    // Counting goes on, and the doubleword holds the last beat
+    forced_grants(3);
+    conflict_packets(FOUR_WAY, 0, 5);
+    void'(push(with_word(with_word(idle_packet(), 0, 0, 40, 6), 1, 0, 40, 7)));
+    wait_idle();
+    check_counters(16'hFFFF);
   endtask
 
   // A stalled packet and DMA bursts in flight when rst_core_n falls
@@ -3019,6 +3093,7 @@ module creede_tcm_tb;
     $display("creede_tcm_tb: test %s, seed %0d, clk_core %0.4f ns", test_name, seed, period);
     case (test_name)
       "ring_counters", "counter_wrap": watchdog_ns = 3_000_000.0;
+      "counter_wrap_slot0": watchdog_ns = 10_000_000.0;
       default: ;
     endcase
     started = 1'b1;
@@ -3037,6 +3112,7 @@ module creede_tcm_tb;
         counter_wrap();
       end
       "counter_wrap": test_counter_wrap();
+      "counter_wrap_slot0": test_counter_wrap_slot0();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "enable_reset": test_enable_reset();

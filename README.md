@@ -119,12 +119,11 @@ Open, in order:
   on their old guides.
 - Metal5 over the middle columns: the grid's via stacks leave hardly a
   track clear, and global routing ends with 65 units of overflow there.
-- Weaknesses found so far: the stall path is sensitive to placement; only
-  slot 3's counter is taken through its wrap (with the bench's four-way
-  packets slot 1's would take three times the
-  cycles of slot 3's, and by the specification's fixed priority slot 0
-  loses a bank only to a forced DMA grant, so its wrap needs 65,536 of
-  them); the placer's
+- Weaknesses found so far: the stall path is sensitive to placement; the
+  sign-off runs take the counters of slots 1 to 3 through their wrap, but
+  slot 0 loses a bank only to a forced DMA grant, so its wrap needs 65,536
+  of them (about 590,000 cycles) and runs outside CI as
+  `make counter-wrap-slot0`; the placer's
   `improve_placement` is off (it crashes on this floorplan); four banks
   take `VDD!` through their four full-length straps only; OpenSTA counts no
   capacitance miss under about 1 fF, so the stages check the SRAM outputs
@@ -168,6 +167,7 @@ self-test (`make stall-proof`, `make stall-proof-selftest`).
 | `make grt-trial` | a global route of the placed database and nets against tracks at the busiest cross-sections (floorplan comparison) |
 | `make signoff` | both revisions: the flow to the GDS and the ECO rounds, the whole `signoff run` on each configuration and the own checks on each database |
 | `make stall-proof`, `make stall-proof-selftest` | k-induction proof that the stall and grants of the frozen RTL equal those of the logic before the pairwise bank match (runs/stall-proof.rst), and its failure on a planted fault |
+| `make counter-wrap-slot0`, `make counter-wrap-selftest` | slot 0's conflict counter through its wrap, a bench run too long for sign-off, and its failure on a copy of the RTL whose slot 0 counter saturates |
 | `make check-floorplan`, `make gated-flops` | the project's own floorplan, scan and gating checks |
 | `make own-checks` | the own scripts on the final database: outline and layers, gated flops, scan shift, four-state simulation, clock trees, idle power |
 
