@@ -457,8 +457,9 @@ an empty build folder). What stays open for the chip team:
 * The ``stall`` path is sensitive to placement, with +0.19 ns at the trial
   placement and -0.064 ns on the routed layout (run records Trial placement
   at 7.52 ns, Stall path, and Routing the upright-bank floorplan).
-* Only slot 3's conflict counter is taken through its wrap in the testbench
-  (Creede-TCM design review, Findings from the first layout).
+* Slot 0's conflict counter is taken through its wrap by a bench run of its
+  own, which the sign-off tool's gate-level simulation and mutants do not
+  repeat (Creede-TCM specification, Verification).
 * The placer's ``improve_placement`` step is off, because it crashes on this
   floorplan (flow settings, placement).
 * Four banks take ``VDD!`` through their four full-length straps only, which

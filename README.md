@@ -22,7 +22,9 @@ revisions, ECO rounds included, and ended with `SIGNOFF PASS` for each
 configuration with signoff/pending empty, and every own script passed on
 both databases (runs/release-run.rst). Release 1.0 is the design, the
 constraints, the flow and the ECO of commit e46071b, the commit that
-this run finished at.
+this run finished at. The commits after it add testbench cases (the
+counter wraps of slots 0 to 2) and documents, and change no RTL,
+constraint, flow or ECO file.
 
 - Base revision (7.8125 ns): `SIGNOFF PASS creede_tcm: 30 passed`. The
   flow ends with two stages on the routed database, the repair stage
@@ -94,7 +96,7 @@ Closed: the specification, interface chapter and review table (DR-1 to
 DR-10, SR-1 to SR-3, the first layout's LF-1 to LF-4 and the floorplan
 review's FP-1 to FP-7); the reference model and the two Murphi models
 (`make model`); the RTL, frozen (see below); the testbench with twelve runs,
-coverage and mutants in CI, including the counters' wrap; constraints by
+coverage and mutants in CI, including every slot counter's wrap; constraints by
 mode; the upright-bank floorplan, compared with a second arrangement at
 global route (runs/floorplan-strips.rst), with its check and self-test; the
 stall rework, proved equal to the logic before it by k-induction
@@ -119,11 +121,14 @@ Open, in order:
   on their old guides.
 - Metal5 over the middle columns: the grid's via stacks leave hardly a
   track clear, and global routing ends with 65 units of overflow there.
-- Weaknesses found so far: the stall path is sensitive to placement; the
-  sign-off runs take the counters of slots 1 to 3 through their wrap, but
-  slot 0 loses a bank only to a forced DMA grant, so its wrap needs 65,536
-  of them (about 590,000 cycles) and runs outside CI as
-  `make counter-wrap-slot0`; the placer's
+- Weaknesses found so far: the stall path is sensitive to placement; slot
+  0's counter wrap needs 65,536 forced DMA grants (about 590,000 cycles),
+  too long for the sign-off runs, so it is a bench run of its own
+  (`make counter-wrap-slot0`, in CI) that gate-level simulation and the
+  mutants do not repeat, and its self-test on a saturating copy of the RTL
+  (`make counter-wrap-selftest`, about 10 minutes) runs outside CI; the
+  bench counts slot 0's refusals in that run from the `stall` cycles, since
+  its model is not exact while AXI traffic is outstanding; the placer's
   `improve_placement` is off (it crashes on this floorplan); four banks
   take `VDD!` through their four full-length straps only; OpenSTA counts no
   capacitance miss under about 1 fF, so the stages check the SRAM outputs
@@ -154,8 +159,9 @@ The test command is `make test`: it runs `signoff run signoff/creede_tcm.toml
 --only lock,design,bench,coverage,mutants`. `.ci/run` runs it, then the flow through
 global placement (`make ci-place`), early sign-off on that database
 (`make ci-early`), the floorplan and scan check (`make check-floorplan`) and
-its self-test (`make check-selftest`), and the stall proof with its
-self-test (`make stall-proof`, `make stall-proof-selftest`).
+its self-test (`make check-selftest`), the stall proof with its
+self-test (`make stall-proof`, `make stall-proof-selftest`), and slot 0's
+counter wrap on the bench that `make test` built (`make counter-wrap-slot0`).
 
 | Target | What it does |
 |---|---|
