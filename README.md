@@ -24,7 +24,9 @@ both databases (runs/release-run.rst). Release 1.0 is the design, the
 constraints, the flow and the ECO of commit e46071b, the commit that
 this run finished at. The commits after it add testbench cases (the
 counter wraps of slots 0 to 2) and documents, and change no RTL,
-constraint, flow or ECO file.
+constraint, flow or ECO file. With those cases, `make test` passes and
+`signoff run --only gatesim` passes on both revisions' netlists (24 of 24
+items each, on the release databases).
 
 - Base revision (7.8125 ns): `SIGNOFF PASS creede_tcm: 30 passed`. The
   flow ends with two stages on the routed database, the repair stage
