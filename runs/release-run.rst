@@ -185,8 +185,19 @@ known, clk_core 2.667 ns with skew 0.471 ns and clk_ring 1.197 ns with skew
   PASS idle-power: idle standard-cell power is 12.4% of busy (limit 15%)
 
 The base's own scripts in this run passed with the figures of the first
-release run above. Not done in this run: ``make views`` (the views of
-record came from these same databases), and ``signoff run --release``,
-which sets the tool's release bars; the two configurations were run as
-``make signoff`` runs them, which includes the kit's extra DRC rules that a
-release run of this size leaves out.
+release run above. ``make views`` was not run again here; the views of
+record came from these same databases.
+
+The release bars
+----------------
+
+After ``make signoff``, each configuration was also run with
+``signoff run --release`` in the same clone (commit e46071b, 4 jobs each,
+side by side, 05:14 to 06:05). Both passed, with the same figures::
+
+  note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  SIGNOFF PASS creede_tcm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS creede_tcm-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+A release run of this size leaves the kit's extra DRC rules out. The
+``make signoff`` runs above include them, and passed them.

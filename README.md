@@ -50,6 +50,9 @@ items each, on the release databases).
   files equal them by KLayout's layout comparison, and each sign-off
   run's record check found all its main figures equal to runs/signoff.csv.
   `make views` wrote the views of both revisions from those databases.
+  `signoff run --release` then passed on both configurations too (it
+  leaves the kit's extra DRC rules out at this size, which the
+  `make signoff` runs include).
 
 ## Targets and results
 
