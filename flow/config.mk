@@ -70,11 +70,12 @@ export SKIP_REPAIR_TIE_FANOUT = 1
 export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.08
 
-# Placement. The macro columns leave the spine as the only way up and down
-# on Metal2 and Metal4, and at a density of 0.60 the crossbar packed into it
-# needs more vertical tracks there than it has. At 0.45 the logic spreads
-# into the north and south bands and the channels, which lowers the number
-# of nets that cross the busiest macro row by about a tenth.
+# Placement. The upright bank columns leave the two logic strips beside
+# them as the only way up and down on Metal2 and Metal4, and at a density of
+# 0.60 the crossbar packed into them needs more vertical tracks there than
+# they have. At 0.45 the logic spreads into the north and south bands and
+# the gaps between bank rows, which lowers the number of nets that cross
+# the busiest bank row.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY ?= 0.45
