@@ -27,7 +27,8 @@ ci-early:
 
 # Whole sign-off of both revisions: the base flow to GDS and the timing ECO
 # on its routed database, the command in every mode and corner on each, and
-# the project's own scripts on each database. It takes hours and runs outside
+# the project's own scripts on each database, then each revision's views at
+# its own period. It takes hours and runs outside
 # CI. Once the base's GDS is made, its sign-off run and the ECO rounds, which
 # read only the base's results, run side by side (6 sign-off jobs beside
 # the rounds' 8 threads).
@@ -42,9 +43,11 @@ signoff:
 signoff-base:
 	$(MAKE) finish
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/creede_tcm; \
-	  status=$$?; $(MAKE) -k own-checks || status=1; exit $$status
+	  status=$$?; $(MAKE) -k own-checks || status=1; \
+	  { $(MAKE) views VIEWS_VARIANT=base && $(MAKE) views-period VIEWS_VARIANT=base; } || status=1; exit $$status
 
 signoff-eco:
 	$(MAKE) eco
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/creede_tcm_eco; \
-	  status=$$?; CORE_PERIOD=7.52 $(MAKE) -k own-checks CHECKS_VARIANT=eco CHECKS_BUILD=build/checks/eco || status=1; exit $$status
+	  status=$$?; CORE_PERIOD=7.52 $(MAKE) -k own-checks CHECKS_VARIANT=eco CHECKS_BUILD=build/checks/eco || status=1; \
+	  { $(MAKE) views VIEWS_VARIANT=eco && $(MAKE) views-period VIEWS_VARIANT=eco; } || status=1; exit $$status

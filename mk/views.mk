@@ -9,6 +9,13 @@ VIEWS_THREADS ?= 4
 VIEWS_OPENROAD = timeout $(VIEWS_TIMEOUT) openroad -no_splash -exit -threads $(VIEWS_THREADS)
 VIEWS_ODB := $(VIEWS_RESULTS)/6_final.odb
 
+# clk_core's period by revision. The constraints fall back to the base
+# period when CORE_PERIOD is unset, so every session gets it.
+VIEWS_PERIOD_base := 7.8125
+VIEWS_PERIOD_eco = $(ECO_PERIOD)
+VIEWS_PERIOD ?= $(VIEWS_PERIOD_$(VIEWS_VARIANT))
+VIEWS_STAMP := $(VIEWS_OUT)/core_period
+
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
 VIEWS := $(addprefix $(VIEWS_OUT)/creede_tcm,.gds .v .lef $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_CORNERS:%=_%.spef) \
@@ -39,7 +46,14 @@ done; \
 for file in $(1); do mv -f $$file.part $$file; done
 endef
 
-.PHONY: views
+.PHONY: views views-period views-period-selftest FORCE
+
+# The stamp is rewritten only when the period changes, so the views that
+# depend on it are redone then and only then
+$(VIEWS_STAMP): FORCE
+	@test -n "$(VIEWS_PERIOD)" || { echo "views: no period for variant $(VIEWS_VARIANT)"; exit 1; }
+	@mkdir -p $(@D)
+	@test "$$(cat $@ 2>/dev/null)" = "$(VIEWS_PERIOD)" || echo "$(VIEWS_PERIOD)" > $@
 
 # One openroad session at a time
 .NOTPARALLEL: views
@@ -72,24 +86,41 @@ $(VIEWS_OUT)/creede_tcm.lef: $(VIEWS_ODB) flow/views_abstract.tcl
 # Parasitics and timing model of a corner, in a session of its own. With the
 # slow and fast corners loaded together, the fast model of stall came out
 # with the slow clock-to-output delay (7.02 ns in place of 2.75 ns).
-$(VIEWS_OUT)/creede_tcm_%.lib $(VIEWS_OUT)/creede_tcm_%.spef: $(VIEWS_ODB) flow/views_corner.tcl \
+$(VIEWS_OUT)/creede_tcm_%.lib $(VIEWS_OUT)/creede_tcm_%.spef: $(VIEWS_ODB) flow/views_corner.tcl $(VIEWS_STAMP) \
   constraints/func.sdc constraints/creede_tcm.sdc $(VIEWS_RCX_RULES) \
   $(VIEWS_LIBERTY_slow) $(VIEWS_LIBERTY_typ) $(VIEWS_LIBERTY_fast)
 	@mkdir -p $(VIEWS_LOGS)
 	rm -f $(VIEWS_OUT)/creede_tcm_$*.lib.part $(VIEWS_OUT)/creede_tcm_$*.spef.part
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LIBERTY="$(VIEWS_LIBERTY_$*)" VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) \
+	CORE_PERIOD=$(VIEWS_PERIOD) VIEWS_ODB=$(VIEWS_ODB) VIEWS_LIBERTY="$(VIEWS_LIBERTY_$*)" VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) \
 	  VIEWS_RC_FACTOR=$(VIEWS_RC_$*) VIEWS_SDC=constraints/func.sdc VIEWS_LIBRARY=creede_tcm_$* \
 	  VIEWS_SPEF=$(VIEWS_OUT)/creede_tcm_$*.spef.part VIEWS_LIB=$(VIEWS_OUT)/creede_tcm_$*.lib.part \
 	  $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/corner_$*.log flow/views_corner.tcl \
 	  || { rm -f $(VIEWS_OUT)/creede_tcm_$*.lib.part $(VIEWS_OUT)/creede_tcm_$*.spef.part; exit 1; }
 	@$(call views_take,$(VIEWS_OUT)/creede_tcm_$*.lib $(VIEWS_OUT)/creede_tcm_$*.spef)
 
-$(VIEWS_OUT)/creede_tcm_%.sdc: constraints/%.sdc constraints/creede_tcm.sdc $(VIEWS_ODB) flow/views_sdc.tcl \
+$(VIEWS_OUT)/creede_tcm_%.sdc: constraints/%.sdc constraints/creede_tcm.sdc $(VIEWS_ODB) flow/views_sdc.tcl $(VIEWS_STAMP) \
   $(VIEWS_OUT)/creede_tcm_slow.spef $(VIEWS_OUT)/creede_tcm_fast.spef
 	@mkdir -p $(VIEWS_LOGS)
 	rm -f $@.part
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_SLOW_LIBERTY="$(VIEWS_LIBERTY_slow)" VIEWS_FAST_LIBERTY="$(VIEWS_LIBERTY_fast)" \
+	CORE_PERIOD=$(VIEWS_PERIOD) VIEWS_ODB=$(VIEWS_ODB) VIEWS_SLOW_LIBERTY="$(VIEWS_LIBERTY_slow)" VIEWS_FAST_LIBERTY="$(VIEWS_LIBERTY_fast)" \
 	  VIEWS_SLOW_SPEF=$(VIEWS_OUT)/creede_tcm_slow.spef VIEWS_FAST_SPEF=$(VIEWS_OUT)/creede_tcm_fast.spef \
 	  VIEWS_MODE_SDC=$< VIEWS_SDC=$@.part \
 	  $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/sdc_$*.log flow/views_sdc.tcl || { rm -f $@.part; exit 1; }
 	@$(call views_take,$@)
+
+# The written SDC views against the revision's periods: clk_core at the
+# revision's period in func, both clocks at 40 ns in shift
+views-period:
+	scripts/views_period --expect $(VIEWS_OUT)/creede_tcm_func.sdc:clk_core:$(VIEWS_PERIOD) \
+	  --expect $(VIEWS_OUT)/creede_tcm_func.sdc:clk_ring:50 \
+	  --expect $(VIEWS_OUT)/creede_tcm_shift.sdc:clk_core:40 --expect $(VIEWS_OUT)/creede_tcm_shift.sdc:clk_ring:40
+
+# Self-test: the check must pass on a view at the ECO's period and fail on
+# one left at the base period
+views-period-selftest:
+	scripts/views_period --expect tests/cases/views_period/eco_func.sdc:clk_core:7.52
+	@if scripts/views_period --expect tests/cases/views_period/base_func.sdc:clk_core:7.52; then \
+	  echo "views-period-selftest: a view at 7.8125 ns passed as 7.52 ns"; exit 1; \
+	else \
+	  echo "views-period-selftest: the view at the base period fails as it must"; \
+	fi
