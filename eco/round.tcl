@@ -127,6 +127,12 @@ puts "eco: [llength $clock_nets] clock nets and [dict size $clock_cells] clock c
 # The guides of the base's database, taken by a plain global route
 # (route_eco.tcl) ahead of the extraction (route_timing.tcl); each pass then
 # routes incrementally
+#
+# The start database's wires were re-encoded so that the router reads them
+# (wire_paths.py), so its first route in this session keeps them: it routes
+# only the nets that a pass left without wires. The repair stages route
+# every signal net again on their first route instead (eco_route.tcl).
+set ::eco_design_read 1
 remove_fillers
 global_route -allow_congestion
 read_extracted_wires before
@@ -137,35 +143,52 @@ report_state "$::eco_round before repair (extracted)"
 # base buffers stay, since a removal reroutes nets that nothing else
 # touched; then hold.
 #
-# Buffering and cloning run only where sizing leaves the worst setup slack
-# under the timing stage's margin (ECO_TIMING_MARGIN), which the timing
-# stage's fifth run showed to hold at sign-off (own +0.159 ns, sign-off
-# +0.157 ns). The rest of the round's margin is not chased by buffering:
-# in round 1 on that run's database, sizing left +0.205 ns against the
-# 0.3 ns margin, and the buffering call that followed stopped the round
-# with RSZ-0074 (a net whose global route reached one of its two pins).
+# A round goes on until its own extraction shows the setup slack that the
+# specification asks of the ECO (ECO_ROUND_TARGET), not only a clean
+# design. Buffering and cloning run only where sizing leaves the worst
+# setup slack under that target. In round 1 on the timing stage's fifth
+# database, sizing left +0.205 ns against the 0.3 ns margin, and a
+# buffering call that followed stopped the round with RSZ-0074 (a net
+# whose global route reached one of its two pins).
 proc round_pass {label} {
   return [eco_pass $label {
     mend_misses sg13g2_buf_4
     repair_timing -setup -setup_margin $::env(ECO_ROUND_MARGIN) -repair_tns 100 -match_cell_footprint \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
     set sized_slack [worst_slack -max]
-    if {$sized_slack < $::env(ECO_TIMING_MARGIN)} {
-      puts "eco: worst setup slack $sized_slack ns after sizing, under $::env(ECO_TIMING_MARGIN) ns: buffering"
+    if {$sized_slack < $::env(ECO_ROUND_TARGET)} {
+      puts "eco: worst setup slack $sized_slack ns after sizing, under $::env(ECO_ROUND_TARGET) ns: buffering"
       repair_timing -setup -setup_margin $::env(ECO_ROUND_MARGIN) -repair_tns 100 -match_cell_footprint \
         -skip_buffer_removal -verbose
     } else {
-      puts "eco: worst setup slack $sized_slack ns after sizing, at least $::env(ECO_TIMING_MARGIN) ns: no buffering"
+      puts "eco: worst setup slack $sized_slack ns after sizing, at least $::env(ECO_ROUND_TARGET) ns: no buffering"
     }
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
   }]
 }
 
+proc round_clean {} {
+  return [expr {[stage_clean] && [worst_slack -max] >= $::env(ECO_ROUND_TARGET)}]
+}
+
+# Antenna diodes only: a jumper rewrites a routed wire, and on the timing
+# stage's fifth database one diode with its jumper on a critical net cost
+# 0.25 ns at its endpoint
+proc antenna_rounds {} {
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+    repair_antennas -diode_only
+    eco_detailed_route $::route_args
+    incr rounds
+  }
+  return $rounds
+}
+
 for {set pass 1} {$pass <= $::env(ECO_ROUND_PASSES)} {incr pass} {
-  if {[stage_clean] && ![check_antennas]} {
+  if {[round_clean] && ![check_antennas]} {
     break
   }
-  if {![stage_clean]} {
+  if {![round_clean]} {
     round_pass ${::eco_round}_pass$pass
     count_changes "after pass $pass"
   }
@@ -174,7 +197,8 @@ for {set pass 1} {$pass <= $::env(ECO_ROUND_PASSES)} {incr pass} {
     report_state "$::eco_round after antennas, pass $pass (extracted)"
   }
 }
-puts "eco: $::eco_round: clean by its own extraction: [expr {[stage_clean] ? "yes" : "no"}]"
+puts "eco: $::eco_round: clean by its own extraction: [expr {[stage_clean] ? "yes" : "no"}],\
+  worst setup slack [worst_slack -max] ns against the target $::env(ECO_ROUND_TARGET) ns"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_${::eco_round}_antennas.log
 if {![design_is_routed -verbose]} {
   error "eco: the design has unrouted nets"

@@ -16,7 +16,7 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 BASE_FILES = ["1_2_yosys.v", "1_2_yosys.sdc", "6_final.odb", "6_final.sdc", "outline.mk"]
 
 # What each round reads beside its own script
-ROUND_INPUTS = ["eco/round.tcl", "flow/eco_route.tcl", "flow/eco_pass.tcl", "flow/electrical.tcl", "flow/extract_corners.tcl",
+ROUND_INPUTS = ["eco/round.tcl", "eco/wire_paths.py", "flow/eco_route.tcl", "flow/eco_pass.tcl", "flow/electrical.tcl", "flow/extract_corners.tcl",
                 "flow/global_route.tcl", "flow/config.mk",
                 "constraints/flow.sdc", "constraints/creede_tcm.sdc", "/opt/signoff/sdc.tcl"]
 
@@ -58,6 +58,8 @@ def run_round(args, name, script, start, results, snapshot):
         (results / result).unlink(missing_ok=True)
     for suffix, source in start.items():
         shutil.copyfile(source, results / f"6_final{suffix}")
+    subprocess.run(["openroad", "-no_splash", "-exit", "-python", str(PROJECT / "eco" / "wire_paths.py"),
+                    str(results / "6_final.odb")], check=True)
     orfs(args, "run", f"RUN_SCRIPT={script}", f"RUN_LOG_NAME_STEM=eco_{name}")
     if not (results / "6_1_fill.odb").exists():
         sys.exit(f"eco: {name} ended without 6_1_fill.odb")

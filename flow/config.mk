@@ -144,8 +144,11 @@ export ECO_TIMING_PASSES = 3
 export ECO_MACRO_CAP_MARGIN = 3
 
 # Rounds of the 133 MHz timing ECO (eco/round.tcl): setup margin of their
-# repair, and passes at most in a round
+# repair, the worst setup slack that a round must reach by its own
+# extraction (the specification's ECO margin, Base revision and ECO), and
+# passes at most in a round
 export ECO_ROUND_MARGIN = 0.3
+export ECO_ROUND_TARGET = 0.1
 export ECO_ROUND_PASSES = 4
 
 # Final netlist: no net may share an instance's name
