@@ -118,8 +118,8 @@ Pins
    * - supply
      - ``VDD``, ``VSS``
      - TopMetal1
-     - 
-     - stripes running north and south over the core
+     - 16 and 17
+     - stripes running north and south over the core (Supply)
 
 Signals inside the block are routed on Metal2 to Metal5, with Metal1 left to
 cell pins and rails. The power grid takes TopMetal1, and its via stacks down
@@ -130,17 +130,245 @@ Supply
 ------
 
 The block has one supply pair. The SRAM macros' ``VDD!`` and ``VDDARRAY!``
-join ``VDD`` inside the block, and ``VSS!`` joins ``VSS``. The supply pins are
-the grid's TopMetal1 stripes, 2.2 um wide, with a ``VDD`` and ``VSS`` pair
-every 75.6 um from 13.6 um inside the core. TopMetal2 is left to the chip,
-whose straps cross the stripes and connect to them with vias.
+join ``VDD`` inside the block, and ``VSS!`` joins ``VSS``. The grid has
+Metal1 rails along the cell rows and TopMetal1 stripes above them, with via
+stacks from the stripes down to the rails and to the banks' Metal4 straps.
+The stripes are the block's supply pins. They are 2.2 um wide and run north
+and south over the whole core, from about y = 11 um to y = 1977 um. In the
+block's own coordinates (origin at the south-west corner of the die, placed
+R0) their centres lie at:
 
-The block uses the specification's static IR-drop limit of 3% for each rail,
-counted from its TopMetal1 pins down to the cells and macros. The drops of
-the two levels add, so the chip's grid from the pads down to these pins must
-keep its own drop to what is left of the chip's budget after that 3%.
-Sign-off feeds each rail at all of its TopMetal1 pins, so the block's figure
-holds only when the chip's straps reach every stripe.
+* ``VSS``: x = 23.68 + 75.6k um for k = 0 to 16, 17 stripes,
+* ``VDD``: x = 61.48 + 75.6k um for k = 0 to 15, 16 stripes.
+
+TopMetal2 belongs to the chip. Its straps are expected to run east and west,
+the layer's preferred direction in the kit, and to land on every stripe of
+their net with TopVia2 wherever they cross it. A 2.2 um stripe takes one
+TopVia2 cut across its width (a 0.9 um cut with 0.5 um of TopMetal1 around
+it, rules TV2.a and TV2.c), so the number of cuts at a crossing is set by
+the strap's width, one cut for each 1.96 um (TV2.b). Every stripe must be
+reached. Sign-off feeds each rail over all of its TopMetal1 pins, so the
+block's figure below assumes that no stripe is left to be fed through the
+rails from its neighbours.
+
+At full load the block takes 65.7 mW in the base revision and 68.2 mW in
+the ECO revision (sign-off power on the workload, typical corner), which is
+54.7 mA and 56.8 mA on each rail at 1.2 V. Spread evenly, that is about
+3.6 mA in a ``VDD`` stripe and 3.3 mA in a ``VSS`` stripe. The stripes over
+the bank columns carry more than the others.
+
+The specification limits static IR drop to 3% of the supply on each rail,
+counted across the whole chip from the package to the cells. The drops of
+the block and of the chip add, so the limit is shared out between the two
+levels as below. The millivolts are at 1.2 V, where sign-off measures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 18 30 26
+
+   * - Rail
+     - Whole limit
+     - Block's share
+     - Measured in the block, both revisions
+     - Left for the chip
+   * - ``VDD``
+     - 3% (36 mV)
+     - 0.5% (6.0 mV)
+     - 0.19% (2.3 mV) or less
+     - 2.5% (30 mV)
+   * - ``VSS``
+     - 3% (36 mV)
+     - 0.5% (6.0 mV)
+     - 0.19% (2.3 mV) or less
+     - 2.5% (30 mV)
+
+The block's share counts from its TopMetal1 pins down to the cells and the
+macros' pins. Sign-off's ir check measured 2.3 mV on the worse of the two
+rails on the base revision's final database (run record Timing repair on the
+repaired database, the fifth run and its sign-off with the empty pending
+file) and again on the ECO revision's (run record Timing ECO to 133 MHz:
+rounds, sign-off of the ECO revision). Its record keeps only the worse
+rail, so the table gives that figure for both. The share also has to hold
+the drop along the macros' own ``VDD!`` straps in the four banks that no
+``VDD`` stripe crosses, about 3 mV by the estimate in Creede-TCM
+specification, Floorplan. The ir check reads the banks as their LEF
+abstracts, so it may not see that drop. Together the two come to 5.3 mV of
+the 6.0 mV in either revision. A share of 0.5% leaves the chip five sixths
+of the limit for the longer paths that it has to cover.
+
+The chip's 2.5% covers the package, the pads with their bond wires or bumps,
+the chip's own grid down to TopMetal2, the TopVia2 cuts onto the stripes and
+the stripes themselves between the chip's straps. Sign-off feeds each rail
+over its TopMetal1 pins, which are the stripes, so the drop along a stripe
+is not in the block's figure. It counts in the chip's share although the
+stripe is drawn in the block, and it depends on how far apart the chip's
+straps are. For example, with 10 um straps every 200 um, each crossing has
+five TopVia2 cuts (0.44 ohm at the 2.2 ohm a cut of the kit's technology
+LEF) and takes about 0.36 mA from a ``VDD`` stripe. The cuts then drop about
+0.16 mV, and the stripe (9.5 ohm per mm at 0.021 ohm per square) about
+0.09 mV midway between two straps. If the stripes were fed only at the
+block's north and south edges, a stripe would drop about 8 mV along its
+1.97 mm, more than a quarter of the chip's share. These figures take the
+current as evenly spread.
+
+The ir check still judges the block against the whole 3%, the limit as it
+stands in the sign-off configuration. The 0.5% share is therefore held by
+comparing the check's figure with it after each sign-off run.
+
+Metal fill
+----------
+
+The block's GDS holds no metal fill. The flow places only filler cells, and
+sign-off's DRC ran every rule of the kit's decks except density. The chip's
+fill, drawn on the merged chip layout, therefore fills the block as well, and
+the kit's density rules are checked over the block for the first time at the
+chip level. The block's own layer densities have not been measured.
+
+The fill must meet the kit's density rules (SG13G2 Layout Rules, sections
+5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25). Drawn metal and fill count
+together. The local rules use windows of 800 x 800 um stepped by 400 um, so
+a window over the block also takes in some of the chip around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 18 22 18
+
+   * - Layer
+     - Whole chip
+     - Rules
+     - Any 800 x 800 um window
+     - Rules
+   * - Activ
+     - 35% to 55%
+     - AFil.g, AFil.g1
+     - 25% to 65%
+     - AFil.g2, AFil.g3
+   * - GatPoly
+     - at least 15%
+     - GFil.g
+     - 
+     - 
+   * - Metal1
+     - 35% to 60%
+     - M1.j, M1.k
+     - 25% to 75%
+     - M1Fil.h, M1Fil.k
+   * - Metal2 to Metal5
+     - 35% to 60%
+     - M2.j to M5.j, M2.k to M5.k
+     - 25% to 75%
+     - M2Fil.h to M5Fil.h, M2Fil.k to M5Fil.k
+   * - TopMetal1
+     - 25% to 70%
+     - TM1.c, TM1.d
+     - 
+     - 
+   * - TopMetal2
+     - 25% to 70%
+     - TM2.c, TM2.d
+     - 
+     - 
+
+The block's supply stripes cover about 6% of its area on TopMetal1, so the
+chip's TopMetal1 fill may go between them, 3 um clear of each stripe
+(TM1Fil.c). TopMetal2 over the block is the chip's to fill as it needs.
+
+Inside the sixteen banks the chip places no fill on any layer up to
+Metal4. The kit's
+view of the macro (``RM_IHPSG13_1P_256x32_c2_bm_bist``) draws Activ,
+GatPoly and Metal1 to Metal4 only, and over its outline these already
+cover 37%, 20%, 39%, 37%, 40% and 47% (merged area of each layer in the
+kit's GDS of the macro, measured with KLayout), inside every limit above.
+The macro's GDS carries no nofill layer, and its datasheet says only that
+it uses metal up to Metal4, so the kit's filler would put fill into the
+gaps of the array. The macro is the kit's finished layout, timed by the
+kit's Liberty, and we leave it as drawn. The chip's fill run therefore
+draws Activ.nofill, GatPoly.nofill and Metal1.nofill to Metal4.nofill over
+each bank's outline, which the kit's filler leaves empty. A GatPoly.nofill
+shape may be at most 400 um long (GFil.i), so over a bank of 416.64 um it
+is drawn in two pieces. Fill on Metal5, TopMetal1 and TopMetal2 above the
+banks is allowed outside the channels below.
+
+Each bank's outline is the x range of its column by the y range of its
+row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Column or row
+     - Range (um)
+     - Banks
+   * - west column
+     - x = 10.08 to 128.86
+     - 0, 4, 8, 12
+   * - middle columns, west half
+     - x = 500.16 to 618.94
+     - 2, 6, 10, 14
+   * - middle columns, east half
+     - x = 628.54 to 747.32
+     - 3, 7, 11, 15
+   * - east column
+     - x = 1118.66 to 1237.44
+     - 1, 5, 9, 13
+   * - first row
+     - y = 1465.80 to 1882.44
+     - 0 to 3
+   * - second row
+     - y = 997.08 to 1413.72
+     - 4 to 7
+   * - third row
+     - y = 532.14 to 948.78
+     - 8 to 11
+   * - fourth row
+     - y = 63.42 to 480.06
+     - 12 to 15
+
+The crossbar's wires cross the block in a few narrow channels, where they
+are packed closest. Over the middle columns about 1,600 of the Metal5
+tracks are left between the grid's via stacks, for 750 to 1,050 nets
+(Creede-TCM specification, Floorplan). The chip places no fill on the
+channel layers there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 22 30
+
+   * - Channel
+     - Layers
+     - x (um)
+     - y (um)
+   * - Over the two middle columns, between the strips
+     - Metal5
+     - 500.16 to 747.32
+     - 63.42 to 1882.44
+   * - Gaps between bank rows, over the west column and the middle columns
+     - Metal3 and Metal5
+     - 0 to 128.86 and 500.16 to 747.32
+     - 480.06 to 532.14, 948.78 to 997.08, 1413.72 to 1465.80
+   * - Slot 0's window, north of the west column
+     - Metal3 and Metal5
+     - 0 to 128.86
+     - 1882.44 to 1976.94
+
+If the chip's density run fails a window with these keep-outs in place, any
+fill that then has to go into them is extracted with the block and timed
+before it is accepted.
+
+Fill is floating metal. Beside a signal wire on the same layer it adds
+coupling capacitance to that wire, and through the fill shape to the wire's
+neighbours, and fill above or below a wire adds capacitance to it as well.
+Sign-off extracted the routed block without fill, and the hand-off SPEF
+files have none either, so neither revision's slack includes it. In the
+strips, fill slows the lane buses and return wires of up to 1.2 mm, on paths
+whose budgets are set by wire (Creede-TCM specification, Timing budgets),
+and the block's setup slack is +0.157 ns in the base revision and +0.036 ns
+in the ECO revision. Fill also adds delay to the clock wires, where
+insertion delay is 2.684 ns and skew 0.480 ns in the base revision against
+limits of 3.0 ns and 0.6 ns. No run has measured yet how much slack fill
+takes from the block. A chip timing run on the hand-off views sees the block
+without fill, and only a chip extraction that reaches into the block after
+fill sees its effect.
 
 Clocks
 ------
@@ -463,5 +691,9 @@ an empty build folder). What stays open for the chip team:
 * The placer's ``improve_placement`` step is off, because it crashes on this
   floorplan (flow settings, placement).
 * Four banks take ``VDD!`` through their four full-length straps only, which
-  costs about 3 mV of the 32 mV allowed (Creede-TCM specification,
-  Floorplan).
+  costs about 3 mV of the block's 6 mV share of static IR drop (Creede-TCM
+  specification, Floorplan).
+* The ir check judges the block against the whole 3% limit, so the block's
+  0.5% share is compared with its figure by hand (Supply).
+* Neither revision has been timed with metal fill, and the chip's fill over
+  the block has to keep out of the banks and the channels (Metal fill).

@@ -557,12 +557,16 @@ reaches every ``VSS!`` and ``VDDARRAY!`` strap of every bank. The short
 ``VDD!`` straps of the bit slices lie within 38.8 um of the pin edge, and in
 four banks no ``VDD`` stripe passes over them, so those banks take ``VDD!``
 through their four full-length straps only. At the macro's 3.7 mA (30 pJ an
-access at 133 MHz) that costs about 3 mV of the 32 mV allowed. The via
-stacks' Metal5 landing pads block about 60% of the Metal5 tracks that cross
-a column (about 1,600 of 3,968 remain over the middle columns), which still
-carries the 750 to 1,050 nets that cross between the strips. The grid
+access at 133 MHz) that costs about 3 mV of the block's 6 mV share of static
+IR drop. The via stacks' Metal5 landing pads block about 60% of the Metal5
+tracks that cross a column (about 1,600 of 3,968 remain over the middle
+columns), which still carries the 750 to 1,050 nets that cross between the strips. The grid
 touches Metal5 only in those stacks, and TopMetal2 belongs to the chip. The
-static IR drop limit is the specification's 3% for each rail.
+specification's static IR-drop limit of 3% for each rail holds across the
+whole chip, and the drops of the block and the chip add. The block takes
+0.5% of it (6 mV at 1.2 V) from its TopMetal1 pins down to the cells and
+macros, and leaves 2.5% to the chip's grid, pads and package (Creede-TCM
+integration, Supply).
 
 Sizes
 -----

@@ -90,7 +90,7 @@ results.
 | Outline 1.6:1 from 48% starting utilization | die 1247.52 x 1988.28 um (1.594), core +0.12% of the 48% area; 15 of 15 floorplan and scan lines on the final database | the same, 15 of 15; held by the frozen check | timing 5 and ECO, `make check-floorplan-final` |
 | Idle standard-cell power at most 15% of full load | 12.4% with the routed wires read, typical corner, of which 11.5% is the clock trunk above the gates | 12.4% at 7.52 ns | timing 5 and ECO, `make idle-power` |
 | Full-load power (sign-off, typical corner) | 65.7 mW | 68.2 mW | timing 5 and ECO, `signoff run`, power |
-| Static IR drop at most 3% per rail, grid | passes: 0.19% (2.3 mV) | passes: 0.19% (2.3 mV) | timing 5 and ECO, `signoff run`, ir and grid |
+| Static IR drop at most 3% per rail across the chip, of which the block takes 0.5% (6 mV); grid | passes: 0.19% (2.3 mV), within the block's share | passes: 0.19% (2.3 mV), within the block's share | timing 5 and ECO, `signoff run`, ir and grid (judged against 3%; the share by hand) |
 | DRC and LVS | DRC clean on every rule of the kit's decks (no waiver; density not checked), LVS clean | the same | timing 5 and ECO, `signoff run`, drc and lvs |
 | Whole `signoff run`, both modes, three corners | SIGNOFF PASS, signoff/pending empty: 29 checks passed in timing 5, 30 in the release run, whose record check compared the figures with runs/signoff.csv | SIGNOFF PASS: 30 and 31 checks passed | timing 5, ECO and the release run, `signoff run` |
 | ECO: cells changed at most 4% of the base's | | 0.467% by the frozen check (33 added, 106 resized, 22 moved, where the moved ones are resized cells that legalization shifted, so they count twice; diodes not counted); 176 by the rounds' own count (70 added with 37 diodes, 106 resized) | ECO, `signoff run`, frozen and goals |
@@ -135,7 +135,9 @@ Open, in order:
   bench counts slot 0's refusals in that run from the `stall` cycles, since
   its model is not exact while AXI traffic is outstanding; the placer's
   `improve_placement` is off (it crashes on this floorplan); four banks
-  take `VDD!` through their four full-length straps only; OpenSTA counts no
+  take `VDD!` through their four full-length straps only; no run has timed
+  the block with metal fill, which the chip adds over it (the keep-outs it
+  must respect are in Creede-TCM integration, Metal fill); OpenSTA counts no
   capacitance miss under about 1 fF, so the stages check the SRAM outputs
   themselves with a 3% margin; the repair stage keeps its own copies of
   the pass procedures (flow/route_eco.tcl against flow/eco_pass.tcl) and of
