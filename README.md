@@ -161,12 +161,16 @@ runs/idle-unit-gates.rst), so the RTL is the frozen one.
 ## Using it
 
 The test command is `make test`: it runs `signoff run signoff/creede_tcm.toml
---only lock,design,bench,coverage,mutants`. `.ci/run` runs it, then the flow through
-global placement (`make ci-place`), early sign-off on that database
-(`make ci-early`), the floorplan and scan check (`make check-floorplan`) and
-its self-test (`make check-selftest`), the stall proof with its
-self-test (`make stall-proof`, `make stall-proof-selftest`), and slot 0's
-counter wrap on the bench that `make test` built (`make counter-wrap-slot0`).
+--only lock,design,bench,coverage,mutants`. `.ci/run` runs three lanes side
+by side, each into its own log in build/ci/, and fails when any of them fails:
+
+- `make test` with 12 sign-off jobs, then slot 0's counter wrap on the bench
+  that it built (`make counter-wrap-slot0`)
+- the flow through global placement (`make ci-place`), early sign-off on that
+  database (`make ci-early`) and the floorplan and scan check
+  (`make check-floorplan`)
+- that check's self-test (`make check-selftest`), then the stall proof and its
+  self-test (`make stall-proof`, `make stall-proof-selftest`)
 
 | Target | What it does |
 |---|---|
