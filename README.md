@@ -172,6 +172,13 @@ by side, each into its own log in build/ci/, and fails when any of them fails:
 - that check's self-test (`make check-selftest`), then the stall proof and its
   self-test (`make stall-proof`, `make stall-proof-selftest`)
 
+A dry run of commit 51137b2 in a clean clone with an empty build/ took 9.1
+minutes on the shared 15-core machine, beside a flow run at 8 threads and
+other jobs. The sequential script before it took 17.5 minutes in the same
+kind of run at commit 0cc7f5c. The longest path is now the coverage build
+inside `make test`, 8.6 of its 8.9 minutes, nearly all of it one compiler
+process on the C++ that Verilator makes of the testbench's main initial block.
+
 | Target | What it does |
 |---|---|
 | `make test` | lock, design, bench, coverage and mutants |
