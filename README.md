@@ -163,12 +163,23 @@ runs/idle-unit-gates.rst), so the RTL is the frozen one.
 ## Using it
 
 The test command is `make test`: it runs `signoff run signoff/creede_tcm.toml
---only lock,design,bench,coverage,mutants`. `.ci/run` runs it, then the flow through
-global placement (`make ci-place`), early sign-off on that database
-(`make ci-early`), the floorplan and scan check (`make check-floorplan`) and
-its self-test (`make check-selftest`), the stall proof with its
-self-test (`make stall-proof`, `make stall-proof-selftest`), and slot 0's
-counter wrap on the bench that `make test` built (`make counter-wrap-slot0`).
+--only lock,design,bench,coverage,mutants`. `.ci/run` runs three lanes side
+by side, each into its own log in build/ci/, and fails when any of them fails:
+
+- `make test` with 12 sign-off jobs, then slot 0's counter wrap on the bench
+  that it built (`make counter-wrap-slot0`)
+- the flow through global placement (`make ci-place`), early sign-off on that
+  database (`make ci-early`) and the floorplan and scan check
+  (`make check-floorplan`)
+- that check's self-test (`make check-selftest`), then the stall proof and its
+  self-test (`make stall-proof`, `make stall-proof-selftest`)
+
+A dry run of commit 51137b2 in a clean clone with an empty build/ took 9.1
+minutes on the shared 15-core machine, beside a flow run at 8 threads and
+other jobs. The sequential script before it took 17.5 minutes in the same
+kind of run at commit 0cc7f5c. The longest path is now the coverage build
+inside `make test`, 8.6 of its 8.9 minutes, nearly all of it one compiler
+process on the C++ that Verilator makes of the testbench's main initial block.
 
 | Target | What it does |
 |---|---|
