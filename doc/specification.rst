@@ -830,6 +830,16 @@ Because the gates are frozen, each clock-gate enable path must already meet
 7.52 ns in the base revision. The ECO has a sign-off configuration of its own
 with the same limits.
 
+A round routes again only the nets of the cells that it adds, resizes, moves
+or reconnects. The final database is compared with the frozen start, and it
+fails when any clock net or any net outside those cells' nets has other
+wires (``make eco-wire-diff``). The grid's special wires and vias on every
+layer, the cells on clock nets, the clock nets' wires and the macros'
+placement must match the start (``make eco-frozen-check``). The
+sign-off configuration's frozen table holds only the TopMetal1 straps and
+their vias, because the Metal1 rails share their layer with the signal
+wires that a round routes again.
+
 RTL freeze
 ----------
 

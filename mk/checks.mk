@@ -8,7 +8,8 @@ CHECKS_TIMEOUT ?= 1800
 CHECKS_CASES := tests/cases/checks
 
 .PHONY: check-floorplan check-floorplan-final gated-flops gated-flops-synth gated-flops-final check-selftest \
-  scan-shift-sim xprop-sim clock-tree-report idle-power own-checks
+  scan-shift-sim xprop-sim clock-tree-report idle-power own-checks \
+  eco-wire-diff eco-frozen-check eco-wire-diff-selftest eco-frozen-selftest
 
 # Placed design against the plan
 check-floorplan:
@@ -29,8 +30,10 @@ gated-flops-synth:
 gated-flops-final:
 	timeout $(CHECKS_TIMEOUT) scripts/gated_flops --config $(CHECKS_CONFIG) $(CHECKS_RESULTS)/6_final.odb
 
-# Scripts that sign-off runs on the routed design, beside signoff itself
-own-checks: check-floorplan-final gated-flops scan-shift-sim xprop-sim clock-tree-report idle-power
+# Scripts that sign-off runs on the routed design, beside signoff itself,
+# and on the ECO variant its comparisons with the frozen start
+own-checks: check-floorplan-final gated-flops scan-shift-sim xprop-sim clock-tree-report idle-power \
+  $(if $(filter $(ECO_CHECK_VARIANT),$(CHECKS_VARIANT)),eco-wire-diff eco-frozen-check)
 
 scan-shift-sim:
 	timeout $(CHECKS_TIMEOUT) scripts/scan_shift_sim --config $(CHECKS_CONFIG) --results $(CHECKS_RESULTS) \
@@ -46,6 +49,20 @@ clock-tree-report:
 idle-power:
 	timeout $(CHECKS_TIMEOUT) scripts/idle_power --config $(CHECKS_CONFIG) --results $(CHECKS_RESULTS) \
 	  --work $(CHECKS_BUILD)/idle_power $(if $(CORE_PERIOD),--period $(CORE_PERIOD))
+
+# The ECO's final database against its frozen start: routed wires net by
+# net, and the grid, clock tree and macros that the ECO must leave alone.
+# ECO_VARIANT is set in eco.mk, which is read after this file.
+ECO_CHECK_VARIANT = $(or $(ECO_VARIANT),eco)
+ECO_CHECK_RESULTS ?= build/flow/results/ihp-sg13g2/creede_tcm/$(ECO_CHECK_VARIANT)
+ECO_START_ODB ?= $(ECO_CHECK_RESULTS)/eco_base.odb
+ECO_FINAL_ODB ?= $(ECO_CHECK_RESULTS)/6_final.odb
+
+eco-wire-diff:
+	timeout $(CHECKS_TIMEOUT) scripts/eco_wire_diff $(ECO_START_ODB) $(ECO_FINAL_ODB) --csv $(CHECKS_BUILD)/eco_wire_diff.csv
+
+eco-frozen-check:
+	timeout $(CHECKS_TIMEOUT) scripts/eco_frozen_check $(ECO_START_ODB) $(ECO_FINAL_ODB)
 
 # Self-test: each check must fail on a fixture with one planted fault.
 # A fault is CASE:CHECK, where CASE names a function of break_floorplan.py (its comment says
@@ -168,4 +185,77 @@ $(SELFTEST)/unbuffered_clock.done: $(FIXTURE) $(CHECKS_CASES)/mini.sdc scripts/c
 # the timer so, and the insertion delay read 1 ns short): the report refuses them
 $(SELFTEST)/no_wires.done: $(FIXTURE) $(CHECKS_CASES)/mini.sdc $(CHECKS_CASES)/no_wires.spef scripts/clock_tree_report scripts/tcm_db.py
 	@$(call expect_failure,$(SELFTEST)/no_wires.log,FAIL inputs: the timer sees no wire,timeout 600 scripts/clock_tree_report --config $(CHECKS_CASES)/mini_config.mk --odb $(FIXTURE) --sdc $(CHECKS_CASES)/mini.sdc --spef $(CHECKS_CASES)/no_wires.spef)
+	touch $@
+
+# ECO comparisons: copies of a routed database with one object changed
+# (break_eco.py, whose comment says what each case changes), against the
+# database itself. The case writes the name of what it changed beside the
+# copy, and the check must name it.
+ECO_SELFTEST_ODB ?= $(ECO_START_ODB)
+ECO_SELFTEST := $(CHECKS_BUILD)/eco_selftest
+WIRE_DIFF_FAULTS := signal_wire:outside-nets clock_wire:clock-nets
+FROZEN_FAULTS := metal1_rail:grid metal5_shape:grid clock_wire:clock-wires clock_cell:clock-cells macro:macros
+
+eco-wire-diff-selftest: $(foreach fault,$(WIRE_DIFF_FAULTS),$(ECO_SELFTEST)/wire_diff_$(firstword $(subst :, ,$(fault))).done) \
+  $(ECO_SELFTEST)/wire_diff_copy.pass $(ECO_SELFTEST)/wire_diff_reencoded.pass \
+  $(ECO_SELFTEST)/wire_diff_changed_cell.pass $(ECO_SELFTEST)/wire_diff_missing.done
+	@echo "eco-wire-diff-selftest: $(words $^) cases passed"
+
+eco-frozen-selftest: $(foreach fault,$(FROZEN_FAULTS),$(ECO_SELFTEST)/frozen_$(firstword $(subst :, ,$(fault))).done) \
+  $(ECO_SELFTEST)/frozen_copy.pass $(ECO_SELFTEST)/frozen_reencoded.pass $(ECO_SELFTEST)/frozen_missing.done
+	@echo "eco-frozen-selftest: $(words $^) cases passed"
+
+$(ECO_SELFTEST)/%.odb: $(ECO_SELFTEST_ODB) $(CHECKS_CASES)/break_eco.py scripts/tcm_db.py
+	@mkdir -p $(ECO_SELFTEST)
+	timeout 600 openroad -no_splash -exit -python $(CHECKS_CASES)/break_eco.py $* $< $@ > $(ECO_SELFTEST)/$*_break.log 2>&1 \
+	  || (cat $(ECO_SELFTEST)/$*_break.log; rm -f $@; exit 1)
+
+# Runs a check that must fail and name the changed object: $(1) script, $(2) case, $(3) expected line
+define expect_named_failure
+	@$(call expect_failure,$(ECO_SELFTEST)/$(1)_$(2).log,$(3),timeout 600 scripts/eco_$(1) $(ECO_SELFTEST_ODB) $(ECO_SELFTEST)/$(2).odb)
+	@grep -v '^start\|^final' $(ECO_SELFTEST)/$(1)_$(2).log | grep -qF -- "$$(cat $(ECO_SELFTEST)/$(2).object)" \
+	  || (echo "selftest $(1)_$(2): the report does not name $$(cat $(ECO_SELFTEST)/$(2).object)"; exit 1)
+	touch $@
+endef
+
+$(ECO_SELFTEST)/wire_diff_%.done: $(ECO_SELFTEST)/%.odb scripts/eco_wire_diff scripts/tcm_db.py
+	$(call expect_named_failure,wire_diff,$*,FAIL $(lastword $(subst :, ,$(filter $*:%,$(WIRE_DIFF_FAULTS)))))
+
+$(ECO_SELFTEST)/frozen_%.done: $(ECO_SELFTEST)/%.odb scripts/eco_frozen_check scripts/tcm_db.py
+	$(call expect_named_failure,frozen_check,$*,FAIL $(lastword $(subst :, ,$(filter $*:%,$(FROZEN_FAULTS)))))
+
+# Unchanged copies must pass: one read and written again, one with segments
+# written as two pieces (the same metal), and for the wire comparison one
+# with a resized cell whose net was routed again, which is the ECO's own work
+$(ECO_SELFTEST)/wire_diff_%.pass: $(ECO_SELFTEST)/%.odb scripts/eco_wire_diff scripts/tcm_db.py
+	timeout 600 scripts/eco_wire_diff $(ECO_SELFTEST_ODB) $< --csv $(ECO_SELFTEST)/wire_diff_$*.csv \
+	  > $(ECO_SELFTEST)/wire_diff_$*.log 2>&1 || (cat $(ECO_SELFTEST)/wire_diff_$*.log; exit 1)
+	@case $* in \
+	  copy) grep -Eq '^nets changed +0$$' $(ECO_SELFTEST)/wire_diff_$*.log ;; \
+	  reencoded) grep -Eq '^written again with the same geometry +[1-9]' $(ECO_SELFTEST)/wire_diff_$*.log ;; \
+	  changed_cell) grep -qF -- "$$(cat $(ECO_SELFTEST)/$*.object),wire,no,changed cell," $(ECO_SELFTEST)/wire_diff_$*.csv ;; \
+	  *) false ;; \
+	esac || (echo "selftest wire_diff_$*: passed without the figure it must show, see $(ECO_SELFTEST)/wire_diff_$*.log"; exit 1)
+	@echo "selftest wire_diff_$*: passed as it must: $$(grep -E '^(nets changed|written again)' $(ECO_SELFTEST)/wire_diff_$*.log | tr -s ' ' | paste -sd ';')"
+	touch $@
+
+$(ECO_SELFTEST)/frozen_%.pass: $(ECO_SELFTEST)/%.odb scripts/eco_frozen_check scripts/tcm_db.py
+	timeout 600 scripts/eco_frozen_check $(ECO_SELFTEST_ODB) $< > $(ECO_SELFTEST)/frozen_$*.log 2>&1 \
+	  || (cat $(ECO_SELFTEST)/frozen_$*.log; exit 1)
+	@case $* in \
+	  copy) grep -q '^PASS clock-wires: .*(0 written again' $(ECO_SELFTEST)/frozen_$*.log ;; \
+	  reencoded) grep -Eq '^PASS clock-wires: .*\([1-9][0-9]* written again' $(ECO_SELFTEST)/frozen_$*.log ;; \
+	  *) false ;; \
+	esac || (echo "selftest frozen_$*: passed without the figure it must show, see $(ECO_SELFTEST)/frozen_$*.log"; exit 1)
+	@echo "selftest frozen_$*: passed as it must: $$(grep '^PASS clock-wires' $(ECO_SELFTEST)/frozen_$*.log)"
+	touch $@
+
+$(ECO_SELFTEST)/wire_diff_missing.done: scripts/eco_wire_diff scripts/tcm_db.py
+	@mkdir -p $(ECO_SELFTEST)
+	@$(call expect_failure,$(ECO_SELFTEST)/wire_diff_missing.log,FAIL inputs,timeout 600 scripts/eco_wire_diff $(ECO_SELFTEST_ODB) $(ECO_SELFTEST)/no_such.odb)
+	touch $@
+
+$(ECO_SELFTEST)/frozen_missing.done: scripts/eco_frozen_check scripts/tcm_db.py
+	@mkdir -p $(ECO_SELFTEST)
+	@$(call expect_failure,$(ECO_SELFTEST)/frozen_missing.log,FAIL inputs,timeout 600 scripts/eco_frozen_check $(ECO_SELFTEST_ODB) $(ECO_SELFTEST)/no_such.odb)
 	touch $@

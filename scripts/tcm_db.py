@@ -646,3 +646,198 @@ def require_wires(design, block, ports=('clk_core', 'clk_ring')):
         wire += timing.getNetCap(net, corner, timing.Max) - pins
     if wire <= 1e-18:
         raise CheckError(f'the timer sees no wire on {len(nets)} clock nets: parasitics not annotated')
+
+
+# Two databases side by side
+
+def read_database(path):
+    """Reads a database into its own database object, so that a session can hold two."""
+    import odb
+    if not os.path.isfile(path):
+        raise CheckError(f'database {path} not found')
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    chip = database.getChip()
+    if chip is None or chip.getBlock() is None:
+        raise CheckError(f'no block in {path}')
+    _keep_alive.append(database)
+    return chip.getBlock()
+
+
+def microns(block, *values):
+    units = block.getDbUnitsPerMicron()
+    return ', '.join(f'{value / units:.3f}' for value in values)
+
+
+def signal_pins(master):
+    """Input and output pins of a master, supplies left out."""
+    inputs = []
+    outputs = []
+    for mterm in master.getMTerms():
+        if mterm.getSigType() in ('POWER', 'GROUND'):
+            continue
+        if mterm.getIoType() == 'INPUT':
+            inputs.append(mterm.getName())
+        elif mterm.getIoType() == 'OUTPUT':
+            outputs.append(mterm.getName())
+    return inputs, outputs
+
+
+def clock_pin_iterms(inst):
+    return [iterm for iterm in inst.getITerms()
+            if iterm.getIoType() == 'INPUT' and iterm.getMTerm().getSigType() == 'CLOCK']
+
+
+def clock_nets(block):
+    """Names of the nets of the clock trees.
+
+    These are the nets marked CLOCK, the nets that reach a clock pin (of a
+    register, clock gate or macro) through repeaters and clock gates, and
+    the nets that a repeater on a clock net drives. A repeater is a cell with
+    one input and one output (buffer, inverter, delay cell); the tree's dummy
+    loads are repeaters whose output is left open. A tie cell on a clock pin
+    (the macros' BIST clocks) gives a constant, not a clock net.
+    """
+    repeaters = {}
+
+    def repeater(master):
+        if master.getName() not in repeaters:
+            inputs, outputs = signal_pins(master)
+            repeaters[master.getName()] = (inputs[0], outputs[0]) if len(inputs) == 1 and len(outputs) == 1 else None
+        return repeaters[master.getName()]
+
+    found = set()
+    pending = []
+
+    def add(net):
+        if net is not None and net.getName() not in found and not net.isSpecial() and not is_supply(net):
+            found.add(net.getName())
+            pending.append(net)
+
+    for net in block.getNets():
+        if net.getSigType() == 'CLOCK':
+            add(net)
+    for inst in block.getInsts():
+        for iterm in clock_pin_iterms(inst):
+            source = driver(iterm.getNet()) if iterm.getNet() is not None else None
+            if source is None or is_bterm(source) or signal_pins(source.getInst().getMaster())[0]:
+                add(iterm.getNet())
+
+    while pending:
+        net = pending.pop()
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            pins = repeater(inst.getMaster())
+            if iterm.getIoType() == 'OUTPUT':
+                sources = clock_pin_iterms(inst)
+                if not sources and pins:
+                    sources = [inst.findITerm(pins[0])]
+                for source in sources:
+                    add(source.getNet())
+            elif pins and iterm.getMTerm().getName() == pins[0]:
+                add(inst.findITerm(pins[1]).getNet())
+    return found
+
+
+def connections(net):
+    """A net's instance pins and ports, by name."""
+    pins = [(iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in net.getITerms()]
+    pins += [('', bterm.getName()) for bterm in net.getBTerms()]
+    return tuple(sorted(pins))
+
+
+def cell_states(block):
+    """Master, location, orientation and connections of every cell but the fillers."""
+    states = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() == 'CORE_SPACER':
+            continue
+        pins = tuple(sorted((iterm.getMTerm().getName(), iterm.getNet().getName())
+                            for iterm in inst.getITerms() if iterm.getNet() is not None))
+        states[inst.getName()] = (master.getName(), tuple(inst.getLocation()), inst.getOrient(), pins)
+    return states
+
+
+# Routed wires
+
+def _box(rect):
+    return (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+
+
+def wire_shapes(net):
+    """The routed wire of a net as sorted tuples (segments, vias, patches).
+
+    A segment or patch is (layer, box) with widths and extensions applied,
+    a via is (via, x, y). The order in which the wire was written is lost, so
+    two encodings of the same paths give the same tuples.
+    """
+    import odb
+    wire = net.getWire()
+    if wire is None:
+        return ((), (), ())
+    segments = []
+    vias = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                vias.append((via.getName(), *item.getViaXY()))
+            else:
+                segments.append((item.getTechLayer().getName(), *_box(item.getBox())))
+
+    # The path iterator skips the router's patches, and SWIG returns no
+    # values from the decoder's getRect, so the offsets are read from the
+    # wire's data after the RECT opcode
+    patches = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    points = {}
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == decoder.END_DECODE:
+            break
+        if opcode in (decoder.POINT, decoder.POINT_EXT):
+            point = (decoder.getPoint() if opcode == decoder.POINT else decoder.getPoint_ext())[:2]
+            points[decoder.getJunctionId()] = point
+        elif opcode in (decoder.JUNCTION, decoder.SHORT, decoder.VWIRE):
+            point = points.get(decoder.getJunctionValue(), point)
+        elif opcode == decoder.RECT:
+            if point is None:
+                raise CheckError(f'patch before any point in the wire of {net.getName()}')
+            index = decoder.getJunctionId()
+            x1, y1, x2, y2 = (wire.getData(index + offset) for offset in range(4))
+            patches.append((decoder.getLayer().getName(), point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
+    return (tuple(sorted(segments)), tuple(sorted(vias)), tuple(sorted(patches)))
+
+
+def same_geometry(first, second):
+    """Whether two wires (from wire_shapes) cover the same metal on every layer and have the same vias.
+
+    Used where the tuples differ: a segment split in two, or a patch inside a
+    segment, changes the tuples but not the metal.
+    """
+    if set(first[1]) != set(second[1]):
+        return False
+    return _metal(first) == _metal(second)
+
+
+def _metal(shapes):
+    import odb
+    layers = {}
+    for layer, *box in shapes[0] + shapes[2]:
+        layers.setdefault(layer, []).append(box)
+    metal = {}
+    for layer, boxes in layers.items():
+        sets = [odb.newSetFromRect(*box) for box in boxes]
+        union = odb.orSets(sets)
+        metal[layer] = sorted(_box(rect) for rect in odb.getRectangles(union))
+        for item in sets + [union]:
+            odb.destroySet(item)
+    return metal

@@ -180,7 +180,15 @@ counter wrap on the bench that `make test` built (`make counter-wrap-slot0`).
 | `make stall-proof`, `make stall-proof-selftest` | k-induction proof that the stall and grants of the frozen RTL equal those of the logic before the pairwise bank match (runs/stall-proof.rst), and its failure on a planted fault |
 | `make counter-wrap-slot0`, `make counter-wrap-selftest` | slot 0's conflict counter through its wrap, a bench run too long for sign-off, and its failure on a copy of the RTL whose slot 0 counter saturates |
 | `make check-floorplan`, `make gated-flops` | the project's own floorplan, scan and gating checks |
-| `make own-checks` | the own scripts on the final database: outline and layers, gated flops, scan shift, four-state simulation, clock trees, idle power |
+| `make own-checks` | the own scripts on the final database: outline and layers, gated flops, scan shift, four-state simulation, clock trees, idle power; with `CHECKS_VARIANT=eco` also the two comparisons below |
+| `make eco-wire-diff`, `make eco-frozen-check` | the ECO's final database against its frozen start (`ECO_START_ODB`, `ECO_FINAL_ODB`): routed wires net by net, failing on a changed clock net or a changed net that no changed cell touches; the grid's special wires and vias on every layer, the clock nets' cells and wires and the macros' placement |
+| `make eco-wire-diff-selftest`, `make eco-frozen-selftest` | their failure on copies of a routed database (`ECO_SELFTEST_ODB`, the frozen start by default) with one signal wire, clock wire, rail, grid shape, clock buffer or macro changed, and their pass on unchanged copies |
+
+The two ECO comparisons came after release 1.0, and the own checks of that
+release did not include them. Their self-tests pass on copies of the base's
+detailed-routed database (5_route.odb of the base flow), where the wire
+comparison takes about 20 s and the frozen check about 9 s. Neither has been
+run on an ECO database yet.
 
 Tools: the `signoff` command (sign-off), OpenROAD-flow-scripts with the
 ihp-sg13g2 platform, Yosys, SymbiYosys with Yices, Verilator, Icarus
