@@ -30,6 +30,14 @@ gated-flops-synth:
 gated-flops-final:
 	timeout $(CHECKS_TIMEOUT) scripts/gated_flops --config $(CHECKS_CONFIG) $(CHECKS_RESULTS)/6_final.odb
 
+# The ECO's final database against its frozen start: routed wires net by
+# net, and the grid, clock tree and macros that the ECO must leave alone.
+# ECO_VARIANT is set in eco.mk, which is read after this file.
+ECO_CHECK_VARIANT = $(or $(ECO_VARIANT),eco)
+ECO_CHECK_RESULTS ?= build/flow/results/ihp-sg13g2/creede_tcm/$(ECO_CHECK_VARIANT)
+ECO_START_ODB ?= $(ECO_CHECK_RESULTS)/eco_base.odb
+ECO_FINAL_ODB ?= $(ECO_CHECK_RESULTS)/6_final.odb
+
 # Scripts that sign-off runs on the routed design, beside signoff itself,
 # and on the ECO variant its comparisons with the frozen start
 own-checks: check-floorplan-final gated-flops scan-shift-sim xprop-sim clock-tree-report idle-power \
@@ -50,14 +58,7 @@ idle-power:
 	timeout $(CHECKS_TIMEOUT) scripts/idle_power --config $(CHECKS_CONFIG) --results $(CHECKS_RESULTS) \
 	  --work $(CHECKS_BUILD)/idle_power $(if $(CORE_PERIOD),--period $(CORE_PERIOD))
 
-# The ECO's final database against its frozen start: routed wires net by
-# net, and the grid, clock tree and macros that the ECO must leave alone.
-# ECO_VARIANT is set in eco.mk, which is read after this file.
-ECO_CHECK_VARIANT = $(or $(ECO_VARIANT),eco)
-ECO_CHECK_RESULTS ?= build/flow/results/ihp-sg13g2/creede_tcm/$(ECO_CHECK_VARIANT)
-ECO_START_ODB ?= $(ECO_CHECK_RESULTS)/eco_base.odb
-ECO_FINAL_ODB ?= $(ECO_CHECK_RESULTS)/6_final.odb
-
+# ECO against its frozen start
 eco-wire-diff:
 	timeout $(CHECKS_TIMEOUT) scripts/eco_wire_diff $(ECO_START_ODB) $(ECO_FINAL_ODB) --csv $(CHECKS_BUILD)/eco_wire_diff.csv
 
