@@ -20,7 +20,7 @@ eco:
 # Self-test of the wire re-encoding (eco/wire_paths.py) on the base's
 # detailed-routed database: the router's own wires pass, a wire merged into
 # a turn onto an extended point is found, and the router stops on it with
-# DRT-1010 but routes its re-encoded copy
+# DRT-1010 but routes its re-encoded copy and keeps every wire
 WIRE_PATHS_ROUTED ?= build/flow/results/ihp-sg13g2/creede_tcm/base/5_2_route.odb
 WIRE_PATHS_WORK ?= build/wire_paths
 WIRE_PATHS_PYTHON = timeout 1800 openroad -no_splash -exit -python
@@ -44,3 +44,4 @@ wire-paths-selftest:
 	ROUTE_ODB=$(WIRE_PATHS_WORK)/mended.odb ROUTE_OUT=$(WIRE_PATHS_WORK)/mended_routed.odb \
 	  $(WIRE_PATHS_ROUTE) > $(WIRE_PATHS_WORK)/mended_route.log 2>&1 || { tail -20 $(WIRE_PATHS_WORK)/mended_route.log; exit 1; }
 	grep 'route_read:' $(WIRE_PATHS_WORK)/mended_route.log
+	timeout 1800 scripts/eco_wire_diff $(WIRE_PATHS_WORK)/mended.odb $(WIRE_PATHS_WORK)/mended_routed.odb
