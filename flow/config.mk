@@ -147,9 +147,9 @@ export ECO_MACRO_CAP_MARGIN = 3
 # repair, the worst setup slack that a round must reach by its own
 # extraction (the specification's ECO margin, Base revision and ECO), and
 # passes at most in a round
-export ECO_ROUND_MARGIN = 0.3
-export ECO_ROUND_TARGET = 0.1
-export ECO_ROUND_PASSES = 4
+export ECO_ROUND_MARGIN = 0.45
+export ECO_ROUND_TARGET = 0.32
+export ECO_ROUND_PASSES = 6
 
 # Final netlist: no net may share an instance's name
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/net_names.tcl
