@@ -15,7 +15,7 @@ FLOW_RUN = timeout 3600 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONF
 
 export TMPDIR ?= /tmp
 
-.PHONY: synth floorplan global-place place cts grt route route-eco route-timing finish ci-place grt-trial
+.PHONY: synth floorplan global-place place cts grt route route-eco route-timing finish ci-place grt-trial picture
 
 synth:
 	$(FLOW_STAGES) synth $(FLOW_SETTINGS)
@@ -71,3 +71,9 @@ ci-place:
 	$(FLOW_STAGES) global_place $(FLOW_SETTINGS)
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks_func CHECK_ODB=3_3_place_gp.odb CHECK_MODE=func
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks_shift CHECK_ODB=3_3_place_gp.odb CHECK_MODE=shift
+
+# The README's floorplan picture, drawn from the final database
+PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+PICTURE_FILE ?= runs/floorplan.png
+picture:
+	timeout 600 openroad -no_splash -exit -threads 2 -python flow/floorplan_picture.py $(PICTURE_ODB) $(PICTURE_FILE)

@@ -8,13 +8,17 @@ the per-slot conflict counters. The base revision closes at 128 MHz
 (7.8125 ns); a timing ECO with no RTL change then takes it to 133 MHz
 (7.52 ns).
 
-<img src="runs/route-timing.png" width="240" alt="Routed creede_tcm after the timing stage, Metal2 to Metal5">
+<img src="runs/floorplan.png" width="320" alt="Floorplan of creede_tcm: sixteen numbered banks in four upright columns, standard-cell density in grey, pin marks on the west, north and south edges">
 
-*The GDS of the flow of commit f0cbe37 on Metal2 to Metal5, after the
-repair stage and the timing stage on the routed database (run record
-runs/route-timing.rst, fifth run): four upright bank columns (Metal4
-inside the macros), whose pin edges face two logic strips, and the routes
-crossing between the strips in the gaps between bank rows.*
+*The final database (base/6_final.odb) of the base flow run that started
+at commit 0cc7f5c, drawn by `make picture` (flow/floorplan_picture.py).
+The sixteen banks stand in four upright columns, and the dark bar on each
+bank is its pin edge, which faces one of the two logic strips. The grey levels give the
+placed standard-cell area per 40 um bin over the row area, in steps of 20%
+from below 20% (lightest) to 60% and more (darkest). The white rims around
+the banks are their 10 um keep-outs. The red marks are the pins, labelled
+by port group. The routed GDS on Metal2 to Metal5 is runs/route-timing.png
+(runs/route-timing.rst).*
 
 **Status: release 1.0, both revisions signed off.** The RTL is frozen.
 One `make signoff` from an empty build/ in a clean clone built both
@@ -181,6 +185,7 @@ counter wrap on the bench that `make test` built (`make counter-wrap-slot0`).
 | `make signoff` | both revisions: the flow to the GDS and the ECO rounds, the whole `signoff run` on each configuration and the own checks on each database |
 | `make stall-proof`, `make stall-proof-selftest` | k-induction proof that the stall and grants of the frozen RTL equal those of the logic before the pairwise bank match (runs/stall-proof.rst), and its failure on a planted fault |
 | `make counter-wrap-slot0`, `make counter-wrap-selftest` | slot 0's conflict counter through its wrap, a bench run too long for sign-off, and its failure on a copy of the RTL whose slot 0 counter saturates |
+| `make picture` | the floorplan picture above, from the final database (`PICTURE_ODB`), into runs/floorplan.png |
 | `make check-floorplan`, `make gated-flops` | the project's own floorplan, scan and gating checks |
 | `make own-checks` | the own scripts on the final database: outline and layers, gated flops, scan shift, four-state simulation, clock trees, idle power |
 
