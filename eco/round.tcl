@@ -8,6 +8,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(FLOW_DIR)/electrical.tcl
 source $::env(FLOW_DIR)/eco_pass.tcl
+source [file join [file dirname [file normalize [info script]]] hold_wires.tcl]
 
 # The common constraints fall back to the base period when CORE_PERIOD is
 # missing, so a round started without it would quietly close 7.8125 ns.
@@ -97,6 +98,7 @@ proc count_changes {label} {
 # dont_touch, which would also bar buffers on their data pins (RSZ-3009 in
 # hold repair). A resized register would move its clock pin off the wire.
 set clock_nets [sta::find_all_clk_nets]
+set ::clock_nets $clock_nets
 set clock_cells [dict create]
 set register_masters [dict create]
 foreach net $clock_nets {
@@ -130,9 +132,24 @@ puts "eco: [llength $clock_nets] clock nets and [dict size $clock_cells] clock c
 #
 # The start database's wires were re-encoded so that the router reads them
 # (wire_paths.py), so its first route in this session keeps them: it routes
-# only the nets that a pass left without wires. The repair stages route
-# every signal net again on their first route instead (eco_route.tcl).
+# only the nets that a pass left without wires, and its repair iterations
+# rip up only where new wires meet old ones. The clock nets are held FIXED
+# while it routes (hold_wires.tcl). With every routed net held, the
+# router's repair stalled at 155 violations on a trial database, since a
+# changed cell's pins could not be reached past the fixed wires. The repair
+# stages route every signal net again on their first route instead
+# (eco_route.tcl).
 set ::eco_design_read 1
+rename eco_detailed_route route_unheld_nets
+proc eco_detailed_route {route_args} {
+  set held [hold_routed_wires $::clock_nets]
+  puts "eco: [llength $held] routed clock nets held as FIXED"
+  set failed [catch {route_unheld_nets $route_args} message]
+  release_wires $held
+  if {$failed} {
+    error $message
+  }
+}
 remove_fillers
 global_route -allow_congestion
 read_extracted_wires before
@@ -146,10 +163,11 @@ report_state "$::eco_round before repair (extracted)"
 # A round goes on until its own extraction shows the setup slack that the
 # specification asks of the ECO (ECO_ROUND_TARGET), not only a clean
 # design. Buffering and cloning run only where sizing leaves the worst
-# setup slack under that target. In round 1 on the timing stage's fifth
-# database, sizing left +0.205 ns against the 0.3 ns margin, and a
-# buffering call that followed stopped the round with RSZ-0074 (a net
-# whose global route reached one of its two pins).
+# setup slack under that target, as load splitting and gate cloning. The
+# rebuffering move builds its trees from the global routes, and on the
+# timing stage's fifth database it stopped the round with RSZ-0074 (a net
+# whose global route reached one of its two pins), as it did again on
+# this base.
 proc round_pass {label} {
   return [eco_pass $label {
     mend_misses sg13g2_buf_4
@@ -159,7 +177,7 @@ proc round_pass {label} {
     if {$sized_slack < $::env(ECO_ROUND_TARGET)} {
       puts "eco: worst setup slack $sized_slack ns after sizing, under $::env(ECO_ROUND_TARGET) ns: buffering"
       repair_timing -setup -setup_margin $::env(ECO_ROUND_MARGIN) -repair_tns 100 -match_cell_footprint \
-        -skip_buffer_removal -verbose
+        -sequence sizeup,swap,clone,split -verbose
     } else {
       puts "eco: worst setup slack $sized_slack ns after sizing, at least $::env(ECO_ROUND_TARGET) ns: no buffering"
     }
