@@ -163,7 +163,8 @@ report_state "$::eco_round before repair (extracted)"
 # A round goes on until its own extraction shows the setup slack that the
 # specification asks of the ECO (ECO_ROUND_TARGET), not only a clean
 # design. Buffering and cloning run only where sizing leaves the worst
-# setup slack under that target, as load splitting and gate cloning. The
+# setup slack under that target, as load splitting. Gate cloning cloned a
+# register onto a held clock net in a first run, and is left out. The
 # rebuffering move builds its trees from the global routes, and on the
 # timing stage's fifth database it stopped the round with RSZ-0074 (a net
 # whose global route reached one of its two pins), as it did again on
@@ -177,7 +178,7 @@ proc round_pass {label} {
     if {$sized_slack < $::env(ECO_ROUND_TARGET)} {
       puts "eco: worst setup slack $sized_slack ns after sizing, under $::env(ECO_ROUND_TARGET) ns: buffering"
       repair_timing -setup -setup_margin $::env(ECO_ROUND_MARGIN) -repair_tns 100 -match_cell_footprint \
-        -sequence sizeup,swap,clone,split -verbose
+        -sequence sizeup,swap,split -verbose
     } else {
       puts "eco: worst setup slack $sized_slack ns after sizing, at least $::env(ECO_ROUND_TARGET) ns: no buffering"
     }

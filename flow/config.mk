@@ -149,7 +149,7 @@ export ECO_MACRO_CAP_MARGIN = 3
 # passes at most in a round
 export ECO_ROUND_MARGIN = 0.45
 export ECO_ROUND_TARGET = 0.32
-export ECO_ROUND_PASSES = 6
+export ECO_ROUND_PASSES = 4
 
 # Final netlist: no net may share an instance's name
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/net_names.tcl

@@ -4,7 +4,7 @@
 ECO_BASE ?= base
 ECO_VARIANT ?= eco
 ECO_WORK ?= $(CURDIR)/build/flow
-ECO_ROUNDS = round1 round2
+ECO_ROUNDS = round1
 ECO_PERIOD = 7.52
 
 # The detailed router's result depends on its thread count, so the rounds
