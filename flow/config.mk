@@ -146,10 +146,12 @@ export ECO_MACRO_CAP_MARGIN = 3
 # Rounds of the 133 MHz timing ECO (eco/round.tcl): setup margin of their
 # repair, the worst setup slack that a round must reach by its own
 # extraction (the specification's ECO margin, Base revision and ECO), and
-# passes at most in a round
+# passes at most in a round. A second pass gained nothing on this base
+# (+0.220 ns after sizing again) and left a held clock net without wires,
+# so the round stops after one.
 export ECO_ROUND_MARGIN = 0.45
 export ECO_ROUND_TARGET = 0.32
-export ECO_ROUND_PASSES = 4
+export ECO_ROUND_PASSES = 1
 
 # Final netlist: no net may share an instance's name
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/net_names.tcl
