@@ -59,8 +59,21 @@ idle-power:
 	  --work $(CHECKS_BUILD)/idle_power $(if $(CORE_PERIOD),--period $(CORE_PERIOD))
 
 # ECO against its frozen start
+# A miss of the wire target (exit 1) that signoff/pending lists under
+# eco-wire-diff is reported and let through; a row with nothing to excuse
+# fails, and so does an input that cannot be read (exit 2)
 eco-wire-diff:
-	timeout $(CHECKS_TIMEOUT) scripts/eco_wire_diff $(ECO_START_ODB) $(ECO_FINAL_ODB) --csv $(CHECKS_BUILD)/eco_wire_diff.csv
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; timeout $(CHECKS_TIMEOUT) scripts/eco_wire_diff $(ECO_START_ODB) $(ECO_FINAL_ODB) \
+	  --csv $(CHECKS_BUILD)/eco_wire_diff.csv || status=$$?; \
+	row=$$(grep -m1 '^eco-wire-diff[[:space:]]' signoff/pending || true); \
+	if [ $$status -eq 1 ] && [ -n "$$row" ]; then \
+	  echo "eco-wire-diff: the miss above is listed in signoff/pending: $$row"; \
+	elif [ $$status -eq 0 ] && [ -n "$$row" ]; then \
+	  echo "eco-wire-diff: signoff/pending lists a miss that no longer fails; remove its row"; exit 1; \
+	else \
+	  exit $$status; \
+	fi
 
 eco-frozen-check:
 	timeout $(CHECKS_TIMEOUT) scripts/eco_frozen_check $(ECO_START_ODB) $(ECO_FINAL_ODB)
