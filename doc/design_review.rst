@@ -339,3 +339,62 @@ the same form as the findings above.
        0.6 ns (runs/idle-unit-gates.rst). The RTL stays as frozen, and the
        idle figure stays open while it is over 15%.
      - the idle-power script on the final database, split by class
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was read again as a chip team would receive it. The base revision
+stood, and the cases below kept the 133 MHz revision from being a hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - ``make views VIEWS_VARIANT=eco`` wrote the ECO's SDC view, and the
+       Liberty models timed under it, with ``clk_core`` at 7.8125 ns, since
+       the views never passed the ECO's period.
+     - serious
+     - Each revision's views are built at its own period, from
+       ``make signoff``, and redone when the period changes.
+     - ``make views-period`` on both revisions' views, and its self-test
+       in CI
+   * - RV-2
+     - Each ECO round's first detailed route routed every signal net again,
+       clock nets included, as a workaround for DRT-1010 on wires that the
+       router misread.
+     - serious
+     - The router reads the wires that it wrote itself, so the rounds keep
+       them and route only the nets that they changed, with the clock nets
+       held FIXED. Wires in any other form are written again in the
+       router's own form first (``eco/wire_paths.py``).
+     - ``make eco-wire-diff`` on the ECO's database, and
+       ``make wire-paths-selftest``
+   * - RV-3
+     - The ECO configuration's frozen table holds only TopVia1 and
+       TopMetal1, while the specification freezes the macros, pins, the whole
+       grid and the clock tree with its gates.
+     - moderate
+     - The frozen table holds all that the sign-off command can hold on a
+       database whose signal wires change. An own script compares the rest.
+     - ``make eco-frozen-check`` and its self-test
+   * - RV-4
+     - The ECO closed at +0.036 ns at 7.52 ns, while the specification
+       planned the ECO from a 0.3 ns base margin that the build did not
+       keep (its timing stage repairs to 0.15 ns).
+     - serious
+     - The specification now states the base's margin as built and derives
+       the ECO's margin (Base revision and ECO); the rounds aim at it.
+     - ECO rounds (runs/eco-rounds.rst) and ``scripts/margin_terms``
+   * - RV-5
+     - The integration notes gave the block the whole 3% static IR-drop
+       limit, which the statement of work sets per rail across the chip.
+     - moderate
+     - The notes share it out (0.5% for the block, 2.5% for the chip) and
+       state what the chip's fill must respect over the block.
+     - Creede-TCM integration, Supply and Metal fill

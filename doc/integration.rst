@@ -564,7 +564,10 @@ Hand-off views
 
 ``make views`` writes the hand-off views of one revision from its final
 routed database into ``build/views/`` under the revision's flow variant
-(``VIEWS_VARIANT``, ``base`` by default).
+(``VIEWS_VARIANT``, ``base`` by default), with ``clk_core`` at that
+revision's period (7.8125 ns for ``base``, 7.52 ns for ``eco``). ``make
+signoff`` builds both sets, and ``make views-period`` reads the clock periods
+back from the written SDC views and fails on a mismatch.
 
 .. list-table::
    :header-rows: 1

@@ -812,13 +812,59 @@ macros' share of power. Sign-off times the macros from the same tables.
 Base revision and ECO
 ---------------------
 
-The base revision is built at 7.8125 ns with timing repair aimed about 0.3 ns
-beyond it (a setup slack margin of 0.3 ns). The two periods differ by
-0.2925 ns, and the setup uncertainty stays at 0.234 ns in both. A register path
-that meets 7.8125 ns with 0.3 ns of slack takes at most 7.8125 - 0.234 - 0.3 =
-7.278 ns, including the setup of its capture flop, so it meets 7.52 ns with
-0.008 ns to spare. Port paths gain only 55% or 60% of the period change
-(0.16 ns or 0.18 ns), so the margin covers them as well.
+The base revision is built at 7.8125 ns. Placement and the first repairs aim
+0.3 ns beyond it (a setup slack margin of 0.3 ns), and the timing stage on
+the routed database repairs to 0.15 ns only, so that few cells change once
+the wires are fixed. The base signs off with +0.157 ns. The two periods
+differ by 0.2925 ns and the setup uncertainty stays at 0.234 ns in both, so a
+register path loses the whole 0.2925 ns at 7.52 ns, and a port path 55% or
+60% of it (0.16 ns or 0.18 ns). At 7.52 ns the base's worst path reads
+-0.136 ns by the ECO's own extraction, on lane 9's return data, and the ECO
+has to recover that and then reach its own margin.
+
+The ECO's margin covers what the block's sign-off does not see, at the slow
+corner with OCV. Two of its terms are measured on the base's final database
+at 7.52 ns by ``scripts/margin_terms``, which extracts the wires under each
+case and compares the 200 worst endpoints with the sign-off case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 14
+
+   * - Term
+     - Allowance
+     - Setup slack
+   * - SRAM model
+     - The kit's NLDM tables are used as they stand, with no
+       characterization of our own. OCV already takes 5% of every delay, so
+       we add 1% of the macro's derated clock-to-output (5.46 ns).
+     - 0.055 ns
+   * - Extraction against the chip's
+     - The chip's extraction may read the block's wires a little higher
+       than the flow's rules at sign-off's 1.12. We allow 2% more wire
+       capacitance (worst endpoint loss 0.104 ns alone).
+     - measured with fill
+   * - The chip's metal fill
+     - Fill by the flow's density rules (shapes of 2 x 5 um, 1.0 um clear
+       of drawn metal on each layer), counted as grounded metal, which
+       gives more capacitance than floating fill (worst endpoint loss
+       0.170 ns alone).
+     - measured with the extraction term
+   * - Extraction and fill together
+     - Both cases at once, worst loss over the 200 endpoints (lane 9's
+       return data)
+     - 0.265 ns
+   * - Margin
+     - 
+     - 0.32 ns
+
+The ECO rounds therefore aim at +0.32 ns by their own extraction
+(``ECO_ROUND_TARGET``), which in release 1.0 read the same worst slack as
+sign-off (+0.036 ns both). The margin also sets what the chip's fill may do
+over the block (Creede-TCM integration, Metal fill). The timing script reads
+the base 0.13 ns lower than the rounds' extraction (-0.266 ns against
+-0.136 ns on the same database), which is not yet explained, so only the
+differences between its cases are used here.
 
 The ECO runs in rounds on the frozen routed database with no RTL change. The
 rules are these:
@@ -830,9 +876,9 @@ rules are these:
 * Each round is proved equivalent to the frozen RTL and signed off again.
 * The idle-power target and all other targets hold at 133 MHz.
 
-Because the gates are frozen, each clock-gate enable path must already meet
-7.52 ns in the base revision. The ECO has a sign-off configuration of its own
-with the same limits.
+The clock gates themselves are frozen, so an enable path at 7.52 ns can be
+mended only in the logic ahead of the gate. The ECO has a sign-off
+configuration of its own with the same limits.
 
 A round routes again only the nets of the cells that it adds, resizes, moves
 or reconnects. The final database is compared with the frozen start, and it

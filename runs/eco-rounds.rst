@@ -254,3 +254,55 @@ chains shifted; 8 of 8 control outputs known after reset; 15 of 15
 floorplan and scan lines. ``make views VIEWS_VARIANT=eco`` wrote the ECO
 revision's views. The picture runs/eco.png is the ECO's GDS on Metal2 to
 Metal5 (flow/gds_image.py).
+
+Release 1.1: rounds that keep the frozen wires
+----------------------------------------------
+
+Until release 1.0 every round's first detailed route dropped the wires of
+every signal net and routed them again from their guides, clock nets
+included, because the router had stopped with DRT-1010 ("non-orthogonal
+wire") when it read a routed database. We looked for the cause on this
+machine's OpenROAD with the base of the release 1.1 build (commit 0cc7f5c's
+flow):
+
+- The detailed router reads the wires that it wrote itself. A
+  ``detailed_route`` on the base's detailed-routed database
+  (``5_2_route.odb``) with every wire kept ran without DRT-1010, ended with
+  0 violations in 91 s at 4 threads, and changed no wire of its 33,360
+  nets (``scripts/eco_wire_diff``). The router writes every segment, via and
+  patch as a path of its own.
+- Its reader misreads one other form: a path that turns into a point with
+  an extension. Such a path is read as one diagonal segment. We made one by
+  merging two segments of one net on that database
+  (tests/cases/wire_paths/merge_turn.py), and the router stopped on it::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1116.96, 1679.16) end=(1118.79, 1679.32), layer Metal2 on net net12340
+
+- ``eco/wire_paths.py`` writes every wire that is not in the router's own
+  form again in that form, with the same shapes. On the copy above the
+  router then routed cleanly and kept every wire. ``make
+  wire-paths-selftest`` repeats the whole case. The base's routed
+  databases of this build (``5_2_route.odb``, ``5_4_eco.odb``,
+  ``6_final.odb``) held no path in another form, so on this base the step
+  changes nothing. We could not reproduce the failures of the runs that
+  led to the workaround, whose databases are gone.
+
+A round now runs ``wire_paths.py`` on its start database and keeps every
+wire. The router's first iterations then route only the nets without
+wires, and its repair iterations rip up where new wires meet old ones. The
+clock nets are held FIXED while it routes (``eco/hold_wires.tcl``). Holding
+every routed net FIXED was tried on a trial database (the base's
+``5_4_eco.odb`` as a start): the router's repair stalled at 155 violations
+around the changed cells' pins and was stopped.
+
+Two more changes came with the margin that the specification now derives
+(Base revision and ECO). The rounds aim at +0.32 ns by their own
+extraction (``ECO_ROUND_TARGET``), with up to six passes a round, and
+repair beyond sizing by load splitting and gate cloning. The first run of
+this round stopped in its first pass on the rebuffering move, as in the
+earlier trial::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin '_39731_/Y' and net '_16045_' at grid (205200, 1018800): found route to 1 pins, expected 2
+
+Antennas are repaired by diodes only: on release 1.0's base a diode with
+its jumper on a critical net cost 0.25 ns at its endpoint.
