@@ -72,3 +72,62 @@ counter-wrap-selftest: $(BENCH_BIN)
 	  echo "counter-wrap-selftest: the saturating copy did not fail on its counters, see $(WRAP_COPY)/slot0.log"; exit 1; \
 	fi
 	@echo "counter-wrap-selftest: the saturating copy fails as it must: $$(grep -m1 'BENCH FAIL.*ring counters' $(WRAP_COPY)/slot0.log)"
+
+
+# Clock gates in idle: the idle_gates run under the probe bench, which wraps
+# the testbench and watches the gated clock of every gate in the design. The
+# sign-off tool's benches may not reach inside the design, so this runs here.
+# It is built without optimisation: the run takes well under a second, and an
+# optimised build of the testbench takes many minutes.
+GATES_OUT := build/tb/gates
+GATES_FAULTS := $(sort $(wildcard tests/cases/idle_gates/*.sed))
+
+.PHONY: idle-gates idle-gates-selftest
+
+# Builds the probe bench on RTL folder $(1) in folder $(2) and runs idle_gates.
+# The verdict is PASS only for exit status 0, a last line of BENCH PASS and no
+# BENCH FAIL.
+define gates_run
+	@mkdir -p $(2)
+	@test -f $(BENCH_OUT)/bench/build.log.cmd || { echo "no bench build at $(BENCH_OUT)/bench"; exit 1; }
+	sed -e 's#$(CURDIR)/rtl/#$(1)/#g' -e 's#--Mdir [^ ]*#--Mdir $(2)/obj#' \
+	  -e 's#--top-module creede_tcm_tb #--top-module creede_tcm_gates_tb #' \
+	  -e 's#$(CURDIR)/tb/creede_tcm_tb\.sv#& $(CURDIR)/tb/creede_tcm_gates_tb.sv#' \
+	  $(BENCH_OUT)/bench/build.log.cmd > $(2)/build.cmd
+	@grep -q ' $(1)/creede_tcm.sv ' $(2)/build.cmd && grep -q 'creede_tcm_gates_tb.sv' $(2)/build.cmd || \
+	  { echo "$(2)/build.cmd does not build the probe bench on $(1)"; exit 1; }
+	bash $(2)/build.cmd > $(2)/build.log 2>&1
+	$(MAKE) -s -C $(2)/obj -f Vbench.mk -j $(WRAP_JOBS) OPT_FAST=-O0 OPT_GLOBAL=-O0 OBJCACHE= > $(2)/compile.log 2>&1
+	timeout 60 $(2)/obj/bench +test=idle_gates +seed=$(SEED) +period_ns=$(PERIOD) > $(2)/idle_gates.log 2>&1; echo $$? > $(2)/idle_gates.log.exit
+	@last="$$(grep -v -e '^- ' -e '^SIGNOFF ' -e '^ *$$' $(2)/idle_gates.log | tail -n 1)"; \
+	  if [ "$$(cat $(2)/idle_gates.log.exit)" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(2)/idle_gates.log; then \
+	    echo PASS; else echo "FAIL (exit $$(cat $(2)/idle_gates.log.exit), last line: $$last)"; fi > $(2)/idle_gates.log.verdict
+endef
+
+idle-gates: $(BENCH_BIN)
+	rm -rf $(GATES_OUT)/design
+	$(call gates_run,$(CURDIR)/rtl,$(CURDIR)/$(GATES_OUT)/design)
+	@if [ "$$(cat $(GATES_OUT)/design/idle_gates.log.verdict)" != PASS ]; then \
+	  echo "idle-gates: $$(cat $(GATES_OUT)/design/idle_gates.log.verdict), see $(GATES_OUT)/design/idle_gates.log"; exit 1; \
+	fi
+	@echo "idle-gates: PASS"
+
+# Self-test: each fault in tests/cases/idle_gates is applied to its own copy of
+# the RTL, and the run must fail with the message that the fault's
+# "# expect:" line gives.
+idle-gates-selftest: $(foreach fault,$(GATES_FAULTS),idle-gates-fault-$(basename $(notdir $(fault))))
+	@echo "idle-gates-selftest: all $(words $(GATES_FAULTS)) faulty copies fail as they must"
+
+idle-gates-fault-%: tests/cases/idle_gates/%.sed $(BENCH_BIN)
+	rm -rf $(GATES_OUT)/$*
+	mkdir -p $(GATES_OUT)/$*
+	cp -r rtl $(GATES_OUT)/$*/rtl
+	sed -i -f $< $(GATES_OUT)/$*/rtl/*.sv
+	@test "$$(diff -rq rtl $(GATES_OUT)/$*/rtl | wc -l)" = 1 || { echo "idle-gates-selftest: fault $* must change exactly one file"; exit 1; }
+	$(call gates_run,$(CURDIR)/$(GATES_OUT)/$*/rtl,$(CURDIR)/$(GATES_OUT)/$*)
+	@expect="$$(sed -n 's/^# expect: //p' $<)"; \
+	  if [ -z "$$expect" ]; then echo "idle-gates-selftest: fault $* has no expect line"; exit 1; fi; \
+	  if [ "$$(cat $(GATES_OUT)/$*/idle_gates.log.verdict)" = PASS ] || ! grep -q "BENCH FAIL.*$$expect" $(GATES_OUT)/$*/idle_gates.log; then \
+	    echo "idle-gates-selftest: fault $* was not reported as '$$expect', see $(GATES_OUT)/$*/idle_gates.log"; exit 1; \
+	  fi; \
+	  echo "idle-gates-selftest: $* fails as it must: $$(grep -m1 "BENCH FAIL.*$$expect" $(GATES_OUT)/$*/idle_gates.log)"

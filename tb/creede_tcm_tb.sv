@@ -297,6 +297,12 @@ module creede_tcm_tb;
   bit          ring_req_update = 1'b0;
   logic [80:0] ring_result = '0;
 
+  // Clock-gate windows. The gate probe bench reads them: no clock gate but the
+  // snapshot handshake's may pulse while gates_idle is set, and no bank macro
+  // clock while banks_shut is set.
+  bit gates_idle = 1'b0;
+  bit banks_shut = 1'b0;
+
   // Random traffic shaping
   int hot_word [6];
   int hot_bank = 0;
@@ -2942,6 +2948,85 @@ module creede_tcm_tb;
     scan_mode = 1'b0;
   endtask
 
+  // Idle windows open and close half a cycle away from the core edges
+  task automatic idle_window();
+    @(negedge clk_core);
+    gates_idle = 1'b1;
+    wait_cycles(64);
+    @(negedge clk_core);
+    gates_idle = 1'b0;
+  endtask
+
+  // Bank gates shut from the third edge after rst_core_n falls to the second
+  // edge after it rises
+  task automatic gated_core_reset();
+    @(posedge clk_core);
+    #(1.3);
+    core_reset_assert();
+    while (core_edges < core_fall_edge + 2)
+      @(posedge clk_core);
+    @(negedge clk_core);
+    banks_shut = 1'b1;
+    wait_cycles(5);
+    #(2.4);
+    core_reset_release();
+    while (core_edges < core_release_edge + 2)
+      @(posedge clk_core);
+    @(negedge clk_core);
+    banks_shut = 1'b0;
+    wait_recovered();
+  endtask
+
+  // Traffic for every gate group: all banks, random packets that split and
+  // stall, four write bursts and two read bursts longer than the buffers
+  function automatic void gate_traffic();
+    bank_sweep(1);
+    for (int i = 0; i < 60; i++)
+      void'(push(random_packet(1)));
+    for (int b = 0; b < 4; b++)
+      void'(axi_write(b, 16'h2000 + b*16'h0100, 15, 3, INCR, STRB_FULL, cycle, cycle));
+    void'(axi_read(4, 16'h2000, 15, 3, INCR, cycle));
+    void'(axi_read(5, 16'h2200, 15, 3, INCR, cycle));
+  endfunction
+
+  // The pipeline is five cycles deep and load_valid clears one cycle after
+  // it, so eight cycles after the ports settle every gate must be shut.
+  task automatic test_idle_gates();
+    logic [80:0] got;
+    start_up();
+    idle_window();
+
+    gate_traffic();
+    wait_idle();
+    wait_cycles(8);
+    idle_window();
+
+    // Core reset in mid-traffic
+    gate_traffic();
+    wait_cycles(40);
+    gated_core_reset();
+    wait_idle();
+    wait_cycles(8);
+    idle_window();
+
+    // Ring reset alone after an enable update. The core copy of the enables
+    // may take a clock during the ring reset, so the window follows it.
+    ring_set_enables(16'hBFFD);
+    bank_sweep(2);
+    wait_idle();
+    @(negedge clk_ring);
+    ring_reset_assert();
+    wait_ring_cycles(3);
+    #(4.1);
+    ring_reset_release();
+    ring_check(16'hFFFF, 0, '0, 0, 0, got);
+    bank_sweep(3);
+    wait_idle();
+    wait_ring_cycles(3);
+    wait_cycles(8);
+    idle_window();
+  endtask
+
   task automatic ring_reset_case(logic [15:0] before_reset, realtime low_ns, bit with_dma);
     logic [80:0] got;
     int first_id;
@@ -3116,6 +3201,7 @@ module creede_tcm_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "enable_reset": test_enable_reset();
+      "idle_gates": test_idle_gates();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(8);
