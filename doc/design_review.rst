@@ -312,9 +312,10 @@ last column says how each is answered.
 Changes after RTL freeze
 ------------------------
 
-The idle-power script on the routed netlist raised the case below. Its fix
-would change the clock structure after RTL freeze, so it is entered here in
-the same form as the findings above.
+The cases below were raised after RTL freeze and are entered here in the
+same form as the findings above. RF-1 came from the idle-power script on the
+routed netlist, and its fix would change the clock structure. RF-2 came from
+the sign-off tool's mutant draw and changed only the tests.
 
 .. list-table::
    :header-rows: 1
@@ -339,3 +340,20 @@ the same form as the findings above.
        0.6 ns (runs/idle-unit-gates.rst). The RTL stays as frozen, and the
        idle figure stays open while it is over 15%.
      - the idle-power script on the final database, split by class
+   * - RF-2
+     - Two mutants of the default draw survived: #107, ``|load_c2`` stuck
+       at 1 in the C2 busy flag, and #29, ``~rst_n`` inverted in the C3 gate
+       enable. Both hold control-pipeline clock gates open in idle cycles,
+       where the registers behind them reload the values they hold. No port
+       changes, so no bench run failed, and a gate left open in idle would
+       have raised idle power unnoticed.
+     - minor
+     - No RTL change. The bench run ``idle_gates`` holds idle windows after
+       power-up, traffic, a core reset in mid-traffic and a ring reset, and a
+       probe bench fails it when a clock gate other than the snapshot pair
+       pulses in a window, or a bank clock pulses in core reset. The
+       sign-off tool's benches may not reach inside the design, so its draw
+       still counts both mutants as survivors.
+     - ``make idle-gates`` in CI, and ``make idle-gates-selftest``, which
+       fails on a copy of the RTL with each mutant (run record Mutants of
+       the RTL)

@@ -923,9 +923,29 @@ defines it.
        at least nine cycles)
    * - ``forced_dma``
      - A forced DMA grant between a slot 0 store and a slot 1 load of one word
+   * - ``idle_gates``
+     - Idle windows of 64 cycles after power-up, after traffic that opens
+       every gate group, after a core reset in mid-traffic and after a ring
+       reset alone. In each window no clock gate may pulse, except the two of
+       the counter snapshot, which the core publishes continuously. No bank
+       macro clock may pulse from the third core edge after ``rst_core_n``
+       falls to the second edge after it rises.
 
 Further runs cover AXI bursts of all types with back-pressure, the bank
 enables, and the ring reset alone in mid-traffic.
+
+The ports cannot show a gate that opens with no work, because its registers
+reload the values they hold. The run ``idle_gates`` is therefore watched by a
+second bench (``creede_tcm_gates_tb``), which wraps the testbench and probes
+the output of every clock gate inside the design. The sign-off tool's benches
+may not reach inside the design, so ``make idle-gates`` builds and runs it on
+the RTL, in CI after ``make test``. An idle window begins eight cycles after
+the ports have settled, since the pipeline is five cycles deep and
+``load_valid`` clears one cycle after it. ``make idle-gates-selftest`` runs it
+on three faulty copies of the RTL, each of which must fail: two carry the
+changes of the sign-off tool's default mutants #107 and #29, which hold
+control-pipeline gates open, and one closes the bank clock gates a cycle late
+in a core reset.
 
 The run ``counter_wrap_slot0`` takes about 590,000 cycles, too long for the
 time that the sign-off tool allows the bench, so it is not one of the
@@ -941,6 +961,7 @@ rest:
 * the gated-flop share (``scripts/gated_flops``) after synthesis and on
   the final netlist,
 * the idle-power check on the workload run's idle window,
+* the run ``idle_gates`` under its probe bench, with its self-test,
 * the scan shift simulation through all eight chains,
 * a short four-state simulation in Icarus, in which no control output is
   unknown after reset,

@@ -74,7 +74,7 @@ results.
 | Slot accesses per cycle, at least 4.0 | 4.000 | same RTL | bench `workload` (`make test`) |
 | DMA beats per cycle, at least 1.0 | 1.000 | same RTL | bench `workload` (`make test`) |
 | Line and branch coverage, at least 90% | 99.3% and 98.6% | same RTL | `signoff --only coverage`, in CI |
-| Mutants caught, at least 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | same RTL | `make test`, runs/mutants.rst |
+| Mutants caught, at least 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor #107 is caught by `make idle-gates` | same RTL | `make test` at commit 20b7bea, runs/mutants.rst |
 | About 30,000 placed cells, DMA_DEPTH 8 to 24 | 30,202 at DMA_DEPTH 12 (strips); 34,452 in the final database with the tree, repair cells and diodes (timing 5) | 34,522 | strips; timing 5 and ECO, `signoff run`, placement |
 | Placed timing at 7.52 ns within 5% (WNS no worse than -0.38 ns) | +0.003 ns (+0.275 ns without cell padding) | | strips |
 | Global route without overflow | 0 without padding, **140** with padding (Metal5 95, over the middle columns); 65 in the flow as committed | | strips, runs/route-strips.rst |
@@ -165,8 +165,10 @@ The test command is `make test`: it runs `signoff run signoff/creede_tcm.toml
 global placement (`make ci-place`), early sign-off on that database
 (`make ci-early`), the floorplan and scan check (`make check-floorplan`) and
 its self-test (`make check-selftest`), the stall proof with its
-self-test (`make stall-proof`, `make stall-proof-selftest`), and slot 0's
-counter wrap on the bench that `make test` built (`make counter-wrap-slot0`).
+self-test (`make stall-proof`, `make stall-proof-selftest`), and, on the bench
+that `make test` built, slot 0's counter wrap (`make counter-wrap-slot0`) and
+the idle clock-gate run with its self-test (`make idle-gates`,
+`make idle-gates-selftest`).
 
 | Target | What it does |
 |---|---|
@@ -179,6 +181,7 @@ counter wrap on the bench that `make test` built (`make counter-wrap-slot0`).
 | `make signoff` | both revisions: the flow to the GDS and the ECO rounds, the whole `signoff run` on each configuration and the own checks on each database |
 | `make stall-proof`, `make stall-proof-selftest` | k-induction proof that the stall and grants of the frozen RTL equal those of the logic before the pairwise bank match (runs/stall-proof.rst), and its failure on a planted fault |
 | `make counter-wrap-slot0`, `make counter-wrap-selftest` | slot 0's conflict counter through its wrap, a bench run too long for sign-off, and its failure on a copy of the RTL whose slot 0 counter saturates |
+| `make idle-gates`, `make idle-gates-selftest` | the bench run `idle_gates` under a probe bench that fails when a clock gate pulses in an idle window or a bank clock in core reset, and its failure on copies of the RTL with default mutants #107 and #29 and with a late bank shutdown |
 | `make check-floorplan`, `make gated-flops` | the project's own floorplan, scan and gating checks |
 | `make own-checks` | the own scripts on the final database: outline and layers, gated flops, scan shift, four-state simulation, clock trees, idle power |
 
