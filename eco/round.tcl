@@ -8,7 +8,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(FLOW_DIR)/electrical.tcl
 source $::env(FLOW_DIR)/eco_pass.tcl
-source [file join [file dirname [file normalize [info script]]] hold_wires.tcl]
 
 # The common constraints fall back to the base period when CORE_PERIOD is
 # missing, so a round started without it would quietly close 7.8125 ns.
@@ -98,7 +97,6 @@ proc count_changes {label} {
 # dont_touch, which would also bar buffers on their data pins (RSZ-3009 in
 # hold repair). A resized register would move its clock pin off the wire.
 set clock_nets [sta::find_all_clk_nets]
-set ::clock_nets $clock_nets
 set clock_cells [dict create]
 set register_masters [dict create]
 foreach net $clock_nets {
@@ -133,23 +131,13 @@ puts "eco: [llength $clock_nets] clock nets and [dict size $clock_cells] clock c
 # The start database's wires were re-encoded so that the router reads them
 # (wire_paths.py), so its first route in this session keeps them: it routes
 # only the nets that a pass left without wires, and its repair iterations
-# rip up only where new wires meet old ones. The clock nets are held FIXED
-# while it routes (hold_wires.tcl). With every routed net held, the
-# router's repair stalled at 155 violations on a trial database, since a
-# changed cell's pins could not be reached past the fixed wires. The repair
+# rip up only where new wires meet old ones. No wire is held FIXED: with
+# every routed net held the router's repair stalled at 155 violations on a
+# trial database, and with the clock nets held it left two resized cells'
+# outputs shorted to clock wires, which sign-off's LVS found. The repair
 # stages route every signal net again on their first route instead
 # (eco_route.tcl).
 set ::eco_design_read 1
-rename eco_detailed_route route_unheld_nets
-proc eco_detailed_route {route_args} {
-  set held [hold_routed_wires $::clock_nets]
-  puts "eco: [llength $held] routed clock nets held as FIXED"
-  set failed [catch {route_unheld_nets $route_args} message]
-  release_wires $held
-  if {$failed} {
-    error $message
-  }
-}
 remove_fillers
 global_route -allow_congestion
 read_extracted_wires before
