@@ -59,24 +59,30 @@ idle-power:
 	  --work $(CHECKS_BUILD)/idle_power $(if $(CORE_PERIOD),--period $(CORE_PERIOD))
 
 # ECO against its frozen start
-# A miss of the wire target (exit 1) that signoff/pending lists under
-# eco-wire-diff is reported and let through; a row with nothing to excuse
-# fails, and so does an input that cannot be read (exit 2)
+# A miss (exit 1) that signoff/pending lists under the check's name is
+# reported and let through; a row with nothing to excuse fails, and so do
+# an input that cannot be read (exit 2) and a crash
+define listed_miss
+mkdir -p $(CHECKS_BUILD); status=0; $(1) > $(CHECKS_BUILD)/$(2).log 2>&1 || status=$$?; \
+cat $(CHECKS_BUILD)/$(2).log; \
+if grep -q '^Traceback' $(CHECKS_BUILD)/$(2).log; then status=2; fi; \
+row=$$(grep -m1 '^$(2)[[:space:]]' signoff/pending || true); \
+if [ $$status -eq 1 ] && [ -n "$$row" ]; then \
+  echo "$(2): the miss above is listed in signoff/pending: $$row"; \
+elif [ $$status -eq 0 ] && [ -n "$$row" ]; then \
+  echo "$(2): signoff/pending lists a miss that no longer fails; remove its row"; exit 1; \
+else \
+  exit $$status; \
+fi
+endef
+
 eco-wire-diff:
 	@mkdir -p $(CHECKS_BUILD)
-	@status=0; timeout $(CHECKS_TIMEOUT) scripts/eco_wire_diff $(ECO_START_ODB) $(ECO_FINAL_ODB) \
-	  --csv $(CHECKS_BUILD)/eco_wire_diff.csv || status=$$?; \
-	row=$$(grep -m1 '^eco-wire-diff[[:space:]]' signoff/pending || true); \
-	if [ $$status -eq 1 ] && [ -n "$$row" ]; then \
-	  echo "eco-wire-diff: the miss above is listed in signoff/pending: $$row"; \
-	elif [ $$status -eq 0 ] && [ -n "$$row" ]; then \
-	  echo "eco-wire-diff: signoff/pending lists a miss that no longer fails; remove its row"; exit 1; \
-	else \
-	  exit $$status; \
-	fi
+	@$(call listed_miss,timeout $(CHECKS_TIMEOUT) scripts/eco_wire_diff $(ECO_START_ODB) $(ECO_FINAL_ODB) \
+	  --csv $(CHECKS_BUILD)/eco_wire_diff.csv,eco-wire-diff)
 
 eco-frozen-check:
-	timeout $(CHECKS_TIMEOUT) scripts/eco_frozen_check $(ECO_START_ODB) $(ECO_FINAL_ODB)
+	@$(call listed_miss,timeout $(CHECKS_TIMEOUT) scripts/eco_frozen_check $(ECO_START_ODB) $(ECO_FINAL_ODB),eco-frozen-check)
 
 # Self-test: each check must fail on a fixture with one planted fault.
 # A fault is CASE:CHECK, where CASE names a function of break_floorplan.py (its comment says
