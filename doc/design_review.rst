@@ -387,10 +387,11 @@ stood, and the cases below kept the 133 MHz revision from being a hand-off.
        clock nets included, as a workaround for DRT-1010 on wires that the
        router misread.
      - serious
-     - The router reads the wires that it wrote itself, so the rounds keep
-       them and route only the nets that they changed, with the clock nets
-       held FIXED. Wires in any other form are written again in the
-       router's own form first (``eco/wire_paths.py``).
+     - The router reads the wires that it wrote itself, so the round keeps
+       them and routes only the nets that it changed. Wires in any other
+       form are written again in the router's own form first
+       (``eco/wire_paths.py``). The router's repair iterations still gave 3
+       clock nets and 140 other nets new wires; that miss is listed.
      - ``make eco-wire-diff`` on the ECO's database, and
        ``make wire-paths-selftest``
    * - RV-3
@@ -407,7 +408,9 @@ stood, and the cases below kept the 133 MHz revision from being a hand-off.
        keep (its timing stage repairs to 0.15 ns).
      - serious
      - The specification now states the base's margin as built and derives
-       the ECO's margin (Base revision and ECO); the rounds aim at it.
+       the ECO's margin, 0.32 ns (Base revision and ECO); the round aims at
+       it and reaches +0.220 ns by its own extraction, a miss that is
+       listed.
      - ECO rounds (runs/eco-rounds.rst) and ``scripts/margin_terms``
    * - RV-5
      - The integration notes gave the block the whole 3% static IR-drop

@@ -431,3 +431,13 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 34,522
      - 586,950
      - release-run
+   * - Base built from an empty build/ at commit 0cc7f5c, signed off at 29f68c7
+     - base: whole sign-off, SIGNOFF PASS, own scripts, views at 7.8125
+     - +0.157 (at 7.8125)
+     - 0
+     - +0.080
+     - 
+     - 0
+     - 34,452
+     - 585,560
+     - eco-rounds

@@ -289,20 +289,68 @@ flow):
 
 A round now runs ``wire_paths.py`` on its start database and keeps every
 wire. The router's first iterations then route only the nets without
-wires, and its repair iterations rip up where new wires meet old ones. The
-clock nets are held FIXED while it routes (``eco/hold_wires.tcl``). Holding
-every routed net FIXED was tried on a trial database (the base's
-``5_4_eco.odb`` as a start): the router's repair stalled at 155 violations
-around the changed cells' pins and was stopped.
+wires, and its repair iterations rip up old wires only where new ones meet
+them. Two more changes came with the margin that the specification now
+derives (Base revision and ECO): the round aims at +0.32 ns by its own
+extraction (``ECO_ROUND_TARGET``), and repair beyond sizing is by load
+splitting. Antennas are repaired by diodes only, since on release 1.0's
+base a diode with its jumper on a critical net cost 0.25 ns at its
+endpoint.
 
-Two more changes came with the margin that the specification now derives
-(Base revision and ECO). The rounds aim at +0.32 ns by their own
-extraction (``ECO_ROUND_TARGET``), with up to six passes a round, and
-repair beyond sizing by load splitting and gate cloning. The first run of
-this round stopped in its first pass on the rebuffering move, as in the
-earlier trial::
+Every run below is ``make eco`` on the base of this build (the same base
+database as release 1.0's: its sign-off run gave every figure of
+runs/signoff.csv again), 8 threads.
 
-  [ERROR RSZ-0074] Failed to build tree from global routes for pin '_39731_/Y' and net '_16045_' at grid (205200, 1018800): found route to 1 pins, expected 2
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
 
-Antennas are repaired by diodes only: on release 1.0's base a diode with
-its jumper on a critical net cost 0.25 ns at its endpoint.
+   * - Run
+     - Round script
+     - Result
+   * - 1 (commit 255f49f)
+     - Round to +0.32 ns, six passes, rebuffering allowed below the target
+     - Stopped in pass 1 on the rebuffering move, as in the earlier trial:
+       ``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+       '_39731_/Y' and net '_16045_'``
+   * - 2 (commit e6f74c3)
+     - Load splitting and gate cloning in place of rebuffering; every
+       clock net held FIXED while the router works (an own Tcl step that
+       wrote the clock nets' wires as FIXED and back)
+     - Pass 1: 236 cells touched, +0.217 ns on the repair's estimates and
+       +0.220 ns routed. Pass 2 gained nothing (+0.220 ns after sizing) and
+       stopped: a clock net, ``clknet_2_1__leaf_u_crossbar.g_lane[5].return_clk``,
+       had lost its wires to a changed cell and the router, holding it
+       FIXED from its first read, left it unrouted
+   * - 3 (commit 3ad1749)
+     - As 2, gate cloning left out, four passes
+     - The same stop in pass 2
+   * - 4 (commit 5787ddf)
+     - As 3, one pass
+     - +0.220 ns by the round's extraction, 189 of 34,468 base cells
+       changed (186 resized, 3 diodes). ``eco_wire_diff``: 633 of 33,983
+       nets with new wires, no clock net, 142 outside the changed cells'
+       nets. ``eco_frozen_check`` passed (35,640 grid wires and vias,
+       1,685 clock nets' wires, 6,018 cells on clock nets, 16 macros), and
+       so did every other own script (``clk_core`` 2.677 ns and 0.477 ns).
+       Sign-off's LVS then failed on two shorts between resized cells'
+       outputs and held clock wires, and the run was stopped::
+
+         fail shorts: 2 shorts: _19431_ [_22288_/Y (258.48, 1139.67)] with clknet_1_0__leaf_u_arbiter.dma_state_clk [...], _01611_ [_23437_/Y (205.44, 368.55)] with clknet_1_0_0_g_slot[2].u_request.request_clk [...]
+
+   * - 5 (commit cb624da)
+     - As 4, no wire held FIXED
+     - The same round (+0.220 ns, 189 cells changed). ``eco_wire_diff``: 631
+       of 33,983 nets with new wires, 3 of them clock nets (the two that
+       were shorted in run 4 and ``clknet_4_1__leaf_u_dma_lane.head_clk``)
+       and 140 outside the changed cells' nets. ``eco_frozen_check``: the
+       grid, the cells on clock nets and the macros unchanged, the same 3
+       clock nets' wires changed. Both misses are listed in signoff/pending.
+
+Holding every routed net FIXED was tried first, on a trial start (the
+base's ``5_4_eco.odb``, 4 threads): the router's repair stalled at 155
+violations around the changed cells' pins and the trial was stopped. The
+router's repair iterations are therefore what changes nets outside the
+changed cells': they rip up old wires, clock wires among them unless held,
+where the new wires of the changed nets conflict with them, and a held
+wire that a resized cell's new pin shape meets is left shorted.

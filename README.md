@@ -20,43 +20,39 @@ the banks are their 10 um keep-outs. The red marks are the pins, labelled
 by port group. The routed GDS on Metal2 to Metal5 is runs/route-timing.png
 (runs/route-timing.rst).*
 
-**Status: release 1.0, both revisions signed off.** The RTL is frozen.
-One `make signoff` from an empty build/ in a clean clone built both
-revisions, ECO rounds included, and ended with `SIGNOFF PASS` for each
-configuration with signoff/pending empty, and every own script passed on
-both databases (runs/release-run.rst). Release 1.0 is the design, the
-constraints, the flow and the ECO of commit e46071b, the commit that
-this run finished at. The commits after it add testbench cases (the
-counter wraps of slots 0 to 2) and documents, and change no RTL,
-constraint, flow or ECO file. With those cases, `make test` passes and
-`signoff run --only gatesim` passes on both revisions' netlists (24 of 24
-items each, on the release databases).
+**Status: release 1.1 in progress, not declared.** The RTL is frozen.
+Release 1.0 (commit e46071b, runs/release-run.rst) stays the signed-off
+hand-off of both revisions until release 1.1 is declared. Release 1.1
+changes no RTL and no base flow setting. It builds each revision's views
+at its own period, keeps the frozen wires in the ECO where the router
+allows, derives the ECO's setup margin in the specification, shares the
+IR-drop limit out in the integration notes, and adds the clock-gate idle
+test. What it still owes is one `make signoff` from a clean checkout of
+its final commit.
 
-- Base revision (7.8125 ns): `SIGNOFF PASS creede_tcm: 30 passed`. The
-  flow ends with two stages on the routed database, the repair stage
-  (`make route-eco`, runs/route-eco.rst) and the timing stage after it
-  (`make route-timing`, runs/route-timing.rst). DRC (every rule of the
-  kit's decks, no waiver; density not checked) and LVS clean, setup
-  +0.157 ns and hold +0.080 ns (both modes, three corners), electrical,
-  clocks, IR and the rest.
-- Timing ECO (7.52 ns): `SIGNOFF PASS creede_tcm-eco: 31 passed`.
-  `make eco` runs round 1 in three passes on a copy of the base's routed
-  database, and round 2 finds nothing left: 176 cells changed by the
-  rounds' own count, 0.467% by sign-off's frozen check (limit 4%), with
-  macros, pins, outline, clock tree and grid held. Setup +0.036 ns at
-  7.52 ns and hold +0.081 ns, DRC and LVS clean (runs/eco-rounds.rst).
-- The release run: the build started empty at commit 8c1d810, went on
-  across a stop at commit e1fd314 and finished at commit e46071b, whose
-  flow inputs are those of 8c1d810 but for the ECO script's fix to its
-  finish steps (they had run side by side under `make signoff`'s `-j2`).
-  Each stage was redone or kept by the content of its inputs. Both final
-  databases are byte for byte the ones of the runs of record, both GDS
-  files equal them by KLayout's layout comparison, and each sign-off
-  run's record check found all its main figures equal to runs/signoff.csv.
-  `make views` wrote the views of both revisions from those databases.
-  `signoff run --release` then passed on both configurations too (it
-  leaves the kit's extra DRC rules out at this size, which the
-  `make signoff` runs include).
+- Base revision (7.8125 ns): built again from an empty build/ in a clean
+  clone of commit 0cc7f5c (comments only against release 1.0's flow), and
+  signed off at commit 29f68c7, whose base stages are the same by their
+  keys: `SIGNOFF PASS creede_tcm: 30 passed`, with the record check
+  finding every main figure equal to runs/signoff.csv (setup +0.157 ns,
+  hold +0.080 ns, 65.7 mW). Every own script passed, and the views were
+  written at 7.8125 ns and checked by `make views-period`.
+- Timing ECO (7.52 ns): `make eco` at commit cb624da on that base, one
+  round of one pass: @ECOSTATUS@
+- The ECO keeps the frozen wires of 33,352 of its 33,983 nets. The router
+  reads the routed database once its wires are in the router's own form
+  (`eco/wire_paths.py`, `make wire-paths-selftest`), so the round no
+  longer routes every signal net again. Its repair iterations still gave 3
+  clock nets and 140 other nets outside the changed cells' nets new wires;
+  holding the clock nets FIXED kept them but left two resized outputs
+  shorted to clock wires. Both own checks list the miss in signoff/pending
+  (runs/eco-rounds.rst).
+- The specification (Base revision and ECO) derives a setup margin of
+  0.32 ns for the ECO at the slow corner with OCV: 0.055 ns for the SRAM
+  model and 0.265 ns for 2% more wire capacitance and grounded metal fill,
+  measured by `scripts/margin_terms`. The round reaches +0.220 ns by its own
+  extraction; a second pass gained nothing, and rebuffering stopped the
+  round (RSZ-0074). The miss is listed in signoff/pending.
 
 ## Targets and results
 
@@ -102,54 +98,56 @@ results.
 ## What is closed and what is open
 
 Closed: the specification, interface chapter and review table (DR-1 to
-DR-10, SR-1 to SR-3, the first layout's LF-1 to LF-4 and the floorplan
-review's FP-1 to FP-7); the reference model and the two Murphi models
-(`make model`); the RTL, frozen (see below); the testbench with twelve runs,
-coverage and mutants in CI, including every slot counter's wrap; constraints by
-mode; the upright-bank floorplan, compared with a second arrangement at
-global route (runs/floorplan-strips.rst), with its check and self-test; the
-stall rework, proved equal to the logic before it by k-induction
-(runs/stall-proof.rst); the
-flow from synthesis to a GDS with its two stages on the routed database;
-the base revision's sign-off (SIGNOFF PASS on the timing stage's fifth
-GDS) with every own script; the 133 MHz ECO (`make eco`, SIGNOFF PASS on
-its GDS) with every own script; the views of both revisions
-(`make views`); release 1.0, from one `make signoff` in a clean clone
-(runs/release-run.rst).
+DR-10, SR-1 to SR-3, the first layout's LF-1 to LF-4, the floorplan
+review's FP-1 to FP-7, RF-1 and RF-2, and the release 1.0 review's RV-1 to
+RV-5); the reference model and the two Murphi models (`make model`); the
+RTL, frozen (see below); the testbench with twelve runs, coverage and
+mutants in CI, including every slot counter's wrap, and its idle-gate run
+(`make idle-gates`, whose self-test catches mutants #107 and #29);
+constraints by mode; the upright-bank floorplan with its check and
+self-test; the stall rework, proved equal to the logic before it by
+k-induction (runs/stall-proof.rst); the flow from synthesis to a GDS with
+its two stages on the routed database; the base revision's sign-off with
+every own script; both revisions' views at their own periods
+(`make views`, `make views-period` with a self-test in CI); release 1.0,
+from one `make signoff` in a clean clone (runs/release-run.rst); the
+integration notes on supplies (the IR-drop limit shared out) and metal
+fill.
 
 Open, in order:
 
-- The ECO's setup slack is thin: +0.036 ns at 7.52 ns. In round 1, one
-  antenna diode with its jumper on a critical net cost 0.25 ns at one
-  endpoint, and routed nets came back 0.12 to 0.18 ns worse than the
-  pass's estimates for them (runs/eco-rounds.rst).
-- The router misreads its own wires on reading a routed database
-  (DRT-1010), so each stage on the routed database and each ECO round
-  routes every signal net again from its guides in its first detailed
-  route (20 to 40 minutes). In the ECO this gave the clock nets new wires
-  on their old guides.
+- Release 1.1 is not declared: one `make signoff` from a clean checkout of
+  the final commit has not run. The base part of it ran in a clean clone
+  (commit 0cc7f5c to 29f68c7); the ECO and its sign-off ran in the working
+  build.
+- The ECO's setup margin: +0.220 ns by the round's extraction against the
+  0.32 ns that the specification derives (signoff/pending,
+  eco-setup-margin). A second pass gained nothing, rebuffering stops on
+  RSZ-0074 in the global routes, and the worst endpoints are lane 9's
+  return data. The timing script `scripts/margin_terms` reads the base
+  0.13 ns lower than the flow's extraction, which is not yet explained;
+  only its differences between cases are used.
+- The ECO's wires: 3 clock nets and 140 nets outside the changed cells'
+  nets got new wires from the router's repair iterations
+  (signoff/pending, eco-wire-diff and eco-frozen-check).
 - Metal5 over the middle columns: the grid's via stacks leave hardly a
   track clear, and global routing ends with 65 units of overflow there.
+- The sign-off tool's mutant draw still counts #107 as a survivor (and #29
+  when its proof times out): its benches may not reach inside the design,
+  so the idle-gate probes run as a bench of their own.
 - Weaknesses found so far: the stall path is sensitive to placement; slot
-  0's counter wrap needs 65,536 forced DMA grants (about 590,000 cycles),
-  too long for the sign-off runs, so it is a bench run of its own
-  (`make counter-wrap-slot0`, in CI) that gate-level simulation and the
-  mutants do not repeat, and its self-test on a saturating copy of the RTL
-  (`make counter-wrap-selftest`, about 10 minutes) runs outside CI; the
-  bench counts slot 0's refusals in that run from the `stall` cycles, since
-  its model is not exact while AXI traffic is outstanding; the placer's
-  `improve_placement` is off (it crashes on this floorplan); four banks
-  take `VDD!` through their four full-length straps only; no run has timed
-  the block with metal fill, which the chip adds over it (the keep-outs it
-  must respect are in Creede-TCM integration, Metal fill); OpenSTA counts no
-  capacitance miss under about 1 fF, so the stages check the SRAM outputs
-  themselves with a 3% margin; the repair stage keeps its own copies of
-  the pass procedures (flow/route_eco.tcl against flow/eco_pass.tcl) and of
-  the extraction (flow/extract_spef.tcl, which also scales resistance), as
-  its run of record used them; the global router stopped twice on nets
-  without guides ("vector::_M_range_check", the repair stage's eighth run
-  and the timing stage's third), which the passes now avoid by starting
-  the incremental router ahead of their edits.
+  0's counter wrap is a bench run of its own (`make counter-wrap-slot0`, in
+  CI) that gate-level simulation and the mutants do not repeat; the
+  placer's `improve_placement` is off (it crashes on this floorplan); four
+  banks take `VDD!` through their four full-length straps only; no run has
+  timed the block with real fill (the margin covers the flow's fill rules,
+  counted as grounded); the ir check judges the block against the whole 3%,
+  so its 0.5% share is compared by hand; OpenSTA counts no capacitance miss
+  under about 1 fF, so the stages check the SRAM outputs themselves with a
+  3% margin; the repair stage keeps its own copies of the pass procedures
+  and of the extraction, as its run of record used them; the stages on
+  the base's routed database still route every signal net again in their
+  first detailed route, as the base's runs of record did.
 
 ## RTL freeze
 
