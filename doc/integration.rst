@@ -362,11 +362,17 @@ Sign-off extracted the routed block without fill, and the hand-off SPEF
 files have none either, so neither revision's slack includes it. In the
 strips, fill slows the lane buses and return wires of up to 1.2 mm, on paths
 whose budgets are set by wire (Creede-TCM specification, Timing budgets),
-and the block's setup slack is +0.157 ns in the base revision and +0.036 ns
-in the ECO revision. Fill also adds delay to the clock wires, where
-insertion delay is 2.684 ns and skew 0.480 ns in the base revision against
-limits of 3.0 ns and 0.6 ns. No run has measured yet how much slack fill
-takes from the block. A chip timing run on the hand-off views sees the block
+and the block's setup slack is +0.157 ns in the base revision. Fill also
+adds delay to the clock wires, where insertion delay is 2.684 ns and skew
+0.480 ns in the base revision against limits of 3.0 ns and 0.6 ns. On the
+base's final database at 7.52 ns, fill by the flow's density rules (shapes
+of 2 x 5 um, 1.2 um apart and 1.0 um clear of drawn metal), counted as
+grounded metal, took up to 0.170 ns of setup slack at one endpoint and
+0.148 ns from the worst slack (``scripts/margin_terms``, release 1.1
+build). The ECO's margin is derived from that figure (Creede-TCM
+specification, Base revision and ECO), so fill that comes closer to the
+block's wires than those rules must be extracted and timed with the block.
+A chip timing run on the hand-off views sees the block
 without fill, and only a chip extraction that reaches into the block after
 fill sees its effect.
 
@@ -667,21 +673,21 @@ ECO's set.
 Open items
 ----------
 
-Both revisions pass the whole sign-off run with no pending row, and the
-project's own scripts pass on both databases. Release 1.0 comes from one
-``make signoff`` in a clean clone with an empty build, which gave the same
-databases and figures as the runs quoted here (run record Release build from
-an empty build folder). What stays open for the chip team:
+Release 1.0 (run record Release build from an empty build folder) is the
+signed-off hand-off of both revisions until release 1.1 is declared. For
+the chip team:
 
 * Base revision: setup +0.157 ns and hold +0.080 ns over both modes and
   three corners; ``clk_core`` insertion 2.684 ns and skew 0.480 ns by the
-  project's own clock script (run record Timing repair on the repaired
-  database, sign-off with the empty pending file).
-* ECO revision: setup +0.036 ns at 7.52 ns and hold +0.081 ns; 0.467% of
-  the base's cells changed by the frozen check; ``clk_core`` insertion
-  2.667 ns and skew 0.471 ns (run record Timing ECO to 133 MHz: rounds,
-  sign-off of the ECO revision). Its setup margin is thin, so the chip's
-  own timing of the ECO views should be read with that in mind.
+  project's own clock script. The base of the release 1.1 build gave the
+  same figures.
+* ECO revision of the release 1.1 build: @ECOINTEG@ Its setup margin is
+  under the 0.32 ns that the specification derives for the SRAM model,
+  extraction and fill, so the chip's own timing of the ECO views should be
+  read with that in mind, and the chip's fill over the block should keep
+  to the flow's fill rules that the margin was measured with (Metal fill).
+* The ECO gave 3 clock nets and 140 other unchanged nets new wires (run
+  record Timing ECO to 133 MHz: rounds, release 1.1).
 * The grid's via stacks leave hardly a Metal5 track clear over the two
   middle bank columns, and global routing ends with 65 units of overflow
   there.
@@ -698,5 +704,3 @@ an empty build folder). What stays open for the chip team:
   specification, Floorplan).
 * The ir check judges the block against the whole 3% limit, so the block's
   0.5% share is compared with its figure by hand (Supply).
-* Neither revision has been timed with metal fill, and the chip's fill over
-  the block has to keep out of the banks and the channels (Metal fill).
