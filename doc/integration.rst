@@ -681,7 +681,10 @@ the chip team:
   three corners; ``clk_core`` insertion 2.684 ns and skew 0.480 ns by the
   project's own clock script. The base of the release 1.1 build gave the
   same figures.
-* ECO revision of the release 1.1 build: @ECOINTEG@ Its setup margin is
+* ECO revision of the release 1.1 build: setup +0.220 ns at 7.52 ns
+  and hold +0.081 ns; 0.676% of the base's cells changed by the frozen
+  check; ``clk_core`` insertion 2.677 ns and skew 0.477 ns (run record
+  Timing ECO to 133 MHz: rounds, release 1.1). Its setup margin is
   under the 0.32 ns that the specification derives for the SRAM model,
   extraction and fill, so the chip's own timing of the ECO views should be
   read with that in mind, and the chip's fill over the block should keep

@@ -441,3 +441,13 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 34,452
      - 585,560
      - eco-rounds
+   * - ECO 1.1 (run 5, commit cb624da) on that base
+     - ECO round 1, one pass; whole ECO sign-off: 30 passed, record failed for want of a row
+     - +0.220 (at 7.52)
+     - 0
+     - +0.081
+     - 
+     - 0
+     - 34,455
+     - 586,695
+     - eco-rounds

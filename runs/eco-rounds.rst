@@ -354,3 +354,37 @@ router's repair iterations are therefore what changes nets outside the
 changed cells': they rip up old wires, clock wires among them unless held,
 where the new wires of the changed nets conflict with them, and a held
 wire that a resized cell's new pin shape meets is left shorted.
+
+Sign-off of run 5
+~~~~~~~~~~~~~~~~~
+
+The whole ``signoff run signoff/creede_tcm_eco.toml`` on run 5's GDS (8
+jobs, beside a CI run, 80 minutes) passed every check but one::
+
+  PASS  frozen       8 of 8 items passed, 164 s
+  PASS  lvs          10 of 10 items passed, 1584 s
+  PASS  slack        39 of 39 items passed, 2774 s
+  PASS  drc          3 of 3 items passed, 4479 s
+  PASS  goals        6 of 6 items passed, 0 s
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for creede_tcm-eco: run once with --record, and commit it
+  SIGNOFF FAIL creede_tcm-eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Release 1.0's ECO rows had been taken out of runs/signoff.csv before the
+run, since its slack (+0.036 ns) lies outside the check's 2% of the period
+from this one. Its figures: setup +0.220 ns at 7.52 ns (bank 10's SRAM
+read to its read register), hold +0.081 ns, 68.2 mW, 586,695 um2 of cells,
+34,455 placed cells, 0.676% changed by the frozen check (186 resized, 47
+moved), 631 nets rerouted by its count, the same count that
+``eco_wire_diff`` gives. A run of the checks that give the main figures
+with ``--record`` then wrote the ECO's rows (below).
+
+The own scripts on the database (``CORE_PERIOD=7.52 make -k own-checks
+CHECKS_VARIANT=eco``) passed: ``clk_core`` 2.677 ns and 0.477 ns, ``clk_ring``
+1.192 ns and 0.119 ns, idle power 12.4%, 99.34% gated, 8 of 8 chains, 8
+of 8 outputs known, 15 of 15 floorplan and scan lines; the wire and frozen
+comparisons failed on the 3 clock nets and 140 other nets and let the
+misses through as listed in signoff/pending. ``make views
+VIEWS_VARIANT=eco`` wrote the views with ``clk_core`` at 7.52 ns, and
+``make views-period`` passed on them; on the base's views it passed at
+7.8125 ns and failed when told 7.52 ns.

@@ -38,7 +38,18 @@ its final commit.
   hold +0.080 ns, 65.7 mW). Every own script passed, and the views were
   written at 7.8125 ns and checked by `make views-period`.
 - Timing ECO (7.52 ns): `make eco` at commit cb624da on that base, one
-  round of one pass: @ECOSTATUS@
+  round of one pass, 189 cells changed by the round's own count (186
+  resized, 3 antenna diodes), 0.676% by sign-off's frozen check (186
+  resized and 47 moved; limit 4%). The whole ECO sign-off run passed 30
+  checks, setup +0.220 ns at 7.52 ns (bank 10's SRAM read to its read
+  register) and hold +0.081 ns, DRC and LVS clean, with one failure: its
+  record check, since runs/signoff.csv held no row for this revision once
+  release 1.0's rows were withdrawn (`SIGNOFF FAIL creede_tcm-eco: 30
+  passed; failed: record`). A `--record` run of the checks that give the
+  main figures then wrote the rows (see runs/eco-rounds.rst); the whole run
+  has not been repeated with them. Every own script passed on the ECO's
+  database, two with listed misses (below), and the views were written at
+  7.52 ns and checked by `make views-period`.
 - The ECO keeps the frozen wires of 33,352 of its 33,983 nets. The router
   reads the routed database once its wires are in the router's own form
   (`eco/wire_paths.py`, `make wire-paths-selftest`), so the round no
@@ -57,17 +68,16 @@ its final commit.
 ## Targets and results
 
 Figures name their run. "Timing 5" is the flow of commit f0cbe37 through
-the timing stage's fifth run, with the whole sign-off run (commit 6eda21d's
-record, signoff/pending empty) and `make own-checks` on its GDS and
-database (runs/route-timing.rst). "Strips" is the flow of commit aed4ceb on the upright-bank floorplan
-without the stages on the routed database (runs/route-strips.rst). "ECO" is
-`make eco` at commit 84a8df8 on the Timing 5 database, with the whole ECO
-sign-off run (configuration of commit 7396cb6), `make own-checks` and
-`make views` on its results (runs/eco-rounds.rst). runs/signoff.csv holds
-both sign-off runs' figures. The release run at commit e46071b
-(runs/release-run.rst) gave every Timing 5 and ECO figure below again:
-the same databases, the same sign-off figures and the same own scripts'
-results.
+the timing stage's fifth run, with the whole sign-off run and `make
+own-checks` on its GDS and database (runs/route-timing.rst); release 1.0's
+run and the release 1.1 build's base (commit 0cc7f5c, signed off at
+29f68c7) gave every base figure below again. "Strips" is the flow of commit
+aed4ceb on the upright-bank floorplan without the stages on the routed
+database (runs/route-strips.rst). The ECO column is "ECO 1.1": `make eco`
+at commit cb624da on the release 1.1 build's base, with the whole ECO
+sign-off run (record check aside, see the status), `make own-checks` and
+`make views` on its results (runs/eco-rounds.rst). Release 1.0's ECO
+(+0.036 ns, 0.467% changed) is in runs/release-run.rst.
 
 | Target (specification) | Base revision, 7.8125 ns | ECO revision, 7.52 ns | Run |
 |---|---|---|---|
@@ -75,14 +85,14 @@ results.
 | DMA beats per cycle, at least 1.0 | 1.000 | same RTL | bench `workload` (`make test`) |
 | Line and branch coverage, at least 90% | 99.3% and 98.6% | same RTL | `signoff --only coverage`, in CI |
 | Mutants caught, at least 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | same RTL | `make test`, runs/mutants.rst |
-| About 30,000 placed cells, DMA_DEPTH 8 to 24 | 30,202 at DMA_DEPTH 12 (strips); 34,452 in the final database with the tree, repair cells and diodes (timing 5) | 34,522 | strips; timing 5 and ECO, `signoff run`, placement |
+| About 30,000 placed cells, DMA_DEPTH 8 to 24 | 30,202 at DMA_DEPTH 12 (strips); 34,452 in the final database with the tree, repair cells and diodes (timing 5) | 34,455 | strips; timing 5 and ECO, `signoff run`, placement |
 | Placed timing at 7.52 ns within 5% (WNS no worse than -0.38 ns) | +0.003 ns (+0.275 ns without cell padding) | | strips |
 | Global route without overflow | 0 without padding, **140** with padding (Metal5 95, over the middle columns); 65 in the flow as committed | | strips, runs/route-strips.rst |
 | Detailed route without violations | 0 router violations; sign-off's routing check passes | 0; passes | timing 5 and ECO, `signoff run`, routing |
-| Setup and hold, extracted, 5% OCV | setup +0.157 ns (`func`, slow corner), hold +0.080 ns (fast corner), both modes, three corners | setup +0.036 ns, hold +0.081 ns | timing 5 and ECO, `signoff run`, slack |
+| Setup and hold, extracted, 5% OCV | setup +0.157 ns (`func`, slow corner), hold +0.080 ns (fast corner), both modes, three corners | setup +0.220 ns, hold +0.081 ns; the specification's ECO margin is 0.32 ns (listed miss) | timing 5 and ECO, `signoff run`, slack |
 | Slew and capacitance | passes (slew, capacitance and fanout, three corners) | passes | timing 5 and ECO, `signoff run`, electrical |
-| Clock insertion delay at most 3.0 ns | 2.684 ns for `clk_core` with its routed wires read, 1.192 ns for `clk_ring` | 2.667 ns and 1.197 ns | timing 5 and ECO, `make own-checks` (clock-tree-report) |
-| Clock skew at most 0.6 ns | 0.480 ns for `clk_core`, 0.119 ns for `clk_ring` | 0.471 ns and 0.123 ns | as above |
+| Clock insertion delay at most 3.0 ns | 2.684 ns for `clk_core` with its routed wires read, 1.192 ns for `clk_ring` | 2.677 ns and 1.192 ns | timing 5 and ECO, `make own-checks` (clock-tree-report) |
+| Clock skew at most 0.6 ns | 0.480 ns for `clk_core`, 0.119 ns for `clk_ring` | 0.477 ns and 0.119 ns | as above |
 | Clock port-register spread (sign-off) | passes (at most 0.5 ns): 0.244 ns, latency 2.208 ns, skew 0.458 ns | passes: 0.256 ns, latency 2.210 ns, skew 0.448 ns | timing 5 and ECO, `signoff run`, clocks |
 | Scan shift through every chain of the final netlist | 8 of 8 chains | 8 of 8 chains | timing 5 and ECO, `make scan-shift-sim` |
 | No control output unknown after reset (four-state, Icarus) | all 8 control outputs known | all 8 | timing 5 and ECO, `make xprop-sim` |
@@ -92,8 +102,8 @@ results.
 | Full-load power (sign-off, typical corner) | 65.7 mW | 68.2 mW | timing 5 and ECO, `signoff run`, power |
 | Static IR drop at most 3% per rail across the chip, of which the block takes 0.5% (6 mV); grid | passes: 0.19% (2.3 mV), within the block's share | passes: 0.19% (2.3 mV), within the block's share | timing 5 and ECO, `signoff run`, ir and grid (judged against 3%; the share by hand) |
 | DRC and LVS | DRC clean on every rule of the kit's decks (no waiver; density not checked), LVS clean | the same | timing 5 and ECO, `signoff run`, drc and lvs |
-| Whole `signoff run`, both modes, three corners | SIGNOFF PASS, signoff/pending empty: 29 checks passed in timing 5, 30 in the release run, whose record check compared the figures with runs/signoff.csv | SIGNOFF PASS: 30 and 31 checks passed | timing 5, ECO and the release run, `signoff run` |
-| ECO: cells changed at most 4% of the base's | | 0.467% by the frozen check (33 added, 106 resized, 22 moved, where the moved ones are resized cells that legalization shifted, so they count twice; diodes not counted); 176 by the rounds' own count (70 added with 37 diodes, 106 resized) | ECO, `signoff run`, frozen and goals |
+| Whole `signoff run`, both modes, three corners | SIGNOFF PASS, signoff/pending empty: 29 checks passed in timing 5, 30 in the release run, whose record check compared the figures with runs/signoff.csv | release 1.0: SIGNOFF PASS, 30 and 31 checks passed; ECO 1.1: 30 passed, record failed for want of a row (see status) | timing 5, ECO and the release run, `signoff run` |
+| ECO: cells changed at most 4% of the base's | | 0.676% by the frozen check (186 resized, 47 moved); 189 by the round's own count (186 resized, 3 diodes) | ECO 1.1, `signoff run`, frozen and goals |
 
 ## What is closed and what is open
 
