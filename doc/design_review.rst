@@ -419,3 +419,11 @@ stood, and the cases below kept the 133 MHz revision from being a hand-off.
      - The notes share it out (0.5% for the block, 2.5% for the chip) and
        state what the chip's fill must respect over the block.
      - Creede-TCM integration, Supply and Metal fill
+   * - RV-6
+     - Surviving mutants #107 and #29 of the sign-off tool's draw hold
+       control-pipeline clock gates open in idle cycles, a power fault that
+       no bench run caught.
+     - minor
+     - No RTL change: a bench run holds idle windows and a probe bench
+       fails it when a gate pulses there (RF-2 above).
+     - ``make idle-gates`` in CI, and ``make idle-gates-selftest``

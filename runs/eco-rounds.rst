@@ -377,7 +377,8 @@ read to its read register), hold +0.081 ns, 68.2 mW, 586,695 um2 of cells,
 34,455 placed cells, 0.676% changed by the frozen check (186 resized, 47
 moved), 631 nets rerouted by its count, the same count that
 ``eco_wire_diff`` gives. A run of the checks that give the main figures
-with ``--record`` then wrote the ECO's rows (below).
+with ``--record``, started to write the ECO's rows, was cut off by a
+machine stop before it ended and wrote none.
 
 The own scripts on the database (``CORE_PERIOD=7.52 make -k own-checks
 CHECKS_VARIANT=eco``) passed: ``clk_core`` 2.677 ns and 0.477 ns, ``clk_ring``

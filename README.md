@@ -45,9 +45,9 @@ its final commit.
   register) and hold +0.081 ns, DRC and LVS clean, with one failure: its
   record check, since runs/signoff.csv held no row for this revision once
   release 1.0's rows were withdrawn (`SIGNOFF FAIL creede_tcm-eco: 30
-  passed; failed: record`). A `--record` run of the checks that give the
-  main figures then wrote the rows (see runs/eco-rounds.rst); the whole run
-  has not been repeated with them. Every own script passed on the ECO's
+  passed; failed: record`). The `--record` run that was to write the rows
+  was cut off by a machine stop before it ended, so runs/signoff.csv still
+  holds no ECO row; the release build writes them. Every own script passed on the ECO's
   database, two with listed misses (below), and the views were written at
   7.52 ns and checked by `make views-period`.
 - The ECO keeps the frozen wires of 33,352 of its 33,983 nets. The router
