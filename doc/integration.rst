@@ -645,6 +645,18 @@ back from the written SDC views and fails on a mismatch.
 The kit ships no -40 C view of the SRAM, so its -55 C view stands in at the
 fast corner.
 
+The cell Liberty of every corner is the flow platform's copy (revision
+0.1.3), which the flow and sign-off read. The kit's own cell Liberty is a
+later revision (0.1.4), which gives input pins a capacitance range where
+the platform's gives one value, with its upper end higher. Timed with the
+kit's revision at the slow corner and 7.52 ns, the same databases read
+lower: the base's worst setup slack by 0.131 ns and the ECO's by 0.156 ns,
+to +0.064 ns, and one endpoint lost up to 0.238 ns (run record Setup slack
+under extraction, fill and the kit's Liberty). Neither revision's margin
+covers that. If the chip times with the kit's revision, the chip team
+should build the views again with it (``VIEWS_CELLS`` in the views'
+makefile) and expect the ECO revision's slack to be used up under fill.
+
 Two revisions are handed off, and each gets its own set of views.
 
 .. list-table::
@@ -707,3 +719,6 @@ the chip team:
   specification, Floorplan).
 * The ir check judges the block against the whole 3% limit, so the block's
   0.5% share is compared with its figure by hand (Supply).
+* Both revisions are timed with the platform's cell Liberty, revision
+  0.1.3, as the sign-off command reads it. The kit's revision 0.1.4 reads
+  the ECO's worst setup slack 0.156 ns lower (Hand-off views).

@@ -842,7 +842,7 @@ case and compares the 200 worst endpoints with the sign-off case.
    * - Extraction against the chip's
      - The chip's extraction may read the block's wires a little higher
        than the flow's rules at sign-off's 1.12. We allow 2% more wire
-       capacitance (worst endpoint loss 0.104 ns alone).
+       capacitance (worst endpoint loss 0.108 ns alone).
      - measured with fill
    * - The chip's metal fill
      - Fill by the flow's density rules (shapes of 2 x 5 um, 1.0 um clear
@@ -861,10 +861,12 @@ case and compares the 200 worst endpoints with the sign-off case.
 The ECO rounds therefore aim at +0.32 ns by their own extraction
 (``ECO_ROUND_TARGET``), which in release 1.0 read the same worst slack as
 sign-off (+0.036 ns both). The margin also sets what the chip's fill may do
-over the block (Creede-TCM integration, Metal fill). The timing script reads
-the base 0.13 ns lower than the rounds' extraction (-0.266 ns against
--0.136 ns on the same database), which is not yet explained, so only the
-differences between its cases are used here.
+over the block (Creede-TCM integration, Metal fill). The timing script
+reads the same cell Liberty as the flow and sign-off (the platform's copy,
+revision 0.1.3) and the base's worst slack as the rounds' extraction does
+(-0.136 ns). The kit's later cell Liberty (revision 0.1.4) reads it 0.13 ns
+lower, and the ECO's 0.156 ns lower; the margin does not cover that, and
+the integration notes say so (Creede-TCM integration, Hand-off views).
 
 The ECO runs in rounds on the frozen routed database with no RTL change. The
 rules are these:

@@ -14,16 +14,18 @@ VIEWS_ODB := $(VIEWS_RESULTS)/6_final.odb
 VIEWS_PERIOD_base := 7.8125
 VIEWS_PERIOD_eco = $(ECO_PERIOD)
 VIEWS_PERIOD ?= $(VIEWS_PERIOD_$(VIEWS_VARIANT))
-VIEWS_STAMP := $(VIEWS_OUT)/core_period
+VIEWS_STAMP := $(VIEWS_OUT)/settings
 
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
 VIEWS := $(addprefix $(VIEWS_OUT)/creede_tcm,.gds .v .lef $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_CORNERS:%=_%.spef) \
   $(VIEWS_MODES:%=_%.sdc))
 
-# Liberty by corner. The kit has no -40 C view of the SRAM, so its -55 C
-# view stands in at the fast corner.
-VIEWS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
+# Liberty by corner: the cells' views that the flow and sign-off read (the
+# platform's copy, revision 0.1.3; the kit's revision 0.1.4 gives pins a
+# capacitance range, see the integration notes). The kit has no -40 C view
+# of the SRAM, so its -55 C view stands in at the fast corner.
+VIEWS_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 VIEWS_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
 VIEWS_LIBERTY_slow := $(VIEWS_CELLS)_slow_1p08V_125C.lib $(VIEWS_SRAM)_slow_1p08V_125C.lib
 VIEWS_LIBERTY_typ := $(VIEWS_CELLS)_typ_1p20V_25C.lib $(VIEWS_SRAM)_typ_1p20V_25C.lib
@@ -48,12 +50,14 @@ endef
 
 .PHONY: views views-period views-period-selftest FORCE
 
-# The stamp is rewritten only when the period changes, so the views that
-# depend on it are redone then and only then
+# The stamp holds the period, the Liberty files and the extraction factors.
+# It is rewritten only when one of them changes, so the views that depend on
+# it are redone then and only then, whatever the files' dates
+VIEWS_SETTINGS = period $(VIEWS_PERIOD) $(foreach c,$(VIEWS_CORNERS),$(c) $(VIEWS_RC_$(c)) $(VIEWS_LIBERTY_$(c)))
 $(VIEWS_STAMP): FORCE
 	@test -n "$(VIEWS_PERIOD)" || { echo "views: no period for variant $(VIEWS_VARIANT)"; exit 1; }
 	@mkdir -p $(@D)
-	@test "$$(cat $@ 2>/dev/null)" = "$(VIEWS_PERIOD)" || echo "$(VIEWS_PERIOD)" > $@
+	@test "$$(cat $@ 2>/dev/null)" = "$(VIEWS_SETTINGS)" || echo "$(VIEWS_SETTINGS)" > $@
 
 # One openroad session at a time
 .NOTPARALLEL: views

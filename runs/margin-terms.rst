@@ -1,32 +1,55 @@
-Setup slack under extraction and fill
-=====================================
+Setup slack under extraction, fill and the kit's Liberty
+=======================================================
 
-``scripts/margin_terms`` on the base's final database of the release 1.1
-build (``base/6_final.odb``, the flow of commit 0cc7f5c, 2 threads a case),
-clk_core at 7.52 ns, slow corner, ``func`` mode. Each case extracts the
-wires again in a session of its own: the sign-off scaling (capacitance
-x 1.12), 2% more wire capacitance, the flow's fill rules
-(``fill.json`` of the platform: shapes of 2 x 5 um, 1.0 um clear of drawn
-metal) with every fill shape counted as grounded metal, and both at once.
+``scripts/margin_terms`` on the final databases of the release 1.1 build
+(``make signoff`` in a clean clone of commit b068124, the release 1.1
+build), one thread a case, clk_core at
+7.52 ns, slow corner, ``func`` mode. Each case extracts the wires again in a
+session of its own: the sign-off scaling (capacitance x 1.12), 2% more wire
+capacitance, the flow's fill rules (``fill.json`` of the platform: shapes of
+2 x 5 um, 1.0 um clear of drawn metal) with every fill shape counted as
+grounded metal, both at once, and the sign-off case with the kit's own cell
+Liberty in place of the platform's copy that the flow and sign-off read.
 The largest loss is taken over the 200 worst endpoints of the sign-off
-case::
+case.
+
+Base, ``base/6_final.odb``::
 
   case              worst slack   change  largest loss  endpoint
-  sign-off              -0.2664  +0.0000        0.0000
-  capacitance +2%       -0.3514  -0.0850        0.1041  u_crossbar.g_bank[1].u_bank.u_sram.u_macro/A_ADDR[6]
-  fill, grounded        -0.4140  -0.1476        0.1703  u_axi.u_write_burst.address[1]$_DFF_/D
-  both                  -0.5071  -0.2407        0.2647  u_crossbar.g_lane[9].return_data[31]$_DFF_P_/D
+  sign-off              -0.1359  +0.0000        0.0000
+  capacitance +2%       -0.2210  -0.0851        0.1077  u_crossbar.g_lane[3].return_data[23]$_DFF_P_/D
+  fill, grounded        -0.2835  -0.1476        0.1696  u_crossbar.g_lane[9].return_data[31]$_DFF_P_/D
+  both                  -0.3766  -0.2407        0.2645  u_crossbar.g_lane[9].return_data[31]$_DFF_P_/D
+  kit Liberty           -0.2664  -0.1305        0.1961  g_slot[3].u_request.held_row[15]$_DFF_P_/D
 
-The specification's ECO margin takes the last loss, 0.265 ns, and adds
-0.055 ns for the SRAM model (Base revision and ECO).
+ECO, ``eco/6_final.odb``::
 
-The script reads the same database 0.13 ns lower than the flow's own
-extraction and sign-off: -0.266 ns at 7.52 ns against -0.136 ns, and
-+0.026 ns at 7.8125 ns against sign-off's +0.157 ns, on the same endpoint
-(lane 9's ``return_data[29]``). Sign-off's path shows 0.0375 ns of clock
-reconvergence pessimism removed, which does not account for it, and the
-cause is not found. Only the differences between the cases are used.
+  case              worst slack   change  largest loss  endpoint
+  sign-off               0.2199  +0.0000        0.0000
+  capacitance +2%        0.1879  -0.0320        0.1080  u_crossbar.g_bank[1].u_bank.u_sram.u_macro/A_ADDR[6]
+  fill, grounded         0.1886  -0.0313        0.1575  u_control.u_c2_gate.u_gate/GATE
+  both                   0.1212  -0.0987        0.2298  u_crossbar.g_bank[1].u_bank.u_sram.u_macro/A_DIN[15]
+  kit Liberty            0.0642  -0.1557        0.2380  u_crossbar.g_lane[1].return_data[14]$_DFF_P_/D
 
-The same script on the repair stage's database (``5_4_eco.odb``) with 5%
-more capacitance lost up to 0.262 ns at an endpoint, and grounded fill up
-to 0.177 ns. The ECO's margin was not derived from those runs.
+(The script printed an arbitrary endpoint on the sign-off rows, whose loss
+is zero; it is left out above, and the script now prints none there.)
+
+The specification's ECO margin takes the base's combined loss, 0.265 ns, and
+adds 0.055 ns for the SRAM model (Base revision and ECO). The sign-off case
+now reads the base's worst slack as the flow and sign-off do (-0.136 ns at
+7.52 ns on lane 9's ``return_data[29]``), and the ECO's as sign-off does
+(+0.220 ns).
+
+An earlier version of the script read the kit's cell Liberty (revision
+0.1.4), where the flow and sign-off read the platform's copy (revision
+0.1.3), and so read the base 0.13 ns lower than sign-off; the kit Liberty
+case above gives that figure again (-0.2664 ns, the earlier run's sign-off
+case). The kit's revision gives input pins a capacitance range where the
+platform's gives one value, and its upper end is higher. Its losses were
+measured here and not taken into the margin; the integration notes give
+them to the chip (Creede-TCM integration, Views).
+
+The same script on the repair stage's database (``5_4_eco.odb``, earlier
+version of the script) with 5% more capacitance lost up to 0.262 ns at an
+endpoint, and grounded fill up to 0.177 ns. The ECO's margin was not
+derived from those runs.

@@ -134,9 +134,12 @@ Open, in order:
   0.32 ns that the specification derives (signoff/pending,
   eco-setup-margin). A second pass gained nothing, rebuffering stops on
   RSZ-0074 in the global routes, and the worst endpoints are lane 9's
-  return data. The timing script `scripts/margin_terms` reads the base
-  0.13 ns lower than the flow's extraction, which is not yet explained;
-  only its differences between cases are used.
+  return data.
+- The cell Liberty: the flow and sign-off read the platform's copy
+  (revision 0.1.3). The kit's own revision 0.1.4 reads the ECO's worst
+  setup slack 0.156 ns lower, to +0.064 ns (`scripts/margin_terms`,
+  runs/margin-terms.rst); no margin covers that, and the integration notes
+  tell the chip team.
 - The ECO's wires: 3 clock nets and 140 nets outside the changed cells'
   nets got new wires from the router's repair iterations
   (signoff/pending, eco-wire-diff and eco-frozen-check).
