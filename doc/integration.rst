@@ -174,26 +174,26 @@ levels as below. The millivolts are at 1.2 V, where sign-off measures.
    * - ``VDD``
      - 3% (36 mV)
      - 0.5% (6.0 mV)
-     - 0.19% (2.3 mV) or less
+     - 0.19% (2.3 mV) base, 0.20% (2.4 mV) ECO
      - 2.5% (30 mV)
    * - ``VSS``
      - 3% (36 mV)
      - 0.5% (6.0 mV)
-     - 0.19% (2.3 mV) or less
+     - 0.18% (2.2 mV) base, 0.19% (2.3 mV) ECO
      - 2.5% (30 mV)
 
 The block's share counts from its TopMetal1 pins down to the cells and the
-macros' pins. Sign-off's ir check measured 2.3 mV on the worse of the two
-rails on the base revision's final database (run record Timing repair on the
-repaired database, the fifth run and its sign-off with the empty pending
-file) and again on the ECO revision's (run record Timing ECO to 133 MHz:
-rounds, sign-off of the ECO revision). Its record keeps only the worse
-rail, so the table gives that figure for both. The share also has to hold
+macros' pins. The figures are sign-off's ir check on each rail in the
+release 1.1 build (run record Release 1.1 build from an empty build
+folder): 2.32 mV on ``VDD`` and 2.21 mV on ``VSS`` in the base revision,
+2.37 mV and 2.30 mV in the ECO revision. The base's worse rail reads
+2.3 mV, as in its run of record (Timing repair on the repaired database,
+the fifth run and its sign-off with the empty pending file). The share also has to hold
 the drop along the macros' own ``VDD!`` straps in the four banks that no
 ``VDD`` stripe crosses, about 3 mV by the estimate in Creede-TCM
 specification, Floorplan. The ir check reads the banks as their LEF
-abstracts, so it may not see that drop. Together the two come to 5.3 mV of
-the 6.0 mV in either revision. A share of 0.5% leaves the chip five sixths
+abstracts, so it may not see that drop. Together the two come to 5.4 mV of
+the 6.0 mV in the ECO revision, the worse one. A share of 0.5% leaves the chip five sixths
 of the limit for the longer paths that it has to cover.
 
 The chip's 2.5% covers the package, the pads with their bond wires or bumps,
@@ -685,18 +685,17 @@ ECO's set.
 Open items
 ----------
 
-Release 1.0 (run record Release build from an empty build folder) is the
-signed-off hand-off of both revisions until release 1.1 is declared. For
-the chip team:
+Release 1.1 (run record Release 1.1 build from an empty build folder) is
+the signed-off hand-off of both revisions, in place of release 1.0. For the
+chip team:
 
 * Base revision: setup +0.157 ns and hold +0.080 ns over both modes and
   three corners; ``clk_core`` insertion 2.684 ns and skew 0.480 ns by the
-  project's own clock script. The base of the release 1.1 build gave the
-  same figures.
-* ECO revision of the release 1.1 build: setup +0.220 ns at 7.52 ns
-  and hold +0.081 ns; 0.676% of the base's cells changed by the frozen
-  check; ``clk_core`` insertion 2.677 ns and skew 0.477 ns (run record
-  Timing ECO to 133 MHz: rounds, release 1.1). Its setup margin is
+  project's own clock script. Release 1.0 gave the same figures.
+* ECO revision: setup +0.220 ns at 7.52 ns and hold +0.081 ns; 0.676% of
+  the base's cells changed by the frozen check; ``clk_core`` insertion
+  2.677 ns and skew 0.477 ns (run record Release 1.1 build from an empty
+  build folder). Its setup margin is
   under the 0.32 ns that the specification derives for the SRAM model,
   extraction and fill, so the chip's own timing of the ECO views should be
   read with that in mind, and the chip's fill over the block should keep

@@ -451,3 +451,23 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 34,455
      - 586,695
      - eco-rounds
+   * - Release 1.1 build from an empty build/, commits b068124 to 778e0f5
+     - base: whole sign-off, SIGNOFF PASS (30), own scripts, views at 7.8125
+     - +0.157 (at 7.8125)
+     - 0
+     - +0.080
+     - 
+     - 0
+     - 34,452
+     - 585,556
+     - release-1.1
+   * - Release 1.1 build, ECO round 1 on that base
+     - whole ECO sign-off with --record, then in ``make signoff``: SIGNOFF PASS (31); own scripts, views at 7.52
+     - +0.220 (at 7.52)
+     - 0
+     - +0.081
+     - 
+     - 0
+     - 34,455
+     - 586,695
+     - release-1.1

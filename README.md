@@ -20,36 +20,33 @@ the banks are their 10 um keep-outs. The red marks are the pins, labelled
 by port group. The routed GDS on Metal2 to Metal5 is runs/route-timing.png
 (runs/route-timing.rst).*
 
-**Status: release 1.1 in progress, not declared.** The RTL is frozen.
-Release 1.0 (commit e46071b, runs/release-run.rst) stays the signed-off
-hand-off of both revisions until release 1.1 is declared. Release 1.1
-changes no RTL and no base flow setting. It builds each revision's views
-at its own period, keeps the frozen wires in the ECO where the router
-allows, derives the ECO's setup margin in the specification, shares the
-IR-drop limit out in the integration notes, and adds the clock-gate idle
-test. What it still owes is one `make signoff` from a clean checkout of
-its final commit.
+**Status: release 1.1, at commit 778e0f5.** The RTL is frozen. Release
+1.1 is one `make signoff` from an empty build/ in a clean clone, started at
+commit b068124 and ended at commit 778e0f5, whose flow, ECO and constraint
+files are those of b068124 and whose stages were all up to date by their
+keys (runs/release-1.1.rst). It changes no RTL and no base flow setting
+against release 1.0 (commit e46071b, runs/release-run.rst). It builds each
+revision's views at its own period, keeps the frozen wires in the ECO
+where the router allows, derives the ECO's setup margin in the
+specification, shares the IR-drop limit out in the integration notes, and
+adds the clock-gate idle test. Both revisions are signed off. Two misses
+of this release's own aims stay listed in signoff/pending: the ECO's setup
+margin and the ECO's new wires outside the changed cells' nets (below).
 
-- Base revision (7.8125 ns): built again from an empty build/ in a clean
-  clone of commit 0cc7f5c (comments only against release 1.0's flow), and
-  signed off at commit 29f68c7, whose base stages are the same by their
-  keys: `SIGNOFF PASS creede_tcm: 30 passed`, with the record check
-  finding every main figure equal to runs/signoff.csv (setup +0.157 ns,
-  hold +0.080 ns, 65.7 mW). Every own script passed, and the views were
-  written at 7.8125 ns and checked by `make views-period`.
-- Timing ECO (7.52 ns): `make eco` at commit cb624da on that base, one
-  round of one pass, 189 cells changed by the round's own count (186
-  resized, 3 antenna diodes), 0.676% by sign-off's frozen check (186
-  resized and 47 moved; limit 4%). The whole ECO sign-off run passed 30
-  checks, setup +0.220 ns at 7.52 ns (bank 10's SRAM read to its read
-  register) and hold +0.081 ns, DRC and LVS clean, with one failure: its
-  record check, since runs/signoff.csv held no row for this revision once
-  release 1.0's rows were withdrawn (`SIGNOFF FAIL creede_tcm-eco: 30
-  passed; failed: record`). The `--record` run that was to write the rows
-  was cut off by a machine stop before it ended, so runs/signoff.csv still
-  holds no ECO row; the release build writes them. Every own script passed on the ECO's
-  database, two with listed misses (below), and the views were written at
-  7.52 ns and checked by `make views-period`.
+- Base revision (7.8125 ns): `SIGNOFF PASS creede_tcm: 30 passed`, its
+  record check finding every main figure within the check's bounds of
+  runs/signoff.csv (setup +0.157 ns, hold +0.080 ns, 65.7 mW). Every own
+  script passed, and the views were written at 7.8125 ns and checked by
+  `make views-period`.
+- Timing ECO (7.52 ns): one round of one pass, 189 cells changed by the
+  round's own count (186 resized, 3 antenna diodes), 0.676% by sign-off's
+  frozen check (233 of 34,468 cells; limit 4%).
+  `SIGNOFF PASS creede_tcm-eco: 31 passed`: setup +0.220 ns at 7.52 ns
+  (bank 10's SRAM read to its read register), hold +0.081 ns, 68.2 mW, DRC
+  and LVS clean, the record check against the rows that a whole run with
+  `--record` on the same database wrote before it (runs/signoff.csv). Every own script passed on the
+  ECO's database, two with listed misses (below), and the views were
+  written at 7.52 ns and checked by `make views-period`.
 - The ECO keeps the frozen wires of 33,352 of its 33,983 nets. The router
   reads the routed database once its wires are in the router's own form
   (`eco/wire_paths.py`, `make wire-paths-selftest`), so the round no
@@ -61,23 +58,22 @@ its final commit.
 - The specification (Base revision and ECO) derives a setup margin of
   0.32 ns for the ECO at the slow corner with OCV: 0.055 ns for the SRAM
   model and 0.265 ns for 2% more wire capacitance and grounded metal fill,
-  measured by `scripts/margin_terms`. The round reaches +0.220 ns by its own
-  extraction; a second pass gained nothing, and rebuffering stopped the
-  round (RSZ-0074). The miss is listed in signoff/pending.
+  measured by `scripts/margin_terms` (runs/margin-terms.rst). The round
+  reaches +0.220 ns; a second pass gained nothing, and rebuffering stopped
+  the round (RSZ-0074). The miss is listed in signoff/pending.
 
 ## Targets and results
 
 Figures name their run. "Timing 5" is the flow of commit f0cbe37 through
 the timing stage's fifth run, with the whole sign-off run and `make
-own-checks` on its GDS and database (runs/route-timing.rst); release 1.0's
-run and the release 1.1 build's base (commit 0cc7f5c, signed off at
-29f68c7) gave every base figure below again. "Strips" is the flow of commit
-aed4ceb on the upright-bank floorplan without the stages on the routed
-database (runs/route-strips.rst). The ECO column is "ECO 1.1": `make eco`
-at commit cb624da on the release 1.1 build's base, with the whole ECO
-sign-off run (record check aside, see the status), `make own-checks` and
-`make views` on its results (runs/eco-rounds.rst). Release 1.0's ECO
-(+0.036 ns, 0.467% changed) is in runs/release-run.rst.
+own-checks` on its GDS and database (runs/route-timing.rst); the release
+1.0 and release 1.1 builds gave every base figure below again. "Strips" is
+the flow of commit aed4ceb on the upright-bank floorplan without the stages
+on the routed database (runs/route-strips.rst). The ECO column is "release
+1.1": the ECO round of the release 1.1 build, with its whole sign-off run,
+`make own-checks` and `make views` on its results (runs/release-1.1.rst);
+run 5 of the ECO record (runs/eco-rounds.rst) gave the same figures.
+Release 1.0's ECO (+0.036 ns, 0.467% changed) is in runs/release-run.rst.
 
 | Target (specification) | Base revision, 7.8125 ns | ECO revision, 7.52 ns | Run |
 |---|---|---|---|
@@ -85,32 +81,32 @@ sign-off run (record check aside, see the status), `make own-checks` and
 | DMA beats per cycle, at least 1.0 | 1.000 | same RTL | bench `workload` (`make test`) |
 | Line and branch coverage, at least 90% | 99.3% and 98.6% | same RTL | `signoff --only coverage`, in CI |
 | Mutants caught, at least 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | same RTL | `make test`, runs/mutants.rst |
-| About 30,000 placed cells, DMA_DEPTH 8 to 24 | 30,202 at DMA_DEPTH 12 (strips); 34,452 in the final database with the tree, repair cells and diodes (timing 5) | 34,455 | strips; timing 5 and ECO, `signoff run`, placement |
+| About 30,000 placed cells, DMA_DEPTH 8 to 24 | 30,202 at DMA_DEPTH 12 (strips); 34,452 in the final database with the tree, repair cells and diodes (timing 5) | 34,455 | strips; timing 5 and release 1.1, `signoff run`, placement |
 | Placed timing at 7.52 ns within 5% (WNS no worse than -0.38 ns) | +0.003 ns (+0.275 ns without cell padding) | | strips |
 | Global route without overflow | 0 without padding, **140** with padding (Metal5 95, over the middle columns); 65 in the flow as committed | | strips, runs/route-strips.rst |
-| Detailed route without violations | 0 router violations; sign-off's routing check passes | 0; passes | timing 5 and ECO, `signoff run`, routing |
-| Setup and hold, extracted, 5% OCV | setup +0.157 ns (`func`, slow corner), hold +0.080 ns (fast corner), both modes, three corners | setup +0.220 ns, hold +0.081 ns; the specification's ECO margin is 0.32 ns (listed miss) | timing 5 and ECO, `signoff run`, slack |
-| Slew and capacitance | passes (slew, capacitance and fanout, three corners) | passes | timing 5 and ECO, `signoff run`, electrical |
-| Clock insertion delay at most 3.0 ns | 2.684 ns for `clk_core` with its routed wires read, 1.192 ns for `clk_ring` | 2.677 ns and 1.192 ns | timing 5 and ECO, `make own-checks` (clock-tree-report) |
+| Detailed route without violations | 0 router violations; sign-off's routing check passes | 0; passes | timing 5 and release 1.1, `signoff run`, routing |
+| Setup and hold, extracted, 5% OCV | setup +0.157 ns (`func`, slow corner), hold +0.080 ns (fast corner), both modes, three corners | setup +0.220 ns, hold +0.081 ns; the specification's ECO margin is 0.32 ns (listed miss) | timing 5 and release 1.1, `signoff run`, slack |
+| Slew and capacitance | passes (slew, capacitance and fanout, three corners) | passes | timing 5 and release 1.1, `signoff run`, electrical |
+| Clock insertion delay at most 3.0 ns | 2.684 ns for `clk_core` with its routed wires read, 1.192 ns for `clk_ring` | 2.677 ns and 1.192 ns | timing 5 and release 1.1, `make own-checks` (clock-tree-report) |
 | Clock skew at most 0.6 ns | 0.480 ns for `clk_core`, 0.119 ns for `clk_ring` | 0.477 ns and 0.119 ns | as above |
-| Clock port-register spread (sign-off) | passes (at most 0.5 ns): 0.244 ns, latency 2.208 ns, skew 0.458 ns | passes: 0.256 ns, latency 2.210 ns, skew 0.448 ns | timing 5 and ECO, `signoff run`, clocks |
-| Scan shift through every chain of the final netlist | 8 of 8 chains | 8 of 8 chains | timing 5 and ECO, `make scan-shift-sim` |
-| No control output unknown after reset (four-state, Icarus) | all 8 control outputs known | all 8 | timing 5 and ECO, `make xprop-sim` |
-| Flops behind clock gates, at least 95% | 99.34% on the final netlist (27 ungated) | 99.34% | timing 5 and ECO, `make gated-flops` |
-| Outline 1.6:1 from 48% starting utilization | die 1247.52 x 1988.28 um (1.594), core +0.12% of the 48% area; 15 of 15 floorplan and scan lines on the final database | the same, 15 of 15; held by the frozen check | timing 5 and ECO, `make check-floorplan-final` |
-| Idle standard-cell power at most 15% of full load | 12.4% with the routed wires read, typical corner, of which 11.5% is the clock trunk above the gates | 12.4% at 7.52 ns | timing 5 and ECO, `make idle-power` |
-| Full-load power (sign-off, typical corner) | 65.7 mW | 68.2 mW | timing 5 and ECO, `signoff run`, power |
-| Static IR drop at most 3% per rail across the chip, of which the block takes 0.5% (6 mV); grid | passes: 0.19% (2.3 mV), within the block's share | passes: 0.19% (2.3 mV), within the block's share | timing 5 and ECO, `signoff run`, ir and grid (judged against 3%; the share by hand) |
-| DRC and LVS | DRC clean on every rule of the kit's decks (no waiver; density not checked), LVS clean | the same | timing 5 and ECO, `signoff run`, drc and lvs |
-| Whole `signoff run`, both modes, three corners | SIGNOFF PASS, signoff/pending empty: 29 checks passed in timing 5, 30 in the release run, whose record check compared the figures with runs/signoff.csv | release 1.0: SIGNOFF PASS, 30 and 31 checks passed; ECO 1.1: 30 passed, record failed for want of a row (see status) | timing 5, ECO and the release run, `signoff run` |
-| ECO: cells changed at most 4% of the base's | | 0.676% by the frozen check (186 resized, 47 moved); 189 by the round's own count (186 resized, 3 diodes) | ECO 1.1, `signoff run`, frozen and goals |
+| Clock port-register spread (sign-off) | passes (at most 0.5 ns): 0.244 ns, mean latency 2.208 ns | passes: 0.246 ns, mean latency 2.205 ns | timing 5 and release 1.1, `signoff run`, clocks |
+| Scan shift through every chain of the final netlist | 8 of 8 chains | 8 of 8 chains | timing 5 and release 1.1, `make scan-shift-sim` |
+| No control output unknown after reset (four-state, Icarus) | all 8 control outputs known | all 8 | timing 5 and release 1.1, `make xprop-sim` |
+| Flops behind clock gates, at least 95% | 99.34% on the final netlist (27 ungated) | 99.34% | timing 5 and release 1.1, `make gated-flops` |
+| Outline 1.6:1 from 48% starting utilization | die 1247.52 x 1988.28 um (1.594), core +0.12% of the 48% area; 15 of 15 floorplan and scan lines on the final database | the same, 15 of 15; held by the frozen check | timing 5 and release 1.1, `make check-floorplan-final` |
+| Idle standard-cell power at most 15% of full load | 12.4% with the routed wires read, typical corner, of which 11.5% is the clock trunk above the gates | 12.4% at 7.52 ns | timing 5 and release 1.1, `make idle-power` |
+| Full-load power (sign-off, typical corner) | 65.7 mW | 68.2 mW | timing 5 and release 1.1, `signoff run`, power |
+| Static IR drop at most 3% per rail across the chip, of which the block takes 0.5% (6 mV); grid | passes: 0.19% (2.3 mV), within the block's share | passes: 0.20% (2.4 mV), within the block's share | timing 5 and release 1.1, `signoff run`, ir and grid (judged against 3%; the share by hand) |
+| DRC and LVS | DRC clean on every rule of the kit's decks (no waiver; density not checked), LVS clean | the same | timing 5 and release 1.1, `signoff run`, drc and lvs |
+| Whole `signoff run`, both modes, three corners | SIGNOFF PASS, no sign-off row in signoff/pending: 29 checks passed in timing 5, 30 in the release 1.0 and 1.1 runs, whose record check compared the figures with runs/signoff.csv | SIGNOFF PASS, 31 checks passed in the release 1.1 run, record check included (30 in the `--record` run before it, which wrote the rows) | timing 5 and the release runs, `signoff run` |
+| ECO: cells changed at most 4% of the base's | | 0.676% by the frozen check (233 of 34,468 cells); 189 by the round's own count (186 resized, 3 diodes) | release 1.1, `signoff run`, frozen and goals |
 
 ## What is closed and what is open
 
 Closed: the specification, interface chapter and review table (DR-1 to
 DR-10, SR-1 to SR-3, the first layout's LF-1 to LF-4, the floorplan
 review's FP-1 to FP-7, RF-1 and RF-2, and the release 1.0 review's RV-1 to
-RV-5); the reference model and the two Murphi models (`make model`); the
+RV-6); the reference model and the two Murphi models (`make model`); the
 RTL, frozen (see below); the testbench with twelve runs, coverage and
 mutants in CI, including every slot counter's wrap, and its idle-gate run
 (`make idle-gates`, whose self-test catches mutants #107 and #29);
@@ -119,17 +115,14 @@ self-test; the stall rework, proved equal to the logic before it by
 k-induction (runs/stall-proof.rst); the flow from synthesis to a GDS with
 its two stages on the routed database; the base revision's sign-off with
 every own script; both revisions' views at their own periods
-(`make views`, `make views-period` with a self-test in CI); release 1.0,
-from one `make signoff` in a clean clone (runs/release-run.rst); the
-integration notes on supplies (the IR-drop limit shared out) and metal
-fill.
+(`make views`, `make views-period` with a self-test in CI); releases 1.0
+and 1.1, each from one `make signoff` in a clean clone
+(runs/release-run.rst, runs/release-1.1.rst), with both revisions signed
+off; the integration notes on supplies (the IR-drop limit shared out) and
+metal fill.
 
 Open, in order:
 
-- Release 1.1 is not declared: one `make signoff` from a clean checkout of
-  the final commit has not run. The base part of it ran in a clean clone
-  (commit 0cc7f5c to 29f68c7); the ECO and its sign-off ran in the working
-  build.
 - The ECO's setup margin: +0.220 ns by the round's extraction against the
   0.32 ns that the specification derives (signoff/pending,
   eco-setup-margin). A second pass gained nothing, rebuffering stops on
@@ -148,6 +141,10 @@ Open, in order:
 - The sign-off tool's mutant draw still counts #107 as a survivor (and #29
   when its proof times out): its benches may not reach inside the design,
   so the idle-gate probes run as a bench of their own.
+- The idle-power script's 30-minute time-out is too tight on a loaded
+  machine: in the release 1.1 build its gate-level bench compile hit it
+  once (exit 124, a failure) and passed in 29 minutes when run again
+  (runs/release-1.1.rst).
 - Weaknesses found so far: the stall path is sensitive to placement; slot
   0's counter wrap is a bench run of its own (`make counter-wrap-slot0`, in
   CI) that gate-level simulation and the mutants do not repeat; the
@@ -181,20 +178,23 @@ The test command is `make test`: it runs `signoff run signoff/creede_tcm.toml
 --only lock,design,bench,coverage,mutants`. `.ci/run` runs three lanes side
 by side, each into its own log in build/ci/, and fails when any of them fails:
 
-- `make test` with 12 sign-off jobs, then slot 0's counter wrap on the bench
-  that it built (`make counter-wrap-slot0`)
+- `make test` with 12 sign-off jobs, then, on the bench that it built,
+  slot 0's counter wrap (`make counter-wrap-slot0`) and the clock-gate
+  idle run with its self-test (`make idle-gates`, `make idle-gates-selftest`)
 - the flow through global placement (`make ci-place`), early sign-off on that
   database (`make ci-early`) and the floorplan and scan check
   (`make check-floorplan`)
-- that check's self-test (`make check-selftest`), then the stall proof and its
+- that check's self-test (`make check-selftest`), the views' period check's
+  self-test (`make views-period-selftest`), then the stall proof and its
   self-test (`make stall-proof`, `make stall-proof-selftest`)
 
-A dry run of commit 51137b2 in a clean clone with an empty build/ took 9.1
-minutes on the shared 15-core machine, beside a flow run at 8 threads and
-other jobs. The sequential script before it took 17.5 minutes in the same
-kind of run at commit 0cc7f5c. The longest path is now the coverage build
-inside `make test`, 8.6 of its 8.9 minutes, nearly all of it one compiler
-process on the C++ that Verilator makes of the testbench's main initial block.
+A dry run of commit 778e0f5 in a clean clone with an empty build/ and an
+empty HOME passed in 28.1 minutes on the shared 15-core machine, run under
+`nice` beside the release build's two sign-off runs (6 jobs each). Its
+longest lane is the bench lane, 28 minutes, of which `make test` (bench,
+coverage and mutants) took 24 minutes. A run of commit b068124 beside the
+release build's flow at 8 threads took 27.8 minutes. Against the project's aim of 20 minutes this is
+still long under load; the runs were not repeated on an idle machine.
 
 | Target | What it does |
 |---|---|
@@ -216,8 +216,9 @@ process on the C++ that Verilator makes of the testbench's main initial block.
 The two ECO comparisons came after release 1.0, and the own checks of that
 release did not include them. Their self-tests pass on copies of the base's
 detailed-routed database (5_route.odb of the base flow), where the wire
-comparison takes about 20 s and the frozen check about 9 s. Neither has been
-run on an ECO database yet.
+comparison takes about 20 s and the frozen check about 9 s. On the ECO's
+database both find the listed miss (runs/eco-rounds.rst) and let it
+through as listed.
 
 Tools: the `signoff` command (sign-off), OpenROAD-flow-scripts with the
 ihp-sg13g2 platform, Yosys, SymbiYosys with Yices, Verilator, Icarus
