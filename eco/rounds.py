@@ -53,19 +53,14 @@ def orfs(args, *targets):
     subprocess.run(command, check=True)
 
 
-def run_round(args, name, script, start, results, snapshot):
-    for result in ROUND_FILES:
-        (results / result).unlink(missing_ok=True)
-    for suffix, source in start.items():
-        shutil.copyfile(source, results / f"6_final{suffix}")
-    subprocess.run(["openroad", "-no_splash", "-exit", "-python", str(PROJECT / "eco" / "wire_paths.py"),
-                    str(results / "6_final.odb")], check=True)
-    orfs(args, "run", f"RUN_SCRIPT={script}", f"RUN_LOG_NAME_STEM=eco_{name}")
+def run_script(args, script, stem, results, label):
+    """A script on the database in results, then ORFS's finish steps."""
+    orfs(args, "run", f"RUN_SCRIPT={script}", f"RUN_LOG_NAME_STEM={stem}")
     if not (results / "6_1_fill.odb").exists():
-        sys.exit(f"eco: {name} ended without 6_1_fill.odb")
+        sys.exit(f"{label} ended without 6_1_fill.odb")
 
     # ORFS's finish steps: the final database, netlist, parasitics and GDS.
-    # The round's own SDC stands for 6_final.sdc, which ORFS would copy from
+    # The script's own SDC stands for 6_final.sdc, which ORFS would copy from
     # the router's stage. The GDS merge reads the report's DEF, so the two
     # run one after the other: under make -j they would run side by side.
     for result in ROUND_FILES:
@@ -76,7 +71,17 @@ def run_round(args, name, script, start, results, snapshot):
     shutil.copyfile(results / "6_1_fill.sdc", results / "6_final.sdc")
     for result in ROUND_FILES:
         if not (results / result).exists():
-            sys.exit(f"eco: {name} ended without {result}")
+            sys.exit(f"{label} ended without {result}")
+
+
+def run_round(args, name, script, start, results, snapshot):
+    for result in ROUND_FILES:
+        (results / result).unlink(missing_ok=True)
+    for suffix, source in start.items():
+        shutil.copyfile(source, results / f"6_final{suffix}")
+    subprocess.run(["openroad", "-no_splash", "-exit", "-python", str(PROJECT / "eco" / "wire_paths.py"),
+                    str(results / "6_final.odb")], check=True)
+    run_script(args, script, f"eco_{name}", results, f"eco: {name}")
 
     if snapshot.exists():
         shutil.rmtree(snapshot)

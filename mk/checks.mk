@@ -9,7 +9,7 @@ CHECKS_CASES := tests/cases/checks
 
 .PHONY: check-floorplan check-floorplan-final gated-flops gated-flops-synth gated-flops-final check-selftest \
   scan-shift-sim xprop-sim clock-tree-report idle-power own-checks \
-  eco-wire-diff eco-frozen-check eco-wire-diff-selftest eco-frozen-selftest
+  eco-wire-diff eco-frozen-check eco-cumulative-cells eco-wire-diff-selftest eco-frozen-selftest
 
 # Placed design against the plan
 check-floorplan:
@@ -35,13 +35,21 @@ gated-flops-final:
 # ECO_VARIANT is set in eco.mk, which is read after this file.
 ECO_CHECK_VARIANT = $(or $(ECO_VARIANT),eco)
 ECO_CHECK_RESULTS ?= build/flow/results/ihp-sg13g2/creede_tcm/$(ECO_CHECK_VARIANT)
-ECO_START_ODB ?= $(ECO_CHECK_RESULTS)/eco_base.odb
+ECO_START_ODB ?= $(ECO_CHECK_RESULTS)/$(ECO_START_NAME_$(ECO_CHECK_VARIANT))
+ECO_START_NAME_eco := eco_base.odb
+ECO_START_NAME_dma4 := dma4_start.odb
+
+# Revision dma4 changes exactly the wait counter's bits 0 and 2, and over
+# both ECOs at most 4% of the base's cells
+ECO_EXPECT_NETS_dma4 := u_arbiter.dma_wait[0],u_arbiter.dma_wait[2]
+ECO_CUMULATIVE_dma4 := eco-cumulative-cells
+CHECKS_BENCH ?= tb/creede_tcm_tb.sv
 ECO_FINAL_ODB ?= $(ECO_CHECK_RESULTS)/6_final.odb
 
 # Scripts that sign-off runs on the routed design, beside signoff itself,
 # and on the ECO variant its comparisons with the frozen start
 own-checks: check-floorplan-final gated-flops scan-shift-sim xprop-sim clock-tree-report idle-power \
-  $(if $(filter $(ECO_CHECK_VARIANT),$(CHECKS_VARIANT)),eco-wire-diff eco-frozen-check)
+  $(if $(filter $(ECO_CHECK_VARIANT),$(CHECKS_VARIANT)),eco-wire-diff eco-frozen-check $(ECO_CUMULATIVE_$(ECO_CHECK_VARIANT)))
 
 scan-shift-sim:
 	timeout $(CHECKS_TIMEOUT) scripts/scan_shift_sim --config $(CHECKS_CONFIG) --results $(CHECKS_RESULTS) \
@@ -56,17 +64,21 @@ clock-tree-report:
 
 idle-power:
 	timeout $(CHECKS_TIMEOUT) scripts/idle_power --config $(CHECKS_CONFIG) --results $(CHECKS_RESULTS) \
-	  --work $(CHECKS_BUILD)/idle_power $(if $(CORE_PERIOD),--period $(CORE_PERIOD))
+	  --work $(CHECKS_BUILD)/idle_power $(if $(CORE_PERIOD),--period $(CORE_PERIOD)) --bench $(CHECKS_BENCH)
 
 # ECO against its frozen start
 # A miss (exit 1) that signoff/pending lists under the check's name is
 # reported and let through; a row with nothing to excuse fails, and so do
 # an input that cannot be read (exit 2) and a crash
+# A revision's rows are its own: the ECO's under the check's name, any
+# later revision's under its name and the check's
+pending_key = $(if $(filter eco,$(ECO_CHECK_VARIANT)),$(1),$(ECO_CHECK_VARIANT)-$(1))
+
 define listed_miss
 mkdir -p $(CHECKS_BUILD); status=0; $(1) > $(CHECKS_BUILD)/$(2).log 2>&1 || status=$$?; \
 cat $(CHECKS_BUILD)/$(2).log; \
 if grep -q '^Traceback' $(CHECKS_BUILD)/$(2).log; then status=2; fi; \
-row=$$(grep -m1 '^$(2)[[:space:]]' signoff/pending || true); \
+row=$$(grep -m1 '^$(call pending_key,$(2))[[:space:]]' signoff/pending || true); \
 if [ $$status -eq 1 ] && [ -n "$$row" ]; then \
   echo "$(2): the miss above is listed in signoff/pending: $$row"; \
 elif [ $$status -eq 0 ] && [ -n "$$row" ]; then \
@@ -79,7 +91,12 @@ endef
 eco-wire-diff:
 	@mkdir -p $(CHECKS_BUILD)
 	@$(call listed_miss,timeout $(CHECKS_TIMEOUT) scripts/eco_wire_diff $(ECO_START_ODB) $(ECO_FINAL_ODB) \
-	  --csv $(CHECKS_BUILD)/eco_wire_diff.csv,eco-wire-diff)
+	  --csv $(CHECKS_BUILD)/eco_wire_diff.csv \
+	  $(if $(ECO_EXPECT_NETS_$(ECO_CHECK_VARIANT)),--expect-nets '$(ECO_EXPECT_NETS_$(ECO_CHECK_VARIANT))'),eco-wire-diff)
+
+eco-cumulative-cells:
+	timeout $(CHECKS_TIMEOUT) scripts/eco_wire_diff build/flow/results/ihp-sg13g2/creede_tcm/eco/eco_base.odb \
+	  $(ECO_FINAL_ODB) --max-changed-pct 4
 
 eco-frozen-check:
 	@$(call listed_miss,timeout $(CHECKS_TIMEOUT) scripts/eco_frozen_check $(ECO_START_ODB) $(ECO_FINAL_ODB),eco-frozen-check)
@@ -218,7 +235,8 @@ FROZEN_FAULTS := metal1_rail:grid metal5_shape:grid clock_wire:clock-wires clock
 
 eco-wire-diff-selftest: $(foreach fault,$(WIRE_DIFF_FAULTS),$(ECO_SELFTEST)/wire_diff_$(firstword $(subst :, ,$(fault))).done) \
   $(ECO_SELFTEST)/wire_diff_copy.pass $(ECO_SELFTEST)/wire_diff_reencoded.pass \
-  $(ECO_SELFTEST)/wire_diff_changed_cell.pass $(ECO_SELFTEST)/wire_diff_missing.done
+  $(ECO_SELFTEST)/wire_diff_changed_cell.pass $(ECO_SELFTEST)/wire_diff_missing.done \
+  $(ECO_SELFTEST)/wire_diff_expect.done $(ECO_SELFTEST)/wire_diff_cells.done
 	@echo "eco-wire-diff-selftest: $(words $^) cases passed"
 
 eco-frozen-selftest: $(foreach fault,$(FROZEN_FAULTS),$(ECO_SELFTEST)/frozen_$(firstword $(subst :, ,$(fault))).done) \
@@ -268,6 +286,23 @@ $(ECO_SELFTEST)/frozen_%.pass: $(ECO_SELFTEST)/%.odb scripts/eco_frozen_check sc
 	  *) false ;; \
 	esac || (echo "selftest frozen_$*: passed without the figure it must show, see $(ECO_SELFTEST)/frozen_$*.log"; exit 1)
 	@echo "selftest frozen_$*: passed as it must: $$(grep '^PASS clock-wires' $(ECO_SELFTEST)/frozen_$*.log)"
+	touch $@
+
+# The copy with one resized cell and its net routed again: that net passes
+# as the one expected and fails against another, and the one resized cell
+# passes a limit of 4% and fails one of 0%
+$(ECO_SELFTEST)/wire_diff_expect.done: $(ECO_SELFTEST)/changed_cell.odb scripts/eco_wire_diff scripts/tcm_db.py
+	timeout 600 scripts/eco_wire_diff $(ECO_SELFTEST_ODB) $< --expect-nets "$$(cat $(ECO_SELFTEST)/changed_cell.object)" \
+	  > $(ECO_SELFTEST)/wire_diff_expect_pass.log 2>&1 || (cat $(ECO_SELFTEST)/wire_diff_expect_pass.log; exit 1)
+	@grep '^PASS expected-nets' $(ECO_SELFTEST)/wire_diff_expect_pass.log
+	@$(call expect_failure,$(ECO_SELFTEST)/wire_diff_expect.log,FAIL expected-nets,timeout 600 scripts/eco_wire_diff $(ECO_SELFTEST_ODB) $< --expect-nets no_such_net)
+	touch $@
+
+$(ECO_SELFTEST)/wire_diff_cells.done: $(ECO_SELFTEST)/changed_cell.odb scripts/eco_wire_diff scripts/tcm_db.py
+	timeout 600 scripts/eco_wire_diff $(ECO_SELFTEST_ODB) $< --max-changed-pct 4 \
+	  > $(ECO_SELFTEST)/wire_diff_cells_pass.log 2>&1 || (cat $(ECO_SELFTEST)/wire_diff_cells_pass.log; exit 1)
+	@grep '^PASS changed-cells: 1 of' $(ECO_SELFTEST)/wire_diff_cells_pass.log
+	@$(call expect_failure,$(ECO_SELFTEST)/wire_diff_cells.log,FAIL changed-cells,timeout 600 scripts/eco_wire_diff $(ECO_SELFTEST_ODB) $< --max-changed-pct 0)
 	touch $@
 
 $(ECO_SELFTEST)/wire_diff_missing.done: scripts/eco_wire_diff scripts/tcm_db.py

@@ -389,3 +389,99 @@ misses through as listed in signoff/pending. ``make views
 VIEWS_VARIANT=eco`` wrote the views with ``clk_core`` at 7.52 ns, and
 ``make views-period`` passed on them; on the base's views it passed at
 7.8125 ns and failed when told 7.52 ns.
+
+Release 1.2: holding the other wires
+------------------------------------
+
+Run 4 showed that a wire held FIXED does not keep the router off it: the
+router met two held clock wires with the new wires of two changed nets at
+the pins of ``_22288_`` and ``_23437_`` (neither cell was resized in that
+round), and its own check did not report the shorts. A special net, by
+contrast, is never routed, and the router treats its wires as obstacles.
+This fourth attempt made each detailed route of the round in a scratch
+session: every routed net but the ones to route became a special net, its
+wire written again as special wires of the same shapes, and only the
+routed nets' wires were copied back into the round's session. Before each
+route, the resized and moved cells were compared with every held wire at
+their legal places, to put back any cell whose pin would meet a held wire.
+
+Every run is ``make eco`` on the release 1.1 build's base (8 threads), one
+round of one pass, with the same repair as run 5 (186 cells resized, 50
+pin swaps, then 3 antenna diodes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Run
+     - Round script
+     - Result
+   * - 6
+     - The scratch session made the other nets special, found the pins'
+       access points (``pin_access``) and routed
+     - 534 nets routed, 0 violations, setup +0.220 ns. ``eco_wire_diff``:
+       no clock net changed, 3 nets outside the changed cells' nets, which
+       the incremental global route had left without wires. No cell met a
+       held wire.
+   * - 7
+     - Nets left without wires that no changed cell touches take their
+       start wires again; a pin-swapped cell has only its swapped pins'
+       nets routed
+     - DRT-0206 ("pin not visited") on 19 SRAM output nets; stopped
+   * - 8
+     - As 7, every net of a swapped cell routed again
+     - The same stop
+   * - 9
+     - Two faults of 7 and 8 fixed (net names with backslashes dropped
+       from the list of nets to route, and held nets' guides); every held
+       net's guides dropped
+     - Stalled at 140 violations; stopped
+   * - 10
+     - Only the nets that take their start wires again lose their guides
+     - 531 nets routed, 0 violations, setup +0.221 ns. ``eco_wire_diff``
+       and ``eco_frozen_check`` passed: no clock net and no net outside
+       the changed cells' nets changed.
+   * - 11
+     - Run 5's round script again (this release's)
+     - See below
+
+Run 10 was not what it seemed. Sign-off's routing and LVS checks on its
+GDS (``signoff run ... --only lvs,routing,...``) failed::
+
+  FAIL  routing      4 of 11 items passed, 236 s
+          fail rules/Short/Metal2: 185 in .../routing/violations.txt: _00033_ and net14487 at 805.920 275.100 um, ...
+  FAIL  lvs          9 of 10 items passed, 413 s
+          fail shorts: 73 shorts: _17606_ [_20352_/Y (244.32, 1207.71)] with net16735 [...] and 68 more
+
+In the scratch copy, the routed net ``net14487`` lay on the special wire
+of the held net ``_00033_``. The router reads the design once a session,
+at its first command, and that was ``pin_access``, before the nets were
+made special: it never saw them as special, routed as in run 5 with every
+wire free, and only the routed nets' wires were copied back, next to old
+wires that it had moved aside. Runs 6 to 10 are void for that reason.
+
+The scratch session was then made as the method that held on sky130
+describes, with the copy read from DEF in a session of its own, on run 9's
+input (531 nets to route):
+
+* The router then read 33,454 special nets and routed against them. With
+  every other wire held it came to 174 violations by its 17th iteration
+  and stayed there until it was stopped at 25 minutes. Of the 249
+  violations after its third iteration, 173 lay within 0.5 um of a resized
+  cell: the held wires around the changed cells' pins leave no legal
+  access.
+* With the clock nets and every net farther than 2 um from a resized cell
+  held, and the 2,675 nets nearer left to the router, it began with 11,609
+  violations and stood at 372 when it was stopped at 25 minutes.
+* Read from the database rather than DEF, the held nets stopped the router
+  (DRT-0053, "updateGCWorker cannot find frNet"), and with their pins
+  disconnected it crashed reading the design (signal 11).
+
+No run held the clock wires and routed cleanly in the time this release
+had, so the round goes back to run 5's routing (run 11) and the two misses
+stay listed in signoff/pending, now after this fourth attempt. What
+remains to try is to put back the resized cells whose pins the held wires
+block, found from the violations of a held route of a few iterations, and
+route again; the timing cost of that is not known. The held route does
+serve revision dma4 (runs/dma4.rst), where no cell changes and two nets
+are routed.
