@@ -25,20 +25,21 @@ lock-check:
 ci-early:
 	signoff run $(CONFIG) --early build/flow/results/ihp-sg13g2/creede_tcm/$(or $(FLOW_VARIANT),base)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# Whole sign-off of both revisions: the base flow to GDS and the timing ECO
-# on its routed database, the command in every mode and corner on each, and
-# the project's own scripts on each database, then each revision's views at
-# its own period. It takes hours and runs outside
-# CI. Once the base's GDS is made, its sign-off run and the ECO rounds, which
-# read only the base's results, run side by side (6 sign-off jobs beside
-# the rounds' 8 threads).
+# Whole sign-off of the three revisions: the base flow to GDS, the timing
+# ECO on its routed database, and revision dma4 on the ECO's; the command
+# in every mode and corner on each, the project's own scripts on each
+# database, and each revision's views at its own period. It takes hours
+# and runs outside CI. Once the base's GDS is made, its sign-off run goes
+# beside the ECO rounds and the dma4 change, which read only the results
+# before them, and then beside the two later sign-off runs (5 jobs each).
 ECO_CONFIG := signoff/creede_tcm_eco.toml
+DMA4_CONFIG := signoff/creede_tcm_dma4.toml
 
-.PHONY: signoff-base signoff-eco
+.PHONY: signoff-base signoff-revisions signoff-eco signoff-dma4
 
 signoff:
 	$(MAKE) finish
-	$(MAKE) -j2 -k SIGNOFF_JOBS=6 signoff-base signoff-eco
+	$(MAKE) -j2 -k SIGNOFF_JOBS=5 signoff-base signoff-revisions
 
 signoff-base:
 	$(MAKE) finish
@@ -46,8 +47,22 @@ signoff-base:
 	  status=$$?; $(MAKE) -k own-checks || status=1; \
 	  { $(MAKE) views VIEWS_VARIANT=base && $(MAKE) views-period VIEWS_VARIANT=base; } || status=1; exit $$status
 
+# The ECO and dma4 databases are made one after the other, since dma4
+# starts from the ECO's, and then signed off side by side
+signoff-revisions:
+	$(MAKE) eco
+	$(MAKE) dma4
+	$(MAKE) -j2 -k signoff-eco signoff-dma4
+
 signoff-eco:
 	$(MAKE) eco
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/creede_tcm_eco; \
 	  status=$$?; CORE_PERIOD=7.52 $(MAKE) -k own-checks CHECKS_VARIANT=eco CHECKS_BUILD=build/checks/eco || status=1; \
 	  { $(MAKE) views VIEWS_VARIANT=eco && $(MAKE) views-period VIEWS_VARIANT=eco; } || status=1; exit $$status
+
+signoff-dma4:
+	$(MAKE) dma4
+	signoff run $(DMA4_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/creede_tcm_dma4; \
+	  status=$$?; CORE_PERIOD=7.52 $(MAKE) -k own-checks CHECKS_VARIANT=dma4 ECO_VARIANT=dma4 CHECKS_BUILD=build/checks/dma4 \
+	    CHECKS_BENCH=build/dma4/tb/creede_tcm_tb.sv || status=1; \
+	  { $(MAKE) views VIEWS_VARIANT=dma4 && $(MAKE) views-period VIEWS_VARIANT=dma4; } || status=1; exit $$status

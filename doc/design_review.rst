@@ -427,3 +427,126 @@ stood, and the cases below kept the 133 MHz revision from being a hand-off.
      - No RTL change: a bench run holds idle windows and a probe bench
        fails it when a gate pulses there (RF-2 above).
      - ``make idle-gates`` in CI, and ``make idle-gates-selftest``
+
+Review of revision dma4
+-----------------------
+
+Revision dma4 lowers the DMA wait limit from 8 to 4. As first reviewed,
+``dma_first`` was taken from bit 2 of the wait counter in place of bit 3,
+and in the routed database its loads moved from bit 3's register to bit 2's.
+The form built after DM-4 keeps it on bit 3. The cases below were worked
+by hand from the statement of work, the specification, the interface chapter
+and the RTL, with cell names, placements and wire lengths read from the ECO's
+final netlist and DEF and delays from the kit's slow Liberty. Nothing was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DM-1
+     - The statement of work says that the DMA port is granted after eight
+       stalled cycles, and it names two revisions, the base and the 133 MHz
+       ECO. Take a DMA write beat to banks 6 and 7 while slot 0 reads bank 6
+       in every packet. Lane 9 is granted in cycle 1 and lane 8 is refused in
+       cycles 1 to 4. Revision dma4 grants lane 8 in cycle 5 and stalls slot
+       0 there, where the statement's rule grants it in cycle 9. A check
+       written from the statement fails on dma4.
+     - moderate
+     - Revision dma4 is a third revision beside the two that the statement
+       of work names, which keep the rule of eight cycles. The
+       specification's section on dma4 and the README say that it departs
+       from that rule.
+     - bench run ``dma_split_grant`` of the patched testbench, with the
+       forced grant in the fifth cycle (DM-3)
+   * - DM-2
+     - In the final netlist ``dma_first`` has no net of its own. The output
+       net of bit 3, ``u_arbiter.dma_wait[3]``, has eight loads: the grant
+       and stall gates ``_21910_``, ``_21969_``, ``_22786_`` and
+       ``_23410_``, the buffers ``place15447`` and ``place15448``, bit 3's
+       own next-state gate ``_41764_`` and the scan input of
+       ``u_dma_lane.head_addr[8]``. No load is an increment enable. Synthesis
+       dropped the ``~dma_first`` term, because a held beat with
+       ``dma_first`` set always completes, so the counter counts every cycle
+       with a beat held and is cleared by the completion. A rewire that
+       moves every load of the net also moves the scan input. The chain then
+       runs from bit 2 straight to ``head_addr[8]``, a pattern shifted
+       through it leaves one shift early, and bit 3 is no longer observed.
+     - moderate
+     - The rewire was to name its six pins and keep ``_41764_`` and the
+       scan input on bit 3. The revision as built moves none of bit 3's
+       loads (DM-4), so its scan chain is the ECO's.
+     - ``make scan-shift-sim`` on the dma4 final netlist, and the
+       equivalence check of the dma4 sign-off
+   * - DM-4
+     - Bit 3's register is ``sg13g2_sdfrbpq_2`` and bit 2's
+       ``sg13g2_sdfrbpq_1``. The ``dma_first`` net has 705 um of wire and
+       about 0.15 pF with its pins, which by the slow Liberty the X1
+       register drives 0.26 ns later than the X2 one (0.98 against
+       0.72 ns, with 0.94 against 0.48 ns of slew). Its paths reach the
+       ``stall`` output, the bank grants and the slot gates, and the
+       revision allows no cell change. Built so, the change cost 0.04 ns of
+       setup slack with the neighbouring wires free and 0.09 ns with every
+       other wire held (+0.130 ns against the ECO's +0.220 ns).
+     - moderate
+     - ``dma_first`` stays on bit 3. Input C of the carry gate ``_41372_``,
+       the NAND of bits 0 to 2, moves from bit 2 to bit 0, so bit 3 sets
+       when the count leaves 3 and bit 2 never sets. The RTL patch keeps
+       ``dma_first = dma_wait[3]`` and steps the counter from 3 to 8.
+     - The dma4 sign-off's slack check, and its equivalence check with the
+       patched RTL
+   * - DM-3
+     - The testbench holds the limit of 8 in two checks. Run
+       ``dma_split_grant`` expects a slot 1 store to the free word to
+       survive when it is granted in cycle ``forced - 7`` or later, because
+       the free lane was granted in ``forced - 8``. In dma4 the free lane is
+       granted in ``forced - 4``, or in ``forced - 3`` when the store takes
+       its bank in that cycle. A store granted from ``forced - 7`` to
+       ``forced - 4`` is then overwritten by the DMA word, and the run fails
+       on a correct design at four points of each sweep. Task
+       ``forced_grants`` counts forced grants less than nine cycles apart as
+       errors, and in dma4 they come every five cycles, so
+       ``counter_wrap_slot0`` fails too.
+     - moderate
+     - A testbench patch in ``eco/dma4`` takes the limit as one parameter.
+       The free lane is granted in ``forced - limit``, a store survives from
+       ``forced - limit + 1``, and forced grants are at least ``limit + 1``
+       cycles apart. The comments that say eight and ninth, and the run
+       length of about 590,000 cycles, are restated.
+     - bench run ``dma_split_grant`` in the dma4 sign-off, and
+       ``make counter-wrap-slot0`` on the dma4 copy
+
+These cases were worked on dma4 with a correct outcome: every row of the
+ordering table (three lead packets put the forced write between the slot 0
+store and the slot 1 load, which reads the DMA data, and two leave slot
+order), both done masks with a beat's banks granted in cycles 1 and 5,
+back-to-back beats and a beat after a forced one (each starts at 0), a core
+reset and an idle AXI side in mid-wait, a disabled bank, the ``stall`` term,
+the DMA state gate (the count is 0 whenever no beat is held), and, in the
+form first reviewed, bit 3, which no reachable state sets or needs. With a core lane on one of the beat's
+banks in every cycle, a forced grant now comes every five cycles and costs
+one stall cycle, so the DMA floor rises from one beat in 9 cycles to one in 5
+(118 to 213 MB/s at 133 MHz) and the core keeps 4 of every 5 cycles, 3.2
+slot accesses a cycle with four-slot packets against 3.56 at the base. A
+packet still loses at most one cycle to forced grants, since they are at
+least five cycles apart and a packet lasts at most four, so loads leave by
+``t+9`` as before.
+
+DM-4 was raised in the review as a risk that had to be timed, and the runs
+of the change then showed it (runs, dma4 record).
+
+The revision must give its own figure wherever a document or test states the
+limit: the statement of work's arbiter rule (DM-1), the specification's
+Arbitration and DMA section and its ``counter_wrap_slot0`` row and run length
+(about 330,000 cycles in dma4), the interface's Arbitration section and the
+ordering row on a core lane and a DMA lane, the integration notes' DMA port
+section, the arbiter's header and ``dma_first`` comments, the model notes
+(wait limit of ``arbiter.m`` and findings 1, 2 and 5), the limits in
+``creede_tcm.py``, ``arbiter.m`` and the DR-3 and DR-6 model tests, the
+testbench checks of DM-3, and the older arbiter of the stall proof if that
+proof is run on the revision. The DR-3 and DR-6 rows above record the base
+revision and stay as they are.

@@ -165,10 +165,25 @@ banks ``2k`` and ``2k+1`` of one row. A DMA lane that is refused never stalls
 the core.
 
 The DMA wait counter counts the cycles in which a lane of the current DMA beat
-requests a bank and is refused. It stops at 8 and clears when both lanes of
-the beat are done. While it stands at 8, the DMA lanes have the highest
-priority, so a beat refused in eight cycles is granted in the ninth, and any
-core lane that it refuses stalls the packet.
+requests a bank and is refused. It stops once it has counted its limit of
+refused cycles, and clears when both lanes of the beat are done. While it
+has reached the limit, the DMA lanes have the highest priority, and any core
+lane that they refuse stalls the packet. The limit is the one function that
+differs between revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Revision
+     - Limit
+     - A beat refused in every cycle is granted in
+   * - Base (7.8125 ns) and ECO (7.52 ns)
+     - 8
+     - the ninth cycle, after eight refused cycles
+   * - dma4 (7.52 ns)
+     - 4
+     - the fifth cycle, after four refused cycles
 
 Each slot has a 16-bit conflict counter. It counts the cycles in which a lane
 of that slot requests a bank and is refused, wraps at 65536 and clears on core
@@ -199,7 +214,8 @@ Requests that meet on one word or one bank are settled as below.
        so a load sees the stores of all earlier packets.
    * - Core lane and DMA lane on one word in one cycle
      - Served in arbitration order: the core lane first, unless the DMA wait
-       counter stands at 8, in which case the DMA lane first.
+       counter has reached its limit (Arbitration), in which case the DMA
+       lane first.
    * - Forced DMA grant inside a stalled packet
      - The DMA beat can be written or read between two slots of that packet.
        With a slot 0 store and a slot 1 load of one word stalled behind each

@@ -292,7 +292,7 @@ While it stands at 8, the DMA lanes take first priority, so a beat waits at
 most eight cycles and is granted in the ninth, and the core lane that it beats
 stalls the packet. Such a forced grant can fall between two slots of a stalled
 packet. That is the one exception to slot order, and the interface gives both
-outcomes.
+outcomes. Revision dma4 lowers the limit (Revision dma4 below).
 
 The AXI write buffer takes W beats while it has room, and the read buffer
 accepts a read beat only when it has room for its data. At the planned
@@ -891,6 +891,71 @@ placement must match the start (``make eco-frozen-check``). The
 sign-off configuration's frozen table holds only the TopMetal1 straps and
 their vias, because the Metal1 rails share their layer with the signal
 wires that a round routes again.
+
+Revision dma4
+~~~~~~~~~~~~~
+
+Revision dma4 lowers the DMA wait limit from 8 to 4, so a DMA beat that the
+core lanes keep refusing takes first priority sooner (Creede-TCM interface,
+Arbitration). Every other function is unchanged, and the base and ECO
+revisions keep 8. The revision runs at the ECO's 7.52 ns and starts from the
+ECO's final database.
+
+The frozen RTL, testbench and models are not edited. The change is kept as
+patches in ``eco/dma4``, one each for the RTL, the models and, where a run
+depends on the limit, the testbench. ``make dma4-source`` copies ``rtl/``,
+``tb/``, ``model/`` and ``doc/`` to ``build/dma4``, applies the patches in
+that order and writes a ``design.json`` that names the copy, which the
+revision's own sign-off configuration reads. The copy is redone whenever the
+content of an input changes, and a patch that needs an offset or fuzz, or
+that changes nothing, stops the build. The Murphi models and the reference
+model's tests run on the copy with ``make dma4-model`` and
+``make dma4-model-test``.
+
+In the RTL the counter keeps its four bits and bit 3 stays ``dma_first``.
+On a refused cycle the counter steps from 3 to 8 in place of 3 to 4, so it
+runs 0, 1, 2, 3, 8, the grant is forced after four refused cycles, and bit 2
+never sets. We chose this form over taking ``dma_first`` from bit 2 because
+of the routed database. There, bit 2's register is an X1 flop and bit 3's an
+X2, and ``dma_first`` reaches six gates over about 700 um of wire. Moved to
+bit 2 in metal only, those loads cost 0.04 ns of setup slack with their
+neighbours' wires free to move and 0.09 ns with every other wire held
+(runs, dma4 record). In this form the change is one input of the counter's
+carry gate, the three-input NAND of bits 0 to 2 that steps bit 3, moved
+from bit 2 to bit 0. Bits 0 and 1 roll over to 0 in the same cycle, and
+bit 2's own logic can then only clear it. Bit 2's register stays in place
+and holds 0, so the gated clock of the DMA state keeps its loads and the
+clock tree is unchanged. No cell is added, removed, resized or moved, and
+only the wires of bits 0 and 2 are routed again, every other wire held.
+
+These statements depend on the limit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Statement
+     - Base and ECO
+     - dma4
+   * - Longest wait of a beat that the core lanes hold off (Arbitration and
+       DMA)
+     - 8 refused cycles, granted in the ninth
+     - 4 refused cycles, granted in the fifth
+   * - Slowest DMA rate, with a core lane on one of the beat's banks in every
+       cycle
+     - one beat in 9 cycles
+     - one beat in 5 cycles
+   * - Most stall cycles that forced grants add to the core
+     - one in 9 cycles
+     - one in 5 cycles
+   * - Length of each beat in the ``counter_wrap_slot0`` run (Verification)
+     - at least 9 cycles
+     - at least 5 cycles
+
+The rates hold because a forced cycle grants both lanes of the beat and the
+next beat requests in the following cycle. The reference model's tests check
+them in revision dma4 with slot 0 loading bank 1 in every packet against a
+write burst to doubleword 0.
 
 RTL freeze
 ----------

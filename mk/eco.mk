@@ -45,3 +45,13 @@ wire-paths-selftest:
 	  $(WIRE_PATHS_ROUTE) > $(WIRE_PATHS_WORK)/mended_route.log 2>&1 || { tail -20 $(WIRE_PATHS_WORK)/mended_route.log; exit 1; }
 	grep 'route_read:' $(WIRE_PATHS_WORK)/mended_route.log
 	timeout 1800 scripts/eco_wire_diff $(WIRE_PATHS_WORK)/mended.odb $(WIRE_PATHS_WORK)/mended_routed.odb
+
+# Revision dma4 on the 133 MHz revision's final database: the patched RTL
+# synthesized for equivalence, and the change in metal (eco/dma4.py)
+DMA4_VARIANT ?= dma4
+
+.PHONY: dma4
+
+dma4: dma4-source
+	timeout 7200 python3 eco/dma4.py --start $(ECO_VARIANT) --variant $(DMA4_VARIANT) --source build/dma4/rtl \
+	  --work $(ECO_WORK) --cores $(ECO_CORES) --period $(ECO_PERIOD)

@@ -13,6 +13,7 @@ VIEWS_ODB := $(VIEWS_RESULTS)/6_final.odb
 # period when CORE_PERIOD is unset, so every session gets it.
 VIEWS_PERIOD_base := 7.8125
 VIEWS_PERIOD_eco = $(ECO_PERIOD)
+VIEWS_PERIOD_dma4 = $(ECO_PERIOD)
 VIEWS_PERIOD ?= $(VIEWS_PERIOD_$(VIEWS_VARIANT))
 VIEWS_STAMP := $(VIEWS_OUT)/settings
 

@@ -1,0 +1,128 @@
+include = "signoff/creede_tcm.limits.toml"
+name = "creede_tcm-$variant"
+design = "build/dma4/design.json"
+
+# Revision dma4: the forced DMA grant after four refused cycles, a change
+# of function made as an ECO on the 133 MHz revision's final database. Its
+# RTL, testbench and models are the project's with the patches in eco/dma4
+# applied to a copy (make dma4-source).
+[vars]
+variant = "dma4"
+
+[files]
+# The patched RTL synthesized by the flow's own script
+synth = "build/flow/results/ihp-sg13g2/creede_tcm/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/creede_tcm/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/creede_tcm/$variant/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Modes: the shared constraints with each mode's clocks and case analysis,
+# clk_core at 7.52 ns
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "7.52" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "7.52" }
+
+# Port drivers and loads, and the budgets the specification leaves to the
+# implementation: scan ports in func, every port in shift (40% of 40 ns)
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Scan chains are stitched after global placement onto the RTL's scan ports
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow; functional mode holds scan_en and scan_mode low"
+
+# Crossings between clk_core and clk_ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_ring_n"]
+modes = ["func"]
+reason = "the raw ring reset reaches the core as a synchronized level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.enable_toggle", "u_ring.snapshot_request", "u_ring.snapshot_acknowledge"]
+reason = "toggles that qualify the held enable word and the counter snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.enable_held", "u_ring.snapshot_held"]
+reason = "held words, copied only after their toggle has been synchronized"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "the core reset asserts and releases through a two-stage synchronizer (a third stage clears the registers a cycle after the banks close); the ring reset asserts asynchronously and releases through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage3"]
+modes = ["func"]
+reason = "the synchronized core reset also clears the ring's half of the snapshot handshake; both of those flops hold 0 at their inputs when it ends, so its release is only bounded"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in scan mode the reset pins bypass the synchronizers and are held static while shifting"
+
+# Every access is in range, so AXI responses are always OKAY
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "the 14-bit address space is fully populated and every burst type is served, so no response is ever an error"
+
+# Power: the workload's busy window
+# The workload runs clk_core at the ECO's period: the bench takes the first
+# period_ns that it is given, and sign-off adds the design's 7.8125 ns after
+# these plusargs
+[power]
+workload = "test=workload +period_ns=7.52"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
+
+# The change starts from the 133 MHz revision's final database, which
+# make dma4 keeps beside its results. It is made in metal only: no cell is
+# added, removed, resized or moved, and its two nets are routed on Metal1
+# to Metal4, so the grid's layers from Via4 up are held with every wire on
+# them. Metal1 to Via3 carry grid shapes too, beside the rerouted wires.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/creede_tcm/$variant/dma4_start.odb"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
+
+# Targets: clk_core at 133 MHz, no cell changed against the start, and the
+# specification's 4% over all changes since the base
+[[goal]]
+figure = "period_clk_core_ns"
+max = 7.52
+
+[[goal]]
+figure = "eco_changed_cells_pct"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 0.0
