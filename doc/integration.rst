@@ -503,9 +503,9 @@ goes to the banks only when the read buffer has room for its data, so
 
 The DMA lanes have the lowest priority at the banks, but a refused DMA lane
 never stalls the core. After eight cycles of refusals a beat takes first
-priority and is granted in the ninth. Without conflicts the port moves one
-beat a cycle. The ordering cases are listed in Creede-TCM interface,
-Ordering.
+priority and is granted in the ninth (four and the fifth in revision dma4,
+below). Without conflicts the port moves one beat a cycle. The ordering
+cases are listed in Creede-TCM interface, Ordering.
 
 Register ring
 -------------
@@ -565,14 +565,40 @@ that follows it. A test that needs memory contents writes them through the
 slot or AXI ports after the last scan load and before it reads them
 (Creede-TCM specification, Scan).
 
+Revision dma4
+-------------
+
+Revision dma4 is a third revision, built on the 133 MHz revision's final
+database. It grants a refused DMA beat first priority after four refused
+cycles in place of eight, so the beat is granted in the fifth cycle in
+place of the ninth (Creede-TCM interface, Arbitration). This departs from
+the statement of work's rule of eight cycles, which the base and 133 MHz
+revisions keep. Everything else that the chip sees is the 133 MHz
+revision's:
+
+* The outline, pins and pin order, the power grid, the clock trees and
+  every cell are unchanged, and so is every wire but those of two nets
+  inside the arbiter (runs/dma4.rst). The LEF abstract is the same, and
+  the GDS differs only on Metal1 to Metal4 and their vias inside the core.
+* ``clk_core`` is signed off at 7.52 ns, with the 133 MHz revision's setup
+  slack of +0.220 ns and hold slack of +0.081 ns, since the change keeps
+  ``dma_first`` on its own register and wire.
+* Against a core that keeps one of the beat's banks busy in every cycle,
+  the DMA's floor rises from one beat in 9 cycles to one in 5, and a forced
+  grant, which stalls the packet that it beats, can come every 5 cycles in
+  place of every 9. The core then keeps 4 of every 5 cycles. A packet still
+  loses at most one cycle to forced grants.
+* Its views are written at 7.52 ns into ``build/views/dma4``
+  (``VIEWS_VARIANT=dma4``).
+
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of one revision from its final
 routed database into ``build/views/`` under the revision's flow variant
 (``VIEWS_VARIANT``, ``base`` by default), with ``clk_core`` at that
-revision's period (7.8125 ns for ``base``, 7.52 ns for ``eco``). ``make
-signoff`` builds both sets, and ``make views-period`` reads the clock periods
+revision's period (7.8125 ns for ``base``, 7.52 ns for ``eco`` and
+``dma4``). ``make signoff`` builds the three sets, and ``make views-period`` reads the clock periods
 back from the written SDC views and fails on a mismatch.
 
 .. list-table::

@@ -471,3 +471,53 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 34,455
      - 586,695
      - release-1.1
+   * - ECO runs 6 to 10 (the other nets special in a scratch session) on the release 1.1 base
+     - ECO round 1; void: the router read the design before the nets were made special, and run 10's GDS failed sign-off's routing (185 Metal2 shorts) and LVS (73 shorts)
+     - +0.221 (at 7.52)
+     - 0
+     - +0.080
+     - 
+     - 0 by the router; 244 by sign-off
+     - 34,455
+     - 
+     - eco-rounds
+   * - ECO held routes read from DEF, on run 9's input (531 nets)
+     - scratch detailed route only; every other wire held: 174 violations from the 17th iteration, stopped at 25 minutes; clock and far wires held: 372, stopped
+     - 
+     - 
+     - 
+     - 
+     - 174; 372
+     - 
+     - 
+     - eco-rounds
+   * - ECO run 11 (run 5's round script) on the release 1.1 base, commit 30ea9e8
+     - ECO round 1, one pass; ``eco_wire_diff``: 3 clock nets and 140 outside nets changed, as run 5
+     - +0.220 (at 7.52)
+     - 0
+     - +0.081
+     - 
+     - 0
+     - 34,455
+     - 
+     - eco-rounds
+   * - dma4 with ``dma_first`` from bit 2, on run 10's database and on run 11's
+     - the change in metal; setup lost 0.040 ns (other wires free) and 0.090 ns (every other wire held)
+     - +0.181; +0.130 (at 7.52)
+     - 0
+     - +0.080; +0.081
+     - 
+     - 0
+     - 34,455
+     - 
+     - dma4
+   * - dma4 as built (the carry gate's input moved), on run 11's database, commit 30ea9e8's files
+     - the change in metal, 2 nets rerouted with every other wire held; sign-off --only equiv, rtl, frozen, slack, routing, lvs, antenna, placement: all passed
+     - +0.220 (at 7.52)
+     - 0
+     - +0.081
+     - 
+     - 0
+     - 34,455
+     - 
+     - dma4

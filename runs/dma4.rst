@@ -82,7 +82,7 @@ held wires made the new net longer still (design review, DM-4). The form
 built keeps that net as it was, and sign-off's slack check on it passed.
 
 Sign-off on the change, before the release run
----------------------------------------------
+----------------------------------------------
 
 ``signoff run signoff/creede_tcm_dma4.toml --only
 equiv,rtl,frozen,slack,routing,lvs,antenna,placement`` on the final GDS and
@@ -104,16 +104,17 @@ Testbench and models
 
 The patched testbench takes the limit as one constant and checks the
 forced grant's cycle exactly. On the patched RTL (``make dma4-bench``, all
-twelve runs, 20 minutes, mostly the bench's compile)::
+twelve runs), in the CI dry run of commit 30ea9e8, whose RTL patch is the
+form built::
 
-  PASS  bench        16 of 16 items passed, 1180 s
+  PASS  bench        16 of 16 items passed, 1172 s
   FIGURE dma_forced_grant_cycles_high 6
   FIGURE dma_forced_grant_cycles_low 6
 
-The figures count from the W beat, two cycles before arbitration, and were
-10 at the base. The same target on a copy whose RTL patch changes only a
-comment failed (``BENCH FAIL ... forced grant 10 cycles after its W beat,
-expected 6``).
+Most of the 20 minutes is the bench's compile. The figures count from the
+W beat, two cycles before arbitration, and were 10 at the base. The same
+target on a copy whose RTL patch changed only a comment failed (``BENCH
+FAIL ... forced grant 10 cycles after its W beat, expected 6``).
 
 The project's own testbench on the patched RTL (``make
 dma4-bench-unpatched``) fails in ``dma_split_grant``, as it must, on the
@@ -128,12 +129,12 @@ grant in its first two attempts and places its later cases from that, so it
 does not pin the limit. That is a weakness of the base testbench, which is
 left as it is, and the patched testbench checks the cycle exactly.
 
-``make dma4-model`` passed on the patched models (arbiter: no error found in
-581,216 states; pipeline: no error found, 29,166,911 states), and ``make
-dma4-model-test`` passed its 21 tests, of which three fail on the unpatched
-model. The patched RTL above is the second form; the testbench and model
-results were taken on the first, whose function is the same cycle by cycle,
-and CI repeats the bench runs on every landing.
+The same dry run gave the unpatched testbench's failure above on the form
+built. ``make dma4-model`` passed on the patched models (arbiter: no error
+found in 581,216 states; pipeline: no error found, 29,166,911 states), and
+``make dma4-model-test`` passed its 21 tests, of which three fail on the
+unpatched model. The models count refused cycles and know no encoding of
+the counter, so the change of form left them as they were.
 
 Not run here: ``counter_wrap_slot0`` on the dma4 copy has no make target
 (a run by hand passed, 328,846 cycles for 65,536 forced grants), and the
