@@ -13,7 +13,7 @@ DMA4_JOBS ?= 4
 DMA4_UNPATCHED_TEST ?= dma_split_grant
 DMA4_UNPATCHED_LOG = $(DMA4_UNPATCHED)/$(DMA4_UNPATCHED_TEST).log
 
-.PHONY: dma4-bench dma4-bench-unpatched
+.PHONY: dma4-bench dma4-bench-unpatched dma4-counter-wrap
 
 # Every run of design.json's bench list
 dma4-bench: dma4-source
@@ -52,3 +52,14 @@ dma4-bench-unpatched: dma4-source $(DMA4_BENCH_CMD)
 	  fi
 	@grep -e '^BENCH FAIL' -e '^FIGURE' $(DMA4_UNPATCHED_LOG)
 	@echo "dma4-bench-unpatched: the project's testbench fails on the patched RTL as it must"
+
+# Slot 0's counter through its wrap on the patched bench and RTL, where the
+# forced grants come every five cycles
+DMA4_WRAP_LOG := build/tb/dma4_wrap/slot0.log
+
+dma4-counter-wrap: $(DMA4_BENCH_CMD)
+	$(call wrap_run,$(DMA4_BENCH_OUT)/bench/obj/bench,$(DMA4_WRAP_LOG))
+	@if [ "$$(cat $(DMA4_WRAP_LOG).verdict)" != PASS ]; then \
+	  echo "dma4-counter-wrap: $$(cat $(DMA4_WRAP_LOG).verdict), see $(DMA4_WRAP_LOG)"; exit 1; \
+	fi
+	@echo "dma4-counter-wrap: PASS"
