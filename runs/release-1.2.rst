@@ -28,10 +28,10 @@ scripts and the views after each.
      - End
    * - ECO round 1 with its finish steps
      - 07:54
-     - 08:04
-   * - dma4 change with its finish steps
-     - 08:04
-     - 08:06
+     - 08:03
+   * - dma4: the patched RTL's synthesis, the change and its finish steps
+     - 08:03
+     - 08:07
 
 The round gave run 5's round again (189 cells changed, +0.220 ns by its
 extraction), and the change gave the one moved input::
@@ -42,5 +42,30 @@ runs/signoff.csv held no row for revision dma4, so its sign-off run in
 ``make signoff`` could only end with a failed record check. It was stopped
 at its start, and its whole run was made in the main checkout with
 ``--record`` on a database made from the same files (``signoff run
-signoff/creede_tcm_dma4.toml --record -j 4``, from 07:55). Its own scripts
-and views ran in the release build.
+signoff/creede_tcm_dma4.toml --record -j 4``, from 07:55). That database
+and the release build's are the same: their final netlists and DEF files
+are byte for byte equal. Its own scripts and views ran in the release
+build.
+
+The base's and the ECO's sign-off runs ended, each with its record check
+passing against runs/signoff.csv::
+
+  SIGNOFF PASS creede_tcm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  drc          3 of 3 items passed, 5389 s
+  PASS  record       26 of 26 items passed, 0 s
+  SIGNOFF PASS creede_tcm-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Their figures are release 1.1's to the last digit: base setup +0.15661 ns
+at 7.8125 ns, hold +0.080407 ns, 65.659 mW; ECO setup +0.21986 ns at
+7.52 ns, hold +0.08051 ns, 68.171 mW, 0.67624% of the base's cells changed.
+The base's own scripts and views passed (``clk_core`` 2.684 ns, idle power
+12.4%, 8 of 8 chains, 8 of 8 outputs known, 99.34% gated, views at
+7.8125 ns). dma4's own scripts passed in the release build:
+``eco_wire_diff`` against its start (exactly the two expected nets, no clock
+net), the frozen comparison, the cells changed over both ECOs (189 of
+34,468, 0.548%), idle power (12.4% at 7.52 ns), and its views were written
+at 7.52 ns and passed ``make views-period``. The ECO's own scripts list
+their two misses as before (3 clock nets and 140 outside nets).
+
+At the time of this record the ECO's views and dma4's ``--record`` run were
+still running.
