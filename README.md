@@ -22,22 +22,26 @@ the banks are their 10 um keep-outs. The red marks are the pins, labelled
 by port group. The routed GDS on Metal2 to Metal5 is runs/route-timing.png
 (runs/route-timing.rst).*
 
-**Status: release 1.1 signed off at commit 778e0f5; release 1.2 under
-way.** The RTL is frozen. Release 1.2 adds revision dma4 and a fourth
+**Status: release 1.2 under way at commit 30ea9e8; base and ECO signed
+off in it.** The RTL is frozen. Release 1.2 adds revision dma4 and a fourth
 attempt at keeping every clock wire in the ECO. Its `make signoff` started
 at 07:54 in a clean clone of commit 30ea9e8, with the base's flow stages up
 to date by their keys from the release 1.1 build (the same flow files), so
-it built the ECO round and the dma4 change again and runs the three
-sign-off runs side by side (runs/release-1.2.rst). Until it ends, the
-base's and the ECO's figures below are release 1.1's, and dma4's come from
-its own runs at commit 30ea9e8's files (runs/dma4.rst).
+it built the ECO round and the dma4 change again and ran the sign-off runs
+side by side (runs/release-1.2.rst). dma4's sign-off run in it was stopped
+at its start, since runs/signoff.csv had no row for it, and its whole run
+with `--record` on the same database (byte-equal netlist and DEF) was still
+running when this README was last written; dma4 is therefore not yet
+signed off.
 
-- Base revision (7.8125 ns): `SIGNOFF PASS creede_tcm: 30 passed` in
-  release 1.1 (setup +0.157 ns, hold +0.080 ns, 65.7 mW).
-- Timing ECO (7.52 ns): `SIGNOFF PASS creede_tcm-eco: 31 passed` in release
-  1.1 (setup +0.220 ns at 7.52 ns, hold +0.081 ns, 68.2 mW, 0.676% changed).
-  Release 1.2's round gave the same round: 189 cells changed, +0.220 ns by
-  its own extraction.
+- Base revision (7.8125 ns): `SIGNOFF PASS creede_tcm: 30 passed` in the
+  release 1.2 build, its record check passing (setup +0.157 ns, hold
+  +0.080 ns, 65.7 mW, as in release 1.1). Every own script and the views
+  passed.
+- Timing ECO (7.52 ns): `SIGNOFF PASS creede_tcm-eco: 31 passed` in the
+  release 1.2 build, record check included (setup +0.220 ns, hold
+  +0.081 ns, 68.2 mW, 0.676% changed, as in release 1.1); the round
+  changed 189 cells. Its own scripts pass with the two listed misses.
 - Revision dma4 (7.52 ns): one input of the wait counter's carry gate moved
   from bit 2 to bit 0, so the counter runs 0, 1, 2, 3, 8 and the grant is
   forced after four refused cycles; no cell added, removed, resized or
@@ -134,6 +138,10 @@ metal fill.
 
 Open, in order:
 
+- Revision dma4's whole sign-off run: its `--record` run writes its rows
+  in runs/signoff.csv, after which its sign-off run at that commit, with
+  the record check, declares release 1.2. Until then dma4 rests on the
+  checks named in its column above.
 - The ECO's setup margin: +0.220 ns by the round's extraction against the
   0.32 ns that the specification derives (signoff/pending,
   eco-setup-margin). A second pass gained nothing, rebuffering stops on
