@@ -22,6 +22,30 @@ creede_tcm,setup_slack_ns,0.156611
 creede_tcm,synth_cells,25774
 creede_tcm,timed_endpoints,21510
 creede_tcm,wire_length_um,4.22468e+06
+creede_tcm-dma4,bench_busy_end_ns,11534.4
+creede_tcm-dma4,bench_busy_start_ns,4534.9
+creede_tcm-dma4,bench_core_reset_recovery_cycles,6
+creede_tcm-dma4,bench_dma_beats_per_cycle,1
+creede_tcm-dma4,bench_dma_forced_grant_cycles_high,6
+creede_tcm-dma4,bench_dma_forced_grant_cycles_low,6
+creede_tcm-dma4,bench_idle_end_ns,24869.5
+creede_tcm-dma4,bench_idle_start_ns,20869.8
+creede_tcm-dma4,bench_slot_accesses_per_cycle,4
+creede_tcm-dma4,bench_window_cycles,896
+creede_tcm-dma4,cell_area_um2,586695
+creede_tcm-dma4,core_area_um2,2.4125e+06
+creede_tcm-dma4,die_area_um2,2.48042e+06
+creede_tcm-dma4,eco_changed_cells_pct,0
+creede_tcm-dma4,excepted_endpoints,2588
+creede_tcm-dma4,exceptions,14
+creede_tcm-dma4,hold_slack_ns,0.08051
+creede_tcm-dma4,max_delays_ns,47.52
+creede_tcm-dma4,period_ns,7.52
+creede_tcm-dma4,power_mw,68.1708
+creede_tcm-dma4,setup_slack_ns,0.21986
+creede_tcm-dma4,synth_cells,25690
+creede_tcm-dma4,timed_endpoints,21510
+creede_tcm-dma4,wire_length_um,4.22227e+06
 creede_tcm-eco,bench_busy_end_ns,11534.4
 creede_tcm-eco,bench_busy_start_ns,4534.9
 creede_tcm-eco,bench_core_reset_recovery_cycles,6
