@@ -67,5 +67,33 @@ net), the frozen comparison, the cells changed over both ECOs (189 of
 at 7.52 ns and passed ``make views-period``. The ECO's own scripts list
 their two misses as before (3 clock nets and 140 outside nets).
 
-At the time of this record the ECO's views and dma4's ``--record`` run were
-still running.
+dma4's whole run with ``--record`` ended at 10:32::
+
+  PASS  equiv        6 of 6 items passed, 2386 s
+  PASS  frozen       11 of 11 items passed, 7714 s
+  PASS  mutants      2 of 2 items passed, 7934 s
+  PASS  drc          3 of 3 items passed, 8248 s
+  N/A   record       24 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS creede_tcm-dma4: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures: setup +0.21986 ns at 7.52 ns, hold +0.08051 ns, 68.171 mW,
+586,700 um2 of cells, 0 cells changed against its start; coverage 99.3% of
+lines and 98.6% of branches; mutants 30 of 30 and 19 of 20 caught (the
+survivor is #107, as on the base). Commit 11117de holds those rows. The
+release clone was then brought to commit 11117de, which changes no flow,
+ECO, constraint or source file against 30ea9e8 (only the dma4 counter wrap
+target and documents), and dma4's sign-off run was made there by hand with
+the same configuration, 12 jobs, from 10:35 (``signoff run
+signoff/creede_tcm_dma4.toml -j 12 --out build/signoff/creede_tcm_dma4``).
+
+That run ended::
+
+  PASS  record       26 of 26 items passed, 0 s
+  SIGNOFF PASS creede_tcm-dma4: 31 passed; not applicable: rebuilt, levels, faults
+
+So the three revisions are signed off, the base and the ECO by ``make
+signoff`` at commit 30ea9e8 and dma4 by its run at commit 11117de on the
+database that ``make signoff`` built, and release 1.2 stands at commit
+11117de. dma4's own scripts (8 of 8 chains, 8 of 8 outputs known, idle
+power 12.4% at 7.52 ns, the wire and frozen comparisons against its start,
+the cells changed over both ECOs) and its views ran in ``make signoff``.

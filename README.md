@@ -22,17 +22,17 @@ the banks are their 10 um keep-outs. The red marks are the pins, labelled
 by port group. The routed GDS on Metal2 to Metal5 is runs/route-timing.png
 (runs/route-timing.rst).*
 
-**Status: release 1.2 under way at commit 30ea9e8; base and ECO signed
-off in it.** The RTL is frozen. Release 1.2 adds revision dma4 and a fourth
-attempt at keeping every clock wire in the ECO. Its `make signoff` started
-at 07:54 in a clean clone of commit 30ea9e8, with the base's flow stages up
-to date by their keys from the release 1.1 build (the same flow files), so
-it built the ECO round and the dma4 change again and ran the sign-off runs
-side by side (runs/release-1.2.rst). dma4's sign-off run in it was stopped
-at its start, since runs/signoff.csv had no row for it, and its whole run
-with `--record` on the same database (byte-equal netlist and DEF) was still
-running when this README was last written; dma4 is therefore not yet
-signed off.
+**Status: release 1.2, at commit 11117de.** The RTL is frozen. Release 1.2
+adds revision dma4 and a fourth attempt at keeping every clock wire in the
+ECO. Its `make signoff` started at 07:54 in a clean clone of commit
+30ea9e8, with the base's flow stages up to date by their keys from the
+release 1.1 build (the same flow files); it built the ECO round and the
+dma4 change again and signed off the base and the ECO. dma4's sign-off run
+in it was stopped at its start, since runs/signoff.csv had no row for it.
+Its whole run with `--record` on a byte-equal database wrote the rows
+(commit 11117de), and its run with the record check in the release clone
+at that commit gave `SIGNOFF PASS creede_tcm-dma4: 31 passed`
+(runs/release-1.2.rst). All three revisions are signed off.
 
 - Base revision (7.8125 ns): `SIGNOFF PASS creede_tcm: 30 passed` in the
   release 1.2 build, its record check passing (setup +0.157 ns, hold
@@ -52,7 +52,7 @@ signed off.
   held whole), slack, routing, LVS, antenna and placement checks passed
   (`--only`). The patched testbench passes all twelve runs, and the
   project's own testbench fails on the patched RTL in `dma_split_grant`.
-  The whole sign-off run is in release 1.2's record.
+  Its whole sign-off run passes 31 checks, record included.
 - The ECO's clock wires: the fourth attempt, holding the other nets as
   special nets in a scratch session, did not route cleanly. Its first runs
   seemed to pass `eco_wire_diff` but were void (the router had read the
@@ -84,35 +84,33 @@ on the routed database (runs/route-strips.rst). The ECO column is "release
 `make own-checks` and `make views` on its results (runs/release-1.1.rst);
 run 5 of the ECO record (runs/eco-rounds.rst) gave the same figures.
 Release 1.0's ECO (+0.036 ns, 0.467% changed) is in runs/release-run.rst.
-The dma4 column is the change of commit 30ea9e8's files on release 1.2's
-ECO round, with sign-off's checks run with `--only` on it, the CI dry run
-of that commit for the benches, and `make dma4-counter-wrap`
-(runs/dma4.rst).
+The dma4 column is release 1.2's dma4 change with its whole sign-off runs
+and own scripts (runs/release-1.2.rst, runs/dma4.rst).
 
 | Target (specification) | Base revision, 7.8125 ns | ECO revision, 7.52 ns | dma4, 7.52 ns | Run |
 |---|---|---|---|---|
 | Slot accesses per cycle, at least 4.0 | 4.000 | same RTL | 4.000, patched bench | bench `workload` (`make test`) |
 | DMA beats per cycle, at least 1.0 | 1.000 | same RTL | 1.000, patched bench | bench `workload` (`make test`) |
-| Line and branch coverage, at least 90% | 99.3% and 98.6% | same RTL | not run on the patched copy yet | `signoff --only coverage`, in CI |
-| Mutants caught, at least 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | same RTL | not run on the patched copy yet | `make test`, runs/mutants.rst |
+| Line and branch coverage, at least 90% | 99.3% and 98.6% | same RTL | 99.3% and 98.6% (`--record` run) | `signoff --only coverage`, in CI |
+| Mutants caught, at least 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | same RTL | 30 of 30 and 19 of 20 (`--record` run) | `make test`, runs/mutants.rst |
 | About 30,000 placed cells, DMA_DEPTH 8 to 24 | 30,202 at DMA_DEPTH 12 (strips); 34,452 in the final database with the tree, repair cells and diodes (timing 5) | 34,455 | 34,455, none changed | strips; timing 5 and release 1.1, `signoff run`, placement |
 | Placed timing at 7.52 ns within 5% (WNS no worse than -0.38 ns) | +0.003 ns (+0.275 ns without cell padding) | | | strips |
 | Global route without overflow | 0 without padding, **140** with padding (Metal5 95, over the middle columns); 65 in the flow as committed | | | strips, runs/route-strips.rst |
 | Detailed route without violations | 0 router violations; sign-off's routing check passes | 0; passes | 0; passes | timing 5 and release 1.1, `signoff run`, routing |
 | Setup and hold, extracted, 5% OCV | setup +0.157 ns (`func`, slow corner), hold +0.080 ns (fast corner), both modes, three corners | setup +0.220 ns, hold +0.081 ns; the specification's ECO margin is 0.32 ns (listed miss) | setup +0.220 ns, hold +0.081 ns, as at its start | timing 5 and release 1.1, `signoff run`, slack |
-| Slew and capacitance | passes (slew, capacitance and fanout, three corners) | passes | in the whole run | timing 5 and release 1.1, `signoff run`, electrical |
+| Slew and capacitance | passes (slew, capacitance and fanout, three corners) | passes | passes (`--record` run) | timing 5 and release 1.1, `signoff run`, electrical |
 | Clock insertion delay at most 3.0 ns | 2.684 ns for `clk_core` with its routed wires read, 1.192 ns for `clk_ring` | 2.677 ns and 1.192 ns | the ECO's tree, held by the frozen check | timing 5 and release 1.1, `make own-checks` (clock-tree-report) |
 | Clock skew at most 0.6 ns | 0.480 ns for `clk_core`, 0.119 ns for `clk_ring` | 0.477 ns and 0.119 ns | as above | as above |
-| Clock port-register spread (sign-off) | passes (at most 0.5 ns): 0.244 ns, mean latency 2.208 ns | passes: 0.246 ns, mean latency 2.205 ns | in the whole run | timing 5 and release 1.1, `signoff run`, clocks |
-| Scan shift through every chain of the final netlist | 8 of 8 chains | 8 of 8 chains | in release 1.2's own checks | timing 5 and release 1.1, `make scan-shift-sim` |
-| No control output unknown after reset (four-state, Icarus) | all 8 control outputs known | all 8 | in release 1.2's own checks | timing 5 and release 1.1, `make xprop-sim` |
+| Clock port-register spread (sign-off) | passes (at most 0.5 ns): 0.244 ns, mean latency 2.208 ns | passes: 0.246 ns, mean latency 2.205 ns | passes (`--record` run) | timing 5 and release 1.1, `signoff run`, clocks |
+| Scan shift through every chain of the final netlist | 8 of 8 chains | 8 of 8 chains | 8 of 8 chains (release 1.2) | timing 5 and release 1.1, `make scan-shift-sim` |
+| No control output unknown after reset (four-state, Icarus) | all 8 control outputs known | all 8 | all 8 (release 1.2) | timing 5 and release 1.1, `make xprop-sim` |
 | Flops behind clock gates, at least 95% | 99.34% on the final netlist (27 ungated) | 99.34% | 4,061 of 4,088 (99.34%) | timing 5 and release 1.1, `make gated-flops` |
 | Outline 1.6:1 from 48% starting utilization | die 1247.52 x 1988.28 um (1.594), core +0.12% of the 48% area; 15 of 15 floorplan and scan lines on the final database | the same, 15 of 15; held by the frozen check | the same; held by the frozen check | timing 5 and release 1.1, `make check-floorplan-final` |
-| Idle standard-cell power at most 15% of full load | 12.4% with the routed wires read, typical corner, of which 11.5% is the clock trunk above the gates | 12.4% at 7.52 ns | in release 1.2's own checks | timing 5 and release 1.1, `make idle-power` |
-| Full-load power (sign-off, typical corner) | 65.7 mW | 68.2 mW | in the whole run | timing 5 and release 1.1, `signoff run`, power |
-| Static IR drop at most 3% per rail across the chip, of which the block takes 0.5% (6 mV); grid | passes: 0.19% (2.3 mV), within the block's share | passes: 0.20% (2.4 mV), within the block's share | in the whole run | timing 5 and release 1.1, `signoff run`, ir and grid (judged against 3%; the share by hand) |
-| DRC and LVS | DRC clean on every rule of the kit's decks (no waiver; density not checked), LVS clean | the same | LVS clean; DRC in the whole run | timing 5 and release 1.1, `signoff run`, drc and lvs |
-| Whole `signoff run`, both modes, three corners | SIGNOFF PASS, no sign-off row in signoff/pending: 29 checks passed in timing 5, 30 in the release 1.0 and 1.1 runs, whose record check compared the figures with runs/signoff.csv | SIGNOFF PASS, 31 checks passed in the release 1.1 run, record check included (30 in the `--record` run before it, which wrote the rows) | equiv, rtl, frozen, slack, routing, lvs, antenna and placement passed (`--only`); whole run in release 1.2 | timing 5 and the release runs, `signoff run` |
+| Idle standard-cell power at most 15% of full load | 12.4% with the routed wires read, typical corner, of which 11.5% is the clock trunk above the gates | 12.4% at 7.52 ns | 12.4% at 7.52 ns (release 1.2) | timing 5 and release 1.1, `make idle-power` |
+| Full-load power (sign-off, typical corner) | 65.7 mW | 68.2 mW | passes (`--record` run) | timing 5 and release 1.1, `signoff run`, power |
+| Static IR drop at most 3% per rail across the chip, of which the block takes 0.5% (6 mV); grid | passes: 0.19% (2.3 mV), within the block's share | passes: 0.20% (2.4 mV), within the block's share | passes (`--record` run) | timing 5 and release 1.1, `signoff run`, ir and grid (judged against 3%; the share by hand) |
+| DRC and LVS | DRC clean on every rule of the kit's decks (no waiver; density not checked), LVS clean | the same | LVS clean; DRC clean (`--record` run) | timing 5 and release 1.1, `signoff run`, drc and lvs |
+| Whole `signoff run`, both modes, three corners | SIGNOFF PASS, no sign-off row in signoff/pending: 29 checks passed in timing 5, 30 in the release 1.0 and 1.1 runs, whose record check compared the figures with runs/signoff.csv | SIGNOFF PASS, 31 checks passed in the release 1.1 run, record check included (30 in the `--record` run before it, which wrote the rows) | SIGNOFF PASS, 31 checks passed, record check included (30 in the `--record` run before it) | timing 5 and the release runs, `signoff run` |
 | ECO: cells changed at most 4% of the base's | | 0.676% by the frozen check (233 of 34,468 cells); 189 by the round's own count (186 resized, 3 diodes) | 0 against its start; 0.548% over both ECOs (`make eco-cumulative-cells`) | release 1.1 and runs/dma4.rst, `signoff run`, frozen and goals |
 
 ## What is closed and what is open
@@ -138,10 +136,6 @@ metal fill.
 
 Open, in order:
 
-- Revision dma4's whole sign-off run: its `--record` run writes its rows
-  in runs/signoff.csv, after which its sign-off run at that commit, with
-  the record check, declares release 1.2. Until then dma4 rests on the
-  checks named in its column above.
 - The ECO's setup margin: +0.220 ns by the round's extraction against the
   0.32 ns that the specification derives (signoff/pending,
   eco-setup-margin). A second pass gained nothing, rebuffering stops on
