@@ -14,6 +14,7 @@
   "rtl/tcm_control.sv",
   "rtl/tcm_crossbar.sv",
   "rtl/tcm_dma_lane.sv",
+  "rtl/tcm_event_sync.sv",
   "rtl/tcm_load_align.sv",
   "rtl/tcm_request.sv",
   "rtl/tcm_reset_sync.sv",

@@ -115,8 +115,9 @@ set_output_delay {*}$ring_clock -max [expr {0.40 * $ring_period}] [get_ports {sc
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # Reset pins
-# Both resets assert asynchronously and are released through synchronizers,
-# so the pins are bounded to one core period and need no hold check.
+# The core reset is synchronized both ways and the ring reset on release, and
+# each pin also clears a reset catcher in the other domain, so the pins are
+# bounded to one core period and need no hold check.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
@@ -144,10 +145,23 @@ set acknowledge_target [match get_cells u_ring.u_snapshot_acknowledge_sync.stage
 set_max_delay -ignore_clock_latency $crossing_delay -from $acknowledge_source -to $acknowledge_target
 set_false_path -hold -from $acknowledge_source -to $acknowledge_target
 
-# Core reset also clears the ring's half of the snapshot handshake. Both of
-# its flops hold 0 at their inputs when core reset ends, so the release is
-# not timed against clk_ring, only bounded.
-set handshake_reset [match get_cells u_core_reset.*stage3*]
-set handshake_flops [match get_cells {u_ring.u_snapshot_request_sync.* u_ring.snapshot_acknowledge$*}]
-set_max_delay -ignore_clock_latency $crossing_delay -from $handshake_reset -to $handshake_flops
-set_false_path -hold -from $handshake_reset -to $handshake_flops
+# The enable request is synchronized into the core, and the core's
+# acknowledge, enable_taken, back into the ring.
+set request_source [match get_cells {u_ring.enable_request$*}]
+set request_target [match get_cells u_ring.u_enable_request_sync.stage1*]
+set_max_delay -ignore_clock_latency $crossing_delay -from $request_source -to $request_target
+set_false_path -hold -from $request_source -to $request_target
+
+set taken_source [match get_cells {u_ring.enable_taken$*}]
+set taken_target [match get_cells u_ring.u_enable_taken_sync.stage1*]
+set_max_delay -ignore_clock_latency $crossing_delay -from $taken_source -to $taken_target
+set_false_path -hold -from $taken_source -to $taken_target
+
+# The ring domain's reset clears the core's ring-reset catcher at any time,
+# and the catcher's first synchronizer stage samples it. Both are bounded to
+# one core period; removal and hold need no check, since the catcher's input
+# is constant and the stage is a synchronizer.
+set ring_reset_source [match get_cells u_ring_reset.*stage2*]
+set ring_reset_targets [match get_cells {u_ring.u_ring_reset_sync.caught* u_ring.u_ring_reset_sync.stage1*}]
+set_max_delay -ignore_clock_latency $crossing_delay -from $ring_reset_source -to $ring_reset_targets
+set_false_path -hold -from $ring_reset_source -to $ring_reset_targets

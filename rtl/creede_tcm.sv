@@ -170,9 +170,9 @@ module creede_tcm #(
   tcm_ring u_ring (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_sync_n),
+    .rst_core_pin_n (rst_core_n),
     .clk_ring       (clk_ring),
     .rst_ring_n     (rst_ring_sync_n),
-    .rst_ring_pin_n (rst_ring_n),
     .scan_en        (scan_en),
     .ring_in        (ring_in),
     .ring_shift     (ring_shift),

@@ -1,14 +1,15 @@
 // Register ring segment on clk_ring and its crossings to clk_core. The ring
 // holds the bank enables, which reach the core as a held word qualified by a
-// synchronized toggle and are reloaded once after every core reset. The core
-// publishes the conflict counters continuously through a toggle handshake, and
-// a capture copies the latest snapshot with a bit that says whether it is new.
+// synchronized toggle, backed by a request that the core acknowledges, and are
+// reloaded after every core reset and every ring reset. The core publishes the
+// conflict counters continuously through a toggle handshake, and a capture
+// copies the latest snapshot with a bit that says whether it is new.
 module tcm_ring (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        rst_core_pin_n,
   input  logic        clk_ring,
   input  logic        rst_ring_n,
-  input  logic        rst_ring_pin_n,
   input  logic        scan_en,
   input  logic        ring_in,
   input  logic        ring_shift,
@@ -24,12 +25,17 @@ module tcm_ring (
   logic [80:0] segment;
   logic [15:0] enable_held;
   logic        enable_toggle;
+  logic        enable_request;
+  logic        enable_pending;
+  logic        enable_taken_sync;
+  logic        enable_idle;
   logic [63:0] snapshot_latest;
   logic        snapshot_fresh;
   logic        snapshot_acknowledge;
   logic        snapshot_request_sync;
+  logic        snapshot_armed;
   logic        snapshot_arrival;
-  logic        handshake_rst_n;
+  logic        core_running;
   logic        segment_clk;
   logic        enable_clk;
   logic        snapshot_clk;
@@ -40,7 +46,9 @@ module tcm_ring (
   logic        snapshot_acknowledge_sync;
   logic        publish;
   logic        enable_toggle_sync;
+  logic        enable_request_sync;
   logic        enable_seen;
+  logic        enable_taken;
   logic        ring_running;
   logic        reload;
   logic        enable_load;
@@ -90,28 +98,59 @@ module tcm_ring (
     end
   end
 
+  // enable request
+  // The toggle alone loses an even number of updates made while clk_core is
+  // stopped. The request changes only once the core has acknowledged the one
+  // before, so it always reaches the core; an update that finds one still
+  // open is kept pending and sent after the acknowledge.
+  tcm_sync u_enable_taken_sync (
+    .clk   (clk_ring),
+    .rst_n (rst_ring_n),
+    .d     (enable_taken),
+    .q     (enable_taken_sync)
+  );
+
+  assign enable_idle = enable_request == enable_taken_sync;
+
+  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      enable_request <= 1'b0;
+      enable_pending <= 1'b0;
+    end else begin
+      enable_request <= enable_request ^ ((ring_update | enable_pending) & enable_idle);
+      enable_pending <= (ring_update | enable_pending) & !enable_idle;
+    end
+  end
+
   // snapshot receiver
-  // The receiving half of the handshake is also cleared by core reset. A core
-  // reset then returns both toggles to 0 together and cannot pose as a new
-  // snapshot, and a request still in this synchronizer is dropped before the
-  // core can load the held word again. All three flops have 0 at their inputs
-  // when core reset ends, so the release needs no timing against clk_ring.
-  assign handshake_rst_n = rst_ring_n & rst_core_n;
+  // A core reset clears the core's half of the handshake. The ring sees it
+  // from the pin, ahead of the core's registers, and takes no snapshot until
+  // it has seen the request back at 0 afterwards, so the cleared request can
+  // never pose as a new snapshot. The same holds after a ring reset, so that a
+  // request left over from before it is dropped.
+  tcm_event_sync u_core_reset_sync (
+    .clk     (clk_ring),
+    .event_n (rst_core_pin_n),
+    .q       (core_running)
+  );
 
   tcm_sync u_snapshot_request_sync (
     .clk   (clk_ring),
-    .rst_n (handshake_rst_n),
+    .rst_n (rst_ring_n),
     .d     (snapshot_request),
     .q     (snapshot_request_sync)
   );
 
-  assign snapshot_arrival = snapshot_request_sync != snapshot_acknowledge;
+  assign snapshot_arrival = snapshot_armed && core_running
+                         && snapshot_request_sync != snapshot_acknowledge;
 
-  always_ff @(posedge clk_ring or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
       snapshot_acknowledge <= 1'b0;
+      snapshot_armed <= 1'b0;
     end else begin
       snapshot_acknowledge <= snapshot_request_sync;
+      snapshot_armed <= core_running && (snapshot_armed || !snapshot_request_sync);
     end
   end
 
@@ -139,8 +178,6 @@ module tcm_ring (
   end
 
   // core startup
-  // core_ready rises at the third clock edge after core reset ends, once the
-  // synchronizers below hold their first real samples.
   tcm_clock_gate u_startup_gate (
     .clk         (clk_core),
     .enable      (!core_ready | !rst_core_n),
@@ -158,31 +195,43 @@ module tcm_ring (
     end
   end
 
-  assign reload = startup[1] & !core_ready;
+  // The reload after core reset is taken at the first edge out of reset. It
+  // samples enable_held without a toggle, so an update on that edge can be
+  // taken half-changed. Its toggle loads the word again by the third edge
+  // after it, which is the earliest edge at which a packet is taken, so the
+  // first grants always see a whole word.
+  assign reload = !startup[0];
 
   // core copy of the bank enables
+  // These synchronizers have no reset, so that they hold the ring's state
+  // when core reset ends.
   tcm_sync u_enable_toggle_sync (
     .clk   (clk_core),
-    .rst_n (rst_core_n),
+    .rst_n (1'b1),
     .d     (enable_toggle),
     .q     (enable_toggle_sync)
   );
 
-  tcm_sync u_ring_reset_sync (
+  tcm_sync u_enable_request_sync (
     .clk   (clk_core),
-    .rst_n (rst_core_n),
-    .d     (rst_ring_pin_n),
-    .q     (ring_running)
+    .rst_n (1'b1),
+    .d     (enable_request),
+    .q     (enable_request_sync)
   );
 
-  // While the synchronized ring-reset level is low, the copy follows
-  // enable_held, which the ring reset has already returned to 0xFFFF. The reload
-  // after core reset samples enable_held without a toggle. If an update lands
-  // on that edge, enable_seen keeps the old toggle and the copy is taken again
-  // once the new toggle has passed the synchronizer.
+  tcm_event_sync u_ring_reset_sync (
+    .clk     (clk_core),
+    .event_n (rst_ring_n),
+    .q       (ring_running)
+  );
+
+  // While ring_running is low the copy follows enable_held, which the ring
+  // reset has returned to 0xFFFF, and takes the state of both toggles.
   assign enable_load = !rst_core_n
                     || reload
-                    || (core_ready && (!ring_running || enable_toggle_sync != enable_seen));
+                    || !ring_running
+                    || enable_toggle_sync != enable_seen
+                    || enable_request_sync != enable_taken;
 
   tcm_clock_gate u_bank_enable_gate (
     .clk         (clk_core),
@@ -195,13 +244,17 @@ module tcm_ring (
     if (!rst_core_n) begin
       bank_enable <= 16'hFFFF;
       enable_seen <= 1'b0;
+      enable_taken <= 1'b0;
     end else begin
       bank_enable <= enable_held;
       enable_seen <= enable_toggle_sync;
+      enable_taken <= enable_request_sync;
     end
   end
 
   // snapshot publisher
+  // While the ring is in reset the request returns to 0, and publishing
+  // starts afresh after it.
   tcm_sync u_snapshot_acknowledge_sync (
     .clk   (clk_core),
     .rst_n (rst_core_n),
@@ -209,13 +262,13 @@ module tcm_ring (
     .q     (snapshot_acknowledge_sync)
   );
 
-  assign publish = core_ready && (snapshot_request == snapshot_acknowledge_sync);
+  assign publish = core_ready && ring_running && (snapshot_request == snapshot_acknowledge_sync);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       snapshot_request <= 1'b0;
     end else begin
-      snapshot_request <= snapshot_request ^ publish;
+      snapshot_request <= ring_running && (snapshot_request ^ publish);
     end
   end
 

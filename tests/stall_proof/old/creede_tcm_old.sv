@@ -1,4 +1,4 @@
-// RTL before commit 5615963, copied unchanged except that modules creede_tcm, tcm_arbiter, tcm_request, tcm_dma_lane take the suffix _old to avoid name clashes; written by tests/stall_proof/make_old.sh
+// RTL before commit 5615963, copied unchanged except that modules creede_tcm, tcm_arbiter, tcm_request, tcm_dma_lane take the suffix _old to avoid name clashes, and the cut box tcm_ring takes the reset ports that it has now; written by tests/stall_proof/make_old.sh
 // Creede-TCM: sixteen-bank data memory of the DSP, four load/store slots
 // and one AXI4 DMA beat a cycle, with the register ring on its own clock.
 module creede_tcm_old #(
@@ -152,9 +152,9 @@ module creede_tcm_old #(
   tcm_ring u_ring (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_sync_n),
+    .rst_core_pin_n (rst_core_n),
     .clk_ring       (clk_ring),
     .rst_ring_n     (rst_ring_sync_n),
-    .rst_ring_pin_n (rst_ring_n),
     .scan_en        (scan_en),
     .ring_in        (ring_in),
     .ring_shift     (ring_shift),

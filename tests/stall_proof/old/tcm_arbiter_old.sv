@@ -1,4 +1,4 @@
-// RTL before commit 5615963, copied unchanged except that modules creede_tcm, tcm_arbiter, tcm_request, tcm_dma_lane take the suffix _old to avoid name clashes; written by tests/stall_proof/make_old.sh
+// RTL before commit 5615963, copied unchanged except that modules creede_tcm, tcm_arbiter, tcm_request, tcm_dma_lane take the suffix _old to avoid name clashes, and the cut box tcm_ring takes the reset ports that it has now; written by tests/stall_proof/make_old.sh
 // Per-bank arbiter of the ten lanes. Each bank grants one lane a cycle with
 // fixed priority from lane 0 down to the DMA lanes 8 and 9, except while the
 // DMA wait counter stands at 8, when the DMA lanes go first. Granted lanes are

@@ -1,4 +1,4 @@
-// RTL before commit 5615963, copied unchanged except that modules creede_tcm, tcm_arbiter, tcm_request, tcm_dma_lane take the suffix _old to avoid name clashes; written by tests/stall_proof/make_old.sh
+// RTL before commit 5615963, copied unchanged except that modules creede_tcm, tcm_arbiter, tcm_request, tcm_dma_lane take the suffix _old to avoid name clashes, and the cut box tcm_ring takes the reset ports that it has now; written by tests/stall_proof/make_old.sh
 // DMA lane registers: a two-entry skid buffer between the AXI slave and the
 // arbiter. The head entry drives lanes 8 and 9 and is refilled from the spare
 // entry or straight from the beat port. beat_ready comes from a register, so

@@ -1,4 +1,4 @@
-// RTL before commit 5615963, copied unchanged except that modules creede_tcm, tcm_arbiter, tcm_request, tcm_dma_lane take the suffix _old to avoid name clashes; written by tests/stall_proof/make_old.sh
+// RTL before commit 5615963, copied unchanged except that modules creede_tcm, tcm_arbiter, tcm_request, tcm_dma_lane take the suffix _old to avoid name clashes, and the cut box tcm_ring takes the reset ports that it has now; written by tests/stall_proof/make_old.sh
 // Request register and bank decode of one slot. The access is split into
 // lane 0 (word w) and lane 1 (word w+1, the next bank, and the next row after
 // bank 15) before the register. The register's clock opens only for a new
