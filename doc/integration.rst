@@ -402,9 +402,11 @@ Clocks
 The two clocks have no phase or frequency relation, and the chip's timing
 should treat them as asynchronous. Every crossing between them is inside the
 block. The bank enables reach the core as a held word qualified by a
-synchronized toggle, and the conflict counters reach the ring as a snapshot
-with a request and acknowledge handshake (Creede-TCM specification,
-Clock-domain crossings).
+synchronized toggle and an acknowledged request, the conflict counters reach
+the ring as a snapshot with a request and acknowledge handshake, and each
+domain catches the other's reset as an event (Creede-TCM specification,
+Clock-domain crossings). ``clk_core`` may be stopped low between any two
+cycles while the ring runs on.
 
 Both clock trees are built inside the block, against the specification's
 limits of 3.0 ns insertion delay and 0.6 ns skew. The timing models are
@@ -437,19 +439,21 @@ A reset of one domain leaves the other running.
        beats and bursts in progress are dropped, and the conflict counters
        clear. Only the words addressed by stores in flight can change.
      - ``ring_out`` is 0. The bank enables return to 0xFFFF, and the core's
-       copy follows within three core cycles. Core and DMA traffic go on
-       without a stall.
+       copy is 0xFFFF from the third core edge after the pin falls, however
+       short the pulse (with ``clk_core`` stopped, from the third edge after
+       it starts again). Core and DMA traffic go on without a stall.
    * - Release
      - The bank clock gates may open from the second edge after the pin
        rises, and the registers leave reset at the third.
-     - Ends two ring cycles after the pin rises.
+     - Ends at the second ``clk_ring`` edge after the pin rises.
    * - First access
-     - ``stall`` falls at most eight core cycles after the pin rises. A
+     - ``stall`` falls by the eighth rising edge of ``clk_core`` after the
+       pin rises. A
        packet held on the slot inputs from the first cycle is taken in the
        first cycle with ``stall`` low, and the AXI ready outputs rise in
        that same cycle.
-     - The ring takes commands from the third ring cycle after the pin
-       rises. The core keeps all banks enabled until the next
+     - The ring takes commands sampled from the third ``clk_ring`` edge
+       after the pin rises. The core keeps all banks enabled until the next
        ``ring_update``.
 
 The AXI master on this port must be reset with the core, as AXI4 requires of

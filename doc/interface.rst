@@ -24,7 +24,10 @@ Ports
      - Meaning
    * - ``clk_core``
      - in
-     - core clock, 7.8125 ns at the base revision and 7.52 ns after the ECO
+     - core clock, 7.8125 ns at the base revision and 7.52 ns after the ECO.
+       It may be stopped low between any two cycles, also with traffic in
+       flight. The core side then holds its state and goes on at the next
+       rising edge, and the ring runs on
    * - ``rst_core_n``
      - in
      - core reset, active low, may change at any time. Both edges are
@@ -254,14 +257,18 @@ its bytes.
 
 W beats enter the write buffer of ``DMA_DEPTH`` entries (planned 16) while it
 has room, before or after their AW. ``wready`` is low while it is full, so a
-burst longer than the buffer simply flows through it. Besides the burst in
+burst longer than the buffer simply flows through it. Besides the
+``DMA_DEPTH`` entries, one write beat waits at the DMA lanes and one read
+beat in the R output register. Besides the burst in
 progress, two more AW and two more AR requests are held, so that back-to-back
 bursts of two or more beats sustain one beat a cycle. A
 read beat is sent to the banks only when the read buffer of ``DMA_DEPTH``
 entries has room for it, so ``rready`` held low stops the reads without loss.
 B responses return in AW order. At most four write bursts are open between
 their AW and B handshakes, so ``bready`` held low stops new AW requests once
-four are open.
+four are open. Outside core reset, ``awready`` is low only while two AW
+requests are held or four writes are open, and ``arready`` only while two AR
+requests are held.
 
 Register ring
 -------------
@@ -300,24 +307,31 @@ held enables from before the update.
 The held enables reach the core as a held word qualified by a synchronized
 toggle. Counting core cycles from the first core edge after the ring edge
 that took ``ring_update``, the old enable holds through the second cycle and
-the new one is in force from the fifth. A bank whose enable is 0 is not clocked
-(see Ordering).
+the new one is in force from the fifth. Cycle 1 begins at that edge. For
+updates made while ``clk_core`` is stopped, that edge is the first one after
+the restart, and the last update is in force from the fifth cycle however
+many came. A bank whose enable is 0 is not clocked (see Ordering).
 
 The core publishes the four counters continuously through a request and
 acknowledge handshake, and the ring keeps the latest snapshot. A snapshot is
 at most 7 ring cycles and 4 core cycles old when it is captured, about 380 ns
 at 20 MHz and 128 MHz, so a capture taken that long after the last conflict
-reads the exact counts. If a snapshot arrives in the capture cycle itself, the
-capture reads the previous one and the fresh bit stays set for the next
-capture. With ``clk_core`` stopped or the core in reset, no snapshot arrives
-and the fresh bit reads 0 after one capture.
+reads the exact counts. The age runs from the core edge at which a count
+changes to the ``clk_ring`` edge of the capture. If a snapshot arrives in the
+capture cycle itself, the capture reads the previous one and the fresh bit
+stays set for the next capture. A snapshot already on its way when
+``clk_core`` stops can still arrive in the next four ring cycles. After that,
+and while the core is in reset, no snapshot arrives and the fresh bit reads 0
+after one capture. After a ring reset the counter fields and the fresh bit
+read 0 until the first snapshot arrives, at most 7 ring cycles and 4 core
+cycles after the ring leaves reset.
 
 Resets
 ------
 
 The two domains are reset separately, and each pin may change at any time.
-The ring reset takes effect at once and ends two ring cycles after its pin
-rises.
+The ring reset takes effect at once and ends at the second ``clk_ring`` edge
+after its pin rises.
 
 The core reset goes through ``clk_core`` both ways, because an SRAM must never
 see its inputs or its clock-gate enable change between clock edges. At the
@@ -349,17 +363,18 @@ In scan mode the pins reach the registers directly.
        capture reads the held enables and the last snapshot, and fresh
        reads 0 from the second capture on.
      - ``ring_out`` is 0 and the segment, snapshot and fresh bit clear. The
-       held enables return to 0xFFFF, and the core's copy is forced to
-       0xFFFF within three core cycles. Core and DMA traffic go on without a
-       stall.
+       held enables return to 0xFFFF, and the core's copy is 0xFFFF from the
+       third core edge after the pin falls, however short the pulse. With
+       ``clk_core`` stopped, it is 0xFFFF from the third edge after the
+       restart. Core and DMA traffic go on without a stall.
    * - After it ends
      - The core copies the ring's held enables once, whatever updates came
-       before, and ``stall`` falls at most eight core cycles after the pin
-       rises. A packet held on the inputs from the first cycle is taken in
+       before, and ``stall`` falls by the eighth rising edge of ``clk_core``
+       after the pin rises. A packet held on the inputs from the first cycle is taken in
        the first cycle with ``stall`` low and served normally. AXI ready
        outputs rise in the same cycle as ``stall`` falls.
-     - The ring takes commands from the third ring cycle after the pin rises.
-       The core keeps 0xFFFF until the next ``ring_update``.
+     - The ring takes commands sampled from the third ``clk_ring`` edge after
+       the pin rises. The core keeps 0xFFFF until the next ``ring_update``.
 
 No port accepts a transfer while the logic behind it is in reset. The AXI
 master is expected to be reset with the core, as AXI4 requires of both ends.

@@ -363,7 +363,8 @@ target is standard-cell power at or below 15% of full load.
        arrives
    * - Core copy of the bank enables
      - 1
-     - an enable update arrives, after core reset, or during ring reset
+     - an enable toggle or request arrives, at the first edge after core
+       reset, and while the ring reset is seen
 
 The synchronizers, the reset synchronizers and a few state bits of the
 crossings stay ungated, about 40 flops. At most 5% of all flops may be
@@ -432,31 +433,82 @@ Clock-domain crossings
      - Method
    * - Bank enables (16)
      - ring to core
-     - Held word, qualified by a toggle that is synchronized by two core
-       flops. The core loads its copy when the synchronized toggle changes.
-   * - Reload after core reset
-     - ring to core
-     - The core loads the held word once after its reset ends, whatever
-       updates came before.
+     - Held word, qualified by a toggle and by a request, each synchronized
+       by two core flops. The core loads its copy when either synchronized
+       bit differs from the value it took at its last load.
+   * - Enable acknowledge
+     - core to ring
+     - The request's value at the core's last load (``enable_taken``),
+       synchronized by two ring flops. The request changes only when the
+       acknowledge equals it.
    * - Ring reset
      - ring to core
-     - The ring domain's reset as a level, synchronized by two core flops,
-       holds the core's copy at all on.
+     - The ring domain's reset clears a catcher flop in the core, which two
+       core flops carry into the core as a level (``tcm_event_sync``). While
+       it is low the core reloads its copy every cycle and holds the snapshot
+       request at 0.
+   * - Reload after core reset
+     - ring to core
+     - The core loads the held word at the first edge out of reset,
+       whatever updates came before.
    * - Conflict counter snapshot (64 bits)
      - core to ring
      - Held snapshot with a request and acknowledge toggle pair, each
        synchronized by two flops. The core publishes again as soon as the
        previous snapshot is acknowledged.
+   * - Core reset
+     - core to ring
+     - The ``rst_core_n`` pin clears a catcher flop in the ring, carried in
+       by two ring flops. While it is low, and until the ring has seen the
+       snapshot request at 0 afterwards, no snapshot is taken.
 
-The reload after core reset and the ring-reset level make the outcome of
-either reset independent of how many updates came before it. A toggle that is
-reset to 0 in one domain only would otherwise give a different result after an
-odd and an even number of updates. Note that the reload samples the held word
-without a toggle, so a ring update that lands in the same cycle can be taken
-half-changed. The toggle of that update reaches the core two or three cycles
-later and loads the word again, so ``stall`` stays high until that window has
-passed. The bank enable timing, the snapshot's greatest age and the fresh bit
-are given in Creede-TCM interface, Register ring.
+Each update flips the toggle, which gives the enable timing in Creede-TCM
+interface, Register ring, while ``clk_core`` runs. The toggle alone is not
+enough once ``clk_core`` can stop, because two updates while it is stopped
+leave the toggle where the core last saw it. So each update also sends the
+request, which changes only after the core has acknowledged the one before.
+An update that finds a request still open is kept pending in the ring and
+sent as soon as the acknowledge returns. The core then always loads once
+after the last update, however many came while it was stopped. When the
+clock runs, the request costs only a second load of the same word two or
+three ring cycles later. For example, with 0x13F1 in force and updates to
+0x7737 and then 0xD97B while ``clk_core`` is stopped, the toggle is back where
+it was, but the request stands open, so the core loads 0xD97B at the third
+edge after the restart.
+
+A ring reset can be a pulse between two core edges, or come while
+``clk_core`` is stopped, so the core must not sample it as a level. The ring
+domain's reset, which lasts until the second ring edge after the pin rises,
+clears the catcher at once, and the catcher stays clear until the core
+clocks it again. The core's copy is then 0xFFFF from the third core edge
+after the pin falls, or after ``clk_core`` starts again. The toggle, the
+request and the ring's half of both handshakes start from 0 after the ring
+reset, and the core takes their new values in those same loads. The core
+also returns its snapshot request to 0 while it sees the ring reset, so the
+first snapshot after it is published afresh and is never the one held when
+the reset began.
+
+The core reset clears the core's half of the snapshot handshake, which could
+pose as a new snapshot in the ring. The ring sees the reset from the pin,
+which falls at least two core cycles before the core's registers clear, and
+takes no snapshot until it has seen the request at 0 once the reset is over.
+Its receiver is no longer cleared by the core reset, so every flop that
+feeds the snapshot's clock gate and the fresh bit changes only on
+``clk_ring``. The same rule, a request seen at 0 first, keeps a request left
+from before a ring reset out while ``clk_core`` is stopped.
+
+The reload after core reset samples the held word without a toggle, so a
+ring update that lands on that edge can be taken half-changed. The
+synchronizers of the toggle and the request have no reset, so they hold the
+ring's state when the reset ends, and the reload is taken at the first edge
+out of reset, the fourth rising edge of ``clk_core`` after the pin rises.
+The toggle of an update on that edge loads the word again by the third edge
+after it, the seventh. ``core_ready`` rises at the sixth edge and ``stall``
+falls with it, so the first packet is taken at the seventh edge and granted
+after it, with the word whole. The sixth edge is within the eight that
+Creede-TCM interface, Resets, allows. The bank enable timing, the snapshot's
+greatest age and the fresh bit are given in Creede-TCM interface, Register
+ring.
 
 Floorplan
 ---------

@@ -59,14 +59,8 @@ reason = "scan flops and chains are added by the flow; functional mode holds sca
 # Crossings between clk_core and clk_ring
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_ring_n"]
-modes = ["func"]
-reason = "the raw ring reset reaches the core as a synchronized level"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.enable_toggle", "u_ring.snapshot_request", "u_ring.snapshot_acknowledge"]
-reason = "toggles that qualify the held enable word and the counter snapshot"
+from = ["u_ring.enable_toggle", "u_ring.enable_request", "u_ring.enable_taken", "u_ring.snapshot_request", "u_ring.snapshot_acknowledge"]
+reason = "toggles that qualify the held enable word and the counter snapshot, and the enable request's acknowledge"
 
 [[crossing]]
 scheme = "qualified"
@@ -77,13 +71,13 @@ reason = "held words, copied only after their toggle has been synchronized"
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
-reason = "the core reset asserts and releases through a two-stage synchronizer (a third stage clears the registers a cycle after the banks close); the ring reset asserts asynchronously and releases through a two-stage synchronizer"
+reason = "the core reset asserts and releases through a two-stage synchronizer (a third stage clears the registers a cycle after the banks close); the ring reset asserts asynchronously and releases through a two-stage synchronizer; the core reset pin also clears a catcher flop in the ring domain that two stages carry into it as a level"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.stage3"]
+from = ["u_ring_reset.stage2"]
 modes = ["func"]
-reason = "the synchronized core reset also clears the ring's half of the snapshot handshake; both of those flops hold 0 at their inputs when it ends, so its release is only bounded"
+reason = "the ring domain's reset clears a catcher flop in the core domain, whose input is constant 1 and which two stages carry into the core as a level, so that a ring reset between two core edges or while clk_core is stopped is still seen"
 
 [[crossing]]
 scheme = "other"
