@@ -33,7 +33,6 @@ module tcm_ring (
   logic        snapshot_fresh;
   logic        snapshot_acknowledge;
   logic        snapshot_request_sync;
-  logic        snapshot_armed;
   logic        snapshot_arrival;
   logic        core_running;
   logic        segment_clk;
@@ -123,11 +122,12 @@ module tcm_ring (
   end
 
   // snapshot receiver
-  // A core reset clears the core's half of the handshake. The ring sees it
-  // from the pin, ahead of the core's registers, and takes no snapshot until
-  // it has seen the request back at 0 afterwards, so the cleared request can
-  // never pose as a new snapshot. The same holds after a ring reset, so that a
-  // request left over from before it is dropped.
+  // Neither reset clears the acknowledge or its synchronizer, so the ring
+  // keeps acknowledging through a ring reset and takes no request left over
+  // from before it. A core reset clears the core's request, which must not
+  // pose as a new snapshot. The ring sees that reset from the pin, at least
+  // two core cycles ahead of the core's registers, and takes no snapshot
+  // while it lasts.
   tcm_event_sync u_core_reset_sync (
     .clk     (clk_ring),
     .event_n (rst_core_pin_n),
@@ -136,22 +136,15 @@ module tcm_ring (
 
   tcm_sync u_snapshot_request_sync (
     .clk   (clk_ring),
-    .rst_n (rst_ring_n),
+    .rst_n (1'b1),
     .d     (snapshot_request),
     .q     (snapshot_request_sync)
   );
 
-  assign snapshot_arrival = snapshot_armed && core_running
-                         && snapshot_request_sync != snapshot_acknowledge;
+  assign snapshot_arrival = core_running && snapshot_request_sync != snapshot_acknowledge;
 
-  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
-      snapshot_acknowledge <= 1'b0;
-      snapshot_armed <= 1'b0;
-    end else begin
-      snapshot_acknowledge <= snapshot_request_sync;
-      snapshot_armed <= core_running && (snapshot_armed || !snapshot_request_sync);
-    end
+  always_ff @(posedge clk_ring) begin
+    snapshot_acknowledge <= snapshot_request_sync;
   end
 
   tcm_clock_gate u_snapshot_gate (
@@ -226,7 +219,8 @@ module tcm_ring (
   );
 
   // While ring_running is low the copy follows enable_held, which the ring
-  // reset has returned to 0xFFFF, and takes the state of both toggles.
+  // reset has returned to 0xFFFF, and takes the state of the toggle and the
+  // request.
   assign enable_load = !rst_core_n
                     || reload
                     || !ring_running
@@ -253,8 +247,6 @@ module tcm_ring (
   end
 
   // snapshot publisher
-  // While the ring is in reset the request returns to 0, and publishing
-  // starts afresh after it.
   tcm_sync u_snapshot_acknowledge_sync (
     .clk   (clk_core),
     .rst_n (rst_core_n),
@@ -262,13 +254,13 @@ module tcm_ring (
     .q     (snapshot_acknowledge_sync)
   );
 
-  assign publish = core_ready && ring_running && (snapshot_request == snapshot_acknowledge_sync);
+  assign publish = core_ready && (snapshot_request == snapshot_acknowledge_sync);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       snapshot_request <= 1'b0;
     end else begin
-      snapshot_request <= ring_running && (snapshot_request ^ publish);
+      snapshot_request <= snapshot_request ^ publish;
     end
   end
 
