@@ -445,8 +445,7 @@ Clock-domain crossings
      - ring to core
      - The ring domain's reset clears a catcher flop in the core, which two
        core flops carry into the core as a level (``tcm_event_sync``). While
-       it is low the core reloads its copy every cycle and holds the snapshot
-       request at 0.
+       it is low the core reloads its copy every cycle.
    * - Reload after core reset
      - ring to core
      - The core loads the held word at the first edge out of reset,
@@ -455,12 +454,12 @@ Clock-domain crossings
      - core to ring
      - Held snapshot with a request and acknowledge toggle pair, each
        synchronized by two flops. The core publishes again as soon as the
-       previous snapshot is acknowledged.
+       previous snapshot is acknowledged. The ring's acknowledge and its
+       synchronizer have no reset.
    * - Core reset
      - core to ring
      - The ``rst_core_n`` pin clears a catcher flop in the ring, carried in
-       by two ring flops. While it is low, and until the ring has seen the
-       snapshot request at 0 afterwards, no snapshot is taken.
+       by two ring flops. While it is low, no snapshot is taken.
 
 Each update flips the toggle, which gives the enable timing in Creede-TCM
 interface, Register ring, while ``clk_core`` runs. The toggle alone is not
@@ -481,21 +480,22 @@ A ring reset can be a pulse between two core edges, or come while
 domain's reset, which lasts until the second ring edge after the pin rises,
 clears the catcher at once, and the catcher stays clear until the core
 clocks it again. The core's copy is then 0xFFFF from the third core edge
-after the pin falls, or after ``clk_core`` starts again. The toggle, the
-request and the ring's half of both handshakes start from 0 after the ring
-reset, and the core takes their new values in those same loads. The core
-also returns its snapshot request to 0 while it sees the ring reset, so the
-first snapshot after it is published afresh and is never the one held when
-the reset began.
+after the pin falls, or after ``clk_core`` starts again. The enable toggle,
+the request and the ring's half of the enable handshake start from 0 after
+the ring reset, and the core takes their new values in those same loads.
 
-The core reset clears the core's half of the snapshot handshake, which could
-pose as a new snapshot in the ring. The ring sees the reset from the pin,
-which falls at least two core cycles before the core's registers clear, and
-takes no snapshot until it has seen the request at 0 once the reset is over.
-Its receiver is no longer cleared by the core reset, so every flop that
-feeds the snapshot's clock gate and the fresh bit changes only on
-``clk_ring``. The same rule, a request seen at 0 first, keeps a request left
-from before a ring reset out while ``clk_core`` is stopped.
+The snapshot handshake is not reset by the ring reset. The ring goes on
+acknowledging each request while it is in reset, without taking the
+snapshot, so the core goes on publishing, and the first snapshot after the
+reset is at most one handshake old. A request still on its way when the
+reset begins is acknowledged within three ring cycles, during the reset or
+just after it, so none from before the reset is taken later, also while
+``clk_core`` is stopped. The core reset clears the core's request, which could pose as a
+new snapshot in the ring. The ring sees that reset from the pin, which falls
+at least two core cycles before the core's registers clear, and takes no
+snapshot while it lasts, while its acknowledge follows the cleared request.
+No reset clears a ring flop at a ``clk_core`` time, so every flop that feeds
+the snapshot's clock gate and the fresh bit changes only on ``clk_ring``.
 
 The reload after core reset samples the held word without a toggle, so a
 ring update that lands on that edge can be taken half-changed. The
