@@ -35,6 +35,10 @@ ci-early:
 ECO_CONFIG := signoff/creede_tcm_eco.toml
 DMA4_CONFIG := signoff/creede_tcm_dma4.toml
 
+# SIGNOFF_FLAGS=--record writes each revision's main figures to
+# runs/signoff.csv, in place of comparing them, after a layout change
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff-base signoff-revisions signoff-eco signoff-dma4
 
 signoff:
@@ -43,7 +47,7 @@ signoff:
 
 signoff-base:
 	$(MAKE) finish
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/creede_tcm; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/creede_tcm; \
 	  status=$$?; $(MAKE) -k own-checks || status=1; \
 	  { $(MAKE) views VIEWS_VARIANT=base && $(MAKE) views-period VIEWS_VARIANT=base; } || status=1; exit $$status
 
@@ -56,13 +60,13 @@ signoff-revisions:
 
 signoff-eco:
 	$(MAKE) eco
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/creede_tcm_eco; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/creede_tcm_eco; \
 	  status=$$?; CORE_PERIOD=7.52 $(MAKE) -k own-checks CHECKS_VARIANT=eco CHECKS_BUILD=build/checks/eco || status=1; \
 	  { $(MAKE) views VIEWS_VARIANT=eco && $(MAKE) views-period VIEWS_VARIANT=eco; } || status=1; exit $$status
 
 signoff-dma4:
 	$(MAKE) dma4
-	signoff run $(DMA4_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/creede_tcm_dma4; \
+	signoff run $(DMA4_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/creede_tcm_dma4; \
 	  status=$$?; CORE_PERIOD=7.52 $(MAKE) -k own-checks CHECKS_VARIANT=dma4 ECO_VARIANT=dma4 CHECKS_BUILD=build/checks/dma4 \
 	    CHECKS_BENCH=build/dma4/tb/creede_tcm_tb.sv || status=1; \
 	  { $(MAKE) views VIEWS_VARIANT=dma4 && $(MAKE) views-period VIEWS_VARIANT=dma4; } || status=1; exit $$status
