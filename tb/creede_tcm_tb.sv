@@ -184,6 +184,8 @@ module creede_tcm_tb;
   bit          presented_open = 1'b0;
   int          pkt_serial = 0;
   bit          gen_workload = 1'b0;
+  bit          gen_conflicts = 1'b0;
+  int          conflict_serial = 0;
 
   bit          held_valid = 1'b0;
   slot_packet  held_pkt;
@@ -215,6 +217,14 @@ module creede_tcm_tb;
   logic [15:0] cnt_model [4];
   bit          cnt_exact = 1'b1;
   realtime     cnt_change_time = 0.0;
+
+  // Recent core edge times and counter values, for the age of a snapshot.
+  // A count entry holds from its core edge on.
+  localparam int HISTORY = 4096;
+  realtime     edge_times [$];
+  int          edge_times_first = 1;
+  int          count_edges [$];
+  logic [63:0] count_values [$];
 
   // AXI master
   int      axi_outstanding = 0;
@@ -289,6 +299,10 @@ module creede_tcm_tb;
   logic [15:0] held_model = 16'hFFFF;
   bit          ring_got [$];
   realtime     last_capture_time = 0.0;
+  int          last_capture_edge = 0;
+  int          last_capture_core_edges = 0;
+  realtime     ring_edge_time = 0.0;
+  int          ring_command_lag = 3;
   realtime     ring_slip = 0.0;
   bit          ring_req = 1'b0;
   ring_cmd_t   ring_req_capture = '0;
@@ -417,10 +431,12 @@ module creede_tcm_tb;
   // Cycles count from the first core edge after the change. The old value
   // holds through cycle old_cycles and the new one is in force from cycle
   // min_cycles. A ring edge within 50 ps of a core edge widens both by one.
+  // While clk_core is stopped the next edge is the restart, which the tests
+  // keep clear of ring edges.
   function automatic void en_change_push(logic [15:0] value, int old_cycles, int min_cycles);
     realtime since = $realtime - core_edge_time;
     realtime ahead = core_edge_time + period - $realtime;
-    int margin = (since < 0.05 || ahead < 0.05) ? 1 : 0;
+    int margin = (since < 0.05 || (core_clock_run && ahead < 0.05)) ? 1 : 0;
     chg_new.push_back(value);
     chg_ref.push_back(core_edges);
     chg_old.push_back(old_cycles - margin);
@@ -598,8 +614,10 @@ module creede_tcm_tb;
       else
         for (int s = 0; s < 4; s++)
           cnt_model[s] += 16'(held_refused[s]);
-      if (held_k != 0 || !held_exact)
+      if (held_k != 0 || !held_exact) begin
         cnt_change_time = $realtime;
+        log_counts();
+      end
     end
     held_valid = 1'b0;
   endfunction
@@ -841,6 +859,15 @@ module creede_tcm_tb;
     return p;
   endfunction
 
+  // Four loads of one bank, so slots 1 to 3 lose 1, 2 and 3 cycles a packet
+  function automatic slot_packet four_load_packet();
+    slot_packet p = idle_packet();
+    for (int s = 0; s < 4; s++)
+      p = with_slot(p, s, 0, 2, 0, ((4*conflict_serial + s) & 63)*64 + (conflict_serial & 15)*4, 0);
+    conflict_serial++;
+    return p;
+  endfunction
+
   // ------------------------------------------------------------------
   // Core cycle: drive at the falling edge, sample just before the rising edge
 
@@ -853,6 +880,8 @@ module creede_tcm_tb;
         presented = core_q.pop_front();
       else if (gen_workload)
         presented = workload_packet();
+      else if (gen_conflicts)
+        presented = four_load_packet();
       else
         presented = idle_packet();
       presented_open = 1'b1;
@@ -1198,6 +1227,8 @@ module creede_tcm_tb;
       seg_model = {cmd.fresh, cmd.cnt, held_model};
       seg_known = {cmd.fresh_known, {64{cmd.cnt_known}}, 16'hFFFF};
       last_capture_time = $realtime;
+      last_capture_edge = ring_edges + 1;
+      last_capture_core_edges = core_edges;
     end else if (cmd.shift) begin
       seg_model = {cmd.din, seg_model[80:1]};
       seg_known = {1'b1, seg_known[80:1]};
@@ -1228,6 +1259,11 @@ module creede_tcm_tb;
       cycle++;
       core_edges++;
       core_edge_time = $realtime;
+      edge_times.push_back(core_edge_time);
+      if (edge_times.size() > HISTORY) begin
+        void'(edge_times.pop_front());
+        edge_times_first++;
+      end
       clk_core = 1'b1;
       #(half);
     end
@@ -1241,7 +1277,7 @@ module creede_tcm_tb;
     forever begin
       clk_ring = 1'b0;
       cmd = '0;
-      if (!ring_in_reset && ring_edges - ring_release_edge >= 3 && ring_q.size() != 0) begin
+      if (!ring_in_reset && ring_edges - ring_release_edge >= ring_command_lag && ring_q.size() != 0) begin
         cmd = ring_q.pop_front();
         ring_active = 1'b1;
       end
@@ -1259,6 +1295,7 @@ module creede_tcm_tb;
       if (update)
         en_change_push(held_model, 2, 5);
       ring_edges++;
+      ring_edge_time = $realtime;
       clk_ring = 1'b1;
       ring_active = 1'b0;
       #(RING_HALF);
@@ -1350,10 +1387,12 @@ module creede_tcm_tb;
     core_q.delete();
     presented_open = 1'b0;
     gen_workload = 1'b0;
+    gen_conflicts = 1'b0;
     axi_drop_all();
     for (int s = 0; s < 4; s++)
       cnt_model[s] = '0;
     cnt_exact = 1'b1;
+    log_counts();
     en_changes_clear();
   endfunction
 
@@ -1398,10 +1437,14 @@ module creede_tcm_tb;
     held_model = 16'hFFFF;
   endfunction
 
+  // Commands are taken from the third ring edge after the pin rises. A release
+  // within 50 ps of a ring edge may miss that edge, so one more is waited for.
   function automatic void ring_reset_release();
+    realtime since = $realtime - ring_edge_time;
     rst_ring_n = 1'b1;
     ring_in_reset = 1'b0;
     ring_release_edge = ring_edges;
+    ring_command_lag = (since < 0.05 || since > 2*RING_HALF - 0.05) ? 3 : 2;
   endfunction
 
   task automatic start_up();
@@ -1449,6 +1492,47 @@ module creede_tcm_tb;
     return {cnt_model[3], cnt_model[2], cnt_model[1], cnt_model[0]};
   endfunction
 
+  // The counts take effect at the coming core edge
+  function automatic void log_counts();
+    count_edges.push_back(core_edges + 1);
+    count_values.push_back(counters_now());
+    if (count_edges.size() > HISTORY) begin
+      void'(count_edges.pop_front());
+      void'(count_values.pop_front());
+    end
+  endfunction
+
+  function automatic logic [63:0] counts_at_edge(int core_edge);
+    int n = count_edges.size() - 1;
+    while (n > 0 && count_edges[n] > core_edge)
+      n--;
+    return (n < 0 || count_edges[n] > core_edge) ? '0 : count_values[n];
+  endfunction
+
+  // Number of the last core edge at or before time t
+  function automatic int edge_by(realtime t);
+    int n = edge_times.size() - 1;
+    while (n >= 0 && edge_times[n] > t)
+      n--;
+    return edge_times_first + n;
+  endfunction
+
+  // A snapshot is at most 7 ring cycles and 4 core cycles old when it is
+  // captured. The bench adds a packet's refusals when it finishes, up to three
+  // cycles after the first, and the counter may take a register stage, so
+  // both bounds are widened by two core edges.
+  function automatic void check_snapshot_age(string what, logic [63:0] counts, realtime captured,
+                                             int core_edges_then);
+    logic [63:0] low = counts_at_edge(edge_by(captured - 7*2*RING_HALF) - 4 - 2);
+    logic [63:0] high = counts_at_edge(core_edges_then + 4 + 2);
+    if (!cnt_exact)
+      fail("bench error: snapshot age checked with inexact counters");
+    for (int s = 0; s < 4; s++)
+      if (counts[16*s +: 16] < low[16*s +: 16] || counts[16*s +: 16] > high[16*s +: 16])
+        fail($sformatf("%s: slot %0d counter %0d, expected %0d to %0d (at most 7 ring and 4 core cycles old)",
+                       what, s, counts[16*s +: 16], low[16*s +: 16], high[16*s +: 16]));
+  endfunction
+
   // Read the whole segment and check every field the bench can predict
   task automatic ring_check(logic [15:0] enables, bit cnt_known, logic [63:0] cnt,
                             bit fresh_known, bit fresh, output logic [80:0] got);
@@ -1465,6 +1549,76 @@ module creede_tcm_tb;
     logic [80:0] got;
     ring_access(0, '0, 0, 0, 1, {65'($urandom), enables}, 1, got);
     wait_ring_cycles(2);
+  endtask
+
+  // Updates to each value in turn. The values are shifted in together, and
+  // each further update follows 16 more shifts.
+  task automatic ring_updates(logic [15:0] values [$]);
+    logic [80:0] bits = {17'($urandom), $urandom, $urandom};
+    foreach (values[i])
+      bits[16*i +: 16] = values[i];
+    for (int i = 0; i < 81; i++)
+      ring_q.push_back(ring_cmd(1, 0, 0, bits[i], 0));
+    ring_q.push_back(ring_cmd(0, 0, 1, 0, 0));
+    for (int v = 1; v < values.size(); v++) begin
+      for (int i = 0; i < 16; i++)
+        ring_q.push_back(ring_cmd(1, 0, 0, 1'($urandom), 0));
+      ring_q.push_back(ring_cmd(0, 0, 1, 0, 0));
+    end
+    ring_wait_idle();
+  endtask
+
+  // Capture after the given idle ring cycles, then shift the segment out.
+  // During a ring reset the commands wait until the ring takes them.
+  task automatic ring_capture_read(int idle, output logic [80:0] got, output realtime captured,
+                                   output int capture_edge, output int core_edges_then);
+    ring_got.delete();
+    repeat (idle)
+      ring_q.push_back(ring_cmd(0, 0, 0, 0, 0));
+    ring_q.push_back(ring_cmd(0, 1, 0, 0, 0));
+    for (int i = 0; i < 80; i++)
+      ring_q.push_back(ring_cmd(1, 0, 0, 1'($urandom), 1));
+    ring_q.push_back(ring_cmd(0, 0, 0, 0, 1));
+    ring_wait_idle();
+    got = '0;
+    if (ring_got.size() != 81)
+      fail($sformatf("bench error: %0d ring bits collected", ring_got.size()));
+    else
+      for (int i = 0; i < 81; i++)
+        got[i] = ring_got[i];
+    captured = last_capture_time;
+    capture_edge = last_capture_edge;
+    core_edges_then = last_capture_core_edges;
+  endtask
+
+  // The release is kept clear of ring edges, so that the first ring edge
+  // after it is well defined
+  task automatic ring_reset_pulse(realtime low_ns);
+    ring_reset_assert();
+    #(low_ns);
+    while ($realtime - ring_edge_time < 1.0 || ring_edge_time + 2*RING_HALF - $realtime < 1.0)
+      #(1.0);
+    ring_reset_release();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core clock stop
+
+  // The clock stops low half a cycle after a rising edge. No ring edge may
+  // fall in that half cycle, so that the ring cycles after the stop count
+  // from the last core edge.
+  task automatic core_clock_stop();
+    do
+      @(posedge clk_core);
+    while ($realtime - ring_edge_time < 1.0 || ring_edge_time + 2*RING_HALF - $realtime < half + 1.0);
+    core_clock_run = 1'b0;
+  endtask
+
+  // The first edge comes a quarter ring cycle after a ring edge
+  task automatic core_clock_start();
+    @(posedge clk_ring);
+    #(RING_HALF / 2);
+    core_clock_run = 1'b1;
   endtask
 
   // ------------------------------------------------------------------
@@ -3136,6 +3290,299 @@ module creede_tcm_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Ring crossings
+
+  // Slot 0 loads the word at 0x0004 (bank 1), slot 1 stores to 0x0014
+  // (bank 5) and slot 2 loads it back, which costs one stall cycle
+  function automatic slot_packet bank_pair_packet();
+    slot_packet p = idle_packet();
+    p = with_slot(p, 0, 0, 2, 0, 16'h0004, 0);
+    p = with_slot(p, 1, 1, 2, 0, 16'h0014, $urandom);
+    p = with_slot(p, 2, 0, 2, 0, 16'h0014, 0);
+    void'(push(p));
+    return p;
+  endfunction
+
+  // Packets granted from cycle first_cycle after core edge reference must
+  // find banks 1 and 5 enabled
+  function automatic void check_bank_pairs(string what, slot_packet packets [$], logic [31:0] word,
+                                           int reference, int first_cycle);
+    int checked = 0;
+    foreach (packets[i]) begin
+      int id = int'(packets[i].id);
+      int grant;
+      if (!pkt_taken.exists(id)) begin
+        fail($sformatf("%s: packet %0d never taken", what, id));
+        continue;
+      end
+      grant = pkt_taken[id] + 1 - reference;
+      if (grant < first_cycle)
+        continue;
+      checked++;
+      if (!pkt_data.exists(id)) begin
+        fail($sformatf("%s: load data of the packet granted in cycle %0d never left", what, grant));
+      end else begin
+        if (pkt_data[id][31:0] != word)
+          fail($sformatf("%s: bank 1 load granted in cycle %0d read %08h, expected %08h", what, grant,
+                         pkt_data[id][31:0], word));
+        if (pkt_data[id][95:64] != packets[i].wdata[63:32])
+          fail($sformatf("%s: bank 5 store granted in cycle %0d read back as %08h, expected %08h", what,
+                         grant, pkt_data[id][95:64], packets[i].wdata[63:32]));
+      end
+    end
+    if (checked < 100)
+      fail($sformatf("bench error: %s: %0d packets granted after the reset", what, checked));
+  endfunction
+
+  // A 3 ns ring reset between two core edges after two updates. The core's
+  // copy must be 0xFFFF from the third core edge after the pin falls.
+  task automatic ring_reset_between_edges();
+    slot_packet packets [$];
+    logic [31:0] word = $urandom | 32'h1;
+    logic [80:0] got;
+    int fall;
+    ring_reset_pulse(120.0);
+    void'(push(with_slot(idle_packet(), 0, 1, 2, 0, 16'h0004, word)));
+    wait_idle();
+    ring_updates('{16'hFFFF, 16'hFFDD});
+    for (int i = 0; i < 180; i++)
+      packets.push_back(bank_pair_packet());
+    wait_cycles(40);
+
+    // No core edge inside the pulse and no ring edge near it
+    do
+      @(posedge clk_core);
+    while ($realtime - ring_edge_time < 1.0 || ring_edge_time + 2*RING_HALF - $realtime < 5.0);
+    #(0.1);
+    fall = core_edges;
+    ring_reset_assert();
+    #(3.0);
+    ring_reset_release();
+    wait_idle();
+    check_bank_pairs("ring reset between core edges", packets, word, fall, 3);
+    ring_check(16'hFFFF, 0, '0, 0, 0, got);
+  endtask
+
+  // A ring reset while clk_core is stopped, after two updates. The core's
+  // copy must be 0xFFFF from the third core edge after the restart.
+  task automatic ring_reset_clock_stopped(realtime low_ns);
+    slot_packet packets [$];
+    logic [31:0] word = $urandom | 32'h1;
+    logic [80:0] got;
+    int stop;
+    ring_reset_pulse(120.0);
+    void'(push(with_slot(idle_packet(), 0, 1, 2, 0, 16'h0004, word)));
+    wait_idle();
+    ring_updates('{16'hFFFF, 16'hFFDD});
+    for (int i = 0; i < 150; i++)
+      packets.push_back(bank_pair_packet());
+    wait_cycles(30);
+    core_clock_stop();
+    stop = core_edges;
+    wait_ring_cycles(1);
+    #(4.3);
+    ring_reset_pulse(low_ns);
+    wait_ring_cycles($urandom_range(3));
+    core_clock_start();
+    wait_idle();
+    check_bank_pairs($sformatf("ring reset of %0.0f ns with clk_core stopped", low_ns), packets, word,
+                     stop, 3);
+    ring_check(16'hFFFF, 0, '0, 0, 0, got);
+  endtask
+
+  // Slot 3 loads the word at 0x0038 (bank 14) in every packet and slots 0 to
+  // 2 go round the other fifteen banks, so no packet stalls
+  function automatic slot_packet all_bank_packet(int serial);
+    slot_packet p = idle_packet();
+    for (int s = 0; s < 3; s++) begin
+      int bank = (3*serial + s) % 15;
+      p = with_word(p, s, chance(50), 1 + (serial + s) % 63, (bank == 14) ? 15 : bank);
+    end
+    p = with_slot(p, 3, 0, 2, 0, 16'h0038, 0);
+    void'(push(p));
+    return p;
+  endfunction
+
+  // Enables 0x13F1 in force, then the given updates while clk_core is
+  // stopped. The old enables hold through the second core cycle after the
+  // restart and the last update is in force from the fifth.
+  task automatic updates_clock_stopped(logic [15:0] updates [$]);
+    slot_packet packets [$];
+    logic [15:0] last = updates[updates.size() - 1];
+    logic [31:0] word = $urandom | 32'h1;
+    logic [80:0] got;
+    string what = $sformatf("%0d updates with clk_core stopped", updates.size());
+    int stop;
+    int checked = 0;
+    ring_reset_pulse(120.0);
+    void'(push(with_slot(idle_packet(), 0, 1, 2, 0, 16'h0038, word)));
+    wait_idle();
+    ring_updates('{16'h13F1});
+    for (int i = 0; i < 160; i++)
+      packets.push_back(all_bank_packet(i));
+    wait_cycles(40);
+    core_clock_stop();
+    stop = core_edges;
+    wait_ring_cycles(1);
+    ring_updates(updates);
+    wait_ring_cycles(1);
+    core_clock_start();
+    wait_idle();
+
+    // Bank 14 is off under 0x13F1 and on under the last update
+    foreach (packets[i]) begin
+      int id = int'(packets[i].id);
+      int grant = pkt_taken.exists(id) ? pkt_taken[id] + 1 - stop : -1;
+      logic [31:0] data;
+      if (grant < 1 || (grant > 2 && grant < 5))
+        continue;
+      if (!pkt_data.exists(id)) begin
+        fail($sformatf("%s: load data of the packet granted in cycle %0d never left", what, grant));
+        continue;
+      end
+      data = pkt_data[id][127:96];
+      if (grant <= 2 && data != 0)
+        fail($sformatf("%s: bank 14 load granted in cycle %0d after the restart read %08h, expected 0",
+                       what, grant, data));
+      if (grant >= 5 && data != word)
+        fail($sformatf("%s: bank 14 load granted in cycle %0d after the restart read %08h, expected %08h",
+                       what, grant, data, word));
+      if (grant <= 6)
+        checked++;
+    end
+    if (checked != 4)
+      fail($sformatf("bench error: %s: %0d bank 14 loads in cycles 1, 2, 5 and 6", what, checked));
+    ring_check(last, 0, '0, 0, 0, got);
+  endtask
+
+  // A ring reset of low_ns with both clocks running and the counters moving.
+  // The first capture comes idle ring cycles after the third ring edge after
+  // the pin rises, the second right after the first one's shift.
+  task automatic snapshot_after_ring_reset(realtime low_ns, int idle);
+    logic [80:0] got;
+    realtime captured;
+    int capture_edge;
+    int core_then;
+    int after;
+    string what = $sformatf("capture at ring edge %0d after a ring reset of %0.0f ns", 3 + idle,
+                            low_ns);
+    wait_ring_cycles(2);
+    #(4.7);
+    ring_reset_pulse(low_ns);
+    ring_capture_read(idle, got, captured, capture_edge, core_then);
+    if (capture_edge - ring_release_edge != 3 + idle)
+      fail($sformatf("bench error: %s taken at ring edge %0d", what, capture_edge - ring_release_edge));
+
+    // Ring cycles since the ring left reset at the second edge
+    after = capture_edge - ring_release_edge - 2;
+    if (!got[80]) begin
+      if (got[79:16] != '0)
+        fail($sformatf("%s: counters %016h with fresh 0, expected 0 before the first snapshot", what,
+                       got[79:16]));
+      if (after*2*RING_HALF > 7*2*RING_HALF + 4*period)
+        fail($sformatf("%s: no snapshot %0d ring cycles after the ring left reset", what, after));
+    end else begin
+      check_snapshot_age(what, got[79:16], captured, core_then);
+    end
+
+    // Snapshots go on arriving
+    what = $sformatf("second capture after a ring reset of %0.0f ns", low_ns);
+    ring_capture_read(0, got, captured, capture_edge, core_then);
+    if (!got[80])
+      fail($sformatf("%s: fresh bit 0 with the counters moving", what));
+    check_snapshot_age(what, got[79:16], captured, core_then);
+  endtask
+
+  // Three captures with clk_core stopped and the counters moving before the
+  // stop, the first idle ring cycles after the first ring edge after it. A
+  // snapshot on its way can still arrive in the four ring cycles after the
+  // stop, so the second capture may read fresh only if the first came no
+  // later than the fourth ring edge.
+  task automatic fresh_clock_stopped(int idle);
+    logic [80:0] got [3];
+    realtime captured [3];
+    int capture_edge [3];
+    int core_then [3];
+    int stop_ring;
+    realtime stop_time;
+    int after;
+    string what;
+    wait_ring_cycles(20);
+    core_clock_stop();
+    stop_ring = ring_edges;
+    stop_time = core_edge_time;
+    for (int n = 0; n < 3; n++)
+      ring_capture_read((n == 0) ? idle : 0, got[n], captured[n], capture_edge[n], core_then[n]);
+    core_clock_start();
+    wait_cycles(8);
+
+    // No snapshot is published after the stop, so its age is taken at the stop
+    after = capture_edge[0] - stop_ring;
+    what = $sformatf("clk_core stopped, first capture at ring edge %0d", after);
+    if (!got[0][80])
+      fail($sformatf("%s: fresh bit 0 at the first capture", what));
+    check_snapshot_age({what, ", first capture"}, got[0][79:16], stop_time, core_then[0]);
+    if (got[1][80]) begin
+      if (after > 4)
+        fail($sformatf("%s: fresh bit 1 at the second capture", what));
+      check_snapshot_age({what, ", second capture"}, got[1][79:16], stop_time, core_then[1]);
+    end else if (got[1][79:16] != got[0][79:16]) begin
+      fail($sformatf("%s: counters %016h at the second capture with fresh 0, %016h at the first", what,
+                     got[1][79:16], got[0][79:16]));
+    end
+    if (got[2][80])
+      fail($sformatf("%s: fresh bit 1 at the third capture", what));
+    if (got[2][79:16] != got[1][79:16])
+      fail($sformatf("%s: counters %016h at the third capture with fresh 0, %016h at the second", what,
+                     got[2][79:16], got[1][79:16]));
+  endtask
+
+  // Enable crossings: a ring reset between core edges, a ring reset and
+  // updates with clk_core stopped
+  task automatic enable_crossings(bit [2:0] parts);
+    if (parts[0])
+      ring_reset_between_edges();
+    if (parts[1]) begin
+      ring_reset_clock_stopped(100.0);
+      ring_reset_clock_stopped(1600.0);
+      ring_reset_clock_stopped(100.0 + $urandom_range(1500));
+    end
+    if (parts[2]) begin
+      updates_clock_stopped('{16'hD97B});
+      updates_clock_stopped('{16'h7737, 16'h2C8E, 16'hD97B});
+      updates_clock_stopped('{16'h7737, 16'hD97B});
+      ring_set_enables(16'hFFFF);
+    end
+  endtask
+
+  // Snapshot crossings with the counters moving: after a ring reset and with
+  // clk_core stopped
+  task automatic snapshot_crossings(bit [1:0] parts);
+    gen_conflicts = 1'b1;
+    wait_cycles(60);
+    if (parts[0]) begin
+      snapshot_after_ring_reset(100.0, 0);
+      for (int idle = 0; idle < 9; idle++)
+        snapshot_after_ring_reset((idle % 2 == 0) ? 1500.0 : 100.0 + $urandom_range(1400), idle);
+    end
+    if (parts[1])
+      for (int idle = 0; idle < 6; idle++)
+        fresh_clock_stopped(idle);
+    gen_conflicts = 1'b0;
+    wait_idle();
+    check_counters(16'hFFFF);
+  endtask
+
+  // Single crossing cases, outside the sign-off runs
+  task automatic test_crossings(bit [2:0] enable_parts, bit [1:0] snapshot_parts);
+    start_up();
+    fill_words(0, 1024);
+    wait_idle();
+    enable_crossings(enable_parts);
+    snapshot_crossings(snapshot_parts);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
 
   initial begin : main
@@ -3161,6 +3608,7 @@ module creede_tcm_tb;
       cnt_model[s] = '0;
       held_refused[s] = 0;
     end
+    log_counts();
     for (int a = 16'h003A; a <= 16'h0043; a++) begin
       special_all.push_back(a);
       special_low.push_back(a);
@@ -3191,17 +3639,29 @@ module creede_tcm_tb;
       "dma": test_dma();
       "dma_split_grant": test_dma_split_grant();
       "forced_dma": test_forced_dma();
-      "ring": test_ring();
+      "ring": begin
+        test_ring();
+        enable_crossings(3'b100);
+      end
       "ring_counters": begin
         test_ring_counters();
+        snapshot_crossings(2'b11);
         counter_wrap();
       end
       "counter_wrap": test_counter_wrap();
       "counter_wrap_slot0": test_counter_wrap_slot0();
       "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
+      "ring_reset": begin
+        test_ring_reset();
+        enable_crossings(3'b011);
+      end
       "enable_reset": test_enable_reset();
       "idle_gates": test_idle_gates();
+      "ring_reset_between_edges": test_crossings(3'b001, 2'b00);
+      "ring_reset_clock_stopped": test_crossings(3'b010, 2'b00);
+      "updates_clock_stopped": test_crossings(3'b100, 2'b00);
+      "snapshot_after_ring_reset": test_crossings(3'b000, 2'b01);
+      "fresh_clock_stopped": test_crossings(3'b000, 2'b10);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(8);
