@@ -359,9 +359,11 @@ In scan mode the pins reach the registers directly.
      - ``stall`` is high, ``axi_awready``, ``axi_wready`` and
        ``axi_arready`` are low, and ``load_valid``, ``axi_bvalid`` and
        ``axi_rvalid`` are low. Held packets, buffered DMA beats and bursts in
-       progress are dropped, and the counters clear. The ring runs on: a
-       capture reads the held enables and the last snapshot, and fresh
-       reads 0 from the second capture on.
+       progress are dropped, and the counters clear. The ring runs on. A
+       snapshot already on its way when the pin falls can still arrive in
+       the next four ring cycles. After that a capture reads the held
+       enables and the last snapshot, and fresh reads 0 from the second
+       capture on.
      - ``ring_out`` is 0 and the segment, snapshot and fresh bit clear. The
        held enables return to 0xFFFF, and the core's copy is 0xFFFF from the
        third core edge after the pin falls, however short the pulse. With

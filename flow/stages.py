@@ -41,6 +41,8 @@ STAGES = [
      "5_4_eco.odb"),
     ("route_timing", "route", [["run", f"RUN_SCRIPT={PROJECT}/flow/route_timing.tcl",
                                 "RUN_LOG_NAME_STEM=5_5_timing"]], "5_5_timing.odb"),
+    ("route_clean", "route", [["run", f"RUN_SCRIPT={PROJECT}/flow/route_clean.tcl",
+                               "RUN_LOG_NAME_STEM=5_6_clean"]], "5_6_clean.odb"),
     ("finish", "final", [["do-finish"], ["do-gds"]], "6_final.gds"),
 ]
 
@@ -54,6 +56,8 @@ SOURCED_FILES = {
                   "flow/electrical.tcl", "flow/extract_spef.tcl"],
     "route_timing": ["flow/route_timing.tcl", "flow/eco_pass.tcl", "flow/eco_route.tcl", "flow/global_route.tcl",
                      "flow/electrical.tcl", "flow/extract_corners.tcl"],
+    "route_clean": ["flow/route_clean.tcl", "flow/eco_pass.tcl", "flow/eco_route.tcl", "flow/global_route.tcl",
+                    "flow/extract_corners.tcl"],
     "grt": ["flow/grt.tcl", "flow/global_route.tcl", "flow/geometry.tcl", "flow/supplies.tcl"],
 }
 
@@ -75,6 +79,7 @@ CONTENT_RESULTS = {
 REPLACES = {
     "route_eco": [("5_4_eco.odb", "5_route.odb"), ("5_4_eco.sdc", "5_route.sdc")],
     "route_timing": [("5_5_timing.odb", "5_route.odb"), ("5_5_timing.sdc", "5_route.sdc")],
+    "route_clean": [("5_6_clean.odb", "5_route.odb"), ("5_6_clean.sdc", "5_route.sdc")],
 }
 
 # Settings that variables.yaml gives no stage, by the stage that reads them
@@ -95,6 +100,7 @@ OWN_SETTINGS = {
                   "SETUP_SLACK_MARGIN", "HOLD_SLACK_MARGIN", "DONT_USE_CELLS"],
     "route_timing": ["GRT_ADJUSTMENTS", "ECO_RC_FACTOR", "ECO_ANTENNA_ROUNDS", "ECO_TIMING_MARGIN", "ECO_TIMING_PASSES",
                      "ECO_MACRO_CAP_MARGIN", "HOLD_SLACK_MARGIN", "DONT_USE_CELLS"],
+    "route_clean": ["GRT_ADJUSTMENTS", "ECO_RC_FACTOR"],
 }
 
 

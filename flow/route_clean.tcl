@@ -1,0 +1,87 @@
+# Last shorts of the timing-repaired database, as a stage of its own after
+# the timing repair (route_timing.tcl). Writes 5_6_clean.odb and .sdc.
+#
+# In the run of the mended ring crossings, the timing stage's detailed route
+# stopped at four Metal5 shorts between five nets over the middle columns,
+# which sixty repair iterations left as they were, since their guides all
+# run through the same few Metal5 tracks. The nets that the router's report
+# names lose their wires and guides and get new guides from an incremental
+# global route, and the detailed route then starts again from the guides.
+# A database that the report gives no violation passes through unchanged.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_5_timing.odb 5_5_timing.sdc
+source $::env(FLOW_DIR)/global_route.tcl
+set ::block [ord::get_db_block]
+set ::eco_stem 5_6_clean
+set_propagated_clock [all_clocks]
+
+source $::env(FLOW_DIR)/eco_pass.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_6_clean_drc.rpt -verbose 1]
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+
+# Nets that the timing stage's router report names
+proc reported_nets {report} {
+  set names [dict create]
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set names $name 1
+      }
+    }
+  }
+  close $file
+  set nets {}
+  foreach name [dict keys $names] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      error "clean: the router's report names net $name, which is not in the design"
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+set report $::env(REPORTS_DIR)/5_5_timing_drc.rpt
+if {![file exists $report]} {
+  error "clean: no router report $report"
+}
+set nets [reported_nets $report]
+puts "clean: [llength $nets] nets in the timing stage's violations: [net_names $nets 20]"
+
+if {[llength $nets] > 0} {
+  remove_fillers
+  global_route -start_incremental -allow_congestion
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    $net clearGuides
+  }
+  global_route -end_incremental -allow_congestion
+  eco_detailed_route $route_args
+
+  set left [reported_nets $::env(REPORTS_DIR)/5_6_clean_drc.rpt]
+  puts "clean: [llength $left] nets in violations after the new route"
+  if {[llength $left] > 0} {
+    error "clean: the detailed route still has violations on [net_names $left 20]"
+  }
+  if {![design_is_routed -verbose]} {
+    error "clean: the design has unrouted nets"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
+
+check_antennas -report_file $::env(REPORTS_DIR)/5_6_clean_antennas.log
+read_extracted_wires final
+report_state "final (extracted)"
+
+orfs_write_db $::env(RESULTS_DIR)/5_6_clean.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_6_clean.sdc
