@@ -550,3 +550,94 @@ section, the arbiter's header and ``dma_first`` comments, the model notes
 testbench checks of DM-3, and the older arbiter of the stall proof if that
 proof is run on the revision. The DR-3 and DR-6 rows above record the base
 revision and stay as they are.
+
+Review of the ring crossings
+----------------------------
+
+The crossings between ``clk_ring`` and ``clk_core`` were worked again with
+``clk_core`` stopped, ring reset pulses between core edges and updates on
+the reload edge. The cases below were found by simulation at the block's
+ports and by reading the crossings, after layout. RC-1 and RC-2 change
+memory contents without any sign to software, since the ring reads back
+enables that the core does not use. The fixes are in ``tcm_ring`` and
+``tcm_event_sync`` (Creede-TCM specification, Clock-domain crossings).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RC-1
+     - After a ring reset, updates to 0xFFFF and then 0xFFDD (banks 1 and
+       5 off), then ``rst_ring_n`` low for 3 ns, starting 0.1 ns after a
+       core edge. A capture reads 0xFFFF, but the core keeps 0xFFDD, so
+       loads of bank 1 return 0 and stores to bank 5 are lost for as long
+       as the run goes on. The same with ``clk_core`` stopped during a long
+       ring reset. The core sampled the pin as a level, which no core edge
+       saw, and the reset returned the toggle to 0, so after an even number
+       of updates nothing changed.
+     - serious
+     - The ring domain's reset clears a catcher flop in the core, which
+       stays clear until the core clocks it and is carried in by two
+       flops. While it is low the core reloads its copy every cycle.
+     - bench run ``ring_reset`` (a pulse between edges, and a long pulse with ``clk_core`` stopped)
+   * - RC-2
+     - Enables 0x13F1 in force, ``clk_core`` stopped, updates to 0x7737 and
+       then 0xD97B, ``clk_core`` started. The core keeps 0x13F1, so loads of
+       bank 14 return 0. The toggle flipped twice and looked unchanged.
+     - serious
+     - Each update also sends a request that changes only after the core's
+       acknowledge has returned, and an update that finds one open is sent
+       after it.
+     - bench run ``ring`` (one, two and three updates with ``clk_core`` stopped)
+   * - RC-3
+     - Counters rising, ``rst_ring_n`` low for 0.1 to 1.5 us, a capture at
+       the third ring edge after the pin rises. It reads the counts of the
+       start of the reset, 1.3 to 1.8 us old, with fresh set. The core's
+       request stayed open through the reset, and the ring took it after.
+     - minor
+     - The ring reset no longer clears the acknowledge or its synchronizer,
+       so the ring acknowledges each request through the reset and the core
+       goes on publishing.
+     - bench run ``ring_counters`` (captures from the third ring edge after long ring resets)
+   * - RC-4
+     - A core reset that falls while a snapshot request arrives cleared the
+       ring's half of the handshake at a ``clk_core`` time, which could
+       give the snapshot's clock gate a runt pulse or leave the fresh bit
+       metastable. Found by reading the crossing.
+     - minor
+     - The core reset no longer clears any ring flop. The ring catches the
+       core reset pin and, carried in by two ring flops, masks arrivals
+       while it lasts.
+     - the crossings check of sign-off, and bench run ``ring_counters`` (the core reset keeps the last snapshot and clears fresh)
+   * - RC-5
+     - The reload after core reset and the fall of ``stall`` came at the
+       same edge, so the first packet could be granted with a word taken
+       half-changed by an update on that edge. Found by reading the
+       crossing.
+     - minor
+     - The enable synchronizers in the core have no reset, and the reload
+       is taken at the first edge out of reset, three edges before the first
+       packet can be taken. ``stall`` still falls at the sixth edge after
+       the pin rises.
+     - bench run ``core_reset`` (the timing of ``stall``); the torn word
+       itself needs a metastable sample and is argued only
+   * - RC-6
+     - The ECO's own frozen-design checks let any difference through while
+       signoff/pending held a row, so a moved macro or thirty rewired clock
+       nets would have passed as the listed miss. Found by reading
+       ``mk/checks.mk``.
+     - minor
+     - The listed nets are named in a generated list, and both checks fail
+       on any other difference and on a listed net that did not change.
+     - ``make eco-wire-diff-selftest`` and ``make eco-frozen-selftest``, with a listed miss plus one more difference
+   * - RC-7
+     - The idle-power figure was taken at the typical corner only, while
+       the statement of work sets every target at the slow corner.
+     - minor
+     - The idle-power script measures at the slow corner against 15%.
+     - ``make idle-power`` and ``make idle-power-selftest``
