@@ -152,6 +152,7 @@ set request_target [match get_cells u_ring.u_enable_request_sync.stage1*]
 set_max_delay -ignore_clock_latency $crossing_delay -from $request_source -to $request_target
 set_false_path -hold -from $request_source -to $request_target
 
+# The acknowledge is bounded in the same way.
 set taken_source [match get_cells {u_ring.enable_taken$*}]
 set taken_target [match get_cells u_ring.u_enable_taken_sync.stage1*]
 set_max_delay -ignore_clock_latency $crossing_delay -from $taken_source -to $taken_target
