@@ -3532,54 +3532,48 @@ module creede_tcm_tb;
     end
     if (got[2][80])
       fail($sformatf("%s: fresh bit 1 at the third capture", what));
-    if (got[2][79:16] != got[1][79:16])
+    else if (got[2][79:16] != got[1][79:16])
       fail($sformatf("%s: counters %016h at the third capture with fresh 0, %016h at the second", what,
                      got[2][79:16], got[1][79:16]));
   endtask
 
-  // Enable crossings: a ring reset between core edges, a ring reset and
-  // updates with clk_core stopped
-  task automatic enable_crossings(bit [2:0] parts);
-    if (parts[0])
-      ring_reset_between_edges();
-    if (parts[1]) begin
-      ring_reset_clock_stopped(100.0);
-      ring_reset_clock_stopped(1600.0);
-      ring_reset_clock_stopped(100.0 + $urandom_range(1500));
-    end
-    if (parts[2]) begin
-      updates_clock_stopped('{16'hD97B});
-      updates_clock_stopped('{16'h7737, 16'h2C8E, 16'hD97B});
-      updates_clock_stopped('{16'h7737, 16'hD97B});
-      ring_set_enables(16'hFFFF);
-    end
+  // Ring resets between two core edges and with clk_core stopped
+  task automatic ring_reset_crossings();
+    realtime widths [3] = '{100.0, 1600.0, 100.0 + $urandom_range(1500)};
+    ring_reset_between_edges();
+    foreach (widths[i])
+      ring_reset_clock_stopped(widths[i]);
   endtask
 
-  // Snapshot crossings with the counters moving: after a ring reset and with
-  // clk_core stopped
-  task automatic snapshot_crossings(bit [1:0] parts);
+  // One, three and two updates while clk_core is stopped
+  task automatic updates_crossings();
+    logic [15:0] sequences [3][3] = '{'{16'hD97B, 0, 0}, '{16'h7737, 16'h2C8E, 16'hD97B},
+                                      '{16'h7737, 16'hD97B, 0}};
+    int lengths [3] = '{1, 3, 2};
+    foreach (lengths[n]) begin
+      logic [15:0] updates [$];
+      for (int i = 0; i < lengths[n]; i++)
+        updates.push_back(sequences[n][i]);
+      updates_clock_stopped(updates);
+    end
+    ring_set_enables(16'hFFFF);
+  endtask
+
+  // Snapshots with the counters moving, after ring resets and with clk_core
+  // stopped
+  task automatic snapshot_crossings();
     gen_conflicts = 1'b1;
     wait_cycles(60);
-    if (parts[0]) begin
-      snapshot_after_ring_reset(100.0, 0);
-      for (int idle = 0; idle < 9; idle++)
-        snapshot_after_ring_reset((idle % 2 == 0) ? 1500.0 : 100.0 + $urandom_range(1400), idle);
+    for (int round = 0; round < 10; round++) begin
+      int idle = (round == 0) ? 0 : round - 1;
+      realtime low_ns = (round == 0) ? 100.0 : (idle % 2 == 0) ? 1500.0 : 100.0 + $urandom_range(1400);
+      snapshot_after_ring_reset(low_ns, idle);
     end
-    if (parts[1])
-      for (int idle = 0; idle < 6; idle++)
-        fresh_clock_stopped(idle);
+    for (int idle = 0; idle < 6; idle++)
+      fresh_clock_stopped(idle);
     gen_conflicts = 1'b0;
     wait_idle();
     check_counters(16'hFFFF);
-  endtask
-
-  // Single crossing cases, outside the sign-off runs
-  task automatic test_crossings(bit [2:0] enable_parts, bit [1:0] snapshot_parts);
-    start_up();
-    fill_words(0, 1024);
-    wait_idle();
-    enable_crossings(enable_parts);
-    snapshot_crossings(snapshot_parts);
   endtask
 
   // ------------------------------------------------------------------
@@ -3641,11 +3635,11 @@ module creede_tcm_tb;
       "forced_dma": test_forced_dma();
       "ring": begin
         test_ring();
-        enable_crossings(3'b100);
+        updates_crossings();
       end
       "ring_counters": begin
         test_ring_counters();
-        snapshot_crossings(2'b11);
+        snapshot_crossings();
         counter_wrap();
       end
       "counter_wrap": test_counter_wrap();
@@ -3653,15 +3647,10 @@ module creede_tcm_tb;
       "core_reset": test_core_reset();
       "ring_reset": begin
         test_ring_reset();
-        enable_crossings(3'b011);
+        ring_reset_crossings();
       end
       "enable_reset": test_enable_reset();
       "idle_gates": test_idle_gates();
-      "ring_reset_between_edges": test_crossings(3'b001, 2'b00);
-      "ring_reset_clock_stopped": test_crossings(3'b010, 2'b00);
-      "updates_clock_stopped": test_crossings(3'b100, 2'b00);
-      "snapshot_after_ring_reset": test_crossings(3'b000, 2'b01);
-      "fresh_clock_stopped": test_crossings(3'b000, 2'b10);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(8);
