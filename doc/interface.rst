@@ -317,7 +317,8 @@ acknowledge handshake, and the ring keeps the latest snapshot. A snapshot is
 at most 7 ring cycles and 4 core cycles old when it is captured, about 380 ns
 at 20 MHz and 128 MHz, so a capture taken that long after the last conflict
 reads the exact counts. The age runs from the core edge at which a count
-changes to the ``clk_ring`` edge of the capture. If a snapshot arrives in the
+changes to the ``clk_ring`` edge of the capture, and while ``clk_core`` is
+stopped, from its last edge. If a snapshot arrives in the
 capture cycle itself, the capture reads the previous one and the fresh bit
 stays set for the next capture. A snapshot already on its way when
 ``clk_core`` stops can still arrive in the next four ring cycles. After that,
