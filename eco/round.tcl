@@ -191,6 +191,86 @@ proc antenna_rounds {} {
   return $rounds
 }
 
+# Repeater chains on SRAM outputs
+# The base's repair can leave an SRAM output on a chain of wire repeaters
+# laid along a detour: in the run of the mended ring crossings, bank 10's
+# A_DOUT[3] reached its read register, in the other strip, through seven
+# repeaters by way of both strips (1.05 ns, the round's worst setup miss at
+# -0.213 ns), and sizing and load splitting gained nothing on it. Where a
+# chain of three repeaters or more ends under the round's target, the chain
+# is removed and the net routed directly. With only the misses removed, the
+# round ended at -0.021 ns on bank 10's A_DOUT[8], whose five repeaters had
+# +0.066 ns. The removal runs outside the incremental global router, which
+# stopped on the merged nets' old routes (GRT-0703).
+proc repeater_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match wire* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend chain $inst
+    set net NULL
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        set net [$output getNet]
+      }
+    }
+  }
+  return $chain
+}
+
+set repeaters {}
+set chain_outputs {}
+foreach inst [$::block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set chain [repeater_chain $iterm]
+    if {[llength $chain] == 0} {
+      continue
+    }
+    set slack [get_property [get_pins [[lindex $chain end] getName]/X] slack_max]
+    if {[llength $chain] >= 3 && $slack < $::env(ECO_ROUND_TARGET)} {
+      puts "eco: [$inst getName]/[[$iterm getMTerm] getName]: [llength $chain] repeaters, slack $slack ns at the last"
+      lappend repeaters {*}[lmap buffer $chain {$buffer getName}]
+      lappend chain_outputs $iterm
+    }
+  }
+}
+if {[llength $repeaters] > 0} {
+  remove_buffers {*}$repeaters
+  foreach iterm $chain_outputs {
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    $net clearGuides
+  }
+  incr ::changed_total [llength $repeaters]
+  puts "eco: ${::eco_round}_repeaters: [llength $repeaters] repeaters removed from [llength $chain_outputs] SRAM outputs"
+  global_route -allow_congestion
+  eco_detailed_route $::route_args
+  read_extracted_wires repeaters
+  report_state "$::eco_round after the repeater chains (extracted)"
+  count_changes "after the repeater chains"
+}
+
 for {set pass 1} {$pass <= $::env(ECO_ROUND_PASSES)} {incr pass} {
   if {[round_clean] && ![check_antennas]} {
     break
