@@ -9,7 +9,7 @@ CHECKS_CASES := tests/cases/checks
 
 .PHONY: check-floorplan check-floorplan-final gated-flops gated-flops-synth gated-flops-final check-selftest \
   scan-shift-sim xprop-sim clock-tree-report idle-power own-checks \
-  eco-wire-diff eco-frozen-check eco-cumulative-cells eco-wire-diff-selftest eco-frozen-selftest
+  eco-wire-diff eco-frozen-check eco-cumulative-cells eco-rewired-nets eco-wire-diff-selftest eco-frozen-selftest
 
 # Placed design against the plan
 check-floorplan:
@@ -46,6 +46,14 @@ ECO_CUMULATIVE_dma4 := eco-cumulative-cells
 CHECKS_BENCH ?= tb/creede_tcm_tb.sv
 ECO_FINAL_ODB ?= $(ECO_CHECK_RESULTS)/6_final.odb
 
+# The 133 MHz ECO's router rewires some clock nets and some nets that no
+# changed cell touches (run record of the ECO rounds, Release 1.2). They are
+# named in a list that make eco-rewired-nets writes from a run's own
+# comparison, and the checks excuse exactly those nets.
+ECO_REWIRED_NETS_eco := signoff/eco_rewired_nets
+ECO_LISTED_NETS ?= $(ECO_REWIRED_NETS_$(ECO_CHECK_VARIANT))
+CHECKS_PENDING ?= signoff/pending
+
 # Scripts that sign-off runs on the routed design, beside signoff itself,
 # and on the ECO variant its comparisons with the frozen start
 own-checks: check-floorplan-final gated-flops scan-shift-sim xprop-sim clock-tree-report idle-power \
@@ -62,14 +70,68 @@ xprop-sim:
 clock-tree-report:
 	timeout $(CHECKS_TIMEOUT) scripts/clock_tree_report --config $(CHECKS_CONFIG) --results $(CHECKS_RESULTS)
 
+# Idle power at the slow corner. A miss that signoff/pending lists under
+# idle-power-slow passes up to the figure that its row gives (exit 3 of the
+# script). A worse figure fails, and so do a row with nothing to excuse and
+# an input that cannot be read.
 idle-power:
-	timeout $(CHECKS_TIMEOUT) scripts/idle_power --config $(CHECKS_CONFIG) --results $(CHECKS_RESULTS) \
-	  --work $(CHECKS_BUILD)/idle_power $(if $(CORE_PERIOD),--period $(CORE_PERIOD)) --bench $(CHECKS_BENCH)
+	@mkdir -p $(CHECKS_BUILD)
+	@row=$$(grep -m1 '^idle-power-slow[[:space:]]' $(CHECKS_PENDING) || true); \
+	listed=$$(printf '%s' "$$row" | grep -o '[0-9][0-9.]*%' | head -1 | tr -d %); \
+	if [ -n "$$row" ] && [ -z "$$listed" ]; then echo "idle-power: the row idle-power-slow gives no figure in percent"; exit 1; fi; \
+	status=0; timeout $(CHECKS_TIMEOUT) scripts/idle_power --config $(CHECKS_CONFIG) --results $(CHECKS_RESULTS) \
+	  --work $(CHECKS_BUILD)/idle_power $(if $(CORE_PERIOD),--period $(CORE_PERIOD)) --bench $(CHECKS_BENCH) \
+	  $${listed:+--listed-share $$listed} > $(CHECKS_BUILD)/idle_power.log 2>&1 || status=$$?; \
+	cat $(CHECKS_BUILD)/idle_power.log; \
+	if grep -q '^Traceback' $(CHECKS_BUILD)/idle_power.log; then status=2; fi; \
+	if [ $$status -eq 3 ] && [ -n "$$row" ]; then \
+	  echo "idle-power: the slow-corner miss above is listed in $(CHECKS_PENDING): $$row"; \
+	elif [ $$status -eq 0 ] && [ -n "$$row" ]; then \
+	  echo "idle-power: $(CHECKS_PENDING) lists a miss that no longer fails; remove its row"; exit 1; \
+	elif [ $$status -ne 0 ]; then \
+	  echo "idle-power: failed with exit $$status"; exit 1; \
+	fi
+
+# Self-test of the idle-power check: with the limit lowered to 1% the slow
+# corner's figure must fail, and pass as listed under a listed figure of 99%;
+# a slow Liberty that is not there must stop the check before it simulates
+IDLE_SELFTEST := $(CHECKS_BUILD)/idle_selftest
+
+.PHONY: idle-power-selftest
+
+idle-power-selftest: $(IDLE_SELFTEST)/low_limit.done $(IDLE_SELFTEST)/listed_share.done \
+  $(IDLE_SELFTEST)/no_slow_liberty.done
+	@echo "idle-power-selftest: $(words $^) cases passed"
+
+$(IDLE_SELFTEST)/low_limit.done: scripts/idle_power scripts/tcm_db.py
+	@mkdir -p $(IDLE_SELFTEST)
+	@$(call expect_failure,$(IDLE_SELFTEST)/low_limit.log,FAIL idle-power: at the slow corner,timeout $(CHECKS_TIMEOUT) scripts/idle_power --config $(CHECKS_CONFIG) --results $(CHECKS_RESULTS) --work $(IDLE_SELFTEST)/work $(if $(CORE_PERIOD),--period $(CORE_PERIOD)) --bench $(CHECKS_BENCH) --limit 0.01)
+	@grep -q '^typical corner, for comparison: ' $(IDLE_SELFTEST)/low_limit.log \
+	  || { echo "selftest low_limit: no typical-corner figure, see $(IDLE_SELFTEST)/low_limit.log"; exit 1; }
+	touch $@
+
+$(IDLE_SELFTEST)/listed_share.done: scripts/idle_power scripts/tcm_db.py
+	@mkdir -p $(IDLE_SELFTEST)
+	@status=0; timeout $(CHECKS_TIMEOUT) scripts/idle_power --config $(CHECKS_CONFIG) --results $(CHECKS_RESULTS) \
+	  --work $(IDLE_SELFTEST)/work $(if $(CORE_PERIOD),--period $(CORE_PERIOD)) --bench $(CHECKS_BENCH) \
+	  --limit 0.01 --listed-share 99 > $(IDLE_SELFTEST)/listed_share.log 2>&1 || status=$$?; \
+	if [ $$status -ne 3 ] || ! grep -q '^LISTED idle-power: at the slow corner' $(IDLE_SELFTEST)/listed_share.log; then \
+	  echo "selftest listed_share: exit $$status without the listed line, see $(IDLE_SELFTEST)/listed_share.log"; exit 1; \
+	fi
+	@echo "selftest listed_share: exit 3 as listed: $$(grep '^LISTED' $(IDLE_SELFTEST)/listed_share.log)"
+	touch $@
+
+$(IDLE_SELFTEST)/no_slow_liberty.done: scripts/idle_power scripts/tcm_db.py $(CHECKS_CASES)/config_no_slow_liberty.mk
+	@mkdir -p $(IDLE_SELFTEST)
+	@$(call expect_failure,$(IDLE_SELFTEST)/no_slow_liberty.log,FAIL inputs: slow-corner Liberty file,timeout 600 scripts/idle_power --config $(CHECKS_CASES)/config_no_slow_liberty.mk --results $(CHECKS_RESULTS) --work $(IDLE_SELFTEST)/no_slow $(if $(CORE_PERIOD),--period $(CORE_PERIOD)) --bench $(CHECKS_BENCH))
+	@test ! -e $(IDLE_SELFTEST)/no_slow/obj || { echo "selftest no_slow_liberty: the check built the simulation first"; exit 1; }
+	touch $@
 
 # ECO against its frozen start
-# A miss (exit 1) that signoff/pending lists under the check's name is
-# reported and let through; a row with nothing to excuse fails, and so do
-# an input that cannot be read (exit 2) and a crash
+# The scripts exit 0 for no difference, 3 when exactly the listed nets
+# differ, 1 for any other difference and 2 for an input that cannot be read.
+# Only exit 3 is let through, and only while signoff/pending has the check's
+# row. A row with nothing to excuse fails, and so does a crash.
 # A revision's rows are its own: the ECO's under the check's name, any
 # later revision's under its name and the check's
 pending_key = $(if $(filter eco,$(ECO_CHECK_VARIANT)),$(1),$(ECO_CHECK_VARIANT)-$(1))
@@ -78,20 +140,24 @@ define listed_miss
 mkdir -p $(CHECKS_BUILD); status=0; $(1) > $(CHECKS_BUILD)/$(2).log 2>&1 || status=$$?; \
 cat $(CHECKS_BUILD)/$(2).log; \
 if grep -q '^Traceback' $(CHECKS_BUILD)/$(2).log; then status=2; fi; \
-row=$$(grep -m1 '^$(call pending_key,$(2))[[:space:]]' signoff/pending || true); \
-if [ $$status -eq 1 ] && [ -n "$$row" ]; then \
-  echo "$(2): the miss above is listed in signoff/pending: $$row"; \
+row=$$(grep -m1 '^$(call pending_key,$(2))[[:space:]]' $(CHECKS_PENDING) || true); \
+if [ $$status -eq 3 ] && [ -n "$$row" ]; then \
+  echo "$(2): only the listed nets differ, as $(CHECKS_PENDING) lists: $$row"; \
+elif [ $$status -eq 3 ]; then \
+  echo "$(2): the listed nets differ, and $(CHECKS_PENDING) has no row $(call pending_key,$(2))"; exit 1; \
 elif [ $$status -eq 0 ] && [ -n "$$row" ]; then \
-  echo "$(2): signoff/pending lists a miss that no longer fails; remove its row"; exit 1; \
-else \
-  exit $$status; \
+  echo "$(2): $(CHECKS_PENDING) lists a miss that no longer fails; remove its row"; exit 1; \
+elif [ $$status -ne 0 ]; then \
+  echo "$(2): failed with exit $$status, which no row of $(CHECKS_PENDING) can excuse"; exit 1; \
 fi
 endef
+
+LISTED_NETS_OPTION = $(if $(ECO_LISTED_NETS),--listed-nets $(ECO_LISTED_NETS))
 
 eco-wire-diff:
 	@mkdir -p $(CHECKS_BUILD)
 	@$(call listed_miss,timeout $(CHECKS_TIMEOUT) scripts/eco_wire_diff $(ECO_START_ODB) $(ECO_FINAL_ODB) \
-	  --csv $(CHECKS_BUILD)/eco_wire_diff.csv \
+	  --csv $(CHECKS_BUILD)/eco_wire_diff.csv $(LISTED_NETS_OPTION) \
 	  $(if $(ECO_EXPECT_NETS_$(ECO_CHECK_VARIANT)),--expect-nets '$(ECO_EXPECT_NETS_$(ECO_CHECK_VARIANT))'),eco-wire-diff)
 
 eco-cumulative-cells:
@@ -99,7 +165,20 @@ eco-cumulative-cells:
 	  $(ECO_FINAL_ODB) --max-changed-pct 4
 
 eco-frozen-check:
-	@$(call listed_miss,timeout $(CHECKS_TIMEOUT) scripts/eco_frozen_check $(ECO_START_ODB) $(ECO_FINAL_ODB),eco-frozen-check)
+	@$(call listed_miss,timeout $(CHECKS_TIMEOUT) scripts/eco_frozen_check $(ECO_START_ODB) $(ECO_FINAL_ODB) \
+	  $(LISTED_NETS_OPTION),eco-frozen-check)
+
+# The list of rewired nets, from the run's comparison. The generator refuses
+# any change other than a new wire. The list's diff and the pending rows'
+# counts are then reviewed with the run.
+eco-rewired-nets:
+	$(if $(ECO_LISTED_NETS),,$(error revision $(ECO_CHECK_VARIANT) has no list of rewired nets))
+	@mkdir -p $(CHECKS_BUILD)
+	timeout $(CHECKS_TIMEOUT) scripts/eco_wire_diff $(ECO_START_ODB) $(ECO_FINAL_ODB) --report-only \
+	  --csv $(CHECKS_BUILD)/eco_rewired.csv > $(CHECKS_BUILD)/eco_rewired.log 2>&1 \
+	  || { cat $(CHECKS_BUILD)/eco_rewired.log; exit 1; }
+	scripts/list_rewired_nets $(CHECKS_BUILD)/eco_rewired.csv --start $(ECO_START_ODB) --final $(ECO_FINAL_ODB) \
+	  --output $(ECO_LISTED_NETS)
 
 # Self-test: each check must fail on a fixture with one planted fault.
 # A fault is CASE:CHECK, where CASE names a function of break_floorplan.py (its comment says
@@ -230,17 +309,40 @@ $(SELFTEST)/no_wires.done: $(FIXTURE) $(CHECKS_CASES)/mini.sdc $(CHECKS_CASES)/n
 # copy, and the check must name it.
 ECO_SELFTEST_ODB ?= $(ECO_START_ODB)
 ECO_SELFTEST := $(CHECKS_BUILD)/eco_selftest
-WIRE_DIFF_FAULTS := signal_wire:outside-nets clock_wire:clock-nets
-FROZEN_FAULTS := metal1_rail:grid metal5_shape:grid clock_wire:clock-wires clock_cell:clock-cells macro:macros
+WIRE_DIFF_FAULTS := signal_wire:outside-nets clock_wire:clock-nets unrouted:clock-nets
+FROZEN_FAULTS := metal1_rail:grid metal5_shape:grid grid_via:grid pin:pins clock_wire:clock-wires \
+  unrouted:clock-wires clock_cell:clock-cells macro:macros
+fault_names = $(foreach fault,$(1),$(firstword $(subst :, ,$(fault))))
 
-eco-wire-diff-selftest: $(foreach fault,$(WIRE_DIFF_FAULTS),$(ECO_SELFTEST)/wire_diff_$(firstword $(subst :, ,$(fault))).done) \
+# The listed miss: the rewired case moves one clock net's and one signal
+# net's wires, as the router does. Its own comparison gives the list, which
+# the case alone must pass as listed, and the case with any one fault above
+# (rewired+FAULT) must fail on that fault.
+
+# The pending-row rule run by make on the copies, as CHECK@COPY@OUTCOME: the
+# listed miss with its row passes, and it fails without the row, with one
+# more fault, or on a copy where the listed nets kept their wires
+GATE_CASES_eco-wire-diff := rewired@listed rewired@norow rewired+signal_wire@other copy@stale
+GATE_CASES_eco-frozen-check := rewired@listed rewired@norow rewired+macro@other copy@stale
+GATE_LINE_listed := only the listed nets differ
+GATE_LINE_norow := has no row
+GATE_LINE_other := failed with exit 1
+GATE_LINE_stale := no longer fails
+
+eco-wire-diff-selftest: $(foreach fault,$(call fault_names,$(WIRE_DIFF_FAULTS)),$(ECO_SELFTEST)/wire_diff_$(fault).done) \
   $(ECO_SELFTEST)/wire_diff_copy.pass $(ECO_SELFTEST)/wire_diff_reencoded.pass \
   $(ECO_SELFTEST)/wire_diff_changed_cell.pass $(ECO_SELFTEST)/wire_diff_missing.done \
-  $(ECO_SELFTEST)/wire_diff_expect.done $(ECO_SELFTEST)/wire_diff_cells.done
+  $(ECO_SELFTEST)/wire_diff_expect.done $(ECO_SELFTEST)/wire_diff_cells.done \
+  $(ECO_SELFTEST)/wire_diff_listed.pass $(ECO_SELFTEST)/wire_diff_listed_unchanged.done \
+  $(foreach fault,$(call fault_names,$(WIRE_DIFF_FAULTS)),$(ECO_SELFTEST)/wire_diff_listed_$(fault).done) \
+  $(foreach case,$(GATE_CASES_eco-wire-diff),$(ECO_SELFTEST)/gate_eco-wire-diff@$(case).done)
 	@echo "eco-wire-diff-selftest: $(words $^) cases passed"
 
-eco-frozen-selftest: $(foreach fault,$(FROZEN_FAULTS),$(ECO_SELFTEST)/frozen_$(firstword $(subst :, ,$(fault))).done) \
-  $(ECO_SELFTEST)/frozen_copy.pass $(ECO_SELFTEST)/frozen_reencoded.pass $(ECO_SELFTEST)/frozen_missing.done
+eco-frozen-selftest: $(foreach fault,$(call fault_names,$(FROZEN_FAULTS)),$(ECO_SELFTEST)/frozen_$(fault).done) \
+  $(ECO_SELFTEST)/frozen_copy.pass $(ECO_SELFTEST)/frozen_reencoded.pass $(ECO_SELFTEST)/frozen_missing.done \
+  $(ECO_SELFTEST)/frozen_listed.pass $(ECO_SELFTEST)/frozen_listed_unchanged.done \
+  $(foreach fault,$(call fault_names,$(FROZEN_FAULTS)),$(ECO_SELFTEST)/frozen_listed_$(fault).done) \
+  $(foreach case,$(GATE_CASES_eco-frozen-check),$(ECO_SELFTEST)/gate_eco-frozen-check@$(case).done)
 	@echo "eco-frozen-selftest: $(words $^) cases passed"
 
 $(ECO_SELFTEST)/%.odb: $(ECO_SELFTEST_ODB) $(CHECKS_CASES)/break_eco.py scripts/tcm_db.py
@@ -313,4 +415,92 @@ $(ECO_SELFTEST)/wire_diff_missing.done: scripts/eco_wire_diff scripts/tcm_db.py
 $(ECO_SELFTEST)/frozen_missing.done: scripts/eco_frozen_check scripts/tcm_db.py
 	@mkdir -p $(ECO_SELFTEST)
 	@$(call expect_failure,$(ECO_SELFTEST)/frozen_missing.log,FAIL inputs,timeout 600 scripts/eco_frozen_check $(ECO_SELFTEST_ODB) $(ECO_SELFTEST)/no_such.odb)
+	touch $@
+
+# The rewired case's list, from its own comparison; it must hold exactly
+# the two nets that the case moved
+$(ECO_SELFTEST)/rewired.nets: $(ECO_SELFTEST)/rewired.odb scripts/eco_wire_diff scripts/list_rewired_nets scripts/tcm_db.py
+	timeout 600 scripts/eco_wire_diff $(ECO_SELFTEST_ODB) $< --report-only --csv $(ECO_SELFTEST)/rewired.csv \
+	  > $(ECO_SELFTEST)/rewired_table.log 2>&1 || { cat $(ECO_SELFTEST)/rewired_table.log; exit 1; }
+	scripts/list_rewired_nets $(ECO_SELFTEST)/rewired.csv --start $(ECO_SELFTEST_ODB) --final $< --output $@.new
+	@sort $(ECO_SELFTEST)/rewired.object > $@.expected; grep -v '^#' $@.new | sort | cmp -s - $@.expected \
+	  || { echo "selftest rewired: the list is not the two moved nets, see $@.new and $@.expected"; exit 1; }
+	mv $@.new $@
+
+$(ECO_SELFTEST)/wire_diff_listed.pass: $(ECO_SELFTEST)/rewired.nets scripts/eco_wire_diff scripts/tcm_db.py
+	@status=0; timeout 600 scripts/eco_wire_diff $(ECO_SELFTEST_ODB) $(ECO_SELFTEST)/rewired.odb --listed-nets $< \
+	  > $(ECO_SELFTEST)/wire_diff_listed.log 2>&1 || status=$$?; \
+	if [ $$status -ne 3 ] || ! grep -q '^LISTED clock-nets: 1 changed' $(ECO_SELFTEST)/wire_diff_listed.log \
+	  || ! grep -q '^LISTED outside-nets: 1 changed' $(ECO_SELFTEST)/wire_diff_listed.log \
+	  || ! grep -q '^PASS listed-nets: 2 of 2 ' $(ECO_SELFTEST)/wire_diff_listed.log; then \
+	  echo "selftest wire_diff_listed: exit $$status, not the listed miss alone, see $(ECO_SELFTEST)/wire_diff_listed.log"; exit 1; \
+	fi
+	@echo "selftest wire_diff_listed: exit 3 as listed: $$(grep '^LISTED\|^PASS listed' $(ECO_SELFTEST)/wire_diff_listed.log | paste -sd ';')"
+	touch $@
+
+$(ECO_SELFTEST)/frozen_listed.pass: $(ECO_SELFTEST)/rewired.nets scripts/eco_frozen_check scripts/tcm_db.py
+	@status=0; timeout 600 scripts/eco_frozen_check $(ECO_SELFTEST_ODB) $(ECO_SELFTEST)/rewired.odb --listed-nets $< \
+	  > $(ECO_SELFTEST)/frozen_listed.log 2>&1 || status=$$?; \
+	if [ $$status -ne 3 ] || grep -q '^FAIL' $(ECO_SELFTEST)/frozen_listed.log || ! grep '^LISTED clock-wires' $(ECO_SELFTEST)/frozen_listed.log \
+	  | grep -qF "exactly the 1 listed clock net ($$(sed -n 's/^clock //p' $(ECO_SELFTEST)/rewired.object))"; then \
+	  echo "selftest frozen_listed: exit $$status, not the listed clock net alone, see $(ECO_SELFTEST)/frozen_listed.log"; exit 1; \
+	fi
+	@echo "selftest frozen_listed: exit 3 as listed: $$(grep '^LISTED' $(ECO_SELFTEST)/frozen_listed.log)"
+	touch $@
+
+# The listed miss and one more fault: exit 1, the fault's line, and the name
+# of what the fault changed. $(1) script, $(2) fault, $(3) expected line.
+define expect_listed_failure
+	@log=$(ECO_SELFTEST)/$(1)_listed_$(2).log; status=0; \
+	timeout 600 scripts/eco_$(1) $(ECO_SELFTEST_ODB) $(ECO_SELFTEST)/rewired+$(2).odb \
+	  --listed-nets $(ECO_SELFTEST)/rewired.nets > $$log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^$(3)' $$log; then \
+	  echo "selftest $(1)_listed_$(2): exit $$status without '$(3)', see $$log"; exit 1; \
+	fi; \
+	grep -v '^start\|^final' $$log | grep -qF -- "$$(cat $(ECO_SELFTEST)/rewired+$(2).object)" \
+	  || { echo "selftest $(1)_listed_$(2): the report does not name $$(cat $(ECO_SELFTEST)/rewired+$(2).object)"; exit 1; }; \
+	echo "selftest $(1)_listed_$(2): the listed miss and one more fault fail: $$(grep -m1 '^$(3)' $$log)"
+	touch $@
+endef
+
+$(ECO_SELFTEST)/wire_diff_listed_%.done: $(ECO_SELFTEST)/rewired+%.odb $(ECO_SELFTEST)/rewired.nets scripts/eco_wire_diff scripts/tcm_db.py
+	$(call expect_listed_failure,wire_diff,$*,FAIL $(lastword $(subst :, ,$(filter $*:%,$(WIRE_DIFF_FAULTS)))))
+
+$(ECO_SELFTEST)/frozen_listed_%.done: $(ECO_SELFTEST)/rewired+%.odb $(ECO_SELFTEST)/rewired.nets scripts/eco_frozen_check scripts/tcm_db.py
+	$(call expect_listed_failure,frozen_check,$*,FAIL $(lastword $(subst :, ,$(filter $*:%,$(FROZEN_FAULTS)))))
+
+# The list against the unchanged copy: every listed net kept its wire
+$(ECO_SELFTEST)/wire_diff_listed_unchanged.done: $(ECO_SELFTEST)/copy.odb $(ECO_SELFTEST)/rewired.nets scripts/eco_wire_diff scripts/tcm_db.py
+	@$(call expect_failure,$(ECO_SELFTEST)/wire_diff_listed_unchanged.log,FAIL listed-nets: 0 of 2,timeout 600 scripts/eco_wire_diff $(ECO_SELFTEST_ODB) $< --listed-nets $(ECO_SELFTEST)/rewired.nets)
+	@grep -qF "$$(sed -n 's/^signal //p' $(ECO_SELFTEST)/rewired.object) (unchanged)" $(ECO_SELFTEST)/wire_diff_listed_unchanged.log \
+	  || { echo "selftest wire_diff_listed_unchanged: the listed signal net is not named as unchanged"; exit 1; }
+	touch $@
+
+$(ECO_SELFTEST)/frozen_listed_unchanged.done: $(ECO_SELFTEST)/copy.odb $(ECO_SELFTEST)/rewired.nets scripts/eco_frozen_check scripts/tcm_db.py
+	@$(call expect_failure,$(ECO_SELFTEST)/frozen_listed_unchanged.log,FAIL clock-wires,timeout 600 scripts/eco_frozen_check $(ECO_SELFTEST_ODB) $< --listed-nets $(ECO_SELFTEST)/rewired.nets)
+	@grep -qF "listed clock net $$(sed -n 's/^clock //p' $(ECO_SELFTEST)/rewired.object): its wire is unchanged" \
+	  $(ECO_SELFTEST)/frozen_listed_unchanged.log \
+	  || { echo "selftest frozen_listed_unchanged: the listed clock net is not named as unchanged"; exit 1; }
+	touch $@
+
+# The pending-row rule: make runs the check as it does in sign-off, with a
+# pending file that has the check's row, or none for OUTCOME norow. The
+# stale case compares the unchanged copy with no list, as after a run that
+# rewired nothing.
+gate_word = $(word $(1),$(subst @, ,$*))
+
+$(ECO_SELFTEST)/gate_%.done: $(ECO_SELFTEST)/rewired.nets $(ECO_SELFTEST)/copy.odb $(ECO_SELFTEST)/rewired+signal_wire.odb \
+  $(ECO_SELFTEST)/rewired+macro.odb scripts/eco_wire_diff scripts/eco_frozen_check scripts/tcm_db.py
+	@mkdir -p $(ECO_SELFTEST)/gate_$*
+	@$(if $(filter norow,$(call gate_word,3)),true,echo '$(call gate_word,1)  a row of the self-test') > $(ECO_SELFTEST)/gate_$*/pending
+	@status=0; $(MAKE) --no-print-directory $(call gate_word,1) ECO_VARIANT=eco ECO_START_ODB=$(ECO_SELFTEST_ODB) \
+	  ECO_FINAL_ODB=$(ECO_SELFTEST)/$(call gate_word,2).odb \
+	  ECO_LISTED_NETS=$(if $(filter stale,$(call gate_word,3)),,$(ECO_SELFTEST)/rewired.nets) \
+	  CHECKS_PENDING=$(ECO_SELFTEST)/gate_$*/pending CHECKS_BUILD=$(ECO_SELFTEST)/gate_$* \
+	  > $(ECO_SELFTEST)/gate_$*.log 2>&1 || status=$$?; \
+	case $(call gate_word,3):$$status in listed:0|norow:[1-9]*|other:[1-9]*|stale:[1-9]*) ;; \
+	  *) echo "selftest gate $*: make exit $$status, see $(ECO_SELFTEST)/gate_$*.log"; exit 1 ;; esac; \
+	grep -q '^$(call gate_word,1): .*$(GATE_LINE_$(call gate_word,3))' $(ECO_SELFTEST)/gate_$*.log \
+	  || { echo "selftest gate $*: no line '$(GATE_LINE_$(call gate_word,3))', see $(ECO_SELFTEST)/gate_$*.log"; exit 1; }; \
+	echo "selftest gate $*: make exit $$status: $$(grep -m1 '^$(call gate_word,1): ' $(ECO_SELFTEST)/gate_$*.log | cut -c1-160)"
 	touch $@

@@ -1,5 +1,5 @@
-# Writes a copy of a routed database with one object of the ECO's frozen start changed,
-# and the name that the check must report into OUTPUT.object
+# Writes a copy of a routed database with objects of the ECO's frozen start changed,
+# and the name that the check must report (the last case's) into OUTPUT.object
 # Usage: openroad -no_splash -exit -python break_eco.py CASE INPUT.odb OUTPUT.odb
 import os
 import sys
@@ -174,6 +174,20 @@ def changed_cell():
     raise SystemExit('break_eco: no logic cell with a larger size')
 
 
+def rewired():
+    """A clock net's and a signal net's wires moved 0.48 um east, as the router moves nets beside the changed ones."""
+    clock = move_wire(clock_nets()[1])
+    signal = move_wire(signal_nets()[1])
+    return f'clock {clock}\nsignal {signal}'
+
+
+def unrouted():
+    """The clock net that the rewired case moves left without a wire."""
+    net = clock_nets()[1]
+    odb.dbWire.destroy(net.getWire())
+    return tcm_db.name(net)
+
+
 def special_shape(net_name, layer_name, pick):
     """Shortens one shape of a supply net on a layer by 0.48 um at its east or north end."""
     net = block.findNet(net_name)
@@ -207,6 +221,47 @@ def metal5_shape():
         shapes, key=lambda item: (max(item[0].getDX(), item[0].getDY()), -item[0].xMin(), -item[0].yMin())))
 
 
+def grid_via():
+    """The southwest VDD via of the grid's lowest cut layer removed."""
+    net = block.findNet('VDD')
+    vias = []
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            if sbox.isVia():
+                via = sbox.getTechVia() or sbox.getBlockVia()
+                cuts = [box.getTechLayer() for box in via.getBoxes()
+                        if box.getTechLayer() is not None and box.getTechLayer().getType() == 'CUT']
+                if cuts:
+                    vias.append((cuts[0].getNumber(), sbox.yMin(), sbox.xMin(), cuts[0].getName(), sbox))
+    if not vias:
+        raise SystemExit('break_eco: the VDD grid has no via')
+    *_, layer, sbox = min(vias, key=lambda item: item[:3])
+    odb.dbSBox.destroy(sbox)
+    return f'VDD {layer}'
+
+
+def pin():
+    """The first signal port's pin moved 0.48 um along its edge."""
+    die = block.getDieArea()
+    for bterm in sorted(block.getBTerms(), key=lambda item: item.getName()):
+        if tcm_db.is_supply(bterm.getNet()) or not bterm.getBPins():
+            continue
+        bpin = bterm.getBPins()[0]
+        box = bpin.getBoxes()[0]
+        layer = box.getTechLayer()
+        x1, y1, x2, y2 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+        if x1 <= die.xMin() or x2 >= die.xMax():
+            y1, y2 = y1 + micron(0.48), y2 + micron(0.48)
+        else:
+            x1, x2 = x1 + micron(0.48), x2 + micron(0.48)
+        status = bpin.getPlacementStatus()
+        odb.dbBox.destroy(box)
+        odb.dbBox.create(bpin, layer, x1, y1, x2, y2)
+        bpin.setPlacementStatus(status)
+        return bterm.getName()
+    raise SystemExit('break_eco: no signal port with a pin')
+
+
 def clock_cell():
     """A clock buffer moved one site east."""
     clock = tcm_db.clock_nets(block)
@@ -232,17 +287,22 @@ def macro():
     raise SystemExit('break_eco: no macro')
 
 
-CASES = [copy, reencoded, signal_wire, clock_wire, changed_cell, metal1_rail, metal5_shape, clock_cell, macro]
+CASES = [copy, reencoded, signal_wire, clock_wire, changed_cell, rewired, unrouted, metal1_rail, metal5_shape, grid_via,
+         pin, clock_cell, macro]
 
+# A case may join several with '+' (rewired+macro), applied in order; the
+# object is then the last one's
 case, source, target = sys.argv[1:4]
 cases = {function.__name__: function for function in CASES}
-if case not in cases:
-    raise SystemExit(f'break_eco: no case {case}; cases: {" ".join(cases)}')
+for part in case.split('+'):
+    if part not in cases:
+        raise SystemExit(f'break_eco: no case {part}; cases: {" ".join(cases)}')
 database = odb.dbDatabase.create()
 odb.read_db(database, source)
 block = database.getChip().getBlock()
-changed = cases[case]()
+for part in case.split('+'):
+    changed = cases[part]()
+    print(f'break_eco {part}: {" ".join(cases[part].__doc__.split())} {changed}')
 odb.write_db(database, target)
 with open(os.path.splitext(target)[0] + '.object', 'w') as handle:
     handle.write(changed + '\n')
-print(f'break_eco {case}: {cases[case].__doc__.strip()} {changed}')
