@@ -22,17 +22,22 @@ the banks are their 10 um keep-outs. The red marks are the pins, labelled
 by port group. The routed GDS on Metal2 to Metal5 is runs/route-timing.png
 (runs/route-timing.rst).*
 
-**Status: release 1.2, at commit 11117de.** The RTL is frozen. Release 1.2
-adds revision dma4 and a fourth attempt at keeping every clock wire in the
-ECO. Its `make signoff` started at 07:54 in a clean clone of commit
-30ea9e8, with the base's flow stages up to date by their keys from the
-release 1.1 build (the same flow files); it built the ECO round and the
-dma4 change again and signed off the base and the ECO. dma4's sign-off run
-in it was stopped at its start, since runs/signoff.csv had no row for it.
-Its whole run with `--record` on a byte-equal database wrote the rows
-(commit 11117de), and its run with the record check in the release clone
-at that commit gave `SIGNOFF PASS creede_tcm-dma4: 31 passed`
-(runs/release-1.2.rst). All three revisions are signed off.
+**Status: the ring crossings are mended, and the three revisions are being
+laid out and signed off again.** Five faults in the crossings between
+`clk_ring` and `clk_core` (review rows RC-1 to RC-5) were mended in the RTL
+after release 1.2: a ring reset pulse between core edges or with `clk_core`
+stopped, and two enable updates with `clk_core` stopped, left the core's
+bank enables stale; the first snapshot after a ring reset was stale; the
+core reset cleared ring flops at a `clk_core` time; and the reload after
+core reset fell on the edge at which `stall` fell (runs/ring-crossings.rst).
+The testbench's runs `ring`, `ring_reset` and `ring_counters` fail on the
+RTL before the mend and pass after it. The ECO's own comparisons now excuse
+exactly the listed nets, and idle power is judged at the slow corner (RC-6,
+RC-7). The layout of the mended RTL (base, ECO and dma4) is not signed off
+yet; the figures below are release 1.2's, at commit 11117de, and belong to
+the RTL before the mend.
+
+Release 1.2, at commit 11117de (RTL before the mend):
 
 - Base revision (7.8125 ns): `SIGNOFF PASS creede_tcm: 30 passed` in the
   release 1.2 build, its record check passing (setup +0.157 ns, hold
