@@ -3,14 +3,24 @@
 #
 # In the run of the mended ring crossings, the timing stage's detailed route
 # stopped at four Metal5 shorts between five nets over the middle columns,
-# which sixty repair iterations left as they were, since their guides all
-# run through the same few Metal5 tracks. The nets that the router's report
-# names lose their wires and guides and get new guides from an incremental
-# global route, and the detailed route then starts again from the guides.
-# A database that the report gives no violation passes through unchanged.
+# which sixty repair iterations left as they were. The nets that the
+# router's report names lose their wires and guides, get new guides from an
+# incremental global route, and are routed again, with every other wire
+# kept: the database's wires are first written in the router's own form
+# (eco/wire_paths.py, as the ECO rounds do), so that the router reads them.
+# A first form of this stage routed every signal net again from its guides.
+# That cleared the shorts but left 30 antenna violations, and the last of
+# them, at bank 11's A_ADDR[3], stayed through three rounds of repair and
+# three new routes of its net. A database that the report gives no
+# violation passes through unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_5_timing.odb 5_5_timing.sdc
+
+set start $::env(RESULTS_DIR)/5_6_clean_start.odb
+file copy -force $::env(RESULTS_DIR)/5_5_timing.odb $start
+exec $::env(OPENROAD_EXE) -no_splash -exit -python $::env(FLOW_DIR)/../eco/wire_paths.py $start >@ stdout 2>@ stderr
+load_design 5_6_clean_start.odb 5_5_timing.sdc
+file delete $start
 source $::env(FLOW_DIR)/global_route.tcl
 set ::block [ord::get_db_block]
 set ::eco_stem 5_6_clean
@@ -19,11 +29,11 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/eco_pass.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_6_clean_drc.rpt -verbose 1]
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+set ::route_args [list -output_drc $::env(REPORTS_DIR)/5_6_clean_drc.rpt -verbose 1]
+append_env_var ::route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var ::route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
-# Nets that the timing stage's router report names
+# Nets that a router report names
 proc reported_nets {report} {
   set names [dict create]
   set file [open $report]
@@ -54,6 +64,8 @@ set nets [reported_nets $report]
 puts "clean: [llength $nets] nets in the timing stage's violations: [net_names $nets 20]"
 
 if {[llength $nets] > 0} {
+  # The router keeps the re-encoded wires of every other net
+  set ::eco_design_read 1
   remove_fillers
   global_route -start_incremental -allow_congestion
   foreach net $nets {
@@ -64,7 +76,8 @@ if {[llength $nets] > 0} {
     $net clearGuides
   }
   global_route -end_incremental -allow_congestion
-  eco_detailed_route $route_args
+  eco_detailed_route $::route_args
+  puts "clean: [antenna_rounds] rounds of antenna repair"
 
   set left [reported_nets $::env(REPORTS_DIR)/5_6_clean_drc.rpt]
   puts "clean: [llength $left] nets in violations after the new route"
@@ -80,6 +93,9 @@ if {[llength $nets] > 0} {
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_6_clean_antennas.log
+if {[check_antennas]} {
+  error "clean: antenna violations remain"
+}
 read_extracted_wires final
 report_state "final (extracted)"
 

@@ -57,7 +57,7 @@ SOURCED_FILES = {
     "route_timing": ["flow/route_timing.tcl", "flow/eco_pass.tcl", "flow/eco_route.tcl", "flow/global_route.tcl",
                      "flow/electrical.tcl", "flow/extract_corners.tcl"],
     "route_clean": ["flow/route_clean.tcl", "flow/eco_pass.tcl", "flow/eco_route.tcl", "flow/global_route.tcl",
-                    "flow/extract_corners.tcl"],
+                    "flow/extract_corners.tcl", "eco/wire_paths.py"],
     "grt": ["flow/grt.tcl", "flow/global_route.tcl", "flow/geometry.tcl", "flow/supplies.tcl"],
 }
 
@@ -100,7 +100,7 @@ OWN_SETTINGS = {
                   "SETUP_SLACK_MARGIN", "HOLD_SLACK_MARGIN", "DONT_USE_CELLS"],
     "route_timing": ["GRT_ADJUSTMENTS", "ECO_RC_FACTOR", "ECO_ANTENNA_ROUNDS", "ECO_TIMING_MARGIN", "ECO_TIMING_PASSES",
                      "ECO_MACRO_CAP_MARGIN", "HOLD_SLACK_MARGIN", "DONT_USE_CELLS"],
-    "route_clean": ["GRT_ADJUSTMENTS", "ECO_RC_FACTOR"],
+    "route_clean": ["GRT_ADJUSTMENTS", "ECO_RC_FACTOR", "ECO_ANTENNA_ROUNDS"],
 }
 
 
