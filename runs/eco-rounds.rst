@@ -485,3 +485,64 @@ block, found from the violations of a held route of a few iterations, and
 route again; the timing cost of that is not known. The held route does
 serve revision dma4 (runs/dma4.rst), where no cell changes and two nets
 are routed.
+
+Release 1.3: the layout of the mended ring crossings
+---------------------------------------------------
+
+The mended RTL was laid out again from synthesis (runs/release-1.3.rst),
+and the round was run on the new base's routed database with the same
+script. Its first run ended with a miss::
+
+  eco: round1: clean by its own extraction: no, worst setup slack -0.2133209225198644 ns against the target 0.32 ns
+
+The worst path was bank 10's SRAM read into bit 3 of its read register,
+which the placer had put in the other logic strip. The base's repair had
+laid seven wire repeaters on ``A_DOUT[3]`` by way of both strips (the first
+at x = 356 um, the fifth at x = 1,096 um, the register at x = 775 um), 1.05
+ns of the path, and sizing and load splitting gained nothing on a path
+that has no gate of its own between the SRAM and the register. The round
+now removes a chain of three wire repeaters or more on an SRAM output when
+its end is under the round's target, and routes the net directly, before
+its passes. The removal runs outside the incremental global router, which
+stopped on the merged nets' old routes (GRT-0703) in a first try.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (base database)
+     - Chains removed
+     - Worst setup after removal
+     - Worst setup at the end
+     - Hold at the end
+     - Cells changed
+   * - base of route_clean's first form (every net routed again), no removal
+     - none
+     -
+     - -0.213 ns
+     - +0.051 ns
+     - 228
+   * - the same base, chains ending under 0 ns
+     - 2 (11 repeaters)
+     - -0.078 ns
+     - -0.021 ns (bank 10, ``A_DOUT[8]``)
+     - +0.054 ns
+     - 242
+   * - the same base, chains of three or more ending under 0.32 ns
+     - 6 (26 repeaters)
+     - -0.079 ns
+     - +0.022 ns
+     - +0.038 ns
+     - 244
+   * - final base (route_clean keeping every other wire), as committed
+     - 6 (26 repeaters)
+     - -0.014 ns
+     - +0.014 ns
+     - +0.076 ns
+     - 161 (51 added, 81 resized, 3 moved, 26 removed)
+
+The round still ends well under the specification's 0.32 ns (listed
+miss). With the repeaters gone, the worst paths are the same SRAM reads
+into read registers placed across the middle columns, now limited by the
+direct wire. The round rewires 15 clock nets and 172 nets outside the
+changed cells' nets, which signoff/eco_rewired_nets names exactly and the
+two comparisons excuse and no more.
