@@ -521,3 +521,43 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 34,455
      - 
      - dma4
+   * - mended ring crossings, RTL of d5be59d, flow as committed at 6b260c5
+     - global route, after repair
+     - -0.011 (at 7.8125)
+     - 
+     - -0.354
+     - 150 (Metal5 139)
+     - 
+     - 32,369
+     - 
+     - release-1.3
+   * - the same
+     - route_clean (the timing stage's 4 Metal5 shorts routed again, every other wire kept)
+     - +0.111 (at 7.8125)
+     - 0
+     - +0.080
+     - 
+     - 0
+     - 
+     - 
+     - release-1.3
+   * - ECO round on that base, repeater chains on SRAM outputs removed
+     - ECO round 1
+     - +0.014 (at 7.52)
+     - 0
+     - +0.076
+     - 
+     - 0
+     - 
+     - 
+     - eco-rounds, release-1.3
+   * - dma4 on that ECO
+     - the change in metal, 2 nets routed with every other wire held
+     - +0.014 (at 7.52)
+     - 0
+     - +0.076
+     - 
+     - 0
+     - 
+     - 
+     - release-1.3
