@@ -17,7 +17,7 @@ work folder's path, so the build was not repeated in a second clone.
      - Note
    * - synthesis to detailed routing, RTL of 0283a00
      - 22:20
-     - 22:44
+     - 22:51
      - stopped in the repair stage once the snapshot receiver changed
    * - synthesis to the timing stage, RTL of d5be59d
      - 22:52
@@ -31,6 +31,10 @@ work folder's path, so the build was not repeated in a second clone.
      - 02:16
      - 02:36
      - one antenna violation stayed (bank 11's ``A_ADDR[3]``)
+   * - route_clean with antenna rounds and new routes of that net
+     - 02:41
+     - 03:01
+     - stopped: the net broke the rule again after each new route
    * - route_clean keeping every other wire, and the finish steps
      - 03:01
      - 03:07
@@ -92,4 +96,6 @@ converged to no violation.
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+The three whole sign-off runs, each with ``--record``, started at 03:08
+(base, 5 jobs), 03:21 (ECO, 5 jobs) and 03:25 (dma4, 4 jobs). Their results
+are added here as they end.
