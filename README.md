@@ -22,155 +22,131 @@ the banks are their 10 um keep-outs. The red marks are the pins, labelled
 by port group. The routed GDS on Metal2 to Metal5 is runs/route-timing.png
 (runs/route-timing.rst).*
 
-**Status: the ring crossings are mended, and the three revisions are being
-laid out and signed off again.** Five faults in the crossings between
+**Status: release 1.3 in progress.** Five faults in the crossings between
 `clk_ring` and `clk_core` (review rows RC-1 to RC-5) were mended in the RTL
-after release 1.2: a ring reset pulse between core edges or with `clk_core`
+after release 1.2. A ring reset pulse between core edges or with `clk_core`
 stopped, and two enable updates with `clk_core` stopped, left the core's
-bank enables stale; the first snapshot after a ring reset was stale; the
-core reset cleared ring flops at a `clk_core` time; and the reload after
-core reset fell on the edge at which `stall` fell (runs/ring-crossings.rst).
-The testbench's runs `ring`, `ring_reset` and `ring_counters` fail on the
-RTL before the mend and pass after it. The ECO's own comparisons now excuse
-exactly the listed nets, and idle power is judged at the slow corner (RC-6,
-RC-7). The layout of the mended RTL (base, ECO and dma4) is not signed off
-yet; the figures below are release 1.2's, at commit 11117de, and belong to
-the RTL before the mend.
+bank enables stale, so loads of a bank that the ring reported as enabled
+returned 0 and its stores were lost. The first snapshot after a ring reset
+was stale, the core reset cleared ring flops at a `clk_core` time, and the
+reload after core reset fell on the edge at which `stall` fell
+(runs/ring-crossings.rst). The testbench's runs `ring`, `ring_reset` and
+`ring_counters` fail on the RTL before the mend and pass after it. The
+ECO's own comparisons now excuse exactly the listed nets, and idle power is
+judged at the slow corner (RC-6, RC-7).
 
-Release 1.2, at commit 11117de (RTL before the mend):
+All three revisions were laid out again from synthesis, in the main
+checkout, with the flow, ECO round and dma4 change of commit 6b260c5 and
+the ECO round of 20edaa6 (runs/release-1.3.rst):
 
-- Base revision (7.8125 ns): `SIGNOFF PASS creede_tcm: 30 passed` in the
-  release 1.2 build, its record check passing (setup +0.157 ns, hold
-  +0.080 ns, 65.7 mW, as in release 1.1). Every own script and the views
-  passed.
-- Timing ECO (7.52 ns): `SIGNOFF PASS creede_tcm-eco: 31 passed` in the
-  release 1.2 build, record check included (setup +0.220 ns, hold
-  +0.081 ns, 68.2 mW, 0.676% changed, as in release 1.1); the round
-  changed 189 cells. Its own scripts pass with the two listed misses.
-- Revision dma4 (7.52 ns): one input of the wait counter's carry gate moved
-  from bit 2 to bit 0, so the counter runs 0, 1, 2, 3, 8 and the grant is
-  forced after four refused cycles; no cell added, removed, resized or
-  moved, the wires of 2 nets routed again with every other wire held
-  (`eco_wire_diff`: exactly the two expected nets, no clock net), setup
-  +0.220 ns and hold +0.081 ns as at its start. Sign-off's equivalence with
-  the patched RTL, rtl, frozen (11 items, the grid's layers from Via4 up
-  held whole), slack, routing, LVS, antenna and placement checks passed
-  (`--only`). The patched testbench passes all twelve runs, and the
-  project's own testbench fails on the patched RTL in `dma_split_grant`.
-  Its whole sign-off run passes 31 checks, record included.
-- The ECO's clock wires: the fourth attempt, holding the other nets as
-  special nets in a scratch session, did not route cleanly. Its first runs
-  seemed to pass `eco_wire_diff` but were void (the router had read the
-  design before the nets were made special, and sign-off found 185 Metal2
-  shorts), and read from DEF the held wires stalled the router at 174
-  violations around the resized cells' pins. The round keeps run 5's
-  routing: 3 clock nets and 140 other nets get new wires, listed in
-  signoff/pending (runs/eco-rounds.rst).
-- The specification (Base revision and ECO) derives a setup margin of
-  0.32 ns for the ECO at the slow corner with OCV: 0.055 ns for the SRAM
-  model and 0.265 ns for 2% more wire capacitance and grounded metal fill,
-  measured by `scripts/margin_terms` (runs/margin-terms.rst). The round
-  reaches +0.220 ns, and so does dma4; a second pass gained nothing, and
-  rebuffering stopped the round (RSZ-0074). The miss is listed in
-  signoff/pending.
-- The idle-power check now compiles its bench at `-O0` and takes about 2
-  minutes in place of 21 to 23, with the same figures
-  (runs/idle-power-time.rst).
+- Base revision (7.8125 ns): the timing stage's route stopped at four
+  Metal5 shorts, which a new stage (`route_clean`) routes again with every
+  other wire kept; +0.111 ns setup and +0.080 ns hold by the flow's own
+  extraction, no router or antenna violation. Every own script passes:
+  15 of 15 floorplan and scan lines, 99.10% of flops gated (37 ungated),
+  8 of 8 chains, 8 of 8 outputs known, `clk_core` 2.931 ns insertion and
+  0.430 ns skew, idle power 13.1% at the slow corner (13.8% typical).
+- Timing ECO (7.52 ns): the base's repair had laid a chain of seven wire
+  repeaters from bank 10's `A_DOUT[3]` by way of both strips, and the round
+  now removes such chains on SRAM outputs (runs/eco-rounds.rst). It ends at
+  +0.014 ns setup and +0.076 ns hold by its own extraction, with 161 of
+  34,459 base cells changed. Its own scripts pass, with exactly the listed
+  15 clock nets and 172 outside nets rewired (signoff/eco_rewired_nets).
+- Revision dma4 (7.52 ns): the same carry-gate change (`_41407_` takes bit
+  0), 2 nets routed with every other wire held, +0.014 ns and +0.076 ns.
+- The whole sign-off runs of the three revisions, each with `--record`,
+  were running at this commit; none of the three is signed off yet.
+
+Release 1.2 (commit 11117de) signed off all three revisions of the RTL
+before the mend; its figures are in runs/release-1.2.rst.
 
 ## Targets and results
 
-Figures name their run. "Timing 5" is the flow of commit f0cbe37 through
-the timing stage's fifth run, with the whole sign-off run and `make
-own-checks` on its GDS and database (runs/route-timing.rst); the release
-1.0 and release 1.1 builds gave every base figure below again. "Strips" is
-the flow of commit aed4ceb on the upright-bank floorplan without the stages
-on the routed database (runs/route-strips.rst). The ECO column is "release
-1.1": the ECO round of the release 1.1 build, with its whole sign-off run,
-`make own-checks` and `make views` on its results (runs/release-1.1.rst);
-run 5 of the ECO record (runs/eco-rounds.rst) gave the same figures.
-Release 1.0's ECO (+0.036 ns, 0.467% changed) is in runs/release-run.rst.
-The dma4 column is release 1.2's dma4 change with its whole sign-off runs
-and own scripts (runs/release-1.2.rst, runs/dma4.rst).
+Figures name their run. "Release 1.3" is the build above: the flow's and
+the ECO round's own extraction, and `make own-checks` on each final
+database. The sign-off columns wait for the whole runs.
 
 | Target (specification) | Base revision, 7.8125 ns | ECO revision, 7.52 ns | dma4, 7.52 ns | Run |
 |---|---|---|---|---|
-| Slot accesses per cycle, at least 4.0 | 4.000 | same RTL | 4.000, patched bench | bench `workload` (`make test`) |
-| DMA beats per cycle, at least 1.0 | 1.000 | same RTL | 1.000, patched bench | bench `workload` (`make test`) |
-| Line and branch coverage, at least 90% | 99.3% and 98.6% | same RTL | 99.3% and 98.6% (`--record` run) | `signoff --only coverage`, in CI |
-| Mutants caught, at least 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | same RTL | 30 of 30 and 19 of 20 (`--record` run) | `make test`, runs/mutants.rst |
-| About 30,000 placed cells, DMA_DEPTH 8 to 24 | 30,202 at DMA_DEPTH 12 (strips); 34,452 in the final database with the tree, repair cells and diodes (timing 5) | 34,455 | 34,455, none changed | strips; timing 5 and release 1.1, `signoff run`, placement |
-| Placed timing at 7.52 ns within 5% (WNS no worse than -0.38 ns) | +0.003 ns (+0.275 ns without cell padding) | | | strips |
-| Global route without overflow | 0 without padding, **140** with padding (Metal5 95, over the middle columns); 65 in the flow as committed | | | strips, runs/route-strips.rst |
-| Detailed route without violations | 0 router violations; sign-off's routing check passes | 0; passes | 0; passes | timing 5 and release 1.1, `signoff run`, routing |
-| Setup and hold, extracted, 5% OCV | setup +0.157 ns (`func`, slow corner), hold +0.080 ns (fast corner), both modes, three corners | setup +0.220 ns, hold +0.081 ns; the specification's ECO margin is 0.32 ns (listed miss) | setup +0.220 ns, hold +0.081 ns, as at its start | timing 5 and release 1.1, `signoff run`, slack |
-| Slew and capacitance | passes (slew, capacitance and fanout, three corners) | passes | passes (`--record` run) | timing 5 and release 1.1, `signoff run`, electrical |
-| Clock insertion delay at most 3.0 ns | 2.684 ns for `clk_core` with its routed wires read, 1.192 ns for `clk_ring` | 2.677 ns and 1.192 ns | the ECO's tree, held by the frozen check | timing 5 and release 1.1, `make own-checks` (clock-tree-report) |
-| Clock skew at most 0.6 ns | 0.480 ns for `clk_core`, 0.119 ns for `clk_ring` | 0.477 ns and 0.119 ns | as above | as above |
-| Clock port-register spread (sign-off) | passes (at most 0.5 ns): 0.244 ns, mean latency 2.208 ns | passes: 0.246 ns, mean latency 2.205 ns | passes (`--record` run) | timing 5 and release 1.1, `signoff run`, clocks |
-| Scan shift through every chain of the final netlist | 8 of 8 chains | 8 of 8 chains | 8 of 8 chains (release 1.2) | timing 5 and release 1.1, `make scan-shift-sim` |
-| No control output unknown after reset (four-state, Icarus) | all 8 control outputs known | all 8 | all 8 (release 1.2) | timing 5 and release 1.1, `make xprop-sim` |
-| Flops behind clock gates, at least 95% | 99.34% on the final netlist (27 ungated) | 99.34% | 4,061 of 4,088 (99.34%) | timing 5 and release 1.1, `make gated-flops` |
-| Outline 1.6:1 from 48% starting utilization | die 1247.52 x 1988.28 um (1.594), core +0.12% of the 48% area; 15 of 15 floorplan and scan lines on the final database | the same, 15 of 15; held by the frozen check | the same; held by the frozen check | timing 5 and release 1.1, `make check-floorplan-final` |
-| Idle standard-cell power at most 15% of full load | 12.4% with the routed wires read, typical corner, of which 11.5% is the clock trunk above the gates | 12.4% at 7.52 ns | 12.4% at 7.52 ns (release 1.2) | timing 5 and release 1.1, `make idle-power` |
-| Full-load power (sign-off, typical corner) | 65.7 mW | 68.2 mW | passes (`--record` run) | timing 5 and release 1.1, `signoff run`, power |
-| Static IR drop at most 3% per rail across the chip, of which the block takes 0.5% (6 mV); grid | passes: 0.19% (2.3 mV), within the block's share | passes: 0.20% (2.4 mV), within the block's share | passes (`--record` run) | timing 5 and release 1.1, `signoff run`, ir and grid (judged against 3%; the share by hand) |
-| DRC and LVS | DRC clean on every rule of the kit's decks (no waiver; density not checked), LVS clean | the same | LVS clean; DRC clean (`--record` run) | timing 5 and release 1.1, `signoff run`, drc and lvs |
-| Whole `signoff run`, both modes, three corners | SIGNOFF PASS, no sign-off row in signoff/pending: 29 checks passed in timing 5, 30 in the release 1.0 and 1.1 runs, whose record check compared the figures with runs/signoff.csv | SIGNOFF PASS, 31 checks passed in the release 1.1 run, record check included (30 in the `--record` run before it, which wrote the rows) | SIGNOFF PASS, 31 checks passed, record check included (30 in the `--record` run before it) | timing 5 and the release runs, `signoff run` |
-| ECO: cells changed at most 4% of the base's | | 0.676% by the frozen check (233 of 34,468 cells); 189 by the round's own count (186 resized, 3 diodes) | 0 against its start; 0.548% over both ECOs (`make eco-cumulative-cells`) | release 1.1 and runs/dma4.rst, `signoff run`, frozen and goals |
+| Slot accesses per cycle, at least 4.0 | 4.000 | same RTL | patched bench | bench `workload` (`make test`) |
+| DMA beats per cycle, at least 1.0 | 1.000 | same RTL | patched bench | bench `workload` (`make test`) |
+| Line and branch coverage, at least 90% | in the sign-off run | same RTL | in the sign-off run | `signoff --only coverage`, in CI |
+| Mutants caught, at least 26 of 30 and 14 of 20 | passes in a CI dry run of 6b260c5; survivors #18 and #107 | same RTL | in the sign-off run | `make test`, runs/mutants.rst |
+| Global route without overflow | **150** (Metal5 139, over the middle columns) | | | release 1.3 |
+| Detailed route without violations | 0, after `route_clean` | 0 | 0 | release 1.3 |
+| Setup and hold at the slow and fast corners | +0.111 ns and +0.080 ns by the flow's extraction | +0.014 ns and +0.076 ns by the round's; the specification's ECO margin is 0.32 ns (listed miss) | +0.014 ns and +0.076 ns | release 1.3 |
+| Clock insertion delay at most 3.0 ns | 2.931 ns for `clk_core`, 1.181 ns for `clk_ring` | 2.927 ns and 1.182 ns | | release 1.3, `make own-checks` |
+| Clock skew at most 0.6 ns | 0.430 ns and 0.110 ns | 0.426 ns and 0.110 ns | | as above |
+| Scan shift through every chain of the final netlist | 8 of 8 | 8 of 8 | | as above |
+| No control output unknown after reset (four-state, Icarus) | all 8 | all 8 | | as above |
+| Flops behind clock gates, at least 95% | 99.10% (37 ungated) | 99.10% | | as above |
+| Outline 1.6:1 from 48% starting utilization | 15 of 15 floorplan and scan lines | 15 of 15 | | as above |
+| Idle standard-cell power at most 15% of full load, slow corner | 13.1% (13.8% typical) | 13.1% at 7.52 ns | | as above |
+| ECO: cells changed at most 4% of the base's | | 161 of 34,459 by the round's count (0.47%) | no cell | release 1.3 |
+| Whole `signoff run`, both modes, three corners | running | running | running | release 1.3 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface chapter and review table (DR-1 to
 DR-10, SR-1 to SR-3, the first layout's LF-1 to LF-4, the floorplan
-review's FP-1 to FP-7, RF-1 and RF-2, and the release 1.0 review's RV-1 to
-RV-6, and the dma4 review's DM-1 to DM-4); the reference model and the two
-Murphi models (`make model`, and `make dma4-model` on the patched copy); the
-RTL, frozen (see below); the testbench with twelve runs, coverage and
-mutants in CI, including every slot counter's wrap, and its idle-gate run
-(`make idle-gates`, whose self-test catches mutants #107 and #29);
-constraints by mode; the upright-bank floorplan with its check and
-self-test; the stall rework, proved equal to the logic before it by
-k-induction (runs/stall-proof.rst); the flow from synthesis to a GDS with
-its two stages on the routed database; the base revision's sign-off with
-every own script; both revisions' views at their own periods
-(`make views`, `make views-period` with a self-test in CI); releases 1.0
-and 1.1, each from one `make signoff` in a clean clone
-(runs/release-run.rst, runs/release-1.1.rst), with both revisions signed
-off; the integration notes on supplies (the IR-drop limit shared out) and
-metal fill.
+review's FP-1 to FP-7, RF-1 and RF-2, the release 1.0 review's RV-1 to
+RV-6, the dma4 review's DM-1 to DM-4, and the ring crossings' RC-1 to
+RC-7); the reference model and the two Murphi models (`make model`, and
+`make dma4-model` on the patched copy); the RTL with the mended crossings;
+the testbench with twelve runs, coverage and mutants in CI, including every
+slot counter's wrap, and its idle-gate run (`make idle-gates`, whose
+self-test catches mutants #107 and #29); constraints by mode; the
+upright-bank floorplan with its check and self-test; the stall rework,
+proved equal to the logic before it by k-induction (runs/stall-proof.rst);
+the flow from synthesis to a GDS with its three stages on the routed
+database; the ECO's own comparisons, exact to the listed nets, and the idle
+power at the slow corner, each with its self-test; releases 1.0 to 1.2,
+each signed off on the RTL of its time (runs/release-run.rst,
+runs/release-1.1.rst, runs/release-1.2.rst); the integration notes on
+supplies (the IR-drop limit shared out) and metal fill.
 
 Open, in order:
 
-- The ECO's setup margin: +0.220 ns by the round's extraction against the
+- Release 1.3's sign-off: the whole runs of the three revisions, their
+  views (`make views`) and dma4's own scripts were running at this commit.
+- The ECO's setup margin: +0.014 ns by the round's extraction against the
   0.32 ns that the specification derives (signoff/pending,
-  eco-setup-margin). A second pass gained nothing, rebuffering stops on
-  RSZ-0074 in the global routes, and the worst endpoints are lane 9's
-  return data.
+  eco-setup-margin). The worst paths are SRAM reads into read registers
+  that the placer put across the middle columns.
 - The cell Liberty: the flow and sign-off read the platform's copy
-  (revision 0.1.3). The kit's own revision 0.1.4 reads the ECO's worst
-  setup slack 0.156 ns lower, to +0.064 ns (`scripts/margin_terms`,
-  runs/margin-terms.rst); no margin covers that, and the integration notes
-  tell the chip team.
-- The ECO's wires: 3 clock nets and 140 nets outside the changed cells'
-  nets get new wires from the router's repair iterations
-  (signoff/pending, eco-wire-diff and eco-frozen-check). The fourth
-  attempt, every other wire held as special nets read from DEF, stalled
-  at 174 violations around the resized cells' pins; putting back the
-  cells whose pins the held wires block is what remains to try
-  (runs/eco-rounds.rst).
+  (revision 0.1.3). On release 1.2's ECO the kit's own revision 0.1.4 read
+  the worst setup slack 0.156 ns lower (`scripts/margin_terms`,
+  runs/margin-terms.rst); it was not run on the new layout, where the same
+  offset would leave the ECO short of 7.52 ns. The integration notes tell
+  the chip team.
+- The ECO's wires: 15 clock nets and 172 nets outside the changed cells'
+  nets get new wires from the router's repair iterations (release 1.2: 3
+  and 140), now named exactly in signoff/eco_rewired_nets and listed in
+  signoff/pending (eco-wire-diff and eco-frozen-check).
 - Revision dma4 departs from the statement of work's rule that the DMA
   port is granted after eight refused cycles (review row DM-1); the base
   and ECO revisions keep it.
 - The project's testbench does not pin the wait limit in its `forced_dma`
-  run, which measures the forced grant and places its later cases from
-  that, so it passes on dma4's RTL too; its `dma_split_grant` run fails
+  run, so it passes on dma4's RTL too; its `dma_split_grant` run fails
   there, and the patched testbench checks the cycle exactly. The stall
   proof was not repeated on the patched arbiter.
-- Metal5 over the middle columns: the grid's via stacks leave hardly a
-  track clear, and global routing ends with 65 units of overflow there.
-- The sign-off tool's mutant draw still counts #107 as a survivor (and #29
-  when its proof times out): its benches may not reach inside the design,
-  so the idle-gate probes run as a bench of their own.
+- Metal5 over the middle columns: global routing ends with 150 units of
+  overflow there on the new layout (65 in release 1.2), and the timing
+  stage's route left four shorts there, which `route_clean` mends.
+- Mutant survivors: #107 (the sign-off tool's benches may not reach inside
+  the design, so the idle-gate probes run as a bench of their own) and, new
+  with the mended crossings, #18, the ring's core-reset catcher stuck
+  running. That mutant lets the core reset's cleared request arrive as a
+  snapshot at the reset's start, with the same counts as the last one and
+  within the four ring cycles that the interface allows a snapshot on its
+  way, so no port shows it; no probe bench catches it yet.
+- Weaknesses of the crossing tests, found by an independent probe bench
+  that was not committed: the committed runs pass on a copy of the RTL with
+  the reload after core reset removed, and a copy whose ring reset also
+  clears the snapshot acknowledge passes `ring_reset` (only
+  `ring_counters` catches it). A torn word on the reload edge needs a
+  metastable sample and is argued only (RC-5); `clk_ring` stopped and both
+  resets overlapping were not simulated.
 - Weaknesses found so far: the stall path is sensitive to placement; slot
   0's counter wrap is a bench run of its own (`make counter-wrap-slot0`, in
   CI) that gate-level simulation and the mutants do not repeat; the
@@ -181,9 +157,10 @@ Open, in order:
   so its 0.5% share is compared by hand; OpenSTA counts no capacitance miss
   under about 1 fF, so the stages check the SRAM outputs themselves with a
   3% margin; the repair stage keeps its own copies of the pass procedures
-  and of the extraction, as its run of record used them; the stages on
-  the base's routed database still route every signal net again in their
-  first detailed route, as the base's runs of record did.
+  and of the extraction, as its run of record used them; the repair and
+  timing stages still route every signal net again in their first
+  detailed route; `clk_core`'s insertion delay, 2.931 ns, leaves 69 ps to
+  the 3.0 ns limit.
 
 ## RTL freeze
 
@@ -196,7 +173,10 @@ After freeze an RTL change needs a reason from a report, a review or a
 failing test. Creede-TCM is one level, so flat timing is the sign-off
 command's own timing. One such change, unit clock gates at the root of the
 tree for idle power, was made and withdrawn again (review row RF-1,
-runs/idle-unit-gates.rst), so the RTL is the frozen one.
+runs/idle-unit-gates.rst). A second, the mended ring crossings, came from
+failing cases of the crossings after release 1.2 (review rows RC-1 to
+RC-5) and changed `tcm_ring`, `creede_tcm`'s connection of it, and the new
+`tcm_event_sync`.
 
 ## Using it
 
@@ -244,15 +224,18 @@ not repeated on an idle machine.
 | `make picture` | the floorplan picture above, from the final database (`PICTURE_ODB`), into runs/floorplan.png |
 | `make check-floorplan`, `make gated-flops` | the project's own floorplan, scan and gating checks |
 | `make own-checks` | the own scripts on the final database: outline and layers, gated flops, scan shift, four-state simulation, clock trees, idle power; with `CHECKS_VARIANT=eco` also the two comparisons below, and with `CHECKS_VARIANT=dma4 ECO_VARIANT=dma4` those against dma4's start with its two expected nets, and the cells changed over both ECOs (`make eco-cumulative-cells`) |
-| `make eco-wire-diff`, `make eco-frozen-check` | the ECO's final database against its frozen start (`ECO_START_ODB`, `ECO_FINAL_ODB`): routed wires net by net, failing on a changed clock net or a changed net that no changed cell touches; the grid's special wires and vias on every layer, the clock nets' cells and wires and the macros' placement |
-| `make eco-wire-diff-selftest`, `make eco-frozen-selftest` | their failure on copies of a routed database (`ECO_SELFTEST_ODB`, the frozen start by default) with one signal wire, clock wire, rail, grid shape, clock buffer or macro changed, and their pass on unchanged copies |
+| `make eco-wire-diff`, `make eco-frozen-check` | the ECO's final database against its frozen start (`ECO_START_ODB`, `ECO_FINAL_ODB`): routed wires net by net, failing on a changed clock net or a changed net that no changed cell touches unless signoff/eco_rewired_nets names it; the grid's special wires and vias on every layer, the ports' pins, the clock nets' cells and wires and the macros' placement |
+| `make eco-rewired-nets` | the list of nets that the ECO rewires, signoff/eco_rewired_nets, written again from a run (scripts/list_rewired_nets) |
+| `make idle-power`, `make idle-power-selftest` | idle standard-cell power at the slow corner against 15% of full load (the typical figure beside it), and its failure with the limit lowered and with a slow Liberty missing |
+| `make eco-wire-diff-selftest`, `make eco-frozen-selftest` | their failure on copies of a routed database (`ECO_SELFTEST_ODB`, the frozen start by default) with one signal wire, clock wire, rail, grid shape or via, pin, clock buffer or macro changed, alone and beside a listed miss, their pass as listed on the listed miss alone, and their pass on unchanged copies |
 
 The two ECO comparisons came after release 1.0, and the own checks of that
-release did not include them. Their self-tests pass on copies of the base's
-detailed-routed database (5_route.odb of the base flow), where the wire
-comparison takes about 20 s and the frozen check about 9 s. On the ECO's
-database both find the listed miss (runs/eco-rounds.rst) and let it
-through as listed.
+release did not include them. Both exit 0 for no difference, 3 when exactly
+the listed nets have new wires, 1 for any other difference and 2 when they
+cannot run, and `make` lets exit 3 through only while signoff/pending has
+the check's row. Their self-tests (18 and 25 cases) passed on the new
+base's routed database and on the ECO's start. On the ECO's database both
+find exactly the listed nets (runs/eco-rounds.rst).
 
 Tools: the `signoff` command (sign-off), OpenROAD-flow-scripts with the
 ihp-sg13g2 platform, Yosys, SymbiYosys with Yices, Verilator, Icarus
