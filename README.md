@@ -198,15 +198,14 @@ by side, each into its own log in build/ci/, and fails when any of them fails:
   dma4-bench-unpatched`) and slot 0's counter wrap on the patched copy
   (`make dma4-counter-wrap`)
 
-A dry run of commit 30ea9e8 in a clean clone with an empty build/ and an
-empty HOME passed in 26.4 minutes on the shared 15-core machine, under
-`nice` beside a partial dma4 sign-off run and the start of the release 1.2
-build. Its longest lane is the bench lane, 26 minutes, of which `make test`
-took 23; the checks lane with the dma4 benches took 21 minutes, of which
-`make dma4-bench`, mostly its compile, took 20. `make dma4-counter-wrap`
-came after that run and adds about a minute to the checks lane. Against
-the project's aim of 20 minutes this is still long under load; the run was
-not repeated on an idle machine.
+A dry run of commit 6b260c5 in a clean clone with an empty build/ and an
+empty HOME passed in 32 minutes on the shared 15-core machine, under `nice`
+beside the three whole sign-off runs of release 1.3 (14 jobs). Its longest
+lane is the bench lane, of which `make test` took 27 minutes (the bench's
+build is about a minute longer with the crossing cases); the checks lane's
+`make dma4-bench` took 23. Against the project's aim of 20 minutes this is
+long under load; the run was not repeated on an idle machine, where release
+1.2's took 26.4 minutes.
 
 | Target | What it does |
 |---|---|
