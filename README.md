@@ -204,8 +204,8 @@ beside the three whole sign-off runs of release 1.3 (14 jobs). Its longest
 lane is the bench lane, of which `make test` took 27 minutes (the bench's
 build is about a minute longer with the crossing cases); the checks lane's
 `make dma4-bench` took 23. Against the project's aim of 20 minutes this is
-long under load; the run was not repeated on an idle machine, where release
-1.2's took 26.4 minutes.
+long under load; the run was not repeated on an idle machine. Release
+1.2's dry run took 26.4 minutes beside a lighter load.
 
 | Target | What it does |
 |---|---|
