@@ -54,6 +54,9 @@ the ECO round of 20edaa6 (runs/release-1.3.rst):
   15 clock nets and 172 outside nets rewired (signoff/eco_rewired_nets).
 - Revision dma4 (7.52 ns): the same carry-gate change (`_41407_` takes bit
   0), 2 nets routed with every other wire held, +0.014 ns and +0.076 ns.
+  Its own scripts pass: exactly the two expected nets changed against its
+  start and no clock net, the frozen comparison without a difference, and
+  161 cells changed over both ECOs (0.467%).
 - The whole sign-off runs of the three revisions, each with `--record`,
   were running at this commit; none of the three is signed off yet.
 
@@ -107,8 +110,8 @@ supplies (the IR-drop limit shared out) and metal fill.
 
 Open, in order:
 
-- Release 1.3's sign-off: the whole runs of the three revisions, their
-  views (`make views`) and dma4's own scripts were running at this commit.
+- Release 1.3's sign-off: the whole runs of the three revisions and their
+  views (`make views`) were running at this commit.
 - The ECO's setup margin: +0.014 ns by the round's extraction against the
   0.32 ns that the specification derives (signoff/pending,
   eco-setup-margin). The worst paths are SRAM reads into read registers
