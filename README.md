@@ -58,7 +58,21 @@ the ECO round of 20edaa6 (runs/release-1.3.rst):
   start and no clock net, the frozen comparison without a difference, and
   161 cells changed over both ECOs (0.467%).
 - The whole sign-off runs of the three revisions, each with `--record`,
-  were running at this commit; none of the three is signed off yet.
+  were running at this commit, and none of the three is signed off yet.
+  The base's run had passed placement, equivalence with the mended RTL,
+  antennas, LVS, parasitics, electrical and slack in both modes at three
+  corners (setup +0.121 ns at the slow corner, on bank 10's SRAM read into
+  bit 3 of its read register; hold +0.073 ns at the fast corner). The
+  ECO's run fails slack on one endpoint, -0.051 ns at the slow corner from
+  `slot_addr[43]` into slot 3's `held_wdata[3]`, through two hold delay
+  cells that the round's hold repair added (1.28 ns); the round's own
+  timing, with the flow's port budgets, read that path 65 ps better. Its
+  crossings, frozen (8 items), equivalence, antenna and routing checks
+  passed, and dma4's frozen (11 items) and equivalence checks passed. The
+  miss is listed for both 7.52 ns revisions in signoff/pending, so their
+  best verdict is now SIGNOFF OPEN.
+- Views of all three revisions are written, each at its own period
+  (`make views`, `make views-period`).
 
 Release 1.2 (commit 11117de) signed off all three revisions of the RTL
 before the mend; its figures are in runs/release-1.2.rst.
@@ -77,7 +91,7 @@ database. The sign-off columns wait for the whole runs.
 | Mutants caught, at least 26 of 30 and 14 of 20 | passes in a CI dry run of 6b260c5; survivors #18 and #107 | same RTL | in the sign-off run | `make test`, runs/mutants.rst |
 | Global route without overflow | **150** (Metal5 139, over the middle columns) | | | release 1.3 |
 | Detailed route without violations | 0, after `route_clean` | 0 | 0 | release 1.3 |
-| Setup and hold at the slow and fast corners | +0.111 ns and +0.080 ns by the flow's extraction | +0.014 ns and +0.076 ns by the round's; the specification's ECO margin is 0.32 ns (listed miss) | +0.014 ns and +0.076 ns | release 1.3 |
+| Setup and hold at the slow and fast corners | sign-off: setup +0.121 ns, hold +0.073 ns, both modes, three corners (flow: +0.111 and +0.080 ns) | sign-off: **-0.051 ns** setup on one input path (listed); the round read +0.014 ns and +0.076 ns; the specification's ECO margin is 0.32 ns (listed miss) | as the ECO (round: +0.014 and +0.076 ns) | release 1.3, `signoff run`, slack |
 | Clock insertion delay at most 3.0 ns | 2.931 ns for `clk_core`, 1.181 ns for `clk_ring` | 2.927 ns and 1.182 ns | | release 1.3, `make own-checks` |
 | Clock skew at most 0.6 ns | 0.430 ns and 0.110 ns | 0.426 ns and 0.110 ns | | as above |
 | Scan shift through every chain of the final netlist | 8 of 8 | 8 of 8 | | as above |
@@ -110,8 +124,13 @@ supplies (the IR-drop limit shared out) and metal fill.
 
 Open, in order:
 
-- Release 1.3's sign-off: the whole runs of the three revisions and their
-  views (`make views`) were running at this commit.
+- Release 1.3's sign-off: the whole runs of the three revisions were
+  running at this commit.
+- The 7.52 ns revisions miss setup on one input path by 0.051 ns at
+  sign-off (signoff/pending, creede_tcm-eco:slack and
+  creede_tcm-dma4:slack). The round must keep a margin on port paths, or
+  its hold repair must not put delay cells on paths that sign-off reads
+  tighter; neither was tried in this session.
 - The ECO's setup margin: +0.014 ns by the round's extraction against the
   0.32 ns that the specification derives (signoff/pending,
   eco-setup-margin). The worst paths are SRAM reads into read registers
