@@ -66,7 +66,7 @@ the ECO round of 20edaa6 (runs/release-1.3.rst):
   ECO's run fails slack on one endpoint, -0.051 ns at the slow corner from
   `slot_addr[43]` into slot 3's `held_wdata[3]`, through two hold delay
   cells that the round's hold repair added (1.28 ns); the round's own
-  timing, with the flow's port budgets, read that path 65 ps better. Its
+  timing, with the flow's port budgets, read that path at least 65 ps better. Its
   crossings, frozen (8 items), equivalence, antenna and routing checks
   passed, and dma4's frozen (11 items) and equivalence checks passed. The
   miss is listed for both 7.52 ns revisions in signoff/pending, so their
