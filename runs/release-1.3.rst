@@ -97,5 +97,46 @@ Sign-off
 --------
 
 The three whole sign-off runs, each with ``--record``, started at 03:08
-(base, 5 jobs), 03:21 (ECO, 5 jobs) and 03:25 (dma4, 4 jobs). Their results
-are added here as they end.
+(base, 5 jobs), 03:21 (ECO, 5 jobs) and 03:25 (dma4, 4 jobs), beside a CI
+dry run of 6b260c5 (passed in 32 minutes) and the own scripts and views.
+By 04:30 the base's run had passed::
+
+  PASS  placement    3 of 3 items passed, 74 s
+  PASS  equiv        6 of 6 items passed, 207 s
+  PASS  antenna      1 of 1 items passed, 1609 s
+  PASS  lvs          10 of 10 items passed, 1945 s
+  PASS  electrical   19 of 19 items passed, 3403 s
+  PASS  slack        39 of 39 items passed, 3404 s
+
+with setup +0.121 ns at the slow corner (bank 10's ``A_DOUT[3]`` into
+bit 3 of its read register, the path that the ECO round's repeater removal
+mends at 7.52 ns) and hold +0.073 ns at the fast corner. The ECO's run
+passed crossings (7 items, with the new crossing entries), frozen (8),
+equivalence, antenna and routing, and failed slack on one endpoint::
+
+  FAIL  slack        38 of 39 items passed, 3575 s
+        fail setup/func/slow_1p08V_125C: -0.050995 ns (at least 0), slot_addr[43] to g_slot[3].u_request.held_wdata[3]$_DFF_P_/D; 1 of 9518 endpoints miss, by 0.05099 ns in all
+
+The path runs from the input through the store alignment and two delay
+cells, ``hold18596`` and ``hold18597`` (``sg13g2_dlygate4sd3_1``, 0.68 and
+0.60 ns), that the round's hold repair added. The round's own timing, with
+the flow's port budgets, read no path under +0.014 ns, so it reads this
+input path at least 65 ps better than sign-off. dma4's run had passed
+frozen (11 items) and equivalence with the patched RTL. The miss is listed
+for both 7.52 ns revisions (signoff/pending, ``creede_tcm-eco:slack`` and
+``creede_tcm-dma4:slack``). A round that keeps a margin on port paths, or
+whose hold repair stays off paths that sign-off reads tighter, was not
+tried in this session.
+
+Own scripts and views
+---------------------
+
+``make own-checks`` passed on all three final databases: 15 of 15
+floorplan and scan lines, 99.10% of flops gated (37 ungated), 8 of 8
+chains, 8 of 8 control outputs known, ``clk_core`` at 2.931 ns insertion
+and 0.430 ns skew on the base (2.927 ns and 0.426 ns on the ECO), idle
+power 13.1% at the slow corner and 13.8% typical on base and ECO. The ECO's
+comparisons found exactly its listed 15 clock nets and 172 outside nets,
+and dma4's exactly its two expected nets, with 161 cells changed over both
+ECOs (0.467%). ``make views`` and ``make views-period`` passed for the
+three revisions at 7.8125, 7.52 and 7.52 ns.
