@@ -22,7 +22,7 @@ the banks are their 10 um keep-outs. The red marks are the pins, labelled
 by port group. The routed GDS on Metal2 to Metal5 is runs/route-timing.png
 (runs/route-timing.rst).*
 
-**Status: release 1.3 in progress.** Five faults in the crossings between
+**Status: release 1.3 in progress: the base revision is signed off on the mended RTL, the 7.52 ns revisions miss setup on one path.** Five faults in the crossings between
 `clk_ring` and `clk_core` (review rows RC-1 to RC-5) were mended in the RTL
 after release 1.2. A ring reset pulse between core edges or with `clk_core`
 stopped, and two enable updates with `clk_core` stopped, left the core's
@@ -57,20 +57,23 @@ the ECO round of 20edaa6 (runs/release-1.3.rst):
   Its own scripts pass: exactly the two expected nets changed against its
   start and no clock net, the frozen comparison without a difference, and
   161 cells changed over both ECOs (0.467%).
-- The whole sign-off runs of the three revisions, each with `--record`,
-  were running at this commit, and none of the three is signed off yet.
-  The base's run had passed placement, equivalence with the mended RTL,
-  antennas, LVS, parasitics, electrical and slack in both modes at three
-  corners (setup +0.121 ns at the slow corner, on bank 10's SRAM read into
-  bit 3 of its read register; hold +0.073 ns at the fast corner). The
-  ECO's run fails slack on one endpoint, -0.051 ns at the slow corner from
-  `slot_addr[43]` into slot 3's `held_wdata[3]`, through two hold delay
-  cells that the round's hold repair added (1.28 ns); the round's own
-  timing, with the flow's port budgets, read that path at least 65 ps better. Its
-  crossings, frozen (8 items), equivalence, antenna and routing checks
-  passed, and dma4's frozen (11 items) and equivalence checks passed. The
-  miss is listed for both 7.52 ns revisions in signoff/pending, so their
-  best verdict is now SIGNOFF OPEN.
+- Base revision signed off: `SIGNOFF PASS creede_tcm: 29 passed; not
+  applicable: frozen, rebuilt, levels, faults, record`, the whole run with
+  `--record`, which wrote its figures to runs/signoff.csv (commit
+  6b260c5's files). Setup +0.121 ns at the slow corner (bank 10's SRAM read
+  into bit 3 of its read register), hold +0.073 ns at the fast corner,
+  65.7 mW, IR drop 0.18% (2.2 mV), DRC and LVS clean, coverage 99.4% of
+  lines and 98.6% of branches, mutants 29 of 30 and 19 of 20.
+- The 7.52 ns revisions are not signed off. The ECO's run fails slack on
+  one endpoint, -0.051 ns at the slow corner from `slot_addr[43]` into
+  slot 3's `held_wdata[3]`, through two hold delay cells that the round's
+  hold repair added (1.28 ns); the round's own timing, with the flow's
+  port budgets, read that path at least 65 ps better. Its crossings,
+  frozen (8 items), equivalence, antenna, routing, LVS, bench, gate-level
+  simulation and mutant checks passed, and dma4's frozen (11 items),
+  equivalence, crossings, antenna and LVS checks passed; both runs were
+  still going at this commit. The miss is listed for both in
+  signoff/pending, so their best verdict is SIGNOFF OPEN.
 - Views of all three revisions are written, each at its own period
   (`make views`, `make views-period`).
 
@@ -87,8 +90,8 @@ database. The sign-off columns wait for the whole runs.
 |---|---|---|---|---|
 | Slot accesses per cycle, at least 4.0 | 4.000 | same RTL | patched bench | bench `workload` (`make test`) |
 | DMA beats per cycle, at least 1.0 | 1.000 | same RTL | patched bench | bench `workload` (`make test`) |
-| Line and branch coverage, at least 90% | in the sign-off run | same RTL | in the sign-off run | `signoff --only coverage`, in CI |
-| Mutants caught, at least 26 of 30 and 14 of 20 | passes in a CI dry run of 6b260c5; survivors #18 and #107 | same RTL | in the sign-off run | `make test`, runs/mutants.rst |
+| Line and branch coverage, at least 90% | 99.4% and 98.6% | same RTL | patched RTL, in its run | `signoff run`, coverage; in CI |
+| Mutants caught, at least 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; survivors #18 and #107 | same RTL, passed | in its run | `signoff run`, mutants; in CI |
 | Global route without overflow | **150** (Metal5 139, over the middle columns) | | | release 1.3 |
 | Detailed route without violations | 0, after `route_clean` | 0 | 0 | release 1.3 |
 | Setup and hold at the slow and fast corners | sign-off: setup +0.121 ns, hold +0.073 ns, both modes, three corners (flow: +0.111 and +0.080 ns) | sign-off: **-0.051 ns** setup on one input path (listed); the round read +0.014 ns and +0.076 ns; the specification's ECO margin is 0.32 ns (listed miss) | as the ECO (round: +0.014 and +0.076 ns) | release 1.3, `signoff run`, slack |
@@ -100,7 +103,9 @@ database. The sign-off columns wait for the whole runs.
 | Outline 1.6:1 from 48% starting utilization | 15 of 15 floorplan and scan lines | 15 of 15 | | as above |
 | Idle standard-cell power at most 15% of full load, slow corner | 13.1% (13.8% typical) | 13.1% at 7.52 ns | | as above |
 | ECO: cells changed at most 4% of the base's | | 161 of 34,459 by the round's count (0.47%) | no cell | release 1.3 |
-| Whole `signoff run`, both modes, three corners | running | running | running | release 1.3 |
+| Full-load power (sign-off, typical corner); static IR drop, 0.5% share of 3% | 65.7 mW; 0.18% (2.2 mV) | | | release 1.3, `signoff run`, power and ir |
+| DRC and LVS | clean (no waiver; density not checked) | LVS clean | LVS clean | release 1.3, `signoff run`, drc and lvs |
+| Whole `signoff run`, both modes, three corners | SIGNOFF PASS, 29 passed (`--record`) | fails slack on one path (listed); still running at this commit | still running at this commit | release 1.3, `signoff run` |
 
 ## What is closed and what is open
 
