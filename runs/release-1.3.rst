@@ -128,6 +128,43 @@ for both 7.52 ns revisions (signoff/pending, ``creede_tcm-eco:slack`` and
 whose hold repair stays off paths that sign-off reads tighter, was not
 tried in this session.
 
+The base's run ended at 05:11::
+
+  PASS  coverage     3 of 3 items passed, 6677 s
+  PASS  mutants      2 of 2 items passed, 6859 s
+          note: survivor 18 (all): rtl/tcm_event_sync.sv:24: u_ring.u_core_reset_sync.stage2 stuck at 1
+          note: survivor 107 (control): rtl/tcm_control.sv:49: '|load_c2' stuck at 1, in the logic of u_control.busy_c2
+  PASS  drc          3 of 3 items passed, 7094 s
+  N/A   record       23 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS creede_tcm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its main figures against release 1.2's base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - setup slack, slow corner, 7.8125 ns
+     - +0.157 ns
+     - +0.121 ns
+   * - hold slack, fast corner
+     - +0.080 ns
+     - +0.073 ns
+   * - power, typical corner
+     - 65.66 mW
+     - 65.66 mW
+   * - cell area
+     - 585,556 um2
+     - 587,075 um2
+   * - wire length
+     - 4.22 m
+     - 4.08 m
+   * - placed cells
+     - 34,452
+     - 34,443
+
 Own scripts and views
 ---------------------
 
