@@ -121,7 +121,13 @@ The path runs from the input through the store alignment and two delay
 cells, ``hold18596`` and ``hold18597`` (``sg13g2_dlygate4sd3_1``, 0.68 and
 0.60 ns), that the round's hold repair added. The round's own timing, with
 the flow's port budgets, read no path under +0.014 ns, so it reads this
-input path at least 65 ps better than sign-off. dma4's run had passed
+input path at least 65 ps better than sign-off. The two time the port
+against different reference pins, both picked by ``at_mean_arrival`` as
+the clock pin nearest the mean arrival: the round's constraints name
+``u_axi.u_read_buffer.g_entry[4].data[0]``, measured in a session with the
+slow and fast corners loaded, and sign-off's ``g_entry[2].tag[0]``, at
+2.633 ns at the slow corner. That is the likely cause; the two pins'
+latencies were not compared. dma4's run had passed
 frozen (11 items) and equivalence with the patched RTL. The miss is listed
 for both 7.52 ns revisions (signoff/pending, ``creede_tcm-eco:slack`` and
 ``creede_tcm-dma4:slack``). A round that keeps a margin on port paths, or
