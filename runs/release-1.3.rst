@@ -171,6 +171,18 @@ Its main figures against release 1.2's base:
      - 34,452
      - 34,443
 
+The ECO's run ended at 05:20::
+
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   record       24 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL creede_tcm-eco (not signed off): 29 passed; failed: slack; not applicable: rebuilt, levels, faults, record
+
+Its other figures: hold +0.076 ns, 68.2 mW, IR drop 0.19% (2.3 mV), 0.488%
+of the base's cells changed by the frozen check (46 added, 26 removed, 81
+resized, 15 moved), DRC clean. The rows ``creede_tcm-eco:slack`` and
+``creede_tcm-dma4:slack`` were added to signoff/pending at 04:30, after both
+runs had read the file, so they do not change these verdicts.
+
 Own scripts and views
 ---------------------
 

@@ -70,10 +70,14 @@ the ECO round of 20edaa6 (runs/release-1.3.rst):
   hold repair added (1.28 ns); the round's own timing, with the flow's
   port budgets, read that path at least 65 ps better. Its crossings,
   frozen (8 items), equivalence, antenna, routing, LVS, bench, gate-level
-  simulation and mutant checks passed, and dma4's frozen (11 items),
-  equivalence, crossings, antenna and LVS checks passed; both runs were
-  still going at this commit. The miss is listed for both in
-  signoff/pending, so their best verdict is SIGNOFF OPEN.
+  simulation and mutant checks passed, and its whole run ended
+  `SIGNOFF FAIL creede_tcm-eco (not signed off): 29 passed; failed: slack`
+  (`--record`: hold +0.076 ns, 68.2 mW, IR 0.19%, 0.488% of cells changed
+  by the frozen check). dma4's frozen (11 items), equivalence, crossings,
+  antenna and LVS checks passed, and its run was still going at this
+  commit. The miss is now listed for both in signoff/pending (the rows came
+  after the runs had read the file), so their best verdict in a new run is
+  SIGNOFF OPEN.
 - Views of all three revisions are written, each at its own period
   (`make views`, `make views-period`).
 
@@ -102,10 +106,10 @@ database. The sign-off columns wait for the whole runs.
 | Flops behind clock gates, at least 95% | 99.10% (37 ungated) | 99.10% | | as above |
 | Outline 1.6:1 from 48% starting utilization | 15 of 15 floorplan and scan lines | 15 of 15 | | as above |
 | Idle standard-cell power at most 15% of full load, slow corner | 13.1% (13.8% typical) | 13.1% at 7.52 ns | | as above |
-| ECO: cells changed at most 4% of the base's | | 161 of 34,459 by the round's count (0.47%) | no cell | release 1.3 |
-| Full-load power (sign-off, typical corner); static IR drop, 0.5% share of 3% | 65.7 mW; 0.18% (2.2 mV) | | | release 1.3, `signoff run`, power and ir |
-| DRC and LVS | clean (no waiver; density not checked) | LVS clean | LVS clean | release 1.3, `signoff run`, drc and lvs |
-| Whole `signoff run`, both modes, three corners | SIGNOFF PASS, 29 passed (`--record`) | fails slack on one path (listed); still running at this commit | still running at this commit | release 1.3, `signoff run` |
+| ECO: cells changed at most 4% of the base's | | 0.488% by the frozen check; 161 of 34,459 by the round's count | no cell; 0.467% over both ECOs | release 1.3, `signoff run`, frozen and goals |
+| Full-load power (sign-off, typical corner); static IR drop, 0.5% share of 3% | 65.7 mW; 0.18% (2.2 mV) | 68.2 mW; 0.19% (2.3 mV) | | release 1.3, `signoff run`, power and ir |
+| DRC and LVS | clean (no waiver; density not checked) | clean | LVS clean | release 1.3, `signoff run`, drc and lvs |
+| Whole `signoff run`, both modes, three corners | SIGNOFF PASS, 29 passed (`--record`) | SIGNOFF FAIL, 29 passed, slack failed on one path (now listed) | still running at this commit | release 1.3, `signoff run` |
 
 ## What is closed and what is open
 
