@@ -12,15 +12,16 @@ cycles in place of eight.
 
 <img src="runs/floorplan.png" width="320" alt="Floorplan of creede_tcm: sixteen numbered banks in four upright columns, standard-cell density in grey, pin marks on the west, north and south edges">
 
-*The final database (base/6_final.odb) of the base flow run that started
-at commit 0cc7f5c, drawn by `make picture` (flow/floorplan_picture.py).
+*The final database (base/6_final.odb) of the release 1.3 base flow, the
+RTL of commit d5be59d with the flow of 6b260c5, drawn by `make picture`
+(flow/floorplan_picture.py).
 The sixteen banks stand in four upright columns, and the dark bar on each
 bank is its pin edge, which faces one of the two logic strips. The grey levels give the
 placed standard-cell area per 40 um bin over the row area, in steps of 20%
 from below 20% (lightest) to 60% and more (darkest). The white rims around
 the banks are their 10 um keep-outs. The red marks are the pins, labelled
-by port group. The routed GDS on Metal2 to Metal5 is runs/route-timing.png
-(runs/route-timing.rst).*
+by port group. The routed GDS picture runs/route-timing.png is of release
+1.2's base (runs/route-timing.rst).*
 
 **Status: release 1.3 in progress: the base revision is signed off on the mended RTL, the 7.52 ns revisions miss setup on one path.** Five faults in the crossings between
 `clk_ring` and `clk_core` (review rows RC-1 to RC-5) were mended in the RTL
