@@ -183,6 +183,11 @@ resized, 15 moved), DRC clean. The rows ``creede_tcm-eco:slack`` and
 ``creede_tcm-dma4:slack`` were added to signoff/pending at 04:30, after both
 runs had read the file, so they do not change these verdicts.
 
+dma4's run had passed frozen (11 items), equivalence, routing, crossings,
+antenna, placement and LVS at 05:39, when this record was last written;
+its timing report (``timing/func/slow_1p08V_125C/sta.tsv``) already gave
+the same endpoint at -0.050995 ns, and the run had not ended.
+
 Own scripts and views
 ---------------------
 

@@ -75,8 +75,9 @@ the ECO round of 20edaa6 (runs/release-1.3.rst):
   `SIGNOFF FAIL creede_tcm-eco (not signed off): 29 passed; failed: slack`
   (`--record`: hold +0.076 ns, 68.2 mW, IR 0.19%, 0.488% of cells changed
   by the frozen check). dma4's frozen (11 items), equivalence, crossings,
-  antenna and LVS checks passed, and its run was still going at this
-  commit. The miss is now listed for both in signoff/pending (the rows came
+  antenna, routing and LVS checks passed, and its run was still going at
+  this commit; its timing report already showed the same endpoint at
+  -0.051 ns. The miss is now listed for both in signoff/pending (the rows came
   after the runs had read the file), so their best verdict in a new run is
   SIGNOFF OPEN.
 - Views of all three revisions are written, each at its own period
