@@ -21,18 +21,24 @@ if {![info exists ::env(CORE_PERIOD)]} {
 
 load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_DIR)/global_route.tcl
 set_propagated_clock [all_clocks]
 set ::block [ord::get_db_block]
 set ::eco_stem eco_dma4
-puts "dma4: clk_core period [get_property [get_clocks clk_core] period] ns"
 
 set ::route_args [list -output_drc $::env(REPORTS_DIR)/eco_dma4_drc.rpt -verbose 1]
 append_env_var ::route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var ::route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
+# The functional constraints once the wires are in, so that the port
+# budgets' reference register is chosen on the extracted clock tree, as
+# sign-off chooses it (eco/round.tcl)
 read_extracted_wires before
+array unset ::clock_arrival::chosen
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+puts "dma4: port budgets against [join [lmap {key pin} [array get ::clock_arrival::chosen] {set key}] {, }]"
+puts "dma4: clk_core period [get_property [get_clocks clk_core] period] ns"
 report_state "dma4 before the change (extracted)"
 
 # The counter's bits and its carry gate

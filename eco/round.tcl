@@ -15,9 +15,17 @@ if {![info exists ::env(CORE_PERIOD)]} {
   error "eco: CORE_PERIOD is not set"
 }
 
+# The functional constraints are read again once the extracted wires are in
+# (below), not here: their port budgets take as reference the register
+# whose clock arrival is nearest the mean (at_mean_arrival), and that choice
+# is made when the file is read. Read here, on the database's clock tree
+# without wires, it named a register whose clock came 65 ps before that of
+# the register sign-off names on the extracted tree, so every input path
+# read 65 ps better than at sign-off. A hold buffer pair that the round put
+# on slot_addr[43]'s path to slot 3's held_wdata[3] then missed setup by
+# 0.051 ns at sign-off where the round read +0.014 ns.
 load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 # The global router's layers and capacity, as in the global route stage
 source $::env(FLOW_DIR)/global_route.tcl
 set_propagated_clock [all_clocks]
@@ -27,7 +35,6 @@ set ::block [ord::get_db_block]
 set_macro_output_margin [concat $::env(ADDITIONAL_SLOW_LIBS) $::env(ADDITIONAL_FAST_LIBS)] $::env(ECO_MACRO_CAP_MARGIN)
 set ::eco_stem eco_${::eco_round}
 set ::changed_total 0
-puts "eco: clk_core period [get_property [get_clocks clk_core] period] ns"
 
 set ::route_args [list -output_drc $::env(REPORTS_DIR)/eco_${::eco_round}_drc.rpt -verbose 1]
 append_env_var ::route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -141,6 +148,11 @@ set ::eco_design_read 1
 remove_fillers
 global_route -allow_congestion
 read_extracted_wires before
+array unset ::clock_arrival::chosen
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+puts "eco: port budgets against [join [lmap {key pin} [array get ::clock_arrival::chosen] {set key}] {, }]"
+puts "eco: clk_core period [get_property [get_clocks clk_core] period] ns"
 report_state "$::eco_round before repair (extracted)"
 
 # The electrical misses net by net (eco_pass.tcl; those on the held clock
@@ -170,7 +182,9 @@ proc round_pass {label} {
     } else {
       puts "eco: worst setup slack $sized_slack ns after sizing, at least $::env(ECO_ROUND_TARGET) ns: no buffering"
     }
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+    # Hold repair keeps the round's setup target on the paths it delays
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_ROUND_TARGET) \
+      -match_cell_footprint -verbose
   }]
 }
 
