@@ -3272,6 +3272,10 @@ module creede_tcm_tb;
     wait_idle();
     enable_phase(1, 16'hBEEF, 0, 16'h0000);
     enable_phase(1, 16'h1234, 1, 16'hF5A0);
+    // Four updates since start-up: the toggle is back where the core reset
+    // leaves the core's copy of it, so only the copy after the reset can
+    // bring the held word back
+    enable_phase(1, 16'h7E81, 0, 16'h0000);
     enable_phase(0, 16'hCAFE, 0, 16'h0000);
     enable_phase(0, 16'h00FF, 1, 16'h5AA5);
     enable_phase(1, 16'hFFFF, 0, 16'h0000);
