@@ -1084,7 +1084,9 @@ defines it.
      - Core reset alone in mid-traffic, and an access in the first cycle after
        it ends
    * - ``enable_reset``
-     - Each reset alone after one and after two enable updates, with the
+     - Each reset alone after one and after two enable updates, and a core
+       reset after an even count of updates since start-up, where only the
+       copy taken after the reset brings the held word back, with the
        enables read back and checked against traffic
    * - ``dma_split_grant``
      - One DMA lane blocked by a repeating slot load, each DMA word written

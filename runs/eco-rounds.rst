@@ -533,16 +533,68 @@ stopped on the merged nets' old routes (GRT-0703) in a first try.
      - +0.022 ns
      - +0.038 ns
      - 244
-   * - final base (route_clean keeping every other wire), as committed
+   * - final base (route_clean keeping every other wire), round of 20edaa6
      - 6 (26 repeaters)
      - -0.014 ns
      - +0.014 ns
      - +0.076 ns
      - 161 (51 added, 81 resized, 3 moved, 26 removed)
+   * - the same base, round of 6f74e36, as committed
+     - 6 (26 repeaters)
+     - -0.014 ns
+     - +0.198 ns
+     - +0.081 ns
+     - 129 (15 added, 88 resized, 26 removed)
 
-The round still ends well under the specification's 0.32 ns (listed
-miss). With the repeaters gone, the worst paths are the same SRAM reads
-into read registers placed across the middle columns, now limited by the
-direct wire. The round rewires 15 clock nets and 172 nets outside the
-changed cells' nets, which signoff/eco_rewired_nets names exactly and the
-two comparisons excuse and no more.
+The round of 20edaa6 ended at +0.014 ns by its own extraction, but
+sign-off failed its database on one input path at -0.051 ns:
+``slot_addr[43]`` into slot 3's ``held_wdata[3]``, through two delay cells
+(``hold18596``, ``hold18597``, 1.28 ns) that the round's hold repair had
+added. The port budgets of the constraints take as reference the register
+whose clock arrival is nearest the mean (``at_mean_arrival``), and it is
+chosen when the file is read. The round read the file on the routed
+database before its extracted wires were in, and so named
+``u_axi.u_read_buffer.g_entry[4].data[0]``, whose clock reaches it at
+2.568 ns at the slow corner on sign-off's parasitics, where sign-off names
+``g_entry[2].tag[0]`` at 2.633 ns. Every input path therefore read 65 ps
+better in the round. Timed on that database, the path read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Reference register
+     - Slack
+   * - set up as the round (flow extraction, slow and fast corners, the
+       constraints read before the wires)
+     - ``g_entry[4].data[0]``
+     - +0.0138 ns
+   * - sign-off's slow-corner SPEF, functional SDC, one corner
+     - ``g_entry[2].tag[0]``
+     - -0.0510 ns
+   * - sign-off's SPEF at both corners, functional or flow SDC
+     - ``g_entry[1].data[53]``
+     - -0.0518 ns
+   * - the flow's extraction at the slow corner, flow SDC, one corner
+     - not printed
+     - -0.0510 ns
+
+The round of 6f74e36 reads the constraints once its extracted wires are
+in (it names ``g_entry[1].data[53]``, as the third row), and its hold
+repair keeps the round's setup target on the paths that it delays
+(``-setup_margin`` of ``ECO_ROUND_TARGET``). Its pass added 12 cells
+(6 hold buffers, and 6 buffers on SRAM outputs over the capacitance
+limit) where the earlier one added 46 (40 hold buffers). The earlier
+reference also made every input path read 65 ps early for hold; the
+earlier pass found 48 endpoints under the hold margin, this one 6. The
+round ended at +0.198 ns. dma4's change reads the constraints the same
+way. The base flow's SDC, as its stages write it, names
+``u_axi.u_aw_hold.count[0]``, whose clock comes 6 ps after sign-off's
+reference on the base's sign-off parasitics (2.639 against 2.633 ns), so
+the base's stages read the input paths 6 ps pessimistic; they were not
+changed.
+
+The round still ends under the specification's 0.32 ns (listed miss). It
+rewires 13 clock nets and 143 nets outside the changed cells' nets, which
+signoff/eco_rewired_nets names exactly and the two comparisons excuse and
+no more.

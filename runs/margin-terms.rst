@@ -53,3 +53,22 @@ The same script on the repair stage's database (``5_4_eco.odb``, earlier
 version of the script) with 5% more capacitance lost up to 0.262 ns at an
 endpoint, and grounded fill up to 0.177 ns. The ECO's margin was not
 derived from those runs.
+
+Release 1.3
+-----------
+
+The same script (one thread a case, 7.52 ns) on the ECO's final database
+of the release 1.3 layout, made by the round of 6f74e36
+(``eco/6_final.odb``)::
+
+  case              worst slack   change  largest loss  endpoint
+  sign-off               0.1976  +0.0000        0.0000
+  capacitance +2%        0.1367  -0.0609        0.0958  u_crossbar.g_lane[8].return_data[26]$_DFF_P_/D
+  fill, grounded         0.1520  -0.0456        0.1729  u_crossbar.g_lane[9].return_data[19]$_DFF_P_/D
+  both                   0.0893  -0.1083        0.2628  u_crossbar.g_lane[9].return_data[19]$_DFF_P_/D
+  kit Liberty           -0.0083  -0.2059        0.2181  u_axi.u_response_queue.u_control_gate.u_gate/GATE
+
+The sign-off case agrees with the round's own extraction (+0.198 ns). With
+the kit's own cell Liberty (revision 0.1.4) the ECO misses 7.52 ns by
+0.008 ns at the slow corner, against +0.064 ns on release 1.2's ECO. The
+base was not run again.
