@@ -174,25 +174,23 @@ levels as below. The millivolts are at 1.2 V, where sign-off measures.
    * - ``VDD``
      - 3% (36 mV)
      - 0.5% (6.0 mV)
-     - 0.19% (2.3 mV) base, 0.20% (2.4 mV) ECO
+     - 0.18% (2.2 mV) base, 0.19% (2.3 mV) ECO
      - 2.5% (30 mV)
    * - ``VSS``
      - 3% (36 mV)
      - 0.5% (6.0 mV)
-     - 0.18% (2.2 mV) base, 0.19% (2.3 mV) ECO
+     - 0.14% (1.7 mV) base, 0.15% (1.8 mV) ECO
      - 2.5% (30 mV)
 
 The block's share counts from its TopMetal1 pins down to the cells and the
 macros' pins. The figures are sign-off's ir check on each rail in the
-release 1.1 build (run record Release 1.1 build from an empty build
-folder): 2.32 mV on ``VDD`` and 2.21 mV on ``VSS`` in the base revision,
-2.37 mV and 2.30 mV in the ECO revision. The base's worse rail reads
-2.3 mV, as in its run of record (Timing repair on the repaired database,
-the fifth run and its sign-off with the empty pending file). The share also has to hold
+release 1.3 build (run record Release 1.3 build, Second ECO round and the
+sign-off of all three revisions): 2.17 mV on ``VDD`` and 1.71 mV on
+``VSS`` in the base revision, 2.28 mV and 1.77 mV in the ECO revision. The share also has to hold
 the drop along the macros' own ``VDD!`` straps in the four banks that no
 ``VDD`` stripe crosses, about 3 mV by the estimate in Creede-TCM
 specification, Floorplan. The ir check reads the banks as their LEF
-abstracts, so it may not see that drop. Together the two come to 5.4 mV of
+abstracts, so it may not see that drop. Together the two come to 5.3 mV of
 the 6.0 mV in the ECO revision, the worse one. A share of 0.5% leaves the chip five sixths
 of the limit for the longer paths that it has to cover.
 
@@ -362,9 +360,10 @@ Sign-off extracted the routed block without fill, and the hand-off SPEF
 files have none either, so neither revision's slack includes it. In the
 strips, fill slows the lane buses and return wires of up to 1.2 mm, on paths
 whose budgets are set by wire (Creede-TCM specification, Timing budgets),
-and the block's setup slack is +0.157 ns in the base revision. Fill also
-adds delay to the clock wires, where insertion delay is 2.684 ns and skew
-0.480 ns in the base revision against limits of 3.0 ns and 0.6 ns. On the
+and the block's setup slack is +0.121 ns in the base revision (release
+1.3). Fill also adds delay to the clock wires, where insertion delay is
+2.931 ns and skew 0.430 ns in the base revision against limits of 3.0 ns
+and 0.6 ns. On the
 base's final database at 7.52 ns, fill by the flow's density rules (shapes
 of 2 x 5 um, 1.2 um apart and 1.0 um clear of drawn metal), counted as
 grounded metal, took up to 0.170 ns of setup slack at one endpoint and
@@ -585,7 +584,7 @@ revision's:
   inside the arbiter (runs/dma4.rst). The LEF abstract is the same, and
   the GDS differs only on Metal1 to Metal4 and their vias inside the core.
 * ``clk_core`` is signed off at 7.52 ns, with the 133 MHz revision's setup
-  slack of +0.220 ns and hold slack of +0.081 ns, since the change keeps
+  slack of +0.198 ns and hold slack of +0.081 ns, since the change keeps
   ``dma_first`` on its own register and wire.
 * Against a core that keeps one of the beat's banks busy in every cycle,
   the DMA's floor rises from one beat in 9 cycles to one in 5, and a forced
@@ -679,13 +678,14 @@ The cell Liberty of every corner is the flow platform's copy (revision
 0.1.3), which the flow and sign-off read. The kit's own cell Liberty is a
 later revision (0.1.4), which gives input pins a capacitance range where
 the platform's gives one value, with its upper end higher. Timed with the
-kit's revision at the slow corner and 7.52 ns, the same databases read
-lower: the base's worst setup slack by 0.131 ns and the ECO's by 0.156 ns,
-to +0.064 ns, and one endpoint lost up to 0.238 ns (run record Setup slack
-under extraction, fill and the kit's Liberty). Neither revision's margin
-covers that. If the chip times with the kit's revision, the chip team
-should build the views again with it (``VIEWS_CELLS`` in the views'
-makefile) and expect the ECO revision's slack to be used up under fill.
+kit's revision at the slow corner and 7.52 ns, release 1.3's ECO database
+reads 0.206 ns lower, at -0.008 ns, so the ECO misses 7.52 ns with it, and
+one endpoint lost up to 0.218 ns (run record Setup slack under extraction,
+fill and the kit's Liberty, Release 1.3; the base was measured on release
+1.1's layout only, 0.131 ns lower). Neither revision's margin covers that.
+If the chip times with the kit's revision, the chip team should build the
+views again with it (``VIEWS_CELLS`` in the views' makefile) and expect the
+ECO revision to miss setup.
 
 Two revisions are handed off, and each gets its own set of views.
 
@@ -715,26 +715,27 @@ ECO's set.
 Open items
 ----------
 
-Release 1.1 (run record Release 1.1 build from an empty build folder) is
-the signed-off hand-off of both revisions, in place of release 1.0. For the
-chip team:
+Release 1.3 (run record Release 1.3 build, Second ECO round and the
+sign-off of all three revisions) is the signed-off hand-off of the three
+revisions of the RTL with the mended ring crossings, in place of release
+1.2. For the chip team:
 
-* Base revision: setup +0.157 ns and hold +0.080 ns over both modes and
-  three corners; ``clk_core`` insertion 2.684 ns and skew 0.480 ns by the
-  project's own clock script. Release 1.0 gave the same figures.
-* ECO revision: setup +0.220 ns at 7.52 ns and hold +0.081 ns; 0.676% of
+* Base revision: setup +0.121 ns and hold +0.073 ns over both modes and
+  three corners; ``clk_core`` insertion 2.931 ns and skew 0.430 ns by the
+  project's own clock script, 69 ps under the 3.0 ns limit.
+* ECO revision: setup +0.198 ns at 7.52 ns and hold +0.081 ns; 0.398% of
   the base's cells changed by the frozen check; ``clk_core`` insertion
-  2.677 ns and skew 0.477 ns (run record Release 1.1 build from an empty
-  build folder). Its setup margin is
+  2.926 ns and skew 0.425 ns. Revision dma4 has the same figures. Its setup margin is
   under the 0.32 ns that the specification derives for the SRAM model,
   extraction and fill, so the chip's own timing of the ECO views should be
   read with that in mind, and the chip's fill over the block should keep
   to the flow's fill rules that the margin was measured with (Metal fill).
-* The ECO gave 3 clock nets and 140 other unchanged nets new wires (run
-  record Timing ECO to 133 MHz: rounds, release 1.1).
+* The ECO gave 13 clock nets and 143 other unchanged nets new wires (run
+  record Timing ECO to 133 MHz: rounds, Release 1.3).
 * The grid's via stacks leave hardly a Metal5 track clear over the two
-  middle bank columns, and global routing ends with 65 units of overflow
-  there.
+  middle bank columns, and global routing ends with 150 units of overflow
+  there; the timing stage's route left four Metal5 shorts there, which a
+  later stage routed again.
 * The ``stall`` path is sensitive to placement, with +0.19 ns at the trial
   placement and -0.064 ns on the routed layout (run records Trial placement
   at 7.52 ns, Stall path, and Routing the upright-bank floorplan).
@@ -750,4 +751,5 @@ chip team:
   0.5% share is compared with its figure by hand (Supply).
 * Both revisions are timed with the platform's cell Liberty, revision
   0.1.3, as the sign-off command reads it. The kit's revision 0.1.4 reads
-  the ECO's worst setup slack 0.156 ns lower (Hand-off views).
+  the ECO's worst setup slack 0.206 ns lower, at -0.008 ns (Hand-off
+  views).

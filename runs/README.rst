@@ -561,3 +561,23 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 
      - 
      - release-1.3
+   * - the same base, ECO round of 6f74e36 (constraints read after the wires, hold repair held to the setup target)
+     - ECO round 1
+     - +0.198 (at 7.52)
+     - 0
+     - +0.081
+     - 
+     - 0
+     - 
+     - 
+     - eco-rounds, release-1.3
+   * - dma4 on that ECO
+     - the change in metal, 2 nets routed with every other wire held
+     - +0.198 (at 7.52)
+     - 0
+     - +0.081
+     - 
+     - 0
+     - 
+     - 
+     - release-1.3

@@ -200,3 +200,112 @@ comparisons found exactly its listed 15 clock nets and 172 outside nets,
 and dma4's exactly its two expected nets, with 161 cells changed over both
 ECOs (0.467%). ``make views`` and ``make views-period`` passed for the
 three revisions at 7.8125, 7.52 and 7.52 ns.
+
+Second ECO round and the sign-off of all three revisions
+--------------------------------------------------------
+
+The ECO round and dma4 read their constraints before the extracted wires
+were in, so the port budgets' reference register was chosen on a clock
+tree without wires, 65 ps early against sign-off's (runs/eco-rounds.rst,
+Release 1.3). Commit 6f74e36 reads them after the wires and holds the
+round's hold repair to the round's setup target; commit 4de01ef adds a
+core-reset phase to the bench run ``enable_reset`` (a core reset after an
+even count of enable updates, which fails with the reload after core
+reset removed). Both change the inputs of every revision's sign-off, so
+the three whole runs were made again, each with ``--record``, in the main
+checkout with the same base database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - End
+     - Note
+   * - ECO round (6f74e36) and its finish steps
+     - 06:32
+     - 06:45
+     - +0.198 ns setup, +0.081 ns hold by its own extraction; 129 cells
+       changed; 13 clock nets and 143 other nets rewired
+   * - dma4 change and its finish steps
+     - 06:46
+     - 06:50
+     - the carry gate ``_41407_`` takes bit 0, 2 nets routed with every
+       other wire held; +0.198 ns and +0.081 ns
+   * - base: ``make signoff-base SIGNOFF_FLAGS=--record SIGNOFF_JOBS=5``
+     - 06:37
+     - 08:33
+     - SIGNOFF PASS; own scripts and views passed
+   * - ECO: ``make signoff-eco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=5``
+     - 06:47
+     - 08:40
+     - SIGNOFF PASS; own scripts and views passed
+   * - dma4: ``make signoff-dma4 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4``
+     - 06:51
+     - 09:43
+     - SIGNOFF PASS (09:34); own scripts and views passed
+   * - ``scripts/margin_terms`` on the ECO's database
+     - 06:46
+     - 06:52
+     - runs/margin-terms.rst, Release 1.3
+   * - CI dry run of b25a2ab (a clone, empty HOME)
+     - 08:13
+     - 08:44
+     - passed in 31 minutes
+
+The base's run (inputs of commit 4de01ef; the layout as before)::
+
+  PASS  slack        39 of 39 items passed, 4167 s
+  PASS  bench        16 of 16 items passed, 6036 s
+  PASS  mutants      2 of 2 items passed, 6248 s
+          note: survivor 18 (all): rtl/tcm_event_sync.sv:24: u_ring.u_core_reset_sync.stage2 stuck at 1
+          note: survivor 107 (control): rtl/tcm_control.sv:49: '|load_c2' stuck at 1, in the logic of u_control.busy_c2
+  N/A   record       23 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS creede_tcm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are those of the first run: setup +0.121 ns, hold +0.073 ns,
+65.66 mW, IR drop 0.18% (2.17 mV), coverage 99.36% of lines and 98.62% of
+branches, mutants 29 of 30 and 19 of 20.
+
+The ECO's run (inputs of commit af102a1)::
+
+  PASS  frozen       8 of 8 items passed, 1862 s
+  PASS  slack        39 of 39 items passed, 6108 s
+  PASS  mutants      2 of 2 items passed, 6253 s
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   record       24 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS creede_tcm-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup +0.198 ns at the slow corner (bank 10's ``A_DOUT[5]`` into bit 5 of
+its read register), hold +0.081 ns at the fast corner, 68.16 mW, IR drop
+0.19% (2.28 mV), 0.398% of the base's cells changed by the frozen check,
+coverage and mutants as the base's. Its own scripts passed:
+``clk_core`` 2.926 ns insertion and 0.425 ns skew, ``clk_ring`` 1.182 ns
+and 0.110 ns, 99.10% of flops gated, 8 of 8 chains, 8 of 8 outputs known,
+idle power 13.1% at the slow corner, and the comparisons with exactly the
+156 listed nets changed (grid, pins, 6,087 cells on clock nets and the 16
+macros without a difference). The earlier ECO run of this release
+(-0.051 ns on ``slot_addr[43]``) was on the round of 20edaa6, whose
+database this round replaced.
+
+dma4's run (inputs of commit af102a1, the patched copy from build/dma4)::
+
+  PASS  frozen       11 of 11 items passed, 3100 s
+  PASS  slack        39 of 39 items passed, 6626 s
+  PASS  bench        16 of 16 items passed, 8066 s
+  PASS  mutants      2 of 2 items passed, 9811 s
+  N/A   record       24 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS creede_tcm-dma4: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup +0.198 ns and hold +0.081 ns, as the ECO's, 68.16 mW, IR drop 0.19%
+(2.28 mV), coverage 99.36% of lines and 98.64% of branches, mutants 29 of
+30 and 19 of 20 (survivors #18 and #107, as in the base). Its own scripts
+passed: exactly the two expected nets changed against the ECO's database,
+no clock net and no net outside the changed cells' nets, and 129 of the
+base's 34,459 cells changed over both ECOs (0.374%).
+
+The three revisions of the mended RTL are signed off. The ECO's setup
+margin stays under the specification's 0.32 ns (signoff/pending,
+eco-setup-margin), and with the kit's cell Liberty 0.1.4 the ECO misses by
+0.008 ns (runs/margin-terms.rst); both are listed, and neither is a check
+of the sign-off command.

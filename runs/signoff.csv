@@ -32,20 +32,20 @@ creede_tcm-dma4,bench_idle_end_ns,24869.5
 creede_tcm-dma4,bench_idle_start_ns,20869.8
 creede_tcm-dma4,bench_slot_accesses_per_cycle,4
 creede_tcm-dma4,bench_window_cycles,896
-creede_tcm-dma4,cell_area_um2,586695
+creede_tcm-dma4,cell_area_um2,586949
 creede_tcm-dma4,core_area_um2,2.4125e+06
 creede_tcm-dma4,die_area_um2,2.48042e+06
 creede_tcm-dma4,eco_changed_cells_pct,0
-creede_tcm-dma4,excepted_endpoints,2588
-creede_tcm-dma4,exceptions,14
-creede_tcm-dma4,hold_slack_ns,0.08051
+creede_tcm-dma4,excepted_endpoints,2608
+creede_tcm-dma4,exceptions,18
+creede_tcm-dma4,hold_slack_ns,0.080669
 creede_tcm-dma4,max_delays_ns,47.52
 creede_tcm-dma4,period_ns,7.52
-creede_tcm-dma4,power_mw,68.1708
-creede_tcm-dma4,setup_slack_ns,0.21986
-creede_tcm-dma4,synth_cells,25690
-creede_tcm-dma4,timed_endpoints,21510
-creede_tcm-dma4,wire_length_um,4.22227e+06
+creede_tcm-dma4,power_mw,68.1648
+creede_tcm-dma4,setup_slack_ns,0.197634
+creede_tcm-dma4,synth_cells,25695
+creede_tcm-dma4,timed_endpoints,21559
+creede_tcm-dma4,wire_length_um,4.07497e+06
 creede_tcm-eco,bench_busy_end_ns,11534.4
 creede_tcm-eco,bench_busy_start_ns,4534.9
 creede_tcm-eco,bench_core_reset_recovery_cycles,6
@@ -56,17 +56,17 @@ creede_tcm-eco,bench_idle_end_ns,24869.5
 creede_tcm-eco,bench_idle_start_ns,20869.8
 creede_tcm-eco,bench_slot_accesses_per_cycle,4
 creede_tcm-eco,bench_window_cycles,896
-creede_tcm-eco,cell_area_um2,587492
+creede_tcm-eco,cell_area_um2,586949
 creede_tcm-eco,core_area_um2,2.4125e+06
 creede_tcm-eco,die_area_um2,2.48042e+06
-creede_tcm-eco,eco_changed_cells_pct,0.487692
+creede_tcm-eco,eco_changed_cells_pct,0.397724
 creede_tcm-eco,excepted_endpoints,2608
 creede_tcm-eco,exceptions,18
-creede_tcm-eco,hold_slack_ns,0.075934
+creede_tcm-eco,hold_slack_ns,0.080669
 creede_tcm-eco,max_delays_ns,47.52
 creede_tcm-eco,period_ns,7.52
-creede_tcm-eco,power_mw,68.223
-creede_tcm-eco,setup_slack_ns,-0.050995
+creede_tcm-eco,power_mw,68.1647
+creede_tcm-eco,setup_slack_ns,0.197634
 creede_tcm-eco,synth_cells,25789
 creede_tcm-eco,timed_endpoints,21559
-creede_tcm-eco,wire_length_um,4.07703e+06
+creede_tcm-eco,wire_length_um,4.07496e+06

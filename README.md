@@ -23,7 +23,7 @@ the banks are their 10 um keep-outs. The red marks are the pins, labelled
 by port group. The routed GDS picture runs/route-timing.png is of release
 1.2's base (runs/route-timing.rst).*
 
-**Status: release 1.3 in progress: the base revision is signed off on the mended RTL, the 7.52 ns revisions miss setup on one path.** Five faults in the crossings between
+**Status: release 1.3: all three revisions of the mended RTL are signed off (SIGNOFF PASS), with the ECO's setup margin and the kit Liberty case as listed misses.** Five faults in the crossings between
 `clk_ring` and `clk_core` (review rows RC-1 to RC-5) were mended in the RTL
 after release 1.2. A ring reset pulse between core edges or with `clk_core`
 stopped, and two enable updates with `clk_core` stopped, left the core's
@@ -32,86 +32,75 @@ returned 0 and its stores were lost. The first snapshot after a ring reset
 was stale, the core reset cleared ring flops at a `clk_core` time, and the
 reload after core reset fell on the edge at which `stall` fell
 (runs/ring-crossings.rst). The testbench's runs `ring`, `ring_reset` and
-`ring_counters` fail on the RTL before the mend and pass after it. The
-ECO's own comparisons now excuse exactly the listed nets, and idle power is
-judged at the slow corner (RC-6, RC-7).
+`ring_counters` fail on the RTL before the mend and pass after it, and
+`enable_reset` fails with the reload after core reset removed. The ECO's
+own comparisons excuse exactly the listed nets, and idle power is judged
+at the slow corner (RC-6, RC-7).
 
 All three revisions were laid out again from synthesis, in the main
-checkout, with the flow, ECO round and dma4 change of commit 6b260c5 and
-the ECO round of 20edaa6 (runs/release-1.3.rst):
+checkout (runs/release-1.3.rst). The figures below come from the whole
+sign-off runs with `--record` on the inputs of commits 4de01ef (base) and
+af102a1 (ECO and dma4); the later commits change only records and
+documents.
 
-- Base revision (7.8125 ns): the timing stage's route stopped at four
-  Metal5 shorts, which a new stage (`route_clean`) routes again with every
-  other wire kept; +0.111 ns setup and +0.080 ns hold by the flow's own
-  extraction, no router or antenna violation. Every own script passes:
-  15 of 15 floorplan and scan lines, 99.10% of flops gated (37 ungated),
-  8 of 8 chains, 8 of 8 outputs known, `clk_core` 2.931 ns insertion and
-  0.430 ns skew, idle power 13.1% at the slow corner (13.8% typical).
-- Timing ECO (7.52 ns): the base's repair had laid a chain of seven wire
-  repeaters from bank 10's `A_DOUT[3]` by way of both strips, and the round
-  now removes such chains on SRAM outputs (runs/eco-rounds.rst). It ends at
-  +0.014 ns setup and +0.076 ns hold by its own extraction, with 161 of
-  34,459 base cells changed. Its own scripts pass, with exactly the listed
-  15 clock nets and 172 outside nets rewired (signoff/eco_rewired_nets).
-- Revision dma4 (7.52 ns): the same carry-gate change (`_41407_` takes bit
-  0), 2 nets routed with every other wire held, +0.014 ns and +0.076 ns.
-  Its own scripts pass: exactly the two expected nets changed against its
-  start and no clock net, the frozen comparison without a difference, and
-  161 cells changed over both ECOs (0.467%).
-- Base revision signed off: `SIGNOFF PASS creede_tcm: 29 passed; not
-  applicable: frozen, rebuilt, levels, faults, record`, the whole run with
-  `--record`, which wrote its figures to runs/signoff.csv (commit
-  6b260c5's files). Setup +0.121 ns at the slow corner (bank 10's SRAM read
-  into bit 3 of its read register), hold +0.073 ns at the fast corner,
-  65.7 mW, IR drop 0.18% (2.2 mV), DRC and LVS clean, coverage 99.4% of
-  lines and 98.6% of branches, mutants 29 of 30 and 19 of 20.
-- The 7.52 ns revisions are not signed off. The ECO's run fails slack on
-  one endpoint, -0.051 ns at the slow corner from `slot_addr[43]` into
-  slot 3's `held_wdata[3]`, through two hold delay cells that the round's
-  hold repair added (1.28 ns); the round's own timing, with the flow's
-  port budgets, read that path at least 65 ps better. Its crossings,
-  frozen (8 items), equivalence, antenna, routing, LVS, bench, gate-level
-  simulation and mutant checks passed, and its whole run ended
-  `SIGNOFF FAIL creede_tcm-eco (not signed off): 29 passed; failed: slack`
-  (`--record`: hold +0.076 ns, 68.2 mW, IR 0.19%, 0.488% of cells changed
-  by the frozen check). dma4's frozen (11 items), equivalence, crossings,
-  antenna, routing and LVS checks passed, and its run was still going at
-  this commit; its timing report already showed the same endpoint at
-  -0.051 ns. The miss is now listed for both in signoff/pending (the rows came
-  after the runs had read the file), so their best verdict in a new run is
-  SIGNOFF OPEN.
-- Views of all three revisions are written, each at its own period
-  (`make views`, `make views-period`).
+- Base revision (7.8125 ns), flow of 6b260c5: `SIGNOFF PASS creede_tcm:
+  29 passed; not applicable: frozen, rebuilt, levels, faults, record`.
+  Setup +0.121 ns at the slow corner (bank 10's SRAM read into bit 3 of
+  its read register), hold +0.073 ns at the fast corner, 65.7 mW, IR drop
+  0.18% (2.2 mV), DRC and LVS clean, coverage 99.4% of lines and 98.6% of
+  branches, mutants 29 of 30 and 19 of 20. The timing stage's route
+  stopped at four Metal5 shorts, which the stage `route_clean` routes
+  again with every other wire kept.
+- Timing ECO (7.52 ns), round of 6f74e36: `SIGNOFF PASS creede_tcm-eco:
+  30 passed; not applicable: rebuilt, levels, faults, record`. Setup
+  +0.198 ns (bank 10's `A_DOUT[5]` into its read register), hold
+  +0.081 ns, 68.2 mW, IR drop 0.19% (2.3 mV), 0.398% of the base's cells
+  changed by the frozen check (129 of 34,459 by the round's count). The
+  round removes wire-repeater chains on SRAM outputs, reads the
+  constraints once its extracted wires are in, and keeps its setup target
+  in hold repair: the round of 20edaa6 had chosen the port budgets'
+  reference register before the wires, read input paths 65 ps better than
+  sign-off, and failed sign-off at -0.051 ns on `slot_addr[43]`
+  (runs/eco-rounds.rst, Release 1.3).
+- Revision dma4 (7.52 ns): `SIGNOFF PASS creede_tcm-dma4: 30 passed; not
+  applicable: rebuilt, levels, faults, record`. The same carry-gate change
+  (`_41407_` takes bit 0), exactly the two expected nets changed, setup
+  and hold as the ECO's.
+- Every own script passes on the three final databases (`make
+  own-checks`), and the views of each are written at its own period
+  (`make views`, `make views-period`). A CI dry run of b25a2ab passed in
+  31 minutes.
 
 Release 1.2 (commit 11117de) signed off all three revisions of the RTL
 before the mend; its figures are in runs/release-1.2.rst.
 
 ## Targets and results
 
-Figures name their run. "Release 1.3" is the build above: the flow's and
-the ECO round's own extraction, and `make own-checks` on each final
-database. The sign-off columns wait for the whole runs.
+Figures name their run. "Release 1.3" is the build above: the whole
+`signoff run` of each revision, the flow's and the ECO round's own
+extraction, and `make own-checks` on each final database
+(runs/release-1.3.rst).
 
 | Target (specification) | Base revision, 7.8125 ns | ECO revision, 7.52 ns | dma4, 7.52 ns | Run |
 |---|---|---|---|---|
 | Slot accesses per cycle, at least 4.0 | 4.000 | same RTL | patched bench | bench `workload` (`make test`) |
 | DMA beats per cycle, at least 1.0 | 1.000 | same RTL | patched bench | bench `workload` (`make test`) |
-| Line and branch coverage, at least 90% | 99.4% and 98.6% | same RTL | patched RTL, in its run | `signoff run`, coverage; in CI |
-| Mutants caught, at least 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; survivors #18 and #107 | same RTL, passed | in its run | `signoff run`, mutants; in CI |
+| Line and branch coverage, at least 90% | 99.4% and 98.6% | same RTL | 99.4% and 98.6% (patched RTL) | `signoff run`, coverage; in CI |
+| Mutants caught, at least 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; survivors #18 and #107 | same | same | `signoff run`, mutants; in CI |
 | Global route without overflow | **150** (Metal5 139, over the middle columns) | | | release 1.3 |
 | Detailed route without violations | 0, after `route_clean` | 0 | 0 | release 1.3 |
-| Setup and hold at the slow and fast corners | sign-off: setup +0.121 ns, hold +0.073 ns, both modes, three corners (flow: +0.111 and +0.080 ns) | sign-off: **-0.051 ns** setup on one input path (listed); the round read +0.014 ns and +0.076 ns; the specification's ECO margin is 0.32 ns (listed miss) | as the ECO (round: +0.014 and +0.076 ns) | release 1.3, `signoff run`, slack |
-| Clock insertion delay at most 3.0 ns | 2.931 ns for `clk_core`, 1.181 ns for `clk_ring` | 2.927 ns and 1.182 ns | | release 1.3, `make own-checks` |
-| Clock skew at most 0.6 ns | 0.430 ns and 0.110 ns | 0.426 ns and 0.110 ns | | as above |
-| Scan shift through every chain of the final netlist | 8 of 8 | 8 of 8 | | as above |
-| No control output unknown after reset (four-state, Icarus) | all 8 | all 8 | | as above |
-| Flops behind clock gates, at least 95% | 99.10% (37 ungated) | 99.10% | | as above |
-| Outline 1.6:1 from 48% starting utilization | 15 of 15 floorplan and scan lines | 15 of 15 | | as above |
-| Idle standard-cell power at most 15% of full load, slow corner | 13.1% (13.8% typical) | 13.1% at 7.52 ns | | as above |
-| ECO: cells changed at most 4% of the base's | | 0.488% by the frozen check; 161 of 34,459 by the round's count | no cell; 0.467% over both ECOs | release 1.3, `signoff run`, frozen and goals |
-| Full-load power (sign-off, typical corner); static IR drop, 0.5% share of 3% | 65.7 mW; 0.18% (2.2 mV) | 68.2 mW; 0.19% (2.3 mV) | | release 1.3, `signoff run`, power and ir |
-| DRC and LVS | clean (no waiver; density not checked) | clean | LVS clean | release 1.3, `signoff run`, drc and lvs |
-| Whole `signoff run`, both modes, three corners | SIGNOFF PASS, 29 passed (`--record`) | SIGNOFF FAIL, 29 passed, slack failed on one path (now listed) | still running at this commit | release 1.3, `signoff run` |
+| Setup and hold at the slow and fast corners | setup +0.121 ns, hold +0.073 ns, both modes, three corners (flow: +0.111 and +0.080 ns) | setup +0.198 ns, hold +0.081 ns (round: the same); the specification's ECO margin is 0.32 ns (**listed miss**) | as the ECO | release 1.3, `signoff run`, slack |
+| Clock insertion delay at most 3.0 ns | 2.931 ns for `clk_core`, 1.181 ns for `clk_ring` | 2.926 ns and 1.182 ns | 2.926 ns and 1.182 ns | release 1.3, `make own-checks` |
+| Clock skew at most 0.6 ns | 0.430 ns and 0.110 ns | 0.425 ns and 0.110 ns | 0.425 ns and 0.110 ns | as above |
+| Scan shift through every chain of the final netlist | 8 of 8 | 8 of 8 | 8 of 8 | as above |
+| No control output unknown after reset (four-state, Icarus) | all 8 | all 8 | all 8 | as above |
+| Flops behind clock gates, at least 95% | 99.10% (37 ungated) | 99.10% | 99.10% | as above |
+| Outline 1.6:1 from 48% starting utilization | 15 of 15 floorplan and scan lines | 15 of 15 | 15 of 15 | as above |
+| Idle standard-cell power at most 15% of full load, slow corner | 13.1% (13.8% typical) | 13.1% at 7.52 ns | 13.1% | as above |
+| ECO: cells changed at most 4% of the base's | | 0.398% by the frozen check; 129 of 34,459 by the round's count | no cell; 0.374% over both ECOs | release 1.3, `signoff run`, frozen and goals; own scripts |
+| Full-load power (sign-off, typical corner); static IR drop, 0.5% share of 3% | 65.7 mW; 0.18% (2.2 mV) | 68.2 mW; 0.19% (2.3 mV) | 68.2 mW; 0.19% (2.3 mV) | release 1.3, `signoff run`, power and ir |
+| DRC and LVS | clean (no waiver; density not checked) | clean | clean | release 1.3, `signoff run`, drc and lvs |
+| Whole `signoff run`, both modes, three corners | SIGNOFF PASS, 29 passed (`--record`) | SIGNOFF PASS, 30 passed (`--record`) | SIGNOFF PASS, 30 passed (`--record`) | release 1.3, `signoff run` |
 
 ## What is closed and what is open
 
@@ -128,34 +117,33 @@ upright-bank floorplan with its check and self-test; the stall rework,
 proved equal to the logic before it by k-induction (runs/stall-proof.rst);
 the flow from synthesis to a GDS with its three stages on the routed
 database; the ECO's own comparisons, exact to the listed nets, and the idle
-power at the slow corner, each with its self-test; releases 1.0 to 1.2,
+power at the slow corner, each with its self-test; releases 1.0 to 1.3,
 each signed off on the RTL of its time (runs/release-run.rst,
-runs/release-1.1.rst, runs/release-1.2.rst); the integration notes on
-supplies (the IR-drop limit shared out) and metal fill.
+runs/release-1.1.rst, runs/release-1.2.rst, runs/release-1.3.rst), release
+1.3 with the mended ring crossings in all three revisions; the integration
+notes on supplies (the IR-drop limit shared out) and metal fill.
 
 Open, in order:
 
-- Release 1.3's sign-off: the whole runs of the three revisions were
-  running at this commit.
-- The 7.52 ns revisions miss setup on one input path by 0.051 ns at
-  sign-off (signoff/pending, creede_tcm-eco:slack and
-  creede_tcm-dma4:slack). The round must keep a margin on port paths, or
-  its hold repair must not put delay cells on paths that sign-off reads
-  tighter; neither was tried in this session.
-- The ECO's setup margin: +0.014 ns by the round's extraction against the
-  0.32 ns that the specification derives (signoff/pending,
-  eco-setup-margin). The worst paths are SRAM reads into read registers
-  that the placer put across the middle columns.
+- The ECO's setup margin: +0.198 ns at sign-off and by the round's
+  extraction, against the 0.32 ns that the specification derives
+  (signoff/pending, eco-setup-margin). The worst path is bank 10's SRAM
+  read into its read register.
 - The cell Liberty: the flow and sign-off read the platform's copy
-  (revision 0.1.3). On release 1.2's ECO the kit's own revision 0.1.4 read
-  the worst setup slack 0.156 ns lower (`scripts/margin_terms`,
-  runs/margin-terms.rst); it was not run on the new layout, where the same
-  offset would leave the ECO short of 7.52 ns. The integration notes tell
+  (revision 0.1.3). On release 1.3's ECO the kit's own revision 0.1.4
+  reads the worst setup slack 0.206 ns lower, at **-0.008 ns**, so the ECO
+  misses 7.52 ns with it (`scripts/margin_terms`, runs/margin-terms.rst);
+  the base was not measured on the new layout. The integration notes tell
   the chip team.
-- The ECO's wires: 15 clock nets and 172 nets outside the changed cells'
+- The ECO's wires: 13 clock nets and 143 nets outside the changed cells'
   nets get new wires from the router's repair iterations (release 1.2: 3
-  and 140), now named exactly in signoff/eco_rewired_nets and listed in
+  and 140), named exactly in signoff/eco_rewired_nets and listed in
   signoff/pending (eco-wire-diff and eco-frozen-check).
+- The base flow's own stages time the ports against a reference register
+  written into their SDC before the wires (`u_axi.u_aw_hold.count[0]`),
+  6 ps later than sign-off's on the base's parasitics, so they read input
+  paths slightly pessimistic; the ECO round and dma4 now choose it after
+  the wires (runs/eco-rounds.rst, Release 1.3).
 - Revision dma4 departs from the statement of work's rule that the DMA
   port is granted after eight refused cycles (review row DM-1); the base
   and ECO revisions keep it.
@@ -174,10 +162,11 @@ Open, in order:
   within the four ring cycles that the interface allows a snapshot on its
   way, so no port shows it; no probe bench catches it yet.
 - Weaknesses of the crossing tests, found by an independent probe bench
-  that was not committed: the committed runs pass on a copy of the RTL with
-  the reload after core reset removed, and a copy whose ring reset also
-  clears the snapshot acknowledge passes `ring_reset` (only
-  `ring_counters` catches it). A torn word on the reload edge needs a
+  that was not committed: a copy of the RTL whose ring reset also clears
+  the snapshot acknowledge passes `ring_reset` (only `ring_counters`
+  catches it). The same probe's copy with the reload after core reset
+  removed passed every run until `enable_reset` gained a core reset after
+  an even count of updates (commit 4de01ef), which fails on it. A torn word on the reload edge needs a
   metastable sample and is argued only (RC-5); `clk_ring` stopped and both
   resets overlapping were not simulated.
 - Weaknesses found so far: the stall path is sensitive to placement; slot
