@@ -124,10 +124,11 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 # Clock domain crossings inside the ring, each bounded to one core period
 set crossing_delay $core_period
 
-# The held enable word is qualified by a toggle that is synchronized into the
-# core, so word and toggle must reach the core within one core period.
-set enable_sources [match get_cells {u_ring.enable_held* u_ring.enable_toggle$*}]
-set enable_targets [match get_cells {u_ring.bank_enable* u_ring.u_enable_toggle_sync.stage1*}]
+# Every bit of the held enable word has its own synchronizer into the core.
+# The core takes a word only when two samples agree, so the bits must reach
+# the first stage within one core period to keep the enable timing.
+set enable_sources [match get_cells {u_ring.enable_held*}]
+set enable_targets [match get_cells {u_ring.u_enable_sync.stage1*}]
 set_max_delay -ignore_clock_latency $crossing_delay -from $enable_sources -to $enable_targets
 set_false_path -hold -from $enable_sources -to $enable_targets
 
@@ -144,19 +145,6 @@ set acknowledge_source [match get_cells {u_ring.snapshot_acknowledge$*}]
 set acknowledge_target [match get_cells u_ring.u_snapshot_acknowledge_sync.stage1*]
 set_max_delay -ignore_clock_latency $crossing_delay -from $acknowledge_source -to $acknowledge_target
 set_false_path -hold -from $acknowledge_source -to $acknowledge_target
-
-# The enable request is synchronized into the core, and the core's
-# acknowledge, enable_taken, back into the ring.
-set request_source [match get_cells {u_ring.enable_request$*}]
-set request_target [match get_cells u_ring.u_enable_request_sync.stage1*]
-set_max_delay -ignore_clock_latency $crossing_delay -from $request_source -to $request_target
-set_false_path -hold -from $request_source -to $request_target
-
-# The acknowledge is bounded in the same way.
-set taken_source [match get_cells {u_ring.enable_taken$*}]
-set taken_target [match get_cells u_ring.u_enable_taken_sync.stage1*]
-set_max_delay -ignore_clock_latency $crossing_delay -from $taken_source -to $taken_target
-set_false_path -hold -from $taken_source -to $taken_target
 
 # The ring domain's reset clears the core's ring-reset catcher at any time,
 # and the catcher's first synchronizer stage samples it. Both are bounded to

@@ -1,9 +1,9 @@
 // Register ring segment on clk_ring and its crossings to clk_core. The ring
-// holds the bank enables, which reach the core as a held word qualified by a
-// synchronized toggle, backed by a request that the core acknowledges, and are
-// reloaded after every core reset and every ring reset. The core publishes the
-// conflict counters continuously through a toggle handshake, and a capture
-// copies the latest snapshot with a bit that says whether it is new.
+// holds the bank enables, which the core samples through a synchronizer on
+// every bit and takes only when two samples in a row agree, and which return
+// to 0xFFFF on a ring reset. The core publishes the conflict counters
+// continuously through a toggle handshake, and a capture copies the latest
+// snapshot with a bit that says whether it is new.
 module tcm_ring (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -24,11 +24,6 @@ module tcm_ring (
   // ring domain
   logic [80:0] segment;
   logic [15:0] enable_held;
-  logic        enable_toggle;
-  logic        enable_request;
-  logic        enable_pending;
-  logic        enable_taken_sync;
-  logic        enable_idle;
   logic [63:0] snapshot_latest;
   logic        snapshot_fresh;
   logic        snapshot_acknowledge;
@@ -44,12 +39,10 @@ module tcm_ring (
   logic        snapshot_request;
   logic        snapshot_acknowledge_sync;
   logic        publish;
-  logic        enable_toggle_sync;
-  logic        enable_request_sync;
-  logic        enable_seen;
-  logic        enable_taken;
+  logic [15:0] enable_sampled;
+  logic [15:0] enable_previous;
+  logic        enable_stable;
   logic        ring_running;
-  logic        reload;
   logic        enable_load;
   logic [1:0]  startup;
   logic        publish_clk;
@@ -90,34 +83,8 @@ module tcm_ring (
   always_ff @(posedge enable_clk or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       enable_held <= 16'hFFFF;
-      enable_toggle <= 1'b0;
     end else begin
       enable_held <= segment[15:0];
-      enable_toggle <= !enable_toggle;
-    end
-  end
-
-  // enable request
-  // The toggle alone loses an even number of updates made while clk_core is
-  // stopped. The request changes only once the core has acknowledged the one
-  // before, so it always reaches the core; an update that finds one still
-  // open is kept pending and sent after the acknowledge.
-  tcm_sync u_enable_taken_sync (
-    .clk   (clk_ring),
-    .rst_n (rst_ring_n),
-    .d     (enable_taken),
-    .q     (enable_taken_sync)
-  );
-
-  assign enable_idle = enable_request == enable_taken_sync;
-
-  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
-      enable_request <= 1'b0;
-      enable_pending <= 1'b0;
-    end else begin
-      enable_request <= enable_request ^ ((ring_update | enable_pending) & enable_idle);
-      enable_pending <= (ring_update | enable_pending) & !enable_idle;
     end
   end
 
@@ -188,44 +155,41 @@ module tcm_ring (
     end
   end
 
-  // The reload after core reset is taken at the first edge out of reset. It
-  // samples enable_held without a toggle, so an update on that edge can be
-  // taken half-changed. Its toggle loads the word again by the third edge
-  // after it, which is the earliest edge at which a packet is taken, so the
-  // first grants always see a whole word.
-  assign reload = !startup[0];
-
   // core copy of the bank enables
-  // These synchronizers have no reset, so that they hold the ring's state
-  // when core reset ends.
-  tcm_sync u_enable_toggle_sync (
+  // Every bit of the held word is sampled through a synchronizer, and the copy
+  // takes a sample only when the one before agrees with it, so a word caught
+  // while it changed is never taken. Every word taken was held two edges
+  // earlier, so an update made while clk_core is stopped cannot reach the
+  // first two cycles after the restart, whatever was crossing at the stop.
+  // The synchronizer has no reset, so that it holds the ring's word when core
+  // reset ends and the copy takes it at the first edge out of reset.
+  tcm_sync #(
+    .WIDTH (16)
+  ) u_enable_sync (
     .clk   (clk_core),
     .rst_n (1'b1),
-    .d     (enable_toggle),
-    .q     (enable_toggle_sync)
+    .d     (enable_held),
+    .q     (enable_sampled)
   );
 
-  tcm_sync u_enable_request_sync (
-    .clk   (clk_core),
-    .rst_n (1'b1),
-    .d     (enable_request),
-    .q     (enable_request_sync)
-  );
+  always_ff @(posedge clk_core) begin
+    enable_previous <= enable_sampled;
+  end
 
+  assign enable_stable = enable_sampled == enable_previous;
+
+  // A ring reset can fall between two core edges or while clk_core is
+  // stopped, so the core catches it and holds the copy at 0xFFFF, the ring
+  // reset's word, while the catcher is low.
   tcm_event_sync u_ring_reset_sync (
     .clk     (clk_core),
     .event_n (rst_ring_n),
     .q       (ring_running)
   );
 
-  // While ring_running is low the copy follows enable_held, which the ring
-  // reset has returned to 0xFFFF, and takes the state of the toggle and the
-  // request.
   assign enable_load = !rst_core_n
-                    || reload
                     || !ring_running
-                    || enable_toggle_sync != enable_seen
-                    || enable_request_sync != enable_taken;
+                    || (enable_stable && enable_sampled != bank_enable);
 
   tcm_clock_gate u_bank_enable_gate (
     .clk         (clk_core),
@@ -237,12 +201,10 @@ module tcm_ring (
   always_ff @(posedge bank_enable_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       bank_enable <= 16'hFFFF;
-      enable_seen <= 1'b0;
-      enable_taken <= 1'b0;
+    end else if (!ring_running) begin
+      bank_enable <= 16'hFFFF;
     end else begin
-      bank_enable <= enable_held;
-      enable_seen <= enable_toggle_sync;
-      enable_taken <= enable_request_sync;
+      bank_enable <= enable_sampled;
     end
   end
 

@@ -1,18 +1,20 @@
-// Two-stage synchronizer for one level
-module tcm_sync (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic d,
-  output logic q
+// Two-stage synchronizer, one per bit
+module tcm_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
 );
 
-  logic stage1;
-  logic stage2;
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
+      stage1 <= '0;
+      stage2 <= '0;
     end else begin
       stage1 <= d;
       stage2 <= stage1;

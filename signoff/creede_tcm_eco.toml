@@ -56,13 +56,13 @@ reason = "scan flops and chains are added by the flow; functional mode holds sca
 # Crossings between clk_core and clk_ring
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.enable_toggle", "u_ring.enable_request", "u_ring.enable_taken", "u_ring.snapshot_request", "u_ring.snapshot_acknowledge"]
-reason = "toggles that qualify the held enable word and the counter snapshot, and the enable request's acknowledge"
+from = ["u_ring.enable_held", "u_ring.snapshot_request", "u_ring.snapshot_acknowledge"]
+reason = "the held enable word through a synchronizer on each bit, the copy taking a sample only when the one before agrees with it; the toggle that qualifies the counter snapshot and its acknowledge"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.enable_held", "u_ring.snapshot_held"]
-reason = "held words, copied only after their toggle has been synchronized"
+from = ["u_ring.snapshot_held"]
+reason = "the counter snapshot, copied only after its request toggle has been synchronized"
 
 [[crossing]]
 scheme = "reset"
