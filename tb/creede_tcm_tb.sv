@@ -1568,6 +1568,37 @@ module creede_tcm_tb;
     ring_wait_idle();
   endtask
 
+  // Shift value into the enable field of the segment without an update
+  task automatic ring_load(logic [15:0] value);
+    logic [80:0] bits = {17'($urandom), $urandom, $urandom};
+    bits[15:0] = value;
+    for (int i = 0; i < 81; i++)
+      ring_q.push_back(ring_cmd(1, 0, 0, bits[i], 0));
+    ring_wait_idle();
+  endtask
+
+  // Update from the segment at a ring edge at least 1 ns from every core
+  // edge, so that the first core edge after it is never in doubt. Returns
+  // the core edge count at that ring edge. Needs clk_core running.
+  task automatic ring_update_clear(output int reference);
+    forever begin
+      realtime offset;
+      @(posedge clk_ring);
+      offset = $realtime + 2*RING_HALF - core_edge_time;
+      while (offset >= period)
+        offset -= period;
+      if (offset > 1.0 && period - offset > 1.0)
+        break;
+    end
+
+    // Popped at the next falling edge, taken at the rising edge after it
+    ring_q.push_back(ring_cmd(0, 0, 1, 0, 0));
+    @(posedge clk_ring);
+    reference = core_edges;
+    if (chg_ref.size() == 0 || chg_ref[chg_ref.size() - 1] != reference)
+      fail("bench error: timed ring update not taken at the expected ring edge");
+  endtask
+
   // Capture after the given idle ring cycles, then shift the segment out.
   // During a ring reset the commands wait until the ring takes them.
   task automatic ring_capture_read(int idle, output logic [80:0] got, output realtime captured,
@@ -1612,6 +1643,17 @@ module creede_tcm_tb;
       @(posedge clk_core);
     while ($realtime - ring_edge_time < 1.0 || ring_edge_time + 2*RING_HALF - $realtime < half + 1.0);
     core_clock_run = 1'b0;
+  endtask
+
+  // Stops low after the falling edge that follows rising edge reference + edges,
+  // with no regard to ring edges
+  task automatic core_clock_stop_after(int reference, int edges);
+    while (core_edges < reference + edges)
+      @(posedge clk_core);
+    core_clock_run = 1'b0;
+    if (core_edges != reference + edges)
+      fail($sformatf("bench error: clk_core stopped %0d core edges after the reference, not %0d",
+                     core_edges - reference, edges));
   endtask
 
   // The first edge comes a quarter ring cycle after a ring edge
@@ -3338,6 +3380,20 @@ module creede_tcm_tb;
       fail($sformatf("bench error: %s: %0d packets granted after the reset", what, checked));
   endfunction
 
+  // A 3 ns ring reset from 0.1 ns after a core edge, so no core edge falls
+  // inside the pulse, and no ring edge near it. Returns the core edge count
+  // at the fall.
+  task automatic ring_reset_short(output int fall);
+    do
+      @(posedge clk_core);
+    while ($realtime - ring_edge_time < 1.0 || ring_edge_time + 2*RING_HALF - $realtime < 5.0);
+    #(0.1);
+    fall = core_edges;
+    ring_reset_assert();
+    #(3.0);
+    ring_reset_release();
+  endtask
+
   // A 3 ns ring reset between two core edges after two updates. The core's
   // copy must be 0xFFFF from the third core edge after the pin falls.
   task automatic ring_reset_between_edges();
@@ -3352,16 +3408,7 @@ module creede_tcm_tb;
     for (int i = 0; i < 180; i++)
       packets.push_back(bank_pair_packet());
     wait_cycles(40);
-
-    // No core edge inside the pulse and no ring edge near it
-    do
-      @(posedge clk_core);
-    while ($realtime - ring_edge_time < 1.0 || ring_edge_time + 2*RING_HALF - $realtime < 5.0);
-    #(0.1);
-    fall = core_edges;
-    ring_reset_assert();
-    #(3.0);
-    ring_reset_release();
+    ring_reset_short(fall);
     wait_idle();
     check_bank_pairs("ring reset between core edges", packets, word, fall, 3);
     ring_check(16'hFFFF, 0, '0, 0, 0, got);
@@ -3394,49 +3441,62 @@ module creede_tcm_tb;
     ring_check(16'hFFFF, 0, '0, 0, 0, got);
   endtask
 
-  // Slot 3 loads the word at 0x0038 (bank 14) in every packet and slots 0 to
-  // 2 go round the other fifteen banks, so no packet stalls
-  function automatic slot_packet all_bank_packet(int serial);
+  // The probe slot loads at addr in every packet and the other slots go
+  // round the other fifteen banks, so no packet stalls
+  function automatic slot_packet all_bank_packet(int serial, int slot, int size, int addr);
     slot_packet p = idle_packet();
-    for (int s = 0; s < 3; s++) begin
-      int bank = (3*serial + s) % 15;
-      p = with_word(p, s, chance(50), 1 + (serial + s) % 63, (bank == 14) ? 15 : bank);
+    int probe_bank = bank_of(addr);
+    int n = 0;
+    for (int s = 0; s < 4; s++) begin
+      int bank = (3*serial + n) % 15;
+      if (s == slot)
+        continue;
+      p = with_word(p, s, chance(50), 1 + (serial + s) % 63, (bank >= probe_bank) ? bank + 1 : bank);
+      n++;
     end
-    p = with_slot(p, 3, 0, 2, 0, 16'h0038, 0);
+    p = with_slot(p, slot, 0, size, 0, addr, 0);
     void'(push(p));
     return p;
   endfunction
 
-  // Enables 0x13F1 in force, then the given updates while clk_core is
-  // stopped. The old enables hold through the second core cycle after the
-  // restart and the last update is in force from the fifth.
-  task automatic updates_clock_stopped(logic [15:0] updates [$]);
-    slot_packet packets [$];
-    logic [15:0] last = updates[updates.size() - 1];
-    logic [31:0] word = $urandom | 32'h1;
-    logic [80:0] got;
-    string what = $sformatf("%0d updates with clk_core stopped", updates.size());
-    int stop;
-    int checked = 0;
+  // What a probe load at addr returns from the word there, with its bank on or off
+  function automatic logic [31:0] probe_value(logic [31:0] word, int size, int addr, bit on);
+    logic [31:0] value = word >> (8*(addr & 3));
+    if (!on)
+      return '0;
+    return (size == 0) ? {24'h0, value[7:0]} : (size == 1) ? {16'h0, value[15:0]} : value;
+  endfunction
+
+  // Word at the probe address with every bank on, then the given enables
+  task automatic probe_setup(logic [15:0] enables, int addr, logic [31:0] word);
     ring_reset_pulse(120.0);
-    void'(push(with_slot(idle_packet(), 0, 1, 2, 0, 16'h0038, word)));
+    void'(push(with_slot(idle_packet(), 0, 1, 2, 0, addr & ~3, word)));
     wait_idle();
-    ring_updates('{16'h13F1});
+    ring_updates('{enables});
+  endtask
+
+  // 160 probe packets, enough to run on past a restart when the clock stops
+  // within the next few ring cycles
+  task automatic probe_stream(int slot, int size, int addr, output slot_packet packets [$]);
+    packets.delete();
     for (int i = 0; i < 160; i++)
-      packets.push_back(all_bank_packet(i));
+      packets.push_back(all_bank_packet(i, slot, size, addr));
     wait_cycles(40);
-    core_clock_stop();
-    stop = core_edges;
-    wait_ring_cycles(1);
-    ring_updates(updates);
-    wait_ring_cycles(1);
+  endtask
+
+  // Probe loads granted in cycles 1 and 2 after the restart must read
+  // earlier, and those from cycle 5 on later. Cycles 3 and 4 are free.
+  task automatic probe_restart(string what, slot_packet packets [$], int slot, int stop,
+                               logic [31:0] earlier, logic [31:0] later, logic [15:0] enables);
+    int bank = bank_of(int'(packets[0].addr[14*slot +: 14]));
+    int checked = 0;
+    logic [80:0] got;
     core_clock_start();
     wait_idle();
-
-    // Bank 14 is off under 0x13F1 and on under the last update
     foreach (packets[i]) begin
       int id = int'(packets[i].id);
       int grant = pkt_taken.exists(id) ? pkt_taken[id] + 1 - stop : -1;
+      logic [31:0] expected = (grant <= 2) ? earlier : later;
       logic [31:0] data;
       if (grant < 1 || (grant > 2 && grant < 5))
         continue;
@@ -3444,19 +3504,111 @@ module creede_tcm_tb;
         fail($sformatf("%s: load data of the packet granted in cycle %0d never left", what, grant));
         continue;
       end
-      data = pkt_data[id][127:96];
-      if (grant <= 2 && data != 0)
-        fail($sformatf("%s: bank 14 load granted in cycle %0d after the restart read %08h, expected 0",
-                       what, grant, data));
-      if (grant >= 5 && data != word)
-        fail($sformatf("%s: bank 14 load granted in cycle %0d after the restart read %08h, expected %08h",
-                       what, grant, data, word));
+      data = pkt_data[id][32*slot +: 32];
+      if (data != expected)
+        fail($sformatf("%s: bank %0d load granted in cycle %0d after the restart read %08h, expected %08h",
+                       what, bank, grant, data, expected));
       if (grant <= 6)
         checked++;
     end
     if (checked != 4)
-      fail($sformatf("bench error: %s: %0d bank 14 loads in cycles 1, 2, 5 and 6", what, checked));
-    ring_check(last, 0, '0, 0, 0, got);
+      fail($sformatf("bench error: %s: %0d bank %0d loads in cycles 1, 2, 5 and 6", what, checked, bank));
+    ring_check(enables, 0, '0, 0, 0, got);
+  endtask
+
+  // A store to the probe word while its bank is off must be lost. The load
+  // that shows it runs with every bank on again.
+  task automatic probe_store_lost(string what, int slot, int size, int addr, logic [31:0] word);
+    logic [31:0] expected = probe_value(word, size, addr, 1'b1);
+    int id;
+    void'(push(with_slot(idle_packet(), 0, 1, 2, 0, addr & ~3, ~word)));
+    wait_idle();
+    ring_updates('{16'hFFFF});
+    wait_cycles(8);
+    id = push(with_slot(idle_packet(), slot, 0, size, 0, addr, 0));
+    wait_idle();
+    if (!pkt_data.exists(id))
+      fail($sformatf("%s: load data of the probe load after the store never left", what));
+    else if (pkt_data[id][32*slot +: 32] != expected)
+      fail($sformatf("%s: store to bank %0d while it was off was written, load read %08h, expected %08h",
+                     what, bank_of(addr), pkt_data[id][32*slot +: 32], expected));
+  endtask
+
+  // Enables 0x13F1 in force, then the given updates while clk_core is
+  // stopped. Slot 3 loads the word at 0x0038 (bank 14), which is off under
+  // 0x13F1 and on under the last update.
+  task automatic updates_clock_stopped(logic [15:0] updates [$]);
+    slot_packet packets [$];
+    logic [15:0] last = updates[updates.size() - 1];
+    logic [31:0] word = $urandom | 32'h1;
+    string what = $sformatf("%0d updates with clk_core stopped", updates.size());
+    int stop;
+    probe_setup(16'h13F1, 16'h0038, word);
+    probe_stream(3, 2, 16'h0038, packets);
+    core_clock_stop();
+    stop = core_edges;
+    wait_ring_cycles(1);
+    ring_updates(updates);
+    wait_ring_cycles(1);
+    probe_restart(what, packets, 3, stop, 0, word, last);
+  endtask
+
+  // Updates to first and second, then clk_core stops after the given number
+  // of core edges past the ring edge that took second, and stopped is written
+  // while it is stopped. The probe bank must agree in first and second and
+  // differ in stopped.
+  task automatic update_crossing_stopped(int edges, logic [15:0] first, logic [15:0] second,
+                                         logic [15:0] stopped, int slot, int size, int addr);
+    slot_packet packets [$];
+    logic [31:0] word = $urandom | 32'h1;
+    int bank = bank_of(addr);
+    string what = $sformatf("update %04h, clk_core stopped after core edge %0d, %04h written while stopped",
+                            second, edges, stopped);
+    int reference;
+    int stop;
+    if (first[bank] != second[bank] || second[bank] == stopped[bank])
+      fail($sformatf("bench error: %s: probe bank %0d not switched by the update while stopped", what,
+                     bank));
+    probe_setup(first, addr, word);
+    ring_load(second);
+    probe_stream(slot, size, addr, packets);
+    ring_update_clear(reference);
+    core_clock_stop_after(reference, edges);
+    stop = core_edges;
+    wait_ring_cycles(1);
+    ring_updates('{stopped});
+    wait_ring_cycles(1);
+    probe_restart(what, packets, slot, stop, probe_value(word, size, addr, second[bank]),
+                  probe_value(word, size, addr, stopped[bank]), stopped);
+    if (!stopped[bank])
+      probe_store_lost(what, slot, size, addr, word);
+  endtask
+
+  // A 3 ns ring reset, then clk_core stops after the given number of core
+  // edges past the fall of the pin, and stopped is written once the ring
+  // takes commands again. The probe bank must be on in before_reset, because
+  // the reset may reach the core only at the second restart edge, and off in
+  // stopped.
+  task automatic ring_reset_crossing_stopped(int edges, logic [15:0] before_reset, logic [15:0] stopped,
+                                             int slot, int size, int addr);
+    slot_packet packets [$];
+    logic [31:0] word = $urandom | 32'h1;
+    int bank = bank_of(addr);
+    string what = $sformatf("3 ns ring reset, clk_core stopped after core edge %0d, %04h written while stopped",
+                            edges, stopped);
+    int fall;
+    int stop;
+    if (!before_reset[bank] || stopped[bank])
+      fail($sformatf("bench error: %s: probe bank %0d not on before and off after", what, bank));
+    probe_setup(before_reset, addr, word);
+    probe_stream(slot, size, addr, packets);
+    ring_reset_short(fall);
+    core_clock_stop_after(fall, edges);
+    stop = core_edges;
+    ring_updates('{stopped});
+    wait_ring_cycles(1);
+    probe_restart(what, packets, slot, stop, probe_value(word, size, addr, 1'b1), 0, stopped);
+    probe_store_lost(what, slot, size, addr, word);
   endtask
 
   // A ring reset of low_ns with both clocks running and the counters moving.
@@ -3547,6 +3699,10 @@ module creede_tcm_tb;
     ring_reset_between_edges();
     foreach (widths[i])
       ring_reset_clock_stopped(widths[i]);
+
+    // Reset still crossing when clk_core stops
+    ring_reset_crossing_stopped(1, 16'h5A5A, 16'hDBB7, 1, 2, 16'h0058);
+    ring_reset_crossing_stopped(3, 16'h7BDE, 16'hDBB7, 1, 2, 16'h0058);
   endtask
 
   // One, three and two updates while clk_core is stopped
@@ -3560,6 +3716,10 @@ module creede_tcm_tb;
         updates.push_back(sequences[n][i]);
       updates_clock_stopped(updates);
     end
+
+    // Update still crossing when clk_core stops
+    update_crossing_stopped(1, 16'h573D, 16'h573D, 16'h1F39, 2, 0, 16'h00AC);
+    update_crossing_stopped(2, 16'hFFFF, 16'hFFFF, 16'h153D, 3, 2, 16'h0074);
     ring_set_enables(16'hFFFF);
   endtask
 
