@@ -583,16 +583,16 @@ enables that the core does not use. The fixes are in ``tcm_ring`` and
      - serious
      - The ring domain's reset clears a catcher flop in the core, which
        stays clear until the core clocks it and is carried in by two
-       flops. While it is low the core reloads its copy every cycle.
+       flops. While it is low the core holds its copy at 0xFFFF.
      - bench run ``ring_reset`` (a pulse between edges, and a long pulse with ``clk_core`` stopped)
    * - RC-2
      - Enables 0x13F1 in force, ``clk_core`` stopped, updates to 0x7737 and
        then 0xD97B, ``clk_core`` started. The core keeps 0x13F1, so loads of
        bank 14 return 0. The toggle flipped twice and looked unchanged.
      - serious
-     - Each update also sends a request that changes only after the core's
-       acknowledge has returned, and an update that finds one open is sent
-       after it.
+     - The core compares words rather than counting updates. It takes the
+       synchronized word whenever two samples in a row agree and differ
+       from its copy (RC-8).
      - bench run ``ring`` (one, two and three updates with ``clk_core`` stopped)
    * - RC-3
      - Counters rising, ``rst_ring_n`` low for 0.1 to 1.5 us, a capture at
@@ -620,10 +620,10 @@ enables that the core does not use. The fixes are in ``tcm_ring`` and
        half-changed by an update on that edge. Found by reading the
        crossing.
      - minor
-     - The enable synchronizers in the core have no reset, and the reload
-       is taken at the first edge out of reset, three edges before the first
-       packet can be taken. ``stall`` still falls at the sixth edge after
-       the pin rises.
+     - The enable synchronizer in the core has no reset, and the copy takes
+       a whole word at the first edge out of reset, or by the sixth edge if
+       an update lands near it, before the first packet can be taken.
+       ``stall`` still falls at the sixth edge after the pin rises.
      - bench run ``core_reset`` (the timing of ``stall``); the torn word
        itself needs a metastable sample and is argued only
    * - RC-6
@@ -641,3 +641,23 @@ enables that the core does not use. The fixes are in ``tcm_ring`` and
      - minor
      - The idle-power script measures at the slow corner against 15%.
      - ``make idle-power`` and ``make idle-power-selftest``
+   * - RC-8
+     - Enables 0x573D in force, an update to 0x573D, one core edge, then
+       ``clk_core`` stopped, 0x1F39 written while it is stopped (bank 11
+       on). A load of bank 11 granted in the second cycle after the restart
+       returns memory data where the old word holds bank 11 off. With two
+       core edges before the stop the new word is in force from the first
+       cycle, and after a 3 ns ring reset followed by one to three core
+       edges and a stop, an update written during the stop is in force from
+       the first or second cycle in place of 0xFFFF. A toggle or request half
+       through its synchronizer at the stop completed after the restart and
+       loaded the live held word, and while the ring-reset catcher was low
+       every load took it too.
+     - minor
+     - Each bit of the held word has its own synchronizer, and the core
+       takes a synchronized word only when the sample before agrees with it,
+       so every word it takes was held two edges earlier. While the catcher
+       is low the copy is held at 0xFFFF.
+     - bench run ``ring`` (an update followed by one and by two core edges
+       before the stop) and run ``ring_reset`` (a 3 ns ring reset followed
+       by one and by three), each with an update while the clock is stopped

@@ -400,8 +400,8 @@ Clocks
 
 The two clocks have no phase or frequency relation, and the chip's timing
 should treat them as asynchronous. Every crossing between them is inside the
-block. The bank enables reach the core as a held word qualified by a
-synchronized toggle and an acknowledged request, the conflict counters reach
+block. The bank enables reach the core as a held word with a synchronizer
+on each bit, which the core takes when two samples agree, the conflict counters reach
 the ring as a snapshot with a request and acknowledge handshake, and each
 domain catches the other's reset as an event (Creede-TCM specification,
 Clock-domain crossings). ``clk_core`` may be stopped low between any two

@@ -304,13 +304,14 @@ at the start of the cycle become the held bank enables. An update may come in
 the same cycle as a shift or a capture, and a capture in that cycle reads the
 held enables from before the update.
 
-The held enables reach the core as a held word qualified by a synchronized
-toggle. Counting core cycles from the first core edge after the ring edge
-that took ``ring_update``, the old enable holds through the second cycle and
-the new one is in force from the fifth. Cycle 1 begins at that edge. For
-updates made while ``clk_core`` is stopped, that edge is the first one after
-the restart, and the last update is in force from the fifth cycle however
-many came. A bank whose enable is 0 is not clocked (see Ordering).
+The held enables reach the core through a synchronizer on each bit.
+Counting core cycles from the first core edge after the ring edge that took
+``ring_update``, the old enable holds through the second cycle and the new
+one is in force from the fifth. Cycle 1 begins at that edge. For updates
+made while ``clk_core`` is stopped, that edge is the first one after the
+restart, and the last update is in force from the fifth cycle however many
+came. This also holds when an earlier update or a ring reset was still
+crossing when the clock stopped. A bank whose enable is 0 is not clocked (see Ordering).
 
 The core publishes the four counters continuously through a request and
 acknowledge handshake, and the ring keeps the latest snapshot. A snapshot is

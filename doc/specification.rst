@@ -363,8 +363,8 @@ target is standard-cell power at or below 15% of full load.
        arrives
    * - Core copy of the bank enables
      - 1
-     - an enable toggle or request arrives, at the first edge after core
-       reset, and while the ring reset is seen
+     - a stable synchronized word differs from the copy, during core reset,
+       and while the ring reset is seen
 
 The synchronizers, the reset synchronizers and a few state bits of the
 crossings stay ungated, about 40 flops. At most 5% of all flops may be
@@ -433,23 +433,14 @@ Clock-domain crossings
      - Method
    * - Bank enables (16)
      - ring to core
-     - Held word, qualified by a toggle and by a request, each synchronized
-       by two core flops. The core loads its copy when either synchronized
-       bit differs from the value it took at its last load.
-   * - Enable acknowledge
-     - core to ring
-     - The request's value at the core's last load (``enable_taken``),
-       synchronized by two ring flops. The request changes only when the
-       acknowledge equals it.
+     - Each bit of the held word synchronized by two core flops. The core
+       loads its copy with the synchronized word when it differs from the
+       copy and equals the sample of the cycle before.
    * - Ring reset
      - ring to core
      - The ring domain's reset clears a catcher flop in the core, which two
        core flops carry into the core as a level (``tcm_event_sync``). While
-       it is low the core reloads its copy every cycle.
-   * - Reload after core reset
-     - ring to core
-     - The core loads the held word at the first edge out of reset,
-       whatever updates came before.
+       it is low the core holds its copy at 0xFFFF.
    * - Conflict counter snapshot (64 bits)
      - core to ring
      - Held snapshot with a request and acknowledge toggle pair, each
@@ -461,28 +452,41 @@ Clock-domain crossings
      - The ``rst_core_n`` pin clears a catcher flop in the ring, carried in
        by two ring flops. While it is low, no snapshot is taken.
 
-Each update flips the toggle, which gives the enable timing in Creede-TCM
-interface, Register ring, while ``clk_core`` runs. The toggle alone is not
-enough once ``clk_core`` can stop, because two updates while it is stopped
-leave the toggle where the core last saw it. So each update also sends the
-request, which changes only after the core has acknowledged the one before.
-An update that finds a request still open is kept pending in the ring and
-sent as soon as the acknowledge returns. The core then always loads once
-after the last update, however many came while it was stopped. When the
-clock runs, the request costs only a second load of the same word two or
-three ring cycles later. For example, with 0x13F1 in force and updates to
-0x7737 and then 0xD97B while ``clk_core`` is stopped, the toggle is back where
-it was, but the request stands open, so the core loads 0xD97B at the third
-edge after the restart.
+The held word can change while a sample is taken, and the bits can be
+caught on either side of the change. We therefore compare each synchronized
+sample with the one before and take a word only when the two agree, which
+needs no handshake with the ring. An update taken at a ring edge is seen by
+the first stage at the first core edge after it, or at the second if that
+stage resolves the old value. The copy changes three edges after that, so
+the new word is in force from cycle 4 or 5 and the old one holds through
+cycle 3. The ring updates at most once in each 50 ns ring cycle, so while
+``clk_core`` runs the word is steady for six core cycles after each update,
+and only a sample taken at the ring edge itself can be mixed.
+
+A stopped ``clk_core`` holds its samples, so every word that the copy takes
+was already held two edges before. An update made while the clock is
+stopped is first sampled at the restart and taken at the fourth edge after
+it, whatever was crossing when the clock stopped. A word
+that went with an earlier update can still be taken in the first two cycles
+after the restart. For example, with 0x573D in force, an update to 0x573D,
+one core edge and then a stop, and 0x1F39 written while the clock is
+stopped, the core samples 0x1F39 at the first and second edges after the
+restart and takes it at the fourth. However many updates come during a
+stop, the core takes the last one, since it compares words rather than
+counting updates.
 
 A ring reset can be a pulse between two core edges, or come while
 ``clk_core`` is stopped, so the core must not sample it as a level. The ring
 domain's reset, which lasts until the second ring edge after the pin rises,
 clears the catcher at once, and the catcher stays clear until the core
 clocks it again. The core's copy is then 0xFFFF from the third core edge
-after the pin falls, or after ``clk_core`` starts again. The enable toggle,
-the request and the ring's half of the enable handshake start from 0 after
-the ring reset, and the core takes their new values in those same loads.
+after the pin falls, or after ``clk_core`` starts again. While the catcher
+is low the copy is held at 0xFFFF rather than loaded from the samples, so an
+update made after a short ring reset and while the clock is stopped is taken
+through the samples like any other, from the fourth edge after the restart.
+The samples after the catcher rises are 0xFFFF or a later update's word,
+never a word from before the reset, because the catcher stays low until the
+third core edge after the pin falls.
 
 The snapshot handshake is not reset by the ring reset. The ring goes on
 acknowledging each request while it is in reset, without taking the
@@ -497,18 +501,17 @@ snapshot while it lasts, while its acknowledge follows the cleared request.
 No reset clears a ring flop at a ``clk_core`` time, so every flop that feeds
 the snapshot's clock gate and the fresh bit changes only on ``clk_ring``.
 
-The reload after core reset samples the held word without a toggle, so a
-ring update that lands on that edge can be taken half-changed. The
-synchronizers of the toggle and the request have no reset, so they hold the
-ring's state when the reset ends, and the reload is taken at the first edge
-out of reset, the fourth rising edge of ``clk_core`` after the pin rises.
-The toggle of an update on that edge loads the word again by the third edge
-after it, the seventh. ``core_ready`` rises at the sixth edge and ``stall``
-falls with it, so the first packet is taken at the seventh edge and granted
-after it, with the word whole. The sixth edge is within the eight that
-Creede-TCM interface, Resets, allows. The bank enable timing, the snapshot's
-greatest age and the fresh bit are given in Creede-TCM interface, Register
-ring.
+The enable synchronizer and the sample before it have no reset, so they
+hold the ring's word through a core reset. The core reset returns the copy
+to 0xFFFF, and at the first edge out of reset, the fourth rising edge of
+``clk_core`` after the pin rises, the copy takes the synchronized word if
+it equals the sample before. If a ring update lands near that edge, the copy
+takes a whole word one or two edges later, by the sixth edge.
+``core_ready`` rises at the sixth edge and ``stall`` falls with it, so the
+first packet is taken at the seventh edge and granted after it. The sixth
+edge is within the eight that Creede-TCM interface, Resets, allows. The bank
+enable timing, the snapshot's greatest age and the fresh bit are given in
+Creede-TCM interface, Register ring.
 
 Floorplan
 ---------
@@ -1104,6 +1107,19 @@ defines it.
        at least nine cycles)
    * - ``forced_dma``
      - A forced DMA grant between a slot 0 store and a slot 1 load of one word
+   * - ``ring``
+     - Enable updates against core and DMA traffic, in the same cycle as a
+       shift or a capture, one to three updates while ``clk_core`` is
+       stopped, and an update followed by zero to seven core edges and a
+       stop, with one more update while stopped. The old word must hold
+       through cycle 2 after the restart and the last one be in force from
+       cycle 5
+   * - ``ring_reset``
+     - Ring resets in mid-traffic, a 3 ns pulse between core edges, long
+       pulses while ``clk_core`` is stopped, and a 3 ns pulse followed by
+       zero to seven core edges and a stop, with an update while stopped.
+       0xFFFF must hold through cycle 2 after the restart and the update be
+       in force from cycle 5
    * - ``idle_gates``
      - Idle windows of 64 cycles after power-up, after traffic that opens
        every gate group, after a core reset in mid-traffic and after a ring
@@ -1112,8 +1128,7 @@ defines it.
        macro clock may pulse from the third core edge after ``rst_core_n``
        falls to the second edge after it rises.
 
-Further runs cover AXI bursts of all types with back-pressure, the bank
-enables, and the ring reset alone in mid-traffic.
+Further runs cover AXI bursts of all types with back-pressure.
 
 The ports cannot show a gate that opens with no work, because its registers
 reload the values they hold. The run ``idle_gates`` is therefore watched by a

@@ -3700,9 +3700,9 @@ module creede_tcm_tb;
     foreach (widths[i])
       ring_reset_clock_stopped(widths[i]);
 
-    // Reset still crossing when clk_core stops
-    ring_reset_crossing_stopped(1, 16'h5A5A, 16'hDBB7, 1, 2, 16'h0058);
-    ring_reset_crossing_stopped(3, 16'h7BDE, 16'hDBB7, 1, 2, 16'h0058);
+    // Reset still crossing when clk_core stops, after zero to seven core edges
+    for (int m = 0; m < 8; m++)
+      ring_reset_crossing_stopped(m, (m % 2) ? 16'h7BDE : 16'h5A5A, 16'hDBB7, 1, 2, 16'h0058);
   endtask
 
   // One, three and two updates while clk_core is stopped
@@ -3717,9 +3717,11 @@ module creede_tcm_tb;
       updates_clock_stopped(updates);
     end
 
-    // Update still crossing when clk_core stops
-    update_crossing_stopped(1, 16'h573D, 16'h573D, 16'h1F39, 2, 0, 16'h00AC);
-    update_crossing_stopped(2, 16'hFFFF, 16'hFFFF, 16'h153D, 3, 2, 16'h0074);
+    // Update still crossing when clk_core stops, after zero to seven core edges
+    for (int n = 0; n < 8; n++) begin
+      update_crossing_stopped(n, 16'h573D, 16'h573D, 16'h1F39, 2, 0, 16'h00AC);
+      update_crossing_stopped(n, 16'hFFFF, 16'hFFFF, 16'h153D, 3, 2, 16'h0074);
+    end
     ring_set_enables(16'hFFFF);
   endtask
 
