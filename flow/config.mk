@@ -85,7 +85,6 @@ export PLACE_DENSITY ?= 0.45
 # Metal2.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/read_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_placed.tcl
 export PLACE_SETUP_MARGIN = 0.3
