@@ -1139,8 +1139,10 @@ the RTL, in CI after ``make test``. An idle window begins eight cycles after
 the ports have settled, since the pipeline is five cycles deep and
 ``load_valid`` clears one cycle after it. ``make idle-gates-selftest`` runs it
 on three faulty copies of the RTL, each of which must fail: two carry the
-changes of the sign-off tool's default mutants #107 and #29, which hold
-control-pipeline gates open, and one closes the bank clock gates a cycle late
+changes of two mutants of the sign-off tool's default draw, ``|load_c2``
+stuck at 1 in the C2 busy flag (#105 in the draw on the current RTL) and
+``~rst_n`` inverted in the C3 gate enable, which hold control-pipeline
+gates open, and one closes the bank clock gates a cycle late
 in a core reset.
 
 The run ``counter_wrap_slot0`` takes about 590,000 cycles, too long for the

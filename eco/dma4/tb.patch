@@ -24,7 +24,7 @@
            fail($sformatf("stall cycle %0d of a packet with %0d conflict cycles and DMA traffic",
                           held_k, held_kcore));
  
-@@ -2351,11 +2359,11 @@
+@@ -2393,11 +2401,11 @@
                         g, pkt_data[ids[i]][31:0], want, forced));
      end
  
@@ -38,7 +38,7 @@
          want = y_other;
      end
      check_id = push(with_slot(with_slot(idle_packet(), 0, 0, 2, 0, w_other*4, 0),
-@@ -2379,6 +2387,9 @@
+@@ -2421,6 +2429,9 @@
      start_up();
      for (int high = 1; high >= 0; high--) begin
        split_attempt(row++, high, -1, -1, cal);
@@ -48,7 +48,7 @@
        if (high)
          first_cal = cal;
        else if (cal != first_cal)
-@@ -2388,8 +2399,8 @@
+@@ -2430,8 +2441,8 @@
          $display("FIGURE dma_forced_grant_cycles_high %0d", cal);
        else
          $display("FIGURE dma_forced_grant_cycles_low %0d", cal);
@@ -59,7 +59,7 @@
          split_attempt(row++, high, cal + 5 + d, cal, offset);
        end
      end
-@@ -2573,6 +2584,8 @@
+@@ -2615,6 +2626,8 @@
      forced_attempt(row++, -1, -1, cal2);
      if (cal != cal2)
        fail($sformatf("forced grant timing not repeatable: %0d and %0d", cal, cal2));
@@ -68,7 +68,7 @@
      // Place the pair so that its first cycle falls from three before to two after the forced grant
      for (int d = -3; d <= 2; d++)
        forced_attempt(row++, cal + 5 + d, cal, offset);
-@@ -2822,8 +2835,8 @@
+@@ -2864,8 +2877,8 @@
    endtask
  
    // Write beats at one doubleword of banks 6 and 7 while slot 0 asks for bank
@@ -79,7 +79,7 @@
    task automatic forced_grants(int beats);
      int issued = 0;
      int serial = 0;
-@@ -2854,7 +2867,7 @@
+@@ -2896,7 +2909,7 @@
      for (int c = first; c < cycle; c++)
        if (stall_log.exists(c)) begin
          if (stall_log[c]) begin
@@ -88,7 +88,7 @@
              early++;
            last_stall = c;
            stalls++;
-@@ -2864,7 +2877,8 @@
+@@ -2906,7 +2919,8 @@
      if (stalls != beats)
        fail($sformatf("%0d stall cycles from %0d DMA beats held off by slot 0", stalls, beats));
      if (early != 0)
@@ -98,7 +98,7 @@
      cnt_model[0] += 16'(stalls);
      cnt_exact = 1'b1;
    endtask
-@@ -2928,7 +2942,7 @@
+@@ -2970,7 +2984,7 @@
      counter_wrap();
    endtask
  
