@@ -32,6 +32,43 @@ set ::route_args [list -output_drc $::env(REPORTS_DIR)/5_5_timing_drc.rpt -verbo
 append_env_var ::route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var ::route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
+# Weak gates on long wires in failing paths
+# In the mended-crossing layout, bank 4's A_DOUT[0] reached its read
+# register through a nand2_2 that drove 410 fF over the strip with a 2.0 ns
+# slew, inside the cells' 2.51 ns limit, and repair_timing changed nothing
+# on that endpoint in either form (-0.438 ns at 7.8125 ns). A gate on a
+# failing path whose output slew is over 1 ns gets a buffer beside it that
+# takes all its loads.
+proc buffer_slow_drivers {buffer} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 4
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*[0-9]+\s+([0-9.]+)\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[\^v]\s+(\S+)\s+\((\S+)\)} \
+          $line -> cap slew pin cell]} {
+      continue
+    }
+    if {$slew > 1.0 && [string match sg13g2_* $cell] && ![string match sg13g2_buf_* $cell]} {
+      dict set drivers $pin $slew
+    }
+  }
+  dict for {pin slew} $drivers {
+    set iterm [db_iterm $pin]
+    set net [$iterm getNet]
+    puts "eco: $pin drives [$net getName] with a slew of $slew ns on a failing path: $buffer beside it"
+    set loads {}
+    foreach load [$net getITerms] {
+      if {$load ne $iterm && [$load isInputSignal]} {
+        lappend loads [get_pins [sta_pin_name $load]]
+      }
+    }
+    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $buffer \
+      -location [iterm_location $iterm] -buffer_name slow_driver_buffer -net_name slow_driver_net
+  }
+}
+
 # Setup to a small margin, sizing and pin swaps before buffering, with no
 # buffer removed (a pass that removed a cell once ended in a segmentation
 # fault in the router's pin access, route_eco.tcl); then hold
@@ -39,6 +76,7 @@ proc timing_pass {label} {
   return [eco_pass $label {
     buffer_bare_inputs sg13g2_buf_4
     mend_misses sg13g2_buf_4
+    buffer_slow_drivers sg13g2_buf_8
     repair_timing -setup -setup_margin $::env(ECO_TIMING_MARGIN) -repair_tns 100 \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
     repair_timing -setup -setup_margin $::env(ECO_TIMING_MARGIN) -repair_tns 100 \
