@@ -37,8 +37,9 @@ append_env_var ::route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 # register through a nand2_2 that drove 410 fF over the strip with a 2.0 ns
 # slew, inside the cells' 2.51 ns limit, and repair_timing changed nothing
 # on that endpoint in either form (-0.438 ns at 7.8125 ns). A gate on a
-# failing path whose output slew is over 1 ns gets a buffer beside it that
-# takes all its loads.
+# failing path whose output slew is over 0.5 ns gets a buffer beside it that
+# takes all its loads. At 1 ns the stage ended 13 ps short on bank 8's
+# A_DOUT[26], whose gate's slew was under it.
 proc buffer_slow_drivers {buffer} {
   sta::redirect_string_begin
   report_checks -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1 \
@@ -50,7 +51,7 @@ proc buffer_slow_drivers {buffer} {
           $line -> cap slew pin cell]} {
       continue
     }
-    if {$slew > 1.0 && [string match sg13g2_* $cell] && ![string match sg13g2_buf_* $cell]} {
+    if {$slew > 0.5 && [string match sg13g2_* $cell] && ![string match sg13g2_buf_* $cell]} {
       dict set drivers $pin $slew
     }
   }
