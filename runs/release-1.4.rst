@@ -1,0 +1,120 @@
+Release 1.4 build: crossings in flight at a clock stop
+=====================================================
+
+Release 1.3 mended the ring crossings for a ring reset between core edges
+or with ``clk_core`` stopped, and for several updates while it is stopped.
+It still broke the enable rule when an update or a short ring reset was
+half way through its synchronizer at the moment the clock stopped (review
+row RC-8). The crossing completed at the first or second edge after the
+restart and loaded the live held word, which by then held an update made
+during the stop.
+
+Cause and fix
+-------------
+
+The core loaded ``enable_held`` whenever a synchronized toggle or request
+bit differed from its last value, and on every edge while the ring-reset
+catcher was low. Both loads read the ring's register as it stood at that
+edge. We now synchronize each of the 16 bits by two core flops and let the
+copy take the synchronized word only when it equals the sample of the
+cycle before. Every word taken was therefore held two edges earlier, and a
+stopped clock holds its samples, so nothing written during a stop reaches
+the first two cycles after the restart. While the catcher is low the copy
+is held at 0xFFFF. The toggle, the request and its acknowledge and the
+reload after core reset went away (commit 3fcf7ae).
+
+The bench runs ``ring`` and ``ring_reset`` gained an update, and a 3 ns
+ring reset, followed by zero to seven core edges and a stop, each with one
+more update while the clock is stopped. Seed 1 at 7.8125 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL of release 1.3 (6e469ab)
+     - Mended RTL
+   * - ``ring``
+     - BENCH FAIL with 8 errors (one and two edges before the stop)
+     - BENCH PASS
+   * - ``ring_reset``
+     - BENCH FAIL with 21 errors (one to seven edges)
+     - BENCH PASS
+
+A typical line on the old RTL::
+
+  BENCH FAIL at 168629.468 ns, cycle 17998: update 573d, clk_core stopped after core edge 1, 1f39 written while stopped: bank 11 load granted in cycle 2 after the restart read 000000d7, expected 00000000
+
+On the mended RTL both runs pass at 7.8125 and 7.52 ns with seeds 1 to 3,
+and the other ten runs pass at 7.52 ns (seed 2). ``signoff run --only
+design,bench,coverage,mutants`` on the mended RTL passed: lines 99.35%,
+branches 98.61%, mutants 29 of 30 and 19 of 20, with survivors #18 (the
+core-reset catcher stuck running, as before) and #105 (``|load_c2`` stuck at
+1, the idle-gate mutant that the probe bench catches).
+
+Layout
+------
+
+Two layouts of the mended RTL were made from one synthesis, at the flow's
+8 threads. Slack is at the slow corner at 7.8125 ns unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Read registers fixed at their SRAM outputs (e114a76)
+     - Flow of release 1.3
+   * - placement, 7.52 ns, ideal clocks
+     - +0.034 ns
+     - not reported
+   * - global route, overflow
+     - 693 (Metal3 192, Metal4 260, Metal5 240)
+     - 82 (Metal5 74)
+   * - global route, after repair
+     - -0.390 ns
+     - -0.094 ns
+   * - repair stage (route_eco)
+     - -1.045 ns
+     - -0.431 ns
+   * - timing stage, first pass
+     - -1.02 ns on slot 0's request clock gate, stopped
+     - -0.560 ns on bank 4's ``A_DOUT[0]``, stopped
+
+The first layout fixed each bank's 32 read registers, with the two gates
+between each and its SRAM pin, just outside the macro's keep-out before
+global placement. The ECO of release 1.3 had failed its margin on such a
+path, with the register 400 to 700 um from the pin. The placed design had
+no SRAM read among its ten worst paths, but the read clock gates followed
+the fixed registers to the macro edge, across the middle columns from the
+registers that drive their enables (bank 10's gate at x = 473 um, the
+driver at x = 845 um), and the repair's hold delay cells drove those wires
+with 4 ns slews. It was stopped and taken back (fa1d819).
+
+On the second layout the repair stage left one failing path, bank 4's
+``A_DOUT[0]`` into its read register::
+
+     1    0.02    0.09    5.47    8.08 ^ u_crossbar.g_bank[4].u_bank.u_sram.u_macro/A_DOUT[0]
+     1    0.07    0.07    0.16    8.24 ^ wire16253/X (sg13g2_buf_8)
+     1    0.41    2.00    1.27    9.51 v _34901_/Y (sg13g2_nand2_2)
+     1    0.00    0.25    0.68   10.19 ^ _34902_/Y (sg13g2_inv_2)
+                                 -0.44   slack (VIOLATED)
+
+Neither form of ``repair_timing`` in the timing stage changed anything on
+it, because the nand2 stays inside its 2.51 ns slew limit. The timing
+stage now puts a buffer beside every gate on a failing path whose output
+slew is over a threshold (commits 46961ef and the one after it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing stage
+     - Passes
+     - Setup at the end (stage's extraction)
+     - Hold
+   * - as in release 1.3
+     - stopped after the first
+     - -0.560 ns
+     - +0.073 ns
+   * - buffers beside gates over 1 ns of slew
+     - 3
+     - -0.013 ns (bank 8's ``A_DOUT[26]``)
+     - +0.080 ns

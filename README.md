@@ -23,25 +23,36 @@ the banks are their 10 um keep-outs. The red marks are the pins, labelled
 by port group. The routed GDS picture runs/route-timing.png is of release
 1.2's base (runs/route-timing.rst).*
 
-**Status: release 1.3: all three revisions of the mended RTL are signed off (SIGNOFF PASS), with the ECO's setup margin and the kit Liberty case as listed misses.** Five faults in the crossings between
-`clk_ring` and `clk_core` (review rows RC-1 to RC-5) were mended in the RTL
-after release 1.2. A ring reset pulse between core edges or with `clk_core`
-stopped, and two enable updates with `clk_core` stopped, left the core's
-bank enables stale, so loads of a bank that the ring reported as enabled
-returned 0 and its stores were lost. The first snapshot after a ring reset
-was stale, the core reset cleared ring flops at a `clk_core` time, and the
-reload after core reset fell on the edge at which `stall` fell
-(runs/ring-crossings.rst). The testbench's runs `ring`, `ring_reset` and
-`ring_counters` fail on the RTL before the mend and pass after it, and
-`enable_reset` fails with the reload after core reset removed. The ECO's
-own comparisons excuse exactly the listed nets, and idle power is judged
-at the slow corner (RC-6, RC-7).
+**Status: release 1.4 in progress. The RTL mends the enable crossing for an update or ring reset still crossing when `clk_core` stops (review row RC-8), and its testbench, coverage and mutants pass; its layout is being made again, and no revision of it is signed off yet. The signed-off figures below are release 1.3's, of the RTL before this mend.**
 
-All three revisions were laid out again from synthesis, in the main
-checkout (runs/release-1.3.rst). The figures below come from the whole
-sign-off runs with `--record` on the inputs of commits 4de01ef (base) and
-af102a1 (ECO and dma4); the later commits change only records and
-documents.
+An update, or a short ring reset, that was half way through its
+synchronizer when `clk_core` stopped completed after the restart and
+loaded the live held word, so an update written during the stop was in
+force from the first or second cycle after the restart, where the
+interface holds the old word through the second. Loads of a bank that the
+old word still held off returned data, and loads and stores of a bank that
+the new word switched off returned 0 or were lost. The core now
+synchronizes each bit of the held word and takes a word only when two
+samples in a row agree, and holds its copy at 0xFFFF while the ring reset
+is seen (commit 3fcf7ae, Creede-TCM specification, Clock-domain
+crossings). The runs `ring` and `ring_reset` gained these cases, for zero
+to seven core edges before the stop; on release 1.3's RTL they fail (8 and
+21 errors), on the mended RTL they pass (runs/release-1.4.rst). With
+`signoff run --only design,bench,coverage,mutants` on the mended RTL:
+coverage 99.35% of lines and 98.61% of branches, mutants 29 of 30 and 19
+of 20.
+
+The mended RTL was laid out from synthesis twice. Fixing the bank read
+registers at their SRAM outputs before global placement, to shorten the
+paths that limit the ECO, left 693 units of global-route overflow and
+-1.0 ns after the repair stages, and was taken back. The flow of release
+1.3 reached -0.013 ns at 7.8125 ns once its timing stage buffered weak
+gates on long wires; a run with a lower slew threshold is in progress
+(runs/release-1.4.rst).
+
+Release 1.3 (commit 6e469ab), on the RTL before RC-8, signed off all three
+revisions; the figures come from the whole sign-off runs with `--record`
+on the inputs of commits 4de01ef (base) and af102a1 (ECO and dma4).
 
 - Base revision (7.8125 ns), flow of 6b260c5: `SIGNOFF PASS creede_tcm:
   29 passed; not applicable: frozen, rebuilt, levels, faults, record`.
@@ -72,21 +83,22 @@ documents.
   31 minutes.
 
 Release 1.2 (commit 11117de) signed off all three revisions of the RTL
-before the mend; its figures are in runs/release-1.2.rst.
+before release 1.3's mend; its figures are in runs/release-1.2.rst.
 
 ## Targets and results
 
-Figures name their run. "Release 1.3" is the build above: the whole
-`signoff run` of each revision, the flow's and the ECO round's own
-extraction, and `make own-checks` on each final database
-(runs/release-1.3.rst).
+Figures name their run. "Release 1.3" is the build of the RTL before RC-8:
+the whole `signoff run` of each revision, the flow's and the ECO round's
+own extraction, and `make own-checks` on each final database
+(runs/release-1.3.rst). "Mended RTL" is `signoff run --only
+design,bench,coverage,mutants` on the RTL of this release.
 
 | Target (specification) | Base revision, 7.8125 ns | ECO revision, 7.52 ns | dma4, 7.52 ns | Run |
 |---|---|---|---|---|
 | Slot accesses per cycle, at least 4.0 | 4.000 | same RTL | patched bench | bench `workload` (`make test`) |
 | DMA beats per cycle, at least 1.0 | 1.000 | same RTL | patched bench | bench `workload` (`make test`) |
-| Line and branch coverage, at least 90% | 99.4% and 98.6% | same RTL | 99.4% and 98.6% (patched RTL) | `signoff run`, coverage; in CI |
-| Mutants caught, at least 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; survivors #18 and #107 | same | same | `signoff run`, mutants; in CI |
+| Line and branch coverage, at least 90% | 99.35% and 98.61% | same RTL | 99.4% and 98.6% (patched RTL, release 1.3) | mended RTL, `signoff run`, coverage; in CI |
+| Mutants caught, at least 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; survivors #18 and #105 | same | 29 of 30 and 19 of 20 (release 1.3) | mended RTL, `signoff run`, mutants; in CI |
 | Global route without overflow | **150** (Metal5 139, over the middle columns) | | | release 1.3 |
 | Detailed route without violations | 0, after `route_clean` | 0 | 0 | release 1.3 |
 | Setup and hold at the slow and fast corners | setup +0.121 ns, hold +0.073 ns, both modes, three corners (flow: +0.111 and +0.080 ns) | setup +0.198 ns, hold +0.081 ns (round: the same); the specification's ECO margin is 0.32 ns (**listed miss**) | as the ECO | release 1.3, `signoff run`, slack |
@@ -108,11 +120,13 @@ Closed: the specification, interface chapter and review table (DR-1 to
 DR-10, SR-1 to SR-3, the first layout's LF-1 to LF-4, the floorplan
 review's FP-1 to FP-7, RF-1 and RF-2, the release 1.0 review's RV-1 to
 RV-6, the dma4 review's DM-1 to DM-4, and the ring crossings' RC-1 to
-RC-7); the reference model and the two Murphi models (`make model`, and
-`make dma4-model` on the patched copy); the RTL with the mended crossings;
+RC-8); the reference model and the two Murphi models (`make model`, and
+`make dma4-model` on the patched copy); the RTL with the mended crossings,
+including those still in flight when `clk_core` stops;
 the testbench with twelve runs, coverage and mutants in CI, including every
 slot counter's wrap, and its idle-gate run (`make idle-gates`, whose
-self-test catches mutants #107 and #29); constraints by mode; the
+self-test catches the mutants `|load_c2` stuck at 1 and the C3 gate's
+`~rst_n` inverted); constraints by mode; the
 upright-bank floorplan with its check and self-test; the stall rework,
 proved equal to the logic before it by k-induction (runs/stall-proof.rst);
 the flow from synthesis to a GDS with its three stages on the routed
@@ -125,6 +139,12 @@ notes on supplies (the IR-drop limit shared out) and metal fill.
 
 Open, in order:
 
+- The layout and sign-off of the mended RTL in all three revisions, and
+  with them the three ECO figures that release 1.3 lost against release
+  1.2: setup +0.198 ns against +0.220 ns, 13 clock and 143 other nets
+  rewired against 3 and 140, and -0.008 ns against +0.064 ns with the
+  kit's cell Liberty. Until the new layout is signed off, the figures in
+  this list are release 1.3's.
 - The ECO's setup margin: +0.198 ns at sign-off and by the round's
   extraction, against the 0.32 ns that the specification derives
   (signoff/pending, eco-setup-margin). The worst path is bank 10's SRAM
@@ -154,7 +174,8 @@ Open, in order:
 - Metal5 over the middle columns: global routing ends with 150 units of
   overflow there on the new layout (65 in release 1.2), and the timing
   stage's route left four shorts there, which `route_clean` mends.
-- Mutant survivors: #107 (the sign-off tool's benches may not reach inside
+- Mutant survivors on the mended RTL: #105, `|load_c2` stuck at 1 (#107
+  in the draw of release 1.3; the sign-off tool's benches may not reach inside
   the design, so the idle-gate probes run as a bench of their own) and, new
   with the mended crossings, #18, the ring's core-reset catcher stuck
   running. That mutant lets the core reset's cleared request arrive as a
@@ -198,7 +219,9 @@ tree for idle power, was made and withdrawn again (review row RF-1,
 runs/idle-unit-gates.rst). A second, the mended ring crossings, came from
 failing cases of the crossings after release 1.2 (review rows RC-1 to
 RC-5) and changed `tcm_ring`, `creede_tcm`'s connection of it, and the new
-`tcm_event_sync`.
+`tcm_event_sync`. A third, after release 1.3, came from failing cases of
+crossings still in flight when `clk_core` stops (RC-8) and changed
+`tcm_ring` and `tcm_sync`, which takes a width.
 
 ## Using it
 
