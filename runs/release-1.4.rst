@@ -118,3 +118,39 @@ slew is over a threshold (commits 46961ef and the one after it).
      - 3
      - -0.013 ns (bank 8's ``A_DOUT[26]``)
      - +0.080 ns
+   * - buffers beside gates over 0.5 ns of slew, as committed
+     - 2
+     - +0.223 ns
+     - +0.064 ns
+
+The buffers went beside four gates in the first pass (bank 4's
+``A_DOUT[0]`` nand2 at 2.00 ns of slew, two of bank 5 at 1.69 and 1.29 ns,
+one at 0.57 ns) and one more in the second (1.58 ns). ``route_clean``
+found nothing to route again and ended with the same figures, and the
+finish steps wrote the base's GDS at 19:10. Global routing of this layout
+ended with 82 units of overflow (Metal5 74), against 150 in release 1.3.
+
+ECO round and dma4
+------------------
+
+The round of release 1.3 (``make eco``, round1, unchanged) ran on the new
+base's routed database::
+
+  eco: round1 before repair (extracted)
+  worst slack max -0.077
+  eco: worst setup slack 0.1784714648804806 ns after sizing, under 0.32 ns: buffering
+  eco: after round1_pass1 (extracted)
+  worst slack max 0.057
+  eco: round1: clean by its own extraction: yes, worst setup slack 0.056829209613332626 ns against the target 0.32 ns
+  eco: round1 after routing: 156 of 34658 base cells changed since the base (14 added, 141 resized, 1 moved, 0 removed), limit 1386
+
+The base reads -0.077 ns at 7.52 ns where release 1.3's read -0.213 ns,
+and sizing alone reached +0.178 ns by the round's estimate, but the routed
+pass ends at +0.057 ns, under both the specification's 0.32 ns and release
+1.2's +0.220 ns. No further pass or round was tried in this session. The
+ECO rewires 8 clock nets and 149 other nets outside the changed cells'
+nets (``make eco-rewired-nets``; release 1.2: 3 and 140, release 1.3: 13
+and 143), named again in signoff/eco_rewired_nets. dma4's change took the
+same carry gate (``_41407_``, bit 0 on its pin C), with 2 nets routed and
+every other wire held.
+

@@ -46,9 +46,14 @@ The mended RTL was laid out from synthesis twice. Fixing the bank read
 registers at their SRAM outputs before global placement, to shorten the
 paths that limit the ECO, left 693 units of global-route overflow and
 -1.0 ns after the repair stages, and was taken back. The flow of release
-1.3 reached -0.013 ns at 7.8125 ns once its timing stage buffered weak
-gates on long wires; a run with a lower slew threshold is in progress
-(runs/release-1.4.rst).
+1.3, whose timing stage now puts a buffer beside weak gates that drive
+long wires on failing paths, ends the base at +0.223 ns setup and
++0.064 ns hold at 7.8125 ns by its own extraction, with 82 units of
+global-route overflow. The ECO round of release 1.3 ends at +0.057 ns at
+7.52 ns on it (156 cells changed, 8 clock and 149 other nets rewired), and
+dma4's change takes the same carry gate. The whole sign-off runs of the
+three revisions were started on these databases and had not finished when
+this was written (runs/release-1.4.rst).
 
 Release 1.3 (commit 6e469ab), on the RTL before RC-8, signed off all three
 revisions; the figures come from the whole sign-off runs with `--record`
@@ -139,12 +144,12 @@ notes on supplies (the IR-drop limit shared out) and metal fill.
 
 Open, in order:
 
-- The layout and sign-off of the mended RTL in all three revisions, and
-  with them the three ECO figures that release 1.3 lost against release
-  1.2: setup +0.198 ns against +0.220 ns, 13 clock and 143 other nets
-  rewired against 3 and 140, and -0.008 ns against +0.064 ns with the
-  kit's cell Liberty. Until the new layout is signed off, the figures in
-  this list are release 1.3's.
+- The sign-off of the mended RTL in all three revisions, and the three
+  ECO figures that release 1.2 reached: on the new layout the ECO ends at
+  +0.057 ns (release 1.2: +0.220 ns, the specification's margin 0.32 ns)
+  and rewires 8 clock nets and 149 others (release 1.2: 3 and 140); the
+  kit Liberty case was not yet measured on it. Until the new layout is
+  signed off, the other figures in this list are release 1.3's.
 - The ECO's setup margin: +0.198 ns at sign-off and by the round's
   extraction, against the 0.32 ns that the specification derives
   (signoff/pending, eco-setup-margin). The worst path is bank 10's SRAM
