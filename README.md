@@ -12,8 +12,8 @@ cycles in place of eight.
 
 <img src="runs/floorplan.png" width="320" alt="Floorplan of creede_tcm: sixteen numbered banks in four upright columns, standard-cell density in grey, pin marks on the west, north and south edges">
 
-*The final database (base/6_final.odb) of the release 1.3 base flow, the
-RTL of commit d5be59d with the flow of 6b260c5, drawn by `make picture`
+*The final database (base/6_final.odb) of the release 1.4 base flow, the
+RTL of commit 3fcf7ae with the flow of abb8ba5, drawn by `make picture`
 (flow/floorplan_picture.py).
 The sixteen banks stand in four upright columns, and the dark bar on each
 bank is its pin edge, which faces one of the two logic strips. The grey levels give the
