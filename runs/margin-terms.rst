@@ -72,3 +72,22 @@ The sign-off case agrees with the round's own extraction (+0.198 ns). With
 the kit's own cell Liberty (revision 0.1.4) the ECO misses 7.52 ns by
 0.008 ns at the slow corner, against +0.064 ns on release 1.2's ECO. The
 base was not run again.
+
+Release 1.4
+-----------
+
+The same script (one thread a case, 7.52 ns) on the ECO's final database
+of the release 1.4 layout (``eco/6_final.odb``, round1 on the base of
+abb8ba5)::
+
+  case              worst slack   change  largest loss  endpoint
+  sign-off               0.0568  +0.0000        0.0000
+  capacitance +2%        0.0415  -0.0153        0.1059  u_crossbar.g_lane[3].return_data[8]$_DFF_P_/D
+  fill, grounded         0.0494  -0.0074        0.2262  u_crossbar.g_lane[9].return_data[8]$_DFF_P_/D
+  both                   0.0209  -0.0359        0.3249  u_crossbar.g_lane[9].return_data[8]$_DFF_P_/D
+  kit Liberty           -0.0535  -0.1103        0.2080  u_crossbar.g_lane[0].return_data[13]$_DFF_P_/D
+
+The sign-off case agrees with the round's own extraction (+0.057 ns).
+With the kit's own cell Liberty (revision 0.1.4) the ECO misses 7.52 ns by
+0.054 ns at the slow corner, against -0.008 ns on release 1.3's ECO and
++0.064 ns on release 1.2's. The base was not run again.

@@ -147,8 +147,9 @@ Open, in order:
 - The sign-off of the mended RTL in all three revisions, and the three
   ECO figures that release 1.2 reached: on the new layout the ECO ends at
   +0.057 ns (release 1.2: +0.220 ns, the specification's margin 0.32 ns)
-  and rewires 8 clock nets and 149 others (release 1.2: 3 and 140); the
-  kit Liberty case was not yet measured on it. Until the new layout is
+  and rewires 8 clock nets and 149 others (release 1.2: 3 and 140), and
+  with the kit's cell Liberty 0.1.4 it reads -0.054 ns (release 1.2:
+  +0.064 ns; `scripts/margin_terms`, runs/margin-terms.rst, Release 1.4). Until the new layout is
   signed off, the other figures in this list are release 1.3's.
 - The ECO's setup margin: +0.198 ns at sign-off and by the round's
   extraction, against the 0.32 ns that the specification derives
