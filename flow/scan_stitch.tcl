@@ -48,14 +48,25 @@ proc strip_chain {flops band_height} {
   return [concat [serpentine $west $band_height 1] [serpentine $east $band_height 0]]
 }
 
+# A flop with the first stages that feed it, in order
+proc with_first_stages {inst first_stages} {
+  set name [$inst getName]
+  if {[dict exists $first_stages $name]} {
+    return [concat [with_first_stages [dict get $first_stages $name] $first_stages] [list $inst]]
+  }
+  return [list $inst]
+}
+
 # Chains of one clock's flops in strips of equal count from west to east.
-# A synchronizer's first stage (stage1 in tcm_sync and tcm_reset_sync) goes
-# right before the flop that it feeds, its second stage, so that its output
-# drives nothing new and no chain ends on it.
+# A synchronizer's first stage (stage1 in tcm_sync and tcm_reset_sync, and
+# the catcher in tcm_event_sync, ahead of its stage1) goes right before the
+# flop that it feeds, so that its output drives nothing new and no chain
+# ends on it. The ring-reset catcher once ended chain 2 and drove
+# scan_out[2], which the sign-off crossings check failed.
 proc chains_of {flops strips band_height} {
   set first_stages {}
   foreach inst $flops {
-    if {![string match *.stage1* [$inst getName]]} {
+    if {![string match *.stage1* [$inst getName]] && ![string match *_sync.caught* [$inst getName]]} {
       continue
     }
     set second {}
@@ -84,10 +95,7 @@ proc chains_of {flops strips band_height} {
       [expr {($strip + 1) * $count / $strips - 1}]] { lindex $entry 1 }]
     set chain {}
     foreach inst [strip_chain $members $band_height] {
-      if {[dict exists $first_stages [$inst getName]]} {
-        lappend chain [dict get $first_stages [$inst getName]]
-      }
-      lappend chain $inst
+      lappend chain {*}[with_first_stages $inst $first_stages]
     }
     lappend chains $chain
   }
