@@ -715,6 +715,12 @@ ECO's set.
 Open items
 ----------
 
+The RTL was mended again after release 1.3 for enable updates and ring
+resets still crossing when ``clk_core`` stops (Creede-TCM specification,
+Clock-domain crossings). Its first layout did not sign off (run record
+Release 1.4 build), so the views of release 1.3 remain the hand-off, and
+they carry the enable timing fault that the mend removes.
+
 Release 1.3 (run record Release 1.3 build, Second ECO round and the
 sign-off of all three revisions) is the signed-off hand-off of the three
 revisions of the RTL with the mended ring crossings, in place of release

@@ -154,3 +154,48 @@ and 143), named again in signoff/eco_rewired_nets. dma4's change took the
 same carry gate (``_41407_``, bit 0 on its pin C), with 2 nets routed and
 every other wire held.
 
+
+Sign-off
+--------
+
+The three whole runs, each with ``--record``, started at 19:15 (base, 5
+jobs), 19:37 (ECO, 5 jobs) and about 19:45 (dma4, 4 jobs), beside two CI
+dry runs, the own scripts and the views. The base's run ended at 21:28::
+
+  FAIL  crossings    6 of 7 items passed, 3443 s
+        fail reset/u_ring_reset.stage2: u_ring_reset.stage2 to u_ring.u_ring_reset_sync.caught: stage 1 of 2 (u_ring.u_ring_reset_sync.caught) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[2], u_ring.u_ring_reset_sync.stage1
+  FAIL  clocks       14 of 16 items passed, 7367 s
+        fail slew/func/typ_1p20V_25C: 202.07 ps (at most 150), u_control.lane_bank_c2[11]$_DFF_PN0_/CLK; 6 of 4136 pins over
+  FAIL  goals        3 of 4 items passed, 0 s
+        fail die_area_um2/max: 2.4833e+06 (at most 2.481e+06)
+  SIGNOFF FAIL creede_tcm (not signed off): 26 passed; failed: crossings, clocks, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Everything else passed: setup +0.215 ns and hold +0.058 ns over both modes
+and three corners, 68.1 mW, ir, DRC, LVS, equivalence, gate-level
+simulation, coverage and mutants. The three failures have three causes:
+
+- Crossings: scan stitching ordered only the ``stage1`` flops before their
+  second stage, and the ring-reset catcher ended chain 2 and drove
+  ``scan_out[2]``. The stitcher of bf7520f puts every catcher right before
+  its synchronizer; the floorplan check now counts catchers and fails on
+  this database, and passes on the global placement of the new stitcher.
+  The ECO and dma4 runs fail the same item. It stands in signoff/pending.
+- Clock slew: six clock pins of ``u_control`` read 202 ps at the typical
+  corner against 150 ps. The repair stage's clock step aims at 0.18 ns at
+  the slow corner (``ECO_CLOCK_SLEW``) and was not changed.
+- Die area: the 36 flops that the mended crossing adds grew the
+  synthesized area, and the outline, which the flow derives from it, grew
+  from 1247.52 to 1248.96 um wide, over the locked die-area goal of
+  2,480,419 um2. The outline must be held at the frozen die in the next
+  layout.
+
+The sign-off figures were written to runs/signoff.csv by ``--record`` and
+taken out again, since the run failed; that file keeps release 1.3's.
+
+The own scripts, run with the floorplan check as it stood before bf7520f,
+passed on all three databases: ``clk_core`` insertion 2.981 ns and skew
+0.580 ns on the base (2.984 ns and 0.580 ns on the ECO), 98.14% of flops
+gated (77 ungated), idle power 14.3% of busy at the slow corner (14.2% on
+the ECO and dma4), 8 of 8 chains, 8 of 8 outputs known, and on the ECO
+exactly the listed nets rewired. The views of the three were written.
+Every one of these margins is thinner than in release 1.3.

@@ -23,7 +23,7 @@ the banks are their 10 um keep-outs. The red marks are the pins, labelled
 by port group. The routed GDS picture runs/route-timing.png is of release
 1.2's base (runs/route-timing.rst).*
 
-**Status: release 1.4 in progress. The RTL mends the enable crossing for an update or ring reset still crossing when `clk_core` stops (review row RC-8), and its testbench, coverage and mutants pass; its layout is being made again, and no revision of it is signed off yet. The signed-off figures below are release 1.3's, of the RTL before this mend.**
+**Status: release 1.4 not signed off. The RTL mends the enable crossing for an update or ring reset still crossing when `clk_core` stops (review row RC-8), and its testbench, coverage and mutants pass. Its first full layout ends SIGNOFF FAIL on three items (a reset catcher at a scan chain's end, six clock pins over the typical slew limit, and the die 0.1% over the frozen area); their fixes are partly committed and need a new layout. The signed-off figures below are release 1.3's, of the RTL before this mend.**
 
 An update, or a short ring reset, that was half way through its
 synchronizer when `clk_core` stopped completed after the restart and
@@ -47,13 +47,18 @@ registers at their SRAM outputs before global placement, to shorten the
 paths that limit the ECO, left 693 units of global-route overflow and
 -1.0 ns after the repair stages, and was taken back. The flow of release
 1.3, whose timing stage now puts a buffer beside weak gates that drive
-long wires on failing paths, ends the base at +0.223 ns setup and
-+0.064 ns hold at 7.8125 ns by its own extraction, with 82 units of
-global-route overflow. The ECO round of release 1.3 ends at +0.057 ns at
-7.52 ns on it (156 cells changed, 8 clock and 149 other nets rewired), and
-dma4's change takes the same carry gate. The whole sign-off runs of the
-three revisions were started on these databases and had not finished when
-this was written (runs/release-1.4.rst).
+long wires on failing paths (flow of abb8ba5), ends the base at +0.223 ns
+at 7.8125 ns, with 82 units of global-route overflow. Its whole sign-off
+run ends `SIGNOFF FAIL creede_tcm: 26 passed; failed: crossings, clocks,
+goals`, with setup +0.215 ns, hold +0.058 ns, DRC, LVS, power and IR
+passed. The ring-reset catcher ended scan chain 2 and drove `scan_out[2]`
+(the stitcher of bf7520f places catchers before their synchronizers, and
+the floorplan check now catches it), six `u_control` clock pins read
+202 ps against 150 ps at the typical corner, and the outline, derived
+from the grown synthesis, is 1.44 um wider than the frozen die. The ECO
+round ends at +0.057 ns at 7.52 ns (156 cells changed, 8 clock and 149
+other nets rewired), and the ECO's and dma4's runs fail the same
+crossing item (runs/release-1.4.rst).
 
 Release 1.3 (commit 6e469ab), on the RTL before RC-8, signed off all three
 revisions; the figures come from the whole sign-off runs with `--record`
@@ -144,6 +149,13 @@ notes on supplies (the IR-drop limit shared out) and metal fill.
 
 Open, in order:
 
+- The release 1.4 layout fails sign-off on three items, each in
+  signoff/pending: the ring-reset catcher at the end of scan chain 2
+  (stitcher mended in bf7520f, checked at global placement only), six
+  clock pins over 150 ps at the typical corner, and the die 0.1% over the
+  frozen area, because the outline follows the grown synthesis. A new
+  layout with the mended stitcher and the outline held at the frozen die
+  is the next step; it has not been run.
 - The sign-off of the mended RTL in all three revisions, and the three
   ECO figures that release 1.2 reached: on the new layout the ECO ends at
   +0.057 ns (release 1.2: +0.220 ns, the specification's margin 0.32 ns)
