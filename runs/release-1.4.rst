@@ -199,3 +199,14 @@ gated (77 ungated), idle power 14.3% of busy at the slow corner (14.2% on
 the ECO and dma4), 8 of 8 chains, 8 of 8 outputs known, and on the ECO
 exactly the listed nets rewired. The views of the three were written.
 Every one of these margins is thinner than in release 1.3.
+
+The ECO's run ended at 21:55::
+
+  SIGNOFF FAIL creede_tcm-eco (not signed off): 27 passed; failed: crossings, clocks, goals; not applicable: rebuilt, levels, faults, record
+
+with the same three causes (clock slew 199.8 ps on the same pins, the same
+die), setup +0.057 ns and hold +0.060 ns at 7.52 ns, 70.7 mW, and 0.520%
+of the base's cells changed. dma4's run had failed the same crossing item
+and was still running when this record was written; its verdict is not
+recorded here. Both runs' figures written by ``--record`` were taken out
+of runs/signoff.csv again.

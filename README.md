@@ -57,8 +57,10 @@ the floorplan check now catches it), six `u_control` clock pins read
 202 ps against 150 ps at the typical corner, and the outline, derived
 from the grown synthesis, is 1.44 um wider than the frozen die. The ECO
 round ends at +0.057 ns at 7.52 ns (156 cells changed, 8 clock and 149
-other nets rewired), and the ECO's and dma4's runs fail the same
-crossing item (runs/release-1.4.rst).
+other nets rewired); its whole run ends `SIGNOFF FAIL creede_tcm-eco:
+27 passed; failed: crossings, clocks, goals` for the same three causes,
+and dma4's run had failed the same crossing item when this was written
+(runs/release-1.4.rst).
 
 Release 1.3 (commit 6e469ab), on the RTL before RC-8, signed off all three
 revisions; the figures come from the whole sign-off runs with `--record`
