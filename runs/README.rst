@@ -581,3 +581,33 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 
      - 
      - release-1.3
+   * - RTL of 3fcf7ae (enable word taken when two samples agree), read registers fixed at their SRAM outputs (e114a76)
+     - repair stage (route_eco), at 7.8125
+     - -1.045 (at 7.8125)
+     - 
+     - +0.080
+     - 693
+     - 
+     - 
+     - 
+     - release-1.4
+   * - the same RTL, flow of release 1.3 with the timing stage's buffers beside weak gates (abb8ba5)
+     - route_clean
+     - +0.223 (at 7.8125)
+     - 0
+     - +0.064
+     - 82 (Metal5 74)
+     - 0
+     - 
+     - 
+     - release-1.4
+   * - ECO round on that base
+     - ECO round 1
+     - +0.057 (at 7.52)
+     - 0
+     - +0.071
+     - 
+     - 0
+     - 
+     - 
+     - release-1.4
