@@ -367,7 +367,7 @@ target is standard-cell power at or below 15% of full load.
        and while the ring reset is seen
 
 The synchronizers, the reset synchronizers and a few state bits of the
-crossings stay ungated, about 40 flops. At most 5% of all flops may be
+crossings stay ungated, about 80 flops. At most 5% of all flops may be
 ungated, which the gated-flop script ``scripts/gated_flops`` counts after
 synthesis and on the final netlist. A slot's gate stays closed while its packet
 is stalled and while no request arrives, so an idle core costs nothing in the

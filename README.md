@@ -205,11 +205,8 @@ Open, in order:
 - Weaknesses of the crossing tests, found by an independent probe bench
   that was not committed: a copy of the RTL whose ring reset also clears
   the snapshot acknowledge passes `ring_reset` (only `ring_counters`
-  catches it). The same probe's copy with the reload after core reset
-  removed passed every run until `enable_reset` gained a core reset after
-  an even count of updates (commit 4de01ef), which fails on it. A torn word on the reload edge needs a
-  metastable sample and is argued only (RC-5); `clk_ring` stopped and both
-  resets overlapping were not simulated.
+  catches it). `clk_ring` stopped and both resets overlapping were not
+  simulated.
 - Weaknesses found so far: the stall path is sensitive to placement; slot
   0's counter wrap is a bench run of its own (`make counter-wrap-slot0`, in
   CI) that gate-level simulation and the mutants do not repeat; the
