@@ -45,7 +45,7 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7812
 export REMOVE_ABC_BUFFERS = 1
 
-# Floorplan: the outline comes from the synthesized area (outline.tcl)
+# Floorplan: the frozen outline (outline.tcl)
 OUTLINE_FILE = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/outline.mk
 -include $(OUTLINE_FILE)
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
