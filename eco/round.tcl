@@ -142,8 +142,7 @@ puts "eco: [llength $clock_nets] clock nets and [dict size $clock_cells] clock c
 # every routed net held the router's repair stalled at 155 violations on a
 # trial database, and with the clock nets held it left two resized cells'
 # outputs shorted to clock wires, which sign-off's LVS found. The repair
-# stages route every signal net again on their first route instead
-# (eco_route.tcl).
+# and timing stages of the base read their start databases the same way.
 set ::eco_design_read 1
 remove_fillers
 global_route -allow_congestion

@@ -67,6 +67,7 @@ proc eco_pass {label edits} {
   foreach inst [$::block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
   }
+  set places [cell_places]
 
   # The incremental router starts ahead of the edits and so follows every
   # net that they make. Started after them (as the repair stage does), it
@@ -119,20 +120,9 @@ proc eco_pass {label edits} {
   check_placement -verbose
 
   # Only placed cells' nets lose their wires: the router learns of a net
-  # only through its guides.
-  set nets [dict create]
-  foreach inst $changed {
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      dict set nets [$net getName] $net
-    }
-  }
+  # only through its guides. Of a cell that kept its master and place, only
+  # the nets on pins whose net changed (eco_route.tcl).
+  set nets [rerouted_nets $changed $before $places]
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

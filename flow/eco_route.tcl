@@ -121,3 +121,82 @@ proc extract_in_own_session {copy slow fast} {
     $::env(FLOW_DIR)/extract_spef.tcl >@ stdout 2>@ stderr
   file delete $copy
 }
+
+# Loads a routed database from the results with its wires first written in
+# the router's own form (eco/wire_paths.py), so that the router reads them
+# and each pass routes only the nets it changed; as the ECO rounds do.
+proc load_reencoded_design {odb sdc stem} {
+  set start $::env(RESULTS_DIR)/${stem}_start.odb
+  file copy -force $::env(RESULTS_DIR)/$odb $start
+  exec $::env(OPENROAD_EXE) -no_splash -exit -python $::env(FLOW_DIR)/../eco/wire_paths.py $start >@ stdout 2>@ stderr
+  load_design ${stem}_start.odb $sdc
+  file delete $start
+  set ::eco_design_read 1
+}
+
+# Places of all cells before a pass's edits: location and orientation
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc routed_net {net} {
+  return [expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+
+# Nets that lose their wires after a pass's edits and legalization, from
+# the changed cells and their states before the edits (cell_state: master,
+# then the net on each pin in order). A cell that was added, resized, or
+# left off its old place loses the wires of all its nets. A cell that only
+# changed connections (a buffer on one of its pins, swapped pins) keeps its
+# place, so only the nets on the pins whose net changed lose theirs; its
+# other nets, a register's clock net above all, keep their routes. A net
+# that a cell's pin left keeps a wire to that pin, so it is routed again
+# too. In the release 1.4 base, a hold buffer on a register's scan input
+# and another on a reset pin had the whole clock net of six u_control
+# registers routed again after the clock step had judged it, and its slew
+# at the slow corner went from 0.148 to 0.366 ns (0.202 ns at the typical
+# corner at sign-off, against 150 ps).
+proc rerouted_nets {changed before places} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach inst $changed {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set name [$inst getName]
+    set current [lmap iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      expr {$net eq "NULL" ? "" : [$net getName]}
+    }]
+    set old {}
+    set whole 1
+    if {[dict exists $before $name]} {
+      set old [lrange [dict get $before $name] 1 end]
+      set whole [expr {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]
+                       || [dict get $places $name] ne [concat [$inst getLocation] [$inst getOrient]]}]
+    }
+    foreach iterm [$inst getITerms] now $current was $old {
+      if {!$whole && $now eq $was} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[routed_net $net]} {
+        dict set nets $now $net
+      }
+    }
+    # Nets that a pin of this cell left
+    foreach was $old {
+      if {$was ne "" && [lsearch -exact $current $was] < 0} {
+        set net [$block findNet $was]
+        if {[routed_net $net]} {
+          dict set nets $was $net
+        }
+      }
+    }
+  }
+  return $nets
+}

@@ -15,7 +15,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
 source $::env(FLOW_DIR)/electrical.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+# The routed database's wires are kept (eco_route.tcl). The stage's first
+# route once routed every signal net again from its guides: in the release
+# 1.4 base that gave the clock net of six u_control registers, which the
+# clock step had judged at 0.148 ns of slew, a route with 0.366 ns.
+load_reencoded_design 5_3_fillcell.odb 5_1_grt.sdc 5_4_eco
 # The global router's layers and capacity, as in the global route stage
 source $::env(FLOW_DIR)/global_route.tcl
 set ::block [ord::get_db_block]
@@ -75,6 +79,7 @@ proc eco_pass {label edits} {
   foreach inst [$::block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
   }
+  set places [cell_places]
 
   uplevel 1 $edits
 
@@ -122,19 +127,9 @@ proc eco_pass {label edits} {
   # Only placed cells' nets lose their wires. The router keeps its own copy
   # of the design in the session and learns of a net only through its
   # guides, so a macro's nets dropped without a moved cell stayed unrouted.
-  set nets [dict create]
-  foreach inst $changed {
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      dict set nets [$net getName] $net
-    }
-  }
+  # Of a cell that kept its master and place, only the nets on pins whose
+  # net changed (eco_route.tcl).
+  set nets [rerouted_nets $changed $before $places]
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

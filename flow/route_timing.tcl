@@ -17,7 +17,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(FLOW_DIR)/electrical.tcl
 source $::env(FLOW_DIR)/eco_pass.tcl
-load_design 5_4_eco.odb 5_4_eco.sdc
+# The repaired database's wires are kept (eco_route.tcl)
+load_reencoded_design 5_4_eco.odb 5_4_eco.sdc 5_5_timing
 # The global router's layers and capacity, as in the global route stage
 source $::env(FLOW_DIR)/global_route.tcl
 set ::block [ord::get_db_block]
