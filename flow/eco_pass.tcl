@@ -98,9 +98,22 @@ proc eco_pass {label edits} {
     return 0
   }
 
-  # A changed cell is nudged by one unit, which marks its nets for the
-  # router, and legalization puts it back on a site. Macros stay.
+  # An added or resized cell is nudged by one unit, which marks its nets
+  # for the router, and legalization puts it back on a site. Macros stay.
+  # A cell that only changed connections stays where it is, held with the
+  # unchanged ones: the router, started ahead of the edits, follows its
+  # changed nets, and a nudge would give all its nets new guides. In a
+  # trial round with every changed cell nudged, the clock nets of four
+  # registers that had only gained a hold buffer came out with new wires.
+  set moving {}
   foreach inst $changed {
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend moving $inst
+    }
+  }
+  foreach inst $moving {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       lassign [$inst getLocation] x y
       $inst setLocation [expr {$x + 1}] $y
@@ -108,7 +121,7 @@ proc eco_pass {label edits} {
   }
   set held {}
   foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
