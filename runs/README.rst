@@ -611,3 +611,23 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 
      - 
      - release-1.4
+   * - the same RTL, frozen outline, stitcher of bf7520f, routed wires kept (flow of aa68895)
+     - route_clean; own scripts failed insertion 3.390, skew 0.869, idle power 16.7%
+     - +0.206 (at 7.8125, stage's extraction)
+     - 0
+     - +0.080
+     - 46 (Metal5 40)
+     - 
+     - 
+     - 
+     - release-1.4
+   * - ECO round on that base
+     - ECO round 1, not clean
+     - -0.092 (at 7.52, round's extraction)
+     - -0.117
+     - +0.075
+     - 
+     - 
+     - 
+     - 
+     - release-1.4

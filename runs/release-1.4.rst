@@ -210,3 +210,136 @@ of the base's cells changed. dma4's run had failed the same crossing item
 and was still running when this record was written; its verdict is not
 recorded here. Both runs' figures written by ``--record`` were taken out
 of runs/signoff.csv again.
+
+
+Third layout: frozen outline, mended stitcher, routed wires kept
+-----------------------------------------------------------------
+
+The third layout ran the whole flow from synthesis at commit aa68895 (flow
+of 09ed7f7 and aa68895, outline of dd30ae7, stitcher of bf7520f), in a work
+folder of its own, at 8 threads, from 23:00 to 00:37.
+
+Changes against the second layout:
+
+- The outline is the frozen one, 1247.52 x 1988.28 um (dd30ae7). The 48%
+  rule on this synthesis (22,533 cells, 367,503 um2) gives a core of
+  1228.80 x 1965.60 um; the frozen core holds it at 48.1%.
+- The repair stage judged the clock net behind the six ``u_control`` pins
+  at 0.148 ns of slew (slow corner, the stage's own extraction) and split
+  nothing there, but its first detailed route then routed every signal net
+  again from its guides, and a later pass routed the whole net again
+  because two of its registers had gained a hold buffer and a new reset
+  net: after the stage the net read 0.366 ns. The repair and timing stages
+  now keep the routed wires (re-encoded by eco/wire_paths.py, as the
+  clean stage and the ECO rounds do), and a cell whose only change is a
+  connection keeps the wires of its other nets (09ed7f7).
+- The passes of eco_pass.tcl no longer nudge a cell that only changed a
+  connection, so the incremental global router does not give all its
+  nets new guides (aa68895). On the second layout's database, ECO round1
+  at 4 threads: 470 nets routed again, 8 clock and 149 other nets
+  rewired, +0.057 ns (the round of record, 8 threads); 380 nets, 9 clock
+  and 154 other nets rewired, +0.084 ns with 09ed7f7; 4 clock and 148 other
+  nets rewired, +0.084 ns with aa68895. A second pass in the round
+  (ECO_ROUND_PASSES 2, trial only) read +0.231 ns after sizing and ended at
+  +0.073 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, slow corner, stage's own extraction
+     - Second layout
+     - Third layout
+   * - global route, overflow
+     - 82 (Metal5 74)
+     - 46 (Metal5 40)
+   * - repair stage, end
+     - -0.431 ns
+     - -0.127 ns
+   * - timing stage, end
+     - +0.223 ns
+     - +0.206 ns
+   * - repair and timing stages, wall time
+     - 65 and 80 minutes
+     - 63 and 5 minutes
+
+The floorplan check on the placed database passed 15 of 15 items,
+``chain-sync`` included (24 synchronizer first stages on the chains, no
+chain ending on one).
+
+The own scripts on the final database passed the outline, layers, chains,
+gated flops (98.14%, 77 ungated), scan shift (8 of 8 chains) and four-state
+simulation (8 of 8 outputs), and failed three of the specification's
+targets::
+
+  clk_core: 3982 clock pins (16 on SRAMs), arrival 2.521 to 3.390 ns, mean 3.160 ns, SRAMs 2.567 to 3.293 ns
+  FAIL clk_core insertion delay: 3.390 ns (limit 3.0 ns)
+  FAIL clk_core skew: 0.869 ns (limit 0.6 ns)
+  FAIL idle-power: at the slow corner idle standard-cell power is 16.7% of busy (limit 15%)
+
+The tree builder had put 144 delay buffers into ``clk_core`` to balance
+the register trees against the SRAMs' own clock insertion from their
+Liberty views (131 on the second layout); on its placement estimates the
+tree already spread from 2.118 to 2.857 ns, and the repair stage's
+balance step, which lifts groups more than 0.45 ns early, found the pins
+from 2.430 to 3.619 ns and added 479 buffers ahead of gates (230 on the
+second layout). On sign-off's typical parasitics (an own OpenSTA query)
+the worst register clock pin reads 113 ps, under the 150 ps limit; the
+two ``u_control`` clock gates read 0.50 ns at their clock pins, which
+sign-off's clock slew item does not count.
+
+ECO round on the third layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base read -0.098 ns at 7.52 ns before the round, on bank 10's read
+path::
+
+     3.217 ^ u_crossbar.g_bank[10].u_bank.u_sram.u_macro/A_CLK
+     5.464    8.681 ^ .../u_macro/A_DOUT[6]
+     0.161    8.842 ^ wire16373/X (sg13g2_buf_8)
+     0.448    9.290 v _36865_/Y (sg13g2_nand2_2)      0.093 pF, 0.557 ns slew
+     0.151    9.441 ^ _36866_/Y (sg13g2_inv_2)
+     capture clock at the read register: 2.320 ns
+
+The SRAM's clock arrives 0.9 ns after its read register's: the tree
+builder's delay buffers (six under ``clkbuf_leaf_27_clk_core``) and three
+of the balance step's buffers ahead of the SRAM's gate. Round1 as
+committed (``make eco``, 8 threads) ended::
+
+  eco: round1: clean by its own extraction: no, worst setup slack -0.09236878190434118 ns against the target 0.32 ns
+  eco: round1 after routing: 360 of 35305 base cells changed since the base (48 added, 312 resized, 0 moved, 0 removed), limit 1412
+
+A trial that put the timing stage's buffer beside every gate over 0.5 ns
+of slew on a path under the round's 0.32 ns target (20 buffers, the
+procedure moved to a file of its own) read -0.014 ns after sizing and
+ended at -0.325 ns after routing: bank 10's ``A_DOUT[13]`` net came out
+at 0.41 pF where the wire buffer drove the nand2 over the strip. The
+trial was taken back; its patch was not committed. The ECO revision of
+this layout cannot meet 7.52 ns, and it was not signed off.
+
+The clock tree is where this layout lost its margins, so the flow now
+builds the tree without the SRAMs' insertion delay (daa61a8). On the third
+layout's own placement (``scripts/clock_tree_report --estimate`` on
+4_cts.odb):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree builder
+     - Delay buffers
+     - Clock pins, estimates
+     - SRAM clock pins
+   * - as in the third layout
+     - 144
+     - 2.118 to 2.857 ns
+     - 2.256 to 2.817 ns
+   * - ``-delay_buffer_derate 0``
+     - 144 (no change)
+     - 2.118 to 2.857 ns
+     - 2.256 to 2.817 ns
+   * - ``-no_insertion_delay`` (daa61a8)
+     - none (no latency balancing)
+     - 1.354 to 2.526 ns
+     - 1.487 to 2.002 ns
+
+The second layout, for comparison, spread from 2.079 to 2.658 ns on its
+tree's estimates.

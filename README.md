@@ -23,7 +23,7 @@ the banks are their 10 um keep-outs. The red marks are the pins, labelled
 by port group. The routed GDS picture runs/route-timing.png is of release
 1.2's base (runs/route-timing.rst).*
 
-**Status: release 1.4 not signed off. The RTL mends the enable crossing for an update or ring reset still crossing when `clk_core` stops (review row RC-8), and its testbench, coverage and mutants pass. Its first full layout ends SIGNOFF FAIL on three items (a reset catcher at a scan chain's end, six clock pins over the typical slew limit, and the die 0.1% over the frozen area); their fixes are partly committed and need a new layout. The signed-off figures below are release 1.3's, of the RTL before this mend.**
+**Status: release 1.4 not signed off. The RTL mends the enable crossing for an update or ring reset still crossing when `clk_core` stops (review row RC-8), and its testbench, coverage and mutants pass. Of its three full layouts, the third mends the three sign-off misses of the second (a reset catcher at a scan chain's end, clock pins over the typical slew limit, the die over the frozen area) but misses the specification's clock insertion, skew and idle-power targets, and its 133 MHz ECO ends at -0.092 ns. The flow now builds the clock tree without the SRAMs' insertion delay (daa61a8); a layout of that flow has not been signed off. The signed-off figures below are release 1.3's, of the RTL before this mend.**
 
 An update, or a short ring reset, that was half way through its
 synchronizer when `clk_core` stopped completed after the restart and
@@ -42,25 +42,43 @@ to seven core edges before the stop; on release 1.3's RTL they fail (8 and
 coverage 99.35% of lines and 98.61% of branches, mutants 29 of 30 and 19
 of 20.
 
-The mended RTL was laid out from synthesis twice. Fixing the bank read
-registers at their SRAM outputs before global placement, to shorten the
-paths that limit the ECO, left 693 units of global-route overflow and
--1.0 ns after the repair stages, and was taken back. The flow of release
-1.3, whose timing stage now puts a buffer beside weak gates that drive
-long wires on failing paths (flow of abb8ba5), ends the base at +0.223 ns
-at 7.8125 ns, with 82 units of global-route overflow. Its whole sign-off
-run ends `SIGNOFF FAIL creede_tcm: 26 passed; failed: crossings, clocks,
-goals`, with setup +0.215 ns, hold +0.058 ns, DRC, LVS, power and IR
-passed. The ring-reset catcher ended scan chain 2 and drove `scan_out[2]`
-(the stitcher of bf7520f places catchers before their synchronizers, and
-the floorplan check now catches it), six `u_control` clock pins read
-202 ps against 150 ps at the typical corner, and the outline, derived
-from the grown synthesis, is 1.44 um wider than the frozen die. The ECO
-round ends at +0.057 ns at 7.52 ns (156 cells changed, 8 clock and 149
-other nets rewired); its whole run ends `SIGNOFF FAIL creede_tcm-eco:
-27 passed; failed: crossings, clocks, goals` for the same three causes,
-and dma4's run had failed the same crossing item when this was written
-(runs/release-1.4.rst).
+The mended RTL was laid out from synthesis three times
+(runs/release-1.4.rst):
+
+- Fixing the bank read registers at their SRAM outputs before global
+  placement left 693 units of global-route overflow and -1.0 ns after the
+  repair stages; taken back.
+- The flow of release 1.3, with a timing-stage buffer beside weak gates on
+  long wires of failing paths (abb8ba5): `SIGNOFF FAIL creede_tcm: 26
+  passed; failed: crossings, clocks, goals` (setup +0.215 ns, hold
+  +0.058 ns). The ring-reset catcher ended scan chain 2, six `u_control`
+  clock pins read 202 ps against 150 ps at the typical corner, and the
+  outline, derived from the grown synthesis, was 1.44 um wider than the
+  frozen die. Its ECO ended at +0.057 ns at 7.52 ns with 8 clock and 149
+  other nets rewired, and failed the same three items.
+- The flow of aa68895: the frozen outline (dd30ae7), catchers stitched
+  before their synchronizers (bf7520f), and repair and timing stages that
+  keep the routed wires and route again only the nets that a pass changed
+  (09ed7f7, aa68895), since the repair stage's full reroute had given that
+  clock net 0.366 ns of slew after its clock step had judged it at
+  0.148 ns. Global routing ended with 46 units of overflow, the timing
+  stage at +0.206 ns at 7.8125 ns, and the floorplan check passed 15 of 15
+  items. The worst register clock pin reads 113 ps at the typical corner
+  (own OpenSTA query on sign-off's parasitics). But the tree builder's
+  latency balancing against the SRAMs' insertion delay put 144 delay
+  buffers into `clk_core`, and the own scripts failed insertion 3.390 ns
+  (limit 3.0), skew 0.869 ns (limit 0.6) and idle power 16.7% of busy
+  (limit 15%). Bank 10's SRAM clock came 0.9 ns after its read
+  registers', and the ECO round ended at -0.092 ns at 7.52 ns, so that
+  revision was not signed off.
+
+The tree builder now skips that balancing (daa61a8): on the third
+layout's placement the latest clock pin then read 2.526 ns on estimates
+(2.857 ns before), with the SRAMs at 1.487 to 2.002 ns. The round of the
+ECO on the second layout's database, in a trial at 4 threads, rewired 4
+clock nets and 148 others with aa68895's passes (8 and 149 in its run of
+record). Until a layout of the present
+flow is signed off, release 1.3's views remain the hand-off.
 
 Release 1.3 (commit 6e469ab), on the RTL before RC-8, signed off all three
 revisions; the figures come from the whole sign-off runs with `--record`
@@ -151,20 +169,21 @@ notes on supplies (the IR-drop limit shared out) and metal fill.
 
 Open, in order:
 
-- The release 1.4 layout fails sign-off on three items, each in
-  signoff/pending: the ring-reset catcher at the end of scan chain 2
-  (stitcher mended in bf7520f, checked at global placement only), six
-  clock pins over 150 ps at the typical corner, and the die 0.1% over the
-  frozen area, because the outline follows the grown synthesis. A new
-  layout with the mended stitcher and the outline held at the frozen die
-  is the next step; it has not been run.
-- The sign-off of the mended RTL in all three revisions, and the three
-  ECO figures that release 1.2 reached: on the new layout the ECO ends at
-  +0.057 ns (release 1.2: +0.220 ns, the specification's margin 0.32 ns)
-  and rewires 8 clock nets and 149 others (release 1.2: 3 and 140), and
-  with the kit's cell Liberty 0.1.4 it reads -0.054 ns (release 1.2:
-  +0.064 ns; `scripts/margin_terms`, runs/margin-terms.rst, Release 1.4). Until the new layout is
-  signed off, the other figures in this list are release 1.3's.
+- Release 1.4's layout: the third layout met the three sign-off items
+  that the second missed, but missed the specification's clock insertion
+  (3.390 ns against 3.0), skew (0.869 ns against 0.6) and idle power
+  (16.7% against 15%), and its ECO ends at -0.092 ns at 7.52 ns. The flow
+  now builds the tree without the SRAMs' insertion delay (daa61a8); a
+  layout of that flow, its ECO round, dma4 and the whole sign-off of the
+  three revisions with every own script remain to be done.
+- The three ECO figures that release 1.2 reached are not reached on any
+  layout of the mended RTL: setup +0.057 ns (second layout) and -0.092 ns
+  (third) against release 1.2's +0.220 ns and the specification's margin
+  of 0.32 ns; 8 clock and 149 other nets rewired on the second layout
+  (release 1.2: 3 and 140); the kit's cell Liberty 0.1.4 read -0.054 ns on
+  the second layout's ECO (release 1.2: +0.064 ns; `scripts/margin_terms`,
+  runs/margin-terms.rst, Release 1.4). Until a new layout is signed off,
+  the other figures in this list are release 1.3's.
 - The ECO's setup margin: +0.198 ns at sign-off and by the round's
   extraction, against the 0.32 ns that the specification derives
   (signoff/pending, eco-setup-margin). The worst path is bank 10's SRAM
@@ -192,8 +211,9 @@ Open, in order:
   there, and the patched testbench checks the cycle exactly. The stall
   proof was not repeated on the patched arbiter.
 - Metal5 over the middle columns: global routing ends with 150 units of
-  overflow there on the new layout (65 in release 1.2), and the timing
-  stage's route left four shorts there, which `route_clean` mends.
+  overflow there on release 1.3's layout (65 in release 1.2, 40 of 46 on
+  release 1.4's third layout), and release 1.3's timing stage left four
+  shorts there, which `route_clean` mends.
 - Mutant survivors on the mended RTL: #105, `|load_c2` stuck at 1 (#107
   in the draw of release 1.3; the sign-off tool's benches may not reach inside
   the design, so the idle-gate probes run as a bench of their own) and, new
@@ -217,9 +237,10 @@ Open, in order:
   so its 0.5% share is compared by hand; OpenSTA counts no capacitance miss
   under about 1 fF, so the stages check the SRAM outputs themselves with a
   3% margin; the repair stage keeps its own copies of the pass procedures
-  and of the extraction, as its run of record used them; the repair and
-  timing stages still route every signal net again in their first
-  detailed route; `clk_core`'s insertion delay, 2.931 ns, leaves 69 ps to
+  and of the extraction, as its run of record used them; on the third
+  layout the two `u_control` clock gates read 0.50 ns of slew at their
+  clock pins at the typical corner, which sign-off's clock slew item does
+  not count; `clk_core`'s insertion delay, 2.931 ns, leaves 69 ps to
   the 3.0 ns limit.
 
 ## RTL freeze
