@@ -99,17 +99,6 @@ export ENABLE_DPO = 0
 # 0.466 ns; at 300 um the spread grew to 0.601 ns (runs/clock-tree.rst).
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
-# The tree builder balances the register trees against the SRAMs' own clock
-# insertion delay from their Liberty views with delay buffers. On the
-# layout of dd30ae7 that put the latest clock pin at 2.857 ns on the tree's
-# estimates and 3.390 ns routed (limit 3.0), left bank 10's SRAM clock
-# 0.9 ns after its read registers' at the slow corner, which held the
-# 133 MHz ECO at -0.09 ns, and left idle power at 16.7% of busy (limit
-# 15%). Without it (-no_insertion_delay) the latest pin read 2.526 ns on
-# the estimates of the same placement, with the SRAMs from 1.487 to
-# 2.002 ns; the repair stage's balance step then lifts the early groups.
-# CTS_ARGS replaces the two settings above, so they are repeated as flags.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 -sink_clustering_size 8 -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
