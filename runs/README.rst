@@ -631,3 +631,23 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 
      - 
      - release-1.4
+   * - the same RTL and placement, tree without latency balancing (flow of daa61a8, taken back in 4e07007)
+     - route_clean; clock_tree_report: clk_core insertion 3.161, skew 1.823, clk_ring skew 0.701
+     - +0.226 (at 7.8125, stage's extraction)
+     - 
+     - 
+     - 39 (Metal5 34)
+     - 
+     - 
+     - 
+     - release-1.4
+   * - ECO round on that base
+     - ECO round 1, not clean
+     - +0.116 (at 7.52, round's extraction)
+     - 0.000
+     - +0.080
+     - 
+     - 
+     - 
+     - 
+     - release-1.4

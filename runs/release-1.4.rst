@@ -262,6 +262,15 @@ Changes against the second layout:
      - 65 and 80 minutes
      - 63 and 5 minutes
 
+The run's stages.py was the one of its start (dd30ae7), whose key for the
+repair and timing stages did not yet cover eco/wire_paths.py; 09ed7f7
+added it, so the stored keys of those stages no longer match, and a
+later ``make finish`` in that folder began the repair stage again. That
+second start was stopped and deleted the stage's 5_4_eco.odb; the later
+stages' results and the final database are those of the first run. The
+whole log of the run of record is the ``make finish`` output, since the
+repair stage's own log was overwritten by the second start.
+
 The floorplan check on the placed database passed 15 of 15 items,
 ``chain-sync`` included (24 synchronizer first stages on the chains, no
 chain ending on one).
@@ -316,8 +325,8 @@ at 0.41 pF where the wire buffer drove the nand2 over the strip. The
 trial was taken back; its patch was not committed. The ECO revision of
 this layout cannot meet 7.52 ns, and it was not signed off.
 
-The clock tree is where this layout lost its margins, so the flow now
-builds the tree without the SRAMs' insertion delay (daa61a8). On the third
+The clock tree is where this layout lost its margins, so the next trial
+built the tree without the SRAMs' insertion delay (daa61a8). On the third
 layout's own placement (``scripts/clock_tree_report --estimate`` on
 4_cts.odb):
 
@@ -343,3 +352,34 @@ layout's own placement (``scripts/clock_tree_report --estimate`` on
 
 The second layout, for comparison, spread from 2.079 to 2.658 ns on its
 tree's estimates.
+
+Fourth layout: tree without latency balancing (trial, taken back)
+-----------------------------------------------------------------
+
+The flow of daa61a8 ran from synthesis through the GDS in a work folder
+of its own, at 8 threads, from 02:00 to 03:27; its stages up to placement
+had the third layout's keys. Global routing ended with 39 units of
+overflow (Metal5 34), the repair stage at +0.211 ns and the timing stage
+at +0.226 ns (stages' extraction, at 7.8125 ns). ``scripts/clock_tree_report`` on the final database::
+
+  clk_core: 3982 clock pins (16 on SRAMs), arrival 1.338 to 3.161 ns, mean 2.574 ns, SRAMs 2.287 to 3.051 ns
+  FAIL clk_core insertion delay: 3.161 ns (limit 3.0 ns)
+  FAIL clk_core skew: 1.823 ns (limit 0.6 ns)
+  clk_ring: 170 clock pins (0 on SRAMs), arrival 0.411 to 1.112 ns, mean 1.049 ns
+  FAIL clk_ring skew: 0.701 ns (limit 0.6 ns)
+
+Without the tree builder's latency balancing, the ungated registers of
+``clk_core`` (the crossings' synchronizers and the core reset's stages)
+stayed at 1.34 ns, and those of ``clk_ring`` at 0.41 ns, while the repair
+stage's balance step, which adds delay only ahead of clock gates, lifted
+the gated groups and the SRAMs up to 3.16 ns (it reported the pins from
+1.349 to 2.938 ns before it and from 1.352 to 2.898 ns after, by its own
+estimates). Its ECO round (``make eco`` on this base, 8 threads) read
+-0.083 ns before repair and ended at +0.116 ns at 7.52 ns by its own
+extraction, 247 cells changed, better than on the second and third
+layouts but under the 0.32 ns target. The tree setting was taken back
+(4e07007), so the committed flow is the third layout's; a tree without
+that balancing would need the balance step to lift ungated leaf groups and
+``clk_ring`` too. Neither this base nor its ECO was signed off, and the
+own scripts other than the clock tree report were not run on them.
+

@@ -23,7 +23,7 @@ the banks are their 10 um keep-outs. The red marks are the pins, labelled
 by port group. The routed GDS picture runs/route-timing.png is of release
 1.2's base (runs/route-timing.rst).*
 
-**Status: release 1.4 not signed off. The RTL mends the enable crossing for an update or ring reset still crossing when `clk_core` stops (review row RC-8), and its testbench, coverage and mutants pass. Of its three full layouts, the third mends the three sign-off misses of the second (a reset catcher at a scan chain's end, clock pins over the typical slew limit, the die over the frozen area) but misses the specification's clock insertion, skew and idle-power targets, and its 133 MHz ECO ends at -0.092 ns. The flow now builds the clock tree without the SRAMs' insertion delay (daa61a8); a layout of that flow has not been signed off. The signed-off figures below are release 1.3's, of the RTL before this mend.**
+**Status: release 1.4 not signed off. The RTL mends the enable crossing for an update or ring reset still crossing when `clk_core` stops (review row RC-8), and its testbench, coverage and mutants pass. Of its four full layouts, the third (the committed flow) mends the three sign-off misses of the second (a reset catcher at a scan chain's end, clock pins over the typical slew limit, the die over the frozen area) but misses the specification's clock insertion, skew and idle-power targets, and its 133 MHz ECO ends at -0.092 ns; the fourth, a trial tree without latency balancing, missed skew further. The signed-off figures below are release 1.3's, of the RTL before this mend.**
 
 An update, or a short ring reset, that was half way through its
 synchronizer when `clk_core` stopped completed after the restart and
@@ -42,7 +42,7 @@ to seven core edges before the stop; on release 1.3's RTL they fail (8 and
 coverage 99.35% of lines and 98.61% of branches, mutants 29 of 30 and 19
 of 20.
 
-The mended RTL was laid out from synthesis three times
+The mended RTL was laid out from synthesis four times
 (runs/release-1.4.rst):
 
 - Fixing the bank read registers at their SRAM outputs before global
@@ -72,12 +72,14 @@ The mended RTL was laid out from synthesis three times
   registers', and the ECO round ended at -0.092 ns at 7.52 ns, so that
   revision was not signed off.
 
-The tree builder now skips that balancing (daa61a8): on the third
-layout's placement the latest clock pin then read 2.526 ns on estimates
-(2.857 ns before), with the SRAMs at 1.487 to 2.002 ns. The round of the
-ECO on the second layout's database, in a trial at 4 threads, rewired 4
-clock nets and 148 others with aa68895's passes (8 and 149 in its run of
-record). Until a layout of the present
+A fourth layout built the tree without the builder's latency balancing
+(daa61a8): its ungated registers stayed at 1.34 ns while the balance step
+lifted the gated groups and the SRAMs to 3.16 ns, so `clk_core` read
+3.161 ns of insertion and 1.823 ns of skew and `clk_ring` 0.701 ns of skew;
+its ECO round ended at +0.116 ns. The setting was taken back (4e07007).
+The round of the ECO on the second layout's database, in a trial at 4
+threads, rewired 4 clock nets and 148 others with aa68895's passes (8 and
+149 in its run of record). Until a layout of the present
 flow is signed off, release 1.3's views remain the hand-off.
 
 Release 1.3 (commit 6e469ab), on the RTL before RC-8, signed off all three
@@ -172,13 +174,17 @@ Open, in order:
 - Release 1.4's layout: the third layout met the three sign-off items
   that the second missed, but missed the specification's clock insertion
   (3.390 ns against 3.0), skew (0.869 ns against 0.6) and idle power
-  (16.7% against 15%), and its ECO ends at -0.092 ns at 7.52 ns. The flow
-  now builds the tree without the SRAMs' insertion delay (daa61a8); a
-  layout of that flow, its ECO round, dma4 and the whole sign-off of the
-  three revisions with every own script remain to be done.
+  (16.7% against 15%), and its ECO ends at -0.092 ns at 7.52 ns. Its
+  tree builder pads the register trees to the SRAMs' own clock insertion
+  (144 delay buffers); without that padding (fourth layout) the ungated
+  registers stay early, since the balance step lifts only clock-gate
+  groups. A tree that meets insertion, skew and idle power with the SRAMs
+  clocked no later than their read registers, then the ECO round, dma4
+  and the whole sign-off of the three revisions with every own script,
+  remain to be done.
 - The three ECO figures that release 1.2 reached are not reached on any
-  layout of the mended RTL: setup +0.057 ns (second layout) and -0.092 ns
-  (third) against release 1.2's +0.220 ns and the specification's margin
+  layout of the mended RTL: setup +0.057 ns (second layout), -0.092 ns
+  (third) and +0.116 ns (fourth) against release 1.2's +0.220 ns and the specification's margin
   of 0.32 ns; 8 clock and 149 other nets rewired on the second layout
   (release 1.2: 3 and 140); the kit's cell Liberty 0.1.4 read -0.054 ns on
   the second layout's ECO (release 1.2: +0.064 ns; `scripts/margin_terms`,
