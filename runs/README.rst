@@ -612,7 +612,7 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 
      - release-1.4
    * - the same RTL, frozen outline, stitcher of bf7520f, routed wires kept (flow of aa68895)
-     - route_clean; own scripts failed insertion 3.390, skew 0.869, idle power 16.7%
+     - route_clean; whole sign-off: SIGNOFF FAIL (28 passed; clocks: port skew 0.577), setup +0.195 at 7.8125; own scripts failed insertion 3.390, skew 0.869, idle power 16.7%
      - +0.206 (at 7.8125, stage's extraction)
      - 0
      - +0.080

@@ -296,6 +296,27 @@ the worst register clock pin reads 113 ps, under the 150 ps limit; the
 two ``u_control`` clock gates read 0.50 ns at their clock pins, which
 sign-off's clock slew item does not count.
 
+Its whole sign-off run (``signoff run signoff/creede_tcm.toml --record -j
+5``, with the three rows of the second layout's misses taken out of
+signoff/pending) started at 01:54 and ended::
+
+  FAIL  clocks       15 of 16 items passed, 6996 s
+        fail port_skew/func/slow_1p08V_125C/clk_core: 0.57689 ns (at most 0.5), u_crossbar.g_bank[15].u_bank.read_data[8]$_DFF_P_/CLK at 2.433, mean 3.01; 5 of 1659 port registers over
+  SIGNOFF FAIL creede_tcm (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+Crossings (7 of 7), goals (die 2,480,419 um2) and the typical corner's
+clock slew (112.9 ps, the worst register clock pin) passed, so the three
+misses of the second layout are mended; setup +0.195 ns and hold
++0.063 ns over both modes and three corners, 70.4 mW, IR drop 0.21%,
+DRC, LVS, equivalence, gate-level simulation, coverage (99.35% and
+98.61%) and mutants passed. The port-skew miss has the tree's cause
+above: the port registers' clock arrivals reach from 2.433 ns to a mean
+of 3.01 ns at the slow corner. A first start of this run, with the three
+rows still in signoff/pending, failed crossings only because nothing
+failed under the catcher's row, and was stopped. The figures written by
+``--record`` were taken out of runs/signoff.csv again, which keeps
+release 1.3's.
+
 ECO round on the third layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -23,7 +23,7 @@ the banks are their 10 um keep-outs. The red marks are the pins, labelled
 by port group. The routed GDS picture runs/route-timing.png is of release
 1.2's base (runs/route-timing.rst).*
 
-**Status: release 1.4 not signed off. The RTL mends the enable crossing for an update or ring reset still crossing when `clk_core` stops (review row RC-8), and its testbench, coverage and mutants pass. Of its four full layouts, the third (the committed flow) mends the three sign-off misses of the second (a reset catcher at a scan chain's end, clock pins over the typical slew limit, the die over the frozen area) but misses the specification's clock insertion, skew and idle-power targets, and its 133 MHz ECO ends at -0.092 ns; the fourth, a trial tree without latency balancing, missed skew further. The signed-off figures below are release 1.3's, of the RTL before this mend.**
+**Status: release 1.4 not signed off. The RTL mends the enable crossing for an update or ring reset still crossing when `clk_core` stops (review row RC-8), and its testbench, coverage and mutants pass. Of its four full layouts, the third (the committed flow) mends the three sign-off misses of the second (a reset catcher at a scan chain's end, clock pins over the typical slew limit, the die over the frozen area) but fails sign-off's port skew and misses the specification's clock insertion, skew and idle-power targets, and its 133 MHz ECO ends at -0.092 ns; the fourth, a trial tree without latency balancing, missed skew further. The signed-off figures below are release 1.3's, of the RTL before this mend.**
 
 An update, or a short ring reset, that was half way through its
 synchronizer when `clk_core` stopped completed after the restart and
@@ -68,9 +68,12 @@ The mended RTL was laid out from synthesis four times
   latency balancing against the SRAMs' insertion delay put 144 delay
   buffers into `clk_core`, and the own scripts failed insertion 3.390 ns
   (limit 3.0), skew 0.869 ns (limit 0.6) and idle power 16.7% of busy
-  (limit 15%). Bank 10's SRAM clock came 0.9 ns after its read
-  registers', and the ECO round ended at -0.092 ns at 7.52 ns, so that
-  revision was not signed off.
+  (limit 15%). Its whole sign-off run ended `SIGNOFF FAIL creede_tcm:
+  28 passed; failed: clocks` on port skew, 0.577 ns against 0.5 at the
+  slow corner; crossings, goals and the clock slew passed, with setup
+  +0.195 ns, hold +0.063 ns, 70.4 mW, DRC and LVS clean. Bank 10's SRAM
+  clock came 0.9 ns after its read registers', and the ECO round ended at
+  -0.092 ns at 7.52 ns, so that revision was not signed off.
 
 A fourth layout built the tree without the builder's latency balancing
 (daa61a8): its ungated registers stayed at 1.34 ns while the balance step
@@ -172,7 +175,8 @@ notes on supplies (the IR-drop limit shared out) and metal fill.
 Open, in order:
 
 - Release 1.4's layout: the third layout met the three sign-off items
-  that the second missed, but missed the specification's clock insertion
+  that the second missed, but failed sign-off's port skew (0.577 ns
+  against 0.5) and missed the specification's clock insertion
   (3.390 ns against 3.0), skew (0.869 ns against 0.6) and idle power
   (16.7% against 15%), and its ECO ends at -0.092 ns at 7.52 ns. Its
   tree builder pads the register trees to the SRAMs' own clock insertion
