@@ -378,19 +378,29 @@ The clock tree
 
 The flow's tree builder builds the tree below ``clk_core`` and ``clk_ring``
 with clusters of at most eight sinks (the cells' fanout limit) and a
-repeater every 200 um. Three corrections follow on the routed database,
-where the wires are known:
+repeater every 200 um. It does not pad the register trees to the SRAMs'
+own clock insertion delay from their Liberty views (``-no_insertion_delay``),
+so that an SRAM is clocked no later than its read registers. Three
+corrections follow on the routed database, where the wires are known:
 
 * A buffer at the ``clk_core`` port drives the 600 um wire to the tree's
   root, which the port's assumed driver (``sg13g2_buf_4``) drove with
   0.33 ns of slew.
 * A leaf net whose registers stand far apart, as the control unit's
   per-bank registers behind one gate do, gets a buffer for each 200 um
-  square of its far registers once its slew exceeds 0.2 ns at the slow
-  corner. The typical corner allows 150 ps at a clock pin.
-* A register group whose clock arrives more than 0.45 ns before the
-  latest ``clk_core`` pin gets buffers ahead of its gate, so that the skew
-  stays under 0.6 ns after these nets are routed.
+  square of its far registers once its slew exceeds 0.18 ns at the slow
+  corner. The typical corner allows 150 ps at a clock pin. The new buffer
+  is fed from the leaf buffer's own input, so the far registers pass no
+  more buffers than the near ones.
+* Balance, for both clocks. A clock gate whose registers arrive after
+  2.65 ns takes its clock from one level higher in the tree. Then every
+  group of clock pins, the registers or SRAM behind one gate or the
+  ungated registers on one net of the tree, that arrives more than 0.40 ns
+  before the latest pin gets buffers ahead of it, and a buffer that would
+  take a group past the latest pin is left out. The SRAMs' gates take part
+  as any other, so an SRAM is clocked at most as late as the latest pin.
+  The figures are the step's own extraction; the final wires and fill
+  read about 0.2 ns later on the latest pins.
 
 The insertion delay and skew targets are measured on the extracted wires by
 ``scripts/clock_tree_report``, from the port to every register and SRAM

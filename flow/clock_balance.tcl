@@ -1,31 +1,5 @@
 # Clock root and gate balance on the routed database, for clk_core
 
-# Sinks of a clock net through the tree's buffers: register clock pins and
-# SRAM clock pins, as timer pins
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match "sg13g2_*lgcp*" $master]} {
-      continue
-    }
-    if {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_inv_*" $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend sinks {*}[clock_sinks [$output getNet]]
-        }
-      }
-    } elseif {[[$iterm getMTerm] getName] in {CLK A_CLK}} {
-      lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  return $sinks
-}
-
 proc arrival_range {pins} {
   set low 1e9
   set high -1e9
@@ -66,17 +40,6 @@ proc clock_source {iterm} {
   return ""
 }
 
-proc clock_gates {port} {
-  set gates {}
-  foreach inst [$::block getInsts] {
-    if {[string match "sg13g2_*lgcp*" [[$inst getMaster] getName]]
-        && [clock_source [$inst findITerm CLK]] eq $port} {
-      lappend gates $inst
-    }
-  }
-  return $gates
-}
-
 # The clock port drives the tree's root buffer at the die's centre over
 # about 600 um, through the port's assumed driver (sg13g2_buf_4), which took
 # 0.27 ns and left 0.33 ns of slew for the root. A buffer at the port drives
@@ -91,58 +54,249 @@ proc buffer_clock_port {port} {
   puts "clock balance: $port buffered at ($x, $y)"
 }
 
-# Register groups that the tree clocks early get delay ahead of their gate,
-# so that every pin of the port's clock arrives within the spread from the latest.
-# Each step is one buffer on the gate's clock input, and the arrivals are
-# timed again after each pass.
-proc balance_clock_gates {port spread buffer} {
-  set gates [clock_gates $port]
-  set all {}
-  foreach gate $gates {
-    set output [$gate findITerm GCLK]
-    if {[$output getNet] eq "NULL"} {
-      continue
+# The register and SRAM groups of a port's tree. A group is the clock pins
+# behind one clock gate (its control is the gate's CLK pin), or the
+# ungated clock pins on one net of the tree (its control is that net).
+# Nested gates make groups of their own.
+proc clock_groups {port} {
+  set groups {}
+  set ungated [dict create]
+  set queue [list [list [[$::block findBTerm $port] getNet] ""]]
+  set gate_sinks [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item net gate
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match "sg13g2_*lgcp*" $master]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output ne "NULL"} {
+          dict set gate_sinks [$inst getName] {}
+          lappend queue [list $output [$inst getName]]
+        }
+      } elseif {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_inv_*" $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] $gate]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] in {CLK A_CLK}} {
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$gate ne ""} {
+          dict lappend gate_sinks $gate $pin
+        } else {
+          dict lappend ungated [$net getName] $iterm
+        }
+      }
     }
-    set sinks([$gate getName]) [clock_sinks [$output getNet]]
-    lappend all {*}$sinks([$gate getName])
   }
-  set root_sinks [clock_sinks [[$::block findBTerm $port] getNet]]
-  lassign [arrival_range [concat $all $root_sinks]] earliest latest
-  puts [format "clock balance: $port pins from %.3f to %.3f ns, spread %.3f ns" $earliest $latest \
-    [expr {$latest - $earliest}]]
-  set floor [expr {$latest - $spread}]
-  set added 0
-  for {set pass 1} {$pass <= 6} {incr pass} {
-    set moved 0
-    foreach gate $gates {
-      set name [$gate getName]
-      if {![info exists sinks($name)] || [llength $sinks($name)] == 0} {
-        continue
-      }
-      lassign [arrival_range $sinks($name)] low high
-      if {$low >= $floor || $high + 0.12 > $latest} {
-        continue
-      }
-      set clock_pin [$gate findITerm CLK]
-      set location [$gate getLocation]
-      set count [incr steps($name)]
-      insert_buffer -net [[$clock_pin getNet] getName] -load_pins [get_pins "$name/CLK"] -buffer_cell $buffer \
-        -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
-        -buffer_name "${name}_balance_$count" -net_name "${name}_balance_$count"
-      incr added
-      incr moved
+  dict for {gate pins} $gate_sinks {
+    if {[llength $pins] > 0} {
+      lappend groups [dict create kind gate name $gate pins $pins iterms {}]
     }
-    if {$moved == 0} {
+  }
+  dict for {net iterms} $ungated {
+    lappend groups [dict create kind leaf name $net iterms $iterms \
+      pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]]
+  }
+  return $groups
+}
+
+# One buffer ahead of a group: on a gate's clock input, beside the gate, or
+# on the net of an ungated group's pins, at their centre. Returns the buffer.
+proc lift_group {group buffer count} {
+  set name "[regsub -all {[^A-Za-z0-9_]} [dict get $group name] _]_balance_$count"
+  if {[dict get $group kind] eq "gate"} {
+    set gate [$::block findInst [dict get $group name]]
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    insert_buffer -net [[$clock_pin getNet] getName] -load_pins [get_pins "[$gate getName]/CLK"] \
+      -buffer_cell $buffer -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name $name -net_name $name
+  } else {
+    set iterms [dict get $group iterms]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $iterms]
+    insert_buffer -net [[[lindex $iterms 0] getNet] getName] -load_pins [dict get $group pins] \
+      -buffer_cell $buffer -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+      -buffer_name $name -net_name $name
+  }
+  # insert_buffer may append a number to the name it is given
+  if {[dict get $group kind] eq "gate"} {
+    return [[driver_iterm [$clock_pin getNet]] getInst]
+  }
+  return [[driver_iterm [[lindex $iterms 0] getNet]] getInst]
+}
+
+# Takes a buffer out that lift_group put in within the same pass: its loads
+# go back to its input net.
+proc unlift {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Moves a gate's clock input one level up the tree: from the net of the
+# buffer that drives it to that buffer's own input net, which the tree
+# reaches one buffer earlier. Only where that buffer keeps other loads and
+# the upper net stays within the fanout limit. Returns the net left, or "".
+proc advance_gate {gate_name} {
+  set gate [$::block findInst $gate_name]
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [driver_iterm $net]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {![string match "sg13g2_buf_*" $master]} {
+    return ""
+  }
+  set upper [[[$driver getInst] findITerm A] getNet]
+  if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0 || [llength [$net getITerms]] < 3
+      || [llength [$upper getITerms]] >= 9} {
+    return ""
+  }
+  $clock_pin disconnect
+  $clock_pin connect $upper
+  return $net
+}
+
+# The stage's wires read again after edits on the database itself
+# (route_eco.tcl), where the stage offers it
+proc refresh_wires {} {
+  if {[llength [info procs reread_extracted_wires]] > 0} {
+    reread_extracted_wires
+  }
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Balance of a port's tree on the routed database. A clock gate whose
+# group arrives later than the target takes its clock from one level
+# higher in the tree (at most twice). Then every group that arrives more
+# than the spread before the latest pin gets one buffer ahead of it in each
+# pass, a gate's group on the gate's clock input and an ungated group on
+# its own net, and a buffer that takes its group past the latest pin is
+# taken out again and the group left as it is. The SRAMs' gates take part
+# as any other, so an SRAM is clocked no later than the latest pin and is
+# lifted no further than the spread below it. Arrivals are timed again
+# after each pass, the new nets' wires estimated.
+proc balance_clock_tree {port target spread buffer} {
+  set groups [clock_groups $port]
+  set all {}
+  foreach group $groups {
+    lappend all {*}[dict get $group pins]
+  }
+  lassign [arrival_range $all] earliest latest
+  puts [format "clock balance: $port, %d groups, pins from %.3f to %.3f ns, spread %.3f ns" \
+    [llength $groups] $earliest $latest [expr {$latest - $earliest}]]
+
+  # Late gates, one level up at a time
+  set advanced 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set moved {}
+    foreach group $groups {
+      if {[dict get $group kind] ne "gate"} {
+        continue
+      }
+      lassign [arrival_range [dict get $group pins]] low high
+      if {$high > $target} {
+        set left [advance_gate [dict get $group name]]
+        if {$left ne ""} {
+          lappend moved [list $group $high $left]
+        }
+      }
+    }
+    foreach item $moved {
+      lassign $item group high left
+      lassign [arrival_range [dict get $group pins]] new_low new_high
+      if {$new_high >= $high} {
+        set clock_pin [[$::block findInst [dict get $group name]] findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $left
+      } else {
+        incr advanced
+      }
+    }
+    if {[llength $moved] == 0} {
       break
     }
+    refresh_wires
   }
-  set all {}
-  foreach name [array names sinks] {
-    lappend all {*}$sinks($name)
+
+  # The floor follows the latest pin, which a buffer moves a little where
+  # it loads a net that other groups share; no group is lifted past the
+  # latest pin as it stood before the first buffer.
+  lassign [arrival_range $all] earliest latest
+  set ceiling [expr {$latest + 0.02}]
+  set added 0
+  set held {}
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    lassign [arrival_range $all] earliest latest
+    set floor [expr {min($latest, $ceiling) - $spread}]
+    set lifted {}
+    foreach group $groups {
+      set name [dict get $group name]
+      if {[lsearch -exact $held $name] >= 0} {
+        continue
+      }
+      lassign [arrival_range [dict get $group pins]] low high
+      if {$low >= $floor} {
+        continue
+      }
+      set count [incr steps($name)]
+      lappend lifted [list $group [lift_group $group $buffer $count]]
+    }
+    if {[llength $lifted] == 0} {
+      break
+    }
+    set removed 0
+    foreach item $lifted {
+      lassign $item group inst
+      lassign [arrival_range [dict get $group pins]] low high
+      if {$high > $ceiling} {
+        unlift $inst
+        lappend held [dict get $group name]
+        incr removed
+      } else {
+        incr added
+      }
+    }
+    if {$removed > 0} {
+      refresh_wires
+    }
   }
-  lassign [arrival_range [concat $all $root_sinks]] earliest latest
-  puts [format "clock balance: %d buffers ahead of gates; pins from %.3f to %.3f ns, spread %.3f ns (wires of new nets estimated)" \
-    $added $earliest $latest [expr {$latest - $earliest}]]
+  lassign [arrival_range $all] earliest latest
+  puts [format "clock balance: $port, %d gates moved up, %d buffers ahead of groups; pins from %.3f to %.3f ns, spread %.3f ns (wires of new nets estimated)" \
+    $advanced $added $earliest $latest [expr {$latest - $earliest}]]
 }
 
 # Leaf nets whose registers stand far apart (a gate's group spread along
@@ -202,9 +356,23 @@ proc split_long_clock_nets {port slew_limit buffer} {
       insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $buffer \
         -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
         -buffer_name $name -net_name $name
+      # Fed from the leaf buffer's own input, the new buffer stands in for it
+      # at the far pins, and they pass no more buffers than the near ones;
+      # only where the leaf buffer keeps near pins of its own
+      set upper [[[$driver getInst] findITerm A] getNet]
+      if {$upper ne "NULL" && [llength [$upper getBTerms]] == 0 && [llength [$upper getITerms]] < 9
+          && [llength [$net getITerms]] > 2} {
+        # insert_buffer may append a number to the name it is given
+        set input [[[driver_iterm [[lindex $squares($square) 0] getNet]] getInst] findITerm A]
+        $input disconnect
+        $input connect $upper
+      }
       incr added
     }
     incr split
+  }
+  if {$added > 0} {
+    refresh_wires
   }
   puts "clock balance: $added buffers on $split leaf nets with more than $slew_limit ns of slew"
 }

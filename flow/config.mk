@@ -99,6 +99,17 @@ export ENABLE_DPO = 0
 # 0.466 ns; at 300 um the spread grew to 0.601 ns (runs/clock-tree.rst).
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
+# The tree builder balances the register trees against the SRAMs' own clock
+# insertion delay from their Liberty views with delay buffers. On the
+# layout of dd30ae7 that put the latest clock pin at 2.857 ns on the tree's
+# estimates and 3.390 ns routed (limit 3.0), left bank 10's SRAM clock
+# 0.9 ns after its read registers' at the slow corner, which held the
+# 133 MHz ECO at -0.09 ns, and left idle power at 16.7% of busy (limit
+# 15%). Without it (-no_insertion_delay) the latest pin read 2.526 ns on
+# the estimates of the same placement, with the SRAMs from 1.487 to
+# 2.002 ns; the repair stage's balance step then lifts the early groups.
+# CTS_ARGS replaces the two settings above, so they are repeated as flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 -sink_clustering_size 8 -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
@@ -125,9 +136,16 @@ export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_ANTENNA_ROUNDS = 3
 export ECO_REPAIR_PASSES = 4
-# Spread that the balance step aims at for clk_core (the target is 0.6 ns;
-# the rest is left for the nets that it routes again)
-export ECO_CLOCK_SPREAD = 0.45
+# Balance step (clock_balance.tcl), for both clocks, on the stage's own
+# extraction: a gate whose group arrives after ECO_CLOCK_LATEST takes its
+# clock one level higher in the tree, and a group that arrives more than
+# ECO_CLOCK_SPREAD before the latest pin gets buffers ahead of it. The
+# targets are 3.0 ns and 0.6 ns by scripts/clock_tree_report, whose
+# extraction and fill read about 0.2 ns later than the stage's on the
+# latest pins (fourth layout of release 1.4: 2.898 ns after the step,
+# 3.161 ns on the final database).
+export ECO_CLOCK_LATEST = 2.65
+export ECO_CLOCK_SPREAD = 0.40
 # Slow-corner slew above which a leaf net's far registers get a buffer of
 # their own (the typical corner allows 150 ps at a clock pin; with 0.2 the
 # seventh run's worst clock pin read 0.195 ns at the slow corner)

@@ -40,10 +40,22 @@ proc read_extracted_wires {label} {
   # estimate to start from, the resizer gives them no wire at all
   # (EST-0027), and a second repair pass found 132 slew misses, called all
   # of them mended with 13 buffers, and left 86 after routing.
+  if {[info exists ::wires_read]} {
+    file delete {*}$::wires_read
+  }
+  set ::wires_read [list $slow $fast]
+  reread_extracted_wires
+}
+
+# The last extraction read again. Edits made on the database itself (the
+# balance step's reconnections and removals) leave the estimator's state
+# for their nets stale, and the resizer's next edit then stops (EST-0104);
+# reading the wires again clears it, and new nets keep their estimates.
+proc reread_extracted_wires {} {
+  lassign $::wires_read slow fast
   estimate_parasitics -placement
   read_spef -corner slow $slow
   read_spef -corner fast $fast
-  file delete $slow $fast
 }
 
 proc report_state {label} {
@@ -161,7 +173,8 @@ eco_pass clock {
 }
 
 eco_pass balance {
-  balance_clock_gates clk_core $::env(ECO_CLOCK_SPREAD) sg13g2_buf_4
+  balance_clock_tree clk_core $::env(ECO_CLOCK_LATEST) $::env(ECO_CLOCK_SPREAD) sg13g2_buf_4
+  balance_clock_tree clk_ring $::env(ECO_CLOCK_LATEST) $::env(ECO_CLOCK_SPREAD) sg13g2_buf_4
 }
 
 # Slew and capacitance first, with a margin for the nets routed again,
@@ -231,5 +244,6 @@ read_extracted_wires final
 report_state "final (extracted)"
 report_design_area
 
+file delete {*}$::wires_read
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
