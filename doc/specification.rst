@@ -395,12 +395,13 @@ corrections follow on the routed database, where the wires are known:
 * Balance, for both clocks. A clock gate whose registers arrive after
   2.65 ns takes its clock from one level higher in the tree. Then every
   group of clock pins, the registers or SRAM behind one gate or the
-  ungated registers on one net of the tree, that arrives more than 0.40 ns
-  before the latest pin gets buffers ahead of it, and a buffer that would
-  take a group past the latest pin is left out. The SRAMs' gates take part
-  as any other, so an SRAM is clocked at most as late as the latest pin.
-  The figures are the step's own extraction; the final wires and fill
-  read about 0.2 ns later on the latest pins.
+  ungated registers on one net of the tree, that arrives more than 0.35 ns
+  before the latest pin gets a chain of buffers ahead of it, as many as
+  its gap holds at about 0.13 ns each and no more than keeps it a buffer
+  under the latest pin. Each pass is routed and extracted before the next
+  one times the tree, and the passes repeat while they add buffers. The
+  SRAMs' gates take part as any other, so an SRAM is clocked no later than
+  the latest pin.
 
 The insertion delay and skew targets are measured on the extracted wires by
 ``scripts/clock_tree_report``, from the port to every register and SRAM

@@ -109,77 +109,62 @@ proc clock_groups {port} {
   return $groups
 }
 
-# One buffer ahead of a group: on a gate's clock input, beside the gate, or
-# on the net of an ungated group's pins, at their centre. Returns the buffer.
-proc lift_group {group buffer count} {
-  set name "[regsub -all {[^A-Za-z0-9_]} [dict get $group name] _]_balance_$count"
+# Buffers ahead of a group, in a chain: on a gate's clock input, beside the
+# gate, or on the net of an ungated group's pins, at their centre.
+proc lift_group {group buffer count steps} {
   if {[dict get $group kind] eq "gate"} {
     set gate [$::block findInst [dict get $group name]]
-    set clock_pin [$gate findITerm CLK]
     lassign [$gate getLocation] x y
-    insert_buffer -net [[$clock_pin getNet] getName] -load_pins [get_pins "[$gate getName]/CLK"] \
-      -buffer_cell $buffer -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name $name -net_name $name
   } else {
     set iterms [dict get $group iterms]
-    set sum_x 0
-    set sum_y 0
+    set x 0
+    set y 0
     foreach iterm $iterms {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+      lassign [[$iterm getInst] getLocation] ix iy
+      incr x $ix
+      incr y $iy
     }
-    set count [llength $iterms]
-    insert_buffer -net [[[lindex $iterms 0] getNet] getName] -load_pins [dict get $group pins] \
-      -buffer_cell $buffer -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
-      -buffer_name $name -net_name $name
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
   }
-  # insert_buffer may append a number to the name it is given
-  if {[dict get $group kind] eq "gate"} {
-    return [[driver_iterm [$clock_pin getNet]] getInst]
-  }
-  return [[driver_iterm [[lindex $iterms 0] getNet]] getInst]
-}
-
-# Takes a buffer out that lift_group put in within the same pass: its loads
-# go back to its input net.
-proc unlift {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set name "[regsub -all {[^A-Za-z0-9_]} [dict get $group name] _]_balance_${count}_$step"
+    if {[dict get $group kind] eq "gate"} {
+      set net [[$gate findITerm CLK] getNet]
+      set pins [get_pins "[$gate getName]/CLK"]
+    } else {
+      set net [[lindex $iterms 0] getNet]
+      set pins [dict get $group pins]
     }
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $buffer \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name $name
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
 }
 
 # Moves a gate's clock input one level up the tree: from the net of the
 # buffer that drives it to that buffer's own input net, which the tree
 # reaches one buffer earlier. Only where that buffer keeps other loads and
-# the upper net stays within the fanout limit. Returns the net left, or "".
+# the upper net stays within the fanout limit. Returns 1 if moved.
 proc advance_gate {gate_name} {
   set gate [$::block findInst $gate_name]
   set clock_pin [$gate findITerm CLK]
   set net [$clock_pin getNet]
   set driver [driver_iterm $net]
   if {$driver eq "NULL"} {
-    return ""
+    return 0
   }
   set master [[[$driver getInst] getMaster] getName]
   if {![string match "sg13g2_buf_*" $master]} {
-    return ""
+    return 0
   }
   set upper [[[$driver getInst] findITerm A] getNet]
   if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0 || [llength [$net getITerms]] < 3
       || [llength [$upper getITerms]] >= 9} {
-    return ""
+    return 0
   }
   $clock_pin disconnect
   $clock_pin connect $upper
-  return $net
+  return 1
 }
 
 # The stage's wires read again after edits on the database itself
@@ -199,17 +184,22 @@ proc driver_iterm {net} {
   return "NULL"
 }
 
-# Balance of a port's tree on the routed database. A clock gate whose
-# group arrives later than the target takes its clock from one level
-# higher in the tree (at most twice). Then every group that arrives more
-# than the spread before the latest pin gets one buffer ahead of it in each
-# pass, a gate's group on the gate's clock input and an ungated group on
-# its own net, and a buffer that takes its group past the latest pin is
-# taken out again and the group left as it is. The SRAMs' gates take part
-# as any other, so an SRAM is clocked no later than the latest pin and is
-# lifted no further than the spread below it. Arrivals are timed again
-# after each pass, the new nets' wires estimated.
-proc balance_clock_tree {port target spread buffer} {
+# One pass of the balance of a port's tree on the routed, extracted
+# database; route_eco.tcl routes and extracts after each pass and repeats
+# it while it adds buffers. Within a pass the edited nets keep the wires
+# extracted before the edit, which time a new pin as if it had none, so
+# the pass decides everything from the arrivals at its start. With
+# advance, a clock gate whose group arrives after the target takes its
+# clock from one level higher in the tree. Every group that arrives more
+# than the spread before the latest pin gets a chain of buffers ahead of
+# it: one for each step (a buffer's delay on a short wire, which the
+# first buffer after a long wire exceeds) that its earliest pin lies
+# under that floor, and no more than keeps its latest pin a step under
+# the latest pin. A gate's group gets them on the gate's clock input, an
+# ungated group on its own net. The SRAMs' gates take part as any other,
+# so an SRAM is clocked no later than the latest pin. Returns the number
+# of buffers added.
+proc balance_clock_tree {port target spread buffer step advance} {
   set groups [clock_groups $port]
   set all {}
   foreach group $groups {
@@ -218,85 +208,41 @@ proc balance_clock_tree {port target spread buffer} {
   lassign [arrival_range $all] earliest latest
   puts [format "clock balance: $port, %d groups, pins from %.3f to %.3f ns, spread %.3f ns" \
     [llength $groups] $earliest $latest [expr {$latest - $earliest}]]
-
-  # Late gates, one level up at a time
-  set advanced 0
-  for {set pass 1} {$pass <= 2} {incr pass} {
-    set moved {}
+  if {$advance} {
+    set advanced 0
     foreach group $groups {
-      if {[dict get $group kind] ne "gate"} {
-        continue
-      }
-      lassign [arrival_range [dict get $group pins]] low high
-      if {$high > $target} {
-        set left [advance_gate [dict get $group name]]
-        if {$left ne ""} {
-          lappend moved [list $group $high $left]
+      if {[dict get $group kind] eq "gate"} {
+        lassign [arrival_range [dict get $group pins]] low high
+        if {$high > $target} {
+          incr advanced [advance_gate [dict get $group name]]
         }
       }
     }
-    foreach item $moved {
-      lassign $item group high left
-      lassign [arrival_range [dict get $group pins]] new_low new_high
-      if {$new_high >= $high} {
-        set clock_pin [[$::block findInst [dict get $group name]] findITerm CLK]
-        $clock_pin disconnect
-        $clock_pin connect $left
-      } else {
-        incr advanced
-      }
-    }
-    if {[llength $moved] == 0} {
-      break
-    }
-    refresh_wires
-  }
-
-  # The floor follows the latest pin, which a buffer moves a little where
-  # it loads a net that other groups share; no group is lifted past the
-  # latest pin as it stood before the first buffer.
-  lassign [arrival_range $all] earliest latest
-  set ceiling [expr {$latest + 0.02}]
-  set added 0
-  set held {}
-  for {set pass 1} {$pass <= 8} {incr pass} {
-    lassign [arrival_range $all] earliest latest
-    set floor [expr {min($latest, $ceiling) - $spread}]
-    set lifted {}
-    foreach group $groups {
-      set name [dict get $group name]
-      if {[lsearch -exact $held $name] >= 0} {
-        continue
-      }
-      lassign [arrival_range [dict get $group pins]] low high
-      if {$low >= $floor} {
-        continue
-      }
-      set count [incr steps($name)]
-      lappend lifted [list $group [lift_group $group $buffer $count]]
-    }
-    if {[llength $lifted] == 0} {
-      break
-    }
-    set removed 0
-    foreach item $lifted {
-      lassign $item group inst
-      lassign [arrival_range [dict get $group pins]] low high
-      if {$high > $ceiling} {
-        unlift $inst
-        lappend held [dict get $group name]
-        incr removed
-      } else {
-        incr added
-      }
-    }
-    if {$removed > 0} {
+    puts "clock balance: $port, $advanced gates moved one level up"
+    if {$advanced > 0} {
       refresh_wires
     }
+    return $advanced
   }
-  lassign [arrival_range $all] earliest latest
-  puts [format "clock balance: $port, %d gates moved up, %d buffers ahead of groups; pins from %.3f to %.3f ns, spread %.3f ns (wires of new nets estimated)" \
-    $advanced $added $earliest $latest [expr {$latest - $earliest}]]
+  set floor [expr {$latest - $spread}]
+  set added 0
+  set lifted 0
+  foreach group $groups {
+    lassign [arrival_range [dict get $group pins]] low high
+    if {$low >= $floor} {
+      continue
+    }
+    set steps [expr {min(int(ceil(($floor - $low) / $step)), int(floor(($latest - $high) / $step)) - 1)}]
+    if {$steps < 1} {
+      continue
+    }
+    set name [dict get $group name]
+    lift_group $group $buffer [incr ::balance_count($name)] $steps
+    incr added $steps
+    incr lifted
+  }
+  puts [format "clock balance: $port, %d buffers ahead of %d groups, floor %.3f ns" $added $lifted $floor]
+  return $added
 }
 
 # Leaf nets whose registers stand far apart (a gate's group spread along

@@ -137,15 +137,15 @@ export ECO_CAP_MARGIN = 10
 export ECO_ANTENNA_ROUNDS = 3
 export ECO_REPAIR_PASSES = 4
 # Balance step (clock_balance.tcl), for both clocks, on the stage's own
-# extraction: a gate whose group arrives after ECO_CLOCK_LATEST takes its
-# clock one level higher in the tree, and a group that arrives more than
-# ECO_CLOCK_SPREAD before the latest pin gets buffers ahead of it. The
-# targets are 3.0 ns and 0.6 ns by scripts/clock_tree_report, whose
-# extraction and fill read about 0.2 ns later than the stage's on the
-# latest pins (fourth layout of release 1.4: 2.898 ns after the step,
-# 3.161 ns on the final database).
+# extraction, each pass routed before the next: a gate whose group arrives
+# after ECO_CLOCK_LATEST takes its clock one level higher in the tree, and
+# a group that arrives more than ECO_CLOCK_SPREAD before the latest pin
+# gets buffers ahead of it. The targets are 3.0 ns and 0.6 ns by
+# scripts/clock_tree_report. A first run that judged its buffers within
+# one pass, where the edited nets still had their old wires, read 0.43 ns
+# of spread by the step and 0.645 ns on its database (runs/release-1.4.rst).
 export ECO_CLOCK_LATEST = 2.65
-export ECO_CLOCK_SPREAD = 0.40
+export ECO_CLOCK_SPREAD = 0.35
 # Slow-corner slew above which a leaf net's far registers get a buffer of
 # their own (the typical corner allows 150 ps at a clock pin; with 0.2 the
 # seventh run's worst clock pin read 0.195 ns at the slow corner)

@@ -172,9 +172,21 @@ eco_pass clock {
   split_clock_fanout
 }
 
-eco_pass balance {
-  balance_clock_tree clk_core $::env(ECO_CLOCK_LATEST) $::env(ECO_CLOCK_SPREAD) sg13g2_buf_4
-  balance_clock_tree clk_ring $::env(ECO_CLOCK_LATEST) $::env(ECO_CLOCK_SPREAD) sg13g2_buf_4
+# Balance (clock_balance.tcl): late gates one level up, then buffers
+# ahead of the early groups of both clocks, each pass routed and extracted
+# before the next one times the tree. A buffer of the chains adds about
+# 0.13 ns at the slow corner on the short wire beside its group.
+eco_pass advance {
+  balance_clock_tree clk_core $::env(ECO_CLOCK_LATEST) $::env(ECO_CLOCK_SPREAD) sg13g2_buf_4 0.13 1
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  eco_pass balance$pass {
+    set added [expr {[balance_clock_tree clk_core $::env(ECO_CLOCK_LATEST) $::env(ECO_CLOCK_SPREAD) sg13g2_buf_4 0.13 0]
+                     + [balance_clock_tree clk_ring $::env(ECO_CLOCK_LATEST) $::env(ECO_CLOCK_SPREAD) sg13g2_buf_4 0.13 0]}]
+  }
+  if {$added == 0} {
+    break
+  }
 }
 
 # Slew and capacitance first, with a margin for the nets routed again,
