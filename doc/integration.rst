@@ -678,14 +678,14 @@ The cell Liberty of every corner is the flow platform's copy (revision
 0.1.3), which the flow and sign-off read. The kit's own cell Liberty is a
 later revision (0.1.4), which gives input pins a capacitance range where
 the platform's gives one value, with its upper end higher. Timed with the
-kit's revision at the slow corner and 7.52 ns, release 1.3's ECO database
-reads 0.206 ns lower, at -0.008 ns, so the ECO misses 7.52 ns with it, and
-one endpoint lost up to 0.218 ns (run record Setup slack under extraction,
-fill and the kit's Liberty, Release 1.3; the base was measured on release
-1.1's layout only, 0.131 ns lower). Neither revision's margin covers that.
-If the chip times with the kit's revision, the chip team should build the
-views again with it (``VIEWS_CELLS`` in the views' makefile) and expect the
-ECO revision to miss setup.
+kit's revision at the slow corner and 7.52 ns, release 1.4's ECO database
+reads 0.150 ns lower, at +0.097 ns, and one endpoint lost up to 0.228 ns;
+the base reads 0.172 ns lower at 7.52 ns (run record Setup slack under
+extraction, fill and the kit's Liberty, Release 1.4, fifth layout).
+Neither revision's margin covers that. If the chip times with the kit's
+revision, the chip team should build the views again with it
+(``VIEWS_CELLS`` in the views' makefile) and expect the ECO revision to
+keep less than 0.1 ns of setup slack.
 
 Two revisions are handed off, and each gets its own set of views.
 
@@ -717,9 +717,19 @@ Open items
 
 The RTL was mended again after release 1.3 for enable updates and ring
 resets still crossing when ``clk_core`` stops (Creede-TCM specification,
-Clock-domain crossings). Its first layout did not sign off (run record
-Release 1.4 build), so the views of release 1.3 remain the hand-off, and
-they carry the enable timing fault that the mend removes.
+Clock-domain crossings). Its fifth layout signs off in the base revision
+(setup +0.200 ns, hold +0.056 ns, ``clk_core`` insertion 2.727 ns and skew
+0.549 ns by the project's clock script, run record Release 1.4 build,
+Fifth layout). Its ECO round reads +0.246 ns at 7.52 ns and dma4 takes
+the same change as before, but the whole sign-off of those two revisions
+had not ended when this was written, so for them the views of release 1.3
+remain the hand-off, and they carry the enable timing fault that the mend
+removes. On the fifth layout's base, sign-off's ir check reads 3.78 mV on
+``VDD`` (0.32%) and 2.13 mV on ``VSS``, at the tree's leaf buffers in the
+die's middle; with the 3 mV estimated along the banks' own straps, as
+counted below, that comes to 6.8 mV, over the block's 6.0 mV share. The
+two drops are at different places, and no run has measured them
+together.
 
 Release 1.3 (run record Release 1.3 build, Second ECO round and the
 sign-off of all three revisions) is the signed-off hand-off of the three

@@ -881,17 +881,17 @@ Base revision and ECO
 The base revision is built at 7.8125 ns. Placement and the first repairs aim
 0.3 ns beyond it (a setup slack margin of 0.3 ns), and the timing stage on
 the routed database repairs to 0.15 ns only, so that few cells change once
-the wires are fixed. The base of the signed-off layout (release 1.3) signs
-off with +0.121 ns. The two periods
+the wires are fixed. The base of the signed-off layout (release 1.4) signs
+off with +0.200 ns. The two periods
 differ by 0.2925 ns and the setup uncertainty stays at 0.234 ns in both, so a
 register path loses the whole 0.2925 ns at 7.52 ns, and a port path 55% or
 60% of it (0.16 ns or 0.18 ns). At 7.52 ns that base's worst path reads
--0.213 ns by the ECO's own extraction, on bank 10's SRAM read into its read
-register, and the ECO has to recover that and then reach its own margin.
+-0.093 ns by the ECO's own extraction, and the ECO has to recover that and
+then reach its own margin.
 
 The ECO's margin covers what the block's sign-off does not see, at the slow
 corner with OCV. Two of its terms are measured on the base's final database
-at 7.52 ns by ``scripts/margin_terms``, which extracts the wires under each
+(release 1.1's) at 7.52 ns by ``scripts/margin_terms``, which extracts the wires under each
 case and compares the 200 worst endpoints with the sign-off case.
 
 .. list-table::
@@ -931,10 +931,12 @@ sign-off (+0.036 ns both). The margin also sets what the chip's fill may do
 over the block (Creede-TCM integration, Metal fill). The timing script
 reads the same cell Liberty as the flow and sign-off (the platform's copy,
 revision 0.1.3) and the ECO's worst slack as the rounds' extraction does
-(+0.198 ns in release 1.3). The kit's later cell Liberty (revision 0.1.4)
-reads the ECO's 0.206 ns lower, at -0.008 ns; the margin does not cover
+(+0.246 ns in release 1.4). The kit's later cell Liberty (revision 0.1.4)
+reads the ECO's 0.150 ns lower, at +0.097 ns; the margin does not cover
 that, and the integration notes say so (Creede-TCM integration, Hand-off
-views).
+views). On release 1.4's base the extraction and fill term reads 0.313 ns
+at 7.52 ns, against the 0.265 ns above from release 1.1's base; the margin
+was not derived again from it.
 
 The ECO runs in rounds on the frozen routed database with no RTL change. The
 rules are these:

@@ -651,3 +651,33 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 
      - 
      - release-1.4
+   * - the same RTL and placement, tree without padding, balance step of 7e9d065 judged within one pass (stopped in its timing stage)
+     - repair stage (route_eco); clock_tree_report: clk_core 2.126 to 3.135, skew 1.009
+     - +0.069 (at 7.8125, stage's extraction)
+     - 
+     - +0.015
+     - 39 (Metal5 34)
+     - 
+     - 
+     - 
+     - release-1.4
+   * - fifth layout: the same RTL and placement, balance passes routed one by one (flow of 6f3bd8f)
+     - route_clean; whole sign-off: SIGNOFF PASS (29 passed), setup +0.200 and hold +0.056 at 7.8125; own scripts: clk_core insertion 2.727, skew 0.549, idle power 10.9%
+     - +0.186 (at 7.8125, stage's extraction)
+     - 0
+     - +0.080
+     - 39 (Metal5 34)
+     - 0
+     - 34,353
+     - 583,230
+     - release-1.4
+   * - ECO round on that base
+     - ECO round 1, clean
+     - +0.246 (at 7.52, round's extraction)
+     - 0
+     - +0.076
+     - 
+     - 
+     - 
+     - 
+     - release-1.4

@@ -91,3 +91,33 @@ The sign-off case agrees with the round's own extraction (+0.057 ns).
 With the kit's own cell Liberty (revision 0.1.4) the ECO misses 7.52 ns by
 0.054 ns at the slow corner, against -0.008 ns on release 1.3's ECO and
 +0.064 ns on release 1.2's. The base was not run again.
+
+Release 1.4, fifth layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same script (two threads a case, 7.52 ns) on the fifth layout's final
+databases (flow of 6f3bd8f, round1 as committed). Base, ``base/6_final.odb``::
+
+  case              worst slack   change  largest loss  endpoint
+  sign-off              -0.0926  +0.0000        0.0000
+  capacitance +2%       -0.1898  -0.0972        0.1112  u_crossbar.g_lane[9].return_data[12]$_DFF_P_/D
+  fill, grounded        -0.2117  -0.1191        0.1997  u_crossbar.g_lane[8].return_data[21]$_DFF_P_/D
+  both                  -0.3124  -0.2198        0.3127  u_crossbar.g_lane[8].return_data[21]$_DFF_P_/D
+  kit Liberty           -0.2643  -0.1717        0.2243  u_axi.u_read_burst.beat_id[1]$_DFFE_PN0P_/D
+
+ECO, ``eco/6_final.odb``::
+
+  case              worst slack   change  largest loss  endpoint
+  sign-off               0.2464  +0.0000        0.0000
+  capacitance +2%        0.2151  -0.0313        0.0999  u_crossbar.g_bank[2].u_bank.u_sram.u_macro/A_BM[4]
+  fill, grounded         0.2028  -0.0436        0.1727  u_axi.u_write_burst.u_state_gate.u_gate/GATE
+  both                   0.1262  -0.1202        0.2451  u_crossbar.g_lane[8].return_data[13]$_DFF_P_/D
+  kit Liberty            0.0966  -0.1498        0.2280  u_axi.u_read_burst.beat_id[1]$_DFFE_PN0P_/D
+
+The sign-off case agrees with the round's own extraction (+0.246 ns). With
+the kit's own cell Liberty (revision 0.1.4) the ECO keeps +0.097 ns at the
+slow corner, against +0.064 ns on release 1.2's ECO. On this base the
+combined extraction and fill loss over the 200 worst endpoints is
+0.313 ns, against the 0.265 ns of release 1.1's base that the
+specification's margin takes; with its 0.055 ns for the SRAM model that
+would give a margin of 0.37 ns. The margin was not derived again.

@@ -404,3 +404,152 @@ that balancing would need the balance step to lift ungated leaf groups and
 ``clk_ring`` too. Neither this base nor its ECO was signed off, and the
 own scripts other than the clock tree report were not run on them.
 
+
+Fifth layout: balance step for every group, each pass routed
+-------------------------------------------------------------
+
+The fourth layout's final database, read path by path
+(``clock_tree_report`` and an own OpenSTA query at the slow corner with
+sign-off's 1.12 wire factor), showed where its tree lost the targets:
+
+- the balance step stepped groups up one ``buf_4`` at a time to 0.45 ns
+  under the latest pin, and the latest pin was itself one that it had
+  lifted: ``u_control``'s c2 gate got a first buffer of 0.556 ns at the
+  end of a long wire, bank 11's and bank 15's SRAM gates six buffers each
+  (3.05 ns and 3.03 ns);
+- the ungated registers (synchronizers and reset stages) stayed at
+  1.34 ns, since the step lifted only clock-gate groups;
+- c3's far registers passed the slew step's buffer after the leaf buffer
+  (2.731 to 3.113 ns): the tree builder's H-tree below that gate has leaf
+  nets up to 600 um long.
+
+Commit 7e9d065 took up the fourth layout's tree setting again
+(``-no_insertion_delay``) and rewrote the balance step
+(``balance_clock_tree`` in flow/clock_balance.tcl), for ``clk_core`` and
+``clk_ring``: groups are the pins behind each clock gate (an SRAM's gate
+included) and the ungated pins on each tree net; a gate whose group
+arrives after 2.65 ns takes its clock from one level higher in the tree;
+every group more than the spread under the latest pin gets buffers ahead
+of it. The slew step feeds its buffer from the leaf buffer's own input,
+so far pins pass no extra buffer. Its first run, on the fourth layout's
+routed database with the stages up to the route stage unchanged by key,
+stopped twice on the router (a leaf net left with its driver only,
+DRT-0222) and on the estimator (EST-0104 after edits made on the database
+itself), and ran once both were mended. The step then read
+2.156 to 2.587 ns, but ``clock_tree_report`` on the stage's database read
+2.126 to 3.135 ns: within one pass the edited nets kept the wires
+extracted before the edit, so a buffer at the end of a long wire timed
+as if it had none, and bank 13's SRAM gate got six buffers (the first
+read 1.0 ns). That run was stopped in its timing stage.
+
+Commit 6f3bd8f decides each pass from the arrivals at its start, gives
+each early group a chain as long as its gap under the floor at 0.13 ns a
+buffer (no more than keeps it a buffer under the latest pin), and routes
+and extracts each pass before the next (spread 0.35 ns). The run of
+record, from 06:42 to 07:46 at 8 threads, read by the step's own
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - ``clk_core`` pins at the start, ns
+     - Buffers added
+   * - after the clock step
+     - 1.327 to 2.911
+     - 2 gates one level up
+   * - balance 1
+     - 1.327 to 2.618
+     - 446 (126 groups), ``clk_ring`` 6
+   * - balance 2
+     - 2.089 to 2.615
+     - 36
+   * - balance 3
+     - 2.187 to 2.611
+     - 2
+   * - balance 4
+     - 2.214 to 2.611
+     - none
+
+The repair stage ended at +0.176 ns and the timing stage at +0.186 ns
+(7.8125 ns, stages' extraction); global routing is the fourth layout's
+(39 units of overflow, Metal5 34). Design area 1,375,046 um2 with the
+macros, 57% of the core.
+
+Own scripts (``make own-checks``) on the final database, all passed::
+
+  clk_core insertion delay: 2.727 ns (limit 3.0 ns); skew: 0.549 ns (limit 0.6 ns)
+  clk_ring insertion delay: 1.056 ns; skew: 0.291 ns
+  idle-power: at the slow corner idle standard-cell power is 10.9% of busy (limit 15%)
+  gated-flops: 98.14% (77 ungated); 8 of 8 chains; 8 of 8 outputs known; floorplan 15 of 15
+
+ECO round and dma4 on the fifth layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` (round1 as committed, 8 threads)::
+
+  eco: round1 before repair (extracted): worst slack max -0.093
+  eco: worst setup slack 0.21636115733648162 ns after sizing, under 0.32 ns: buffering
+  eco: round1: clean by its own extraction: yes, worst setup slack 0.24644642579785347 ns against the target 0.32 ns
+  eco: round1 after routing: 247 of 34369 base cells changed since the base (59 added, 188 resized, 0 moved, 0 removed), limit 1374
+
+``make eco-rewired-nets``: 11 clock nets and 171 other nets outside the
+changed cells' nets have new wires (release 1.2: 3 and 140), now in
+signoff/eco_rewired_nets and the pending rows. ``scripts/margin_terms``
+on the ECO's final database at 7.52 ns::
+
+  case              worst slack   change  largest loss  endpoint
+  sign-off               0.2464  +0.0000        0.0000
+  capacitance +2%        0.2151  -0.0313        0.0999  u_crossbar.g_bank[2].u_bank.u_sram.u_macro/A_BM[4]
+  fill, grounded         0.2028  -0.0436        0.1727  u_axi.u_write_burst.u_state_gate.u_gate/GATE
+  both                   0.1262  -0.1202        0.2451  u_crossbar.g_lane[8].return_data[13]$_DFF_P_/D
+  kit Liberty            0.0966  -0.1498        0.2280  u_axi.u_read_burst.beat_id[1]$_DFFE_PN0P_/D
+
+and on the base's final database at 7.52 ns::
+
+  sign-off              -0.0926  +0.0000        0.0000
+  capacitance +2%       -0.1898  -0.0972        0.1112  u_crossbar.g_lane[9].return_data[12]$_DFF_P_/D
+  fill, grounded        -0.2117  -0.1191        0.1997  u_crossbar.g_lane[8].return_data[21]$_DFF_P_/D
+  both                  -0.3124  -0.2198        0.3127  u_crossbar.g_lane[8].return_data[21]$_DFF_P_/D
+  kit Liberty           -0.2643  -0.1717        0.2243  u_axi.u_read_burst.beat_id[1]$_DFFE_PN0P_/D
+
+Against the ECO figures that release 1.2 listed: setup +0.246 ns
+against +0.220 ns, the kit's cell Liberty 0.1.4 +0.097 ns against
++0.064 ns, rewired nets 11 clock and 171 others against 3 and 140. The
+specification's margin took the extraction and fill term from release
+1.1's base (0.265 ns); on this base the same term reads 0.313 ns, which
+with the SRAM term would give 0.37 ns. The margin was not derived again.
+
+``make dma4``: the carry gate ``_41407_`` takes bit 0 on its pin C, and
+the own scripts with ``CHECKS_VARIANT=dma4`` passed, exactly the two
+expected nets changed and 0.719% of the base's cells changed over both
+ECOs.
+
+The ECO's own scripts (``CORE_PERIOD=7.52 make -k own-checks
+CHECKS_VARIANT=eco``) passed with the listed nets: ``clk_core`` insertion
+2.723 ns and skew 0.546 ns, idle power 10.9%, and the wire and frozen
+comparisons exact to the 182 listed nets. Views of the three revisions
+were written and passed ``make views-period``.
+
+Sign-off of the fifth layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three whole runs with ``--record``: base from 08:02 (5 jobs), ECO from
+08:17 (4 jobs), dma4 from 08:24 (4 jobs), beside the own scripts, the
+views and a CI dry run of 3668093 (passed in 38 minutes). The base's run
+ended at 10:00::
+
+  SIGNOFF PASS creede_tcm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.200 ns (slow corner, both modes), hold +0.056 ns (fast corner),
+port skew 0.355 ns, sign-off's clock skew 0.522 ns, clock slew 105 ps at
+the typical corner, 65.1 mW, IR drop 0.32% (3.8 mV), DRC and LVS clean,
+coverage 99.35% and 98.61%, mutants 29 of 30 and 19 of 20. Its figures
+are in runs/signoff.csv.
+
+The ECO's run had passed lock, design, size, structure, placement,
+equivalence, crossings, routing, frozen (8 of 8), LVS and the bench at
+10:25, and dma4's lock, design, size, structure, equivalence, crossings
+and frozen; both were still running (DRC and gate-level simulation) when
+this record was written, and neither is recorded here as signed off.
+

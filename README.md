@@ -12,8 +12,8 @@ cycles in place of eight.
 
 <img src="runs/floorplan.png" width="320" alt="Floorplan of creede_tcm: sixteen numbered banks in four upright columns, standard-cell density in grey, pin marks on the west, north and south edges">
 
-*The final database (base/6_final.odb) of the release 1.4 base flow, the
-RTL of commit 3fcf7ae with the flow of abb8ba5, drawn by `make picture`
+*The final database (base/6_final.odb) of release 1.4's fifth layout, the
+RTL of commit 3fcf7ae with the flow of 6f3bd8f, drawn by `make picture`
 (flow/floorplan_picture.py).
 The sixteen banks stand in four upright columns, and the dark bar on each
 bank is its pin edge, which faces one of the two logic strips. The grey levels give the
@@ -23,7 +23,7 @@ the banks are their 10 um keep-outs. The red marks are the pins, labelled
 by port group. The routed GDS picture runs/route-timing.png is of release
 1.2's base (runs/route-timing.rst).*
 
-**Status: release 1.4 not signed off. The RTL mends the enable crossing for an update or ring reset still crossing when `clk_core` stops (review row RC-8), and its testbench, coverage and mutants pass. Of its four full layouts, the third (the committed flow) mends the three sign-off misses of the second (a reset catcher at a scan chain's end, clock pins over the typical slew limit, the die over the frozen area) but fails sign-off's port skew and misses the specification's clock insertion, skew and idle-power targets, and its 133 MHz ECO ends at -0.092 ns; the fourth, a trial tree without latency balancing, missed skew further. The signed-off figures below are release 1.3's, of the RTL before this mend.**
+**Status: release 1.4, fifth layout (flow of 6f3bd8f): base revision SIGNOFF PASS; the whole sign-off runs of the ECO and dma4 revisions had not ended when this was written, so those two are not signed off on the mended RTL. The RTL mends the enable crossing for an update or ring reset still crossing when `clk_core` stops (review row RC-8). Of release 1.2's three ECO figures, the ECO's setup (+0.246 ns) and its slack with the kit's cell Liberty 0.1.4 (+0.097 ns) are reached again; the nets that the ECO rewires (11 clock and 171 others) are not.**
 
 An update, or a short ring reset, that was half way through its
 synchronizer when `clk_core` stopped completed after the restart and
@@ -37,53 +37,54 @@ samples in a row agree, and holds its copy at 0xFFFF while the ring reset
 is seen (commit 3fcf7ae, Creede-TCM specification, Clock-domain
 crossings). The runs `ring` and `ring_reset` gained these cases, for zero
 to seven core edges before the stop; on release 1.3's RTL they fail (8 and
-21 errors), on the mended RTL they pass (runs/release-1.4.rst). With
-`signoff run --only design,bench,coverage,mutants` on the mended RTL:
-coverage 99.35% of lines and 98.61% of branches, mutants 29 of 30 and 19
-of 20.
+21 errors), on the mended RTL they pass (runs/release-1.4.rst).
 
-The mended RTL was laid out from synthesis four times
-(runs/release-1.4.rst):
+The mended RTL was laid out five times (runs/release-1.4.rst). The first
+four each missed sign-off or the specification's clock targets: read
+registers fixed at their SRAMs (693 units of overflow); release 1.3's flow
+(a reset catcher at a scan chain's end, clock slew, die area); the frozen
+outline with the mended stitcher and kept wires (port skew 0.577 ns, clock
+insertion 3.390 ns, skew 0.869 ns, idle power 16.7%, because the tree
+builder padded the register trees to the SRAMs' insertion delay); and a
+tree without that padding (skew 1.823 ns, because the balance step lifted
+only clock-gate groups). The fifth layout builds the tree without the
+padding, and its repair stage's balance step moves late clock gates one
+level up the tree, then gives every early group of clock pins, gated or
+not, SRAMs and `clk_ring` included, a chain of buffers, each pass routed
+and extracted before the next (7e9d065, 6f3bd8f; Creede-TCM
+specification, The clock tree).
 
-- Fixing the bank read registers at their SRAM outputs before global
-  placement left 693 units of global-route overflow and -1.0 ns after the
-  repair stages; taken back.
-- The flow of release 1.3, with a timing-stage buffer beside weak gates on
-  long wires of failing paths (abb8ba5): `SIGNOFF FAIL creede_tcm: 26
-  passed; failed: crossings, clocks, goals` (setup +0.215 ns, hold
-  +0.058 ns). The ring-reset catcher ended scan chain 2, six `u_control`
-  clock pins read 202 ps against 150 ps at the typical corner, and the
-  outline, derived from the grown synthesis, was 1.44 um wider than the
-  frozen die. Its ECO ended at +0.057 ns at 7.52 ns with 8 clock and 149
-  other nets rewired, and failed the same three items.
-- The flow of aa68895: the frozen outline (dd30ae7), catchers stitched
-  before their synchronizers (bf7520f), and repair and timing stages that
-  keep the routed wires and route again only the nets that a pass changed
-  (09ed7f7, aa68895), since the repair stage's full reroute had given that
-  clock net 0.366 ns of slew after its clock step had judged it at
-  0.148 ns. Global routing ended with 46 units of overflow, the timing
-  stage at +0.206 ns at 7.8125 ns, and the floorplan check passed 15 of 15
-  items. The worst register clock pin reads 113 ps at the typical corner
-  (own OpenSTA query on sign-off's parasitics). But the tree builder's
-  latency balancing against the SRAMs' insertion delay put 144 delay
-  buffers into `clk_core`, and the own scripts failed insertion 3.390 ns
-  (limit 3.0), skew 0.869 ns (limit 0.6) and idle power 16.7% of busy
-  (limit 15%). Its whole sign-off run ended `SIGNOFF FAIL creede_tcm:
-  28 passed; failed: clocks` on port skew, 0.577 ns against 0.5 at the
-  slow corner; crossings, goals and the clock slew passed, with setup
-  +0.195 ns, hold +0.063 ns, 70.4 mW, DRC and LVS clean. Bank 10's SRAM
-  clock came 0.9 ns after its read registers', and the ECO round ended at
-  -0.092 ns at 7.52 ns, so that revision was not signed off.
+Fifth layout (RTL of 3fcf7ae, flow of 6f3bd8f; its stages up to the route
+stage are the fourth layout's by key), 8 threads:
 
-A fourth layout built the tree without the builder's latency balancing
-(daa61a8): its ungated registers stayed at 1.34 ns while the balance step
-lifted the gated groups and the SRAMs to 3.16 ns, so `clk_core` read
-3.161 ns of insertion and 1.823 ns of skew and `clk_ring` 0.701 ns of skew;
-its ECO round ended at +0.116 ns. The setting was taken back (4e07007).
-The round of the ECO on the second layout's database, in a trial at 4
-threads, rewired 4 clock nets and 148 others with aa68895's passes (8 and
-149 in its run of record). Until a layout of the present
-flow is signed off, release 1.3's views remain the hand-off.
+- Base revision (7.8125 ns): `SIGNOFF PASS creede_tcm: 29 passed; not
+  applicable: frozen, rebuilt, levels, faults, record` (whole run with
+  `--record`). Setup +0.200 ns at the slow corner, hold +0.056 ns at the
+  fast corner, both modes; port skew 0.355 ns, clock slew 105 ps at the
+  typical corner; 65.1 mW; IR drop 0.32% (3.8 mV); DRC and LVS clean;
+  coverage 99.35% of lines and 98.61% of branches, mutants 29 of 30 and 19
+  of 20. Own scripts: `clk_core` insertion 2.727 ns and skew 0.549 ns,
+  `clk_ring` 1.056 ns and 0.291 ns, idle power 10.9% of busy at the slow
+  corner, 98.14% of flops gated, 8 of 8 chains, 8 of 8 outputs known,
+  floorplan 15 of 15.
+- ECO revision (7.52 ns), round1 as committed: +0.246 ns by the round's
+  own extraction (247 of 34,369 base cells changed), 11 clock and 171
+  other nets rewired; the kit's cell Liberty 0.1.4 reads +0.097 ns. Its
+  own scripts pass (insertion 2.723 ns, skew 0.546 ns, idle power 10.9%,
+  the wire and frozen comparisons exact to the listed nets). Its whole
+  `signoff run --record` had passed 11 checks (frozen, LVS, equivalence,
+  crossings, routing and the bench among them) and was still running when
+  this README was written; it is not signed off here.
+- Revision dma4 (7.52 ns): the same carry-gate change (`_41407_` takes
+  bit 0), exactly the two expected nets changed, 0.719% of the base's
+  cells over both ECOs; own scripts pass. Its whole `signoff run
+  --record` had passed 7 checks (frozen, equivalence and crossings among
+  them) and was still running; it is not signed off here.
+- Views of the three revisions were written and pass `make views-period`.
+  A CI dry run of 3668093 passed in 38 minutes beside the three sign-off
+  runs.
+  Until the ECO and dma4 runs pass, the signed-off hand-off of those two
+  revisions is release 1.3's, on the RTL before RC-8.
 
 Release 1.3 (commit 6e469ab), on the RTL before RC-8, signed off all three
 revisions; the figures come from the whole sign-off runs with `--record`
@@ -122,32 +123,33 @@ before release 1.3's mend; its figures are in runs/release-1.2.rst.
 
 ## Targets and results
 
-Figures name their run. "Release 1.3" is the build of the RTL before RC-8:
-the whole `signoff run` of each revision, the flow's and the ECO round's
-own extraction, and `make own-checks` on each final database
-(runs/release-1.3.rst). "Mended RTL" is `signoff run --only
-design,bench,coverage,mutants` on the RTL of this release.
+Figures name their run. "Fifth layout" is release 1.4's layout of the
+mended RTL with the flow of 6f3bd8f: the whole `signoff run` of each
+revision with `--record`, the flow's and the ECO round's own extraction,
+and `make own-checks` on each final database (runs/release-1.4.rst).
+"Mended RTL" is `signoff run --only design,bench,coverage,mutants` on the
+RTL of this release.
 
 | Target (specification) | Base revision, 7.8125 ns | ECO revision, 7.52 ns | dma4, 7.52 ns | Run |
 |---|---|---|---|---|
 | Slot accesses per cycle, at least 4.0 | 4.000 | same RTL | patched bench | bench `workload` (`make test`) |
 | DMA beats per cycle, at least 1.0 | 1.000 | same RTL | patched bench | bench `workload` (`make test`) |
-| Line and branch coverage, at least 90% | 99.35% and 98.61% | same RTL | 99.4% and 98.6% (patched RTL, release 1.3) | mended RTL, `signoff run`, coverage; in CI |
-| Mutants caught, at least 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; survivors #18 and #105 | same | 29 of 30 and 19 of 20 (release 1.3) | mended RTL, `signoff run`, mutants; in CI |
-| Global route without overflow | **150** (Metal5 139, over the middle columns) | | | release 1.3 |
-| Detailed route without violations | 0, after `route_clean` | 0 | 0 | release 1.3 |
-| Setup and hold at the slow and fast corners | setup +0.121 ns, hold +0.073 ns, both modes, three corners (flow: +0.111 and +0.080 ns) | setup +0.198 ns, hold +0.081 ns (round: the same); the specification's ECO margin is 0.32 ns (**listed miss**) | as the ECO | release 1.3, `signoff run`, slack |
-| Clock insertion delay at most 3.0 ns | 2.931 ns for `clk_core`, 1.181 ns for `clk_ring` | 2.926 ns and 1.182 ns | 2.926 ns and 1.182 ns | release 1.3, `make own-checks` |
-| Clock skew at most 0.6 ns | 0.430 ns and 0.110 ns | 0.425 ns and 0.110 ns | 0.425 ns and 0.110 ns | as above |
+| Line and branch coverage, at least 90% | 99.35% and 98.61% | same RTL | patched RTL: not yet read (run still running) | fifth layout, `signoff run`, coverage; mended RTL in CI |
+| Mutants caught, at least 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; survivors #18 and #105 | same | not yet read (run still running) | fifth layout, `signoff run`, mutants; in CI |
+| Global route without overflow | **39** (Metal5 34, over the middle columns) | | | fifth layout, global route stage |
+| Detailed route without violations | 0 | 0 | 0 | fifth layout, `signoff run`, routing and drc |
+| Setup and hold at the slow and fast corners | setup +0.200 ns, hold +0.056 ns, both modes, three corners (flow: +0.186 and +0.080 ns) | round: setup +0.246 ns, hold +0.076 ns; the specification's ECO margin is 0.32 ns (**listed miss**); sign-off whole run still running | whole run still running | fifth layout, `signoff run`, slack |
+| Clock insertion delay at most 3.0 ns | 2.727 ns for `clk_core`, 1.056 ns for `clk_ring` | 2.723 ns and 1.057 ns | 2.723 ns and 1.057 ns | fifth layout, `make own-checks` |
+| Clock skew at most 0.6 ns | 0.549 ns and 0.291 ns | 0.546 ns and 0.291 ns | 0.546 ns and 0.291 ns | as above |
 | Scan shift through every chain of the final netlist | 8 of 8 | 8 of 8 | 8 of 8 | as above |
 | No control output unknown after reset (four-state, Icarus) | all 8 | all 8 | all 8 | as above |
-| Flops behind clock gates, at least 95% | 99.10% (37 ungated) | 99.10% | 99.10% | as above |
+| Flops behind clock gates, at least 95% | 98.14% (77 ungated) | 98.14% | 98.14% | as above |
 | Outline 1.6:1 from 48% starting utilization | 15 of 15 floorplan and scan lines | 15 of 15 | 15 of 15 | as above |
-| Idle standard-cell power at most 15% of full load, slow corner | 13.1% (13.8% typical) | 13.1% at 7.52 ns | 13.1% | as above |
-| ECO: cells changed at most 4% of the base's | | 0.398% by the frozen check; 129 of 34,459 by the round's count | no cell; 0.374% over both ECOs | release 1.3, `signoff run`, frozen and goals; own scripts |
-| Full-load power (sign-off, typical corner); static IR drop, 0.5% share of 3% | 65.7 mW; 0.18% (2.2 mV) | 68.2 mW; 0.19% (2.3 mV) | 68.2 mW; 0.19% (2.3 mV) | release 1.3, `signoff run`, power and ir |
-| DRC and LVS | clean (no waiver; density not checked) | clean | clean | release 1.3, `signoff run`, drc and lvs |
-| Whole `signoff run`, both modes, three corners | SIGNOFF PASS, 29 passed (`--record`) | SIGNOFF PASS, 30 passed (`--record`) | SIGNOFF PASS, 30 passed (`--record`) | release 1.3, `signoff run` |
+| Idle standard-cell power at most 15% of full load, slow corner | 10.9% | 10.9% at 7.52 ns | 10.9% | as above |
+| ECO: cells changed at most 4% of the base's | | 0.719% by the own comparison; 247 of 34,369 by the round's count | 0.719% over both ECOs (own script) | fifth layout, `signoff run`, frozen; own scripts |
+| Full-load power (sign-off, typical corner); static IR drop, 0.5% share of 3% | 65.1 mW; 0.32% (3.8 mV) | whole run still running | whole run still running | fifth layout, `signoff run`, power and ir |
+| DRC and LVS | clean (no waiver; density not checked) | LVS clean; DRC: whole run still running | whole run still running | fifth layout, `signoff run`, drc and lvs |
+| Whole `signoff run`, both modes, three corners | SIGNOFF PASS, 29 passed (`--record`) | 11 checks passed, none failed; whole run still running | 7 checks passed, none failed; whole run still running | fifth layout, `signoff run` |
 
 ## What is closed and what is open
 
@@ -169,45 +171,43 @@ database; the ECO's own comparisons, exact to the listed nets, and the idle
 power at the slow corner, each with its self-test; releases 1.0 to 1.3,
 each signed off on the RTL of its time (runs/release-run.rst,
 runs/release-1.1.rst, runs/release-1.2.rst, runs/release-1.3.rst), release
-1.3 with the mended ring crossings in all three revisions; the integration
+1.3 with the mended ring crossings in all three revisions; release 1.4's
+base revision on the RTL that mends crossings in flight at a clock stop
+(fifth layout, SIGNOFF PASS with every own script), whose clock tree meets
+the specification's insertion, skew and idle-power targets; the integration
 notes on supplies (the IR-drop limit shared out) and metal fill.
 
 Open, in order:
 
-- Release 1.4's layout: the third layout met the three sign-off items
-  that the second missed, but failed sign-off's port skew (0.577 ns
-  against 0.5) and missed the specification's clock insertion
-  (3.390 ns against 3.0), skew (0.869 ns against 0.6) and idle power
-  (16.7% against 15%), and its ECO ends at -0.092 ns at 7.52 ns. Its
-  tree builder pads the register trees to the SRAMs' own clock insertion
-  (144 delay buffers); without that padding (fourth layout) the ungated
-  registers stay early, since the balance step lifts only clock-gate
-  groups. A tree that meets insertion, skew and idle power with the SRAMs
-  clocked no later than their read registers, then the ECO round, dma4
-  and the whole sign-off of the three revisions with every own script,
-  remain to be done.
-- The three ECO figures that release 1.2 reached are not reached on any
-  layout of the mended RTL: setup +0.057 ns (second layout), -0.092 ns
-  (third) and +0.116 ns (fourth) against release 1.2's +0.220 ns and the specification's margin
-  of 0.32 ns; 8 clock and 149 other nets rewired on the second layout
-  (release 1.2: 3 and 140); the kit's cell Liberty 0.1.4 read -0.054 ns on
-  the second layout's ECO (release 1.2: +0.064 ns; `scripts/margin_terms`,
-  runs/margin-terms.rst, Release 1.4). Until a new layout is signed off,
-  the other figures in this list are release 1.3's.
-- The ECO's setup margin: +0.198 ns at sign-off and by the round's
-  extraction, against the 0.32 ns that the specification derives
-  (signoff/pending, eco-setup-margin). The worst path is bank 10's SRAM
-  read into its read register.
+- The ECO and dma4 revisions of the fifth layout: their whole sign-off
+  runs had passed every check they had finished and were still running
+  when this README was written; until they pass, those two revisions are
+  not signed off on the mended RTL.
+- The nets that the ECO rewires: 11 clock nets and 171 nets outside the
+  changed cells' nets get new wires from the router's repair iterations
+  on the fifth layout (release 1.2: 3 and 140), named exactly in
+  signoff/eco_rewired_nets and listed in signoff/pending (eco-wire-diff
+  and eco-frozen-check). This is the one ECO figure of release 1.2 that
+  release 1.4 does not reach.
+- The ECO's setup margin: +0.246 ns by the round's extraction and by
+  `scripts/margin_terms`' sign-off case, against the 0.32 ns that the
+  specification derives (signoff/pending, eco-setup-margin); release 1.2
+  listed +0.220 ns. The margin's extraction and fill term reads 0.313 ns
+  on this base at 7.52 ns, against the 0.265 ns of release 1.1's base that
+  the margin takes (runs/margin-terms.rst); the margin was not derived
+  again.
 - The cell Liberty: the flow and sign-off read the platform's copy
-  (revision 0.1.3). On release 1.3's ECO the kit's own revision 0.1.4
-  reads the worst setup slack 0.206 ns lower, at **-0.008 ns**, so the ECO
-  misses 7.52 ns with it (`scripts/margin_terms`, runs/margin-terms.rst);
-  the base was not measured on the new layout. The integration notes tell
-  the chip team.
-- The ECO's wires: 13 clock nets and 143 nets outside the changed cells'
-  nets get new wires from the router's repair iterations (release 1.2: 3
-  and 140), named exactly in signoff/eco_rewired_nets and listed in
-  signoff/pending (eco-wire-diff and eco-frozen-check).
+  (revision 0.1.3). The kit's own revision 0.1.4 reads the ECO's worst
+  setup slack 0.150 ns lower, at +0.097 ns (release 1.2: +0.064 ns), and
+  the base's 0.172 ns lower at 7.52 ns (`scripts/margin_terms`). The
+  integration notes tell the chip team.
+- Static IR drop against the block's 0.5% share: sign-off reads 3.78 mV on
+  `VDD` at the base, at the tree's leaf buffers in the die's middle
+  (2.2 mV on release 1.3's layout). Added to the estimated 3 mV along the
+  straps of the four banks that no `VDD` stripe crosses, as the
+  integration notes add them, that is 6.8 mV against the share's 6.0 mV.
+  The two drops are at different places, and no run has measured them
+  together.
 - The base flow's own stages time the ports against a reference register
   written into their SDC before the wires (`u_axi.u_aw_hold.count[0]`),
   6 ps later than sign-off's on the base's parasitics, so they read input
@@ -220,10 +220,9 @@ Open, in order:
   run, so it passes on dma4's RTL too; its `dma_split_grant` run fails
   there, and the patched testbench checks the cycle exactly. The stall
   proof was not repeated on the patched arbiter.
-- Metal5 over the middle columns: global routing ends with 150 units of
-  overflow there on release 1.3's layout (65 in release 1.2, 40 of 46 on
-  release 1.4's third layout), and release 1.3's timing stage left four
-  shorts there, which `route_clean` mends.
+- Metal5 over the middle columns: global routing ends with 39 units of
+  overflow on release 1.4's fifth layout, 34 of them on Metal5 (150 on
+  release 1.3's layout, 65 in release 1.2); detailed routing ends clean.
 - Mutant survivors on the mended RTL: #105, `|load_c2` stuck at 1 (#107
   in the draw of release 1.3; the sign-off tool's benches may not reach inside
   the design, so the idle-gate probes run as a bench of their own) and, new
@@ -250,8 +249,10 @@ Open, in order:
   and of the extraction, as its run of record used them; on the third
   layout the two `u_control` clock gates read 0.50 ns of slew at their
   clock pins at the typical corner, which sign-off's clock slew item does
-  not count; `clk_core`'s insertion delay, 2.931 ns, leaves 69 ps to
-  the 3.0 ns limit.
+  not count (not read again on the fifth); the fifth layout's `clk_core`
+  skew, 0.549 ns, leaves 51 ps to the 0.6 ns limit, and the balance step
+  took 490 buffers; the tree builder's leaf nets below some clock gates
+  run up to 600 um.
 
 ## RTL freeze
 
