@@ -194,8 +194,11 @@ proc driver_iterm {net} {
 # than the spread before the latest pin gets a chain of buffers ahead of
 # it: one for each step (a buffer's delay on a short wire, which the
 # first buffer after a long wire exceeds) that its earliest pin lies
-# under that floor, and no more than keeps its latest pin a step under
-# the latest pin. A gate's group gets them on the gate's clock input, an
+# under that floor, and no more than keeps its latest pin two steps under
+# the latest pin: the first buffer of a chain, fed by the tree's long
+# wire, can take more than twice a step (up to 0.36 ns on release 1.5's
+# base). Later passes add to a group still under the floor. A gate's
+# group gets them on the gate's clock input, an
 # ungated group on its own net. The SRAMs' gates take part as any other,
 # so an SRAM is clocked no later than the latest pin. Returns the number
 # of buffers added.
@@ -232,7 +235,7 @@ proc balance_clock_tree {port target spread buffer step advance} {
     if {$low >= $floor} {
       continue
     }
-    set steps [expr {min(int(ceil(($floor - $low) / $step)), int(floor(($latest - $high) / $step)) - 1)}]
+    set steps [expr {min(int(ceil(($floor - $low) / $step)), int(floor(($latest - $high) / $step)) - 2)}]
     if {$steps < 1} {
       continue
     }

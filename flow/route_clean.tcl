@@ -113,6 +113,13 @@ if {[llength $marginal] > 0} {
 }
 puts "clean: [antenna_rounds] rounds of antenna repair"
 
+# Clock nets that a route of this stage or an earlier one sent round a
+# detour are routed again (clock_detours.tcl)
+source $::env(FLOW_DIR)/clock_detours.tcl
+if {[reroute_clock_detours clean $::route_args] > 0} {
+  puts "clean: [antenna_rounds] rounds of antenna repair after the clock nets' new routes"
+}
+
 # Slew, capacitance and fanout misses on the nets routed again here, mended
 # net by net as the ECO round does (eco_pass.tcl, electrical.tcl). On the
 # first run of this stage on release 1.5's base, bank 5's A_DIN[30], routed

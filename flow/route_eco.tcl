@@ -14,6 +14,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/antenna_mend.tcl
+source $::env(FLOW_DIR)/clock_detours.tcl
 source $::env(FLOW_DIR)/electrical.tcl
 # The routed database's wires are kept (eco_route.tcl). The stage's first
 # route once routed every signal net again from its guides: in the release
@@ -151,6 +153,9 @@ proc eco_pass {label edits} {
   puts "eco: $label: [dict size $nets] nets routed again"
   global_route -end_incremental -allow_congestion
   eco_detailed_route $::route_args
+  # A clock net that the pass routed round a detour is routed again before
+  # the next pass times the tree (clock_detours.tcl)
+  reroute_clock_detours $label $::route_args
 
   read_extracted_wires $label
   report_state "after $label (extracted)"
@@ -165,6 +170,13 @@ remove_fillers
 # incremental route in a new session changed nothing (trial on the seventh
 # run's database).
 global_route -allow_congestion
+
+# Clock nets that the route stage sent round a detour, routed again before
+# the clock step judges the tree's slews (clock_detours.tcl)
+if {[reroute_clock_detours route $::route_args] > 0} {
+  read_extracted_wires detours
+  report_state "after the clock detours (extracted)"
+}
 
 eco_pass clock {
   buffer_clock_port clk_core
