@@ -397,15 +397,24 @@ corrections follow on the routed database, where the wires are known:
   group of clock pins, the registers or SRAM behind one gate or the
   ungated registers on one net of the tree, that arrives more than 0.35 ns
   before the latest pin gets a chain of buffers ahead of it, as many as
-  its gap holds at about 0.13 ns each and no more than keeps it a buffer
-  under the latest pin. Each pass is routed and extracted before the next
+  its gap holds at about 0.13 ns each and no more than keeps it two
+  buffers under the latest pin, since the first buffer of a chain, fed by
+  the tree's long wire, can take more than twice that. Each pass is routed and extracted before the next
   one times the tree, and the passes repeat while they add buffers. The
   SRAMs' gates take part as any other, so an SRAM is clocked no later than
   the latest pin.
 
+Where the global route sends a clock net round the SRAM columns, its far
+registers see the detour's slew and delay. A clock net whose wire runs more
+than twice its pins' half-perimeter and 300 um beyond it is routed again
+with every other wire kept: once before the first correction above, after
+each pass of the corrections and of the repair that follows, and once more
+in the clean stage (``flow/clock_detours.tcl``).
+
 The insertion delay and skew targets are measured on the extracted wires by
 ``scripts/clock_tree_report``, from the port to every register and SRAM
-clock pin.
+clock pin, and ``scripts/clock_detours`` fails a final database on any
+detoured clock net by the same measure.
 
 Scan
 ----

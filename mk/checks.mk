@@ -10,7 +10,7 @@ CHECKS_CASES := tests/cases/checks
 .PHONY: check-floorplan check-floorplan-final gated-flops gated-flops-synth gated-flops-final check-selftest \
   scan-shift-sim xprop-sim clock-tree-report idle-power own-checks \
   eco-wire-diff eco-frozen-check eco-cumulative-cells eco-rewired-nets eco-wire-diff-selftest eco-frozen-selftest \
-  macro-diodes antenna-strict
+  macro-diodes antenna-strict clock-detours ir-share
 
 # Placed design against the plan
 check-floorplan:
@@ -58,7 +58,7 @@ CHECKS_PENDING ?= signoff/pending
 # Scripts that sign-off runs on the routed design, beside signoff itself,
 # and on the ECO variant its comparisons with the frozen start
 own-checks: check-floorplan-final gated-flops scan-shift-sim xprop-sim clock-tree-report idle-power \
-  macro-diodes antenna-strict \
+  macro-diodes antenna-strict clock-detours ir-share \
   $(if $(filter $(ECO_CHECK_VARIANT),$(CHECKS_VARIANT)),eco-wire-diff eco-frozen-check $(ECO_CUMULATIVE_$(ECO_CHECK_VARIANT)))
 
 # Antenna diodes beside the SRAMs' pins (flow/macro_diodes.tcl), on the
@@ -82,6 +82,19 @@ xprop-sim:
 
 clock-tree-report:
 	timeout $(CHECKS_TIMEOUT) scripts/clock_tree_report --config $(CHECKS_CONFIG) --results $(CHECKS_RESULTS)
+
+# Clock nets routed round a detour, on the final database
+clock-detours:
+	timeout $(CHECKS_TIMEOUT) scripts/clock_detours $(CHECKS_RESULTS)/6_final.odb
+
+# The block's share of the IR-drop limit (Creede-TCM integration, Supply),
+# from the ir check of the variant's sign-off run
+IR_SHARE_NAME_base := creede_tcm
+IR_SHARE_NAME_eco := creede_tcm_eco
+IR_SHARE_NAME_dma4 := creede_tcm_dma4
+IR_SHARE_REPORT ?= build/signoff/$(or $(IR_SHARE_NAME_$(CHECKS_VARIANT)),$(CHECKS_VARIANT))/report.json
+ir-share:
+	timeout 60 scripts/ir_share $(IR_SHARE_REPORT)
 
 # Idle power at the slow corner. A miss that signoff/pending lists under
 # idle-power-slow passes up to the figure that its row gives (exit 3 of the
@@ -246,7 +259,9 @@ check-selftest: $(FAULT_RESULTS) $(SELFTEST)/fixture.done $(SELFTEST)/missing_da
   $(SELFTEST)/scan_shift.done $(SELFTEST)/shift_broken.done $(SELFTEST)/unknown_stall.done \
   $(SELFTEST)/unbuffered_clock.done $(SELFTEST)/no_wires.done \
   $(SELFTEST)/diodes_beside.done $(SELFTEST)/diodes_far.done $(SELFTEST)/diodes_shared.done \
-  $(SELFTEST)/diodes_none.done $(ANTENNA_CASES)
+  $(SELFTEST)/diodes_none.done $(ANTENNA_CASES) \
+  $(SELFTEST)/clock_direct.done $(SELFTEST)/clock_detour.done $(SELFTEST)/clock_none.done \
+  $(SELFTEST)/ir_within.done $(SELFTEST)/ir_over.done $(SELFTEST)/ir_no_rail.done
 	@echo "check-selftest: $(words $^) cases passed"
 
 $(FIXTURE): $(CHECKS_CASES)/mini_floorplan.tcl $(CHECKS_CASES)/mini_tcm.v
@@ -280,6 +295,44 @@ $(SELFTEST)/diodes_beside.done: $(FIXTURE) $(CHECKS_CASES)/add_diodes.py scripts
 $(SELFTEST)/diodes_%.done: $(FIXTURE) $(CHECKS_CASES)/add_diodes.py scripts/macro_diodes scripts/tcm_db.py
 	timeout 600 openroad -no_splash -exit -python $(CHECKS_CASES)/add_diodes.py $* $(FIXTURE) $(SELFTEST)/diodes_$*.odb
 	@$(call expect_failure,$(SELFTEST)/diodes_$*.log,FAIL macro-diodes,timeout 600 scripts/macro_diodes $(SELFTEST)/diodes_$*.odb)
+	touch $@
+
+# Clock detours: a clock net drawn along its pins passes, the same net
+# with an excursion fails, and a database without routed clock nets
+# cannot be judged
+$(SELFTEST)/clock_direct.done: $(FIXTURE) $(CHECKS_CASES)/draw_clock_wire.py scripts/clock_detours scripts/tcm_db.py
+	timeout 600 openroad -no_splash -exit -python $(CHECKS_CASES)/draw_clock_wire.py direct $(FIXTURE) $(SELFTEST)/clock_direct.odb
+	timeout 600 scripts/clock_detours $(SELFTEST)/clock_direct.odb > $(SELFTEST)/clock_direct.log 2>&1 \
+	  || (cat $(SELFTEST)/clock_direct.log; exit 1)
+	@echo "selftest clock_direct: $$(tail -1 $(SELFTEST)/clock_direct.log)"
+	touch $@
+
+$(SELFTEST)/clock_detour.done: $(FIXTURE) $(CHECKS_CASES)/draw_clock_wire.py scripts/clock_detours scripts/tcm_db.py
+	timeout 600 openroad -no_splash -exit -python $(CHECKS_CASES)/draw_clock_wire.py detour $(FIXTURE) $(SELFTEST)/clock_detour.odb
+	@$(call expect_failure,$(SELFTEST)/clock_detour.log,FAIL clock-detours: 1 of 1,timeout 600 scripts/clock_detours $(SELFTEST)/clock_detour.odb)
+	touch $@
+
+$(SELFTEST)/clock_none.done: $(FIXTURE) scripts/clock_detours scripts/tcm_db.py
+	@$(call expect_failure,$(SELFTEST)/clock_none.log,FAIL inputs,timeout 600 scripts/clock_detours $(FIXTURE))
+	touch $@
+
+# IR-drop share: a report within the share passes, release 1.5's base
+# figure (3.81 mV on VDD) fails, and a report without a rail's drop cannot
+# be judged
+$(SELFTEST)/ir_within.done: $(CHECKS_CASES)/ir_within.json scripts/ir_share scripts/tcm_db.py
+	@mkdir -p $(SELFTEST)
+	timeout 60 scripts/ir_share $< > $(SELFTEST)/ir_within.log 2>&1 || (cat $(SELFTEST)/ir_within.log; exit 1)
+	@echo "selftest ir_within: $$(tail -1 $(SELFTEST)/ir_within.log)"
+	touch $@
+
+$(SELFTEST)/ir_over.done: $(CHECKS_CASES)/ir_over.json scripts/ir_share scripts/tcm_db.py
+	@mkdir -p $(SELFTEST)
+	@$(call expect_failure,$(SELFTEST)/ir_over.log,FAIL ir-share VDD,timeout 60 scripts/ir_share $<)
+	touch $@
+
+$(SELFTEST)/ir_no_rail.done: $(CHECKS_CASES)/ir_no_rail.json scripts/ir_share scripts/tcm_db.py
+	@mkdir -p $(SELFTEST)
+	@$(call expect_failure,$(SELFTEST)/ir_no_rail.log,FAIL inputs,timeout 60 scripts/ir_share $<)
 	touch $@
 
 # The stricter antenna deck on drawn cases (tests/cases/antenna/make_gds.py):
