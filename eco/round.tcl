@@ -313,7 +313,7 @@ for {set pass 1} {$pass <= $::env(ECO_ROUND_PASSES)} {incr pass} {
 }
 # Detours (flow/detours.py): nets on the paths under the round's target
 # whose wire runs more than twice their pins' half-perimeter, and 300 um
-# beyond it, are routed again once with every other wire kept. On release
+# beyond it, are routed again with every other wire kept. On release
 # 1.5's base the first pass left bank 10's A_DOUT[6] read path at -0.57 ns
 # at sign-off's corner: its repeater's output net ran 2,685 um for a
 # half-perimeter of 418 um (1,021 um on the base).
@@ -354,12 +354,31 @@ proc detour_nets {} {
   return $nets
 }
 
-set detours [detour_nets]
-if {[llength $detours] > 0} {
-  puts "eco: [llength $detours] detoured nets on paths under the target routed again: [net_names $detours 20]"
+# Up to three times, while the list changes: a net routed again in the
+# same surroundings comes out the same.
+set previous {}
+for {set round 1} {$round <= 3} {incr round} {
+  set detours [detour_nets]
+  set names [lsort [lmap net $detours {$net getName}]]
+  if {[llength $detours] == 0 || $names eq $previous} {
+    break
+  }
+  set previous $names
+  puts "eco: round $round, [llength $detours] detoured nets on paths under the target routed again:\
+    [net_names $detours 20]"
   route_nets_again $detours $::route_args
-  read_extracted_wires detours
-  report_state "$::eco_round after the detours (extracted)"
+  read_extracted_wires detours$round
+  report_state "$::eco_round after the detours, round $round (extracted)"
+}
+
+# Slew, capacitance and fanout misses that the new routes leave, mended
+# net by net (electrical.tcl), as the clean stage does after its reroutes
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0
+    || [llength [macro_output_misses]] > 0} {
+  eco_pass ${::eco_round}_electrical {
+    mend_misses sg13g2_buf_4
+  }
+  count_changes "after the electrical mends"
 }
 
 # The SRAMs' antenna diodes (flow/macro_diodes.tcl): removed repeater
