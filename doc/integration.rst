@@ -164,37 +164,44 @@ levels as below. The millivolts are at 1.2 V, where sign-off measures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 16 18 30 26
+   :widths: 10 12 14 30 18 16
 
    * - Rail
      - Whole limit
      - Block's share
-     - Measured in the block, both revisions
+     - Measured in the block (release 1.6 base)
+     - Block's drop with the straps' estimate
      - Left for the chip
    * - ``VDD``
      - 3% (36 mV)
      - 0.5% (6.0 mV)
-     - 0.18% (2.2 mV) base, 0.19% (2.3 mV) ECO
-     - 2.5% (30 mV)
+     - 0.31% (3.73 mV)
+     - **0.56% (6.73 mV), over the share**
+     - 2.44% (29.3 mV)
    * - ``VSS``
      - 3% (36 mV)
      - 0.5% (6.0 mV)
-     - 0.14% (1.7 mV) base, 0.15% (1.8 mV) ECO
+     - 0.18% (2.19 mV)
+     - 0.18% (2.19 mV)
      - 2.5% (30 mV)
 
 The block's share counts from its TopMetal1 pins down to the cells and the
-macros' pins. The figures are sign-off's ir check on each rail in the
-release 1.3 build (run record Release 1.3 build, Second ECO round and the
-sign-off of all three revisions): 2.17 mV on ``VDD`` and 1.71 mV on
-``VSS`` in the base revision, 2.28 mV and 1.77 mV in the ECO revision. The share also has to hold
-the drop along the macros' own ``VDD!`` straps in the four banks that no
-``VDD`` stripe crosses, about 3 mV by the estimate in Creede-TCM
-specification, Floorplan. The ir check reads the banks as their LEF
-abstracts, so it may not see that drop. Together the two come to 5.3 mV of
-the 6.0 mV in the ECO revision, the worse one. A share of 0.5% leaves the chip five sixths
-of the limit for the longer paths that it has to cover.
+macros' pins. The measured figures are sign-off's ir check on each rail in
+release 1.6's base (run record Release 1.6 build, Sign-off), at the clock
+tree's buffers in the die's middle (``clkbuf_5_12_0_clk_core`` on
+``VDD``). The share also has to hold the drop along the macros' own
+``VDD!`` straps in the four banks that no ``VDD`` stripe crosses, about
+3 mV by the estimate in Creede-TCM specification, Floorplan. The ir check
+reads the banks as their LEF abstracts, so it does not see that drop. The
+two drops lie at different places and no run has measured them together;
+added as the worst of each, they come to 6.73 mV on ``VDD``, over the
+block's 6.0 mV, so the block takes 0.56% and leaves the chip 2.44% of the
+limit on ``VDD`` (signoff/pending, ir-share). Release 1.3's layout read
+2.28 mV on ``VDD`` in its ECO revision, 5.3 mV with the straps.
+``scripts/ir_share`` (``make ir-share``) makes this comparison from each
+sign-off run's report.
 
-The chip's 2.5% covers the package, the pads with their bond wires or bumps,
+The chip's share (2.44% on ``VDD``, 2.5% on ``VSS``) covers the package, the pads with their bond wires or bumps,
 the chip's own grid down to TopMetal2, the TopVia2 cuts onto the stripes and
 the stripes themselves between the chip's straps. Sign-off feeds each rail
 over its TopMetal1 pins, which are the stripes, so the drop along a stripe
@@ -210,8 +217,8 @@ block's north and south edges, a stripe would drop about 8 mV along its
 current as evenly spread.
 
 The ir check still judges the block against the whole 3%, the limit as it
-stands in the sign-off configuration. The 0.5% share is therefore held by
-comparing the check's figure with it after each sign-off run.
+stands in the sign-off configuration; ``make ir-share``, in the project's
+own checks, judges the share.
 
 Metal fill
 ----------
@@ -678,14 +685,13 @@ The cell Liberty of every corner is the flow platform's copy (revision
 0.1.3), which the flow and sign-off read. The kit's own cell Liberty is a
 later revision (0.1.4), which gives input pins a capacitance range where
 the platform's gives one value, with its upper end higher. Timed with the
-kit's revision at the slow corner and 7.52 ns, release 1.4's ECO database
-reads 0.150 ns lower, at +0.097 ns, and one endpoint lost up to 0.228 ns;
-the base reads 0.172 ns lower at 7.52 ns (run record Setup slack under
-extraction, fill and the kit's Liberty, Release 1.4, fifth layout).
-Neither revision's margin covers that. If the chip times with the kit's
-revision, the chip team should build the views again with it
-(``VIEWS_CELLS`` in the views' makefile) and expect the ECO revision to
-keep less than 0.1 ns of setup slack.
+kit's revision at the slow corner and 7.52 ns, release 1.6's ECO database
+reads 0.161 ns lower, at +0.060 ns, and one endpoint lost up to 0.221 ns
+(run record Release 1.6 build, ECO revision). Neither revision's margin
+covers that. If the chip times with the kit's revision, the chip team
+should build the views again with it (``VIEWS_CELLS`` in the views'
+makefile) and expect the ECO revision to keep less than 0.1 ns of setup
+slack.
 
 Two revisions are handed off, and each gets its own set of views.
 
@@ -715,59 +721,43 @@ ECO's set.
 Open items
 ----------
 
-The RTL was mended again after release 1.3 for enable updates and ring
-resets still crossing when ``clk_core`` stops (Creede-TCM specification,
-Clock-domain crossings). Its fifth layout signs off in the base revision
-(setup +0.200 ns, hold +0.056 ns, ``clk_core`` insertion 2.727 ns and skew
-0.549 ns by the project's clock script, run record Release 1.4 build,
-Fifth layout). Its ECO round reads +0.246 ns at 7.52 ns and dma4 takes
-the same change as before, but the whole sign-off of those two revisions
-had not ended when this was written, so for them the views of release 1.3
-remain the hand-off, and they carry the enable timing fault that the mend
-removes. On the fifth layout's base, sign-off's ir check reads 3.78 mV on
-``VDD`` (0.32%) and 2.13 mV on ``VSS``, at the tree's leaf buffers in the
-die's middle; with the 3 mV estimated along the banks' own straps, as
-counted below, that comes to 6.8 mV, over the block's 6.0 mV share. The
-two drops are at different places, and no run has measured them
-together.
+Release 1.6 (run record Release 1.6 build) is the signed-off hand-off of
+the three revisions of the RTL with the ring crossings mended for updates
+and ring resets still in flight when ``clk_core`` stops (Creede-TCM
+specification, Clock-domain crossings), in place of release 1.3, whose
+RTL keeps that fault. Its layout carries an antenna diode beside every
+SRAM signal input and every gate that an SRAM drives. Measured on the GDS
+of release 1.4's fifth layout with the metal and gates inside the SRAMs,
+and with a driver or diode counted only from the layer that joins it, five
+SRAM address nets had stood at 230 to 254 on Metal4 against the antenna
+limit of 200 (review row AN-1); release 1.3's GDS was not measured so,
+and its views should be taken to carry such faults. For the chip team:
 
-Measured on the GDS of release 1.4's fifth layout with the metal and gates
-inside the SRAMs, and with a driver or diode counted only from the layer
-that joins it, five SRAM address nets stood at 230 to 254 on Metal4
-against the antenna limit of 200 (review row AN-1). Release 1.3's flow put
-no diode at the SRAM pins either; its GDS was not measured so, and its
-views should be taken to carry such faults. Release 1.5 puts a diode
-beside every SRAM signal input and every gate an SRAM drives, and its
-base, ECO and dma4 GDS read no gate over the limit by the stricter copy of
-the kit's antenna deck (``make antenna-strict``; run record Release 1.5
-build). Its base revision ends sign-off SIGNOFF FAIL, on one SRAM input's slew and six register clock pins' slew (run record Release 1.5 build), and its ``clk_core`` tree misses the
-specification (insertion 3.095 ns against 3.0 ns, skew 0.830 ns against
-0.6 ns), and its ECO round ends at -0.185 ns at 7.52 ns, so its ECO and
-dma4 revisions are not signed off and release 1.5 has no views for them.
-No release yet has all three revisions signed off and free of these
-antenna faults.
-
-Release 1.3 (run record Release 1.3 build, Second ECO round and the
-sign-off of all three revisions) is the signed-off hand-off of the three
-revisions of the RTL with the mended ring crossings, in place of release
-1.2. For the chip team:
-
-* Base revision: setup +0.121 ns and hold +0.073 ns over both modes and
-  three corners; ``clk_core`` insertion 2.931 ns and skew 0.430 ns by the
-  project's own clock script, 69 ps under the 3.0 ns limit.
-* ECO revision: setup +0.198 ns at 7.52 ns and hold +0.081 ns; 0.398% of
-  the base's cells changed by the frozen check; ``clk_core`` insertion
-  2.926 ns and skew 0.425 ns. Revision dma4 has the same figures. Its setup margin is
-  under the 0.32 ns that the specification derives for the SRAM model,
-  extraction and fill, so the chip's own timing of the ECO views should be
-  read with that in mind, and the chip's fill over the block should keep
-  to the flow's fill rules that the margin was measured with (Metal fill).
-* The ECO gave 13 clock nets and 143 other unchanged nets new wires (run
-  record Timing ECO to 133 MHz: rounds, Release 1.3).
+* Base revision: setup +0.160 ns and hold +0.076 ns over both modes and
+  three corners; ``clk_core`` insertion 2.790 ns and skew 0.500 ns by the
+  project's own clock script.
+* ECO revision: setup +0.220 ns at 7.52 ns and hold +0.080 ns; 207 of the
+  base's 37,826 cells changed by the round's count; ``clk_core`` insertion
+  2.781 ns and skew 0.493 ns. Revision dma4 has the same timing figures.
+  The ECO's setup margin is under the 0.32 ns that the specification
+  derives for the SRAM model, extraction and fill, so the chip's own
+  timing of the ECO views should be read with that in mind, and the chip's
+  fill over the block should keep to the flow's fill rules that the margin
+  was measured with (Metal fill).
+* The ECO gave 7 clock nets and 154 other unchanged nets new wires
+  (signoff/eco_rewired_nets).
+* Static IR drop: with the estimate along the banks' straps the block
+  takes 0.56% of the 3% on ``VDD``, over its 0.5% share, and leaves the
+  chip 2.44% (Supply).
+* The stricter antenna deck reads two gates of one hold buffer's input in
+  the base at 200.4 on Metal4 against 200 (run record Release 1.6 build,
+  Sign-off); no SRAM pin and no gate that an SRAM drives is over the
+  limit.
 * The grid's via stacks leave hardly a Metal5 track clear over the two
-  middle bank columns, and global routing ends with 150 units of overflow
-  there; the timing stage's route left four Metal5 shorts there, which a
-  later stage routed again.
+  middle bank columns, and the first global route ends with 39 units of
+  overflow there. The flow routes clock nets that the congested global
+  route sends round detours again (Creede-TCM specification, The clock
+  tree).
 * The ``stall`` path is sensitive to placement, with +0.19 ns at the trial
   placement and -0.064 ns on the routed layout (run records Trial placement
   at 7.52 ns, Stall path, and Routing the upright-bank floorplan).
@@ -779,9 +769,7 @@ revisions of the RTL with the mended ring crossings, in place of release
 * Four banks take ``VDD!`` through their four full-length straps only, which
   costs about 3 mV of the block's 6 mV share of static IR drop (Creede-TCM
   specification, Floorplan).
-* The ir check judges the block against the whole 3% limit, so the block's
-  0.5% share is compared with its figure by hand (Supply).
 * Both revisions are timed with the platform's cell Liberty, revision
   0.1.3, as the sign-off command reads it. The kit's revision 0.1.4 reads
-  the ECO's worst setup slack 0.206 ns lower, at -0.008 ns (Hand-off
+  the ECO's worst setup slack 0.161 ns lower, at +0.060 ns (Hand-off
   views).

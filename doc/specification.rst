@@ -913,12 +913,12 @@ Base revision and ECO
 The base revision is built at 7.8125 ns. Placement and the first repairs aim
 0.3 ns beyond it (a setup slack margin of 0.3 ns), and the timing stage on
 the routed database repairs to 0.15 ns only, so that few cells change once
-the wires are fixed. The base of the signed-off layout (release 1.4) signs
-off with +0.200 ns. The two periods
+the wires are fixed. The base of release 1.6's layout reads at sign-off
++0.160 ns. The two periods
 differ by 0.2925 ns and the setup uncertainty stays at 0.234 ns in both, so a
 register path loses the whole 0.2925 ns at 7.52 ns, and a port path 55% or
 60% of it (0.16 ns or 0.18 ns). At 7.52 ns that base's worst path reads
--0.093 ns by the ECO's own extraction, and the ECO has to recover that and
+-0.133 ns by the ECO's own extraction, and the ECO has to recover that and
 then reach its own margin.
 
 The ECO's margin covers what the block's sign-off does not see, at the slow
@@ -963,16 +963,12 @@ sign-off (+0.036 ns both). The margin also sets what the chip's fill may do
 over the block (Creede-TCM integration, Metal fill). The timing script
 reads the same cell Liberty as the flow and sign-off (the platform's copy,
 revision 0.1.3) and the ECO's worst slack as the rounds' extraction does
-(+0.246 ns in release 1.4). The kit's later cell Liberty (revision 0.1.4)
-reads the ECO's 0.150 ns lower, at +0.097 ns; the margin does not cover
+(+0.220 ns in release 1.6). The kit's later cell Liberty (revision 0.1.4)
+reads the ECO's 0.161 ns lower, at +0.060 ns; the margin does not cover
 that, and the integration notes say so (Creede-TCM integration, Hand-off
-views). On release 1.4's base the extraction and fill term reads 0.313 ns
-at 7.52 ns, against the 0.265 ns above from release 1.1's base; the margin
-was not derived again from it. Release 1.5, which adds the antenna diodes
-at the SRAM pins (Floorplan), does not meet the ECO: on its base the round
-ends at -0.185 ns by its own extraction, after its first pass's route sent
-eleven nets of bank 10's read paths round long detours, and neither the
-ECO nor revision dma4 of release 1.5 is signed off.
+views). On release 1.6's ECO the extraction and fill term reads 0.171 ns
+at 7.52 ns (0.313 ns on release 1.4's base), against the 0.265 ns above
+from release 1.1's base; the margin was not derived again from it.
 
 The ECO runs in rounds on the frozen routed database with no RTL change. The
 rules are these:

@@ -701,3 +701,23 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 
      - 
      - release-1.5
+   * - release 1.6: release 1.5's route stage, clock detours routed again, balance guard of two steps (flow of bc1a029)
+     - finish; whole sign-off: SIGNOFF PASS (29 passed), setup +0.160 and hold +0.076 at 7.8125; own scripts: clk_core insertion 2.790 and skew 0.500, idle power 11.2%; antenna-strict 2 gates at 200.4 (one hold buffer's input); IR share 6.73 mV against 6.0
+     - +0.179 (at 7.8125, clean stage's extraction)
+     - 0
+     - +0.080
+     - 39 (Metal5 34)
+     - 0
+     - 37,810
+     - 604,476
+     - release-1.6
+   * - ECO round on that base (round of bc1a029), and dma4 on it
+     - ECO round 1, clean; whole sign-off of the ECO and of dma4: SIGNOFF PASS (30 passed each), setup +0.220 and hold +0.080 at 7.52
+     - +0.220 (at 7.52, round's extraction)
+     - 0
+     - +0.080
+     - 
+     - 
+     - 37,846
+     - 606,135
+     - release-1.6
