@@ -913,7 +913,7 @@ Base revision and ECO
 The base revision is built at 7.8125 ns. Placement and the first repairs aim
 0.3 ns beyond it (a setup slack margin of 0.3 ns), and the timing stage on
 the routed database repairs to 0.15 ns only, so that few cells change once
-the wires are fixed. The base of release 1.6's layout reads at sign-off
+the wires are fixed. The base of release 1.6's layout signs off with
 +0.160 ns. The two periods
 differ by 0.2925 ns and the setup uncertainty stays at 0.234 ns in both, so a
 register path loses the whole 0.2925 ns at 7.52 ns, and a port path 55% or
