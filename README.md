@@ -366,10 +366,9 @@ by side, each into its own log in build/ci/, and fails when any of them fails:
 
 A dry run of commit bc1a029 in a clean clone with an empty build/ and an
 empty HOME passed in 41 minutes on the shared 15-core machine, under `nice`
-beside the repair stage of release 1.6's base (8 threads). Against the
-project's aim of 20 minutes this is long; the run was not repeated on an
-idle machine. The commits after bc1a029 change records, documents,
-signoff/pending and signoff/eco_rewired_nets only.
+beside the repair stage of release 1.6's base (8 threads), and one of
+commit 8be8319, with nothing else running, in 44 minutes (`make test` 35
+of them). Against the project's aim of 20 minutes this is long.
 
 | Target | What it does |
 |---|---|
