@@ -25,6 +25,7 @@ source $::env(FLOW_DIR)/global_route.tcl
 set_propagated_clock [all_clocks]
 set ::block [ord::get_db_block]
 set ::eco_stem eco_dma4
+set_macro_output_margin [concat $::env(ADDITIONAL_SLOW_LIBS) $::env(ADDITIONAL_FAST_LIBS)] $::env(ECO_MACRO_CAP_MARGIN)
 
 set ::route_args [list -output_drc $::env(REPORTS_DIR)/eco_dma4_drc.rpt -verbose 1]
 append_env_var ::route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -93,6 +94,7 @@ check_placement -verbose
 
 read_extracted_wires after
 report_state "dma4 after the change (extracted)"
+electrical_guard dma4
 report_design_area
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -428,6 +428,7 @@ check_placement -verbose
 
 read_extracted_wires after
 report_state "$::eco_round after routing (extracted)"
+electrical_guard "eco: $::eco_round"
 report_design_area
 
 # The clock hold is for this session only

@@ -192,6 +192,36 @@ proc logic_fanout_misses {} {
   return $misses
 }
 
+# The last look of a stage, ECO round or change at the electrical limits,
+# on its final extracted wires: a slew, capacitance, signal fanout (the
+# antenna diodes left out) or SRAM output miss still there stops it, so
+# that no database with one goes on to the GDS. The passes mend such
+# misses as they arise, but a route after the last mend, such as the one
+# that gave bank 5's A_DIN[30] 0.715 ns of slew on release 1.5's base,
+# can leave one.
+proc electrical_guard {label} {
+  set misses {}
+  set found [electrical_violators]
+  foreach kind {slew capacitance} {
+    foreach violator [dict get $found $kind] {
+      lassign $violator pin limit value
+      lappend misses "$kind $value over $limit at $pin"
+    }
+  }
+  foreach violator [logic_fanout_misses] {
+    lassign $violator pin limit value
+    lappend misses "fanout $value over $limit at $pin"
+  }
+  foreach violator [macro_output_misses] {
+    lassign $violator pin limit value
+    lappend misses "capacitance $value over the margin's $limit at $pin"
+  }
+  puts "$label: [llength $misses] electrical misses on the final wires"
+  if {[llength $misses] > 0} {
+    error "$label: electrical misses remain: [join [lrange $misses 0 19] {; }]"
+  }
+}
+
 proc stage_clean {} {
   return [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0
                 && [sta::max_slew_violation_count] == 0

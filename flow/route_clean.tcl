@@ -158,6 +158,7 @@ if {[check_antennas]} {
 }
 read_extracted_wires final
 report_state "final (extracted)"
+electrical_guard clean
 
 orfs_write_db $::env(RESULTS_DIR)/5_6_clean.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_6_clean.sdc

@@ -15,7 +15,8 @@ FLOW_RUN = timeout 3600 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONF
 
 export TMPDIR ?= /tmp
 
-.PHONY: synth floorplan global-place place cts grt route route-eco route-timing finish ci-place grt-trial picture
+.PHONY: synth floorplan global-place place cts grt route route-eco route-timing finish ci-place grt-trial picture \
+  electrical-guard-selftest
 
 synth:
 	$(FLOW_STAGES) synth $(FLOW_SETTINGS)
@@ -71,6 +72,17 @@ ci-place:
 	$(FLOW_STAGES) global_place $(FLOW_SETTINGS)
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks_func CHECK_ODB=3_3_place_gp.odb CHECK_MODE=func
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks_shift CHECK_ODB=3_3_place_gp.odb CHECK_MODE=shift
+
+# The electrical guard that ends the clean stage, the ECO round and dma4
+# (electrical_guard in flow/eco_pass.tcl), on a routed database of the
+# variant: it must pass the database as it is and stop a copy whose SRAM
+# inputs' buffers are made sg13g2_buf_1 (flow/electrical_guard_selftest.tcl)
+GUARD_ODB ?= 6_final.odb
+GUARD_SDC ?= 6_final.sdc
+electrical-guard-selftest:
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/electrical_guard_selftest.tcl RUN_LOG_NAME_STEM=6_guard_selftest \
+	  GUARD_ODB=$(GUARD_ODB) GUARD_SDC=$(GUARD_SDC)
+	grep -q '^guard self-test: PASS$$' $(FLOW_WORK)/logs/ihp-sg13g2/creede_tcm/$(FLOW_VARIANT)/6_guard_selftest.log
 
 # The README's floorplan picture, drawn from the final database
 PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
