@@ -651,12 +651,21 @@ VDD and VSS pair every 75.6 um from 13.6 um inside the core. The macros'
 Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run east and west in
 the upright banks, and the stripes cross them and connect to them through
 via stacks. Each column is crossed by at least one stripe of each net, which
-reaches every ``VSS!`` and ``VDDARRAY!`` strap of every bank. The short
-``VDD!`` straps of the bit slices lie within 38.8 um of the pin edge, and in
-four banks no ``VDD`` stripe passes over them, so those banks take ``VDD!``
-through their four full-length straps only. At the macro's 3.7 mA (30 pJ an
-access at 133 MHz) that costs about 3 mV of the block's 6 mV share of static
-IR drop. The via stacks' Metal5 landing pads block about 60% of the Metal5
+reaches every ``VSS!`` and ``VDDARRAY!`` strap of every bank. The 32 short
+``VDD!`` straps of the bit slices lie within 38.8 um of the pin edge. The
+regular ``VDD`` stripes pass over that band in the two middle columns and
+the east column, but not in the west column, so the grid adds one ``VDD``
+stripe over the middle of the west column's band, at x = 109.45 um, which
+is also a supply pin (``flow/pdn.tcl`` adds one to each band that no
+regular stripe crosses). Every bank then takes ``VDD!`` at its short straps
+from a via stack each. At the macro's 3.7 mA (30 pJ an access at 133 MHz),
+all of it through the 32 short straps at 0.12 mA each, a stack of 24 Via4
+cuts at 20 ohm and 4 TopVia1 cuts at 4 ohm (1.8 ohm) drops 0.21 mV and the
+strap, 19.4 um of Metal4 2.81 um wide on each side of the stack at
+0.103 ohm per square, 0.02 mV: about 0.3 mV of the block's 6 mV share of
+static IR drop. Without that stripe, as in the layouts up to release 1.6,
+the west column's four banks take ``VDD!`` through their four full-length
+straps only, which costs about 3 mV. The via stacks' Metal5 landing pads block about 60% of the Metal5
 tracks that cross a column (about 1,600 of 3,968 remain over the middle
 columns), which still carries the 750 to 1,050 nets that cross between the strips. The grid
 touches Metal5 only in those stacks, and TopMetal2 belongs to the chip. The

@@ -94,7 +94,7 @@ IR_SHARE_NAME_eco := creede_tcm_eco
 IR_SHARE_NAME_dma4 := creede_tcm_dma4
 IR_SHARE_REPORT ?= build/signoff/$(or $(IR_SHARE_NAME_$(CHECKS_VARIANT)),$(CHECKS_VARIANT))/report.json
 ir-share:
-	timeout 60 scripts/ir_share $(IR_SHARE_REPORT)
+	timeout 600 scripts/ir_share $(IR_SHARE_REPORT) --odb $(CHECKS_RESULTS)/6_final.odb
 
 # Idle power at the slow corner. A miss that signoff/pending lists under
 # idle-power-slow passes up to the figure that its row gives (exit 3 of the
@@ -261,7 +261,8 @@ check-selftest: $(FAULT_RESULTS) $(SELFTEST)/fixture.done $(SELFTEST)/missing_da
   $(SELFTEST)/diodes_beside.done $(SELFTEST)/diodes_far.done $(SELFTEST)/diodes_shared.done \
   $(SELFTEST)/diodes_none.done $(ANTENNA_CASES) \
   $(SELFTEST)/clock_direct.done $(SELFTEST)/clock_detour.done $(SELFTEST)/clock_none.done \
-  $(SELFTEST)/ir_within.done $(SELFTEST)/ir_over.done $(SELFTEST)/ir_no_rail.done
+  $(SELFTEST)/ir_within.done $(SELFTEST)/ir_over.done $(SELFTEST)/ir_over_fed.done $(SELFTEST)/ir_no_rail.done \
+  $(SELFTEST)/ir_no_banks.done
 	@echo "check-selftest: $(words $^) cases passed"
 
 $(FIXTURE): $(CHECKS_CASES)/mini_floorplan.tcl $(CHECKS_CASES)/mini_tcm.v
@@ -316,23 +317,41 @@ $(SELFTEST)/clock_none.done: $(FIXTURE) scripts/clock_detours scripts/tcm_db.py
 	@$(call expect_failure,$(SELFTEST)/clock_none.log,FAIL inputs,timeout 600 scripts/clock_detours $(FIXTURE))
 	touch $@
 
-# IR-drop share: a report within the share passes, release 1.5's base
-# figure (3.81 mV on VDD) fails, and a report without a rail's drop cannot
-# be judged
-$(SELFTEST)/ir_within.done: $(CHECKS_CASES)/ir_within.json scripts/ir_share scripts/tcm_db.py
+# IR-drop share, on the fixture, whose grid has the regular stripes only, so
+# that twelve of its banks have no VDD stripe over their short VDD! straps
+# (3.0 mV): a report within the share passes, and release 1.5's base
+# figure (3.81 mV on VDD) fails. With a VDD stripe drawn over each column's
+# short straps (0.3 mV) that figure passes. A report without a rail's drop
+# and a database without banks cannot be judged.
+IR_SHARE_CHECK = timeout 600 scripts/ir_share
+$(SELFTEST)/ir_within.done: $(CHECKS_CASES)/ir_within.json $(FIXTURE) scripts/ir_share scripts/tcm_db.py
 	@mkdir -p $(SELFTEST)
-	timeout 60 scripts/ir_share $< > $(SELFTEST)/ir_within.log 2>&1 || (cat $(SELFTEST)/ir_within.log; exit 1)
+	$(IR_SHARE_CHECK) $< --odb $(FIXTURE) > $(SELFTEST)/ir_within.log 2>&1 || (cat $(SELFTEST)/ir_within.log; exit 1)
 	@echo "selftest ir_within: $$(tail -1 $(SELFTEST)/ir_within.log)"
 	touch $@
 
-$(SELFTEST)/ir_over.done: $(CHECKS_CASES)/ir_over.json scripts/ir_share scripts/tcm_db.py
+$(SELFTEST)/ir_over.done: $(CHECKS_CASES)/ir_over.json $(FIXTURE) scripts/ir_share scripts/tcm_db.py
 	@mkdir -p $(SELFTEST)
-	@$(call expect_failure,$(SELFTEST)/ir_over.log,FAIL ir-share VDD,timeout 60 scripts/ir_share $<)
+	@$(call expect_failure,$(SELFTEST)/ir_over.log,FAIL ir-share VDD,$(IR_SHARE_CHECK) $< --odb $(FIXTURE))
 	touch $@
 
-$(SELFTEST)/ir_no_rail.done: $(CHECKS_CASES)/ir_no_rail.json scripts/ir_share scripts/tcm_db.py
+$(SELFTEST)/ir_over_fed.done: $(CHECKS_CASES)/ir_over.json $(FIXTURE) $(CHECKS_CASES)/draw_strap_stripes.py scripts/ir_share scripts/tcm_db.py
 	@mkdir -p $(SELFTEST)
-	@$(call expect_failure,$(SELFTEST)/ir_no_rail.log,FAIL inputs,timeout 60 scripts/ir_share $<)
+	timeout 600 openroad -no_splash -exit -python $(CHECKS_CASES)/draw_strap_stripes.py fed $(FIXTURE) $(SELFTEST)/ir_fed.odb
+	$(IR_SHARE_CHECK) $< --odb $(SELFTEST)/ir_fed.odb > $(SELFTEST)/ir_over_fed.log 2>&1 || (cat $(SELFTEST)/ir_over_fed.log; exit 1)
+	grep -q '^ir-share: 16 of 16 banks' $(SELFTEST)/ir_over_fed.log || (cat $(SELFTEST)/ir_over_fed.log; exit 1)
+	@echo "selftest ir_over_fed: $$(tail -1 $(SELFTEST)/ir_over_fed.log)"
+	touch $@
+
+$(SELFTEST)/ir_no_rail.done: $(CHECKS_CASES)/ir_no_rail.json $(FIXTURE) scripts/ir_share scripts/tcm_db.py
+	@mkdir -p $(SELFTEST)
+	@$(call expect_failure,$(SELFTEST)/ir_no_rail.log,FAIL inputs,$(IR_SHARE_CHECK) $< --odb $(FIXTURE))
+	touch $@
+
+$(SELFTEST)/ir_no_banks.done: $(CHECKS_CASES)/ir_within.json $(FIXTURE) $(CHECKS_CASES)/draw_strap_stripes.py scripts/ir_share scripts/tcm_db.py
+	@mkdir -p $(SELFTEST)
+	timeout 600 openroad -no_splash -exit -python $(CHECKS_CASES)/draw_strap_stripes.py nobanks $(FIXTURE) $(SELFTEST)/ir_nobanks.odb
+	@$(call expect_failure,$(SELFTEST)/ir_no_banks.log,FAIL inputs,$(IR_SHARE_CHECK) $< --odb $(SELFTEST)/ir_nobanks.odb)
 	touch $@
 
 # The stricter antenna deck on drawn cases (tests/cases/antenna/make_gds.py):
