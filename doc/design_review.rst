@@ -286,9 +286,12 @@ last column says how each is answered.
        can miss the short ``VDD!`` straps of a bank, and the via stacks'
        landing pads block about 60% of the Metal5 tracks over a column.
      - minor
-     - The chapter now gives the stripes and counts what they reach. Four
-       banks take ``VDD!`` through their four full-length straps only (about
-       3 mV), and the Metal5 figures count the pads.
+     - The chapter now gives the stripes and counts what they reach, and
+       the Metal5 figures count the pads. The regular stripes miss the
+       short ``VDD!`` straps of the west column's four banks, which then
+       take ``VDD!`` through their four full-length straps only (about
+       3 mV); the grid adds a ``VDD`` stripe over that band, which leaves
+       about 0.3 mV in the stacks and straps.
      - sign-off grid and IR checks
    * - FP-5
      - 0.19 mm2 of AXI cells at 50% density need 0.38 mm2, more than the

@@ -655,10 +655,17 @@ reaches every ``VSS!`` and ``VDDARRAY!`` strap of every bank. The 32 short
 ``VDD!`` straps of the bit slices lie within 38.8 um of the pin edge. The
 regular ``VDD`` stripes pass over that band in the two middle columns and
 the east column, but not in the west column, so the grid adds one ``VDD``
-stripe over the middle of the west column's band, at x = 109.45 um, which
-is also a supply pin (``flow/pdn.tcl`` adds one to each band that no
-regular stripe crosses). Every bank then takes ``VDD!`` at its short straps
-from a via stack each. At the macro's 3.7 mA (30 pJ an access at 133 MHz),
+stripe over the middle of the west column's band, at x = 109.44 um, which
+is also a supply pin. The clean stage draws it on the routed database
+(``flow/grid_eco.py``, for each band that no regular stripe crosses), with
+a stack on each of the 36 ``VDD!`` straps that it crosses in each of the
+four banks and no via to the Metal1 rails, and routes again the nets whose
+Metal5 wires lie at the new stacks. Drawn in the floorplan, the same stripe
+changed the later routes: the repair stage's first balance pass routed a
+level-5 clock net again at 2,127 um (1,425 um before), and the latest
+``clk_core`` pin went from 2.626 to 3.052 ns, over the 3.0 ns target; that
+run was stopped (run record Release 1.7 build). Every bank then takes
+``VDD!`` at its short straps from a via stack each. At the macro's 3.7 mA (30 pJ an access at 133 MHz),
 all of it through the 32 short straps at 0.12 mA each, a stack of 24 Via4
 cuts at 20 ohm and 4 TopVia1 cuts at 4 ohm (1.8 ohm) drops 0.21 mV and the
 strap, 19.4 um of Metal4 2.81 um wide on each side of the stack at

@@ -27,12 +27,23 @@
 # six more cell inputs from 200.5 to 203.7 that check_antennas passed, since
 # the two count gate and metal areas a little differently, and one round of
 # repair_antennas -ratio_margin 10 left all six in place.
+#
+# First of all, the grid gets a VDD stripe over each band of the banks'
+# short VDD! straps that its regular stripes miss (grid_eco.py), before
+# this session's first route, and the nets whose Metal5 wires lie at the
+# stripe's new stacks are routed again with the timing stage's reported
+# nets.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set start $::env(RESULTS_DIR)/5_6_clean_start.odb
 file copy -force $::env(RESULTS_DIR)/5_5_timing.odb $start
 exec $::env(OPENROAD_EXE) -no_splash -exit -python $::env(FLOW_DIR)/../eco/wire_paths.py $start >@ stdout 2>@ stderr
+# The grid's VDD stripe over the short VDD! straps that the regular stripes
+# miss, planned on the same copy (grid_eco.py) and drawn below before the
+# first route of this session, so that the router reads its stacks
+set grid_plan $::env(RESULTS_DIR)/5_6_clean_grid.plan
+exec $::env(OPENROAD_EXE) -no_splash -exit -python $::env(FLOW_DIR)/grid_eco.py $start $grid_plan >@ stdout 2>@ stderr
 load_design 5_6_clean_start.odb 5_5_timing.sdc
 file delete $start
 source $::env(FLOW_DIR)/global_route.tcl
@@ -74,12 +85,59 @@ proc reported_nets {report} {
   return $nets
 }
 
+# The grid plan's stripe with its pin box and stacks; returns the nets whose
+# Metal5 wires lie at the stacks, which are routed again round them
+proc grid_eco_apply {plan} {
+  set swire [lindex [[$::block findNet VDD] getSWires] 0]
+  set bpin [lindex [[$::block findBTerm VDD] getBPins] 0]
+  set top [[ord::get_db_tech] findLayer TopMetal1]
+  set nets {}
+  set stripes 0
+  set stacks 0
+  set file [open $plan]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[regexp {^stripe (\d+) (\d+) (\d+) (\d+)$} $line -> x1 y1 x2 y2]} {
+      odb::dbSBox_create $swire $top $x1 $y1 $x2 $y2 STRIPE
+      odb::dbBox_create $bpin $top $x1 $y1 $x2 $y2
+      incr stripes
+    } elseif {[regexp {^via (\S+) (\d+) (\d+)$} $line -> name x y]} {
+      set via [$::block findVia $name]
+      if {$via eq "NULL"} {
+        error "clean: the grid plan names via $name, which is not in the database"
+      }
+      odb::dbSBox_create $swire $via $x $y STRIPE
+      incr stacks
+    } elseif {[regexp {^net (.+)$} $line -> name]} {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        error "clean: the grid plan names net $name, which is not in the design"
+      }
+      lappend nets $net
+    } else {
+      error "clean: unreadable line in the grid plan: $line"
+    }
+  }
+  close $file
+  puts "clean: grid: $stripes VDD stripes and $stacks vias drawn, [llength $nets] nets at the stacks:\
+    [net_names $nets 20]"
+  return $nets
+}
+set grid_nets [grid_eco_apply $grid_plan]
+
 set report $::env(REPORTS_DIR)/5_5_timing_drc.rpt
 if {![file exists $report]} {
   error "clean: no router report $report"
 }
 set nets [reported_nets $report]
 puts "clean: [llength $nets] nets in the timing stage's violations: [net_names $nets 20]"
+foreach net $grid_nets {
+  if {[lsearch -exact $nets $net] < 0} {
+    lappend nets $net
+  }
+}
 source $::env(FLOW_DIR)/macro_diodes.tcl
 source $::env(FLOW_DIR)/antenna_mend.tcl
 set missing [macro_diode_missing]

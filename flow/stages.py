@@ -57,7 +57,7 @@ SOURCED_FILES = {
                   "flow/electrical.tcl", "flow/extract_spef.tcl", "eco/wire_paths.py"],
     "route_timing": ["flow/route_timing.tcl", "flow/eco_pass.tcl", "flow/eco_route.tcl", "flow/global_route.tcl",
                      "flow/electrical.tcl", "flow/extract_corners.tcl", "eco/wire_paths.py"],
-    "route_clean": ["flow/route_clean.tcl", "flow/clock_detours.tcl", "flow/detours.py", "flow/macro_diodes.tcl",
+    "route_clean": ["flow/route_clean.tcl", "flow/grid_eco.py", "flow/clock_detours.tcl", "flow/detours.py", "flow/macro_diodes.tcl",
                     "flow/antenna_mend.tcl", "flow/diode_joins.py",
                     "flow/electrical.tcl", "flow/eco_pass.tcl", "flow/eco_route.tcl", "flow/global_route.tcl",
                     "flow/extract_corners.tcl", "eco/wire_paths.py"],

@@ -261,7 +261,8 @@ check-selftest: $(FAULT_RESULTS) $(SELFTEST)/fixture.done $(SELFTEST)/missing_da
   $(SELFTEST)/diodes_beside.done $(SELFTEST)/diodes_far.done $(SELFTEST)/diodes_shared.done \
   $(SELFTEST)/diodes_none.done $(ANTENNA_CASES) \
   $(SELFTEST)/clock_direct.done $(SELFTEST)/clock_detour.done $(SELFTEST)/clock_none.done \
-  $(SELFTEST)/ir_within.done $(SELFTEST)/ir_over.done $(SELFTEST)/ir_over_fed.done $(SELFTEST)/ir_no_rail.done \
+  $(SELFTEST)/ir_within.done $(SELFTEST)/ir_over.done $(SELFTEST)/ir_over_fed.done $(SELFTEST)/ir_over_bare.done \
+  $(SELFTEST)/ir_no_rail.done \
   $(SELFTEST)/ir_no_banks.done
 	@echo "check-selftest: $(words $^) cases passed"
 
@@ -317,12 +318,12 @@ $(SELFTEST)/clock_none.done: $(FIXTURE) scripts/clock_detours scripts/tcm_db.py
 	@$(call expect_failure,$(SELFTEST)/clock_none.log,FAIL inputs,timeout 600 scripts/clock_detours $(FIXTURE))
 	touch $@
 
-# IR-drop share, on the fixture, whose grid has the regular stripes only, so
-# that twelve of its banks have no VDD stripe over their short VDD! straps
-# (3.0 mV): a report within the share passes, and release 1.5's base
-# figure (3.81 mV on VDD) fails. With a VDD stripe drawn over each column's
-# short straps (0.3 mV) that figure passes. A report without a rail's drop
-# and a database without banks cannot be judged.
+# IR-drop share, on the fixture, whose grid has no stack on any bank's
+# short VDD! straps (3.0 mV): a report within the share passes, and
+# release 1.5's base figure (3.81 mV on VDD) fails. With a VDD stripe and
+# a stack on every short strap drawn in (0.3 mV) that figure passes; with
+# the stripes alone it fails. A report without a rail's drop and a
+# database without banks cannot be judged.
 IR_SHARE_CHECK = timeout 600 scripts/ir_share
 $(SELFTEST)/ir_within.done: $(CHECKS_CASES)/ir_within.json $(FIXTURE) scripts/ir_share scripts/tcm_db.py
 	@mkdir -p $(SELFTEST)
@@ -339,8 +340,14 @@ $(SELFTEST)/ir_over_fed.done: $(CHECKS_CASES)/ir_over.json $(FIXTURE) $(CHECKS_C
 	@mkdir -p $(SELFTEST)
 	timeout 600 openroad -no_splash -exit -python $(CHECKS_CASES)/draw_strap_stripes.py fed $(FIXTURE) $(SELFTEST)/ir_fed.odb
 	$(IR_SHARE_CHECK) $< --odb $(SELFTEST)/ir_fed.odb > $(SELFTEST)/ir_over_fed.log 2>&1 || (cat $(SELFTEST)/ir_over_fed.log; exit 1)
-	grep -q '^ir-share: 16 of 16 banks' $(SELFTEST)/ir_over_fed.log || (cat $(SELFTEST)/ir_over_fed.log; exit 1)
+	grep -q '^ir-share: 16 of 16 banks have a VDD stack' $(SELFTEST)/ir_over_fed.log || (cat $(SELFTEST)/ir_over_fed.log; exit 1)
 	@echo "selftest ir_over_fed: $$(tail -1 $(SELFTEST)/ir_over_fed.log)"
+	touch $@
+
+$(SELFTEST)/ir_over_bare.done: $(CHECKS_CASES)/ir_over.json $(FIXTURE) $(CHECKS_CASES)/draw_strap_stripes.py scripts/ir_share scripts/tcm_db.py
+	@mkdir -p $(SELFTEST)
+	timeout 600 openroad -no_splash -exit -python $(CHECKS_CASES)/draw_strap_stripes.py bare $(FIXTURE) $(SELFTEST)/ir_bare.odb
+	@$(call expect_failure,$(SELFTEST)/ir_over_bare.log,FAIL ir-share VDD,$(IR_SHARE_CHECK) $< --odb $(SELFTEST)/ir_bare.odb)
 	touch $@
 
 $(SELFTEST)/ir_no_rail.done: $(CHECKS_CASES)/ir_no_rail.json $(FIXTURE) scripts/ir_share scripts/tcm_db.py
