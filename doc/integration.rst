@@ -139,7 +139,10 @@ block's own coordinates (origin at the south-west corner of the die, placed
 R0) their centres lie at:
 
 * ``VSS``: x = 23.68 + 75.6k um for k = 0 to 16, 17 stripes,
-* ``VDD``: x = 61.48 + 75.6k um for k = 0 to 15, 16 stripes.
+* ``VDD``: x = 61.48 + 75.6k um for k = 0 to 15, and x = 109.44 um over the
+  west column's short ``VDD!`` straps (Creede-TCM specification,
+  Floorplan), 17 stripes. Release 1.6's views, the hand-off until a later
+  release signs off, have the first 16 only.
 
 TopMetal2 belongs to the chip. Its straps are expected to run east and west,
 the layer's preferred direction in the kit, and to land on every stripe of
@@ -197,7 +200,11 @@ two drops lie at different places and no run has measured them together;
 added as the worst of each, they come to 6.73 mV on ``VDD``, over the
 block's 6.0 mV, so the block takes 0.56% and leaves the chip 2.44% of the
 limit on ``VDD`` (signoff/pending, ir-share). Release 1.3's layout read
-2.28 mV on ``VDD`` in its ECO revision, 5.3 mV with the straps.
+2.28 mV on ``VDD`` in its ECO revision, 5.3 mV with the straps. The flow
+now draws a ``VDD`` stripe over the west column's short straps, with a
+stack on each (release 1.7), which takes the straps' estimate to about
+0.3 mV; that layout has no sign-off run yet, and the table stays release
+1.6's until it has.
 ``scripts/ir_share`` (``make ir-share``) makes this comparison from each
 sign-off run's report.
 
@@ -766,9 +773,11 @@ and its views should be taken to carry such faults. For the chip team:
   repeat (Creede-TCM specification, Verification).
 * The placer's ``improve_placement`` step is off, because it crashes on this
   floorplan (flow settings, placement).
-* Four banks take ``VDD!`` through their four full-length straps only, which
-  costs about 3 mV of the block's 6 mV share of static IR drop (Creede-TCM
-  specification, Floorplan).
+* In release 1.6's layout four banks take ``VDD!`` through their four
+  full-length straps only, which costs about 3 mV of the block's 6 mV share
+  of static IR drop (Creede-TCM specification, Floorplan); the flow now
+  adds a stripe over their short straps, whose layout has no sign-off run
+  yet.
 * Both revisions are timed with the platform's cell Liberty, revision
   0.1.3, as the sign-off command reads it. The kit's revision 0.1.4 reads
   the ECO's worst setup slack 0.161 ns lower, at +0.060 ns (Hand-off

@@ -721,3 +721,23 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 37,846
      - 606,135
      - release-1.6
+   * - release 1.7, first try: VDD stripe over the west column's short straps in the floorplan (b3035a8)
+     - repair stage, stopped in its second balance pass: the first pass took the latest clk_core pin from 2.626 to 3.052 ns
+     - 
+     - 
+     - 
+     - 41 (Metal5 35)
+     - 
+     - 
+     - 
+     - release-1.7
+   * - release 1.7: release 1.6's flow to the timing stage (repeated to the figure), the stripe drawn by the clean stage (ed371a5)
+     - finish; own scripts: clk_core insertion 2.795 and skew 0.511, no detoured clock net, every SRAM pin with a diode, 16 of 16 banks with a stack on each short VDD! strap; no sign-off run yet
+     - +0.191 (at 7.8125, clean stage's extraction)
+     - 0
+     - +0.058
+     - 39 (Metal5 34)
+     - 0
+     - 
+     - 
+     - release-1.7

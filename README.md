@@ -26,6 +26,32 @@ runs/release-1.6-base.png (flow/gds_image.py).*
 
 **Status: release 1.6, RTL of release 1.4 (3fcf7ae), with the antenna diodes at the SRAM pins and the clock nets' detours routed again. All three revisions sign off (SIGNOFF PASS for the base, the 133 MHz ECO and dma4), and their `clk_core` trees meet the insertion and skew targets. Listed misses: the block's IR-drop share (6.73 mV against 6.0 mV), the ECO's setup margin (+0.220 ns against 0.32 ns), the ECO's slack with the kit's cell Liberty 0.1.4 (+0.060 ns, 4 ps under the +0.064 ns listed before), the nets that the ECO rewires, and two gates of one hold buffer's input at 200.4 against 200 by the stricter antenna deck in the base (the ECO and dma4 GDS read none).**
 
+**Release 1.7, in progress: the same RTL and flow with one more `VDD`
+stripe, over the west column's short `VDD!` straps, which the regular
+stripes miss (runs/release-1.7.rst).** The clean stage draws it on the
+routed database (`flow/grid_eco.py`), with a stack on each `VDD!` strap
+it crosses, and routes again the nets at the new stacks; that takes the
+strap estimate of `make ir-share` from 3.0 to 0.3 mV. Drawn in the
+floorplan instead, the stripe changed every later route, and the clock
+balance's first pass took the latest `clk_core` pin from 2.626 to
+3.052 ns, over the 3.0 ns target; that run was stopped. The base of
+record ran from an empty build/ at 8 threads (flow of ed371a5): every
+stage up to the timing stage repeated release 1.6's figures, and the
+clean stage drew the stripe (144 stacks, 6 nets routed again round them)
+and ended with no router violation and no electrical miss, at +0.191 ns
+setup and +0.058 ns hold by its own extraction. On its final database
+`clk_core` reads 2.795 ns of insertion and 0.511 ns of skew, no clock net
+is detoured, every SRAM pin has its diode, and all 16 banks have a stack
+on each short `VDD!` strap. The clean stage, the ECO
+round and dma4 now stop on any slew, capacitance, fanout or SRAM-output
+miss left on their final wires (`electrical_guard` in
+`flow/eco_pass.tcl`); `make electrical-guard-selftest` on that database
+reads no miss as it is and 342 with its 696 SRAM-input buffers made
+`sg13g2_buf_1`, and the guard stops that copy. Not yet run on this
+layout: the ECO round (started, not ended at this commit), dma4, the
+whole sign-off of the three revisions, the stricter antenna deck and the
+views; until they pass, release 1.6 is the hand-off.
+
 Measured on the GDS of release 1.4's fifth layout with the metal and gates
 inside the macros, and with a driver or diode counted only from the layer
 that joins it, five SRAM address nets stood at 230 to 254 on Metal4
@@ -231,7 +257,11 @@ revision, SIGNOFF PASS with every own script but the IR-drop share, its
 clock tree within the insertion and skew targets and no detoured clock
 net (`make clock-detours`); release 1.6's ECO and dma4 revisions, SIGNOFF
 PASS each, the ECO at +0.220 ns at 7.52 ns; the integration notes on
-supplies (the IR-drop limit shared out) and metal fill.
+supplies (the IR-drop limit shared out) and metal fill; the electrical
+guard that ends the clean stage, the ECO round and dma4, with its
+self-test on release 1.7's base; the VDD stripe over the west column's
+short `VDD!` straps in the flow, and `make ir-share` reading the stacks
+from the final database (self-tests in `make check-selftest`).
 
 Open, in order:
 
@@ -251,6 +281,9 @@ Open, in order:
   takes 0.56% and leaves the chip 2.44% (`make ir-share` fails;
   signoff/pending, ir-share; Creede-TCM integration, Supply). The two
   drops are at different places, and no run has measured them together.
+  The flow now draws a `VDD` stripe over the west column's short straps
+  (release 1.7, below), which takes the estimate to 0.3 mV; its layout is
+  not yet signed off, so no sign-off figure of its drop exists.
 - The ECO's setup margin: the specification derives 0.32 ns; release
   1.6's round reads +0.220 ns at 7.52 ns by its own extraction, the figure
   that release 1.2 listed (signoff/pending, eco-setup-margin). The
@@ -307,8 +340,12 @@ Open, in order:
 - Weaknesses found so far: the stall path is sensitive to placement; slot
   0's counter wrap is a bench run of its own (`make counter-wrap-slot0`, in
   CI) that gate-level simulation and the mutants do not repeat; the
-  placer's `improve_placement` is off (it crashes on this floorplan); four
-  banks take `VDD!` through their four full-length straps only; no run has
+  placer's `improve_placement` is off (it crashes on this floorplan); in
+  release 1.6's layout four banks take `VDD!` through their four
+  full-length straps only (release 1.7 adds a stripe over their short
+  straps); the clock balance is sensitive to how its passes route the
+  tree's upper nets again (a stripe drawn in the floorplan took its
+  latest pin over 3.0 ns; runs/release-1.7.rst); no run has
   timed the block with real fill (the margin covers the flow's fill rules,
   counted as grounded); the ir check judges the block against the whole 3%,
   and `make ir-share` adds an estimate, not a measurement, of the drop
@@ -364,10 +401,10 @@ by side, each into its own log in build/ci/, and fails when any of them fails:
   dma4-bench-unpatched`) and slot 0's counter wrap on the patched copy
   (`make dma4-counter-wrap`)
 
-A dry run of commit bc1a029 in a clean clone with an empty build/ and an
-empty HOME passed in 41 minutes on the shared 15-core machine, under `nice`
-beside the repair stage of release 1.6's base (8 threads), and one of
-commit 8be8319, with nothing else running, in 44 minutes (`make test` 35
+A dry run of commit ed371a5 in a clean clone with an empty build/ and an
+empty HOME passed in 46 minutes on the shared 15-core machine, under `nice`
+beside the repair stage of release 1.7's base (8 threads); one of commit
+8be8319, with nothing else running, passed in 44 minutes (`make test` 35
 of them). Against the project's aim of 20 minutes this is long.
 
 | Target | What it does |
@@ -387,7 +424,8 @@ of them). Against the project's aim of 20 minutes this is long.
 | `make check-floorplan`, `make gated-flops` | the project's own floorplan, scan and gating checks |
 | `make macro-diodes`, `make antenna-strict` | an antenna diode within 40 um of every SRAM signal input and every cell input that an SRAM output drives, on the final database; the final GDS by a stricter run-time copy of the kit's antenna deck, which counts the metal and gates inside the macros and a diode only from the layer that joins it (about 6 to 15 minutes); their self-tests are in `make check-selftest` |
 | `make own-checks` | the own scripts on the final database: outline and layers, gated flops, scan shift, four-state simulation, clock trees, idle power, the SRAM pins' diodes, the stricter antenna deck on the GDS, detoured clock nets and the IR-drop share from the variant's sign-off report; with `CHECKS_VARIANT=eco` also the two comparisons below, and with `CHECKS_VARIANT=dma4 ECO_VARIANT=dma4` those against dma4's start with its two expected nets, and the cells changed over both ECOs (`make eco-cumulative-cells`) |
-| `make clock-detours`, `make ir-share` | no clock net of the final database whose wire runs more than twice its pins' half-perimeter and 300 um beyond it; sign-off's IR figure on each rail plus the 3 mV estimated along the banks' straps against the block's 6.0 mV share (Creede-TCM integration, Supply), read from build/signoff/NAME/report.json; their self-tests are in `make check-selftest` |
+| `make clock-detours`, `make ir-share` | no clock net of the final database whose wire runs more than twice its pins' half-perimeter and 300 um beyond it; sign-off's IR figure on each rail (build/signoff/NAME/report.json, or `IR_SHARE_REPORT`) plus the estimate along the banks' own `VDD!` straps against the block's 6.0 mV share (Creede-TCM integration, Supply): 3.0 mV when a bank's short straps lack a `VDD` stack from TopMetal1 in the final database, else 0.3 mV; their self-tests are in `make check-selftest` |
+| `make electrical-guard-selftest` | the electrical guard that ends the clean stage, the ECO round and dma4 (slew, capacitance, signal fanout and SRAM-output misses on the final wires stop the stage), run on a final database as it is (must pass) and on a copy with its SRAM inputs' buffers made `sg13g2_buf_1` (must stop); `FLOW_VARIANT` names the database |
 | `make eco-wire-diff`, `make eco-frozen-check` | the ECO's final database against its frozen start (`ECO_START_ODB`, `ECO_FINAL_ODB`): routed wires net by net, failing on a changed clock net or a changed net that no changed cell touches unless signoff/eco_rewired_nets names it; the grid's special wires and vias on every layer, the ports' pins, the clock nets' cells and wires and the macros' placement |
 | `make eco-rewired-nets` | the list of nets that the ECO rewires, signoff/eco_rewired_nets, written again from a run (scripts/list_rewired_nets) |
 | `make idle-power`, `make idle-power-selftest` | idle standard-cell power at the slow corner against 15% of full load (the typical figure beside it), and its failure with the limit lowered and with a slow Liberty missing |
