@@ -130,8 +130,18 @@ own-checks``):
   2.57 ns of slew at bank 5's ``A_DIN[28]``) and the guard stops:
   ``guard self-test: PASS``.
 
-Not run yet on this layout: the whole sign-off (so no sign-off figure of
-its IR drop, and ``make ir-share`` has not judged it), the stricter
-antenna deck, the simulations of the own scripts (scan shift, four-state,
-idle power), the views, and dma4. The ECO round was started on this base
-at 03:07.
+``make -k own-checks CHECKS_BUILD=build/checks/base`` (03:11 to 03:35):
+every floorplan and scan line of ``check-floorplan-final`` passes, 98.14%
+of flops gated, 8 of 8 chains shift, 8 of 8 control outputs known after
+reset, the clock trees as above, idle power 11.2% of busy at the slow
+corner, every SRAM pin with its diode, and no line failed. The stricter
+antenna deck had not ended when the run was stopped at 03:35 for the end
+of the session, and ``make ir-share`` had no sign-off report to read.
+
+The ECO round started on this base at 03:07; by 03:34 its first pass had
+sized to +0.004 ns and was buffering, and it was stopped with the rest.
+
+Not run yet on this layout: the ECO round to its end, dma4, the whole
+sign-off of the three revisions (so no sign-off figure of its IR drop,
+and ``make ir-share`` has not judged it), the stricter antenna deck and
+the views.

@@ -47,10 +47,12 @@ round and dma4 now stop on any slew, capacitance, fanout or SRAM-output
 miss left on their final wires (`electrical_guard` in
 `flow/eco_pass.tcl`); `make electrical-guard-selftest` on that database
 reads no miss as it is and 342 with its 696 SRAM-input buffers made
-`sg13g2_buf_1`, and the guard stops that copy. Not yet run on this
-layout: the ECO round (started, not ended at this commit), dma4, the
-whole sign-off of the three revisions, the stricter antenna deck and the
-views; until they pass, release 1.6 is the hand-off.
+`sg13g2_buf_1`, and the guard stops that copy. The other own scripts on
+it pass (floorplan and scan lines, 98.14% gated, 8 of 8 chains shift, 8
+of 8 outputs known, idle power 11.2%). Not yet run on this layout to
+their end: the ECO round, dma4, the whole sign-off of the three
+revisions, the stricter antenna deck and the views; until they pass,
+release 1.6 is the hand-off.
 
 Measured on the GDS of release 1.4's fifth layout with the metal and gates
 inside the macros, and with a driver or diode counted only from the layer
