@@ -12,6 +12,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(FLOW_DIR)/electrical.tcl
 source $::env(FLOW_DIR)/eco_pass.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
+source $::env(FLOW_DIR)/antenna_mend.tcl
 set ::eco_round dma4
 source [file join [file dirname [file normalize [info script]]] held.tcl]
 
@@ -87,6 +89,9 @@ if {[check_antennas]} {
   error "dma4: the rerouted nets break the antenna rule"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_dma4_antennas.log
+# and no diode may be added, so neither may a pin within the margin that
+# the clean stage and the ECO round keep clear (antenna_mend.tcl)
+antenna_margin_guard dma4 $::env(ECO_ANTENNA_MARGIN)
 if {![design_is_routed -verbose]} {
   error "dma4: the design has unrouted nets"
 }

@@ -400,17 +400,12 @@ if {[llength $joins] > 0} {
   puts "eco: diodes still join too high by the estimate on [net_names $joins 20]"
 }
 # A diode beside each pin within a margin of its antenna limit, as in the
-# clean stage
-set marginal [antenna_margin_pins $::env(ECO_ANTENNA_MARGIN) $::env(REPORTS_DIR)/eco_${::eco_round}_margin.log]
-puts "eco: [llength $marginal] pins within $::env(ECO_ANTENNA_MARGIN)% of an antenna limit"
+# clean stage, round after round (antenna_margin_rounds)
+set marginal [antenna_margin_rounds eco eco_${::eco_round}_margin $::env(ECO_ANTENNA_MARGIN) 3]
+count_changes "after the margin diodes"
 if {[llength $marginal] > 0} {
-  eco_pass ${::eco_round}_margin_diodes {
-    puts "eco: [llength [margin_diodes_add $marginal]] diodes added"
-    global_connect
-  }
-  count_changes "after the margin diodes"
+  error "eco: [llength $marginal] pins stay within $::env(ECO_ANTENNA_MARGIN)% of an antenna limit"
 }
-antenna_rounds
 if {[macro_diode_report $::eco_round] > 0} {
   error "eco: pins without a diode beside them remain"
 }
@@ -426,6 +421,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+antenna_margin_guard "eco: $::eco_round" $::env(ECO_ANTENNA_MARGIN)
 read_extracted_wires after
 report_state "$::eco_round after routing (extracted)"
 electrical_guard "eco: $::eco_round"

@@ -26,7 +26,10 @@
 # 10% of its limit (antenna_margin_pins). On that GDS the stricter deck read
 # six more cell inputs from 200.5 to 203.7 that check_antennas passed, since
 # the two count gate and metal areas a little differently, and one round of
-# repair_antennas -ratio_margin 10 left all six in place.
+# repair_antennas -ratio_margin 10 left all six in place. The margin's
+# diodes are added once more after the stage's last route, round after
+# round, and the stage stops on a pin still within the margin on its
+# final wires (antenna_margin_rounds and antenna_margin_guard).
 #
 # First of all, the grid gets a VDD stripe over each band of the banks'
 # short VDD! straps that its regular stripes miss (grid_eco.py), before
@@ -194,6 +197,12 @@ if {[eco_pass electrical { mend_misses sg13g2_buf_4 }] > 0} {
   }
   puts "clean: [antenna_rounds] rounds of antenna repair after the electrical mends"
 }
+# The margin's diodes once more, after every route of this stage
+# (antenna_margin_rounds)
+set marginal [antenna_margin_rounds clean 5_6_clean_final_margin $::env(ECO_ANTENNA_MARGIN) 3]
+if {[llength $marginal] > 0} {
+  error "clean: [llength $marginal] pins stay within $::env(ECO_ANTENNA_MARGIN)% of an antenna limit"
+}
 if {[macro_diode_report "clean stage"] > 0} {
   error "clean: pins without a diode beside them remain"
 }
@@ -214,6 +223,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_6_clean_antennas.log
 if {[check_antennas]} {
   error "clean: antenna violations remain"
 }
+antenna_margin_guard clean $::env(ECO_ANTENNA_MARGIN)
 read_extracted_wires final
 report_state "final (extracted)"
 electrical_guard clean

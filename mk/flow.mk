@@ -16,7 +16,7 @@ FLOW_RUN = timeout 3600 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONF
 export TMPDIR ?= /tmp
 
 .PHONY: synth floorplan global-place place cts grt route route-eco route-timing finish ci-place grt-trial picture \
-  electrical-guard-selftest
+  electrical-guard-selftest antenna-margin-selftest
 
 synth:
 	$(FLOW_STAGES) synth $(FLOW_SETTINGS)
@@ -73,16 +73,29 @@ ci-place:
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks_func CHECK_ODB=3_3_place_gp.odb CHECK_MODE=func
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks_shift CHECK_ODB=3_3_place_gp.odb CHECK_MODE=shift
 
-# The electrical guard that ends the clean stage, the ECO round and dma4
-# (electrical_guard in flow/eco_pass.tcl), on a routed database of the
-# variant: it must pass the database as it is and stop a copy whose SRAM
-# inputs' buffers are made sg13g2_buf_1 (flow/electrical_guard_selftest.tcl)
+# Self-tests of the guards that end the clean stage, the ECO round and
+# dma4, on a routed database of the variant: each must pass the database
+# as it is and stop a copy with a fault put in. $(1): script under flow/,
+# $(2): log stem, $(3): the line that the script ends with on a pass,
+# $(4): settings that name the database.
+define guard_selftest
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/$(1) RUN_LOG_NAME_STEM=$(2) $(4)
+	grep -q '^$(3)$$' $(FLOW_WORK)/logs/ihp-sg13g2/creede_tcm/$(FLOW_VARIANT)/$(2).log
+endef
+
+# electrical_guard (flow/eco_pass.tcl): the copy has its SRAM inputs'
+# buffers made sg13g2_buf_1 (flow/electrical_guard_selftest.tcl)
 GUARD_ODB ?= 6_final.odb
 GUARD_SDC ?= 6_final.sdc
 electrical-guard-selftest:
-	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/electrical_guard_selftest.tcl RUN_LOG_NAME_STEM=6_guard_selftest \
-	  GUARD_ODB=$(GUARD_ODB) GUARD_SDC=$(GUARD_SDC)
-	grep -q '^guard self-test: PASS$$' $(FLOW_WORK)/logs/ihp-sg13g2/creede_tcm/$(FLOW_VARIANT)/6_guard_selftest.log
+	$(call guard_selftest,electrical_guard_selftest.tcl,6_guard_selftest,guard self-test: PASS,GUARD_ODB=$(GUARD_ODB) GUARD_SDC=$(GUARD_SDC))
+
+# antenna_margin_guard (flow/antenna_mend.tcl): the copy has its margin
+# diodes taken out (flow/antenna_margin_selftest.tcl)
+MARGIN_ODB ?= 6_final.odb
+MARGIN_SDC ?= 6_final.sdc
+antenna-margin-selftest:
+	$(call guard_selftest,antenna_margin_selftest.tcl,6_margin_selftest,margin self-test: PASS,MARGIN_ODB=$(MARGIN_ODB) MARGIN_SDC=$(MARGIN_SDC))
 
 # The README's floorplan picture, drawn from the final database
 PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
