@@ -11,7 +11,7 @@ from rounds import PROJECT, ROUND_FILES, digest, orfs, run_script, tool_versions
 # What the change reads beside its own script
 CHANGE_INPUTS = ["eco/dma4.tcl", "eco/held.tcl", "eco/held_route.py", "eco/held_route.tcl", "eco/wire_paths.py",
                  "flow/eco_route.tcl", "flow/eco_pass.tcl", "flow/electrical.tcl", "flow/extract_corners.tcl",
-                 "flow/macro_diodes.tcl", "flow/antenna_mend.tcl",
+                 "flow/macro_diodes.tcl", "flow/antenna_mend.tcl", "flow/antenna_margin.tcl",
                  "flow/global_route.tcl", "flow/config.mk", "constraints/flow.sdc", "constraints/creede_tcm.sdc",
                  "/opt/signoff/sdc.tcl"]
 SYNTH_INPUTS = ["flow/synth.tcl", "flow/config.mk", "constraints/flow.sdc", "constraints/creede_tcm.sdc"]

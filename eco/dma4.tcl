@@ -14,6 +14,7 @@ source $::env(FLOW_DIR)/electrical.tcl
 source $::env(FLOW_DIR)/eco_pass.tcl
 source $::env(FLOW_DIR)/macro_diodes.tcl
 source $::env(FLOW_DIR)/antenna_mend.tcl
+source $::env(FLOW_DIR)/antenna_margin.tcl
 set ::eco_round dma4
 source [file join [file dirname [file normalize [info script]]] held.tcl]
 
@@ -90,7 +91,7 @@ if {[check_antennas]} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_dma4_antennas.log
 # and no diode may be added, so neither may a pin within the margin that
-# the clean stage and the ECO round keep clear (antenna_mend.tcl)
+# the clean stage and the ECO round keep clear (antenna_margin.tcl)
 antenna_margin_guard dma4 $::env(ECO_ANTENNA_MARGIN)
 if {![design_is_routed -verbose]} {
   error "dma4: the design has unrouted nets"

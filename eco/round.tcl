@@ -10,6 +10,7 @@ source $::env(FLOW_DIR)/electrical.tcl
 source $::env(FLOW_DIR)/eco_pass.tcl
 source $::env(FLOW_DIR)/macro_diodes.tcl
 source $::env(FLOW_DIR)/antenna_mend.tcl
+source $::env(FLOW_DIR)/antenna_margin.tcl
 
 # The common constraints fall back to the base period when CORE_PERIOD is
 # missing, so a round started without it would quietly close 7.8125 ns.

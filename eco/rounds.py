@@ -16,7 +16,7 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 BASE_FILES = ["1_2_yosys.v", "1_2_yosys.sdc", "6_final.odb", "6_final.sdc", "outline.mk"]
 
 # What each round reads beside its own script
-ROUND_INPUTS = ["eco/round.tcl", "flow/macro_diodes.tcl", "flow/antenna_mend.tcl", "flow/diode_joins.py", "flow/detours.py", "eco/wire_paths.py", "flow/eco_route.tcl", "flow/eco_pass.tcl", "flow/electrical.tcl", "flow/extract_corners.tcl",
+ROUND_INPUTS = ["eco/round.tcl", "flow/macro_diodes.tcl", "flow/antenna_mend.tcl", "flow/antenna_margin.tcl", "flow/diode_joins.py", "flow/detours.py", "eco/wire_paths.py", "flow/eco_route.tcl", "flow/eco_pass.tcl", "flow/electrical.tcl", "flow/extract_corners.tcl",
                 "flow/global_route.tcl", "flow/config.mk",
                 "constraints/flow.sdc", "constraints/creede_tcm.sdc", "/opt/signoff/sdc.tcl"]
 

@@ -1,4 +1,4 @@
-# Self-test of antenna_margin_guard (antenna_mend.tcl), the last antenna
+# Self-test of antenna_margin_guard (antenna_margin.tcl), the last antenna
 # look of the clean stage, the ECO round and dma4, on a routed database
 # (MARGIN_ODB and MARGIN_SDC, under the variant's results).
 #
@@ -15,6 +15,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_pass.tcl
 source $::env(FLOW_DIR)/macro_diodes.tcl
 source $::env(FLOW_DIR)/antenna_mend.tcl
+source $::env(FLOW_DIR)/antenna_margin.tcl
 
 load_design $::env(MARGIN_ODB) $::env(MARGIN_SDC)
 set ::block [ord::get_db_block]

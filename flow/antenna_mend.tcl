@@ -108,44 +108,6 @@ proc antenna_margin_pins {margin report} {
   return $iterms
 }
 
-# Diodes beside the pins within the margin, round after round, each round
-# with its diodes' route and the repair of any antenna that the route
-# makes, until a check finds none or the rounds are spent. A route made
-# after a margin round, of the round's own nets or of a later mend, can
-# bring another net into the margin: on release 1.7's first base the two
-# fingers of the hold buffer hold18585's input read 196.5 by
-# check_antennas on the final database and 200.4 by the stricter deck,
-# on a net that the clean stage's one margin round had not listed.
-# Reports go to <stem>_<round>.log. Returns the pins within the margin
-# at the last check.
-proc antenna_margin_rounds {label stem margin rounds} {
-  for {set round 1} {1} {incr round} {
-    set pins [antenna_margin_pins $margin $::env(REPORTS_DIR)/${stem}_$round.log]
-    puts "$label: margin check $round: [llength $pins] pins within $margin% of an antenna limit:\
-      [lrange [lmap pin $pins {macro_diode_pin_name $pin}] 0 19]"
-    if {[llength $pins] == 0 || $round > $rounds} {
-      return $pins
-    }
-    eco_pass ${label}_margin_diodes_$round {
-      puts "$label: [llength [margin_diodes_add $pins]] diodes added"
-      global_connect
-    }
-    puts "$label: [antenna_rounds] rounds of antenna repair after the margin diodes"
-  }
-}
-
-# The last antenna look of a stage, ECO round or change on its final wires:
-# a pin within the margin of an antenna limit by check_antennas stops it,
-# since the stricter deck reads some such pins over the limit
-proc antenna_margin_guard {label margin} {
-  set pins [antenna_margin_pins $margin $::env(REPORTS_DIR)/${::eco_stem}_margin_guard.log]
-  if {[llength $pins] > 0} {
-    error "$label: [llength $pins] pins within $margin% of an antenna limit on the final wires:\
-      [lrange [lmap pin $pins {macro_diode_pin_name $pin}] 0 19]"
-  }
-  puts "$label: no pin within $margin% of an antenna limit on the final wires"
-}
-
 # Diodes beside the given pins, named margin_diode_N from the first free N,
 # legalized by the caller. They are made under their own name: the router
 # keeps the names of instances that it has seen, and a diode renamed after

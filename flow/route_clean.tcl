@@ -143,6 +143,7 @@ foreach net $grid_nets {
 }
 source $::env(FLOW_DIR)/macro_diodes.tcl
 source $::env(FLOW_DIR)/antenna_mend.tcl
+source $::env(FLOW_DIR)/antenna_margin.tcl
 set missing [macro_diode_missing]
 puts "clean: [llength $missing] pins without a diode beside them:\
   [lrange [lmap pin $missing {macro_diode_pin_name $pin}] 0 19]"

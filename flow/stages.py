@@ -58,7 +58,7 @@ SOURCED_FILES = {
     "route_timing": ["flow/route_timing.tcl", "flow/eco_pass.tcl", "flow/eco_route.tcl", "flow/global_route.tcl",
                      "flow/electrical.tcl", "flow/extract_corners.tcl", "eco/wire_paths.py"],
     "route_clean": ["flow/route_clean.tcl", "flow/grid_eco.py", "flow/clock_detours.tcl", "flow/detours.py", "flow/macro_diodes.tcl",
-                    "flow/antenna_mend.tcl", "flow/diode_joins.py",
+                    "flow/antenna_mend.tcl", "flow/antenna_margin.tcl", "flow/diode_joins.py",
                     "flow/electrical.tcl", "flow/eco_pass.tcl", "flow/eco_route.tcl", "flow/global_route.tcl",
                     "flow/extract_corners.tcl", "eco/wire_paths.py"],
     "grt": ["flow/grt.tcl", "flow/macro_diodes.tcl", "flow/global_route.tcl", "flow/geometry.tcl", "flow/supplies.tcl"],

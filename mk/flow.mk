@@ -90,7 +90,7 @@ GUARD_SDC ?= 6_final.sdc
 electrical-guard-selftest:
 	$(call guard_selftest,electrical_guard_selftest.tcl,6_guard_selftest,guard self-test: PASS,GUARD_ODB=$(GUARD_ODB) GUARD_SDC=$(GUARD_SDC))
 
-# antenna_margin_guard (flow/antenna_mend.tcl): the copy has its margin
+# antenna_margin_guard (flow/antenna_margin.tcl): the copy has its margin
 # diodes taken out (flow/antenna_margin_selftest.tcl)
 MARGIN_ODB ?= 6_final.odb
 MARGIN_SDC ?= 6_final.sdc
