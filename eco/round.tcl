@@ -407,6 +407,9 @@ count_changes "after the margin diodes"
 if {[llength $marginal] > 0} {
   error "eco: [llength $marginal] pins stay within $::env(ECO_ANTENNA_MARGIN)% of an antenna limit"
 }
+if {[electrical_margin_looks eco eco_${::eco_round} $::env(ECO_ANTENNA_MARGIN)] > 0} {
+  count_changes "after the electrical mends that followed the margin diodes"
+}
 if {[macro_diode_report $::eco_round] > 0} {
   error "eco: pins without a diode beside them remain"
 }

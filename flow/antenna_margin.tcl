@@ -43,3 +43,37 @@ proc antenna_margin_guard {label margin} {
   }
   puts "$label: no pin within $margin% of an antenna limit on the final wires"
 }
+
+# Electrical mends and the margin's diodes, after a caller's margin rounds,
+# up to three more looks until a look finds no electrical miss: a margin
+# diode's route can leave a miss beside it (on the first clean stage with
+# the margin rounds after its last route, the new route of hold18585's net
+# left 0.3033 pF on the register output of
+# g_slot[3].u_request.held_wdata[16], against 0.300 pF, and the stage's
+# electrical guard stopped it), and a mend's route can bring a pin into
+# the margin. Each look reads the extracted wires, mends the misses
+# (mend_misses, eco_pass.tcl), gives a new buffer's SRAM pin its diode
+# again (macro_diodes.tcl) and runs the margin rounds. Returns the looks
+# that mended something; a miss still there is left to electrical_guard.
+proc electrical_margin_looks {label stem margin} {
+  set looks 0
+  for {set look 2} {$look <= 4} {incr look} {
+    read_extracted_wires electrical$look
+    if {[eco_pass ${label}_electrical$look { mend_misses sg13g2_buf_4 }] == 0} {
+      break
+    }
+    incr looks
+    if {[llength [macro_diode_missing]] > 0} {
+      eco_pass ${label}_diodes$look {
+        puts "$label: [llength [macro_diodes_complete]] diodes added after the electrical mends of look $look"
+      }
+    }
+    puts "$label: [antenna_rounds] rounds of antenna repair after look $look"
+    set pins [antenna_margin_rounds $label ${stem}_margin$look $margin 3]
+    if {[llength $pins] > 0} {
+      error "$label: [llength $pins] pins stay within $margin% of an antenna limit after look $look"
+    }
+  }
+  puts "$label: $looks more looks mended electrical misses after the margin rounds"
+  return $looks
+}

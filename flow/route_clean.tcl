@@ -204,6 +204,7 @@ set marginal [antenna_margin_rounds clean 5_6_clean_final_margin $::env(ECO_ANTE
 if {[llength $marginal] > 0} {
   error "clean: [llength $marginal] pins stay within $::env(ECO_ANTENNA_MARGIN)% of an antenna limit"
 }
+electrical_margin_looks clean 5_6_clean $::env(ECO_ANTENNA_MARGIN)
 if {[macro_diode_report "clean stage"] > 0} {
   error "clean: pins without a diode beside them remain"
 }
