@@ -732,12 +732,42 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 
      - release-1.7
    * - release 1.7: release 1.6's flow to the timing stage (repeated to the figure), the stripe drawn by the clean stage (ed371a5)
-     - finish; own scripts: clk_core insertion 2.795 and skew 0.511, no detoured clock net, every SRAM pin with a diode, 16 of 16 banks with a stack on each short VDD! strap; no sign-off run yet
+     - finish; own scripts: clk_core insertion 2.795 and skew 0.511, no detoured clock net, every SRAM pin with a diode, 16 of 16 banks with a stack on each short VDD! strap; stricter antenna deck: 2 gates at 200.4 (hold18585's input); no sign-off run
      - +0.191 (at 7.8125, clean stage's extraction)
      - 0
      - +0.058
      - 39 (Metal5 34)
      - 0
+     - 
+     - 
+     - release-1.7
+   * - ECO round on that first base (round of ed371a5)
+     - ECO round 1, clean; net16141 (bank 8's read data) stayed at 1,256 um for a half-perimeter of 378 um; dma4 and sign-off not run
+     - +0.082 (at 7.52, round's extraction)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-1.7
+   * - release 1.7, second base: the antenna margin after the clean stage's last route (9e09ce8)
+     - clean stage and finish; whole sign-off of the base: SIGNOFF PASS (29 passed); stricter antenna deck 0 gates; IR 3.75 mV on VDD
+     - +0.161 (at 7.8125)
+     - 0
+     - +0.060
+     - 39 (Metal5 34)
+     - 0
+     - 37,813
+     - 604,502
+     - release-1.7
+   * - ECO round on the second base (round of 9e09ce8), and dma4 on it
+     - ECO round 1, not clean: bank 8's read nets net16158, net16152 and net16167 went round banks 10 and 11 after their routes again
+     - -0.038 (at 7.52, round's extraction)
+     - 
+     - 
+     - 
+     - 
      - 
      - 
      - release-1.7

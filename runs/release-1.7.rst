@@ -74,7 +74,7 @@ the timing stage's reported nets. On the first try's route database with
 pdngen's stripe taken out, the plan gave 144 stacks and 2 nets at them,
 which a trial session routed again to 0 router violations.
 
-Base revision, run of record
+First base (flow of ed371a5)
 ----------------------------
 
 ``make finish`` from an empty build/ at 8 threads, flow of ed371a5, from
@@ -138,10 +138,167 @@ corner, every SRAM pin with its diode, and no line failed. The stricter
 antenna deck had not ended when the run was stopped at 03:35 for the end
 of the session, and ``make ir-share`` had no sign-off report to read.
 
-The ECO round started on this base at 03:07; by 03:34 its first pass had
-sized to +0.004 ns and was buffering, and it was stopped with the rest.
+The ECO round started on this base at 03:07 and was stopped at 03:34
+with the rest, in its first pass.
 
-Not run yet on this layout: the ECO round to its end, dma4, the whole
-sign-off of the three revisions (so no sign-off figure of its IR drop,
-and ``make ir-share`` has not judged it), the stricter antenna deck and
-the views.
+In the next session, on the same database (build/ kept):
+
+- ``make antenna-strict`` (04:33 to 04:52, 4 threads): ``FAIL
+  antenna-strict: 2 gates over an antenna limit by the stricter deck``,
+  the two fingers of ``hold18585``'s input at 200.4 on Metal4, as on
+  release 1.6's base. ``check_antennas -verbose`` on the final database
+  read that pin at 196.51 (cumulative, Metal4, limit 200), within the
+  clean stage's 10% margin, and no margin diode was on its net
+  (``g_slot[3].u_request.held_wdata[22]``): the clean stage's one margin
+  round had not listed it, so a route after that round had brought it
+  into the margin. The stage's own margin report could not show which
+  route: the last ``check_antennas`` of the session leaves its report
+  files empty.
+- ``make antenna-margin-selftest`` (commit 88711bc) on a copy of this
+  database: the guard stops it as it is, ``2 pins within 10% of an
+  antenna limit on the final wires: hold18837/A hold18585/A``.
+- ``make eco`` (04:31 to 05:10): ``round1: clean by its own extraction:
+  yes, worst setup slack 0.0818 ns`` against 0.32 ns (release 1.6:
+  +0.2205 ns). The one path under 0.35 ns (read with the round's SPEF at
+  the slow corner, a scratch script) is bank 8's ``A_DOUT[30]`` to
+  ``u_crossbar.g_bank[8].u_bank.read_data[30]``: its repeater
+  ``wire16141`` (x = 466 um, in the west strip) drives ``_36174_``
+  (x = 761 um, in the east strip of the middle columns) over
+  ``net16141``, which crosses banks 10 and 11. The round routed that net
+  again twice and it stayed at 1,285 and then 1,256 um (0.257 pF) for a
+  half-perimeter of 378 um, round the top of the bank row at y = 966 um;
+  the base had it at 1,276 um. Its dma4 was stopped for the second
+  base below.
+
+
+Second base: the antenna margin after the last route
+----------------------------------------------------
+
+Commits 88711bc, ed5ffaa and 9e09ce8 (``flow/antenna_margin.tcl``):
+
+- ``antenna_margin_rounds`` adds the margin's diodes round after round
+  until a check finds no pin within 10% of a limit; the clean stage runs
+  it once more after its last route, and the ECO round runs it in place
+  of its one margin round.
+- ``antenna_margin_guard`` stops the clean stage, the ECO round and dma4
+  on any pin within the margin on their final wires.
+- ``electrical_margin_looks``: after the margin rounds the extracted
+  wires are read again, any electrical miss is mended, a new buffer's
+  SRAM pin gets its diode and the margin rounds run again, up to three
+  more looks.
+
+The procedures sat first in ``flow/antenna_mend.tcl`` (88711bc), which
+the repair stage also reads, and ``make finish`` began that stage again
+(05:24); it was stopped within a minute and the procedures moved to a
+file of their own (ed5ffaa). Its restart had deleted the repair stage's
+result ``5_4_eco.odb`` and the keys of the stages from the repair stage
+on. ``5_4_eco.odb`` was written again from the stage's own
+``5_4_eco_unfilled.odb`` by the stage's last steps (filler placement
+and ``global_connect``; 250,621 fillers, as the stage's log of 02:21
+reads), and the keys of the repair and timing stages were written by
+``flow/stages.py``'s own key function, after it had given the same keys
+as those stored for the stages before them (scratch script, not
+committed). The timing stage's database is the one made at 02:30.
+
+Clean stage, first run (05:31 to 06:13, flow of ed5ffaa): as the first
+base up to the margin round; then ``clean: margin check 1: 2 pins within
+10% of an antenna limit: hold18837/A hold18585/A``, two diodes, one net
+routed again, ``margin check 2: 0 pins``. The electrical guard then
+stopped the stage: ``capacitance 0.3033 over 0.3000 at
+g_slot[3].u_request.held_wdata[16]$_DFF_P_/Q``, a net beside the one
+routed again. Commit 9e09ce8 adds ``electrical_margin_looks``.
+
+Clean stage, run of record (06:15 to 06:57, flow of 9e09ce8, 8 threads),
+then finish (to 07:04):
+
+- As the first base to the electrical mends (grid: 144 stacks and the
+  same 6 nets; 194 pins' diodes again; 83 margin diodes; bank 10's
+  ``A_DIN[25]`` and bank 4's ``A_DOUT[4]`` buffered).
+- Margin check 1: ``hold18837/A`` and ``hold18585/A``, two diodes; check
+  2: none. Look 2 buffered the register output of
+  ``g_slot[3].u_request.held_wdata[16]`` (0.3033 pF against 0.300 pF),
+  and its margin check found none: ``clean: 1 more looks mended
+  electrical misses after the margin rounds``.
+- ``clean: 0 nets in violations after the new route``, ``no pin within
+  10% of an antenna limit on the final wires``, ``0 electrical misses on
+  the final wires``; setup +0.190 ns, hold +0.059 ns by the stage's own
+  extraction.
+
+On ``base/6_final.odb`` and its GDS, before the sign-off run's own checks:
+
+- ``make antenna-strict`` (into build/checks/early2, 4 threads): ``PASS
+  antenna-strict: 0 gates over an antenna limit by the stricter deck``.
+- ``make antenna-margin-selftest``: the database as it is passes; with its
+  85 margin diodes taken out the guard stops the copy (21 pins within
+  10%, the first ``_28161_/A1``): ``margin self-test: PASS``.
+- ``make electrical-guard-selftest``: 0 misses as it is, 342 with the 696
+  SRAM-input buffers made ``sg13g2_buf_1``: ``guard self-test: PASS``.
+- ``scripts/clock_tree_report``: ``clk_core`` 2.284 to 2.793 ns, skew
+  0.509 ns; ``clk_ring`` 1.080 and 0.295 ns: all four pass.
+
+Sign-off of the second base
+---------------------------
+
+``make signoff-base SIGNOFF_FLAGS=--record SIGNOFF_JOBS=5`` (07:04 to
+10:01, beside the ECO round, dma4 and their sign-off runs)::
+
+    SIGNOFF PASS creede_tcm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+- Setup +0.161 ns (bank 8's ``A_DOUT[18]`` into its read register) and
+  hold +0.060 ns, both modes, three corners; port skew 0.352 ns on
+  ``clk_core``; clock slew 144.05 ps at the typical corner (limit 150);
+  worst slew at the slow corner 0.590 ns at bank 14's ``A_REN`` (limit
+  0.595); 65.95 mW; 37,813 placed cells, 604,502 um2.
+- IR drop: ``VDD`` 3.75 mV (0.31%), ``VSS`` 2.22 mV (0.19%), both at the
+  clock tree's leaf buffers at x = 484 um.
+- Own scripts (``make own-checks``, in the same target), every line
+  passed (76 PASS lines, no FAIL): every floorplan and scan line, 98.14%
+  of flops gated, 8 of 8 chains shift, 8 of 8 outputs known, ``clk_core``
+  2.793 and 0.509 ns, ``clk_ring`` 1.080 and 0.295 ns, idle power 11.2%,
+  2,976 of 2,976 SRAM pins with a diode, ``PASS antenna-strict: 0 gates
+  over an antenna limit by the stricter deck``, no detoured clock net, and
+  ``PASS ir-share VDD: 3.75 mV by sign-off ... + 0.3 mV along the banks'
+  straps = 4.05 mV (share 6.0 mV)`` with ``16 of 16 banks have a VDD
+  stack on each short VDD! strap``. Views written at 7.8125 ns and their
+  periods checked.
+
+The GDS is pictured in runs/release-1.7-base.png (``flow/gds_image.py``).
+
+ECO round on the second base
+----------------------------
+
+``make eco`` (07:04 to 07:44, beside the base's sign-off run):
+
+- Before repair -0.132 ns at 7.52 ns; sizing reached +0.0026 ns, so the
+  pass also buffered (244 cells, 431 nets routed again): -0.061 ns.
+- Six detoured nets on paths under the target routed again
+  (``net16167`` 1,516 um for a half-perimeter of 356 um, ``net16395``
+  2,135 for 404, ``net16141`` 1,276 for 378, ``net16158`` 882 for 363,
+  ``net16152`` 815 for 385, and ``_01559_``): -0.013 ns. Three were then
+  detoured (``net16158`` 1,437 um, ``net16152`` 1,170, ``net16167`` 801),
+  routed again once more: -0.037 ns, and the same three stayed detoured.
+- Electrical mends on bank 11's ``A_DOUT[14]`` and ``A_DOUT[19]``, their
+  diodes, two margin diodes (``place13707/A``, ``fanout16689/A``), no
+  more look needed.
+- End: ``round1: clean by its own extraction: no, worst setup slack
+  -0.0378 ns against the target 0.32 ns``; 210 of 37,829 base cells
+  changed; no pin within the antenna margin; no electrical miss.
+
+Read with the ECO's final SPEF at the slow corner (a scratch script), the
+three paths under 0.35 ns are all of bank 8's read data: ``read_data[22]``
+over ``net16158`` (+0.047 ns), ``read_data[25]`` over ``net16152``
+(+0.198 ns) and ``read_data[18]`` over ``net16167`` (+0.287 ns). Each
+runs from a repeater in the west strip at x = 474 to 487 um to a NAND in
+the east strip at x = 757 to 765 um, across banks 10 and 11 (x = 500 to
+747 um), where Metal2 to Metal4 are blocked and the only way straight
+across is Metal5, the layer whose overflow the global route already
+leaves over the middle columns (39 units, 34 on Metal5). On the base
+``net16158`` crossed on Metal5 at 365 um. The pass made its driver an
+``sg13g2_buf_16`` and its route went to 882 um; on the ECO's final
+database it runs 1,437 um, 371 um of it on Metal5 and 637 um on Metal3,
+round through the channel between the bank rows at y = 499 um; the
+other two also cross mostly on Metal3 (``net16152`` round the top at
+y = 976 um, ``net16167`` through the channel at y = 513 um). The first base's round met the same on
+``net16141``. The round's reroutes are a draw for those tracks: the
+first base ended at +0.082 ns, this one at -0.038 ns, on bases that
+differ only round ``hold18585`` and ``held_wdata[16]``.

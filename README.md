@@ -26,33 +26,53 @@ runs/release-1.6-base.png (flow/gds_image.py).*
 
 **Status: release 1.6, RTL of release 1.4 (3fcf7ae), with the antenna diodes at the SRAM pins and the clock nets' detours routed again. All three revisions sign off (SIGNOFF PASS for the base, the 133 MHz ECO and dma4), and their `clk_core` trees meet the insertion and skew targets. Listed misses: the block's IR-drop share (6.73 mV against 6.0 mV), the ECO's setup margin (+0.220 ns against 0.32 ns), the ECO's slack with the kit's cell Liberty 0.1.4 (+0.060 ns, 4 ps under the +0.064 ns listed before), the nets that the ECO rewires, and two gates of one hold buffer's input at 200.4 against 200 by the stricter antenna deck in the base (the ECO and dma4 GDS read none).**
 
-**Release 1.7, in progress: the same RTL and flow with one more `VDD`
-stripe, over the west column's short `VDD!` straps, which the regular
-stripes miss (runs/release-1.7.rst).** The clean stage draws it on the
-routed database (`flow/grid_eco.py`), with a stack on each `VDD!` strap
-it crosses, and routes again the nets at the new stacks; that takes the
-strap estimate of `make ir-share` from 3.0 to 0.3 mV. Drawn in the
-floorplan instead, the stripe changed every later route, and the clock
-balance's first pass took the latest `clk_core` pin from 2.626 to
-3.052 ns, over the 3.0 ns target; that run was stopped. The base of
-record ran from an empty build/ at 8 threads (flow of ed371a5): every
-stage up to the timing stage repeated release 1.6's figures, and the
-clean stage drew the stripe (144 stacks, 6 nets routed again round them)
-and ended with no router violation and no electrical miss, at +0.191 ns
-setup and +0.058 ns hold by its own extraction. On its final database
-`clk_core` reads 2.795 ns of insertion and 0.511 ns of skew, no clock net
-is detoured, every SRAM pin has its diode, and all 16 banks have a stack
-on each short `VDD!` strap. The clean stage, the ECO
-round and dma4 now stop on any slew, capacitance, fanout or SRAM-output
-miss left on their final wires (`electrical_guard` in
-`flow/eco_pass.tcl`); `make electrical-guard-selftest` on that database
-reads no miss as it is and 342 with its 696 SRAM-input buffers made
-`sg13g2_buf_1`, and the guard stops that copy. The other own scripts on
-it pass (floorplan and scan lines, 98.14% gated, 8 of 8 chains shift, 8
-of 8 outputs known, idle power 11.2%). Not yet run on this layout to
-their end: the ECO round, dma4, the whole sign-off of the three
-revisions, the stricter antenna deck and the views; until they pass,
-release 1.6 is the hand-off.
+**Release 1.7, in progress: the base revision is signed off with every
+own script; its ECO round misses 7.52 ns, so release 1.6 stays the
+hand-off of all three revisions (runs/release-1.7.rst).** Release 1.7
+keeps the RTL (3fcf7ae) and release 1.6's flow, with three changes:
+
+- One more `VDD` stripe, over the west column's short `VDD!` straps,
+  which the regular stripes miss, drawn by the clean stage on the routed
+  database (`flow/grid_eco.py`) with a stack on each strap it crosses;
+  the nets at the new stacks are routed again. That takes the strap
+  estimate of `make ir-share` from 3.0 to 0.3 mV. Drawn in the floorplan
+  instead, the stripe changed every later route, and the clock balance's
+  first pass took the latest `clk_core` pin from 2.626 to 3.052 ns; that
+  run was stopped.
+- The antenna margin's diodes after the clean stage's last route, round
+  after round, and a guard that stops the clean stage, the ECO round and
+  dma4 on any pin within 10% of an antenna limit on their final wires
+  (`flow/antenna_margin.tcl`, `make antenna-margin-selftest`). On the
+  first base of this release the stricter deck read the two fingers of
+  `hold18585`'s input at 200.4, as on release 1.6's base: `check_antennas`
+  read that pin at 196.5 on the final wires, brought into the margin by a
+  route after the stage's one margin round.
+- Electrical mends and the margin's diodes go round together after the
+  margin rounds, and the clean stage, the ECO round and dma4 stop on any
+  slew, capacitance, fanout or SRAM-output miss left on their final wires
+  (`electrical_guard`, `make electrical-guard-selftest`).
+
+The base of record (flow of 9e09ce8, 8 threads): every stage up to the
+timing stage is release 1.6's; the clean stage drew the stripe (144
+stacks), gave `hold18585` and `hold18837` their margin diodes, buffered
+the register output that their route left at 0.3033 pF, and ended with
+no router violation, no pin within the antenna margin and no electrical
+miss. Whole `signoff run --record`: `SIGNOFF PASS creede_tcm: 29 passed`,
+setup +0.161 ns and hold +0.060 ns, 66.0 mW, IR drop 0.31% (3.75 mV on
+`VDD`), clock slew 144 ps at the typical corner, port skew 0.352 ns.
+`make antenna-strict`: 0 gates over the limit. `clk_core` 2.793 ns of
+insertion and 0.509 ns of skew.
+
+The ECO round on that base ends at -0.038 ns at 7.52 ns by its own
+extraction. Its failing paths are bank 8's read data, whose nets run from
+repeaters in the west strip to gates east of banks 10 and 11, where the
+only straight way across is Metal5, the layer that the global route
+already overflows over the middle columns. Nets that the round's pass
+routes again lose their Metal5 track and go round the bank row (up to
+1,437 um for a half-perimeter of 363 um), and routing them again does not
+bring them back. On the first base the same round ended at +0.082 ns,
+and release 1.6's at +0.220 ns: which of these nets find a track is a
+draw.
 
 Measured on the GDS of release 1.4's fifth layout with the metal and gates
 inside the macros, and with a driver or diode counted only from the layer
@@ -263,18 +283,32 @@ supplies (the IR-drop limit shared out) and metal fill; the electrical
 guard that ends the clean stage, the ECO round and dma4, with its
 self-test on release 1.7's base; the VDD stripe over the west column's
 short `VDD!` straps in the flow, and `make ir-share` reading the stacks
-from the final database (self-tests in `make check-selftest`).
+from the final database (self-tests in `make check-selftest`); the
+antenna margin's diodes after the clean stage's last route and its guard
+(`make antenna-margin-selftest`); release 1.7's base revision, SIGNOFF
+PASS with every own script, the stricter antenna deck (0 gates) and the
+IR-drop share included.
 
 Open, in order:
 
-- The stricter antenna deck: on release 1.6's base GDS two gates, the two gate
-  fingers of the hold buffer `hold18585`'s input (net
+- Release 1.7's ECO and dma4 revisions: the ECO round on release 1.7's
+  base ends at -0.038 ns at 7.52 ns by its own extraction (release 1.7,
+  above; signoff/pending, eco-setup-margin), so release 1.6 stays the
+  hand-off of all three revisions. The cause is the Metal5 crossing over
+  banks 10 and 11 that bank 8's read nets need; a mend has to give those
+  nets their crossing (their gates placed west of the middle columns, a
+  channel between banks 10 and 11, or the round keeping the base's wires
+  on nets that cross the columns), which is a new layout or a new round,
+  not run yet.
+- The stricter antenna deck on the hand-off: on release 1.6's base GDS two
+  gates, the two gate fingers of the hold buffer `hold18585`'s input (net
   `g_slot[3].u_request.held_wdata[22]`), read 200.4 on Metal4 against
   200; the ECO and dma4 GDS read none, and no SRAM pin or gate that an
   SRAM drives is over the limit in any of the three (signoff/pending,
-  antenna-strict). The flow's `check_antennas` did not put that pin within
-  10% of its limit, so the clean stage gave it no margin diode; the cause
-  of the difference was not traced.
+  antenna-strict). `check_antennas` read that pin at 196.5 on the final
+  wires, within the 10% margin, after a route that came after the clean
+  stage's margin round; release 1.7's clean stage gives the margin's
+  diodes after its last route, and its base GDS reads 0 gates.
 - Static IR drop against the block's 0.5% share: sign-off reads 3.73 mV
   (0.31%) on `VDD` on release 1.6's base, at the clock tree's buffers in
   the die's middle (3.8 mV on release 1.5, 2.2 mV on release 1.3). Added
@@ -283,9 +317,10 @@ Open, in order:
   takes 0.56% and leaves the chip 2.44% (`make ir-share` fails;
   signoff/pending, ir-share; Creede-TCM integration, Supply). The two
   drops are at different places, and no run has measured them together.
-  The flow now draws a `VDD` stripe over the west column's short straps
-  (release 1.7, below), which takes the estimate to 0.3 mV; its layout is
-  not yet signed off, so no sign-off figure of its drop exists.
+  The flow now draws a `VDD` stripe over the west column's short straps,
+  which takes the estimate to 0.3 mV: on release 1.7's base sign-off
+  reads 3.75 mV, 4.05 mV with the straps, within the share; release 1.7's
+  ECO and dma4 are not signed off.
 - The ECO's setup margin: the specification derives 0.32 ns; release
   1.6's round reads +0.220 ns at 7.52 ns by its own extraction, the figure
   that release 1.2 listed (signoff/pending, eco-setup-margin). The
@@ -347,7 +382,10 @@ Open, in order:
   full-length straps only (release 1.7 adds a stripe over their short
   straps); the clock balance is sensitive to how its passes route the
   tree's upper nets again (a stripe drawn in the floorplan took its
-  latest pin over 3.0 ns; runs/release-1.7.rst); no run has
+  latest pin over 3.0 ns; runs/release-1.7.rst); the ECO round's result
+  rests on which of bank 8's read nets find a Metal5 track over banks 10
+  and 11 when it routes them again (+0.220, +0.082 and -0.038 ns on three
+  bases that differ only in a few nets); no run has
   timed the block with real fill (the margin covers the flow's fill rules,
   counted as grounded); the ir check judges the block against the whole 3%,
   and `make ir-share` adds an estimate, not a measurement, of the drop
@@ -403,9 +441,11 @@ by side, each into its own log in build/ci/, and fails when any of them fails:
   dma4-bench-unpatched`) and slot 0's counter wrap on the patched copy
   (`make dma4-counter-wrap`)
 
-A dry run of commit ed371a5 in a clean clone with an empty build/ and an
-empty HOME passed in 46 minutes on the shared 15-core machine, under `nice`
-beside the repair stage of release 1.7's base (8 threads); one of commit
+A dry run of commit ed5ffaa in a clean clone with an empty build/ and an
+empty HOME passed in 50 minutes on the shared 15-core machine, under `nice`
+beside the clean stage of release 1.7's second base (8 threads); commit
+9e09ce8 after it changes only the clean stage and the ECO round, which CI
+does not run. One of commit
 8be8319, with nothing else running, passed in 44 minutes (`make test` 35
 of them). Against the project's aim of 20 minutes this is long.
 
@@ -427,6 +467,7 @@ of them). Against the project's aim of 20 minutes this is long.
 | `make macro-diodes`, `make antenna-strict` | an antenna diode within 40 um of every SRAM signal input and every cell input that an SRAM output drives, on the final database; the final GDS by a stricter run-time copy of the kit's antenna deck, which counts the metal and gates inside the macros and a diode only from the layer that joins it (about 6 to 15 minutes); their self-tests are in `make check-selftest` |
 | `make own-checks` | the own scripts on the final database: outline and layers, gated flops, scan shift, four-state simulation, clock trees, idle power, the SRAM pins' diodes, the stricter antenna deck on the GDS, detoured clock nets and the IR-drop share from the variant's sign-off report; with `CHECKS_VARIANT=eco` also the two comparisons below, and with `CHECKS_VARIANT=dma4 ECO_VARIANT=dma4` those against dma4's start with its two expected nets, and the cells changed over both ECOs (`make eco-cumulative-cells`) |
 | `make clock-detours`, `make ir-share` | no clock net of the final database whose wire runs more than twice its pins' half-perimeter and 300 um beyond it; sign-off's IR figure on each rail (build/signoff/NAME/report.json, or `IR_SHARE_REPORT`) plus the estimate along the banks' own `VDD!` straps against the block's 6.0 mV share (Creede-TCM integration, Supply): 3.0 mV when a bank's short straps lack a `VDD` stack from TopMetal1 in the final database, else 0.3 mV; their self-tests are in `make check-selftest` |
+| `make antenna-margin-selftest` | the antenna margin's guard that ends the clean stage, the ECO round and dma4 (a pin within 10% of an antenna limit by `check_antennas` on the final wires stops the stage), run on a final database as it is (must pass) and on a copy with its margin diodes taken out (must stop); `FLOW_VARIANT` names the database |
 | `make electrical-guard-selftest` | the electrical guard that ends the clean stage, the ECO round and dma4 (slew, capacitance, signal fanout and SRAM-output misses on the final wires stop the stage), run on a final database as it is (must pass) and on a copy with its SRAM inputs' buffers made `sg13g2_buf_1` (must stop); `FLOW_VARIANT` names the database |
 | `make eco-wire-diff`, `make eco-frozen-check` | the ECO's final database against its frozen start (`ECO_START_ODB`, `ECO_FINAL_ODB`): routed wires net by net, failing on a changed clock net or a changed net that no changed cell touches unless signoff/eco_rewired_nets names it; the grid's special wires and vias on every layer, the ports' pins, the clock nets' cells and wires and the macros' placement |
 | `make eco-rewired-nets` | the list of nets that the ECO rewires, signoff/eco_rewired_nets, written again from a run (scripts/list_rewired_nets) |
