@@ -762,7 +762,7 @@ earlier RTL. Cell area excludes macros (16 macros add
      - 604,502
      - release-1.7
    * - ECO round on the second base (round of 9e09ce8), and dma4 on it
-     - ECO round 1, not clean: bank 8's read nets net16158, net16152 and net16167 went round banks 10 and 11 after their routes again
+     - ECO round 1, not clean: bank 8's read nets net16158, net16152 and net16167 went round banks 10 and 11 after their routes again; sign-off of the ECO and of dma4 failed slack at -0.038 and was stopped
      - -0.038 (at 7.52, round's extraction)
      - 
      - 

@@ -302,3 +302,30 @@ y = 976 um, ``net16167`` through the channel at y = 513 um). The first base's ro
 ``net16141``. The round's reroutes are a draw for those tracks: the
 first base ended at +0.082 ns, this one at -0.038 ns, on bases that
 differ only round ``hold18585`` and ``held_wdata[16]``.
+
+dma4 and the sign-off runs of the ECO and dma4
+----------------------------------------------
+
+``make dma4`` (07:44 to 07:51) on the ECO's final database: the carry gate
+``_41407_`` takes bit 0 in place of bit 2, as before; ``dma4: no pin
+within 10% of an antenna limit on the final wires``, ``dma4: 0
+electrical misses on the final wires``; -0.038 ns at 7.52 ns, as the ECO.
+
+``make signoff-eco`` and ``make signoff-dma4`` with ``--record`` (from
+07:45 and 07:51, 5 jobs each): every check that ended passed but one
+(ECO: lock, design, size, structure, placement, equiv, grid, frozen,
+antenna, macros, lvs, parasitics, electrical, corners, crossings; dma4
+the same and routing), and both failed ``slack``::
+
+    fail setup/func/slow_1p08V_125C: -0.037819 ns (at least 0),
+    u_crossbar.g_bank[8].u_bank.u_sram.u_macro/A_DOUT[22] to
+    u_crossbar.g_bank[8].u_bank.read_data[22]$_DFF_P_/D; 1 of 9594
+    endpoints miss, by 0.03782 ns in all
+
+the figure of the round's own extraction to the picosecond. Both runs were
+stopped at 10:13, with ``ir``, ``power``, ``clocks``, ``drc``, ``bench``,
+``coverage``, ``mutants`` and the rest not ended, for the end of the
+session: their verdict could no longer be a pass. No own script and no
+view was run on these two databases. Release 1.6's ECO and dma4 stay the
+hand-off.
+

@@ -64,7 +64,9 @@ setup +0.161 ns and hold +0.060 ns, 66.0 mW, IR drop 0.31% (3.75 mV on
 insertion and 0.509 ns of skew.
 
 The ECO round on that base ends at -0.038 ns at 7.52 ns by its own
-extraction. Its failing paths are bank 8's read data, whose nets run from
+extraction, and the whole sign-off runs of the ECO and of dma4 fail
+`slack` at that figure (one endpoint, bank 8's `read_data[22]`); they were
+stopped before their other checks ended. Its failing paths are bank 8's read data, whose nets run from
 repeaters in the west strip to gates east of banks 10 and 11, where the
 only straight way across is Metal5, the layer that the global route
 already overflows over the middle columns. Nets that the round's pass
