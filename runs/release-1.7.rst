@@ -323,7 +323,7 @@ the same and routing), and both failed ``slack``::
     endpoints miss, by 0.03782 ns in all
 
 the figure of the round's own extraction to the picosecond. Both runs were
-stopped at 10:13, with ``ir``, ``power``, ``clocks``, ``drc``, ``bench``,
+stopped at 10:12, with ``ir``, ``power``, ``clocks``, ``drc``, ``bench``,
 ``coverage``, ``mutants`` and the rest not ended, for the end of the
 session: their verdict could no longer be a pass. No own script and no
 view was run on these two databases. Release 1.6's ECO and dma4 stay the
