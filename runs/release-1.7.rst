@@ -135,13 +135,12 @@ every floorplan and scan line of ``check-floorplan-final`` passes, 98.14%
 of flops gated, 8 of 8 chains shift, 8 of 8 control outputs known after
 reset, the clock trees as above, idle power 11.2% of busy at the slow
 corner, every SRAM pin with its diode, and no line failed. The stricter
-antenna deck had not ended when the run was stopped at 03:35 for the end
-of the session, and ``make ir-share`` had no sign-off report to read.
+antenna deck had not ended when the run was stopped at 03:35, and ``make ir-share`` had no sign-off report to read.
 
 The ECO round started on this base at 03:07 and was stopped at 03:34
 with the rest, in its first pass.
 
-In the next session, on the same database (build/ kept):
+Later, on the same database (build/ kept, from 04:26):
 
 - ``make antenna-strict`` (04:33 to 04:52, 4 threads): ``FAIL
   antenna-strict: 2 gates over an antenna limit by the stricter deck``,
@@ -152,7 +151,7 @@ In the next session, on the same database (build/ kept):
   (``g_slot[3].u_request.held_wdata[22]``): the clean stage's one margin
   round had not listed it, so a route after that round had brought it
   into the margin. The stage's own margin report could not show which
-  route: the last ``check_antennas`` of the session leaves its report
+  route: the last ``check_antennas`` of a run leaves its report
   files empty.
 - ``make antenna-margin-selftest`` (commit 88711bc) on a copy of this
   database: the guard stops it as it is, ``2 pins within 10% of an
@@ -324,8 +323,8 @@ the same and routing), and both failed ``slack``::
 
 the figure of the round's own extraction to the picosecond. Both runs were
 stopped at 10:12, with ``ir``, ``power``, ``clocks``, ``drc``, ``bench``,
-``coverage``, ``mutants`` and the rest not ended, for the end of the
-session: their verdict could no longer be a pass. No own script and no
+``coverage``, ``mutants`` and the rest not ended, since their verdict
+could no longer be a pass and the records had to be written. No own script and no
 view was run on these two databases. Release 1.6's ECO and dma4 stay the
 hand-off.
 
