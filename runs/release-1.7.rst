@@ -150,9 +150,10 @@ Later, on the same database (build/ kept, from 04:26):
   clean stage's 10% margin, and no margin diode was on its net
   (``g_slot[3].u_request.held_wdata[22]``): the clean stage's one margin
   round had not listed it, so a route after that round had brought it
-  into the margin. The stage's own margin report could not show which
-  route: the last ``check_antennas`` of a run leaves its report
-  files empty.
+  into the margin. Which route did it was not found: the stage's margin
+  report (``5_6_clean_margin.log``) was empty when read, with the
+  time stamp of the stage's last ``check_antennas``, which writes no
+  report of its own (the cause was not traced).
 - ``make antenna-margin-selftest`` (commit 88711bc) on a copy of this
   database: the guard stops it as it is, ``2 pins within 10% of an
   antenna limit on the final wires: hold18837/A hold18585/A``.
